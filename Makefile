@@ -1,0 +1,35 @@
+# Top-level make file of macsec_ingress
+
+SHELL := /bin/bash
+TOP := macsec_ingress
+CONFIG := signoff/$(TOP).toml
+THREADS ?= 8
+BUILD := build
+
+.PHONY: all ci bench mutants early signoff units clean
+
+all: place
+
+-include mk/model.mk
+-include mk/flow.mk
+
+# SIGN-OFF GROUPS
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff-mutants -j $(THREADS)
+
+early: $(BUILD)/flow/place/global.odb
+	signoff run $(CONFIG) --early $(BUILD)/flow/place/global.odb --out $(BUILD)/signoff-early -j $(THREADS)
+
+# UNIT TESTS
+units:
+	@status=0; for script in tests/unit/run_*.sh; do bash $$script || status=1; done; exit $$status
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash .ci/steps.sh
+
+clean:
+	rm -rf $(BUILD)/*

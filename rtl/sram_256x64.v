@@ -1,0 +1,44 @@
+// Single-port 8-bit address, 64-bit SRAM with the memory BIST collar in front.
+
+module sram_256x64 (
+    input  wire clk,
+    input  wire ren,
+    input  wire wen,
+    input  wire [7:0] addr,
+    input  wire [63:0] din,
+    output wire [63:0] dout,
+    input  wire bist_en,
+    input  wire bist_ren,
+    input  wire bist_wen,
+    input  wire [7:0] bist_addr,
+    input  wire [63:0] bist_din
+);
+
+    // COLLAR
+    wire sel_ren = bist_en ? bist_ren : ren;
+    wire sel_wen = bist_en ? bist_wen : wen;
+    wire [7:0] sel_addr = bist_en ? bist_addr : addr;
+    wire [63:0] sel_din = bist_en ? bist_din : din;
+
+    // The kit's own BIST port stays off, so the macro has one clock pin and no extra timed inputs.
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_sram (
+        .A_CLK(clk),
+        .A_MEN(sel_ren | sel_wen),
+        .A_WEN(sel_wen),
+        .A_REN(sel_ren),
+        .A_ADDR(sel_addr),
+        .A_DIN(sel_din),
+        .A_DLY(1'b1),
+        .A_DOUT(dout),
+        .A_BM({64{1'b1}}),
+        .A_BIST_CLK(1'b0),
+        .A_BIST_EN(1'b0),
+        .A_BIST_MEN(1'b0),
+        .A_BIST_WEN(1'b0),
+        .A_BIST_REN(1'b0),
+        .A_BIST_ADDR({8{1'b0}}),
+        .A_BIST_DIN({64{1'b0}}),
+        .A_BIST_BM({64{1'b0}})
+    );
+
+endmodule
