@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was checked against concrete frames, traffic and budgets before
+design work started. Each row gives a case that failed, the fix or the reason
+there is none, and the test or run that covers it. The last row is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 35 22
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A 92-byte GCM-AES-256 frame whose SC is the 16th table entry waits 16
+       SC table reads at the uplinks' combined rate, and its last keystream is
+       ready about 18 cycles after its last input beat.
+     - serious
+     - The 16 SCIs are matched in registers in one cycle, so the SA is known
+       about 5 cycles after the SCI. The limit is specified at the combined
+       line rate with the egress ready. Pacing ``s_axis_tready`` to the
+       keystream was not adopted, because it cuts the rate to about
+       2,131 Mb/s and still misses 14 cycles at the full stream rate.
+     - test=latency, SC in the last entry
+   * - A GHASH loop in Horner form must take a block's last four bytes first.
+       A 96-byte frame then has 12 digit cycles after ``tlast`` and a
+       latency of 15 to 18 cycles, and a 93-byte frame holds back 5 digits,
+       not 4.
+     - serious
+     - Digits are absorbed in arrival order, each times H x^(32k) from a
+       multiplicand register stepped by x^32. At most 5 digits remain at
+       ``tlast``.
+     - test=latency, every residue of the secure data length, with and
+       without SCI
+   * - With the replay check at commit, the PN read, window compare and
+       verdict code add 2 to 3 cycles after the tag, and a ring PN write in
+       that cycle one more, for 14 or 15 cycles.
+     - serious
+     - The PN word is read and checked at lookup. Commits of earlier frames
+       of the SA are forwarded into the frame's copy, and commit only writes
+       back. The long-frame budget is 13 cycles.
+     - commit-pipeline Murphi model, test=ring_traffic, test=latency
+   * - A ring write to K5 of the SA that a 1,546-byte frame is using changes
+       the keystream of the later blocks while E(K, J0) and H stay, so the tag
+       matches and the frame leaves as OK with wrong plaintext.
+     - serious
+     - Round keys and hash subkeys are written only while the SA is invalid.
+       Lookup binds only valid SAs, and a retire completes after the bound
+       frames have committed.
+     - test=ring_traffic, key write to the active SA in mid-frame and retire
+       with frames in flight
+   * - Memory BIST started while a frame streams overwrites the elastic
+       buffer and round keys. The frame leaves with a valid verdict, a commit
+       writes over the March pattern, and BIST reports a false failure.
+     - serious
+     - BIST stops the ingress, waits until egress, commit and statistics are
+       idle, refuses table writes, and reruns the table clear afterwards with
+       every SA invalid.
+     - test=bist
+   * - With shift edges at 0, 10, 20 and 30 ns and a lockup latch transparent
+       while the launching clock is low, a chain crossing from group 0 to 3
+       loses a bit, from 3 to 0 gains one, and from 0 to 2 races. Balancing
+       16 chains over unequal groups forces such crossings.
+     - serious
+     - The scan flops are listed in group order and cut into 16 equal
+       chains, so every crossing is from group *k* to *k* + 1, with a latch on
+       ``scan_clk``\ *k*. The scan clocks have 50% duty.
+     - scan shift simulation, which flushes every chain and checks its
+       length (later)
+   * - Both uplinks at line rate with minimum frames bring a 92-byte stream
+       frame every 54.5 cycles, not every 39.5, and GHASH waits for H at each
+       frame's SCI.
+     - minor
+     - The figure is corrected. The register match shortens the wait for H,
+       and GHASH takes its input through a 16-digit queue.
+     - test=minframes
+   * - The uplink bit and a 5-bit SA index leave 2 bits of TUSER for at least
+       5 verdicts.
+     - minor
+     - ``m_axis_tuser`` is 9 bits wide with a 3-bit verdict code.
+     - test=verdicts
+   * - A ring write that clears a counter between an update's read and its
+       write is lost.
+     - minor
+     - A ring access to a counter waits while an update holds it.
+     - test=ring_traffic, counter write against its update
+   * - A reset asserted just before a clock edge moves a macro's enable or
+       address inside its hold window and can corrupt a word that is never
+       cleared.
+     - minor
+     - The registers that drive macro inputs clear on a clock edge, and a
+       core reset invalidates every SA.
+     - test=core_reset, reset in the cycle of a key write, and
+       test=both_resets
+   * - With an empty elastic buffer the pointers are equal, so a collision
+       rule on addresses alone is false.
+     - minor
+     - Port B is enabled only for a word that the registered write pointer
+       shows was written in an earlier cycle.
+     - RTL assertion at the read, checked in every bench run
+   * - The SRAM inputs need 1.05 ns of hold on the data and 0.85 to 0.94 ns
+       on the address at the slow corner.
+     - minor
+     - Macro clocks come early in the skew window and about one delay cell
+       is added per input, about 2.9% of the cell area.
+     - hold at sign-off in every mode and corner, hold cell area (to be
+       measured)
+   * - Replicated GHASH registers that drive 32 loads still break the fanout
+       limit of 8.
+     - minor
+     - One buffer level is budgeted. The loop closes at about 5.5 ns of
+       8.25 ns.
+     - fanout and setup at sign-off, slow corner
+   * - TopMetal1 is a vertical layer, so it cannot carry the trunk's
+       east-west legs.
+     - minor
+     - The east-west legs run in Metal5.
+     - layer settings held by the floorplan check in CI, insertion and skew
+       (to be measured)
+   * - A 100 um channel between the lane columns leaves about 250 tracks
+       after routing adjustments, too few for lane 1's keystream, counter
+       blocks and control.
+     - minor
+     - The channel is about 200 um wide, and each lane builds its own counter
+       blocks from the frame's IV.
+     - global routing overflow in the flow's runs
+   * - A GCM-AES-256 frame with SCI and SL from 17 to 32 needs J0 and two
+       counter blocks. The SA is known at about cycle 16, and with two lanes
+       the third block ends 14 cycles later, for a latency of about 20.
+     - serious
+     - Three lanes are built, and J0 and every data block of a frame with SL
+       set are issued together. The block has 13 macros.
+     - test=latency
+   * - Memory BIST that drops ``s_axis_tready`` at once leaves a frame half
+       taken. The drain then waits for a frame that cannot end, or the frame
+       is cut.
+     - serious
+     - The ingress takes beats up to the ``tlast`` of the frame in progress
+       and only then stops.
+     - test=bist, start at every beat position of a frame
+   * - A ring write to a PN word that waits while a frame of its SA is in
+       flight never runs under steady traffic on that SA. The plan also had
+       ring writes both forwarded into frames and held back from them.
+     - serious
+     - Writes to a PN word, round key or hash subkey are accepted only while
+       the SA is invalid and are otherwise REFUSED at once. Ring writes are
+       never forwarded, and commits still are.
+     - SA life cycle and commit-pipeline Murphi models, test=ring_traffic
+   * - A frame with SCI and SL from 1 to 4 has its ICV end at about cycle
+       19. GHASH can start only when H arrives, at about cycle 17, and needs
+       16 digit cycles, so the last beat leaves about 17 cycles after the
+       ICV.
+     - serious
+     - Open. It needs GHASH to take two digits per cycle until it has caught
+       up, or H sooner. More lanes do not help.
+     - test=latency, SL 1 to 47

@@ -1,0 +1,647 @@
+Plan
+====
+
+macsec_ingress validates and decrypts IEEE 802.1AE frames for both uplinks of
+the zonal switch, at 117.5 MHz in IHP SG13G2. It is built as one flat level with
+three AES lanes (``LANES`` = 3), 13 SRAM macros and, by the statement of work's
+estimate, about 33,000 placed cells. What the block does at its ports is given
+in the Interface specification.
+
+We build one level. At this size a partition would add abstract views, a flat
+timing run and a shared IR budget without shortening the critical paths.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - unit
+     - job
+   * - ingress parser
+     - registers the stream, finds the SecTAG, extracts TCI, AN, SL, PN and
+       SCI, splits AAD, secure data and ICV, writes the elastic buffer and
+       feeds GHASH
+   * - SA lookup
+     - matches uplink and SCI against registered copies of the 16 SCIs in one
+       cycle, selects the SA by AN, reads the SC attributes, hash subkey and
+       PN word, and checks replay
+   * - keystream scheduler
+     - hands the lanes the frame's IV and block numbers, and puts the
+       keystream back in order
+   * - AES lane (x3)
+     - one AES round per cycle on a 128-bit state, round keys from its own two
+       512x64 macros
+   * - GHASH
+     - GF(2^128) multiply-accumulate, 32 bits per cycle in arrival order, tag
+       compare
+   * - egress
+     - reads the elastic buffer, XORs the keystream, puts the verdict on the
+       last beat
+   * - replay and commit
+     - writes each frame's new ``next_pn`` in frame order after its verdict
+   * - statistics
+     - read-modify-write of the per-SC and per-SA counters in two 256x64
+       macros, uplink counters in registers
+   * - ring node and register access
+     - ring packets in the ring domain, one request at a time across to the
+       core, address decode and table rules
+   * - memory BIST
+     - March C- on every macro through its wrapper, and the table clear
+
+The lanes share each frame. The scheduler gives J0 and the data blocks to the
+lanes in turn, so a frame never waits for one lane. Each lane builds its own
+counter blocks from the IV, so only the keystream and a few control bits travel
+between the lanes and the central logic. The lookup and J0 of the next frame
+overlap the end of the current one, which the elastic buffer allows because it
+holds more than one maximum frame (256 beats against 194).
+
+- The SCIs are matched in registers because a search of the SC table, 16 reads
+  long, makes the first keystream late for short frames at the uplinks'
+  combined rate. The SC table macro keeps the same words for readback and BIST.
+- With SL not zero the frame's length is known from its header, so J0 and every
+  data block are issued together when the SA is bound. With SL = 0, data block
+  *i* is issued when its first byte arrives. The last 16 bytes are held back
+  from GHASH and the elastic buffer until ``tlast`` shows where the ICV is, and
+  a block that turns out to be ICV has its keystream dropped.
+- The PN word is read when the SA is bound and the replay window is checked
+  then, before decryption as IEEE Std 802.1AE orders it. The word travels with
+  the frame. A commit of an earlier frame of the same SA that lands in the
+  cycle of the read or later is forwarded into it, so the check is final
+  before the tag is.
+  Commit writes back only the new ``next_pn``. This read-now, write-later
+  protocol is the part we model-check before its RTL is written.
+- Round keys, hash subkeys and PN words are written only while their SA is
+  invalid, and lookup binds only valid SAs. A retire takes effect for lookup at
+  once and is answered after the bound frames have committed. Ring writes are
+  therefore never forwarded into frames.
+- Each lane holds K0 of its current SA in a register of its own, so the last
+  round of one block and the whitening of the next share a cycle. Without it a
+  lane needs 15 cycles per AES-256 block and misses the rate.
+- GHASH takes the digits in the order they arrive. In GCM's bit order a
+  block's first bytes hold the lowest powers of x, so the Horner form would
+  wait for a block's last bytes. The accumulator instead adds each digit times
+  H x^(32k), from a multiplicand register stepped by x^32 from digit to digit.
+  Padding digits of a short last block still carry the previous result and
+  take their cycles.
+- Memory BIST lets the frame in progress finish, drains everything, runs, and
+  then reruns the table clear, so no frame is cut and every SA is invalid
+  afterwards.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 8 42
+
+   * - use
+     - macro
+     - count
+     - organisation
+   * - round keys
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 6
+     - two per lane, high and low halves, 32 SAs x 16 words (K0 to K14)
+   * - SC table
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - 16 SCs x 4 words
+   * - hash subkeys
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - 32 SAs x 2 words
+   * - PN state
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - ``next_pn`` of 32 SAs
+   * - counters
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2
+     - per SC (16 x 16) and per SA (32 x 8)
+   * - elastic buffer
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 2
+     - 256 beats of 64 bits, written on port A, read on port B
+
+Every macro sits behind a wrapper that ties off the kit's own BIST port, ties
+the bit mask and A_DLY high, and muxes the memory BIST collar onto the
+functional port. The kit's BIST port would add a clock pin and about 140 timed
+inputs per macro.
+
+- The registers that drive a macro's enables, address and data clear on a
+  clock edge, not asynchronously. An asynchronous reset just before an edge
+  could otherwise move a macro input inside its hold window and corrupt a word
+  that is never cleared.
+- The two-port macro has no collision logic. Port B is enabled only for a word
+  that the registered write pointer shows was written in an earlier cycle, and
+  an assertion next to the read checks it.
+- After a core reset the SC table, PN state and counters are cleared before
+  ``s_axis_tready`` rises, so no output depends on power-up contents. Round
+  keys and hash subkeys are never read for an SA that has not been installed
+  since.
+
+Rates
+-----
+
+A lane needs 10 cycles per block with AES-128 and 14 with AES-256. A maximum
+frame is 1,546 bytes on the stream (12 + 16 + 1,502 + 16), which is 194 beats,
+94 counter blocks plus J0, and 97 GHASH blocks (388 digit cycles). The goal of
+2,150 Mb/s of frame bytes allows 675.9 cycles per maximum frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * -
+     - LANES = 2
+     - LANES = 3
+   * - keystream rate, AES-256 (128 bit x lanes / 14 cycles)
+     - 2,149 Mb/s
+     - 3,223 Mb/s
+   * - keystream rate, AES-128
+     - 3,008 Mb/s
+     - 4,512 Mb/s
+   * - lane cycles per maximum AES-256 frame (95 blocks)
+     - 665
+     - 443
+   * - maximum AES-256 frames, lanes alone
+     - 2,185 Mb/s
+     - 3,278 Mb/s
+   * - maximum frames, GHASH alone (388 cycles)
+     - 3,745 Mb/s
+     - 3,745 Mb/s
+   * - margin on 2,150 Mb/s
+     - 1.6%
+     - 52%
+   * - measured (bench run test=workload)
+     - not built
+     - to be measured
+
+Two lanes meet the rate with 11 idle lane cycles per frame. The third lane is
+there for the latency of short frames, below. At the uplinks' combined line
+rate, minimum frames arrive every 54.5 cycles. Such a frame is 64 bytes before
+protection, 92 bytes on the stream, and 96 bytes on the wire plus 20 of
+preamble and gap. Each needs 4 AES blocks,
+which is 56 lane cycles spread over the lanes, and 24 GHASH cycles, so both
+keep up.
+
+Latency
+-------
+
+The latency is counted from the handshake of the beat that holds the ICV's last
+byte to the handshake of the last output beat, with frames arriving at 2 Gb/s,
+one beat every 3.76 cycles. Beat *k* of a frame is then taken at cycle
+ceil(3.76 *k*), counted from the first beat: 0, 4, 8, 12, 16, 19, 23, 27, 31.
+All figures below are our budget. The measured worst case comes from the bench
+run test=latency and is to be measured.
+
+Short frames with SCI are the hard case. The SA is known only after beat 3,
+which carries the SCI's last byte, and a frame with SL from 17 to 32 needs J0
+and two counter blocks before its last output beat can leave. We take SL = 17
+with GCM-AES-256, whose ICV ends in beat 7.
+
+.. list-table:: Short frame, SCI, AES-256, SL = 17
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - step
+     - LANES = 3
+     - LANES = 2
+   * - beat 3 with the SCI's last byte taken
+     - 12
+     - 12
+   * - parser register
+     - 13
+     - 13
+   * - SC match in registers
+     - 14
+     - 14
+   * - SA chosen by AN, reads of K0, hash subkey, PN and attributes issued
+     - 15
+     - 15
+   * - K0 at the lanes, first word of H
+     - 16
+     - 16
+   * - second word of H, GHASH starts
+     - 17
+     - 17
+   * - J0 and block 1 done (one cycle to load K0, then 14)
+     - 31
+     - 31
+   * - block 2 done
+     - 31
+     - 45
+   * - beat 7 with the ICV's last byte taken
+     - 27
+     - 27
+   * - GHASH result (20 digit cycles, A 8, C 8 and lengths 4)
+     - 37
+     - 37
+   * - tag compare
+     - 38
+     - 38
+   * - last output beat in its register
+     - 39
+     - 46
+   * - output handshake
+     - 40
+     - 47
+   * - latency against the limit of 14
+     - 13
+     - 20
+
+With two lanes the third block starts only when a lane comes free, 14 cycles
+too late, so we build three lanes. Frames with SL from 1 to 16 need only two
+blocks, and frames with SL from 33 to 47 are at least two beats longer, which
+pays for their fourth block.
+
+The same count shows a miss that more lanes do not cure. With SL from 1 to 4
+and SCI the ICV ends in beat 5, at cycle 19, but GHASH can start only when H is
+in, at cycle 17, and then needs 16 digit cycles (A 8, C 4, lengths 4). The tag
+is compared at cycle 34 and the last beat is handed over at cycle 36, 17 cycles
+after the ICV, against the limit of 14. This case is open. It needs GHASH to
+absorb two digits per cycle until it has caught up, or H sooner, and
+test=latency will show the measured figure.
+
+Long frames (SL = 0, 48 bytes of secure data or more) are set by GHASH. The
+keystream of the last data block is issued when its first byte arrives, at
+least two beats before the ICV ends, and is ready in about 18 cycles, so it
+comes before the tag.
+
+.. list-table:: Long frame, after the last input beat
+   :header-rows: 1
+   :widths: 80 20
+
+   * - step
+     - cycles
+   * - parser register and ICV split
+     - 1
+   * - GHASH, held-back digits (at most 2 of data and 3 of padding)
+     - 5
+   * - GHASH, length block
+     - 4
+   * - tag XOR E(K, J0) and compare, replay result already known
+     - 1
+   * - verdict onto the held last beat, output register
+     - 1
+   * - output handshake
+     - 1
+   * - total against the limit of 14
+     - 13
+
+A burst faster than 2 Gb/s is buffered, and its verdicts come as the lanes
+catch up. No design of two or three lanes can meet 14 cycles at the full stream
+rate, because a maximum frame arrives in 194 cycles and needs 443 cycles of
+keystream even with three lanes. Pacing ``s_axis_tready`` to the keystream
+would idle the lanes between frames and cut the rate to about 2,131 Mb/s with
+two lanes.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - clock
+     - period
+     - reaches
+   * - ``core_clk``
+     - 8.51 ns
+     - groups 0 to 3 in functional mode
+   * - ``ring_clk``
+     - 50 ns
+     - the ring node, asynchronous to ``core_clk``
+   * - ``scan_clk0`` to ``scan_clk3``
+     - 40 ns
+     - group *k* in test modes, and ``scan_clk0`` the ring node too
+
+Setup uncertainty is 3% of each period (0.255 ns, 1.5 ns and 1.2 ns) and hold
+uncertainty is 50 ps. The ring and core domains meet only in the request and
+response handshake of the ring node, a toggle through two-flop synchronizers
+with the data held stable until the toggle has been seen.
+
+``core_clk`` enters at the southwest corner and runs on a buffered trunk to four
+group roots. North-south legs run in TopMetal1 and east-west legs in Metal5,
+because TopMetal1 is a vertical layer. Each root is a clock mux wrapper that
+selects ``core_clk`` in functional mode and its group's scan clock when
+``test_mode`` is high, followed by the group's own tree on Metal2 to Metal5.
+``ring_clk`` has a small tree of its own near the south edge.
+
+.. list-table:: Scan groups
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - group
+     - units
+     - place
+   * - 0
+     - parser, lookup, replay and commit, statistics, ring node and register
+       access, memory BIST, table wrappers
+     - west strip and south band
+   * - 1
+     - lane 0
+     - northwest
+   * - 2
+     - lanes 1 and 2
+     - east column
+   * - 3
+     - GHASH, scheduler, egress, elastic buffer
+     - central band
+
+- The tester drives the scan clocks at 25 MHz, 50% duty, with rising edges at
+  0, 10, 20 and 30 ns. Capture and shift both use them, so no two groups
+  switch together. No group should hold more than 35% of the scan flops, which
+  keeps the largest shift step to 1.4 times an even share.
+- The 16 chains are balanced within 2%. The scan flops are listed in group
+  order 0 to 3, by placement within a group, and the list is cut into 16 equal
+  chains, so a chain only crosses from group *k* to group *k* + 1. Each
+  crossing gets a lockup latch (sg13g2_dllrq_1, reset tied off) that is
+  transparent while ``scan_clk``\ *k* is low. A latch suits only that crossing.
+  From group 0 to 3 it passes the new bit before the capture, from 3 to 0 it
+  adds a bit, and from 0 to 2 it races.
+- No chain ends on the first stage of a synchronizer.
+- Clock gates are sg13g2_slgcp_1 behind a wrapper, one per lane and one for
+  GHASH, with the test enable on ``scan_en``.
+
+The tree budgets are an insertion delay of at most 3.0 ns and a skew of at most
+0.6 ns, over all ``core_clk`` sinks in functional mode and within each group in
+shift mode. The farthest sinks, the key macros of lane 1, lie about 3.9 mm from
+the clock pin in Manhattan distance, so the trunk takes most of the insertion
+and the group trees must stay shallow.
+
+The macro clock pins are balanced into the early half of the skew window
+because the SRAM inputs need a long hold time. At the slow corner the kit's
+Liberty asks up to 0.85 ns on the address and 1.05 ns on the data, against
+about 0.4 ns of flop clock-to-output. About one delay cell
+(sg13g2_dlygate4sd3_1, 16.3 um2) per macro input remains. The 13 macros have
+about 930 timed inputs, so hold cells take about 15,200 um2. That is 2.9% of
+the estimated cell area, against the limit of 8%.
+
+Floorplan
+---------
+
+The outline is 1.3 wide to 1 high. Starting utilization is the standard-cell
+area of the synthesized netlist plus the macro area, over the core area, and it
+is 52%. Until the first synthesis we use the estimate of 0.52 mm2 of cell area
+for about 33,000 cells. That figure is an estimate and will be replaced by the
+synthesized one, which moves the core size below.
+
+.. list-table:: Macro sizes
+   :header-rows: 1
+   :widths: 40 26 14 20
+
+   * - macro
+     - size (um)
+     - count
+     - area (mm2)
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 6
+     - 0.9006
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 3
+     - 0.1515
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 2
+     - 0.1864
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 2
+     - 0.1925
+   * - total
+     -
+     - 13
+     - 1.4310
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * -
+     - LANES = 3
+     - LANES = 2
+   * - macro area
+     - 1.431 mm2
+     - 1.131 mm2
+   * - cell area (estimate)
+     - 0.52 mm2
+     - 0.52 mm2
+   * - core area at 52%
+     - 3.752 mm2
+     - 3.175 mm2
+   * - core, 1.3 to 1
+     - 2,208.5 x 1,698.8 um
+     - 2,031.5 x 1,562.7 um
+   * - synthesized cell area
+     - to be measured
+     -
+
+Every macro is 785 um wide or less and none is turned by 90 degrees, so the
+core holds two macro columns of 784.48 um. With a channel of 200 um between
+them, a west strip of 439.5 um is left for the parser, the ring node and the
+lanes' connections to the centre.
+
+::
+
+    north: VDD and VSS taps on TopMetal2 at 1/4 and 3/4 of the width
+    +--------+--------------------------+---------+--------------------------+
+    |        | RK0 hi (R0, pins S)      |         | RK1 hi (R0, pins S)      |
+    |        |   lane 0                 |         |   lane 1                 |
+    |        | RK0 lo (MX, pins N)      |         | RK1 lo (MX, pins N)      |
+    | west   | SC table (R0, pins S)    | channel | hash keys (R0, pins S)   |
+    | strip  |   lookup, GHASH, scheduler, egress                            |
+    |        | EB hi (MX, pins N)       |         | EB lo (MX, pins N)       |
+    | parser | PN state (R0, pins S)    |         | RK2 hi (R0, pins S)      |
+    | ring   |                          |         |   lane 2                 |
+    |        |                          |         | RK2 lo (MX, pins N)      |
+    |        |   replay, commit, statistics, memory BIST                     |
+    |        | counters SC (MX, pins N) |         | counters SA (MX, pins N) |
+    +--------+--------------------------+---------+--------------------------+
+    southwest corner: core_clk
+    south: ring and scan ports under the west strip, VDD and VSS taps
+    east: egress ports at the height of the central band
+
+- Each macro's pin edge faces the logic that uses it, never another macro or
+  the die edge. Rows face each other across a logic band or stand back to
+  back. Macros are flush with the core edges, with halos of at least 20 um and
+  channels of at least 40 um where pins face a channel.
+- Orientations are R0, MX, MY and R180 only.
+- The register that takes a macro's read data sits at the macro's pins with no
+  logic before it, and the path onward has a full cycle. This lets a lane's
+  datapath sit between its two key macros.
+- The ingress pins lie on the west edge beside the parser, the egress pins on
+  the east edge at the height of the central band, and the ring and scan pins
+  on the south edge under the west strip, west of the counter row.
+
+The east column is the tight one. Its macros are 1,085.5 um high, and after
+20 um halos on every face and back-to-back gap about 413 um remain for the
+bands of lane 1, the central logic, lane 2 and the south logic, about 103 um
+each. The central and south bands also extend across the channel and the west
+column, whose macros are 767.2 um high and leave about 772 um for three bands.
+Whether a lane fits in its band is to be measured at the first placement. If
+it does not, lane 2 and its two macros move to the south half of the west
+column, and the PN state moves east.
+
+Power
+-----
+
+- One supply, VDD and VSS at 1.2 V (1.08 V at the slow corner). Each SRAM's
+  VDD and VDDARRAY join VDD.
+- Four taps per rail on TopMetal2, two on the north edge and two on the south
+  edge, at a quarter and three quarters of the width (x = 552 um and
+  1,656 um).
+- TopMetal2 straps run east to west and TopMetal1 straps north to south,
+  TopMetal1 also carrying the clock trunk. Metal5 straps cross each SRAM's
+  Metal4 supply pins, and Metal1 follows the rows. Where a TopMetal2 line wider
+  than 5 um runs beside another for more than 50 um, the two stand 5 um apart.
+- The specification's limit is 2% of static IR drop per rail at 1.25 times the
+  heavier workload, which is 1.6% (19.2 mV) at the workload itself. The two
+  workloads are full-rate maximum-size GCM-AES-256 traffic, whose activity
+  comes from test=workload, and random-fill scan shift, simulated on the final
+  netlist.
+
+.. list-table:: IR drop
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - workload
+     - limit
+     - measured
+   * - functional, GCM-AES-256 maximum frames
+     - 1.6%
+     - to be measured
+   * - scan shift, random fill
+     - 1.6%
+     - to be measured
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - path
+     - budget at the slow corner, 8.51 ns
+   * - 512x64 read (6.48 ns clock to output, 5% OCV, uncertainty)
+     - 1.45 ns for the wire and the capture register's setup
+   * - 64x64 and 256x64 read (5.22 ns), 256x32 two-port read (5.32 ns)
+     - about 2.7 ns
+   * - AES round with the K0 mux
+     - one cycle, register to register
+   * - GHASH digit step (32 x 128 AND, XOR tree, accumulator, multiplicand
+       times x^32)
+     - one cycle, about 5.5 ns of logic, digit and multiplicand replicated
+       with one buffer level for the fanout limit of 8
+   * - SRAM inputs, hold 0.85 to 1.05 ns
+     - early macro clocks, then about one delay cell per input
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion delay does not eat them. Every port is driven by sg13g2_buf_2 and
+loaded with 20 fF.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 36 16 16 32
+
+   * - ports
+     - clock
+     - outside
+     - left inside, after uncertainty
+   * - ``s_axis_*`` inputs, ``m_axis_tready``
+     - ``core_clk``
+     - 3.8 ns
+     - 4.45 ns from pin to register
+   * - ``m_axis_*`` outputs, ``s_axis_tready``
+     - ``core_clk``
+     - 4.3 ns
+     - 3.95 ns from clock to pin
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 20 ns (40%)
+     - 28.5 ns
+   * - scan ports in test modes
+     - ``scan_clk*``
+     - 16 ns (40%)
+     - 22.8 ns
+
+Verification
+------------
+
+The specification and a reference model come before the RTL, and the model is
+checked against known-answer frames typed from the AES, GCM and MACsec
+standards. Two Murphi models cover the SA and replay protocol, one as messages
+and one as the commit pipeline cycle by cycle, each at the smallest size where
+two frames and a ring write collide. What each leaves out is written beside it.
+
+The top-level testbench is written from the interface specification. Its runs
+are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - run
+     - checks
+   * - test=workload
+     - back-to-back maximum-size GCM-AES-256 frames, prints the rate, gives
+       the activity for power
+   * - test=latency
+     - both uplinks at line rate, SC in the last entry, every residue of the
+       secure data length, SL 1 to 47, with and without SCI, both ciphers,
+       prints the worst latency
+   * - test=minframes
+     - minimum frames from both uplinks at line rate
+   * - test=mixed
+     - mixed traffic over several SAs, ciphers and sizes
+   * - test=verdicts
+     - every verdict and every BAD_TAG cause
+   * - test=ring_traffic
+     - ring accesses during traffic, the refused key write, retire with frames
+       in flight, PN and counter accesses against commits and updates
+   * - test=stalls
+     - egress stalls
+   * - test=core_reset, test=ring_reset, test=both_resets
+     - each reset in mid-traffic, at its minimum length, and an access right
+       after it
+   * - test=bist
+     - clean BIST, and BIST started at every beat position of a frame
+   * - test=cases
+     - model checker counterexamples and design review cases
+
+.. list-table:: Figures from runs
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - target
+     - measured
+   * - maximum-size GCM-AES-256 rate
+     - 2,150 Mb/s or more
+     - to be measured
+   * - worst verdict latency
+     - 14 cycles or less
+     - to be measured
+   * - cell count and cell area
+     - about 33,000 cells (estimate)
+     - to be measured
+   * - setup and hold slack, every mode and corner
+     - 0 ns or more
+     - to be measured
+   * - clock insertion and skew, functional and per shift group
+     - 3.0 ns and 0.6 ns
+     - to be measured
+   * - hold cell area
+     - under 8% of cell area
+     - to be measured
+   * - scan chain lengths
+     - within 2%
+     - to be measured
+   * - scan flops in the largest group
+     - 35% or less
+     - to be measured
