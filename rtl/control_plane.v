@@ -220,7 +220,6 @@ module control_plane #(
         .host_wdata(stats_wdata),
         .host_done(stats_done),
         .host_rdata(stats_rdata),
-        .clear(tables_cleared),
         .idle(stats_idle),
         .cnt_sc_ren(cnt_sc_ren),
         .cnt_sc_wen(cnt_sc_wen),

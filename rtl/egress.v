@@ -117,6 +117,8 @@ module egress #(
     reg  [191:0] window;                // the last three beats taken
     reg  [127:0] key_hold;              // keystream block in use
     reg  [2:0]   discard;               // keystream blocks of earlier frames still to drop
+    reg  [3:0]   digest_skip;           // GHASH results of unbound frames still to drop
+    reg  [3:0]   j0_skip;               // E(K, J0) blocks of unbound frames still to drop
     reg          stage_valid;
     reg  [63:0]  stage_data;
     reg  [7:0]   stage_keep;
@@ -265,8 +267,16 @@ module egress #(
     // VERDICT
     wire        stat_room;
     wire        out_room;
-    wire        last_ok = gh_s_valid & (in_index == d_in_beats) & stat_room
-                        & (~d_record | (j0_valid & head_ready & ~commit_valid));
+    // Only a bound frame waits for its digest. Unbound frames leave at once, and their digests,
+    // which still arrive in frame order, are dropped later.
+    wire        bound = (d_class == CLASS_BOUND);
+    wire        digest_ok = ~bound | (gh_s_valid & (digest_skip == 4'd0));
+    wire        drop_digest = (digest_skip != 4'd0) & gh_s_valid;
+    // A frame bound at lookup but judged BAD_TAG from its length does not wait for E(K, J0) either.
+    wire        j0_ok = ~bound | (j0_valid & (j0_skip == 4'd0));
+    wire        drop_j0 = (j0_skip != 4'd0) & j0_valid;
+    wire        last_ok = digest_ok & (in_index == d_in_beats) & stat_room
+                        & (~d_record | (j0_ok & head_ready & ~commit_valid));
     wire        tag_ok = ((gh_s_data ^ j0_block) == icv);
     reg  [2:0]  verdict;
 
@@ -281,11 +291,13 @@ module egress #(
 
     assign stage_move = stage_valid & out_room & block_ok & (~stage_last | last_ok);
     assign completing = stage_move & stage_last;
-    assign gh_s_ready = completing;
-    assign j0_pop = completing & d_record;
-    assign frame_done = completing;
+    assign gh_s_ready = (completing & bound) | drop_digest;
+    assign j0_pop = (completing & d_record & bound) | drop_j0;
+    // A frame is done once its digest is taken too, so that frames in flight also bound the subkey
+    // and digest queues.
+    assign frame_done = (completing & bound) | drop_digest;
 
-    wire [4:0]  out_sa = (d_class == CLASS_BOUND) ? d_sa : 5'd0;
+    wire [4:0]  out_sa = bound ? d_sa : 5'd0;
     wire [8:0]  out_user = stage_last ? {out_sa, verdict, d_uplink} : {8'd0, f_uplink};
     wire [63:0] out_mask;
 
@@ -299,6 +311,8 @@ module egress #(
         if (!rst_n) begin
             key_hold <= 128'd0;
             discard <= 3'd0;
+            digest_skip <= 4'd0;
+            j0_skip <= 4'd0;
             commit_valid <= 1'b0;
             commit_ok <= 1'b0;
         end else begin
@@ -306,8 +320,10 @@ module egress #(
                 key_hold <= data_block;
             end
             discard <= discard - {2'd0, drop_block} + (completing ? {1'b0, d_extra} : 3'd0);
+            digest_skip <= digest_skip - {3'd0, drop_digest} + {3'd0, completing & ~bound};
+            j0_skip <= j0_skip - {3'd0, drop_j0} + {3'd0, completing & d_record & ~bound};
             commit_valid <= completing & d_record;
-            commit_ok <= completing & (d_class == CLASS_BOUND) & (verdict == 3'd0);
+            commit_ok <= completing & bound & (verdict == 3'd0);
         end
     end
 
@@ -364,6 +380,6 @@ module egress #(
     );
 
     assign busy = stage_valid | closed | out_busy | (discard != 3'd0) | ~stat_empty
-                | (in_index != 9'd0) | commit_valid;
+                | (in_index != 9'd0) | commit_valid | (digest_skip != 4'd0) | (j0_skip != 4'd0);
 
 endmodule

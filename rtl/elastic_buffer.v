@@ -99,8 +99,9 @@ module elastic_buffer (
         end
     end
 
+    // A read still registered when the reset struck does not count.
     always @(posedge clk) begin
-        if (eb_ren) begin
+        if (rst_n && eb_ren) begin
             assert (((written - read_tag) >= 9'd1) && ((written - read_tag) <= 9'd256));
         end
     end

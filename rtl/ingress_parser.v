@@ -311,8 +311,10 @@ module ingress_parser #(
                             first_digit = 32'd0;
                             mark_last = 1'b1;
                         end else if (beat_last) begin
-                            close_cut = 1'b1;
-                            out_bytes = 12'd12;
+                            phase_next = PASS;
+                            bad_header_next = 1'b1;
+                            close_pass = 1'b1;
+                            safe_next = 9'd2;
                             decide_valid = 1'b1;
                             use_first = 1'b1;
                             first_digit = 32'd0;
@@ -326,6 +328,15 @@ module ingress_parser #(
                         phase_next = PASS;
                         bad_header_next = 1'b1;
                         close_pass = beat_last;
+                        safe_next = beat + 9'd1;
+                        decide_valid = 1'b1;
+                        use_first = 1'b1;
+                        first_digit = 32'd0;
+                        mark_last = 1'b1;
+                    end else if (beat_last & (end_byte < header_bytes)) begin
+                        phase_next = PASS;
+                        bad_header_next = 1'b1;
+                        close_pass = 1'b1;
                         safe_next = beat + 9'd1;
                         decide_valid = 1'b1;
                         use_first = 1'b1;

@@ -107,7 +107,7 @@ module register_access #(
     reg bist_mode;
     reg bist_finished;
 
-    wire [63:0] status_value = {59'd0, ready_enable, |bist_result, bist_finished, bist_mode, clear_running};
+    wire [63:0] status_value = {59'd0, ready_enable, bist_finished & (|bist_result), bist_finished, bist_mode, clear_running};
 
     reg [63:0] register_value;
 
@@ -259,6 +259,8 @@ module register_access #(
                     if (bist_done) begin
                         clear_start <= 1'b1;
                         clear_running <= 1'b1;
+                        bist_mode <= 1'b0;
+                        bist_finished <= 1'b1;
                         seq_state <= SEQ_CLEAR;
                     end
                 end
@@ -274,8 +276,6 @@ module register_access #(
                     quiesce <= 1'b0;
                     ready_enable <= 1'b1;
                     clear_running <= 1'b0;
-                    bist_finished <= bist_mode;
-                    bist_mode <= 1'b0;
                     seq_state <= SEQ_RUN;
                 end
 

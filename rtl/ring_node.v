@@ -21,6 +21,7 @@ module ring_node (
     localparam [3:0] HOP_RESPONSE = 4'hF;
     localparam [3:0] OP_READ = 4'h0;
     localparam [3:0] OP_WRITE = 4'h1;
+    localparam [3:0] STATUS_BAD_ADDRESS = 4'h2;
     localparam [3:0] STATUS_BUSY = 4'h3;
     localparam [3:0] STATUS_CORE_RESET = 4'h4;
 
@@ -55,22 +56,22 @@ module ring_node (
     // RECEIVE
     reg [2:0] main_state;
     reg [2:0] rx_count;
-    reg       rx_long;
     reg [3:0] rx_op;
     reg [7:0] rx_tag;
     reg       rx_store;
 
     wire rx_end = rx_active & ~in_valid;
-    wire rx_read = (rx_op == OP_READ) & (rx_count == 3'd3);
+    // Words after a request's last one are ignored; an unknown opcode is answered here.
+    wire rx_read = (rx_op == OP_READ) & (rx_count >= 3'd3);
     wire rx_write = (rx_op == OP_WRITE) & (rx_count == 3'd7);
-    wire rx_good = rx_end & ~rx_long & (rx_read | rx_write);
+    wire rx_unknown = (rx_op != OP_READ) & (rx_op != OP_WRITE) & (rx_count >= 3'd3);
+    wire rx_good = rx_end & (rx_read | rx_write | rx_unknown);
     wire rx_word = rx_active & in_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rx_active <= 1'b0;
             rx_count <= 3'd0;
-            rx_long <= 1'b0;
             rx_op <= 4'h0;
             rx_tag <= 8'h00;
             rx_store <= 1'b0;
@@ -78,14 +79,11 @@ module ring_node (
             if (take_start) begin
                 rx_active <= 1'b1;
                 rx_count <= 3'd1;
-                rx_long <= 1'b0;
                 rx_op <= in_data[11:8];
                 rx_tag <= in_data[7:0];
                 rx_store <= (main_state == MAIN_IDLE);
             end else if (rx_word) begin
-                if (rx_count == 3'd7) begin
-                    rx_long <= 1'b1;
-                end else begin
+                if (rx_count != 3'd7) begin
                     rx_count <= rx_count + 3'd1;
                 end
             end else if (rx_end) begin
@@ -110,7 +108,7 @@ module ring_node (
                 req_addr <= in_data;
             end
 
-            if (rx_count >= 3'd3) begin
+            if ((rx_count >= 3'd3) && (rx_count != 3'd7)) begin
                 req_wdata <= {req_wdata[47:0], in_data};
             end
         end
@@ -155,7 +153,10 @@ module ring_node (
                         main_tag <= rx_tag;
                         main_read <= (rx_op == OP_READ);
                         main_has_data <= 1'b0;
-                        if (core_alive) begin
+                        if (rx_unknown) begin
+                            main_status <= STATUS_BAD_ADDRESS;
+                            main_state <= MAIN_ANSWER;
+                        end else if (core_alive) begin
                             main_state <= MAIN_WAIT;
                         end else begin
                             main_status <= STATUS_CORE_RESET;

@@ -137,6 +137,17 @@ module sa_lookup #(
     // HOST REQUEST DECODE
     wire [3:0] host_sc = sc_addr[5:2];
     wire [1:0] host_word = sc_addr[1:0];
+
+    // Bits the SC table does not define are stored as zero, so they read back as zero.
+    reg  [63:0] word_mask;
+
+    always @(*) begin
+        case (host_word)
+            2'd0: word_mask = 64'hFFFF_FFFF_FFFF_FFFF;
+            2'd1: word_mask = 64'hFFFF_FFFF_0000_000F;
+            default: word_mask = 64'h0000_0000_0000_0007;
+        endcase
+    end
     wire [4:0] host_slot = {host_sc, host_word[0]};
     wire [4:0] host_other = {host_sc, ~host_word[0]};
     wire       new_valid = sc_wdata[0];
@@ -315,7 +326,7 @@ module sa_lookup #(
                 sctm_addr <= {attr_sc, 2'd1};
             end else if (host_read_issue | host_write_issue) begin
                 sctm_addr <= sc_addr;
-                sctm_din <= sc_wdata;
+                sctm_din <= sc_wdata & word_mask;
             end
         end
     end

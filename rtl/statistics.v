@@ -19,7 +19,6 @@ module statistics (
     input  wire [63:0] host_wdata,
     output reg         host_done,
     output wire [63:0] host_rdata,
-    input  wire        clear,
     output wire        idle,
     output reg         cnt_sc_ren,
     output reg         cnt_sc_wen,
@@ -148,10 +147,6 @@ module statistics (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (index = 0; index < 6; index = index + 1) begin
-                uplink_count[index] <= 32'd0;
-            end
-        end else if (clear) begin
             for (index = 0; index < 6; index = index + 1) begin
                 uplink_count[index] <= 32'd0;
             end
