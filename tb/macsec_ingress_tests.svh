@@ -1,0 +1,1352 @@
+// COMMON STEPS
+task automatic start_up();
+    #(RESET_NS + 20.0);
+    core_reset_release();
+    ring_reset_release();
+    wait_ready();
+    wait_ring_awake();
+    host_check(ADDR_ID);
+    reg_expect(ADDR_STATUS, 64'h10, "after reset");
+endtask
+
+function automatic frame_item sa_frame(int sa, bit with_sci, bit encrypt, int secure_length, logic [31:0] pn);
+    return make_frame(options_for(sa, with_sci, encrypt, secure_length, pn));
+endfunction
+
+function automatic frame_item foreign_frame(bit uplink, logic [63:0] sci, int secure_length);
+    frame_options options = new;
+    options.uplink = uplink;
+    options.sci = sci;
+    options.secure_length = secure_length;
+    options.pn = 32'd7;
+    return make_frame(options);
+endfunction
+
+// Verdict latency applies to every frame sent at line rate with the egress ready.
+task automatic send_measured(frame_item frame);
+    frame.measure_latency = 1'b1;
+    send_frame(frame);
+endtask
+
+task automatic expect_verdict(frame_item frame, int verdict);
+    if (frame.verdict != verdict)
+        fail($sformatf("bench case %s predicted %s, meant %s", frame.label, verdict_name(frame.verdict), verdict_name(verdict)));
+endtask
+
+// Frame lengths that sweep secure data lengths and residues
+function automatic int pick_length();
+    int choice = $urandom_range(99);
+    if (choice < 10)
+        return 1502 - $urandom_range(40);
+    if (choice < 55)
+        return 1 + $urandom_range(63);
+    return 64 + $urandom_range(600);
+endfunction
+
+// WORKLOAD
+task automatic test_workload();
+    frame_item frames[$];
+    frame_item frame;
+    int total = 24;
+    int first = 4;
+    longint bytes = loop_start;
+    longint cycles;
+    real mbps;
+
+    start_up();
+    configure_sc(0, sci_of(48'h02_11_22_33_44_55), 1'b0, 1'b1, 1'b1, 32'd0);
+    install_sa(0, 0, 2'd0, random_key());
+    pace_mode = PACE_FULL;
+    ready_mode = READY_ALWAYS;
+
+    for (int i = 0; i < total; i++) begin
+        frame = sa_frame(0, 1'b1, 1'b1, 1502, 32'(i + 1));
+        expect_verdict(frame, VERDICT_OK);
+        send_frame(frame);
+        frames.push_back(frame);
+    end
+    wait_drained();
+
+    for (int i = first; i < total - 1; i++)
+        bytes += frames[i].stream.size();
+    cycles = frames[total - 1].first_cycle - frames[first].first_cycle;
+    mbps = real'(bytes) * 8.0 * 1000.0 / (real'(cycles) * core_period_ns);
+    $display("FIGURE aes256_mbps %0.1f", mbps);
+    if (mbps < 2150.0)
+        fail($sformatf("%0.1f Mb/s of GCM-AES-256 frames, below 2150", mbps));
+
+    check_sa_counters(0);
+    check_sc_counters(0);
+endtask
+
+// LATENCY
+task automatic latency_pass(bit swap);
+    int sas[2] = '{30, 29};
+    logic [31:0] pn[2] = '{32'd1, 32'd1};
+    int lengths[$];
+
+    configure_sc(15, sci_of(48'h02_00_00_00_00_0f), 1'b1, !swap, 1'b1, 32'd64);
+    configure_sc(14, sci_of(48'h02_00_00_00_00_0e), 1'b0, swap, 1'b1, 32'd64);
+    install_sa(15, 0, 2'd1, random_key());
+    install_sa(14, 1, 2'd3, random_key());
+
+    for (int n = 1; n <= 63; n++)
+        lengths.push_back(n);
+    for (int n = 200; n < 216; n++)
+        lengths.push_back(n);
+    lengths.push_back(1499);
+    lengths.push_back(1502);
+
+    set_line_rate(2.0);
+    foreach (lengths[i]) begin
+        for (int with_sci = 1; with_sci >= 0; with_sci--) begin
+            for (int s = 0; s < 2; s++) begin
+                if (lengths[i] < 1000 || (s == swap && with_sci == 1))
+                    send_measured(sa_frame(sas[s], with_sci, 1'b1, lengths[i], pn[s]++));
+            end
+        end
+        if (lengths[i] % 4 == 0)
+            send_measured(sa_frame(sas[i % 2], i % 3 == 0, 1'b0, lengths[i], pn[i % 2]++));
+    end
+    wait_drained();
+    check_sa_counters(sas[0]);
+    check_sa_counters(sas[1]);
+
+    retire_sa(15, 0);
+    retire_sa(14, 1);
+endtask
+
+task automatic test_latency();
+    start_up();
+    latency_limit = 14;
+    latency_pass(1'b0);
+    latency_pass(1'b1);
+    $display("FIGURE verdict_latency_cycles %0d", worst_latency);
+endtask
+
+// MINIMUM FRAMES
+task automatic test_minimum();
+    frame_options options;
+
+    start_up();
+    configure_sc(3, sci_of(48'h02_00_00_00_03_00), 1'b0, 1'b1, 1'b1, 32'd0);
+    configure_sc(11, sci_of(48'h02_00_00_00_0b_00), 1'b1, 1'b1, 1'b1, 32'd0);
+    install_sa(3, 1, 2'd2, random_key());
+    install_sa(11, 0, 2'd0, random_key());
+
+    set_line_rate(2.0);
+    latency_limit = 14;
+    for (int i = 0; i < 160; i++)
+        send_measured(sa_frame(i % 2 ? 22 : 7, (i / 2) % 2, 1'b1, 48, 32'(i + 1)));
+    wait_drained();
+    note($sformatf("worst latency of minimum frames: %0d cycles", worst_latency));
+
+    // Bursts above the line rate, down to 37-byte frames without padding, which only buffering absorbs
+    pace_mode = PACE_FULL;
+    latency_limit = -1;
+    for (int i = 0; i < 60; i++)
+        send_frame(sa_frame(i % 2 ? 22 : 7, i % 3 == 0, 1'b1, 48, 32'(200 + i)));
+    for (int i = 0; i < 40; i++) begin
+        options = options_for(i % 2 ? 22 : 7, 1'b0, i % 4 != 3, 1 + i % 3, 32'(300 + i));
+        options.padding = 0;
+        send_frame(make_frame(options));
+    end
+    wait_drained();
+
+    check_sc_counters(3);
+    check_sc_counters(11);
+    check_sa_counters(7);
+    check_sa_counters(22);
+endtask
+
+// MIXED TRAFFIC
+int mixed_sas[$];
+logic [31:0] mixed_pn[32];
+
+task automatic mixed_setup();
+    configure_sc(0, sci_of(48'h02_00_00_00_00_a0), 1'b0, 1'b0, 1'b1, 32'd8);
+    configure_sc(3, sci_of(48'h02_00_00_00_00_a3), 1'b1, 1'b1, 1'b0, 32'd0);
+    configure_sc(7, sci_of(48'h02_00_00_00_00_a7), 1'b0, 1'b1, 1'b1, 32'd0);
+    configure_sc(9, sci_of(48'h02_00_00_00_00_a9), 1'b1, 1'b0, 1'b1, 32'd1000);
+    configure_sc(12, sci_of(48'h02_00_00_00_00_a0), 1'b1, 1'b1, 1'b1, 32'd2);
+    install_sa(0, 0, 2'd0, random_key());
+    install_sa(0, 1, 2'd1, random_key());
+    install_sa(3, 0, 2'd2, random_key());
+    install_sa(7, 1, 2'd3, random_key());
+    install_sa(9, 0, 2'd0, random_key());
+    install_sa(9, 1, 2'd2, random_key());
+    install_sa(12, 0, 2'd0, random_key());
+    mixed_sas = '{0, 1, 6, 15, 18, 19, 24};
+    foreach (mixed_pn[i])
+        mixed_pn[i] = 32'd1;
+endtask
+
+function automatic frame_item mixed_frame();
+    int choice = $urandom_range(99);
+    int sa = mixed_sas[$urandom_range(mixed_sas.size() - 1)];
+    frame_item frame;
+    logic [31:0] pn;
+
+    if (choice < 5)
+        return make_untagged(1'($urandom), 1 + $urandom_range(300));
+    if (choice < 8)
+        return foreign_frame(1'($urandom), {$urandom, $urandom}, pick_length());
+
+    pn = mixed_pn[sa];
+    if (choice < 12 && pn > 3)
+        pn = pn - 32'($urandom_range(3));
+    else
+        mixed_pn[sa] = mixed_pn[sa] + 1 + 32'($urandom_range(2));
+    frame = sa_frame(sa, 1'($urandom), $urandom_range(3) != 0, pick_length(), pn);
+    if (choice >= 12 && choice < 17)
+        flip_bit(frame, $urandom_range(frame.stream.size() - 1), $urandom_range(7));
+    return frame;
+endfunction
+
+task automatic check_mixed_counters();
+    int scs[5] = '{0, 3, 7, 9, 12};
+    foreach (scs[i])
+        check_sc_counters(scs[i]);
+    foreach (mixed_sas[i])
+        check_sa_counters(mixed_sas[i]);
+    check_uplink_counters();
+endtask
+
+task automatic test_mixed();
+    start_up();
+    mixed_setup();
+    pace_mode = PACE_RANDOM;
+    for (int burst = 0; burst < 6; burst++) begin
+        valid_percent = burst % 2 ? 100 : 30 + $urandom_range(60);
+        for (int i = 0; i < 20; i++)
+            send_frame(mixed_frame());
+        wait_input_idle();
+    end
+    wait_drained();
+    check_mixed_counters();
+endtask
+
+// VERDICTS
+task automatic test_verdicts();
+    frame_item frame;
+    frame_options options;
+    logic [63:0] unknown_sci = sci_of(48'h02_de_ad_00_00_01);
+    logic [63:0] shared_sci = sci_of(48'h02_00_00_00_00_d8);
+    int header;
+    int untagged_lengths[9] = '{1, 7, 8, 9, 13, 14, 60, 64, 200};
+    int short_lengths[3] = '{14, 15, 19};
+    int tci_bits[3] = '{7, 6, 4};
+    logic [7:0] bad_short_lengths[5] = '{8'd48, 8'd63, 8'h45, 8'h8a, 8'hc0};
+    int shortfalls[3] = '{1, 16, 30};
+    int verdict_scs[5] = '{2, 5, 6, 8, 9};
+    int verdict_sas[7] = '{4, 5, 11, 12, 16, 18, 19};
+
+    start_up();
+    configure_sc(2, sci_of(48'h02_00_00_00_00_c2), 1'b0, 1'b0, 1'b1, 32'd4);
+    configure_sc(5, sci_of(48'h02_00_00_00_00_c5), 1'b1, 1'b1, 1'b0, 32'd0);
+    configure_sc(6, sci_of(48'h02_00_00_00_00_c6), 1'b0, 1'b0, 1'b1, 32'd0, 1'b0);
+    configure_sc(8, shared_sci, 1'b1, 1'b0, 1'b1, 32'd0);
+    configure_sc(9, shared_sci, 1'b1, 1'b0, 1'b1, 32'd0);
+    install_sa(2, 0, 2'd1, random_key());
+    install_sa(2, 1, 2'd2, random_key());
+    install_sa(5, 1, 2'd3, random_key());
+    install_sa(6, 0, 2'd0, random_key());
+    install_sa(8, 0, 2'd0, random_key());
+    install_sa(9, 0, 2'd0, random_key());
+    install_sa(9, 1, 2'd1, random_key());
+
+    set_line_rate(2.0);
+    latency_limit = 14;
+
+    // OK
+    send_measured(sa_frame(4, 1, 1, 46, 32'd1));
+    send_measured(sa_frame(4, 0, 1, 100, 32'd2));
+    send_measured(sa_frame(5, 1, 0, 47, 32'd1));
+    send_measured(sa_frame(5, 0, 0, 300, 32'd2));
+    send_measured(sa_frame(11, 1, 1, 1, 32'd1));
+    send_measured(sa_frame(11, 0, 1, 48, 32'd2));
+    send_measured(sa_frame(16, 1, 1, 64, 32'd1));
+    frame = sa_frame(4, 1, 1, 10, 32'd3);
+    flip_bit(frame, frame.stream.size() - 1, 3);
+    frame.label = "padding changed";
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_OK);
+
+    // UNTAGGED
+    foreach (untagged_lengths[i])
+        send_measured(make_untagged(1'(i), untagged_lengths[i]));
+    frame = sa_frame(4, 1, 1, 30, 32'd4);
+    frame.stream[13] = 8'he6;
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_UNTAGGED);
+    frame = sa_frame(11, 1, 1, 30, 32'd4);
+    frame.stream[12] = 8'h89;
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_UNTAGGED);
+    frame = make_untagged(1'b0, 13);
+    frame.stream[12] = 8'h88;
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_UNTAGGED);
+
+    // BAD_TAG, HEADER CAUSES
+    foreach (short_lengths[i]) begin
+        frame = sa_frame(4, 0, 1, 30, 32'd5);
+        frame.stream = slice(frame.stream, 0, short_lengths[i]);
+        send_measured(frame);
+        expect_verdict(frame, VERDICT_BAD_TAG);
+    end
+    frame = sa_frame(4, 1, 1, 30, 32'd5);
+    frame.stream = slice(frame.stream, 0, 24);
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_BAD_TAG);
+    foreach (tci_bits[i]) begin
+        frame = sa_frame(4, 1, 1, 40, 32'd5);
+        flip_bit(frame, 14, tci_bits[i]);
+        frame.label = $sformatf("TCI bit %0d set", tci_bits[i]);
+        send_measured(frame);
+        expect_verdict(frame, VERDICT_BAD_TAG);
+    end
+    foreach (bad_short_lengths[i]) begin
+        frame = sa_frame(11, 0, 1, 10, 32'd5);
+        frame.stream[15] = bad_short_lengths[i];
+        frame.label = $sformatf("SL byte %h", frame.stream[15]);
+        send_measured(frame);
+        expect_verdict(frame, VERDICT_BAD_TAG);
+    end
+    for (int i = 0; i < 2; i++) begin
+        frame = sa_frame(4, i, 1, 70, 32'd5);
+        flip_bit(frame, 14, 3 - i);
+        frame.label = "E differs from C";
+        send_measured(frame);
+        expect_verdict(frame, VERDICT_BAD_TAG);
+    end
+    frame = sa_frame(4, 1, 1, 70, 32'd0);
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_BAD_TAG);
+    frame = sa_frame(4, 0, 1, 70, 32'd5);
+    flip_bit(frame, 14, 7);
+    frame.stream = slice(frame.stream, 0, 30);
+    frame.label = "V set and short";
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_BAD_TAG);
+
+    // BAD_TAG, LENGTH CAUSES
+    foreach (shortfalls[i]) begin
+        options = options_for(4, 1'b1, 1'b1, 20, 32'd6);
+        options.padding = 0;
+        frame = make_frame(options);
+        frame.stream = slice(frame.stream, 0, frame.stream.size() - shortfalls[i]);
+        frame.label = $sformatf("SL 20, %0d bytes short", shortfalls[i]);
+        send_measured(frame);
+        expect_verdict(frame, VERDICT_BAD_TAG);
+    end
+    for (int i = 0; i < 2; i++) begin
+        header = i ? 28 : 20;
+        frame = sa_frame(4, header == 28, 1, 60, 32'd6);
+        frame.stream = slice(frame.stream, 0, header + 16);
+        frame.label = "no secure data";
+        send_measured(frame);
+        expect_verdict(frame, VERDICT_BAD_TAG);
+    end
+    frame = sa_frame(4, 0, 1, 60, 32'd6);
+    frame.stream = slice(frame.stream, 0, 25);
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_BAD_TAG);
+
+    // NO_SA
+    frame = foreign_frame(1'b0, unknown_sci, 50);
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_NO_SA);
+    frame = sa_frame(4, 1, 1, 50, 32'd7);
+    frame.uplink = 1'b1;
+    frame.label = "SCI of an uplink 0 SC on uplink 1";
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_NO_SA);
+    frame = sa_frame(12, 1, 1, 50, 32'd7);
+    frame.label = "SC not valid";
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_NO_SA);
+    for (int i = 0; i < 2; i++) begin
+        options = options_for(4, 1'b1, 1'b1, 50, 32'd7);
+        options.an = i ? 2'd3 : 2'd0;
+        options.sa = -1;
+        frame = make_frame(options);
+        frame.label = "AN without SA";
+        send_measured(frame);
+        expect_verdict(frame, VERDICT_NO_SA);
+    end
+    options = options_for(19, 1'b1, 1'b1, 50, 32'd7);
+    frame = make_frame(options);
+    frame.label = "AN only in the higher SC of a shared SCI";
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_NO_SA);
+
+    // TWO SCS WITH ONE SCI
+    send_measured(sa_frame(16, 0, 1, 80, 32'd2));
+    frame = sa_frame(18, 1, 1, 80, 32'd3);
+    frame.label = "keyed for the higher SC of a shared SCI";
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_ICV_FAIL);
+
+    // REPLAY
+    for (int pn = 10; pn <= 20; pn += 5)
+        send_measured(sa_frame(4, 1, 1, 33, 32'(pn)));
+    frame = sa_frame(4, 1, 1, 33, 32'd16);
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_LATE);
+    frame = sa_frame(4, 0, 1, 33, 32'd17);
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_OK);
+    frame = sa_frame(4, 1, 0, 33, 32'd16);
+    flip_bit(frame, frame.stream.size() - 1, 0);
+    frame.label = "late with a bad ICV";
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_LATE);
+    frame = sa_frame(4, 1, 1, 33, 32'd5);
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_LATE);
+    send_measured(sa_frame(4, 1, 1, 200, 32'hFFFF_FFFF));
+    frame = sa_frame(4, 1, 1, 33, 32'hFFFF_FFFF);
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_OK);
+    frame = sa_frame(4, 1, 1, 33, 32'hFFFF_FFFB);
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_LATE);
+    frame = sa_frame(4, 1, 1, 33, 32'hFFFF_FFFC);
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_OK);
+    send_measured(sa_frame(5, 1, 1, 33, 32'd100));
+    frame = sa_frame(5, 1, 1, 33, 32'd2);
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_LATE);
+    frame = sa_frame(11, 1, 1, 33, 32'd1);
+    frame.label = "old PN without replay protection";
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_OK);
+
+    // ICV_FAIL
+    for (int i = 0; i < 2; i++) begin
+        frame = sa_frame(11, 1, 1, 90, 32'(10 + i));
+        flip_bit(frame, frame.stream.size() - 16 + 15 * i, i * 7);
+        frame.label = "ICV bit";
+        send_measured(frame);
+        expect_verdict(frame, VERDICT_ICV_FAIL);
+    end
+    frame = sa_frame(11, 0, 1, 90, 32'd12);
+    flip_bit(frame, 40, 5);
+    frame.label = "ciphertext bit";
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_ICV_FAIL);
+    frame = sa_frame(11, 1, 1, 90, 32'd13);
+    flip_bit(frame, 2, 1);
+    frame.label = "destination bit";
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_ICV_FAIL);
+    frame = sa_frame(11, 1, 1, 90, 32'd14);
+    frame.stream[19] = 8'd99;
+    frame.label = "PN changed";
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_ICV_FAIL);
+    frame = sa_frame(11, 0, 1, 90, 32'd15);
+    flip_bit(frame, 14, 4);
+    frame.label = "SCB set without SCI";
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_ICV_FAIL);
+    frame = sa_frame(5, 1, 0, 90, 32'd200);
+    flip_bit(frame, 60, 0);
+    frame.label = "integrity only, data bit";
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_ICV_FAIL);
+    frame = sa_frame(5, 1, 1, 90, 32'd200);
+    send_measured(frame);
+    expect_verdict(frame, VERDICT_OK);
+
+    wait_drained();
+
+    foreach (verdict_scs[i])
+        check_sc_counters(verdict_scs[i]);
+    foreach (verdict_sas[i])
+        check_sa_counters(verdict_sas[i]);
+    check_uplink_counters();
+endtask
+
+// RING ACCESS
+task automatic ring_basics();
+    ring_request request;
+    logic [63:0] data;
+    logic [15:0] words[$];
+    logic [31:0] bad_addresses[13] = '{32'h0004, 32'h000F, 32'h0016, 32'h0FFF, 32'h1400, 32'h2040, 32'h20FF,
+                                       32'h2140, 32'h2220, 32'h3200, 32'hFFFF, 32'h0001_0000, 32'h8000_2000};
+    int bad_opcodes[3] = '{2, 7, 15};
+
+    host_check(ADDR_ID);
+    reg_expect(ADDR_BIST_CONTROL, 64'h0);
+    reg_expect(ADDR_BIST_RESULT, 64'h0);
+    reg_write(ADDR_ID, 64'h1, STATUS_REFUSED);
+    reg_write(ADDR_STATUS, 64'h1, STATUS_REFUSED);
+    reg_write(ADDR_BIST_RESULT, 64'h1, STATUS_REFUSED);
+    reg_write(ADDR_BIST_CONTROL, 64'hFFFF_FFFF_FFFF_FFFE);
+    reg_expect(ADDR_STATUS, 64'h10, "after a BIST_CONTROL write without the start bit");
+    reg_read(round_key_address(3, 2, 1), data, STATUS_REFUSED);
+    reg_read(ADDR_HASH_KEYS + 32'd5, data, STATUS_REFUSED);
+
+    foreach (bad_addresses[i]) begin
+        reg_read(bad_addresses[i], data, STATUS_BAD_ADDRESS);
+        host_write(bad_addresses[i], 64'h5);
+    end
+
+    foreach (bad_opcodes[i]) begin
+        request = start_request(1'b0, ADDR_ID, '0, bad_opcodes[i]);
+        wait_request(request);
+        if (request.status != STATUS_BAD_ADDRESS)
+            fail($sformatf("opcode %0d answered %s", bad_opcodes[i], status_name(request.status)));
+    end
+
+    // Unused counters and ignored bits
+    host_write(ADDR_SC_COUNTERS + 32'(16 * 1 + 7), 64'hDEAD_BEEF_0123_4567);
+    host_check(ADDR_SC_COUNTERS + 32'(16 * 1 + 7));
+    host_write(ADDR_SA_COUNTERS + 32'(8 * 9 + 6), 64'h0F0F_0000_FFFF_1234);
+    host_check(ADDR_SA_COUNTERS + 32'(8 * 9 + 6));
+    host_write(ADDR_UPLINK_COUNTERS + 32'd3, 64'h1234_5678_9ABC_DEF0);
+    host_check(ADDR_UPLINK_COUNTERS + 32'd3);
+    host_write(ADDR_SC_TABLE + 32'(4 * 10 + 1), 64'h0000_0040_FFFF_FFF0);
+    host_check(ADDR_SC_TABLE + 32'(4 * 10 + 1));
+    host_write(ADDR_SC_TABLE + 32'(4 * 10 + 3), 64'hFFFF_FFFF_FFFF_FFFC);
+    host_check(ADDR_SC_TABLE + 32'(4 * 10 + 3));
+    host_write(ADDR_PN_STATE + 32'd21, 64'hFFFF_FFFF_FFFF_FFFF);
+    host_check(ADDR_PN_STATE + 32'd21);
+    host_write(ADDR_PN_STATE + 32'd21, 64'h1);
+    host_check(ADDR_SC_TABLE + 32'(4 * 10 + 2));
+
+    // Forwarding
+    send_foreign('{16'h1012, 16'h0000, 16'h0001});
+    wait_ring_cycles(2);
+    send_foreign('{16'h2134, 16'h0000, 16'h2000, 16'hAAAA, 16'hBBBB, 16'hCCCC, 16'hDDDD});
+    send_foreign('{16'hE0FF, 16'h1234});
+    send_foreign('{16'hF055});
+    send_foreign('{16'hF1AA, 16'h0102, 16'h0304, 16'h0506, 16'h0708});
+    send_foreign('{16'h5001, 16'h0000, 16'h0000, 16'h0001, 16'h0002, 16'h0003, 16'h0004, 16'h0005, 16'h0006, 16'h0007});
+    wait_forwarded();
+
+    // Response among forwarded packets
+    request = start_request(1'b0, ADDR_ID, '0);
+    for (int i = 0; i < 6; i++)
+        send_foreign('{16'h3000 | 16'(i), 16'h0000, 16'h0010 + 16'(i)});
+    wait_request(request);
+    if (request.status != STATUS_OK || request.read_data != ID_VALUE)
+        fail("ID read among forwarded packets failed");
+    wait_forwarded();
+
+    // Short and long request packets
+    words = '{16'h0150, 16'h0000, 16'h0010, 16'h0000, 16'h0000};
+    foreach (words[i])
+        push_ring_word(1'b1, words[i]);
+    push_ring_word(1'b0, '0);
+    wait_ring_cycles(40);
+    host_check(ADDR_UPLINK_COUNTERS);
+    request = new;
+    request.tag = allocate_tag();
+    request.write = 1'b0;
+    pending[request.tag] = request;
+    words = '{{8'h00, request.tag}, 16'h0000, 16'h0000, 16'h5555, 16'h6666};
+    foreach (words[i])
+        push_ring_word(1'b1, words[i]);
+    push_ring_word(1'b0, '0);
+    wait_request(request);
+    if (request.status != STATUS_OK || request.read_data != ID_VALUE)
+        fail("read with extra words failed");
+endtask
+
+// A key write to an SA in use is refused and never reaches the frames.
+task automatic ring_refusals(int sa);
+    int sc = sa / 2;
+    reg_write(round_key_address(sa, 5, 0), 64'h0123_4567_89ab_cdef, STATUS_REFUSED);
+    reg_write(round_key_address(sa, 0, 1), 64'h0, STATUS_REFUSED);
+    reg_write(ADDR_HASH_KEYS + 32'(2 * sa), 64'h0, STATUS_REFUSED);
+    reg_write(ADDR_PN_STATE + 32'(sa), 64'h1, STATUS_REFUSED);
+    reg_write(ADDR_SC_TABLE + 32'(4 * sc), 64'h0, STATUS_REFUSED);
+    reg_write(ADDR_SC_TABLE + 32'(4 * sc + 1), 64'h0, STATUS_REFUSED);
+    reg_write(ADDR_SC_TABLE + 32'(4 * sc + 2 + sa % 2), {61'h0, model.sc_table[sc][2 + sa % 2][2:1], 1'b1}, STATUS_REFUSED);
+    reg_write(ADDR_SC_TABLE + 32'(4 * sc + 3 - sa % 2), {61'h0, model.sc_table[sc][2 + sa % 2][2:1], 1'b1}, STATUS_REFUSED);
+endtask
+
+// Starts a ring request at a cycle offset from the first beat of a burst of frames, negative when the
+// request comes first, and waits for both.
+task automatic request_against_frames(ring_request request, frame_item burst[$], int offset);
+    if (offset < 0) begin
+        foreach (burst[i])
+            send_frame(burst[i]);
+        while (burst[0].first_cycle < 0)
+            @(negedge core_clk);
+        wait_core_cycles(-offset);
+        queue_request(request);
+    end else begin
+        queue_request(request);
+        while (request.first_word_core_cycle < 0)
+            @(negedge core_clk);
+        wait_core_cycles(offset);
+        foreach (burst[i])
+            send_frame(burst[i]);
+    end
+    wait_request(request);
+    wait_drained();
+endtask
+
+// A PN read returns next_pn as the committed frames left it, so with frames of the SA in flight it holds
+// the value after some prefix of them. The offsets put the read in every cycle between the lookup and
+// the commit of each frame, and every fourth request is a PN write, which the valid SA refuses.
+task automatic pn_race(int sa, int first_offset, int last_offset);
+    frame_item burst[$];
+    logic [32:0] start_pn;
+    logic [31:0] pn;
+    ring_request request;
+    frame_item frame;
+    int done_before;
+    int started_before;
+    int found;
+
+    pace_mode = PACE_FULL;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+        burst.delete();
+        start_pn = model.next_pn[sa];
+        pn = 32'(start_pn);
+        for (int i = 0; i < 3; i++) begin
+            case ((offset + i) % 4)
+                1: frame = sa_frame(sa, 1, 1, 20 + 7 * i, pn - 1);
+                2: begin
+                    frame = sa_frame(sa, 1, 1, 30, pn);
+                    flip_bit(frame, 30, 0);
+                end
+                default: begin
+                    frame = sa_frame(sa, 1, i != 1, 20 + 13 * i, pn);
+                    pn = pn + 1;
+                end
+            endcase
+            burst.push_back(frame);
+        end
+
+        request = new_request((offset & 3) == 3, ADDR_PN_STATE + 32'(sa), 64'h5);
+        request_against_frames(request, burst, offset);
+        if (request.write) begin
+            if (request.status != STATUS_REFUSED)
+                fail($sformatf("PN write to a valid SA answered %s", status_name(request.status)));
+            continue;
+        end
+        if (request.status != STATUS_OK)
+            fail($sformatf("PN read answered %s", status_name(request.status)));
+        done_before = 0;
+        started_before = 0;
+        foreach (burst[i]) begin
+            if (burst[i].done_cycle >= 0 && burst[i].done_cycle < request.first_word_core_cycle)
+                done_before = i + 1;
+            if (burst[i].first_cycle >= 0 && burst[i].first_cycle < request.response_core_cycle)
+                started_before = i + 1;
+        end
+        found = -1;
+        for (int k = done_before; k <= started_before; k++)
+            if (found < 0 && {31'h0, k == 0 ? start_pn : burst[k - 1].pn_after} == request.read_data)
+                found = k;
+        if (found < 0)
+            fail($sformatf("PN read at offset %0d returned %h, not next_pn after %0d to %0d frames of the burst",
+                offset, request.read_data, done_before, started_before));
+        trace($sformatf("PN read at offset %0d sees %0d frames committed, %0d to %0d allowed", offset, found,
+            done_before, started_before));
+    end
+    host_check(ADDR_PN_STATE + 32'(sa));
+endtask
+
+// A counter write that meets a frame's update lands whole. The counter then holds the written value,
+// plus the update if the frame is ordered after the write, which it must be if it left after the
+// response and must not be if it left before the request started.
+task automatic counter_race(int sa, int first_offset, int last_offset);
+    logic [31:0] addresses[4];
+    logic [63:0] value;
+    logic [63:0] data;
+    logic [63:0] update;
+    logic [31:0] address;
+    ring_request request;
+    frame_item burst[$];
+    int sc = sa / 2;
+
+    addresses = '{ADDR_SA_COUNTERS + 32'(8 * sa + COUNT_OK), ADDR_SC_COUNTERS + 32'(16 * sc + COUNT_OK),
+                  ADDR_SA_COUNTERS + 32'(8 * sa + COUNT_SA_OCTETS), ADDR_SC_COUNTERS + 32'(16 * sc + COUNT_DECRYPTED)};
+    pace_mode = PACE_FULL;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+        address = addresses[(offset - first_offset) % 4];
+        burst.delete();
+        burst.push_back(sa_frame(sa, 1, 1, 40 + (offset & 15), 32'(model.next_pn[sa])));
+        value = {$urandom, $urandom} & 64'h0000_FFFF_FFFF_0000;
+        request = new_request(1'b1, address, value);
+        request_against_frames(request, burst, offset);
+        if (request.status != STATUS_OK)
+            fail($sformatf("counter write answered %s", status_name(request.status)));
+        update = (offset - first_offset) % 4 < 2 ? 64'd1 : 64'(burst[0].secure_length);
+        reg_read(address, data);
+        if (!((data == value && burst[0].done_cycle <= request.response_core_cycle)
+                || (data == value + update && burst[0].done_cycle >= request.first_word_core_cycle)))
+            fail($sformatf("counter %h holds %h after a write of %h at offset %0d, frame left at %0d, request carried %0d to %0d",
+                address, data, value, offset, burst[0].done_cycle, request.first_word_core_cycle, request.response_core_cycle));
+        apply_write(address, data);
+    end
+endtask
+
+// A retire waits for the frames bound to the SA, and a request meanwhile is BUSY.
+task automatic retire_in_flight(int sc, int slot);
+    int sa = 2 * sc + slot;
+    frame_item frames[2];
+    frame_item frame;
+    ring_request retire;
+    ring_request busy;
+    logic [31:0] pn = 32'(model.next_pn[sa]);
+    logic [2:0] word = model.sc_table[sc][2 + slot][2:0];
+
+    ready_mode = READY_HOLD;
+    pace_mode = PACE_FULL;
+    frames[0] = sa_frame(sa, 1, 1, 300, pn++);
+    frames[1] = sa_frame(sa, 0, 1, 280, pn++);
+    send_frame(frames[0]);
+    send_frame(frames[1]);
+    while (!(tx_frame == frames[1] && tx_beat >= 6))
+        @(negedge core_clk);
+    wait_core_cycles(20);
+
+    retire = start_request(1'b1, ADDR_SC_TABLE + 32'(4 * sc + 2 + slot), {61'h0, word[2:1], 1'b0});
+    apply_write(ADDR_SC_TABLE + 32'(4 * sc + 2 + slot), {61'h0, word[2:1], 1'b0});
+    wait_ring_cycles(10);
+    busy = start_request(1'b0, ADDR_ID, '0);
+    wait_request(busy);
+    if (busy.status != STATUS_BUSY)
+        fail($sformatf("read during a retire answered %s, expected BUSY", status_name(busy.status)));
+    wait_core_cycles(1200);
+    if (retire.done)
+        fail("retire answered while its frames were still held at the egress");
+
+    ready_mode = READY_ALWAYS;
+    wait_request(retire, 2000);
+    if (retire.status != STATUS_OK)
+        fail($sformatf("retire answered %s", status_name(retire.status)));
+    if (frames[1].done_cycle < 0 || retire.response_core_cycle <= frames[1].done_cycle)
+        fail("retire answered before the last bound frame left");
+    wait_drained();
+
+    frame = sa_frame(sa, 1, 1, 64, pn++);
+    send_frame(frame);
+    expect_verdict(frame, VERDICT_NO_SA);
+    wait_drained();
+endtask
+
+task automatic test_ring_traffic();
+    frame_item frame;
+
+    start_up();
+    ring_basics();
+
+    configure_sc(1, sci_of(48'h02_00_00_00_00_b1), 1'b0, 1'b1, 1'b1, 32'd0);
+    configure_sc(4, sci_of(48'h02_00_00_00_00_b4), 1'b1, 1'b0, 1'b1, 32'd0);
+    install_sa(1, 0, 2'd0, random_key());
+    install_sa(4, 0, 2'd1, random_key());
+
+    // Refused writes while long frames of the SA stream through
+    set_line_rate(2.0);
+    for (int i = 0; i < 5; i++)
+        send_frame(sa_frame(2, 1, 1, 1502 - i, 32'(i + 1)));
+    while (tx_frame == null)
+        @(negedge core_clk);
+    ring_refusals(2);
+    ring_refusals(8);
+    wait_drained();
+
+    retire_in_flight(4, 0);
+
+    // New keys after a retire, in case a lane still holds the old K0
+    install_sa(4, 0, 2'd1, random_key(), 33'd50);
+    for (int i = 0; i < 4; i++)
+        send_frame(sa_frame(8, i % 2, 1, 100 + i, 32'(50 + i)));
+    wait_drained();
+    check_sa_counters(8);
+    check_sc_counters(4);
+
+    pn_race(2, -70, 40);
+    counter_race(2, -60, 30);
+    check_sa_counters(2);
+    check_sc_counters(1);
+endtask
+
+// EGRESS STALLS
+task automatic test_stalls();
+    int percents[5] = '{50, 10, 95, 0, 70};
+    start_up();
+    mixed_setup();
+    pace_mode = PACE_FULL;
+    for (int phase = 0; phase < 5; phase++) begin
+        if (percents[phase] == 0)
+            ready_mode = READY_HOLD;
+        else begin
+            ready_mode = READY_RANDOM;
+            ready_percent = percents[phase];
+        end
+        for (int i = 0; i < 16; i++)
+            send_frame(mixed_frame());
+        if (percents[phase] == 0) begin
+            wait_core_cycles(700);
+            ready_mode = READY_RANDOM;
+            ready_percent = 30;
+        end
+        wait_input_idle();
+    end
+    wait_drained();
+    ready_mode = READY_ALWAYS;
+    check_mixed_counters();
+endtask
+
+// CORE RESET
+// A reset is asserted half a cycle away from the core clock's edges, at a random point of the cycle.
+task automatic core_reset_now();
+    @(negedge core_clk);
+    #(core_period_ns * (0.05 + 0.4 * real'($urandom_range(100)) / 100.0));
+    core_reset_pulse();
+endtask
+
+// A request in progress when the core reset comes is answered CORE_RESET, unless its response was
+// already on its way within the reset's two-flop crossing. One whose last word arrives more than
+// 4 ring cycles after the release is executed, under the clear rules.
+function automatic void check_reset_answer(ring_request request);
+    bit usual = (request.status == STATUS_OK && (request.write || request.read_data == ID_VALUE))
+             || (request.status == STATUS_REFUSED && request.write);
+    bit leaving = request.response_cycle <= core_assert_ring_cycle + 4;
+    bit near_release = request.last_word_cycle > core_release_ring_cycle;
+    bit after_release = request.last_word_cycle > core_release_ring_cycle + 4;
+
+    if (request.status == STATUS_CORE_RESET && !after_release)
+        return;
+    if (usual && (leaving || near_release))
+        return;
+    fail($sformatf("ring %s of %h across a core reset answered %s with %h (last word at ring cycle %0d, answer at %0d, reset from %0d to %0d)",
+        request.write ? "write" : "read", request.address, status_name(request.status), request.read_data,
+        request.last_word_cycle, request.response_cycle, core_assert_ring_cycle, core_release_ring_cycle));
+endfunction
+
+task automatic sweep_core_reset(int offsets, int step, bit write);
+    ring_request request;
+    logic [63:0] key_word;
+    for (int offset = 0; offset < offsets; offset += step) begin
+        key_word = model.round_key[20][offset % 11][127:64];
+        request = write ? start_request(1'b1, round_key_address(20, offset % 11, 0), key_word)
+                        : start_request(1'b0, ADDR_ID, '0);
+        while (request.first_word_core_cycle < 0)
+            @(negedge core_clk);
+        wait_core_cycles(offset);
+        core_reset_now();
+        wait_request(request, 200);
+        check_reset_answer(request);
+        wait_ready();
+        wait_ring_cycles(2);
+    end
+endtask
+
+task automatic test_core_reset();
+    ring_request request;
+    frame_item frame;
+    logic [63:0] data;
+
+    start_up();
+    configure_sc(3, sci_of(48'h02_00_00_00_00_e3), 1'b0, 1'b1, 1'b1, 32'd0);
+    configure_sc(5, sci_of(48'h02_00_00_00_00_e5), 1'b1, 1'b0, 1'b1, 32'd0);
+    configure_sc(10, sci_of(48'h02_00_00_00_00_ea), 1'b0, 1'b0, 1'b1, 32'd0);
+    install_sa(3, 0, 2'd0, random_key());
+    install_sa(5, 0, 2'd2, random_key());
+    write_keys(20, random_key());
+    host_write(ADDR_UPLINK_COUNTERS, 64'h1234);
+
+    // In mid-traffic, with forwarded packets and a request during the reset
+    set_line_rate(2.0);
+    for (int i = 0; i < 30; i++)
+        send_frame(sa_frame(i % 3 ? 6 : 10, i % 2, 1, pick_length() % 400 + 1, 32'(i + 1)));
+    wait_core_cycles(1500 + $urandom_range(500));
+    fork
+        core_reset_now();
+        begin
+            @(negedge core_rst_n);
+            send_foreign('{16'h1777, 16'h0000, 16'h0001});
+        end
+    join
+    wait_forwarded();
+    wait_drained();
+
+    // A request that arrives while the core is held in reset
+    core_reset_assert();
+    wait_ring_cycles(3);
+    request = start_request(1'b0, ADDR_ID, '0);
+    wait_request(request);
+    if (request.status != STATUS_CORE_RESET)
+        fail($sformatf("read during a core reset answered %s", status_name(request.status)));
+    wait_ring_cycles(2);
+    core_reset_release();
+    wait_ready();
+
+    // First accesses after the release, a frame waiting with tvalid high and requests in the clear
+    core_reset_assert();
+    send_frame(make_untagged(1'b1, 70));
+    send_frame(sa_frame(6, 1, 1, 60, 32'd100));
+    #(RESET_NS);
+    @(posedge ring_clk);
+    #1;
+    core_reset_release();
+    request = start_request(1'b0, ADDR_SC_TABLE, '0);
+    wait_request(request);
+    if (request.status != STATUS_CORE_RESET && request.status != STATUS_REFUSED)
+        fail($sformatf("SC table read right after a core reset answered %s", status_name(request.status)));
+    reg_read(ADDR_STATUS, data);
+    if (data != 64'h1)
+        fail($sformatf("STATUS during the clear is %h", data));
+    reg_write(ADDR_UPLINK_COUNTERS + 32'd1, 64'h5, STATUS_REFUSED);
+    wait_drained();
+    reg_expect(ADDR_STATUS, 64'h10, "after the clear");
+    check_uplink_counters();
+    for (int sc = 0; sc < 16; sc++)
+        host_check(ADDR_SC_TABLE + 32'(4 * sc + 1));
+    check_sa_counters(6);
+    check_sc_counters(3);
+
+    // Round keys and hash subkeys survive a core reset
+    configure_sc(3, sci_of(48'h02_00_00_00_00_e3), 1'b0, 1'b1, 1'b1, 32'd0);
+    enable_sa(3, 0, 2'd0);
+    for (int i = 0; i < 6; i++) begin
+        frame = sa_frame(6, i % 2, 1, 30 * i + 1, 32'(i + 1));
+        send_frame(frame);
+        expect_verdict(frame, VERDICT_OK);
+    end
+    wait_drained();
+
+    // Each cycle of a request's transfer between the clocks
+    sweep_core_reset(90, 1, 1'b0);
+    sweep_core_reset(110, 3, 1'b1);
+
+    // Keys of SA 20 rewritten with their own values across resets, and SA 6 untouched
+    configure_sc(3, sci_of(48'h02_00_00_00_00_e3), 1'b0, 1'b1, 1'b1, 32'd0);
+    configure_sc(10, sci_of(48'h02_00_00_00_00_ea), 1'b0, 1'b0, 1'b1, 32'd0);
+    enable_sa(3, 0, 2'd0);
+    enable_sa(10, 0, 2'd1);
+    set_line_rate(2.0);
+    latency_limit = 14;
+    for (int i = 0; i < 8; i++) begin
+        frame = sa_frame(i % 2 ? 6 : 20, i % 3 == 0, 1, 20 * i + 5, 32'(i + 1));
+        send_measured(frame);
+        expect_verdict(frame, VERDICT_OK);
+    end
+    wait_drained();
+    check_sa_counters(6);
+    check_sa_counters(20);
+endtask
+
+// RING RESET
+// A ring reset at a random point of the ring cycle, at its minimum length. The windows of a request's
+// transfer are judged at the moment of assertion.
+longint reset_ring_cycle;
+
+task automatic ring_reset_now();
+    @(negedge ring_clk);
+    #(RING_PERIOD_NS * (0.05 + 0.4 * real'($urandom_range(100)) / 100.0));
+    reset_ring_cycle = ring_cycle;
+    ring_reset_pulse();
+endtask
+
+// The read after the release starts on the first edge that the node takes, sometimes behind a stray word.
+task automatic read_after_ring_reset(logic [31:0] address, output logic [63:0] data, input bit stray_word);
+    ring_request check;
+    @(posedge ring_clk);
+    if (stray_word) begin
+        #1;
+        push_ring_word(1'b1, 16'h0010);
+    end
+    @(posedge ring_clk);
+    #1;
+    ring_tx.delete();
+    check = start_request(1'b0, address, '0);
+    wait_request(check);
+    if (check.status != STATUS_OK)
+        fail($sformatf("first read after a ring reset answered %s", status_name(check.status)));
+    data = check.read_data;
+endtask
+
+task automatic test_ring_reset();
+    ring_request request;
+    logic [63:0] old_value;
+    logic [63:0] written;
+    logic [63:0] data;
+    logic [31:0] address = ADDR_UPLINK_COUNTERS + 32'd3;
+    bit taken;
+    bit answered;
+    bit allow_old;
+    bit allow_new;
+
+    start_up();
+    configure_sc(2, sci_of(48'h02_00_00_00_00_f2), 1'b0, 1'b0, 1'b1, 32'd0);
+    configure_sc(7, sci_of(48'h02_00_00_00_00_f7), 1'b1, 1'b1, 1'b1, 32'd0);
+    install_sa(2, 0, 2'd0, random_key());
+    install_sa(7, 0, 2'd3, random_key());
+
+    set_line_rate(2.0);
+    latency_limit = 14;
+    for (int i = 0; i < 260; i++)
+        send_measured(sa_frame(i % 2 ? 4 : 14, i % 3 != 0, 1, 30 + (7 * i) % 200, 32'(i + 1)));
+
+    // Idle ring, and forwarded packets in flight
+    ring_reset_now();
+    wait_ring_awake();
+    send_foreign('{16'h2001, 16'h0000, 16'h0002});
+    wait_forwarded();
+    send_foreign('{16'h4001, 16'h0000, 16'h0002, 16'h1111, 16'h2222, 16'h3333, 16'h4444});
+    wait_ring_cycles(3);
+    ring_reset_now();
+    wait_ring_awake();
+    send_foreign('{16'h2002, 16'h0000, 16'h0002});
+    wait_forwarded();
+
+    // Each cycle of a counter write's transfer, lost before its last word and executed once taken
+    for (int offset = 0; offset < 100; offset++) begin
+        old_value = model.uplink_counter[3];
+        written = {32'h0, $urandom};
+        request = start_request(1'b1, address, written);
+        while (request.first_word_core_cycle < 0)
+            @(negedge core_clk);
+        wait_core_cycles(offset);
+        fork
+            ring_reset_now();
+            begin
+                @(negedge ring_rst_n);
+                taken = request.last_word_cycle >= 0 && request.last_word_cycle <= ring_cycle;
+                answered = request.done && !request.lost;
+            end
+        join
+        allow_new = taken;
+        allow_old = !taken || reset_ring_cycle <= request.last_word_cycle + 3;
+        if (answered && request.status != STATUS_OK)
+            fail($sformatf("counter write answered %s", status_name(request.status)));
+        read_after_ring_reset(address, data, offset % 17 == 5);
+        if (!((allow_old && data == {32'h0, old_value[31:0]}) || (allow_new && data == written)))
+            fail($sformatf("ring reset %0d core cycles into a counter write: counter holds %h, before %h, written %h",
+                offset, data, old_value, written));
+        model.uplink_counter[3] = data[31:0];
+    end
+
+    wait_drained();
+    check_sa_counters(4);
+    check_sa_counters(14);
+    check_uplink_counters();
+endtask
+
+// BOTH RESETS
+task automatic test_resets_both();
+    ring_request request;
+    frame_item frame;
+    logic [63:0] data;
+
+    start_up();
+    for (int sc = 0; sc < 16; sc++)
+        host_check(ADDR_SC_TABLE + 32'(4 * sc + 1));
+    for (int sa = 0; sa < 32; sa += 5)
+        host_check(ADDR_PN_STATE + 32'(sa));
+    check_uplink_counters();
+    check_sc_counters(15);
+    check_sa_counters(31);
+    reg_expect(ADDR_BIST_RESULT, 64'h0, "from a random start");
+
+    configure_sc(1, sci_of(48'h02_00_00_00_00_71), 1'b1, 1'b1, 1'b1, 32'd0);
+    install_sa(1, 1, 2'd2, random_key());
+
+    // In mid-traffic
+    set_line_rate(2.0);
+    for (int i = 0; i < 20; i++)
+        send_frame(sa_frame(3, i % 2, 1, 50 + 20 * i, 32'(i + 1)));
+    wait_core_cycles(600 + $urandom_range(400));
+    @(negedge core_clk);
+    #(core_period_ns * 0.3);
+    both_reset_pulse();
+    wait_ring_awake();
+    wait_ready();
+
+    // Each cycle of a read's transfer, with a frame waiting from the first cycle after the release
+    for (int offset = 0; offset < 80; offset++) begin
+        request = start_request(1'b0, ADDR_ID, '0);
+        while (request.first_word_core_cycle < 0)
+            @(negedge core_clk);
+        wait_core_cycles(offset);
+        @(negedge core_clk);
+        #(core_period_ns * 0.25);
+        core_reset_assert();
+        ring_reset_assert();
+        if (offset % 4 == 0) begin
+            frame = sa_frame(3, 1, 1, 40, 32'(100 + offset));
+            send_frame(frame);
+            expect_verdict(frame, VERDICT_NO_SA);
+        end
+        #(RESET_NS);
+        @(posedge ring_clk);
+        #1;
+        core_reset_release();
+        ring_reset_release();
+        wait_ring_awake();
+        request = start_request(1'b0, ADDR_ID, '0);
+        wait_request(request);
+        check_reset_answer(request);
+        wait_drained();
+        wait_ready();
+    end
+    reg_expect(ADDR_STATUS, 64'h10, "after the resets");
+
+    // Keys kept, tables cleared
+    check_uplink_counters();
+    configure_sc(1, sci_of(48'h02_00_00_00_00_71), 1'b1, 1'b1, 1'b1, 32'd0);
+    enable_sa(1, 1, 2'd2);
+    for (int i = 0; i < 4; i++) begin
+        frame = sa_frame(3, i % 2, 1, 60 + i, 32'(i + 1));
+        send_frame(frame);
+        expect_verdict(frame, VERDICT_OK);
+    end
+    wait_drained();
+    check_sa_counters(3);
+endtask
+
+// MEMORY BIST
+// Polls STATUS until the March test ends, checking the ring rules meanwhile.
+task automatic run_bist_to_end();
+    logic [63:0] status;
+    longint start = core_cycle;
+    int probes = 0;
+    forever begin
+        read_status(status);
+        if (status[0] && !status[2])
+            fail($sformatf("STATUS %h: the clear runs before BIST done is set", status));
+        if (status[2])
+            break;
+        if (!status[1] || status[4] || status[3])
+            fail($sformatf("STATUS %h while BIST runs", status));
+        bist_holds_ready = 1'b1;
+        case (probes++ % 4)
+            0: reg_write(ADDR_UPLINK_COUNTERS + 32'd2, 64'h9, STATUS_REFUSED);
+            1: reg_read(ADDR_PN_STATE + 32'd3, status, STATUS_REFUSED);
+            2: host_check(ADDR_UPLINK_COUNTERS);
+            default: reg_write(ADDR_SC_TABLE + 32'd9, 64'h1, STATUS_REFUSED);
+        endcase
+        if (core_cycle - start > BIST_MAX_CYCLES + 20000)
+            fail("memory BIST did not end");
+    end
+    bist_holds_ready = 1'b0;
+    if (status[3] || status[1])
+        fail($sformatf("STATUS %h at the end of BIST", status));
+    reg_expect(ADDR_BIST_RESULT, 64'h0, "after a clean BIST");
+    model.clear_tables(1'b1);
+    wait_ready(BIST_MAX_CYCLES);
+    bist_active = 1'b0;
+    reg_expect(ADDR_STATUS, 64'h14, "after BIST and its clear");
+endtask
+
+task automatic bist_at_beat(int position);
+    frame_item frame;
+    frame_options options;
+    ring_request start;
+
+    configure_sc(6, sci_of(48'h02_00_00_00_00_66), 1'b0, 1'b0, 1'b1, 32'd0);
+    install_sa(6, 1, 2'd1, random_key());
+    options = options_for(13, 1'b0, 1'b1, 1, 32'd1);
+    options.padding = 0;
+    frame = make_frame(options);
+    frame.label = $sformatf("BIST requested before beat %0d", position);
+
+    if (position > 0) begin
+        frame.pause_beat = position;
+        frame.pause_cycles = 400;
+        send_frame(frame);
+        expect_verdict(frame, VERDICT_OK);
+        while (!(tx_frame == frame && tx_beat == position))
+            @(negedge core_clk);
+    end
+    bist_active = 1'b1;
+    start = start_request(1'b1, ADDR_BIST_CONTROL, 64'h1);
+    wait_request(start, 4000);
+    if (start.status != STATUS_OK)
+        fail($sformatf("BIST start answered %s", status_name(start.status)));
+    if (position == 0) begin
+        model.clear_tables(1'b1);
+        send_frame(frame);
+        expect_verdict(frame, VERDICT_NO_SA);
+    end else begin
+        while (tx_frame == frame)
+            @(negedge core_clk);
+        wait_core_cycles(2);
+    end
+    bist_holds_ready = position > 0 || frame.first_cycle < 0;
+    run_bist_to_end();
+    wait_drained();
+    check_uplink_counters();
+    check_sc_counters(6);
+    check_sa_counters(13);
+endtask
+
+task automatic test_bist();
+    frame_item frame;
+
+    start_up();
+    host_write(ADDR_UPLINK_COUNTERS + 32'd1, 64'd77);
+    configure_sc(6, sci_of(48'h02_00_00_00_00_66), 1'b0, 1'b0, 1'b1, 32'd0);
+    install_sa(6, 1, 2'd1, random_key());
+
+    bist_active = 1'b1;
+    reg_write(ADDR_BIST_CONTROL, 64'h1);
+    run_bist_to_end();
+    host_check(ADDR_UPLINK_COUNTERS + 32'd1);
+    host_check(ADDR_SC_TABLE + 32'(4 * 6 + 1));
+    host_check(ADDR_SC_TABLE + 32'(4 * 6 + 3));
+    host_check(ADDR_PN_STATE + 32'd13);
+    frame = sa_frame(13, 1, 1, 50, 32'd2);
+    send_frame(frame);
+    expect_verdict(frame, VERDICT_NO_SA);
+    wait_drained();
+
+    for (int position = 0; position < 5; position++)
+        bist_at_beat(position);
+endtask
+
+// DESIGN REVIEW CASES
+// A retire that meets a frame's lookup either binds the frame, which then completes before the
+// response, or leaves it NO_SA. A PN write right after the response must then stand, since no bound
+// frame may commit after it.
+task automatic retire_meets_lookup(int sc, int slot, int first_offset, int last_offset);
+    int sa = 2 * sc + slot;
+    logic [1:0] an = model.sc_table[sc][2 + slot][2:1];
+    logic [31:0] address = ADDR_SC_TABLE + 32'(4 * sc + 2 + slot);
+    logic [32:0] next_pn;
+    engine_model retired_first;
+    frame_item frame;
+    frame_item burst[$];
+    ring_request retire;
+
+    pace_mode = PACE_FULL;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+        next_pn = 33'(1000 + 10 * (offset - first_offset));
+        if (!model.sa_valid(sa))
+            enable_sa(sc, slot, an, next_pn);
+        frame = sa_frame(sa, offset % 2 == 0, 1, 60, 32'(next_pn));
+        frame.label = $sformatf("retire %0d cycles after the frame starts", -offset);
+
+        retired_first = model.clone();
+        retired_first.sc_table[sc][2 + slot][0] = 1'b0;
+        frame.alternative = new;
+        frame.alternative.stream = frame.stream;
+        frame.alternative.uplink = frame.uplink;
+        retired_first.predict(frame.alternative);
+
+        burst.delete();
+        burst.push_back(frame);
+        retire = new_request(1'b1, address, {61'h0, an, 1'b0});
+        request_against_frames(retire, burst, offset);
+        if (retire.status != STATUS_OK)
+            fail($sformatf("retire answered %s", status_name(retire.status)));
+        if (frame.took_alternative)
+            model = retired_first;
+        else if (retire.response_core_cycle <= frame.done_cycle)
+            fail($sformatf("retire at offset %0d answered before its bound frame left", offset));
+        apply_write(address, {61'h0, an, 1'b0});
+
+        host_write(ADDR_PN_STATE + 32'(sa), 64'h0000_0000_0000_0777);
+        host_check(ADDR_PN_STATE + 32'(sa));
+    end
+    check_sa_counters(sa);
+    check_sc_counters(sc);
+endtask
+
+task automatic test_review();
+    frame_item frame;
+    logic [31:0] pn;
+    int pn_steps[7] = '{0, 0, 2, 1, 2, 2, 0};
+    int step_verdicts[7] = '{VERDICT_OK, VERDICT_LATE, VERDICT_ICV_FAIL, VERDICT_OK, VERDICT_OK, VERDICT_LATE, VERDICT_LATE};
+
+    start_up();
+    configure_sc(15, sci_of(48'h02_00_00_00_00_9f), 1'b1, 1'b1, 1'b1, 32'd0);
+    configure_sc(2, sci_of(48'h02_00_00_00_00_92), 1'b0, 1'b0, 1'b1, 32'd0);
+    install_sa(15, 0, 2'd0, random_key());
+    install_sa(2, 1, 2'd3, random_key());
+
+    // Minimum GCM-AES-256 frames in the 16th SC at the combined line rate, and the 93 and 96 byte frames
+    set_line_rate(2.0);
+    latency_limit = 14;
+    for (int i = 0; i < 12; i++) begin
+        send_measured(sa_frame(30, 1, 1, 48, 32'(i + 1)));
+        send_measured(sa_frame(5, i % 2, 1, 48, 32'(i + 1)));
+    end
+    send_measured(sa_frame(30, 1, 1, 49, 32'd13));
+    send_measured(sa_frame(30, 1, 1, 52, 32'd14));
+    send_measured(sa_frame(30, 1, 0, 49, 32'd15));
+    send_measured(sa_frame(30, 1, 0, 52, 32'd16));
+    wait_drained();
+
+    // Commits of earlier frames reach later frames of the SA in flight
+    pace_mode = PACE_FULL;
+    latency_limit = -1;
+    pn = 32'(model.next_pn[30]);
+    foreach (pn_steps[i]) begin
+        frame = sa_frame(30, 1, 1, 46, pn + pn_steps[i]);
+        if (i == 2)
+            flip_bit(frame, 40, 2);
+        send_frame(frame);
+        expect_verdict(frame, step_verdicts[i]);
+    end
+    wait_drained();
+
+    // A commit in the cycle of a later frame's lookup, or a few cycles either side, still reaches it
+    pn = 32'(model.next_pn[30]);
+    for (int gap = 0; gap < 28; gap++) begin
+        send_frame(sa_frame(30, 1, 1, 80, pn));
+        frame = sa_frame(30, gap % 2, 1, 20, pn);
+        frame.gap_before = gap;
+        send_frame(frame);
+        expect_verdict(frame, VERDICT_LATE);
+        pn = pn + 1;
+    end
+    wait_drained();
+
+    retire_meets_lookup(2, 1, -40, 20);
+
+    // The elastic buffer runs empty between frames and is read right behind its writes
+    for (int i = 0; i < 24; i++) begin
+        frame = i % 3 == 0 ? make_untagged(1'b0, 1 + i) : sa_frame(5, 1, 1, 10 + 37 * i, 32'(20 + i));
+        frame.gap_before = $urandom_range(40);
+        send_frame(frame);
+    end
+    for (int i = 0; i < 16; i++)
+        send_frame(make_untagged(1'b1, 8));
+    wait_drained();
+
+    // A round key write to the SA of a maximum-size frame in flight
+    send_frame(sa_frame(30, 1, 1, 1502, 32'(model.next_pn[30])));
+    while (tx_frame == null || tx_beat < 40)
+        @(negedge core_clk);
+    reg_write(round_key_address(30, 5, 0), 64'h0, STATUS_REFUSED);
+    reg_write(round_key_address(30, 5, 1), 64'h0, STATUS_REFUSED);
+    wait_drained();
+
+    check_sa_counters(30);
+    check_sa_counters(5);
+    check_sc_counters(15);
+    check_uplink_counters();
+endtask
+
+// DISPATCH
+task automatic run_test(string name);
+    case (name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "minimum": test_minimum();
+        "mixed": test_mixed();
+        "verdicts": test_verdicts();
+        "ring": test_ring_traffic();
+        "stalls": test_stalls();
+        "core_reset": test_core_reset();
+        "ring_reset": test_ring_reset();
+        "resets": test_resets_both();
+        "bist": test_bist();
+        "review": test_review();
+        default: fail($sformatf("unknown run '%s'", name));
+    endcase
+endtask
