@@ -3,7 +3,7 @@ Design review
 
 The plan was checked against concrete frames, traffic and budgets before
 design work started. Each row gives a case that failed, the fix or the reason
-there is none, and the test or run that covers it. The last row is still open.
+there is none, and the test or run that covers it. One row is still partly open.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ there is none, and the test or run that covers it. The last row is still open.
      - The PN word is read and checked at lookup. Commits of earlier frames
        of the SA are forwarded into the frame's copy, and commit only writes
        back. The long-frame budget is 13 cycles.
-     - commit-pipeline Murphi model, test=ring_traffic, test=latency
+     - commit-pipeline Murphi model, test=ring, test=latency
    * - A ring write to K5 of the SA that a 1,546-byte frame is using changes
        the keystream of the later blocks while E(K, J0) and H stay, so the tag
        matches and the frame leaves as OK with wrong plaintext.
@@ -48,7 +48,7 @@ there is none, and the test or run that covers it. The last row is still open.
      - Round keys and hash subkeys are written only while the SA is invalid.
        Lookup binds only valid SAs, and a retire completes after the bound
        frames have committed.
-     - test=ring_traffic, key write to the active SA in mid-frame and retire
+     - test=ring, key write to the active SA in mid-frame and retire
        with frames in flight
    * - Memory BIST started while a frame streams overwrites the elastic
        buffer and round keys. The frame leaves with a valid verdict, a commit
@@ -74,7 +74,7 @@ there is none, and the test or run that covers it. The last row is still open.
      - minor
      - The figure is corrected. The register match shortens the wait for H,
        and GHASH takes its input through a 16-digit queue.
-     - test=minframes
+     - test=minimum
    * - The uplink bit and a 5-bit SA index leave 2 bits of TUSER for at least
        5 verdicts.
      - minor
@@ -84,7 +84,7 @@ there is none, and the test or run that covers it. The last row is still open.
        write is lost.
      - minor
      - A ring access to a counter waits while an update holds it.
-     - test=ring_traffic, counter write against its update
+     - test=ring, counter write against its update
    * - A reset asserted just before a clock edge moves a macro's enable or
        address inside its hold window and can corrupt a word that is never
        cleared.
@@ -92,7 +92,7 @@ there is none, and the test or run that covers it. The last row is still open.
      - The registers that drive macro inputs clear on a clock edge, and a
        core reset invalidates every SA.
      - test=core_reset, reset in the cycle of a key write, and
-       test=both_resets
+       test=resets
    * - With an empty elastic buffer the pointers are equal, so a collision
        rule on addresses alone is false.
      - minor
@@ -146,12 +146,31 @@ there is none, and the test or run that covers it. The last row is still open.
      - Writes to a PN word, round key or hash subkey are accepted only while
        the SA is invalid and are otherwise REFUSED at once. Ring writes are
        never forwarded, and commits still are.
-     - SA life cycle and commit-pipeline Murphi models, test=ring_traffic
+     - SA life cycle and commit-pipeline Murphi models, test=ring
    * - A frame with SCI and SL from 1 to 4 has its ICV end at about cycle
        19. GHASH can start only when H arrives, at about cycle 17, and needs
        16 digit cycles, so the last beat leaves about 17 cycles after the
        ICV.
      - serious
-     - Open. It needs GHASH to take two digits per cycle until it has caught
-       up, or H sooner. More lanes do not help.
-     - test=latency, SL 1 to 47
+     - H of the likely SA is read one beat early, from a match on the SCI's
+       first four bytes, the uplink and the AN, and confirmed when the whole
+       SCI has matched. This meets 14 cycles. Still open: when two valid SCs
+       of one uplink share their first four SCI bytes, the guess can be
+       wrong, H is read again and the latency is 18 cycles. A full fix needs
+       H earlier without a guess; a second GHASH multiplier would break the
+       specification's 32 bits per cycle.
+     - test=latency (14 cycles); data plane unit test with shared SCI
+       prefixes (18 cycles, listed as a miss)
+   * - A retire written in the cycle in which a frame of that SA is looked
+       up: the frame binds on the old valid bit, and a retire that waits only
+       for frames already past lookup completes while it is in flight.
+     - serious
+     - The retire also waits for a frame decided in its own cycle.
+     - commit-pipeline Murphi model (its counterexample), test=ring
+   * - Frame A (PN 2) then frame B (PN 1) of one SA with next PN 2 and a
+       window of 1: if A commits in the cycle of B's PN read or the cycle
+       after and neither path is forwarded, B is accepted.
+     - serious
+     - A commit in the cycle of the read and in the cycle after is
+       forwarded into the new frame's copy of the PN word.
+     - commit-pipeline Murphi model (both traces), test=review

@@ -595,23 +595,23 @@ are these:
      - both uplinks at line rate, SC in the last entry, every residue of the
        secure data length, SL 1 to 47, with and without SCI, both ciphers,
        prints the worst latency
-   * - test=minframes
+   * - test=minimum
      - minimum frames from both uplinks at line rate
    * - test=mixed
      - mixed traffic over several SAs, ciphers and sizes
    * - test=verdicts
      - every verdict and every BAD_TAG cause
-   * - test=ring_traffic
+   * - test=ring
      - ring accesses during traffic, the refused key write, retire with frames
        in flight, PN and counter accesses against commits and updates
    * - test=stalls
      - egress stalls
-   * - test=core_reset, test=ring_reset, test=both_resets
+   * - test=core_reset, test=ring_reset, test=resets
      - each reset in mid-traffic, at its minimum length, and an access right
        after it
    * - test=bist
      - clean BIST, and BIST started at every beat position of a frame
-   * - test=cases
+   * - test=review
      - model checker counterexamples and design review cases
 
 .. list-table:: Figures from runs
