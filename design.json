@@ -91,7 +91,8 @@
     "data": [
       "tests/fixtures/aes_fips197.txt",
       "tests/fixtures/gcm_mcgrew_viega.txt",
-      "tests/fixtures/macsec_8021ae_annex_c.txt"
+      "tests/fixtures/macsec_8021ae_annex_c.txt",
+      "tests/fixtures/gcm_ghash_mcgrew_viega.txt"
     ],
     "seconds": 40,
     "plusargs": [

@@ -139,17 +139,22 @@ module macsec_ingress_tb;
     wire ring_out_valid;
     wire [15:0] scan_out;
 
+    // In test mode every scan clock can follow the core clock, so each group keeps its functional timing.
+    logic test_mode = 1'b0;
+    logic scan_follow = 1'b0;
+    wire scan_clock = scan_follow & core_clk;
+
     macsec_ingress dut (
         .core_clk(core_clk),
         .core_rst_n(core_rst_n),
         .ring_clk(ring_clk),
         .ring_rst_n(ring_rst_n),
-        .scan_clk0(1'b0),
-        .scan_clk1(1'b0),
-        .scan_clk2(1'b0),
-        .scan_clk3(1'b0),
+        .scan_clk0(scan_clock),
+        .scan_clk1(scan_clock),
+        .scan_clk2(scan_clock),
+        .scan_clk3(scan_clock),
         .scan_en(1'b0),
-        .test_mode(1'b0),
+        .test_mode(test_mode),
         .scan_in(16'h0000),
         .scan_out(scan_out),
         .s_axis_tdata(s_axis_tdata),
@@ -1224,9 +1229,9 @@ module macsec_ingress_tb;
         bench.check_known_answers();
 
         case (test_name)
-            "workload": watchdog_us = 1500.0;
-            "bist": watchdog_us = 6000.0;
-            default: watchdog_us = 4000.0;
+            "workload": watchdog_us = 800.0;
+            "bist": watchdog_us = 3000.0;
+            default: watchdog_us = 2500.0;
         endcase
         fork
             begin

@@ -72,6 +72,10 @@ task automatic test_workload();
     cycles = frames[total - 1].first_cycle - frames[first].first_cycle;
     mbps = real'(bytes) * 8.0 * 1000.0 / (real'(cycles) * core_period_ns);
     $display("FIGURE aes256_mbps %0.1f", mbps);
+
+    // The same window bounds the activity for power, clear of the set-up over the ring.
+    $display("FIGURE workload_start_ns %0.0f", (real'(frames[first].first_cycle) - 0.5) * core_period_ns);
+    $display("FIGURE workload_end_ns %0.0f", (real'(frames[total - 1].first_cycle) - 0.5) * core_period_ns);
     if (mbps < 2150.0)
         fail($sformatf("%0.1f Mb/s of GCM-AES-256 frames, below 2150", mbps));
 
@@ -127,6 +131,7 @@ endtask
 // MINIMUM FRAMES
 task automatic test_minimum();
     frame_options options;
+    frame_item frame;
 
     start_up();
     configure_sc(3, sci_of(48'h02_00_00_00_03_00), 1'b0, 1'b1, 1'b1, 32'd0);
@@ -157,6 +162,30 @@ task automatic test_minimum();
     check_sc_counters(11);
     check_sa_counters(7);
     check_sa_counters(22);
+
+    // Test mode with scan_en low, where every group runs on its scan clock and the core reset acts
+    // without its synchronizer
+    @(negedge core_clk);
+    scan_follow = 1'b1;
+    test_mode = 1'b1;
+    for (int i = 0; i < 12; i++)
+        send_frame(sa_frame(i % 2 ? 22 : 7, i % 2, 1'b1, 20 * i + 1, 32'(400 + i)));
+    wait_drained();
+    core_reset_now();
+    for (int i = 0; i < 4; i++)
+        send_frame(sa_frame(i % 2 ? 22 : 7, 1'b1, 1'b1, 48, 32'(500 + i)));
+    wait_drained();
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    scan_follow = 1'b0;
+    core_reset_now();
+    wait_ready();
+    configure_sc(3, sci_of(48'h02_00_00_00_03_00), 1'b0, 1'b1, 1'b1, 32'd0);
+    enable_sa(3, 1, 2'd2, 33'd600);
+    frame = sa_frame(7, 1'b1, 1'b1, 48, 32'd600);
+    send_frame(frame);
+    expect_verdict(frame, VERDICT_OK);
+    wait_drained();
 endtask
 
 // MIXED TRAFFIC
@@ -544,9 +573,8 @@ task automatic ring_basics();
     push_ring_word(1'b0, '0);
     wait_ring_cycles(40);
     host_check(ADDR_UPLINK_COUNTERS);
-    request = new;
+    request = new_request(1'b0, ADDR_ID, '0);
     request.tag = allocate_tag();
-    request.write = 1'b0;
     pending[request.tag] = request;
     words = '{{8'h00, request.tag}, 16'h0000, 16'h0000, 16'h5555, 16'h6666};
     foreach (words[i])
@@ -555,6 +583,18 @@ task automatic ring_basics();
     wait_request(request);
     if (request.status != STATUS_OK || request.read_data != ID_VALUE)
         fail("read with extra words failed");
+    request = new_request(1'b1, ADDR_UPLINK_COUNTERS + 32'd5, 64'h0000_0000_0BAD_CAFE);
+    request.tag = allocate_tag();
+    pending[request.tag] = request;
+    words = '{{8'h01, request.tag}, 16'h0000, 16'h0015, 16'h0000, 16'h0000, 16'h0BAD, 16'hCAFE, 16'h7777, 16'h8888};
+    foreach (words[i])
+        push_ring_word(1'b1, words[i]);
+    push_ring_word(1'b0, '0);
+    wait_request(request);
+    if (request.status != STATUS_OK)
+        fail($sformatf("write with extra words answered %s", status_name(request.status)));
+    apply_write(request.address, request.data);
+    host_check(request.address);
 endtask
 
 // A key write to an SA in use is refused and never reaches the frames.
@@ -858,7 +898,7 @@ task automatic test_core_reset();
     write_keys(20, random_key());
     host_write(ADDR_UPLINK_COUNTERS, 64'h1234);
 
-    // In mid-traffic, with forwarded packets and a request during the reset
+    // In mid-traffic, with a forwarded packet during the reset
     set_line_rate(2.0);
     for (int i = 0; i < 30; i++)
         send_frame(sa_frame(i % 3 ? 6 : 10, i % 2, 1, pick_length() % 400 + 1, 32'(i + 1)));
@@ -1228,7 +1268,7 @@ task automatic retire_meets_lookup(int sc, int slot, int first_offset, int last_
         if (!model.sa_valid(sa))
             enable_sa(sc, slot, an, next_pn);
         frame = sa_frame(sa, offset % 2 == 0, 1, 60, 32'(next_pn));
-        frame.label = $sformatf("retire %0d cycles after the frame starts", -offset);
+        frame.label = $sformatf("retire started %0d cycles ahead of the frame", offset);
 
         retired_first = model.clone();
         retired_first.sc_table[sc][2 + slot][0] = 1'b0;
@@ -1251,6 +1291,48 @@ task automatic retire_meets_lookup(int sc, int slot, int first_offset, int last_
 
         host_write(ADDR_PN_STATE + 32'(sa), 64'h0000_0000_0000_0777);
         host_check(ADDR_PN_STATE + 32'(sa));
+    end
+    check_sa_counters(sa);
+    check_sc_counters(sc);
+endtask
+
+// An install that meets a frame's lookup leaves the frame NO_SA or binds it.
+task automatic install_meets_lookup(int sc, int slot, int first_offset, int last_offset);
+    int sa = 2 * sc + slot;
+    logic [1:0] an = model.sc_table[sc][2 + slot][2:1];
+    logic [31:0] address = ADDR_SC_TABLE + 32'(4 * sc + 2 + slot);
+    logic [32:0] next_pn;
+    engine_model installed_first;
+    frame_item frame;
+    frame_item burst[$];
+    ring_request install;
+
+    pace_mode = PACE_FULL;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+        if (model.sa_valid(sa))
+            retire_sa(sc, slot);
+        next_pn = 33'(5000 + 10 * (offset - first_offset));
+        host_write(ADDR_PN_STATE + 32'(sa), {31'h0, next_pn});
+        frame = sa_frame(sa, offset % 2 == 0, 1, 60, 32'(next_pn));
+        frame.label = $sformatf("install started %0d cycles ahead of the frame", offset);
+
+        installed_first = model.clone();
+        installed_first.sc_table[sc][2 + slot] = {61'h0, an, 1'b1};
+        frame.alternative = new;
+        frame.alternative.stream = frame.stream;
+        frame.alternative.uplink = frame.uplink;
+        installed_first.predict(frame.alternative);
+
+        burst.delete();
+        burst.push_back(frame);
+        install = new_request(1'b1, address, {61'h0, an, 1'b1});
+        request_against_frames(install, burst, offset);
+        if (install.status != STATUS_OK)
+            fail($sformatf("install answered %s", status_name(install.status)));
+        if (frame.took_alternative)
+            model = installed_first;
+        else
+            apply_write(address, {61'h0, an, 1'b1});
     end
     check_sa_counters(sa);
     check_sc_counters(sc);
@@ -1306,7 +1388,8 @@ task automatic test_review();
     end
     wait_drained();
 
-    retire_meets_lookup(2, 1, -40, 20);
+    install_meets_lookup(2, 1, -10, 70);
+    retire_meets_lookup(2, 1, -10, 70);
 
     // The elastic buffer runs empty between frames and is read right behind its writes
     for (int i = 0; i < 24; i++) begin
