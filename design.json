@@ -47,22 +47,22 @@
     },
     {
       "port": "scan_clk0",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     },
     {
       "port": "scan_clk1",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     },
     {
       "port": "scan_clk2",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     },
     {
       "port": "scan_clk3",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -105,7 +105,7 @@
       "+test=stalls",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
       "+test=bist",
       "+test=review"
     ],

@@ -174,3 +174,10 @@ there is none, and the test or run that covers it. One row is still partly open.
      - A commit in the cycle of the read and in the cycle after is
        forwarded into the new frame's copy of the PN word.
      - commit-pipeline Murphi model (both traces), test=review
+   * - The plan's scan groups put 40.4% of the 11,973 scan flops in group 0
+       and 37.4% in group 3, so two shift steps each move more than the 35%
+       that the package allows.
+     - serious
+     - Register access, statistics with its counters and memory BIST move
+       to group 1, GHASH to group 2.
+     - scan chain check on the stitched placement (group shares)

@@ -563,7 +563,9 @@ Registers
      - BIST done and at least one bit of BIST_RESULT set
    * - 4
      - ingress ready
-     - neither the clear nor BIST holds ``s_axis_tready`` low
+     - no clear and no BIST is in progress. It falls when a BIST start is
+       accepted, while the ingress may still take the rest of the frame in
+       progress, and rises when ``s_axis_tready`` is released
 
 .. list-table:: BIST_CONTROL (0x0002)
    :header-rows: 1
@@ -953,3 +955,10 @@ synchronizers. ``scan_en`` high shifts the 16 chains from ``scan_in`` to
 50% duty and rising edges at 0, 10, 20 and 30 ns. In functional operation
 ``test_mode`` and ``scan_en`` must be held low, and the scan clocks are
 ignored.
+
+Test mode is for scan testing. With the staggered scan clocks a group can take
+data that another group launched earlier in the same period, so frames are not
+processed as in functional operation and nothing is specified for them. The
+ring node keeps the release rule of functional operation: after ``ring_rst_n``
+rises it takes a packet from the third rising edge of ``scan_clk0``, because
+its own synchronizers still need two edges.

@@ -338,18 +338,25 @@ selects ``core_clk`` in functional mode and its group's scan clock when
      - units
      - place
    * - 0
-     - parser, lookup, replay and commit, statistics, ring node and register
-       access, memory BIST, table wrappers
+     - parser, lookup, replay and commit, ring node, SC table, hash-key and
+       PN wrappers
      - west strip and south band
    * - 1
-     - lane 0
-     - northwest
+     - lane 0, register access, statistics with both counter wrappers, memory
+       BIST
+     - northwest and south band
    * - 2
-     - lanes 1 and 2
-     - east column
+     - lanes 1 and 2, GHASH
+     - east column and central band
    * - 3
-     - GHASH, scheduler, egress, elastic buffer
+     - scheduler, egress, elastic buffer
      - central band
+
+The plan first put statistics, register access and BIST in group 0 and GHASH in
+group 3. The first scan stitching counted 40.4% of the 11,973 scan flops in
+group 0 and 37.4% in group 3, over the limit of 35%, so those units moved. By
+the flop counts of the synthesized netlist the groups now hold about 32%, 15%,
+32% and 21%.
 
 - The tester drives the scan clocks at 25 MHz, 50% duty, with rising edges at
   0, 10, 20 and 30 ns. Capture and shift both use them, so no two groups

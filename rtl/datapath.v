@@ -145,8 +145,10 @@ module datapath #(
     wire [31:0] match_lo;
     wire        match_uplink;
     wire [1:0]  match_an;
+    wire        match_keep_tail;
     wire        match_keep_hi;
-    wire        match_use_hi_reg;
+    wire        match_implicit;
+    wire [1:0]  explicit_an;
     wire        match_sc_hit;
     wire [3:0]  match_sc;
     wire        match_sa_hit;
@@ -154,6 +156,11 @@ module datapath #(
     wire        match_cipher;
     wire        candidate_valid;
     wire [4:0]  candidate_sa;
+    wire        explicit_sc_hit;
+    wire [3:0]  explicit_sc;
+    wire        explicit_sa_hit;
+    wire [4:0]  explicit_sa;
+    wire        explicit_cipher;
     wire        prefetch_valid;
     wire [4:0]  prefetch_sa;
     wire        decide_valid;
@@ -216,8 +223,10 @@ module datapath #(
         .match_lo(match_lo),
         .match_uplink(match_uplink),
         .match_an(match_an),
+        .match_keep_tail(match_keep_tail),
         .match_keep_hi(match_keep_hi),
-        .match_use_hi_reg(match_use_hi_reg),
+        .match_implicit(match_implicit),
+        .explicit_an(explicit_an),
         .match_sc_hit(match_sc_hit),
         .match_sc(match_sc),
         .match_sa_hit(match_sa_hit),
@@ -225,6 +234,11 @@ module datapath #(
         .match_cipher(match_cipher),
         .candidate_valid(candidate_valid),
         .candidate_sa(candidate_sa),
+        .explicit_sc_hit(explicit_sc_hit),
+        .explicit_sc(explicit_sc),
+        .explicit_sa_hit(explicit_sa_hit),
+        .explicit_sa(explicit_sa),
+        .explicit_cipher(explicit_cipher),
         .sa_valid(sa_valid),
         .prefetch_valid(prefetch_valid),
         .prefetch_sa(prefetch_sa),
@@ -264,7 +278,8 @@ module datapath #(
     );
 
     // The record queue and the attribute read take the binding one cycle late, since only the
-    // scheduler and the hash subkey need it in its own cycle.
+    // scheduler and the hash subkey need it in its own cycle. The fields are read only with
+    // bound_valid, so they load in every cycle and keep the binding off their enables.
     reg         bound_valid;
     reg  [4:0]  bound_sa;
     reg  [3:0]  bound_sc;
@@ -278,11 +293,9 @@ module datapath #(
             bound_pn <= 32'd0;
         end else begin
             bound_valid <= bind_valid;
-            if (bind_valid) begin
-                bound_sa <= bind_sa;
-                bound_sc <= bind_sc;
-                bound_pn <= bind_pn;
-            end
+            bound_sa <= bind_sa;
+            bound_sc <= bind_sc;
+            bound_pn <= bind_pn;
         end
     end
 
@@ -302,8 +315,10 @@ module datapath #(
         .match_lo(match_lo),
         .match_uplink(match_uplink),
         .match_an(match_an),
+        .match_keep_tail(match_keep_tail),
         .match_keep_hi(match_keep_hi),
-        .match_use_hi_reg(match_use_hi_reg),
+        .match_implicit(match_implicit),
+        .explicit_an(explicit_an),
         .match_sc_hit(match_sc_hit),
         .match_sc(match_sc),
         .match_sa_hit(match_sa_hit),
@@ -311,6 +326,11 @@ module datapath #(
         .match_cipher(match_cipher),
         .candidate_valid(candidate_valid),
         .candidate_sa(candidate_sa),
+        .explicit_sc_hit(explicit_sc_hit),
+        .explicit_sc(explicit_sc),
+        .explicit_sa_hit(explicit_sa_hit),
+        .explicit_sa(explicit_sa),
+        .explicit_cipher(explicit_cipher),
         .sa_valid(sa_valid),
         .prefetch_valid(prefetch_valid),
         .prefetch_sa(prefetch_sa),
@@ -393,23 +413,44 @@ module datapath #(
     );
 
     // GHASH DIGITS
-    wire [71:0] digit_head;
+    // A two-entry queue whose free slot loads the parser's digits in every cycle, so that the late
+    // push only moves the write pointer and never enables the 72-bit slot registers.
+    reg  [71:0] digit_slot [0:1];
+    reg  [1:0]  digit_write;
+    reg  [1:0]  digit_read;
+    reg         digits_full;
 
-    sync_fifo #(
-        .WIDTH(72),
-        .DEPTH(2),
-        .ADDR_BITS(1)
-    ) u_digits (
-        .clk(clk_g3),
-        .rst_n(rst_n),
-        .push(digit_valid),
-        .push_data({digit0, digit1, digit_count, digit_aad0, digit_aad1, digit_last, digit_last_bytes}),
-        .pop(gh_in_valid & gh_in_ready),
-        .head(digit_head),
-        .empty(digit_empty),
-        .full(digit_full),
-        .count()
-    );
+    wire [71:0] digit_head = digit_slot[digit_read[0]];
+    wire        digit_pop = gh_in_valid & gh_in_ready;
+    wire [1:0]  digit_write_next = digit_write + {1'b0, digit_valid};
+    wire [1:0]  digit_read_next = digit_read + {1'b0, digit_pop};
+
+    assign digit_empty = (digit_write == digit_read);
+    assign digit_full = digits_full;
+
+    always @(posedge clk_g3 or negedge rst_n) begin
+        if (!rst_n) begin
+            digit_write <= 2'd0;
+            digit_read <= 2'd0;
+            digits_full <= 1'b0;
+        end else begin
+            digit_write <= digit_write_next;
+            digit_read <= digit_read_next;
+            digits_full <= (digit_write_next == {~digit_read_next[1], digit_read_next[0]});
+        end
+    end
+
+    always @(posedge clk_g3) begin
+        if (!digit_full) begin
+            digit_slot[digit_write[0]] <= {digit0, digit1, digit_count, digit_aad0, digit_aad1, digit_last, digit_last_bytes};
+        end
+    end
+
+    always @(posedge clk_g3) begin
+        if (rst_n) begin
+            assert (!(digit_valid && digit_full));
+        end
+    end
 
     assign gh_in_valid = ~digit_empty;
     assign gh_digit0 = digit_head[71:40];

@@ -65,9 +65,22 @@ module egress #(
     localparam MODE_ODD_END = 3'd4;
 
     // FRAME DESCRIPTORS
+    // The frame at the head is held in registers, because the beat and verdict logic below is deep.
+    // A descriptor that finds the queue empty and the head free goes straight to them, which keeps
+    // the close of a frame in the same cycle as before.
     wire        desc_empty;
-    wire [40:0] desc;
+    wire [40:0] queue_head;
     wire        completing;
+
+    reg         closed;                 // head registers hold the descriptor of the frame in progress
+    reg  [40:0] desc;
+    reg  [8:0]  out_final;              // index of the last output beat
+
+    wire        head_free = ~closed | completing;
+    wire        head_direct = head_free & desc_empty & desc_valid;
+    wire        head_load = head_free & (~desc_empty | desc_valid);
+    wire [40:0] head_next = desc_empty ? desc_data : queue_head;
+    wire [11:0] next_bytes = head_next[26:15];
 
     sync_fifo #(
         .WIDTH(41),
@@ -76,16 +89,29 @@ module egress #(
     ) u_descriptors (
         .clk(clk),
         .rst_n(rst_n),
-        .push(desc_valid),
+        .push(desc_valid & ~head_direct),
         .push_data(desc_data),
-        .pop(completing),
-        .head(desc),
+        .pop(head_free & ~desc_empty),
+        .head(queue_head),
         .empty(desc_empty),
         .full(),
         .count()
     );
 
-    wire        closed = ~desc_empty;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            closed <= 1'b0;
+            desc <= 41'd0;
+            out_final <= 9'd0;
+        end else if (head_load) begin
+            closed <= 1'b1;
+            desc <= head_next;
+            out_final <= next_bytes[11:3] - {8'd0, next_bytes[2:0] == 3'd0};
+        end else if (completing) begin
+            closed <= 1'b0;
+        end
+    end
+
     wire        d_pass = desc[0];
     wire        d_s2 = desc[1];
     wire        d_decrypt = desc[2];
@@ -100,6 +126,12 @@ module egress #(
     wire        d_sc_hit = desc[39];
     wire        d_encrypted = desc[40];
     wire [11:0] d_octets = d_out_bytes - 12'd12;
+    wire [2:0]  d_tail = d_out_bytes[2:0];
+
+    // Output lengths, from the byte count modulo 8 where they can be
+    wire        out_several = (d_out_bytes[11:4] != 8'd0) | (d_out_bytes[3] & (d_tail != 3'd0));
+    wire [7:0]  last_keep = (d_tail == 3'd0) ? 8'hFF : (8'hFF >> (4'd8 - {1'b0, d_tail}));
+    wire        final_block = (d_tail == 3'd0) | (d_tail > 3'd4);
 
     // While the frame is still in the parser, its class and safe length come from the parser itself.
     wire        f_pass = closed ? d_pass : live_pass;
@@ -107,8 +139,6 @@ module egress #(
     wire        f_decrypt = closed ? d_decrypt : live_decrypt;
     wire        f_decided = closed | live_decided;
     wire        f_uplink = closed ? d_uplink : live_uplink;
-    wire [8:0]  out_count = d_out_bytes[11:3] + {8'd0, d_out_bytes[2:0] != 3'd0};
-    wire [7:0]  last_keep = (d_out_bytes[2:0] == 3'd0) ? 8'hFF : (8'hFF >> (4'd8 - {1'b0, d_out_bytes[2:0]}));
 
     // BEAT ROLES
     reg  [8:0]   in_index;
@@ -133,7 +163,7 @@ module egress #(
     wire [8:0]  out_beat = (f_pass | is_first) ? in_index : (is_join ? 9'd1 : in_index - tag_beats);
     wire        produces = ~is_hold & ~is_drop;
     wire        in_range = ~closed | (in_index < d_in_beats);
-    wire        out_ok = closed ? (out_beat < out_count) : (out_beat < live_safe);
+    wire        out_ok = closed ? (out_beat <= out_final) : (out_beat < live_safe);
     wire        stage_move;
     wire        stage_free = ~stage_valid | stage_move;
 
@@ -141,15 +171,14 @@ module egress #(
                        & (produces ? (out_ok ? stage_free : closed) : 1'b1);
     wire        produce = pop_ok & produces & out_ok;
     wire        flush = closed & ~d_pass & (in_index == d_in_beats) & (out_index == 9'd1)
-                      & (out_count >= 9'd2) & stage_free;
+                      & out_several & stage_free;
 
     assign beat_pop = pop_ok;
 
     // STAGE LOAD
     wire [8:0]  load_beat = flush ? 9'd1 : out_beat;
-    wire        load_last = closed & (load_beat == out_count - 9'd1);
-    wire [11:0] octet_reach = d_out_bytes - 12'd4;
-    wire        block_needed = ~load_last | (octet_reach > {load_beat, 3'd0});
+    wire        load_last = closed & (load_beat == out_final);
+    wire        block_needed = ~load_last | final_block;
     reg  [2:0]  load_mode;
 
     always @(*) begin
@@ -187,7 +216,7 @@ module egress #(
     // ICV
     // Once every beat of the frame is taken, the ICV lies in the three-beat window, starting 1 to 8
     // bytes in, at the output length modulo 8 (DA and SA make it 4 bytes off the SecTAG end).
-    wire [3:0]   icv_offset = (d_out_bytes[2:0] == 3'd0) ? 4'd8 : {1'b0, d_out_bytes[2:0]};
+    wire [3:0]   icv_offset = (d_tail == 3'd0) ? 4'd8 : {1'b0, d_tail};
     wire [191:0] icv_shifted = window >> {icv_offset, 3'd0};
     wire [127:0] icv;
 
@@ -379,7 +408,7 @@ module egress #(
         .busy(out_busy)
     );
 
-    assign busy = stage_valid | closed | out_busy | (discard != 3'd0) | ~stat_empty
+    assign busy = stage_valid | closed | ~desc_empty | out_busy | (discard != 3'd0) | ~stat_empty
                 | (in_index != 9'd0) | commit_valid | (digest_skip != 4'd0) | (j0_skip != 4'd0);
 
 endmodule

@@ -23,8 +23,10 @@ module ingress_parser #(
     output reg  [31:0] match_lo,
     output wire        match_uplink,
     output wire [1:0]  match_an,
+    output wire        match_keep_tail,
     output wire        match_keep_hi,
-    output wire        match_use_hi_reg,
+    output wire        match_implicit,
+    output wire [1:0]  explicit_an,
     input  wire        match_sc_hit,
     input  wire [3:0]  match_sc,
     input  wire        match_sa_hit,
@@ -32,6 +34,11 @@ module ingress_parser #(
     input  wire        match_cipher,
     input  wire        candidate_valid,
     input  wire [4:0]  candidate_sa,
+    input  wire        explicit_sc_hit,
+    input  wire [3:0]  explicit_sc,
+    input  wire        explicit_sa_hit,
+    input  wire [4:0]  explicit_sa,
+    input  wire        explicit_cipher,
     input  wire [31:0] sa_valid,
 
     output reg         prefetch_valid,
@@ -110,11 +117,15 @@ module ingress_parser #(
     // STATE
     reg  [1:0]  phase;
     reg  [8:0]  beat;                   // beats of this frame taken so far
+    reg  [3:0]  beat_is;                // one-hot copy of beat while it is 0 to 3
     reg         uplink;
     reg  [15:0] source_tail;            // frame bytes 6 and 7
     reg         e_bit;
     reg         sc_bit;
     reg  [5:0]  sl;
+    reg         sl_zero;
+    reg  [6:0]  data_end;               // frame byte after the secure data when SL is not zero
+    reg  [6:0]  icv_end;
     reg  [1:0]  an;
     reg  [31:0] pn;
     reg  [63:0] sci;
@@ -133,8 +144,7 @@ module ingress_parser #(
     reg         last_sent;              // the frame's last GHASH digit has gone
     reg  [7:0]  blocks;                 // data blocks requested from the scheduler
     reg  [8:0]  safe;
-    reg  [4:0]  started;
-    reg  [4:0]  finished;
+    reg  [4:0]  in_flight;              // frames started and not yet done at the egress
 
     // BEAT FIELDS
     reg  [3:0]  byte_count;
@@ -181,51 +191,47 @@ module ingress_parser #(
     wire        pn_zero = (byte_count >= 4'd4) & (beat_pn == 32'd0);
 
     wire [11:0] header_bytes = sc_bit ? 12'd28 : 12'd20;
-    wire [11:0] data_end = header_bytes + {6'd0, sl};
-    wire [11:0] icv_end = data_end + 12'd16;
-    wire        sl_zero = (sl == 6'd0);
+    wire [6:0]  beat1_data_end = (beat1_sc ? 7'd28 : 7'd20) + {1'd0, byte7[5:0]};
     wire [8:0]  tag_beats = sc_bit ? 9'd2 : 9'd1;
-    wire        bind_beat = (phase == HEAD) & (sc_bit ? (beat == 9'd3) : (beat == 9'd2));
+    wire        bind_beat = (phase == HEAD) & (sc_bit ? beat_is[3] : beat_is[2]);
 
     // Secure data length of a frame ending here when SL is zero, and its length-fault output.
     wire [12:0] long_length = {1'b0, end_byte} - {1'b0, header_bytes} - 13'd16;
     wire        long_short = long_length[12] | (long_length == 13'd0);
     wire [11:0] cut_bytes = long_length[12] ? 12'd12 : (12'd12 + long_length[11:0]);
 
-    wire [4:0]  in_flight = started - finished;
-    wire        frame_start = (phase == HEAD) & (beat == 9'd0);
+    wire        frame_start = (phase == HEAD) & beat_is[0];
     wire        room = ~eb_full & ~digit_full & ~(bind_beat & bind_full)
                      & ~(frame_start & (in_flight >= FRAMES));
 
     assign beat_ready = room;
 
     // SC MATCH
-    // The implicit SCI is matched on beat 1. An explicit SCI is matched in two halves, the first
-    // on beat 2, so that the hash subkey of the likely SA can be read one beat early.
+    // The implicit SCI is matched on beat 1, its first two bytes already on beat 0. An explicit SCI
+    // is matched in two halves, the first on beat 2, so that the hash subkey of the likely SA can
+    // be read one beat early.
     always @(*) begin
         match_hi = {byte4, byte5, byte6, byte7};
         match_lo = {byte0, byte1, byte2, byte3};
-        if (beat == 9'd1) begin
-            match_hi = {source_tail, byte0, byte1};
-            match_lo = {byte2, byte3, 8'h00, 8'h01};
-        end
     end
 
     assign match_uplink = uplink;
-    assign match_an = (beat == 9'd1) ? byte6[1:0] : an;
-    assign match_keep_hi = (beat == 9'd2);
-    assign match_use_hi_reg = (beat == 9'd3);
+    assign match_an = beat_is[1] ? byte6[1:0] : an;
+    assign match_keep_tail = beat_is[0];
+    assign match_keep_hi = beat_is[2];
+    assign match_implicit = beat_is[1];
+    assign explicit_an = an;
 
     // BINDING
     wire        early_bound = early_sa_hit & sa_valid[early_sa];
-    wire        bind_now = sc_bit ? match_sa_hit : early_bound;
-    wire        bind_ok = accept & bind_beat & ~beat_last & ~((beat == 9'd2) & pn_zero);
+    wire        bind_now = sc_bit ? explicit_sa_hit : early_bound;
+    wire        bind_ok = accept & bind_beat & ~beat_last & ~(beat_is[2] & pn_zero);
     wire [7:0]  first_blocks = ~e_bit ? 8'd0 : (sl_zero ? 8'd1 : {4'd0, 2'd0, sl[5:4]} + {7'd0, sl[3:0] != 4'd0});
 
     assign bind_valid = bind_ok & bind_now;
-    assign bind_sa = sc_bit ? match_sa : early_sa;
-    assign bind_sc = sc_bit ? match_sc : early_sc;
-    assign bind_aes256 = sc_bit ? match_cipher : early_cipher;
+    assign bind_sa = sc_bit ? explicit_sa : early_sa;
+    assign bind_sc = sc_bit ? explicit_sc : early_sc;
+    assign bind_aes256 = sc_bit ? explicit_cipher : early_cipher;
     assign bind_pn = sc_bit ? pn : beat_pn;
     assign bind_iv = sc_bit ? {sci[63:32], byte0, byte1, byte2, byte3, pn} : {sci, beat_pn};
     assign bind_blocks = first_blocks;
@@ -254,6 +260,7 @@ module ingress_parser #(
     reg         first_aad;
     reg         second_aad;
     reg         mark_last;
+    reg         unbound_last;
     reg  [2:0]  last_bytes;
 
     always @(*) begin
@@ -276,6 +283,7 @@ module ingress_parser #(
         first_aad = 1'b1;
         second_aad = 1'b1;
         mark_last = 1'b0;
+        unbound_last = 1'b0;
         last_bytes = 3'd4;
         prefetch_valid = 1'b0;
         prefetch_sa = match_sa;
@@ -286,7 +294,7 @@ module ingress_parser #(
         if (accept) begin
             case (phase)
                 HEAD: begin
-                    if (beat == 9'd0) begin
+                    if (beat_is[0]) begin
                         if (beat_last) begin
                             phase_next = PASS;
                             bad_header_next = 1'b0;
@@ -300,7 +308,7 @@ module ingress_parser #(
                             use_second = 1'b1;
                             safe_next = 9'd1;
                         end
-                    end else if (beat == 9'd1) begin
+                    end else if (beat_is[1]) begin
                         if (~sectag_found | header_fault) begin
                             phase_next = PASS;
                             bad_header_next = sectag_found;
@@ -324,7 +332,7 @@ module ingress_parser #(
                             use_second = 1'b1;
                             prefetch_valid = ~beat1_sc & match_sa_hit;
                         end
-                    end else if ((beat == 9'd2) & pn_zero) begin
+                    end else if (beat_is[2] & pn_zero) begin
                         phase_next = PASS;
                         bad_header_next = 1'b1;
                         close_pass = beat_last;
@@ -361,13 +369,15 @@ module ingress_parser #(
                         decide_bound = bind_now;
                         blocks_after = bind_now ? first_blocks : 8'd0;
                         // The digits do not wait for the match. An unbound frame marks them last,
-                        // since its digest is never used.
+                        // since its digest is never used. Only the last flag carries the match,
+                        // because an unbound last digit keeps all four bytes anyway.
                         use_first = 1'b1;
                         use_second = ~sl_zero;
                         second_aad = ~e_bit;
                         last_bytes = (~sl_zero & (sl <= 6'd4)) ? sl[2:0] : 3'd4;
-                        mark_last = (~sl_zero & (sl <= 6'd4)) | ~bind_now;
-                        last_sent_next = mark_last;
+                        mark_last = ~sl_zero & (sl <= 6'd4);
+                        unbound_last = ~bind_now;
+                        last_sent_next = mark_last | unbound_last;
                     end
                 end
 
@@ -378,7 +388,7 @@ module ingress_parser #(
 
                 STRIP: begin
                     if (~sl_zero) begin
-                        if (end_byte >= icv_end) begin
+                        if (end_byte >= {5'd0, icv_end}) begin
                             close_good = 1'b1;
                             octets = {5'd0, sl};
                             out_bytes = 12'd12 + {6'd0, sl};
@@ -392,16 +402,16 @@ module ingress_parser #(
                                 mark_last = 1'b1;
                             end
                         end else if (bound & ~last_sent) begin
-                            use_first = start_byte < data_end;
-                            use_second = (start_byte + 12'd4) < data_end;
+                            use_first = start_byte < {5'd0, data_end};
+                            use_second = (start_byte + 12'd4) < {5'd0, data_end};
                             first_aad = ~e_bit;
                             second_aad = ~e_bit;
-                            if (data_end <= start_byte + 12'd4) begin
+                            if ({5'd0, data_end} <= start_byte + 12'd4) begin
                                 use_second = 1'b0;
                                 mark_last = 1'b1;
                                 last_bytes = data_end[2:0] - start_byte[2:0];
                                 last_sent_next = 1'b1;
-                            end else if (data_end <= start_byte + 12'd8) begin
+                            end else if ({5'd0, data_end} <= start_byte + 12'd8) begin
                                 mark_last = 1'b1;
                                 last_bytes = data_end[2:0] - start_byte[2:0] - 3'd4;
                                 last_sent_next = 1'b1;
@@ -420,7 +430,7 @@ module ingress_parser #(
                         end else begin
                             close_good = 1'b1;
                             if (bound) begin
-                                use_first = (start_byte - 12'd16) >= header_bytes;
+                                use_first = beat >= (sc_bit ? 9'd6 : 9'd5);
                                 use_second = byte_count >= 4'd5;
                                 first_digit = low_delayed;
                                 second_digit = high_delayed;
@@ -432,8 +442,8 @@ module ingress_parser #(
                         end
                     end else begin
                         if (bound) begin
-                            use_first = (start_byte - 12'd16) >= header_bytes;
-                            use_second = (start_byte - 12'd12) >= header_bytes;
+                            use_first = beat >= (sc_bit ? 9'd6 : 9'd5);
+                            use_second = beat >= (sc_bit ? 9'd5 : 9'd4);
                             first_digit = low_delayed;
                             second_digit = high_delayed;
                             first_aad = ~e_bit;
@@ -467,7 +477,7 @@ module ingress_parser #(
         // One or two digits per transfer, and the last digit of a frame always ends its transfer.
         digit_valid = use_first | use_second;
         digit_count = {use_first & use_second, use_first ^ use_second};
-        digit_last = mark_last;
+        digit_last = mark_last | unbound_last;
         digit_last_bytes = last_bytes;
         if (use_first) begin
             digit0 = (mark_last & ~use_second) ? keep_bytes(first_digit, last_bytes) : first_digit;
@@ -530,6 +540,9 @@ module ingress_parser #(
             e_bit <= 1'b0;
             sc_bit <= 1'b0;
             sl <= 6'd0;
+            sl_zero <= 1'b1;
+            data_end <= 7'd20;
+            icv_end <= 7'd36;
             an <= 2'd0;
             pn <= 32'd0;
             sci <= 64'd0;
@@ -548,39 +561,43 @@ module ingress_parser #(
             last_sent <= 1'b0;
             blocks <= 8'd0;
             safe <= 9'd0;
-            started <= 5'd0;
-            finished <= 5'd0;
+            beat_is <= 4'b0001;
+            in_flight <= 5'd0;
         end else begin
-            if (frame_done) begin
-                finished <= finished + 5'd1;
-            end
+            in_flight <= in_flight + {4'd0, accept & frame_start} - {4'd0, frame_done};
             if (accept) begin
                 delay1 <= beat_data;
                 delay2 <= delay1;
                 safe <= safe_next;
                 blocks <= blocks_after;
-                last_sent <= last_sent_next | mark_last;
+                last_sent <= last_sent_next | mark_last | unbound_last;
                 bound <= bound_next;
                 bad_header <= bad_header_next;
                 phase <= phase_next;
                 if (beat != 9'h1FF) begin
                     beat <= beat + 9'd1;
                 end
+                beat_is <= {beat_is[2:0], 1'b0};
                 if (frame_start) begin
-                    started <= started + 5'd1;
                     uplink <= beat_user;
                     source_tail <= {byte6, byte7};
                     e_bit <= 1'b0;
                     sc_bit <= 1'b0;
                     sl <= 6'd0;
+                    sl_zero <= 1'b1;
+                    data_end <= 7'd20;
+                    icv_end <= 7'd36;
                     sc_hit <= 1'b0;
                     sa <= 5'd0;
                     sc <= 4'd0;
                 end
-                if ((phase == HEAD) & (beat == 9'd1)) begin
+                if ((phase == HEAD) & beat_is[1]) begin
                     e_bit <= byte6[3];
                     sc_bit <= beat1_sc;
                     sl <= byte7[5:0];
+                    sl_zero <= (byte7[5:0] == 6'd0);
+                    data_end <= beat1_data_end;
+                    icv_end <= beat1_data_end + 7'd16;
                     an <= byte6[1:0];
                     sci <= {source_tail, byte0, byte1, byte2, byte3, 8'h00, 8'h01};
                     early_sa_hit <= match_sa_hit;
@@ -589,7 +606,7 @@ module ingress_parser #(
                     early_sc_hit <= match_sc_hit;
                     early_cipher <= match_cipher;
                 end
-                if ((phase == HEAD) & (beat == 9'd2)) begin
+                if ((phase == HEAD) & beat_is[2]) begin
                     pn <= beat_pn;
                     if (sc_bit) begin
                         sci[63:32] <= {byte4, byte5, byte6, byte7};
@@ -598,11 +615,12 @@ module ingress_parser #(
                 if (bind_beat) begin
                     sa <= bind_sa;
                     sc <= bind_sc;
-                    sc_hit <= sc_bit ? match_sc_hit : early_sc_hit;
+                    sc_hit <= sc_bit ? explicit_sc_hit : early_sc_hit;
                 end
                 if (beat_last) begin
                     phase <= HEAD;
                     beat <= 9'd0;
+                    beat_is <= 4'b0001;
                     last_sent <= 1'b0;
                     blocks <= 8'd0;
                     bound <= 1'b0;
@@ -620,6 +638,6 @@ module ingress_parser #(
 
     assign eb_write = accept & (phase != SKIP);
     assign eb_data = beat_data;
-    assign busy = (phase != HEAD) | (beat != 9'd0) | (in_flight != 5'd0);
+    assign busy = (phase != HEAD) | ~beat_is[0] | (in_flight != 5'd0);
 
 endmodule

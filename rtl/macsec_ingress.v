@@ -46,8 +46,9 @@ module macsec_ingress #(
     localparam M_EB_LO = 2 * LANES + 6;
 
     // CLOCKS
-    // Group 0: parser, lookup, commit, statistics, ring access and tables. Group 1: lane 0.
-    // Group 2: the other lanes. Group 3: GHASH, scheduler, egress and elastic buffer.
+    // Group 0: parser, lookup, commit, the ring node and the SC, hash-key and PN tables. Group 1: lane 0,
+    // register access, statistics with its counters, and memory BIST. Group 2: the other lanes and GHASH.
+    // Group 3: scheduler, egress and elastic buffer. This keeps every group under 35% of the scan flops.
     wire clk_g0;
     wire clk_g1;
     wire clk_g2;
@@ -409,7 +410,7 @@ module macsec_ingress #(
 
     // GHASH
     ghash u_ghash (
-        .clk(clk_g3),
+        .clk(clk_g2),
         .rst_n(core_sync_rst_n),
         .scan_en(scan_en),
         .in_valid(gh_in_valid),
@@ -474,7 +475,7 @@ module macsec_ingress #(
     );
 
     sram_256x64 u_counters_sc (
-        .clk(clk_g0),
+        .clk(clk_g1),
         .ren(cnt_sc_ren),
         .wen(cnt_sc_wen),
         .addr(cnt_sc_addr),
@@ -488,7 +489,7 @@ module macsec_ingress #(
     );
 
     sram_256x64 u_counters_sa (
-        .clk(clk_g0),
+        .clk(clk_g1),
         .ren(cnt_sa_ren),
         .wen(cnt_sa_wen),
         .addr(cnt_sa_addr),
@@ -545,7 +546,7 @@ module macsec_ingress #(
     control_plane #(
         .LANES(LANES)
     ) u_control_plane (
-        .core_clk(clk_g0),
+        .core_clk(clk_g1),
         .core_rst_n(core_sync_rst_n),
         .ring_clk(clk_ring),
         .ring_rst_n(ring_sync_rst_n),

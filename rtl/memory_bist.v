@@ -23,20 +23,20 @@ module memory_bist #(
     localparam [MACROS-1:0] CLEAR_SET = {4'b0011, 3'b101, {(2 * LANES){1'b0}}};
 
     // SEQUENCE
-    // Elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, down r0. Every element but the first
-    // takes two cycles per address, the last one with an idle second cycle.
+    // Elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, down r0. Each read is followed by
+    // an idle cycle, so a read, idle and write take three cycles per address and the last element two.
     reg       running;
     reg       flushing;
     reg [1:0] flush_count;
     reg       march;
     reg [2:0] element;
-    reg       phase;
+    reg [1:0] slot;                     // read, idle, write within an address
     reg [8:0] address;
 
-    wire read_op = march & (element != 3'd0) & ~phase;
-    wire write_op = (element == 3'd0) | (phase & (element != 3'd5));
+    wire read_op = march & (element != 3'd0) & (slot == 2'd0);
+    wire write_op = (element == 3'd0) | (slot == 2'd2);
     wire down = march & (element >= 3'd3);
-    wire step_address = (element == 3'd0) | phase;
+    wire step_address = (element == 3'd0) | (slot == 2'd2) | ((element == 3'd5) & (slot == 2'd1));
     wire [8:0] last_address = march ? 9'd511 : 9'd255;
     wire end_address = down ? (address == 9'd0) : (address == last_address);
     wire last_step = step_address & end_address & (~march | (element == 3'd5));
@@ -52,7 +52,7 @@ module memory_bist #(
             flush_count <= 2'd0;
             march <= 1'b0;
             element <= 3'd0;
-            phase <= 1'b0;
+            slot <= 2'd0;
             address <= 9'd0;
             done <= 1'b0;
         end else begin
@@ -62,11 +62,11 @@ module memory_bist #(
                 running <= 1'b1;
                 march <= march_start;
                 element <= 3'd0;
-                phase <= 1'b0;
+                slot <= 2'd0;
                 address <= 9'd0;
             end else if (running) begin
                 if (element != 3'd0) begin
-                    phase <= ~phase;
+                    slot <= step_address ? 2'd0 : slot + 2'd1;
                 end
 
                 if (last_step) begin
@@ -107,8 +107,8 @@ module memory_bist #(
     end
 
     // COMPARE
-    // Read data are compared two cycles after the read edge, as the next read comes no sooner. This
-    // path from every macro's DOUT to result is a two-cycle path and is constrained as one.
+    // Read data are compared two cycles after the read edge, so the path from every macro's DOUT to
+    // result is a two-cycle path and is constrained as one.
     reg [MACROS-1:0] check_first;
     reg [MACROS-1:0] check_second;
     reg              expect_first;
@@ -141,6 +141,14 @@ module memory_bist #(
             end else begin
                 result <= result | (check_second & mismatch);
             end
+        end
+    end
+
+    // DOUT must hold from a BIST read until result takes it, so no macro may be read or written, nor
+    // its collar leave BIST, at the edge after that read.
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (~|(check_first & (bist_ren | bist_wen | {MACROS{~bist_en}})));
         end
     end
 

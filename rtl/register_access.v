@@ -107,7 +107,7 @@ module register_access #(
     reg bist_mode;
     reg bist_finished;
 
-    wire [63:0] status_value = {59'd0, ready_enable, bist_finished & (|bist_result), bist_finished, bist_mode, clear_running};
+    wire [63:0] status_value = {59'd0, ready_enable & ~quiesce, bist_finished & (|bist_result), bist_finished, bist_mode, clear_running};
 
     reg [63:0] register_value;
 

@@ -159,6 +159,7 @@ module replay_commit #(
                              | (read_stage[2] & (stage_record3 == head))
                              | (attr_held & (attr_pointer == head));
     wire [32:0] pn_plus_one = {1'b0, record_pn[head]} + 33'd1;
+    wire        pn_ahead = {1'b0, record_pn[head]} >= record_next[head];     // same as PN + 1 above next_pn
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -168,7 +169,7 @@ module replay_commit #(
         end else begin
             head_ready <= head_settled & ~head_touched;
             head_late <= record_protect[head] & (record_limit[head] < record_next[head]);
-            head_next_pn <= (pn_plus_one > record_next[head]) ? pn_plus_one : record_next[head];
+            head_next_pn <= pn_ahead ? pn_plus_one : record_next[head];
         end
     end
 

@@ -11,8 +11,10 @@ module sa_lookup #(
     input  wire [31:0]  match_lo,
     input  wire         match_uplink,
     input  wire [1:0]   match_an,
+    input  wire         match_keep_tail,
     input  wire         match_keep_hi,
-    input  wire         match_use_hi_reg,
+    input  wire         match_implicit,
+    input  wire [1:0]   explicit_an,
     output wire         match_sc_hit,
     output wire [3:0]   match_sc,
     output wire         match_sa_hit,
@@ -20,6 +22,11 @@ module sa_lookup #(
     output wire         match_cipher,
     output wire         candidate_valid,
     output wire [4:0]   candidate_sa,
+    output wire         explicit_sc_hit,
+    output wire [3:0]   explicit_sc,
+    output wire         explicit_sa_hit,
+    output wire [4:0]   explicit_sa,
+    output wire         explicit_cipher,
     output wire [31:0]  sa_valid,
 
     input  wire         prefetch_valid,
@@ -80,27 +87,48 @@ module sa_lookup #(
     reg [1:0]  sa_an [0:31];
     reg [31:0] sa_enabled;
     reg [15:0] hi_hit;                  // uplink and upper SCI half matched on the previous SCI beat
+    reg [15:0] tail_hit;                // SCI bytes 0 and 1 matched by frame bytes 6 and 7 on beat 0
 
     assign sa_valid = sa_enabled;
 
     // MATCH
+    // Two matches share the comparators. The early one takes the implicit SCI on beat 1 and the upper
+    // half of an explicit SCI on beat 2. The explicit one completes an explicit SCI on beat 3 from the
+    // registered upper-half hits and the frame's own AN, so that the binding, the latest signal of
+    // the cycle, goes through no beat select. The implicit and explicit forms have comparators of
+    // their own, and the beat selects between their hits, because a select in front of the
+    // comparators drives every one of them and made the subkey prefetch the longest path.
     reg [15:0] hit;
     reg [15:0] hit_now;
+    reg [15:0] implicit_high;
+    reg [15:0] explicit_high;
+    reg [15:0] low_hit;
+    reg [15:0] implicit_low;
     reg [15:0] slot0;
     reg [15:0] slot1;
     reg [15:0] candidate;
     reg [15:0] first_hit;
     reg [15:0] first_candidate;
+    reg [15:0] explicit_hit;
+    reg [15:0] explicit_slot0;
+    reg [15:0] explicit_slot1;
+    reg [15:0] first_explicit;
     reg        hit_below;
     reg        candidate_below;
+    reg        explicit_below;
     integer    k;
 
     always @(*) begin
         hit_below = 1'b0;
         candidate_below = 1'b0;
+        explicit_below = 1'b0;
         for (k = 0; k < 16; k = k + 1) begin
-            hit_now[k] = sc_valid[k] & (sc_uplink[k] == match_uplink) & (match_hi == sci[k][63:32]);
-            hit[k] = (match_use_hi_reg ? hi_hit[k] : hit_now[k]) & (match_lo == sci[k][31:0]);
+            implicit_high[k] = tail_hit[k] & (match_lo[31:16] == sci[k][47:32]);
+            explicit_high[k] = (match_hi == sci[k][63:32]);
+            hit_now[k] = sc_valid[k] & (sc_uplink[k] == match_uplink) & (match_implicit ? implicit_high[k] : explicit_high[k]);
+            low_hit[k] = (match_lo == sci[k][31:0]);
+            implicit_low[k] = (match_lo[15:0] == sci[k][31:16]) & (sci[k][15:0] == 16'h0001);
+            hit[k] = hit_now[k] & (match_implicit ? implicit_low[k] : low_hit[k]);
             slot0[k] = sa_enabled[2 * k] & (sa_an[2 * k] == match_an);
             slot1[k] = sa_enabled[2 * k + 1] & (sa_an[2 * k + 1] == match_an);
             candidate[k] = hit_now[k] & (slot0[k] | slot1[k]);
@@ -108,6 +136,12 @@ module sa_lookup #(
             first_candidate[k] = candidate[k] & ~candidate_below;
             hit_below = hit_below | hit[k];
             candidate_below = candidate_below | candidate[k];
+
+            explicit_hit[k] = hi_hit[k] & low_hit[k];
+            explicit_slot0[k] = sa_enabled[2 * k] & (sa_an[2 * k] == explicit_an);
+            explicit_slot1[k] = sa_enabled[2 * k + 1] & (sa_an[2 * k + 1] == explicit_an);
+            first_explicit[k] = explicit_hit[k] & ~explicit_below;
+            explicit_below = explicit_below | explicit_hit[k];
         end
     end
 
@@ -125,6 +159,8 @@ module sa_lookup #(
     wire first_slot0 = |(first_hit & slot0);
     wire first_slot1 = |(first_hit & slot1);
     wire candidate_slot0 = |(first_candidate & slot0);
+    wire explicit_first_slot0 = |(first_explicit & explicit_slot0);
+    wire explicit_first_slot1 = |(first_explicit & explicit_slot1);
 
     assign match_sc_hit = |hit;
     assign match_sc = encode16(first_hit);
@@ -133,6 +169,11 @@ module sa_lookup #(
     assign match_cipher = |(first_hit & sc_cipher);
     assign candidate_valid = |candidate;
     assign candidate_sa = {encode16(first_candidate), ~candidate_slot0};
+    assign explicit_sc_hit = |explicit_hit;
+    assign explicit_sc = encode16(first_explicit);
+    assign explicit_sa_hit = explicit_first_slot0 | explicit_first_slot1;
+    assign explicit_sa = {explicit_sc, ~explicit_first_slot0};
+    assign explicit_cipher = |(first_explicit & sc_cipher);
 
     // HOST REQUEST DECODE
     wire [3:0] host_sc = sc_addr[5:2];
@@ -260,6 +301,7 @@ module sa_lookup #(
             sc_cipher <= 16'd0;
             sa_enabled <= 32'd0;
             hi_hit <= 16'd0;
+            tail_hit <= 16'd0;
         end else if (tables_cleared) begin
             for (j = 0; j < 16; j = j + 1) begin
                 sci[j] <= 64'd0;
@@ -272,7 +314,13 @@ module sa_lookup #(
             sc_cipher <= 16'd0;
             sa_enabled <= 32'd0;
             hi_hit <= 16'd0;
+            tail_hit <= 16'd0;
         end else begin
+            if (match_keep_tail) begin
+                for (j = 0; j < 16; j = j + 1) begin
+                    tail_hit[j] <= (match_hi[15:0] == sci[j][63:48]);
+                end
+            end
             if (match_keep_hi) begin
                 hi_hit <= hit_now;
             end
@@ -394,12 +442,14 @@ module sa_lookup #(
     wire        queue_pop = h_free & ~queue_empty & ~h_early;
     wire        prefetch_start = prefetch_valid & h_free & queue_empty & ~h_early & ~held_valid;
 
-    wire        start_read = (held_valid & early_wrong)
-                           | (held_valid & decide_direct & held_bound)
-                           | (queue_pop & ~queue_head[5])
-                           | prefetch_start;
-    wire [4:0]  start_sa = (held_valid & (h_early | decide_direct)) ? held_sa
-                         : (queue_pop ? queue_head[4:0] : prefetch_sa);
+    // A prefetch comes from this cycle's match, so it starts only when no other read can, and it
+    // is the last choice made for the macro pins.
+    wire        start_other = (held_valid & early_wrong)
+                            | (held_valid & decide_direct & held_bound)
+                            | (queue_pop & ~queue_head[5]);
+    wire        start_read = start_other | prefetch_start;
+    wire [4:0]  other_sa = (held_valid & (h_early | decide_direct)) ? held_sa : queue_head[4:0];
+    wire [4:0]  start_sa = prefetch_start ? prefetch_sa : other_sa;
     wire        start_zero = (held_valid & early_unauth)
                            | (held_valid & decide_direct & ~held_bound)
                            | (queue_pop & queue_head[5]);
@@ -466,8 +516,9 @@ module sa_lookup #(
     // Host writes of hash subkeys take the port in cycles without a subkey read.
     reg        hk_pending;
     wire       hk_start = hk_req & ~hk_pending & ~hk_done;
-    wire       read_low = (h_phase == H_READ_HI) & ~start_zero & ~start_read;
-    wire       hk_write_issue = hk_pending & ~start_read & ~read_low;
+    wire       read_low = (h_phase == H_READ_HI) & ~start_zero & ~start_other;
+    wire       hk_write_ready = hk_pending & ~start_other & ~read_low;
+    wire       hk_write_issue = hk_write_ready & ~prefetch_start;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -498,11 +549,13 @@ module sa_lookup #(
         end else begin
             hkm_ren <= start_read | read_low;
             hkm_wen <= hk_write_issue;
-            if (start_read) begin
-                hkm_addr <= {start_sa, 1'b0};
+            if (prefetch_start) begin
+                hkm_addr <= {prefetch_sa, 1'b0};
+            end else if (start_other) begin
+                hkm_addr <= {other_sa, 1'b0};
             end else if (read_low) begin
                 hkm_addr <= {h_sa, 1'b1};
-            end else if (hk_write_issue) begin
+            end else if (hk_write_ready) begin
                 hkm_addr <= hk_addr;
             end
             // The write data only matters with the write enable, so it loads while a write waits.

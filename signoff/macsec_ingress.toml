@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/synth/macsec_ingress.v"
+synth = "build/flow/synth/netlist.v"
 odb = "build/flow/final/macsec_ingress.odb"
 gds = "build/flow/final/macsec_ingress.gds"
 

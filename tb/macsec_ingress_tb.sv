@@ -11,6 +11,8 @@ module macsec_ingress_tb;
     localparam int CLEAR_LOW_CYCLES = 200;     // s_axis_tready stays low at least this long after a core reset
     localparam int READY_RISE_CYCLES = 300;    // and rises within this many cycles
     localparam int BIST_MAX_CYCLES = 16384;
+    localparam real SPEC_MBPS = 2150.0;       // maximum GCM-AES-256 frames, the specification's floor
+    localparam real PLANNED_MBPS = 3200.0;    // the plan's 3,278 Mb/s for three lanes, less 2.4%
 
     localparam int PACE_FULL = 0;
     localparam int PACE_LINE = 1;
@@ -59,8 +61,16 @@ module macsec_ingress_tb;
     // CLOCKS AND RESETS
     logic core_clk = 1'b0;
     logic ring_clk = 1'b0;
-    logic core_rst_n = 1'b0;
-    logic ring_rst_n = 1'b0;
+    logic core_rst_n = 1'b1;
+    logic ring_rst_n = 1'b1;
+
+    // Both resets fall just after power-up, before the first clock edge, so that a random start state is
+    // cleared by a real reset edge.
+    initial begin
+        #0.5;
+        core_rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+    end
 
     initial begin
         void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -79,10 +89,43 @@ module macsec_ingress_tb;
         end
     end
 
-    always @(posedge core_clk)
+    // TEST MODE CLOCKS
+    // The tester runs the four scan clocks at 25 MHz with rising edges at 0, 10, 20 and 30 ns. A clock
+    // starts at its first rising edge and stops after a falling one, so the groups never see a short
+    // pulse. The tester strobe falls at 35 ns, clear of every scan edge.
+    localparam real SCAN_PERIOD_NS = 40.0;
+    logic [3:0] scan_clk = '0;
+    logic [3:0] scan_started = '0;
+    logic tester_clk = 1'b0;
+    bit scan_running = 1'b0;
+    int scan_phase = 7;
+
+    always begin
+        #(SCAN_PERIOD_NS / 8.0);
+        scan_phase = (scan_phase + 1) % 8;
+        for (int k = 0; k < 4; k++) begin
+            if (scan_phase == 2 * k && scan_running)
+                scan_started[k] = 1'b1;
+            if (scan_phase == (2 * k + 4) % 8 && !scan_running)
+                scan_started[k] = 1'b0;
+            scan_clk[k] = scan_started[k] && ((scan_phase - 2 * k + 8) % 8) < 4;
+        end
+        tester_clk = scan_phase >= 3 && scan_phase < 7;
+    end
+
+    // Tied to the core clock, the scan clocks keep every group on one edge, as in functional operation.
+    bit scan_follow = 1'b0;
+    wire [3:0] scan_pins = scan_follow ? {4{core_clk}} : scan_clk;
+
+    // The bench steps on the core and ring clocks, or on the tester strobe in capture mode.
+    bit capture_mode = 1'b0;
+    wire core_step = capture_mode ? tester_clk : core_clk;
+    wire ring_step = capture_mode ? tester_clk : ring_clk;
+
+    always @(posedge core_step)
         core_cycle = core_cycle + 1;
 
-    always @(posedge ring_clk)
+    always @(posedge ring_step)
         ring_cycle = ring_cycle + 1;
 
     // Outputs are judged only once a reset has had two clock edges to act.
@@ -100,7 +143,7 @@ module macsec_ingress_tb;
     longint core_assert_ring_cycle = -1;
     longint core_release_ring_cycle = -1;
 
-    always @(posedge core_clk) begin
+    always @(posedge core_step) begin
         if (!core_rst_n) begin
             core_reset_edges = core_reset_edges + 1;
             if (core_reset_edges >= 2)
@@ -110,7 +153,7 @@ module macsec_ingress_tb;
         end
     end
 
-    always @(posedge ring_clk) begin
+    always @(posedge ring_step) begin
         if (!ring_rst_n) begin
             ring_reset_edges = ring_reset_edges + 1;
             if (ring_reset_edges >= 2)
@@ -139,20 +182,17 @@ module macsec_ingress_tb;
     wire ring_out_valid;
     wire [15:0] scan_out;
 
-    // In test mode every scan clock can follow the core clock, so each group keeps its functional timing.
     logic test_mode = 1'b0;
-    logic scan_follow = 1'b0;
-    wire scan_clock = scan_follow & core_clk;
 
     macsec_ingress dut (
         .core_clk(core_clk),
         .core_rst_n(core_rst_n),
         .ring_clk(ring_clk),
         .ring_rst_n(ring_rst_n),
-        .scan_clk0(scan_clock),
-        .scan_clk1(scan_clock),
-        .scan_clk2(scan_clock),
-        .scan_clk3(scan_clock),
+        .scan_clk0(scan_pins[0]),
+        .scan_clk1(scan_pins[1]),
+        .scan_clk2(scan_pins[2]),
+        .scan_clk3(scan_pins[3]),
         .scan_en(1'b0),
         .test_mode(test_mode),
         .scan_in(16'h0000),
@@ -181,6 +221,11 @@ module macsec_ingress_tb;
     // after the loop when the loop updates it ahead of a call. Such loop results start from this
     // variable, never from a literal.
     int loop_start = 0;
+
+    // Outcomes that tests collect over loops with waits in them
+    longint leads[$];
+    bit bound_offsets[$];
+    int ready_in_drain = 0;
 
     // STREAM DRIVER
     // Every process samples and drives on the falling edge, half a cycle away from the design's edges.
@@ -440,11 +485,11 @@ module macsec_ingress_tb;
                     frame.done_cycle = core_cycle + 1;
                     frames_received++;
                     rx_beat = 0;
-                    trace($sformatf("frame %0d (%s) left with %s", frame.id, frame.label,
-                        verdict_name(frame.took_alternative ? frame.alternative.verdict : frame.verdict)));
                     if (frame.icv_cycle < 0)
                         fail($sformatf("frame %0d left before its last input beat was taken", frame.id));
                     latency = int'(frame.done_cycle - frame.icv_cycle);
+                    trace($sformatf("frame %0d (%s) left with %s, latency %0d", frame.id, frame.label,
+                        verdict_name(frame.took_alternative ? frame.alternative.verdict : frame.verdict), latency));
                     if (frame.measure_latency) begin
                         if (latency > worst_latency)
                             worst_latency = latency;
@@ -479,7 +524,7 @@ module macsec_ingress_tb;
         sink_holding = 1'b0;
     endfunction
 
-    always @(negedge core_clk) begin
+    always @(negedge core_step) begin
         if (!finished) begin
             ready_step();
             stream_step();
@@ -658,7 +703,7 @@ module macsec_ingress_tb;
         end
     endfunction
 
-    always @(negedge ring_clk) begin
+    always @(negedge ring_step) begin
         if (!finished) begin
             ring_tx_step();
             ring_rx_step();
@@ -1014,7 +1059,7 @@ module macsec_ingress_tb;
         task automatic wait_input_idle(int timeout_cycles = 200000);
             longint start = core_cycle;
             while (tx_queue.size() > 0 || tx_frame != null) begin
-                @(negedge core_clk);
+                @(negedge core_step);
                 if (core_cycle - start > timeout_cycles)
                     fail($sformatf("input stalled: %0d frames still to send", tx_queue.size() + (tx_frame != null)));
             end
@@ -1024,7 +1069,7 @@ module macsec_ingress_tb;
         task automatic wait_drained(int timeout_cycles = 200000);
             longint start = core_cycle;
             while (tx_queue.size() > 0 || tx_frame != null || rx_frames.size() > 0) begin
-                @(negedge core_clk);
+                @(negedge core_step);
                 if (core_cycle - start > timeout_cycles)
                     fail($sformatf("traffic did not drain: %0d frames to send, %0d expected at the output, next is frame %0d",
                         tx_queue.size() + (tx_frame != null), rx_frames.size(), rx_frames.size() > 0 ? rx_frames[0].id : -1));
@@ -1035,17 +1080,17 @@ module macsec_ingress_tb;
         endtask
 
         task automatic wait_core_cycles(int cycles);
-            repeat (cycles) @(negedge core_clk);
+            repeat (cycles) @(negedge core_step);
         endtask
 
         task automatic wait_ring_cycles(int cycles);
-            repeat (cycles) @(negedge ring_clk);
+            repeat (cycles) @(negedge ring_step);
         endtask
 
         task automatic wait_request(ring_request request, int timeout_cycles = 400);
             longint start = ring_cycle;
             while (!request.done) begin
-                @(negedge ring_clk);
+                @(negedge ring_step);
                 if (ring_cycle - start > timeout_cycles)
                     fail($sformatf("no response to the ring %s of %h (tag %h) within %0d ring cycles",
                         request.write ? "write" : "read", request.address, request.tag, timeout_cycles));
@@ -1063,7 +1108,7 @@ module macsec_ingress_tb;
         task automatic wait_forwarded(int timeout_cycles = 200);
             longint start = ring_cycle;
             while (forward_queue.size() > 0 || ring_tx.size() > 0) begin
-                @(negedge ring_clk);
+                @(negedge ring_step);
                 if (ring_cycle - start > timeout_cycles)
                     fail($sformatf("%0d forwarded packets did not come back", forward_queue.size()));
             end
@@ -1189,7 +1234,7 @@ module macsec_ingress_tb;
         task automatic wait_ready(int timeout_cycles = READY_RISE_CYCLES + 20);
             longint start = core_cycle;
             while (s_axis_tready !== 1'b1) begin
-                @(negedge core_clk);
+                @(negedge core_step);
                 if (core_cycle - start > timeout_cycles)
                     fail("s_axis_tready did not rise");
             end
@@ -1197,8 +1242,8 @@ module macsec_ingress_tb;
 
         // Ring requests are accepted from the third ring_clk edge after the release.
         task automatic wait_ring_awake();
-            @(posedge ring_clk);
-            @(posedge ring_clk);
+            @(posedge ring_step);
+            @(posedge ring_step);
             #1;
         endtask
 
@@ -1213,7 +1258,7 @@ module macsec_ingress_tb;
     bench_program bench = new();
 
     // Memory BIST holds the ingress
-    always @(negedge core_clk)
+    always @(negedge core_step)
         if (!finished && bist_holds_ready && s_axis_tready !== 1'b0)
             fail("s_axis_tready is high while memory BIST runs");
 

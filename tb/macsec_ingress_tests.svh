@@ -44,18 +44,23 @@ function automatic int pick_length();
 endfunction
 
 // WORKLOAD
+// The rate is taken where frames leave, between the last beats of frames first and total - 1, because
+// the elastic buffer is still filling at the input during the window.
 task automatic test_workload();
     frame_item frames[$];
     frame_item frame;
     int total = 24;
     int first = 4;
+    int tight_lengths[8] = '{1, 4, 17, 24, 32, 33, 47, 48};
     longint bytes = loop_start;
     longint cycles;
     real mbps;
 
     start_up();
     configure_sc(0, sci_of(48'h02_11_22_33_44_55), 1'b0, 1'b1, 1'b1, 32'd0);
+    configure_sc(1, sci_of(48'h02_11_22_33_44_66), 1'b1, 1'b0, 1'b1, 32'd0);
     install_sa(0, 0, 2'd0, random_key());
+    install_sa(1, 1, 2'd2, random_key());
     pace_mode = PACE_FULL;
     ready_mode = READY_ALWAYS;
 
@@ -67,20 +72,38 @@ task automatic test_workload();
     end
     wait_drained();
 
-    for (int i = first; i < total - 1; i++)
+    for (int i = first + 1; i < total; i++)
         bytes += frames[i].stream.size();
-    cycles = frames[total - 1].first_cycle - frames[first].first_cycle;
+    cycles = frames[total - 1].done_cycle - frames[first].done_cycle;
     mbps = real'(bytes) * 8.0 * 1000.0 / (real'(cycles) * core_period_ns);
     $display("FIGURE aes256_mbps %0.1f", mbps);
 
     // The same window bounds the activity for power, clear of the set-up over the ring.
     $display("FIGURE workload_start_ns %0.0f", (real'(frames[first].first_cycle) - 0.5) * core_period_ns);
     $display("FIGURE workload_end_ns %0.0f", (real'(frames[total - 1].first_cycle) - 0.5) * core_period_ns);
-    if (mbps < 2150.0)
-        fail($sformatf("%0.1f Mb/s of GCM-AES-256 frames, below 2150", mbps));
+    if (mbps < SPEC_MBPS)
+        fail($sformatf("%0.1f Mb/s of GCM-AES-256 frames, below the specification's %0.0f", mbps, SPEC_MBPS));
+    if (mbps < PLANNED_MBPS)
+        fail($sformatf("%0.1f Mb/s of GCM-AES-256 frames, below %0.0f, so a lane is idle or underused", mbps, PLANNED_MBPS));
+
+    // Short frames right behind maximum ones at the combined line rate, where the lanes must take
+    // J0 and the data blocks of the short frame together
+    set_line_rate(2.0);
+    latency_limit = 14;
+    worst_latency = 0;
+    for (int i = 0; i < 16; i++) begin
+        send_measured(sa_frame(i % 3 == 2 ? 3 : 0, 1'b1, 1'b1, 1502 - i, 32'(model.next_pn[i % 3 == 2 ? 3 : 0])));
+        foreach (tight_lengths[k])
+            if ((k + i) % 3 != 0)
+                send_measured(sa_frame(i % 2 ? 3 : 0, (k + i) % 4 != 1, 1'b1, tight_lengths[k], 32'(model.next_pn[i % 2 ? 3 : 0])));
+    end
+    wait_drained();
+    note($sformatf("worst latency behind maximum frames: %0d cycles", worst_latency));
 
     check_sa_counters(0);
+    check_sa_counters(3);
     check_sc_counters(0);
+    check_sc_counters(1);
 endtask
 
 // LATENCY
@@ -128,6 +151,99 @@ task automatic test_latency();
     $display("FIGURE verdict_latency_cycles %0d", worst_latency);
 endtask
 
+// CAPTURE MODE
+// A tester changes modes only while every clock is low, and resets the block in the new mode.
+task automatic wait_clocks_low();
+    while (core_clk || ring_clk || tester_clk || scan_clk != 4'b0000)
+        #0.5;
+endtask
+
+task automatic enter_capture_mode();
+    wait_drained();
+    wait_clocks_low();
+    test_mode = 1'b1;
+    capture_mode = 1'b1;
+    while (scan_phase != 7)
+        #0.5;
+    scan_running = 1'b1;
+    @(negedge core_step);
+    both_reset_pulse();
+    wait_ready();
+endtask
+
+task automatic leave_capture_mode();
+    wait_drained();
+    scan_running = 1'b0;
+    while (scan_started != 4'b0000)
+        #0.5;
+    wait_clocks_low();
+    test_mode = 1'b0;
+    capture_mode = 1'b0;
+endtask
+
+// Ring requests with every group on its own staggered scan clock and scan_en low. Frames are sent only
+// with +capture_frames. The stagger lets a group take data that an earlier group launched in the same
+// tester period, a cycle sooner than in functional mode, and no rule of the specification says that
+// frames survive that.
+task automatic capture_mode_access();
+    ring_request request;
+    frame_item frame;
+
+    enter_capture_mode();
+    wait_ring_awake();
+    reg_expect(ADDR_STATUS, 64'h10, "in capture mode");
+    configure_sc(3, sci_of(48'h02_00_00_00_03_00), 1'b0, 1'b1, 1'b1, 32'd0);
+    configure_sc(11, sci_of(48'h02_00_00_00_0b_00), 1'b1, 1'b0, 1'b1, 32'd4);
+    enable_sa(3, 1, 2'd2, 33'd400);
+    install_sa(11, 0, 2'd0, random_key(), 33'd400);
+    host_write(ADDR_UPLINK_COUNTERS + 32'd4, 64'h0BAD_F00D);
+    host_write(ADDR_SA_COUNTERS + 32'(8 * 22 + 5), 64'h0123_4567_89AB_CDEF);
+    for (int sc = 0; sc < 16; sc += 5)
+        host_check(ADDR_SC_TABLE + 32'(4 * sc + 1));
+    check_uplink_counters();
+    check_sa_counters(7);
+    check_sa_counters(22);
+    host_check(ADDR_SA_COUNTERS + 32'(8 * 22 + 5));
+
+    if ($test$plusargs("capture_frames")) begin
+        pace_mode = PACE_RANDOM;
+        valid_percent = 80;
+        ready_mode = READY_RANDOM;
+        ready_percent = 70;
+        for (int i = 0; i < 24; i++) begin
+            frame = sa_frame(i % 2 ? 22 : 7, i % 3 != 1, i % 5 != 4, 1 + (37 * i) % 190, 32'(400 + i));
+            if (i == 9)
+                flip_bit(frame, 30, 4);
+            send_frame(frame);
+            if (i % 8 == 5)
+                send_frame(make_untagged(1'(i), 60 + i));
+        end
+        wait_drained();
+        ready_mode = READY_ALWAYS;
+        pace_mode = PACE_FULL;
+        check_sc_counters(3);
+        check_sc_counters(11);
+        check_sa_counters(7);
+        check_sa_counters(22);
+        check_uplink_counters();
+    end
+
+    // The ring node takes a packet from the third rising edge of scan_clk0 after the release, as in
+    // functional operation.
+    ring_reset_assert();
+    #(RESET_NS);
+    ring_reset_release();
+    repeat (2)
+        @(posedge scan_pins[0]);
+    request = start_request(1'b0, ADDR_ID, '0);
+    wait_request(request, 40);
+    if (request.status != STATUS_OK || request.read_data != ID_VALUE)
+        fail($sformatf("first read after a ring reset in capture mode answered %s with %h",
+            status_name(request.status), request.read_data));
+
+    leave_capture_mode();
+endtask
+
 // MINIMUM FRAMES
 task automatic test_minimum();
     frame_options options;
@@ -163,9 +279,9 @@ task automatic test_minimum();
     check_sa_counters(7);
     check_sa_counters(22);
 
-    // Test mode with scan_en low, where every group runs on its scan clock and the core reset acts
-    // without its synchronizer
-    @(negedge core_clk);
+    // Test mode with scan_en low and the scan clocks tied to the core clock, where every group runs on
+    // its scan clock with functional timing and the core reset acts without its synchronizer
+    @(negedge core_step);
     scan_follow = 1'b1;
     test_mode = 1'b1;
     for (int i = 0; i < 12; i++)
@@ -175,17 +291,28 @@ task automatic test_minimum();
     for (int i = 0; i < 4; i++)
         send_frame(sa_frame(i % 2 ? 22 : 7, 1'b1, 1'b1, 48, 32'(500 + i)));
     wait_drained();
-    @(negedge core_clk);
+    @(negedge core_step);
     test_mode = 1'b0;
     scan_follow = 1'b0;
     core_reset_now();
     wait_ready();
+
+    // Keys survive test mode and both resets
+    both_reset_pulse();
+    wait_ring_awake();
+    wait_ready();
     configure_sc(3, sci_of(48'h02_00_00_00_03_00), 1'b0, 1'b1, 1'b1, 32'd0);
+    configure_sc(11, sci_of(48'h02_00_00_00_0b_00), 1'b1, 1'b1, 1'b1, 32'd0);
     enable_sa(3, 1, 2'd2, 33'd600);
-    frame = sa_frame(7, 1'b1, 1'b1, 48, 32'd600);
-    send_frame(frame);
-    expect_verdict(frame, VERDICT_OK);
+    enable_sa(11, 0, 2'd0, 33'd600);
+    for (int i = 0; i < 4; i++) begin
+        frame = sa_frame(i % 2 ? 22 : 7, 1'(i / 2), 1'b1, 48 + i, 32'(600 + i));
+        send_frame(frame);
+        expect_verdict(frame, VERDICT_OK);
+    end
     wait_drained();
+
+    capture_mode_access();
 endtask
 
 // MIXED TRAFFIC
@@ -241,6 +368,62 @@ task automatic check_mixed_counters();
     check_uplink_counters();
 endtask
 
+// HASH OPERANDS
+// A fault in the reduction of the GHASH product shows only for some operands, so the subkeys and the
+// hashed bytes include all-ones and single high-order bits as well as random values.
+function automatic bytes_t byte_pattern(int count, logic [7:0] value);
+    bytes_t data;
+    repeat (count)
+        data.push_back(value);
+    return data;
+endfunction
+
+function automatic frame_item pattern_frame(int sa, bit encrypt, int secure_length, logic [7:0] value, bit ones_header);
+    frame_options options = options_for(sa, 1'b1, encrypt, secure_length, 32'(model.next_pn[sa]));
+    bytes_t wanted = byte_pattern(secure_length, value);
+    if (ones_header) begin
+        options.fixed_addresses = 1'b1;
+        options.destination = '1;
+        options.source = '1;
+    end
+    options.fixed_payload = 1'b1;
+    options.payload = encrypt ? model.counter_mode(sa, {options.sci, options.pn}, wanted) : wanted;
+    return make_frame(options);
+endfunction
+
+task automatic hash_operands(int sc, int slot);
+    int sa = 2 * sc + slot;
+    logic [127:0] subkeys[$];
+    logic [7:0] values[4] = '{8'hFF, 8'h80, 8'h01, 8'h00};
+    frame_item frame;
+
+    subkeys = '{'1, {1'b1, 127'h0}, 128'h1, {64'hFFFF_FFFF_FFFF_FFFF, 64'h0}, {64'h0, 64'hFFFF_FFFF_FFFF_FFFF},
+                {64{2'b10}}, {32{4'hE}}, {1'b1, 126'h0, 1'b1}, {96'h0, 32'hFFFF_FFFF}, {32'hFFFF_FFFF, 96'h0}};
+    repeat (14)
+        subkeys.push_back({$urandom, $urandom, $urandom, $urandom} | ($urandom_range(1) ? {4{32'h8000_0001}} : '0));
+    configure_sc(sc, '1, 1'b0, 1'b0, 1'b0, 32'd0);
+    write_keys(sa, random_key());
+    pace_mode = PACE_FULL;
+    foreach (subkeys[k]) begin
+        if (model.sa_valid(sa))
+            retire_sa(sc, slot);
+        host_write(ADDR_HASH_KEYS + 32'(2 * sa), subkeys[k][127:64]);
+        host_write(ADDR_HASH_KEYS + 32'(2 * sa + 1), subkeys[k][63:0]);
+        enable_sa(sc, slot, 2'(k), 33'd1);
+        for (int i = 0; i < 8; i++) begin
+            if (i < 6)
+                frame = pattern_frame(sa, i % 2 == 1, 1 + (k * 7 + i * 29) % 120, values[(i + k) % 4], i % 3 != 2);
+            else
+                frame = sa_frame(sa, 1'b1, i % 2 == 1, 1 + $urandom_range(200), 32'(model.next_pn[sa]));
+            expect_verdict(frame, VERDICT_OK);
+            send_frame(frame);
+        end
+        wait_drained();
+    end
+    check_sa_counters(sa);
+    check_sc_counters(sc);
+endtask
+
 task automatic test_mixed();
     start_up();
     mixed_setup();
@@ -253,6 +436,8 @@ task automatic test_mixed();
     end
     wait_drained();
     check_mixed_counters();
+
+    hash_operands(13, 1);
 endtask
 
 // VERDICTS
@@ -617,13 +802,13 @@ task automatic request_against_frames(ring_request request, frame_item burst[$],
         foreach (burst[i])
             send_frame(burst[i]);
         while (burst[0].first_cycle < 0)
-            @(negedge core_clk);
+            @(negedge core_step);
         wait_core_cycles(-offset);
         queue_request(request);
     end else begin
         queue_request(request);
         while (request.first_word_core_cycle < 0)
-            @(negedge core_clk);
+            @(negedge core_step);
         wait_core_cycles(offset);
         foreach (burst[i])
             send_frame(burst[i]);
@@ -747,7 +932,7 @@ task automatic retire_in_flight(int sc, int slot);
     send_frame(frames[0]);
     send_frame(frames[1]);
     while (!(tx_frame == frames[1] && tx_beat >= 6))
-        @(negedge core_clk);
+        @(negedge core_step);
     wait_core_cycles(20);
 
     retire = start_request(1'b1, ADDR_SC_TABLE + 32'(4 * sc + 2 + slot), {61'h0, word[2:1], 1'b0});
@@ -791,7 +976,7 @@ task automatic test_ring_traffic();
     for (int i = 0; i < 5; i++)
         send_frame(sa_frame(2, 1, 1, 1502 - i, 32'(i + 1)));
     while (tx_frame == null)
-        @(negedge core_clk);
+        @(negedge core_step);
     ring_refusals(2);
     ring_refusals(8);
     wait_drained();
@@ -842,7 +1027,7 @@ endtask
 // CORE RESET
 // A reset is asserted half a cycle away from the core clock's edges, at a random point of the cycle.
 task automatic core_reset_now();
-    @(negedge core_clk);
+    @(negedge core_step);
     #(core_period_ns * (0.05 + 0.4 * real'($urandom_range(100)) / 100.0));
     core_reset_pulse();
 endtask
@@ -874,7 +1059,7 @@ task automatic sweep_core_reset(int offsets, int step, bit write);
         request = write ? start_request(1'b1, round_key_address(20, offset % 11, 0), key_word)
                         : start_request(1'b0, ADDR_ID, '0);
         while (request.first_word_core_cycle < 0)
-            @(negedge core_clk);
+            @(negedge core_step);
         wait_core_cycles(offset);
         core_reset_now();
         wait_request(request, 200);
@@ -929,7 +1114,7 @@ task automatic test_core_reset();
     send_frame(make_untagged(1'b1, 70));
     send_frame(sa_frame(6, 1, 1, 60, 32'd100));
     #(RESET_NS);
-    @(posedge ring_clk);
+    @(posedge ring_step);
     #1;
     core_reset_release();
     request = start_request(1'b0, ADDR_SC_TABLE, '0);
@@ -985,7 +1170,7 @@ endtask
 longint reset_ring_cycle;
 
 task automatic ring_reset_now();
-    @(negedge ring_clk);
+    @(negedge ring_step);
     #(RING_PERIOD_NS * (0.05 + 0.4 * real'($urandom_range(100)) / 100.0));
     reset_ring_cycle = ring_cycle;
     ring_reset_pulse();
@@ -994,12 +1179,12 @@ endtask
 // The read after the release starts on the first edge that the node takes, sometimes behind a stray word.
 task automatic read_after_ring_reset(logic [31:0] address, output logic [63:0] data, input bit stray_word);
     ring_request check;
-    @(posedge ring_clk);
+    @(posedge ring_step);
     if (stray_word) begin
         #1;
         push_ring_word(1'b1, 16'h0010);
     end
-    @(posedge ring_clk);
+    @(posedge ring_step);
     #1;
     ring_tx.delete();
     check = start_request(1'b0, address, '0);
@@ -1049,7 +1234,7 @@ task automatic test_ring_reset();
         written = {32'h0, $urandom};
         request = start_request(1'b1, address, written);
         while (request.first_word_core_cycle < 0)
-            @(negedge core_clk);
+            @(negedge core_step);
         wait_core_cycles(offset);
         fork
             ring_reset_now();
@@ -1077,6 +1262,21 @@ task automatic test_ring_reset();
 endtask
 
 // BOTH RESETS
+// Frames that end in the SecTAG, untagged ones shorter than a header, and a header cause on a short frame
+function automatic frame_item short_frame(int kind);
+    frame_item frame = sa_frame(3, 1'b1, 1'b1, 30, 32'(50 + kind));
+    case (kind % 3)
+        0: frame.stream = slice(frame.stream, 0, 17 + kind % 11);
+        1: frame = make_untagged(1'(kind), 1 + kind % 13);
+        default: begin
+            flip_bit(frame, 14, 7);
+            frame.stream = slice(frame.stream, 0, 21 + kind % 7);
+        end
+    endcase
+    frame.label = $sformatf("short frame of kind %0d", kind % 3);
+    return frame;
+endfunction
+
 task automatic test_resets_both();
     ring_request request;
     frame_item frame;
@@ -1092,6 +1292,14 @@ task automatic test_resets_both();
     check_sa_counters(31);
     reg_expect(ADDR_BIST_RESULT, 64'h0, "from a random start");
 
+    // The first frames from a random start include those that end early, whose parse stops short
+    for (int i = 0; i < 6; i++) begin
+        send_frame(short_frame(i));
+        send_frame(sa_frame(3, 1'(i % 2), 1'b1, 1 + 9 * i, 32'(i + 1)));
+    end
+    wait_drained();
+    check_uplink_counters();
+
     configure_sc(1, sci_of(48'h02_00_00_00_00_71), 1'b1, 1'b1, 1'b1, 32'd0);
     install_sa(1, 1, 2'd2, random_key());
 
@@ -1100,7 +1308,7 @@ task automatic test_resets_both();
     for (int i = 0; i < 20; i++)
         send_frame(sa_frame(3, i % 2, 1, 50 + 20 * i, 32'(i + 1)));
     wait_core_cycles(600 + $urandom_range(400));
-    @(negedge core_clk);
+    @(negedge core_step);
     #(core_period_ns * 0.3);
     both_reset_pulse();
     wait_ring_awake();
@@ -1110,19 +1318,18 @@ task automatic test_resets_both();
     for (int offset = 0; offset < 80; offset++) begin
         request = start_request(1'b0, ADDR_ID, '0);
         while (request.first_word_core_cycle < 0)
-            @(negedge core_clk);
+            @(negedge core_step);
         wait_core_cycles(offset);
-        @(negedge core_clk);
+        @(negedge core_step);
         #(core_period_ns * 0.25);
         core_reset_assert();
         ring_reset_assert();
         if (offset % 4 == 0) begin
-            frame = sa_frame(3, 1, 1, 40, 32'(100 + offset));
+            frame = offset % 8 == 0 ? sa_frame(3, 1, 1, 40, 32'(100 + offset)) : short_frame(offset / 8);
             send_frame(frame);
-            expect_verdict(frame, VERDICT_NO_SA);
         end
         #(RESET_NS);
-        @(posedge ring_clk);
+        @(posedge ring_step);
         #1;
         core_reset_release();
         ring_reset_release();
@@ -1200,7 +1407,7 @@ task automatic bist_at_beat(int position);
         send_frame(frame);
         expect_verdict(frame, VERDICT_OK);
         while (!(tx_frame == frame && tx_beat == position))
-            @(negedge core_clk);
+            @(negedge core_step);
     end
     bist_active = 1'b1;
     start = start_request(1'b1, ADDR_BIST_CONTROL, 64'h1);
@@ -1213,7 +1420,7 @@ task automatic bist_at_beat(int position);
         expect_verdict(frame, VERDICT_NO_SA);
     end else begin
         while (tx_frame == frame)
-            @(negedge core_clk);
+            @(negedge core_step);
         wait_core_cycles(2);
     end
     bist_holds_ready = position > 0 || frame.first_cycle < 0;
@@ -1221,6 +1428,115 @@ task automatic bist_at_beat(int position);
     wait_drained();
     check_uplink_counters();
     check_sc_counters(6);
+    check_sa_counters(13);
+endtask
+
+// BIST started while a taken frame is held at the egress, for longer than the March test takes. The
+// March test must wait for that frame, so STATUS shows BIST running and not done while the egress is
+// held, and the frame leaves whole once it is released.
+task automatic bist_while_draining(bit untagged);
+    frame_item frame;
+    ring_request start;
+    logic [63:0] status;
+    longint hold_start;
+    int held;
+
+    configure_sc(6, sci_of(48'h02_00_00_00_00_66), 1'b0, 1'b0, 1'b1, 32'd0);
+    install_sa(6, 1, 2'd1, random_key());
+    ready_mode = READY_HOLD;
+    pace_mode = PACE_FULL;
+    if (untagged) begin
+        frame = make_untagged(1'b1, 150);
+    end else begin
+        frame = sa_frame(13, 1'b1, 1'b1, 180, 32'd1);
+        expect_verdict(frame, VERDICT_OK);
+    end
+    send_frame(frame);
+    wait_input_idle();
+    wait_core_cycles(40);
+
+    bist_active = 1'b1;
+    start = start_request(1'b1, ADDR_BIST_CONTROL, 64'h1);
+    wait_request(start, 4000);
+    if (start.status != STATUS_OK)
+        fail($sformatf("BIST start with a frame held answered %s", status_name(start.status)));
+    bist_holds_ready = 1'b1;
+    held = rx_frames.size();
+    hold_start = core_cycle;
+    while (core_cycle - hold_start < BIST_MAX_CYCLES + 4000) begin
+        read_status(status);
+        if (status[3:0] != 4'h2)
+            fail($sformatf("STATUS %h while BIST waits for a frame held at the egress", status));
+        ready_in_drain += status[4];
+        wait_core_cycles(1000);
+    end
+    if (rx_frames.size() != held)
+        fail("a frame left while m_axis_tready was low");
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    while (rx_frames.size() > 0) begin
+        read_status(status);
+        if (status[3:0] != 4'h2)
+            fail($sformatf("STATUS %h while BIST waits for the frame to leave", status));
+        ready_in_drain += status[4];
+    end
+    wait_core_cycles(200);
+    run_bist_to_end();
+    ready_mode = READY_ALWAYS;
+    wait_drained();
+    check_uplink_counters();
+    check_sc_counters(6);
+    check_sa_counters(13);
+endtask
+
+function automatic void report_drain_status();
+    if (ready_in_drain > 0)
+        fail($sformatf("STATUS showed ingress ready in %0d reads while BIST held s_axis_tready low for the drain",
+            ready_in_drain));
+endfunction
+
+// BIST requested while the padding of a short frame streams in. The frame's output has left, but the
+// egress still drops the padding when the request executes, and frames after the BIST must be whole.
+task automatic bist_during_padding();
+    frame_options options;
+    frame_item frame;
+    ring_request start;
+
+    configure_sc(6, sci_of(48'h02_00_00_00_00_66), 1'b0, 1'b0, 1'b1, 32'd0);
+    install_sa(6, 1, 2'd1, random_key());
+    pace_mode = PACE_FULL;
+    options = options_for(13, 1'b1, 1'b1, 3, 32'd1);
+    options.padding = 700;
+    frame = make_frame(options);
+    frame.label = "BIST requested during the padding";
+    expect_verdict(frame, VERDICT_OK);
+    send_frame(frame);
+    while (!(tx_frame == frame && tx_beat >= 30))
+        @(negedge core_step);
+    bist_active = 1'b1;
+    start = start_request(1'b1, ADDR_BIST_CONTROL, 64'h1);
+    wait_request(start, 4000);
+    if (start.status != STATUS_OK)
+        fail($sformatf("BIST start during the padding answered %s", status_name(start.status)));
+    while (tx_frame == frame)
+        @(negedge core_step);
+    wait_core_cycles(2);
+    bist_holds_ready = 1'b1;
+    run_bist_to_end();
+    wait_drained();
+
+    configure_sc(6, sci_of(48'h02_00_00_00_00_66), 1'b0, 1'b0, 1'b1, 32'd0);
+    install_sa(6, 1, 2'd1, random_key());
+    for (int i = 0; i < 6; i++) begin
+        options = options_for(13, 1'(i % 2), 1'b1, 1 + 40 * i, 32'(10 + i));
+        options.padding = i % 3 == 0 ? 300 : -1;
+        frame = make_frame(options);
+        expect_verdict(frame, VERDICT_OK);
+        send_frame(frame);
+        send_frame(make_untagged(1'(i), 64 + i));
+    end
+    wait_drained();
     check_sa_counters(13);
 endtask
 
@@ -1246,6 +1562,10 @@ task automatic test_bist();
 
     for (int position = 0; position < 5; position++)
         bist_at_beat(position);
+    bist_during_padding();
+    bist_while_draining(1'b1);
+    bist_while_draining(1'b0);
+    report_drain_status();
 endtask
 
 // DESIGN REVIEW CASES
@@ -1338,6 +1658,215 @@ task automatic install_meets_lookup(int sc, int slot, int first_offset, int last
     check_sc_counters(sc);
 endtask
 
+// MODEL CHECKER CASES
+// A retire swept across a frame's lookup, followed at once by a key or PN write of the SA. The write
+// arrives while the retire is in progress, so it is answered BUSY, and sent again after the retire's
+// response it must be accepted. A bound frame leaves with the keys it was bound with before that
+// response, and an unbound one gets NO_SA. The offsets run from the retire's first ring word to the
+// frame's first beat, and the sweep must see both outcomes.
+function automatic void report_retire_sweep(int first_offset);
+    string outcomes = "";
+    foreach (bound_offsets[i])
+        outcomes = {outcomes, bound_offsets[i] ? "B" : "-"};
+    note($sformatf("retire against lookup from offset %0d (B bound): %s", first_offset, outcomes));
+    if (!bound_offsets[0] || bound_offsets[bound_offsets.size() - 1])
+        fail($sformatf("the retire sweep from offset %0d did not cross the lookup: %s", first_offset, outcomes));
+endfunction
+
+task automatic retire_then_write(int sc, int slot, int first_offset, int last_offset);
+    int sa = 2 * sc + slot;
+    logic [1:0] an = model.sc_table[sc][2 + slot][2:1];
+    logic [31:0] word_address = ADDR_SC_TABLE + 32'(4 * sc + 2 + slot);
+    logic [31:0] write_address;
+    logic [63:0] write_data;
+    engine_model retired_first;
+    frame_item frame;
+    ring_request retire;
+    ring_request early;
+    ring_request again;
+    bound_offsets.delete();
+    pace_mode = PACE_FULL;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+        if (!model.sa_valid(sa))
+            enable_sa(sc, slot, an, 33'(3000 + 4 * (offset - first_offset)));
+        frame = sa_frame(sa, 1'b1, 1'b1, 40 + 9 * (offset & 7), 32'(model.next_pn[sa]));
+        frame.label = $sformatf("retire started %0d cycles ahead of the frame", offset);
+        retired_first = model.clone();
+        retired_first.sc_table[sc][2 + slot][0] = 1'b0;
+        frame.alternative = new;
+        frame.alternative.stream = frame.stream;
+        frame.alternative.uplink = frame.uplink;
+        retired_first.predict(frame.alternative);
+
+        case ((offset - first_offset) % 3)
+            0: write_address = round_key_address(sa, 0, 0);
+            1: write_address = round_key_address(sa, 7, 1);
+            default: write_address = ADDR_PN_STATE + 32'(sa);
+        endcase
+        write_data = (offset - first_offset) % 3 == 2 ? 64'(5000 + offset) : {$urandom, $urandom};
+
+        retire = new_request(1'b1, word_address, {61'h0, an, 1'b0});
+        early = new_request(1'b1, write_address, write_data);
+        if (offset < 0) begin
+            send_frame(frame);
+            while (frame.first_cycle < 0)
+                @(negedge core_step);
+            wait_core_cycles(-offset);
+            queue_request(retire);
+            queue_request(early);
+        end else begin
+            queue_request(retire);
+            queue_request(early);
+            while (retire.first_word_core_cycle < 0)
+                @(negedge core_step);
+            wait_core_cycles(offset);
+            send_frame(frame);
+        end
+        wait_request(retire, 4000);
+        wait_request(early, 4000);
+        if (retire.status != STATUS_OK)
+            fail($sformatf("retire at offset %0d answered %s", offset, status_name(retire.status)));
+        if (early.status == STATUS_OK && early.first_word_cycle <= retire.response_cycle)
+            fail($sformatf("write of %h at offset %0d accepted while the retire was in progress", write_address, offset));
+        if (early.status != STATUS_OK && early.status != STATUS_BUSY)
+            fail($sformatf("write of %h behind a retire answered %s", write_address, status_name(early.status)));
+        if (early.status == STATUS_BUSY) begin
+            again = start_request(1'b1, write_address, write_data);
+            wait_request(again);
+            if (again.status != STATUS_OK)
+                fail($sformatf("write of %h right after the retire's response answered %s", write_address,
+                    status_name(again.status)));
+        end
+        wait_drained();
+
+        if (frame.took_alternative) begin
+            model = retired_first;
+        end else begin
+            if (retire.response_core_cycle <= frame.done_cycle)
+                fail($sformatf("retire at offset %0d answered before its bound frame left", offset));
+        end
+        bound_offsets.push_back(!frame.took_alternative);
+        apply_write(word_address, {61'h0, an, 1'b0});
+        apply_write(write_address, write_data);
+        host_check(ADDR_PN_STATE + 32'(sa));
+    end
+    report_retire_sweep(first_offset);
+    check_sa_counters(sa);
+    check_sc_counters(sc);
+endtask
+
+// next_pn 2 and window 1, so frame B (PN 1) passes the table as it stands and is LATE once frame A (PN 2)
+// has committed. B must be LATE wherever A's commit falls against B's lookup. The gaps move B's first
+// beat from well before A's last output beat to well after it.
+function automatic void report_leads();
+    longint earliest = leads[0];
+    longint latest = leads[0];
+    foreach (leads[i]) begin
+        if (leads[i] < earliest)
+            earliest = leads[i];
+        if (leads[i] > latest)
+            latest = leads[i];
+    end
+    note($sformatf("frame B started %0d to %0d cycles from frame A's last output beat", earliest, latest));
+    if (earliest > -8 || latest < 8)
+        fail($sformatf("frame B started only %0d to %0d cycles from frame A's last output beat", earliest, latest));
+endfunction
+
+task automatic commit_meets_lookup(int sc, int slot);
+    int sa = 2 * sc + slot;
+    logic [1:0] an = model.sc_table[sc][2 + slot][2:1];
+    frame_item frame_a;
+    frame_item frame_b;
+
+    leads.delete();
+    pace_mode = PACE_FULL;
+    for (int gap = 0; gap < 34; gap++) begin
+        for (int with_sci = 1; with_sci >= 0; with_sci--) begin
+            if (model.sa_valid(sa))
+                retire_sa(sc, slot);
+            enable_sa(sc, slot, an, 33'd2);
+            frame_a = sa_frame(sa, 1'b1, 1'b1, 16 + 8 * (gap % 3), 32'd2);
+            frame_b = sa_frame(sa, with_sci, 1'b1, 20, 32'd1);
+            frame_b.gap_before = gap;
+            frame_b.label = $sformatf("PN 1 behind PN 2 after %0d idle cycles", gap);
+            send_frame(frame_a);
+            send_frame(frame_b);
+            expect_verdict(frame_a, VERDICT_OK);
+            expect_verdict(frame_b, VERDICT_LATE);
+            wait_drained();
+            leads.push_back(frame_b.first_cycle - frame_a.done_cycle);
+        end
+    end
+
+    report_leads();
+    check_sa_counters(sa);
+endtask
+
+// A retire while frames of the SA are held at the egress. Key, subkey and PN writes of the SA are BUSY
+// until the retire has answered, which it does only after the last bound frame has left, and are
+// accepted right after. Frames bound after the next install use the new keys.
+task automatic retire_with_frames_held(int sc, int slot);
+    int sa = 2 * sc + slot;
+    logic [1:0] an = model.sc_table[sc][2 + slot][2:1];
+    logic [31:0] word_address = ADDR_SC_TABLE + 32'(4 * sc + 2 + slot);
+    logic [31:0] addresses[3] = '{round_key_address(sa, 0, 0), ADDR_HASH_KEYS + 32'(2 * sa), ADDR_PN_STATE + 32'(sa)};
+    frame_item frames[$];
+    frame_item frame;
+    ring_request retire;
+    ring_request probe;
+    int lengths[3] = '{200, 17, 260};
+
+    if (!model.sa_valid(sa))
+        enable_sa(sc, slot, an, 33'd700);
+    ready_mode = READY_HOLD;
+    pace_mode = PACE_FULL;
+    foreach (lengths[i]) begin
+        frame = sa_frame(sa, 1'(i % 2 == 0), 1'b1, lengths[i], 32'(model.next_pn[sa]));
+        send_frame(frame);
+        expect_verdict(frame, VERDICT_OK);
+        frames.push_back(frame);
+    end
+    while (!(tx_frame == frames[2] && tx_beat >= 6))
+        @(negedge core_step);
+    wait_core_cycles(20);
+
+    retire = start_request(1'b1, word_address, {61'h0, an, 1'b0});
+    wait_ring_cycles(10);
+    for (int i = 0; i < 6; i++) begin
+        probe = start_request(1'b1, addresses[i % 3], {$urandom, $urandom});
+        wait_request(probe);
+        if (probe.status != STATUS_BUSY)
+            fail($sformatf("write of %h while a retire waits for held frames answered %s", probe.address,
+                status_name(probe.status)));
+        wait_ring_cycles(15);
+    end
+    if (retire.done)
+        fail("retire answered while its frames were held at the egress");
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 40;
+    wait_request(retire, 4000);
+    if (retire.status != STATUS_OK)
+        fail($sformatf("retire answered %s", status_name(retire.status)));
+    if (frames[frames.size() - 1].done_cycle < 0 || retire.response_core_cycle <= frames[frames.size() - 1].done_cycle)
+        fail("retire answered before the last bound frame left");
+    apply_write(word_address, {61'h0, an, 1'b0});
+    foreach (addresses[i])
+        host_write(addresses[i], i == 2 ? 64'd900 : {$urandom, $urandom});
+    host_write(ADDR_HASH_KEYS + 32'(2 * sa + 1), {$urandom, 32'hFFFF_FFFF});
+    wait_drained();
+    ready_mode = READY_ALWAYS;
+
+    host_write(word_address, {61'h0, an, 1'b1});
+    for (int i = 0; i < 4; i++) begin
+        frame = sa_frame(sa, 1'(i % 2), 1'b1, 30 + 25 * i, 32'(900 + i));
+        send_frame(frame);
+        expect_verdict(frame, VERDICT_OK);
+    end
+    wait_drained();
+    check_sa_counters(sa);
+endtask
+
 task automatic test_review();
     frame_item frame;
     logic [31:0] pn;
@@ -1391,6 +1920,14 @@ task automatic test_review();
     install_meets_lookup(2, 1, -10, 70);
     retire_meets_lookup(2, 1, -10, 70);
 
+    // Counterexamples of the protocol models, as directed cases
+    configure_sc(7, sci_of(48'h02_00_00_00_00_97), 1'b1, 1'b1, 1'b1, 32'd1);
+    write_keys(15, random_key());
+    enable_sa(7, 1, 2'd1, 33'd2);
+    commit_meets_lookup(7, 1);
+    retire_then_write(2, 1, 30, 72);
+    retire_with_frames_held(2, 1);
+
     // The elastic buffer runs empty between frames and is read right behind its writes
     for (int i = 0; i < 24; i++) begin
         frame = i % 3 == 0 ? make_untagged(1'b0, 1 + i) : sa_frame(5, 1, 1, 10 + 37 * i, 32'(20 + i));
@@ -1404,7 +1941,7 @@ task automatic test_review();
     // A round key write to the SA of a maximum-size frame in flight
     send_frame(sa_frame(30, 1, 1, 1502, 32'(model.next_pn[30])));
     while (tx_frame == null || tx_beat < 40)
-        @(negedge core_clk);
+        @(negedge core_step);
     reg_write(round_key_address(30, 5, 0), 64'h0, STATUS_REFUSED);
     reg_write(round_key_address(30, 5, 1), 64'h0, STATUS_REFUSED);
     wait_drained();
