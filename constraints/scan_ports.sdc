@@ -1,0 +1,32 @@
+# GROUP 0 PORTS
+# The ingress stream and the register ring are registered in group 0, which the ring logic joins in test modes.
+set group0_outside [at_mean_arrival scan_clk0]
+set group0_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser s_axis_tvalid ring_in_data* ring_in_valid}]
+set group0_outputs [get_ports {s_axis_tready ring_out_data* ring_out_valid}]
+set_input_delay {*}$group0_outside -max 16.0 $group0_inputs
+set_input_delay {*}$group0_outside -min 0.0 $group0_inputs
+set_output_delay {*}$group0_outside -max 16.0 $group0_outputs
+set_output_delay {*}$group0_outside -min 0.0 $group0_outputs
+
+# GROUP 3 PORTS
+set group3_outside [at_mean_arrival scan_clk3]
+set group3_outputs [get_ports {m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser* m_axis_tvalid}]
+set_output_delay {*}$group3_outside -max 16.0 $group3_outputs
+set_output_delay {*}$group3_outside -min 0.0 $group3_outputs
+set_input_delay {*}$group3_outside -max 16.0 [get_ports m_axis_tready]
+set_input_delay {*}$group3_outside -min 0.0 [get_ports m_axis_tready]
+
+# SCAN PORTS
+# The chains are cut from the scan flops in group order. Until they are stitched, every scan input counts
+# from group 0, where the first chain starts, and every scan output from group 3, where the last ends.
+set_input_delay {*}$group0_outside -max 16.0 [get_ports {scan_in*}]
+set_input_delay {*}$group0_outside -min 0.0 [get_ports {scan_in*}]
+set_output_delay {*}$group3_outside -max 16.0 [get_ports {scan_out*}]
+set_output_delay {*}$group3_outside -min 0.0 [get_ports {scan_out*}]
+
+# RESETS
+# In test modes both resets reach their registers directly, past the synchronizers, from a tester that
+# holds them steady through each shift and capture cycle. The bound keeps each reset tree within the
+# port budget of 40% of the scan period, and hold against the staggered clocks means nothing for them.
+set_max_delay 16.0 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

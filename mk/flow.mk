@@ -1,0 +1,95 @@
+# PHYSICAL FLOW
+THREADS ?= 8
+BUILD ?= build
+FLOW_TAG ?=
+FLOW_DIR ?= $(BUILD)/flow$(if $(FLOW_TAG),-$(FLOW_TAG))
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+MODES := func capture shift
+
+FLOW_LIBRARY := flow/settings.tcl flow/lib.tcl
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_ENV := FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS)
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+LOGS := $(FLOW_DIR)/logs
+
+.PHONY: synth scan floorplan place ci-flow check-floorplan check-floorplan-faults flow-constraints flow-faults flow-clean FORCE
+
+synth: $(FLOW_DIR)/synth/netlist.v
+scan: $(FLOW_DIR)/scan/scan.odb
+floorplan: $(FLOW_DIR)/floorplan/floorplan.odb
+place: $(FLOW_DIR)/place/placed.odb
+flow-constraints: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/constraints_$(mode).txt)
+ci-flow: $(FLOW_DIR)/place/global.odb flow-constraints flow-faults check-floorplan check-floorplan-faults
+
+# STAMPS
+# A stamp holds a hash of its stage's inputs and is rewritten only when that hash changes, so a stage
+# reruns when the content of its inputs changes and never for a date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(FLOW_HOME) $(PDK_ROOT)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_DIR)/synth/inputs.sha256: $(RTL_FILES) flow/synth.tcl flow/abc.script $(FLOW_LIBRARY) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/scan/inputs.sha256: $(FLOW_DIR)/synth/netlist.v flow/scan.tcl $(FLOW_LIBRARY) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/floorplan/inputs.sha256: $(FLOW_DIR)/scan/scan.odb flow/floorplan.tcl $(FLOW_LIBRARY) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/place/global.sha256: $(FLOW_DIR)/floorplan/floorplan.odb flow/place_global.tcl $(CONSTRAINTS) $(FLOW_LIBRARY) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/place/placed.sha256: $(FLOW_DIR)/place/global.odb flow/place_detail.tcl $(CONSTRAINTS) $(FLOW_LIBRARY) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/reports/constraints.sha256: $(FLOW_DIR)/place/global.odb flow/check_constraints.tcl $(CONSTRAINTS) $(FLOW_LIBRARY) FORCE
+	$(stamp)
+
+# STAGES
+$(FLOW_DIR)/synth/netlist.v: $(FLOW_DIR)/synth/inputs.sha256
+	@mkdir -p $(LOGS)
+	set -o pipefail; $(FLOW_ENV) RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl 2>&1 | tee $(LOGS)/synth.log | { grep -E '^(ERROR|Warning)' || true; }
+
+$(FLOW_DIR)/scan/scan.odb: $(FLOW_DIR)/scan/inputs.sha256
+	@mkdir -p $(LOGS)
+	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/scan.log
+
+$(FLOW_DIR)/floorplan/floorplan.odb: $(FLOW_DIR)/floorplan/inputs.sha256
+	@mkdir -p $(LOGS)
+	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+
+$(FLOW_DIR)/place/global.odb: $(FLOW_DIR)/place/global.sha256
+	@mkdir -p $(LOGS)
+	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/place_global.tcl 2>&1 | tee $(LOGS)/place_global.log
+
+$(FLOW_DIR)/place/placed.odb: $(FLOW_DIR)/place/placed.sha256
+	@mkdir -p $(LOGS)
+	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/place_detail.tcl 2>&1 | tee $(LOGS)/place_detail.log
+
+$(FLOW_DIR)/reports/constraints_%.txt: $(FLOW_DIR)/reports/constraints.sha256
+	@mkdir -p $(LOGS)
+	set -o pipefail; $(FLOW_ENV) MODE=$* $(OPENROAD) flow/check_constraints.tcl 2>&1 | tee $(LOGS)/constraints_$*.log
+
+# CHECKS
+# These always run: they judge the databases and the settings as they are now. CHECK_STAGE=placed
+# holds the detailed placement to the floorplan targets in place of the global one.
+CHECK_STAGE ?= global
+flow-faults: $(FLOW_DIR)/place/global.odb
+	@mkdir -p $(LOGS)
+	$(FLOW_ENV) OPENROAD="$(OPENROAD)" bash flow/faults.sh 2>&1 | tee $(LOGS)/flow_faults.log; exit $${PIPESTATUS[0]}
+
+check-floorplan: $(FLOW_DIR)/place/$(CHECK_STAGE).odb
+	@mkdir -p $(LOGS)
+	set -o pipefail; $(FLOW_ENV) CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+check-floorplan-faults: $(FLOW_DIR)/place/global.odb
+	@mkdir -p $(LOGS)
+	$(FLOW_ENV) OPENROAD="$(OPENROAD)" bash scripts/check_floorplan.faults.sh 2>&1 | tee $(LOGS)/check_floorplan_faults.log; exit $${PIPESTATUS[0]}
+
+flow-clean:
+	rm -rf $(FLOW_DIR)
+
+FORCE:
