@@ -12,6 +12,7 @@ all: place
 
 -include mk/model.mk
 -include mk/flow.mk
+-include mk/scan.mk
 
 # SIGN-OFF GROUPS
 bench:
