@@ -392,9 +392,11 @@ Floorplan
 
 The outline is 1.3 wide to 1 high. Starting utilization is the standard-cell
 area of the synthesized netlist plus the macro area, over the core area, and it
-is 52%. Until the first synthesis we use the estimate of 0.52 mm2 of cell area
-for about 33,000 cells. That figure is an estimate and will be replaced by the
-synthesized one, which moves the core size below.
+is 52%. The plan started from the estimate of 0.52 mm2 of cell area for about
+33,000 cells. The synthesized netlist of commit ad44f6e has 69,581 logic cells
+and 1.271 mm2 of cell area after scan replacement, so the core is
+(1.271 + 1.431) / 0.52 = 5.196 mm2, or 2,598.72 x 1,999.62 um at 1.3 to 1
+(runs/08). The floorplan script computes this from the netlist.
 
 .. list-table:: Macro sizes
    :header-rows: 1
@@ -444,8 +446,11 @@ synthesized one, which moves the core size below.
    * - core, 1.3 to 1
      - 2,208.5 x 1,698.8 um
      - 2,031.5 x 1,562.7 um
-   * - synthesized cell area
-     - to be measured
+   * - synthesized cell area, after scan replacement
+     - 1.271 mm2 (runs/08)
+     - not synthesized
+   * - core as built
+     - 2,598.72 x 1,999.62 um
      -
 
 Every macro is 785 um wide or less and none is turned by 90 degrees, so the
@@ -490,9 +495,12 @@ The east column is the tight one. Its macros are 1,085.5 um high, and after
 bands of lane 1, the central logic, lane 2 and the south logic, about 103 um
 each. The central and south bands also extend across the channel and the west
 column, whose macros are 767.2 um high and leave about 772 um for three bands.
-Whether a lane fits in its band is to be measured at the first placement. If
-it does not, lane 2 and its two macros move to the south half of the west
-column, and the PN state moves east.
+As built, the per-SA counters sit in the west column under the per-SC
+counters, facing a band of their own, and lane 2 sits in the south half of the
+east column (runs/02). Every pin edge still faces logic, which the floorplan
+check in CI holds. The lanes are not fenced: at the last placement 74%, 32%
+and 39% of the cells of lanes 0, 1 and 2 lay between their key macros
+(runs/06 and runs/07).
 
 Power
 -----

@@ -10,4 +10,5 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 6    later RTL                     detailed placement         -1.84     -16.66    -0.56      0         --   1,373,760   --
 7    later RTL                     detailed placement         -1.65     -10.90    -0.56      0         --   1,359,907   --
 8    RTL of the last round         detailed placement         -1.95     -37.58    -0.56      0         --   1,373,107   07
+9    RTL of commit ad44f6e         detailed placement         -0.13     -0.82     -0.57      0         --   1,375,881   08
 ===  ============================  =========================  ========  ========  =========  ========  ===  ==========  ======

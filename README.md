@@ -12,7 +12,33 @@ The design is not signed off. The RTL is not frozen.
 
 ## Targets and results
 
-LAYOUT_AND_RESULTS_TABLE
+Figures from the commit and run named in each row. Placement figures are at the slow corner (1.08 V,
+125 C) with 5% OCV, the uncertainty and estimated parasitics, before the clock tree; nothing is routed yet.
+
+| target | specification | measured | commit, run |
+|---|---|---|---|
+| GCM-AES-256 throughput, maximum frames | at least 2,150 Mb/s | 3,244.1 Mb/s | adf05bd, signoff bench (bench_aes256_mbps) |
+| verdict latency after the ICV's last beat | at most 14 cycles | 14 cycles | adf05bd, signoff bench (bench_verdict_latency_cycles) |
+| bench runs | all pass | 12 of 12 | adf05bd, signoff bench |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 0083334, CI trial (signoff mutants) |
+| clock | 117.5 MHz (8.51 ns) | placed WNS -0.13 ns, TNS -0.82 ns | ad44f6e, runs/08 |
+| placed slack, this milestone | -0.43 ns or better | -0.13 ns | ad44f6e, runs/08 |
+| hold | closed in every mode at both corners | -0.57 ns with ideal clocks (no tree yet) | ad44f6e, runs/08 |
+| cells | about 33,000 (estimate) | 69,581 logic cells, 10,482 flops | ad44f6e, runs/08 |
+| outline | 1.3 wide to 1 high | core 2598.72 x 1999.62 um (1.300) | ad44f6e, runs/08 |
+| starting utilization | 52% | 52.0% (54.0% after placement) | ad44f6e, runs/08 |
+| macros | 11 planned, 13 with three lanes | 13 | ad44f6e, runs/08 |
+| scan chains | 16, balanced within 2% | 16 of 655 to 656 flops (0.15%) | ad44f6e, runs/08 |
+| scan groups | at most 35% of the scan flops each | 30.2%, 16.3%, 31.6%, 21.9% | ad44f6e, runs/08 |
+| supply taps | four per rail on TopMetal2 | four per rail, two north and two south | ad44f6e, runs/08 |
+| insertion delay, skew | 3.0 ns, 0.6 ns | not yet built | |
+| static IR drop | 1.6% at the workload | not yet run | |
+| DRC, LVS, routing | clean | not yet routed | |
+
+Open items are listed in signoff/pending and in the design review table (doc/design_review.rst). The
+most important: short frames with SCI reach 18 cycles of latency when two valid SCs of one uplink share
+their first four SCI bytes (data plane unit test), and the clock tree, routing and sign-off of the
+layout are the next stage.
 
 ## Contents
 
@@ -42,6 +68,7 @@ the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. `make model` also needs Debian's `
     make model-check # reference model against the known answers
     make model       # the Murphi models (outside CI, about two minutes)
     make units       # unit tests of the lanes, GHASH, data plane and control plane
+    make scan-chains scan-check  # stitch the chains on the placement and check them
     make place       # synthesis, scan replacement, floorplan, power grid, placement
     make ci-flow     # the flow through global placement with its checks
     make early       # signoff --early on the placed database
