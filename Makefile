@@ -6,13 +6,17 @@ CONFIG := signoff/$(TOP).toml
 THREADS ?= 8
 BUILD := build
 
-.PHONY: all ci bench mutants early signoff units clean
+.PHONY: all ci bench mutants early units clean
 
 all: place
 
 -include mk/model.mk
 -include mk/flow.mk
 -include mk/scan.mk
+-include mk/gate.mk
+-include mk/physical.mk
+-include mk/ir.mk
+-include mk/signoff.mk
 
 # SIGN-OFF GROUPS
 bench:

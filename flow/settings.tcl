@@ -91,7 +91,9 @@ set repair_iterations 500
 
 # ROUTING LAYERS
 set signal_layers {Metal2 Metal5}
-set clock_layers {Metal2 TopMetal1}
+# The global router takes every net of the clock network as a clock, trunk or not, so the trunk keeps
+# to the signal layers too.
+set clock_layers {Metal2 Metal5}
 set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
 set track_pitch_x 0.48
 set track_pitch_y 0.42

@@ -56,7 +56,7 @@ yosys rename -enumerate -pattern c%
 # FLAT NETLIST
 flatten
 opt_clean -purge
-splitnets -ports
+splitnets
 hilomap -singleton -locell {*}$tie_low -hicell {*}$tie_high
 insbuf -buf {*}$port_buffer
 opt_clean -purge

@@ -7,17 +7,22 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 MODES := func capture shift
 
 FLOW_LIBRARY := flow/settings.tcl flow/lib.tcl
+LAYOUT_SETTINGS := flow/settings_layout.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_ENV := FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS)
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: synth scan floorplan place ci-flow check-floorplan check-floorplan-faults flow-constraints flow-faults flow-clean FORCE
+.PHONY: synth scan floorplan place cts route final gds ci-flow check-floorplan check-floorplan-faults flow-constraints flow-faults flow-clean FORCE
 
 synth: $(FLOW_DIR)/synth/netlist.v
 scan: $(FLOW_DIR)/scan/scan.odb
 floorplan: $(FLOW_DIR)/floorplan/floorplan.odb
 place: $(FLOW_DIR)/place/placed.odb
+cts: $(FLOW_DIR)/cts/cts.odb
+route: $(FLOW_DIR)/route/routed.odb
+final: $(FLOW_DIR)/final/$(TOP).odb
+gds: $(FLOW_DIR)/final/$(TOP).gds
 flow-constraints: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/constraints_$(mode).txt)
 ci-flow: $(FLOW_DIR)/place/global.odb flow-constraints flow-faults check-floorplan check-floorplan-faults
 
@@ -45,6 +50,18 @@ $(FLOW_DIR)/place/global.sha256: $(FLOW_DIR)/floorplan/floorplan.odb flow/place_
 $(FLOW_DIR)/place/placed.sha256: $(FLOW_DIR)/place/global.odb flow/place_detail.tcl $(CONSTRAINTS) $(FLOW_LIBRARY) FORCE
 	$(stamp)
 
+$(FLOW_DIR)/cts/inputs.sha256: $(FLOW_DIR)/scan_chains/stitched.odb flow/cts.tcl $(CONSTRAINTS) $(FLOW_LIBRARY) $(LAYOUT_SETTINGS) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/route/inputs.sha256: $(FLOW_DIR)/cts/cts.odb flow/route.tcl $(CONSTRAINTS) $(FLOW_LIBRARY) $(LAYOUT_SETTINGS) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/final/inputs.sha256: $(FLOW_DIR)/route/routed.odb flow/final.tcl $(FLOW_LIBRARY) $(LAYOUT_SETTINGS) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/final/gds.sha256: $(FLOW_DIR)/final/$(TOP).odb flow/gds.py FORCE
+	$(stamp)
+
 $(FLOW_DIR)/reports/constraints.sha256: $(FLOW_DIR)/place/global.odb flow/check_constraints.tcl $(CONSTRAINTS) $(FLOW_LIBRARY) FORCE
 	$(stamp)
 
@@ -68,6 +85,32 @@ $(FLOW_DIR)/place/global.odb: $(FLOW_DIR)/place/global.sha256
 $(FLOW_DIR)/place/placed.odb: $(FLOW_DIR)/place/placed.sha256
 	@mkdir -p $(LOGS)
 	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/place_detail.tcl 2>&1 | tee $(LOGS)/place_detail.log
+
+$(FLOW_DIR)/cts/cts.odb: $(FLOW_DIR)/cts/inputs.sha256
+	@mkdir -p $(LOGS)
+	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
+$(FLOW_DIR)/route/routed.odb: $(FLOW_DIR)/route/inputs.sha256
+	@mkdir -p $(LOGS)
+	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+$(FLOW_DIR)/final/$(TOP).odb: $(FLOW_DIR)/final/inputs.sha256
+	@mkdir -p $(LOGS)
+	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+
+$(FLOW_DIR)/final/$(TOP).v $(FLOW_DIR)/final/$(TOP).def: $(FLOW_DIR)/final/$(TOP).odb ;
+
+# GDS
+# The kit's SRAM views come first, as in the flow's own macro_view.
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACRO_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACRO_MASTERS),$(SRAM_DIR)/lef/$(macro).lef)
+GDS_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACRO_MASTERS),$(SRAM_DIR)/gds/$(macro).gds)
+
+$(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/final/gds.sha256
+	@mkdir -p $(LOGS)
+	set -o pipefail; $(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final/$(TOP).def $@ $(PLATFORM_DIR)/sg13g2.map $(GDS_LEFS) $(GDS_VIEWS) 2>&1 | tee $(LOGS)/gds.log
 
 $(FLOW_DIR)/reports/constraints_%.txt: $(FLOW_DIR)/reports/constraints.sha256
 	@mkdir -p $(LOGS)

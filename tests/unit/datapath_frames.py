@@ -271,12 +271,12 @@ def reference(tables, frame, uplink):
         fault |= frame[15] >= 48
     if length >= 20:
         fault |= int.from_bytes(frame[16:20], "big") == 0
+    # A frame that ends inside its SecTAG is a header case, so it passes unchanged.
+    fault |= length < header
     if fault:
         return Expected(frame, 2, uplink, 0, 0, 0, 0, 0, -1)
     sl = frame[15] & 0x3F if length > 15 else 0
     cut = frame[:12] + frame[header:length - 16] if length - 16 > header else frame[:12]
-    if length < header:
-        return Expected(frame[:12], 2, uplink, 0, 0, 0, 0, 0, -1)
     if sl != 0:
         if length < header + sl + 16:
             return Expected(cut, 2, uplink, 0, 0, 0, 0, 0, -1)

@@ -410,10 +410,12 @@ module datapath_tb;
     end
 
     // KEYSTREAM ORDER
-    // Each lane returns its jobs in order, so the counter of every block taken by the egress is known.
+    // Each lane returns its jobs in order, so the counter of every block taken from a lane is known.
+    // Data blocks reach the egress in the order they leave the lanes, through at most one held block.
     logic [127:0] lane_jobs0 [$];
     logic [127:0] lane_jobs1 [$];
     logic [127:0] lane_jobs2 [$];
+    logic [127:0] data_jobs [$];
     logic [127:0] last_data_job = '0;
 
     always @(negedge clk) begin
@@ -429,7 +431,15 @@ module datapath_tb;
                 if (l == 0) job = lane_jobs0.pop_front();
                 else if (l == 1) job = lane_jobs1.pop_front();
                 else job = lane_jobs2.pop_front();
-                if (dut.data_pop && dut.u_scheduler.data_head == l && !dut.u_egress.drop_block) begin
+                if (job[31:0] != 32'd1) data_jobs.push_back(job);
+            end
+        end
+        if (dut.data_pop) begin
+            if (data_jobs.size() == 0) begin
+                fail("data keystream popped with no block taken from a lane");
+            end else begin
+                job = data_jobs.pop_front();
+                if (!dut.u_egress.drop_block) begin
                     if (job[31:0] < 2 || (job[31:0] != 2 && (job[127:32] != last_data_job[127:32]
                                                           || job[31:0] != last_data_job[31:0] + 1)))
                         fail($sformatf("keystream out of order: block %h after %h", job, last_data_job));

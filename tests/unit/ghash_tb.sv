@@ -88,6 +88,20 @@ module ghash_tb;
         return n < digits_of(a_length[f]);
     endfunction
 
+    // Digit slots in the order the unit takes them: A, zeros to a block boundary when C follows,
+    // C, zeros to the end of the last block.
+    function automatic int a_slots(int f);
+        return (c_length[f] != 0) ? 4 * ((digits_of(a_length[f]) + 3) / 4) : digits_of(a_length[f]);
+    endfunction
+
+    function automatic int slot_of(int f, int n);
+        return (n < digits_of(a_length[f])) ? n : a_slots(f) + n - digits_of(a_length[f]);
+    endfunction
+
+    function automatic int frame_slots(int f);
+        return 4 * ((a_slots(f) + digits_of(c_length[f]) + 3) / 4);
+    endfunction
+
     function automatic logic [2:0] tail_bytes(int f);
         int length;
         length = (c_length[f] != 0) ? c_length[f] : a_length[f];
@@ -149,10 +163,12 @@ module ghash_tb;
     int errors = 0;
     int digits_sent [FRAMES];
     int last_edge [FRAMES];
+    int slots_done [FRAMES];        // edge by which the unit can have taken every slot
     int keys_taken = 0;
     int frames_started = 0;
     int results_taken = 0;
     int worst_latency = 0;
+    int frames_at_limit = 0;
     int digits_total = 0;
     int refused_cycles = 0;
     int late_keys = 0;
@@ -229,6 +245,9 @@ module ghash_tb;
                 if (in_last) begin
                     last_edge[f] = cycle + 1;
                 end
+                if (n == 0 || cycle + 1 + frame_slots(f) - slot_of(f, n) > slots_done[f]) begin
+                    slots_done[f] = cycle + 1 + frame_slots(f) - slot_of(f, n);
+                end
                 @(posedge clk);
                 n += count;
                 digits_sent[f] = n;
@@ -293,11 +312,19 @@ module ghash_tb;
                     fail("result without a frame");
                 end else if (mode == "paced") begin
                     int latency;
+                    int limit;
+                    // The unit takes one slot per cycle, padding included, and then the four digits of
+                    // the length block. The zeros that pad A follow the last transfer when that transfer
+                    // also starts C, which raises the limit to 12 against at most 9 for other frames.
                     latency = cycle - last_edge[results_taken];
+                    limit = slots_done[results_taken] + 4 - last_edge[results_taken];
                     // Ten idle cycles before each frame let the unit finish the one before.
-                    if (gap >= 10 && latency > 9) begin
-                        fail($sformatf("frame %0d (A %0d bytes, C %0d bytes): s_valid %0d cycles after the last transfer, limit 9",
-                                       results_taken, a_length[results_taken], c_length[results_taken], latency));
+                    if (gap >= 10 && (latency > limit || limit > 12)) begin
+                        fail($sformatf("frame %0d (A %0d bytes, C %0d bytes): s_valid %0d cycles after the last transfer, limit %0d",
+                                       results_taken, a_length[results_taken], c_length[results_taken], latency, limit));
+                    end
+                    if (latency == limit) begin
+                        frames_at_limit++;
                     end
                     if (latency > worst_latency) begin
                         worst_latency = latency;
@@ -398,6 +425,7 @@ module ghash_tb;
             $display("FIGURE ghash_digits_per_cycle %0.3f", real'(digits_total) / real'(last_cycle - first_cycle));
         end
         if (mode == "paced") begin
+            $display("ghash_tb: %0d frames with s_valid exactly at their limit", frames_at_limit);
             $display("FIGURE ghash_latency_cycles %0d", worst_latency);
         end
         if (results_taken != frame_total) begin

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/unit/datapath"
+build="${UNIT_BUILD:-$root/build/unit}/datapath"
 
 fail() {
     echo "$1"
@@ -57,7 +57,7 @@ for set in mixed latency shared throughput replay retire; do
         || fail "frame set $set failed, see $build/$set.txt"
 done
 
-verilator --binary --timing -j 2 --build-jobs 2 \
+verilator --binary --timing -j "${JOBS:-2}" --build-jobs "${JOBS:-2}" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
     +define+FUNCTIONAL --top-module datapath_tb \
     -Mdir "$build/obj" -o datapath_tb \

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 RTL=${RTL:-rtl}
-BUILD=build/unit/ghash
+BUILD=${UNIT_BUILD:-build/unit}/ghash
 CELLS=${PDK_ROOT:-/nonexistent}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 fail() {
@@ -25,7 +25,7 @@ cmp -s "$BUILD/ghash_frames.hex" tests/cases/ghash_frames.hex \
     || fail "tests/cases/ghash_frames.hex is stale: rerun tests/unit/ghash_ref.py tests/cases/ghash_frames.hex"
 
 # BUILD
-timeout 600 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+timeout 600 verilator --binary --timing -j "${JOBS:-2}" -Wno-fatal -Wno-lint -Wno-style \
     --top-module ghash_tb -Mdir "$BUILD/obj" \
     "$CELLS/sg13g2_udp.v" "$CELLS/sg13g2_stdcell.v" \
     "$RTL/clock_gate.v" "$RTL/ghash_multiplier.v" "$RTL/ghash_digit_fifo.v" "$RTL/ghash.v" \

@@ -1,0 +1,76 @@
+set flow_root [file dirname [info script]]
+source $flow_root/settings.tcl
+source $flow_root/settings_layout.tcl
+source $flow_root/lib.tcl
+set out [flow_dir]/route
+file mkdir $out
+set_thread_count [threads]
+
+read_db [flow_dir]/cts/cts.odb
+read_libraries
+set ::clock_tree_built 1
+read_constraints func
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+unset_dont_use $hold_cells
+unset_case_analysis [get_ports $scan_enable_port]
+set block [ord::get_db_block]
+
+# MACRO INPUT DIODES
+# The SRAM abstracts carry no antenna area, so a diode stands beside each macro input that a net drives.
+set diodes 0
+foreach inst [macro_instances] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_cell] macro_diode_$diodes]
+        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr diodes
+    }
+}
+puts "macro input diodes: $diodes"
+detailed_placement
+global_connect
+
+# LAYERS
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+with_report global_route.txt {
+    global_route -congestion_iterations 50 -congestion_report_file [report_file congestion.rpt] -verbose
+}
+write_db $out/global_route.odb
+
+# REPAIR
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -max_passes $repair_passes -max_iterations $repair_iterations
+repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_connect
+global_route -congestion_iterations 50
+repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+detailed_placement
+global_route -congestion_iterations 50
+check_antennas -report_file [report_file antenna_global.txt]
+write_db $out/repaired.odb
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+set_thread_count [threads]
+detailed_route -output_drc [report_file route_drc.rpt] -bottom_routing_layer Metal1 \
+    -top_routing_layer [lindex $signal_layers end] -droute_end_iter $route_end_iteration -verbose 1
+check_antennas -report_file [report_file antenna.txt]
+write_db $out/routed.odb

@@ -1,0 +1,26 @@
+# CLOCK TREE
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The kit's fanout limit of 8 binds the clock nets too.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+# Clock wire on Metal4 and Metal5 adds little delay over 400 um, and each buffer level adds 0.1 ns.
+set cts_buffer_distance 400
+set hold_margin_ns 0.05
+# Hold repair may use the delay cells, which synthesis and placement leave out.
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set mux_cell sg13g2_mux2_2
+set max_wire_length 800
+# Hold buffers may take this share of the instances.
+set hold_buffer_percent 20
+
+# ROUTING
+# Crowding Metal2 slows detailed routing most, so it keeps the largest share of its tracks free. With
+# 0.65 on Metal2 and 0.5 on Metal3 the global router still had overflow after 18 extra iterations.
+set layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1}
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_end_iteration 64
+

@@ -1,0 +1,35 @@
+# SIGN-OFF
+# The command judges the final database first. Our own checks run after it, each in a make of its own so
+# that one failure leaves the others to run, and the summary lists every verdict.
+FINAL_DIR := $(FLOW_DIR)/final
+FINAL_CHAINS := $(FINAL_DIR)/chains.json
+OWN_CHECKS := scan-check scan-sim gate-bist gate-reset check-scan-ir check-physical
+OWN_FAULTS := scan-check-faults scan-sim-faults gate-bist-faults gate-reset-faults check-scan-ir-faults check-physical-faults
+FINAL_VARS := SCAN_DB=$(FINAL_DIR)/$(TOP).odb SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_CHAINS=$(FINAL_CHAINS) \
+	SCAN_SIM_DIR=$(FINAL_DIR)/scan_sim
+
+.PHONY: signoff signoff-command own-checks own-faults
+
+signoff: $(FINAL_DIR)/$(TOP).gds
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-command || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-command:
+	@mkdir -p $(BUILD)
+	set -o pipefail; signoff run $(CONFIG) --out $(BUILD)/signoff -j $(THREADS) 2>&1 | tee $(BUILD)/signoff.log
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log
+
+own-checks:
+	@$(MAKE) --no-print-directory scan-definition $(FINAL_VARS) || exit 1
+	@failed=""; \
+	for check in $(OWN_CHECKS) $(OWN_FAULTS); do \
+		echo "=== $$check"; \
+		$(MAKE) --no-print-directory $$check $(FINAL_VARS) || failed="$$failed $$check"; \
+	done; \
+	echo; \
+	for check in $(OWN_CHECKS) $(OWN_FAULTS); do \
+		case " $$failed " in *" $$check "*) echo "OWN CHECK FAIL $$check";; *) echo "OWN CHECK PASS $$check";; esac; \
+	done; \
+	test -z "$$failed"
