@@ -25,6 +25,9 @@ make --no-print-directory model-check
 step "sign-off: lock, design and bench"
 signoff_step ci-bench --only lock,design,bench
 
+step "sign-off: coverage"
+signoff_step ci-coverage --only coverage
+
 step "sign-off: mutants"
 signoff_step ci-mutants --only mutants
 

@@ -39,3 +39,47 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "keystream_scheduler"
+text = ["end else if (current) begin"]
+reason = "with current low the job registers either take the binding (idle) or load from the frame queue, so the last branch always finds current high and its else arm is empty"
+
+[[coverage.exclude]]
+module = "ingress_parser"
+text = ["safe_next = (beat >= tag_beats + 9'd2)"]
+reason = "STRIP starts on the beat after the bind beat, which is beat tag_beats + 2, so the value 1 for earlier beats is never selected"
+
+[[coverage.exclude]]
+module = "ingress_parser"
+text = ["if (beat != 9'h1FF) begin"]
+reason = "the beat count only stops at 511 in a frame longer than 4,088 bytes, and the interface allows at most 1,546 bytes (194 beats)"
+
+[[coverage.exclude]]
+module = "sa_lookup"
+text = ["if (hk_start & ~hk_we) begin"]
+reason = "register access refuses every read of a hash subkey itself, so the lookup's host port only ever receives writes"
+
+[[coverage.exclude]]
+module = "ring_node"
+text = ["end else if (!ack) begin"]
+reason = "after req falls, the next request reaches MAIN_WAIT 7 ring cycles later at the earliest, and ack is low by then. It falls within 2 ring cycles at the specified clocks and within 5 in test mode, where core group 0 and the ring share scan_clk0. A ring reset also clears the ack synchronizer."
+
+[[coverage.exclude]]
+module = "egress"
+text = ["wire [8:0] load_beat = flush ? 9'd1 : out_beat;", "stage_data <= flush ? {32'd0, low_hold}"]
+reason = "a frame that is not passed unchanged closes no earlier than its bind beat, which is the join beat, so output beat 1 always comes from the join and flush never rises"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between scan groups, transparent while the launching group's scan clock is low"
+
+# POWER
+# The supply lands on the ring at the eight taps of the floorplan, two on each rail's north and south segments.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+sources.VDD = [["TopMetal2", 686.64, 2095.32], ["TopMetal2", 2059.92, 2095.32], ["TopMetal2", 686.64, 17.70], ["TopMetal2", 2059.92, 17.70]]
+sources.VSS = [["TopMetal2", 686.64, 2070.32], ["TopMetal2", 2059.92, 2070.32], ["TopMetal2", 686.64, 42.70], ["TopMetal2", 2059.92, 42.70]]

@@ -918,6 +918,7 @@ module macsec_ingress_tb;
         int secure_length = 46;
         int sa = -1;                   // SA whose keys make the ICV, or -1 for a random ICV
         int padding = -1;              // bytes after the ICV, or -1 for the fill to 60 bytes when SL is set
+        bit zero_length = 1'b0;        // SL 0 even for fewer than 48 bytes of secure data
         bit fixed_addresses = 1'b0;
         logic [47:0] destination = '0;
         logic [47:0] source = '0;
@@ -956,7 +957,7 @@ module macsec_ingress_tb;
         logic [47:0] source = options.fixed_addresses ? options.source
                             : (options.with_sci ? {$urandom, $urandom} : options.sci[63:16]);
         int header = options.with_sci ? 28 : 20;
-        int short_length = options.secure_length < 48 ? options.secure_length : 0;
+        int short_length = (options.secure_length < 48 && !options.zero_length) ? options.secure_length : 0;
         logic [95:0] iv = {options.sci, options.pn};
 
         if (keys == null)

@@ -454,6 +454,7 @@ task automatic test_verdicts();
     int shortfalls[3] = '{1, 16, 30};
     int verdict_scs[5] = '{2, 5, 6, 8, 9};
     int verdict_sas[7] = '{4, 5, 11, 12, 16, 18, 19};
+    int sectag_ends[4] = '{20, 24, 28, 32};
 
     start_up();
     configure_sc(2, sci_of(48'h02_00_00_00_00_c2), 1'b0, 1'b0, 1'b1, 32'd4);
@@ -566,6 +567,25 @@ task automatic test_verdicts();
     frame.stream = slice(frame.stream, 0, 25);
     send_measured(frame);
     expect_verdict(frame, VERDICT_BAD_TAG);
+    foreach (sectag_ends[i]) begin
+        frame = sa_frame(4, sectag_ends[i] >= 28, 1, 60, 32'd6);
+        frame.stream = slice(frame.stream, 0, sectag_ends[i]);
+        frame.label = $sformatf("ends at byte %0d, in the beat that completes the SecTAG", sectag_ends[i]);
+        send_measured(frame);
+        expect_verdict(frame, VERDICT_BAD_TAG);
+    end
+    for (int i = 0; i < 2; i++) begin
+        options = new;
+        options.with_sci = i;
+        options.sci = sci_of(48'h02_de_ad_00_00_02);
+        options.secure_length = 60;
+        options.pn = 32'd6;
+        frame = make_frame(options);
+        frame.stream = slice(frame.stream, 0, i ? 44 : 36);
+        frame.label = "no secure data, unknown SCI";
+        send_measured(frame);
+        expect_verdict(frame, VERDICT_BAD_TAG);
+    end
 
     // NO_SA
     frame = foreign_frame(1'b0, unknown_sci, 50);
@@ -674,6 +694,18 @@ task automatic test_verdicts();
     frame = sa_frame(5, 1, 1, 90, 32'd200);
     send_measured(frame);
     expect_verdict(frame, VERDICT_OK);
+
+    // SL 0 with 1 to 4 bytes of secure data, whose length then comes from the end of the frame. The
+    // latency limit leaves these out, so they come last.
+    for (int i = 0; i < 8; i++) begin
+        options = options_for(i % 2 ? 11 : 5, 1'(i / 4), i != 5, 1 + i % 4, 32'(model.next_pn[i % 2 ? 11 : 5]));
+        options.zero_length = 1'b1;
+        options.padding = 0;
+        frame = make_frame(options);
+        frame.label = {frame.label, ", SL 0"};
+        send_frame(frame);
+        expect_verdict(frame, VERDICT_OK);
+    end
 
     wait_drained();
 
@@ -1194,6 +1226,60 @@ task automatic read_after_ring_reset(logic [31:0] address, output logic [63:0] d
     data = check.read_data;
 endtask
 
+// A ring reset while the core executes a retire that waits for frames held at the egress. The retire
+// completes without a response, and the first request after the release waits for it.
+task automatic ring_reset_during_retire(int sc, int slot);
+    int sa = 2 * sc + slot;
+    logic [31:0] word_address = ADDR_SC_TABLE + 32'(4 * sc + 2 + slot);
+    logic [2:0] word = model.sc_table[sc][2 + slot][2:0];
+    frame_item frames[2];
+    frame_item frame;
+    ring_request retire;
+    ring_request request;
+
+    ready_mode = READY_HOLD;
+    pace_mode = PACE_FULL;
+    frames[0] = sa_frame(sa, 1, 1, 240, 32'(model.next_pn[sa]));
+    send_frame(frames[0]);
+    frames[1] = sa_frame(sa, 0, 1, 170, 32'(model.next_pn[sa]));
+    send_frame(frames[1]);
+    expect_verdict(frames[1], VERDICT_OK);
+    while (!(tx_frame == frames[1] && tx_beat >= 6))
+        @(negedge core_step);
+    wait_core_cycles(20);
+
+    retire = start_request(1'b1, word_address, {61'h0, word[2:1], 1'b0});
+    apply_write(word_address, {61'h0, word[2:1], 1'b0});
+    while (retire.last_word_cycle < 0 || ring_cycle < retire.last_word_cycle + 8)
+        @(negedge ring_step);
+    if (retire.done)
+        fail("retire answered while its frames were held at the egress");
+    ring_reset_now();
+    wait_ring_awake();
+
+    request = start_request(1'b0, ADDR_ID, '0);
+    wait_ring_cycles(150);
+    if (request.done)
+        fail($sformatf("read after a ring reset answered %s before the retire in the core completed",
+            status_name(request.status)));
+
+    ready_mode = READY_ALWAYS;
+    wait_request(request, 2000);
+    if (request.status != STATUS_OK || request.read_data != ID_VALUE)
+        fail($sformatf("read after a ring reset behind a retire answered %s with %h", status_name(request.status),
+            request.read_data));
+    if (frames[1].done_cycle < 0 || request.response_core_cycle <= frames[1].done_cycle)
+        fail("read after a ring reset answered before the retire's last bound frame left");
+    wait_drained();
+    host_check(word_address);
+
+    frame = sa_frame(sa, 1, 1, 64, 32'(model.next_pn[sa]));
+    send_frame(frame);
+    expect_verdict(frame, VERDICT_NO_SA);
+    wait_drained();
+    host_write(word_address, {61'h0, word[2:1], 1'b1});
+endtask
+
 task automatic test_ring_reset();
     ring_request request;
     logic [63:0] old_value;
@@ -1256,6 +1342,8 @@ task automatic test_ring_reset();
     end
 
     wait_drained();
+    latency_limit = -1;
+    ring_reset_during_retire(7, 0);
     check_sa_counters(4);
     check_sa_counters(14);
     check_uplink_counters();
@@ -1433,8 +1521,13 @@ endtask
 
 // BIST started while a taken frame is held at the egress, for longer than the March test takes. The
 // March test must wait for that frame, so STATUS shows BIST running and not done while the egress is
-// held, and the frame leaves whole once it is released.
-task automatic bist_while_draining(bit untagged);
+// held, and the frame leaves whole once it is released. A frame of two output beats is held whole in
+// the output registers, after the rest of the egress has finished with it.
+localparam int HELD_UNTAGGED = 0;
+localparam int HELD_BOUND = 1;
+localparam int HELD_TWO_BEATS = 2;
+
+task automatic bist_while_draining(int kind);
     frame_item frame;
     ring_request start;
     logic [63:0] status;
@@ -1445,12 +1538,13 @@ task automatic bist_while_draining(bit untagged);
     install_sa(6, 1, 2'd1, random_key());
     ready_mode = READY_HOLD;
     pace_mode = PACE_FULL;
-    if (untagged) begin
-        frame = make_untagged(1'b1, 150);
-    end else begin
-        frame = sa_frame(13, 1'b1, 1'b1, 180, 32'd1);
+    case (kind)
+        HELD_UNTAGGED: frame = make_untagged(1'b1, 150);
+        HELD_BOUND: frame = sa_frame(13, 1'b1, 1'b1, 180, 32'd1);
+        default: frame = sa_frame(13, 1'b0, 1'b1, 3, 32'd1);
+    endcase
+    if (kind != HELD_UNTAGGED)
         expect_verdict(frame, VERDICT_OK);
-    end
     send_frame(frame);
     wait_input_idle();
     wait_core_cycles(40);
@@ -1563,8 +1657,9 @@ task automatic test_bist();
     for (int position = 0; position < 5; position++)
         bist_at_beat(position);
     bist_during_padding();
-    bist_while_draining(1'b1);
-    bist_while_draining(1'b0);
+    bist_while_draining(HELD_UNTAGGED);
+    bist_while_draining(HELD_BOUND);
+    bist_while_draining(HELD_TWO_BEATS);
     report_drain_status();
 endtask
 
