@@ -330,6 +330,18 @@ selects ``core_clk`` in functional mode and its group's scan clock when
 ``test_mode`` is high, followed by the group's own tree on Metal2 to Metal5.
 ``ring_clk`` has a small tree of its own near the south edge.
 
+The tree stage (flow/cts.tcl) builds this structure as follows. Each group mux
+and each clock gate is first moved to the middle of the registers that it
+clocks, so that the mux or gate drives a short wire into its own tree. The
+muxes are sized up to sg13g2_mux2_2. Three sg13g2_buf_16 form the trunk: one at
+the ``core_clk`` pin, one at the trunk's corner and one in the middle of the
+four muxes, which it drives. TritonCTS then builds the trees below the muxes
+and the gates, with clusters of at most 8 sinks (the kit's fanout limit) and
+buffers every 400 um, and balances the groups with delay buffers. The global
+router gives every net of the clock network one layer range, so the trunk is
+routed on Metal2 to Metal5 with the rest of the tree, and the TopMetal1 legs
+are not built (runs/09).
+
 .. list-table:: Scan groups
    :header-rows: 1
    :widths: 12 58 30
@@ -397,6 +409,13 @@ is 52%. The plan started from the estimate of 0.52 mm2 of cell area for about
 and 1.271 mm2 of cell area after scan replacement, so the core is
 (1.271 + 1.431) / 0.52 = 5.196 mm2, or 2,598.72 x 1,999.62 um at 1.3 to 1
 (runs/08). The floorplan script computes this from the netlist.
+
+The die adds 56.7 um above and below the core for the power ring, and the
+side margins keep the die at 1.3 to 1 on the site grid. The derived outline is
+therefore (1,999.62 + 2 x 56.7) = 2,113.02 um high and 1.3 x 2,113.02 =
+2,746.93 um, snapped down to the 0.48 um site grid, 2,746.56 um wide, which is
+a die area of 2,746.56 x 2,113.02 = 5,803,536 um2 (5.804 mm2). This is the goal
+on die_area_um2 from the freeze of the RTL.
 
 .. list-table:: Macro sizes
    :header-rows: 1

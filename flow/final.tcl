@@ -6,7 +6,7 @@ set out [flow_dir]/final
 file mkdir $out
 set_thread_count [threads]
 
-read_db [flow_dir]/route/routed.odb
+read_db [flow_dir]/route/eco.odb
 read_libraries
 set block [ord::get_db_block]
 
@@ -16,6 +16,24 @@ check_supplies
 write_db $out/$design.odb
 write_def $out/$design.def
 write_verilog -remove_cells [concat $fill_cells $antenna_cell] $out/$design.v
+
+# TIMING
+# Slow corner only, with the kit's extraction rules: the sign-off command judges every corner and mode.
+set ::clock_tree_built 1
+read_constraints func
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+with_report final_timing.txt {
+    report_tns
+    report_wns
+    report_worst_slack -max
+    report_worst_slack -min
+    report_checks -path_delay max -group_path_count 5 -format end
+    report_checks -path_delay min -group_path_count 5 -format end
+    report_checks -path_delay max -fields {fanout cap slew} -digits 3
+}
+with_report final_area.txt {
+    report_design_area
+}
 
 # LAYOUT PICTURE
 save_image -resolution 4 [report_file final.png]

@@ -13,7 +13,7 @@ FLOW_ENV := FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS)
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: synth scan floorplan place cts route final gds ci-flow check-floorplan check-floorplan-faults flow-constraints flow-faults flow-clean FORCE
+.PHONY: synth scan floorplan place cts route eco final gds ci-flow check-floorplan check-floorplan-faults flow-constraints flow-faults flow-clean FORCE
 
 synth: $(FLOW_DIR)/synth/netlist.v
 scan: $(FLOW_DIR)/scan/scan.odb
@@ -21,6 +21,7 @@ floorplan: $(FLOW_DIR)/floorplan/floorplan.odb
 place: $(FLOW_DIR)/place/placed.odb
 cts: $(FLOW_DIR)/cts/cts.odb
 route: $(FLOW_DIR)/route/routed.odb
+eco: $(FLOW_DIR)/route/eco.odb
 final: $(FLOW_DIR)/final/$(TOP).odb
 gds: $(FLOW_DIR)/final/$(TOP).gds
 flow-constraints: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/constraints_$(mode).txt)
@@ -53,10 +54,16 @@ $(FLOW_DIR)/place/placed.sha256: $(FLOW_DIR)/place/global.odb flow/place_detail.
 $(FLOW_DIR)/cts/inputs.sha256: $(FLOW_DIR)/scan_chains/stitched.odb flow/cts.tcl $(CONSTRAINTS) $(FLOW_LIBRARY) $(LAYOUT_SETTINGS) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/route/inputs.sha256: $(FLOW_DIR)/cts/cts.odb flow/route.tcl $(CONSTRAINTS) $(FLOW_LIBRARY) $(LAYOUT_SETTINGS) FORCE
+$(FLOW_DIR)/route/global.sha256: $(FLOW_DIR)/cts/cts.odb flow/route_global.tcl $(CONSTRAINTS) $(FLOW_LIBRARY) $(LAYOUT_SETTINGS) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/final/inputs.sha256: $(FLOW_DIR)/route/routed.odb flow/final.tcl $(FLOW_LIBRARY) $(LAYOUT_SETTINGS) FORCE
+$(FLOW_DIR)/route/detail.sha256: $(FLOW_DIR)/route/global.odb flow/route_detail.tcl $(FLOW_LIBRARY) $(LAYOUT_SETTINGS) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/route/eco.sha256: $(FLOW_DIR)/route/routed.odb flow/eco.tcl $(CONSTRAINTS) $(FLOW_LIBRARY) $(LAYOUT_SETTINGS) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/final/inputs.sha256: $(FLOW_DIR)/route/eco.odb flow/final.tcl $(FLOW_LIBRARY) $(LAYOUT_SETTINGS) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/final/gds.sha256: $(FLOW_DIR)/final/$(TOP).odb flow/gds.py FORCE
@@ -90,9 +97,17 @@ $(FLOW_DIR)/cts/cts.odb: $(FLOW_DIR)/cts/inputs.sha256
 	@mkdir -p $(LOGS)
 	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
-$(FLOW_DIR)/route/routed.odb: $(FLOW_DIR)/route/inputs.sha256
+$(FLOW_DIR)/route/global.odb: $(FLOW_DIR)/route/global.sha256
 	@mkdir -p $(LOGS)
-	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/route_global.tcl 2>&1 | tee $(LOGS)/route_global.log
+
+$(FLOW_DIR)/route/routed.odb: $(FLOW_DIR)/route/detail.sha256
+	@mkdir -p $(LOGS)
+	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(LOGS)/route_detail.log
+
+$(FLOW_DIR)/route/eco.odb: $(FLOW_DIR)/route/eco.sha256
+	@mkdir -p $(LOGS)
+	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
 $(FLOW_DIR)/final/$(TOP).odb: $(FLOW_DIR)/final/inputs.sha256
 	@mkdir -p $(LOGS)

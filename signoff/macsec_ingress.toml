@@ -2,10 +2,14 @@ include = "signoff/macsec_ingress.limits.toml"
 design = "design.json"
 patience = 4
 
+# A trial layout in another flow folder is judged with -D layout=build/flow-NAME.
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/flow/synth/netlist.v"
-odb = "build/flow/final/macsec_ingress.odb"
-gds = "build/flow/final/macsec_ingress.gds"
+odb = "$layout/final/macsec_ingress.odb"
+gds = "$layout/final/macsec_ingress.gds"
 
 # MODES
 [[mode]]

@@ -47,7 +47,6 @@ foreach {layer adjustment} $layer_adjustments {
 with_report global_route.txt {
     global_route -congestion_iterations 50 -congestion_report_file [report_file congestion.rpt] -verbose
 }
-write_db $out/global_route.odb
 
 # REPAIR
 estimate_parasitics -global_routing
@@ -61,16 +60,18 @@ repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
 detailed_placement
 global_route -congestion_iterations 50
 check_antennas -report_file [report_file antenna_global.txt]
-write_db $out/repaired.odb
+write_guides $out/global.guide
+write_db $out/global.odb
 
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+# TIMING
+set_case_analysis 0 [get_ports $scan_enable_port]
+estimate_parasitics -global_routing
+with_report route_global_timing.txt {
+    report_tns
+    report_wns
+    report_worst_slack -max
+    report_worst_slack -min
+    report_checks -path_delay max -group_path_count 5 -format end
+    report_checks -path_delay max -fields {fanout cap slew} -digits 3
+}
 
-# DETAILED ROUTE
-set_thread_count [threads]
-detailed_route -output_drc [report_file route_drc.rpt] -bottom_routing_layer Metal1 \
-    -top_routing_layer [lindex $signal_layers end] -droute_end_iter $route_end_iteration -verbose 1
-check_antennas -report_file [report_file antenna.txt]
-write_db $out/routed.odb
