@@ -154,7 +154,11 @@ add_pdn_stripe -grid core_grid -layer TopMetal2 -width $tm2_strap_width -spacing
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
-define_pdn_grid -name sram_grid -macro -cells $macro_masters -voltage_domains CORE -halo $halo -grid_over_boundary
+# The macro grid stops a row short of the cut rows. With the same halo as the rows, the via stacks of the
+# last row's outer rail reached into the macro grid and were dropped, which left that rail fed only from
+# the far side of the macro, 850 um away.
+define_pdn_grid -name sram_grid -macro -cells $macro_masters -voltage_domains CORE \
+    -halo [expr {$halo - $row_height}] -grid_over_boundary
 add_pdn_stripe -grid sram_grid -layer Metal5 -width $sram_strap_width -spacing $sram_strap_spacing \
     -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 2}]
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}

@@ -5,7 +5,7 @@ FINAL_DIR := $(FLOW_DIR)/final
 FINAL_CHAINS := $(FINAL_DIR)/chains.json
 OWN_CHECKS := scan-check scan-sim gate-bist gate-reset check-scan-ir check-physical
 OWN_FAULTS := scan-check-faults scan-sim-faults gate-bist-faults gate-reset-faults check-scan-ir-faults check-physical-faults
-FINAL_VARS := SCAN_DB=$(FINAL_DIR)/$(TOP).odb SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_CHAINS=$(FINAL_CHAINS) \
+FINAL_VARS := IR_CHAINS=$(FINAL_CHAINS) SCAN_DB=$(FINAL_DIR)/$(TOP).odb SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_CHAINS=$(FINAL_CHAINS) \
 	SCAN_SIM_DIR=$(FINAL_DIR)/scan_sim
 
 .PHONY: signoff signoff-command own-checks own-faults

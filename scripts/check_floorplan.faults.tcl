@@ -75,6 +75,32 @@ proc apply_fault {name} {
         supply_taps {
             odb::dbBPin_destroy [lindex [[$block findBTerm VDD] getBPins] 0]
         }
+        rail_feeds {
+            # The vias of one VSS rail between x = 1000 and 1500 um are taken out.
+            set done 0
+            foreach swire [[$block findNet VSS] getSWires] {
+                set rail ""
+                foreach box [$swire getWires] {
+                    if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal1" && $rail eq ""} {
+                        set rail [list [$box yMin] [$box yMax]]
+                    }
+                }
+                if {$rail eq ""} {
+                    continue
+                }
+                foreach box [$swire getWires] {
+                    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                    if {[$box isVia] && $y >= [lindex $rail 0] && $y <= [lindex $rail 1] && $x > [dbu 1000] && $x < [dbu 1500]} {
+                        odb::dbSBox_destroy $box
+                        incr done
+                    }
+                }
+                if {$done} {
+                    break
+                }
+            }
+        }
         default {
             error "unknown fault $name"
         }

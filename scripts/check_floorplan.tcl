@@ -343,6 +343,49 @@ foreach name {VDD VSS} {
 }
 verdict supply_taps $faults "four TopMetal2 taps a rail, two north and two south"
 
+# RAIL FEEDS
+# Every Metal1 rail has a via up to the straps at least once a strap pitch along its whole length, so no
+# row hangs on a long stretch of Metal1 beside a macro.
+set faults {}
+set rails 0
+foreach name {VDD VSS} {
+    set segments {}
+    set vias {}
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                lappend vias [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            } elseif {[[$box getTechLayer] getName] eq "Metal1"} {
+                lappend segments [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach segment $segments {
+        lassign $segment left bottom right top
+        set positions {}
+        foreach via $vias {
+            lassign $via x y
+            if {$y >= $bottom && $y <= $top && $x >= $left && $x <= $right} {
+                lappend positions $x
+            }
+        }
+        set previous $left
+        set gap 0
+        foreach x [concat [lsort -integer $positions] $right] {
+            set gap [expr {max($gap, $x - $previous)}]
+            set previous $x
+        }
+        incr rails
+        if {[microns $gap] > $tm1_strap_pitch + 1.0} {
+            lappend faults [format "%s rail at y = %.2f um runs %.1f um without a via" $name [microns $bottom] [microns $gap]]
+        }
+    }
+}
+if {$rails == 0} {
+    lappend faults "no Metal1 rails"
+}
+verdict rail_feeds $faults "$rails Metal1 rails, each fed at least every $tm1_strap_pitch um"
+
 # LANE BANDS
 # Reported only: the share of each lane's cell area that lies between its two key macros.
 set shares {}
