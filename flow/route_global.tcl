@@ -56,9 +56,9 @@ repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $hold_buffe
 detailed_placement
 global_connect
 global_route -congestion_iterations 50
+# Antenna repair comes last: it legalizes its diodes and reroutes their nets itself, and a global route
+# after it drops its jumpers (229 nets broke the rule again in the first routed run).
 repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
-detailed_placement
-global_route -congestion_iterations 50
 check_antennas -report_file [report_file antenna_global.txt]
 write_guides $out/global.guide
 write_db $out/global.odb
