@@ -49,7 +49,7 @@ layout are the next stage.
 | tests/ | unit tests (tests/unit), scan shift simulation (tests/scan), test inputs (tests/cases), known-answer vectors typed from the standards (tests/fixtures) |
 | model/ | reference model in Python and the two Murphi models (model/murphi) |
 | constraints/ | SDC by mode: func, capture, shift |
-| flow/ | the Tcl flow: synthesis, scan, floorplan, power grid, placement |
+| flow/ | the Tcl flow: synthesis, scan, floorplan and power grid, placement, clock tree, routing, ECO, GDS |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | plan (the specification), interface, design review, integration notes |
 | runs/ | table of runs, run records, layout picture |
@@ -57,8 +57,9 @@ layout are the next stage.
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command, which judges every result; its verdict
-SIGNOFF PASS is the only sign-off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, KLayout, Python 3 and
-the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. `make model` also needs Debian's `rumur`, which it installs.
+SIGNOFF PASS is the only sign-off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
+KLayout with its Python module (`$PYTHON_EXE`), Python 3 and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
+`make model` also needs Debian's `rumur`, which it installs.
 
 ## Use
 
@@ -70,7 +71,17 @@ the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. `make model` also needs Debian's `
     make units       # unit tests of the lanes, GHASH, data plane and control plane
     make scan-chains scan-check  # stitch the chains on the placement and check them
     make place       # synthesis, scan replacement, floorplan, power grid, placement
+    make gds         # then scan stitching, clock tree, routing, ECO, final database and GDS
+    make signoff     # the layout from an empty build, the sign-off command, then our own checks
     make ci-flow     # the flow through global placement with its checks
     make early       # signoff --early on the placed database
+
+`make signoff` runs the command first and then each own check and its fault case in turn, and ends
+with a PASS or FAIL line for each. The own checks cover what the command does not measure: the scan
+shift simulation on the final netlist (scan-check, scan-sim), memory BIST through every macro on the
+final netlist (gate-bist), a four-state reset simulation in Icarus (gate-reset), the random-fill scan
+shift IR drop at 1.25 times its power (check-scan-ir), and insertion delay, skew and clock slew by mode
+and corner, hold cell area, utilization, chain balance, taps and layer rules (check-physical). A full
+run takes about four hours on eight threads, most of it in detailed routing and the command.
 
 The test command is `make ci`.
