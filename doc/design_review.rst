@@ -3,7 +3,7 @@ Design review
 
 The plan was checked against concrete frames, traffic and budgets before
 design work started. Each row gives a case that failed, the fix or the reason
-there is none, and the test or run that covers it. One row is still partly open.
+there is none, and the test or run that covers it. Three rows are still partly open.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +67,8 @@ there is none, and the test or run that covers it. One row is still partly open.
        chains, so every crossing is from group *k* to *k* + 1, with a latch on
        ``scan_clk``\ *k*. The scan clocks have 50% duty.
      - scan shift simulation, which flushes every chain and checks its
-       length (later)
+       length, on the stitched placement and on the final netlist
+       (make signoff, scan-sim)
    * - Both uplinks at line rate with minimum frames bring a 92-byte stream
        frame every 54.5 cycles, not every 39.5, and GHASH waits for H at each
        frame's SCI.
@@ -104,8 +105,10 @@ there is none, and the test or run that covers it. One row is still partly open.
      - minor
      - Macro clocks come early in the skew window and about one delay cell
        is added per input, about 2.9% of the cell area.
-     - hold at sign-off in every mode and corner, hold cell area (to be
-       measured)
+     - hold at sign-off in every mode and corner, hold cell area
+       (check-physical). Still open: the macro clock pins arrive with the
+       late half of the registers, and the first routed run needed 838 more
+       delay cells at the SRAM inputs (runs/10)
    * - Replicated GHASH registers that drive 32 loads still break the fanout
        limit of 8.
      - minor
@@ -115,9 +118,11 @@ there is none, and the test or run that covers it. One row is still partly open.
    * - TopMetal1 is a vertical layer, so it cannot carry the trunk's
        east-west legs.
      - minor
-     - The east-west legs run in Metal5.
-     - layer settings held by the floorplan check in CI, insertion and skew
-       (to be measured)
+     - The east-west legs run in Metal5. Still open: OpenROAD's global
+       router gives every net of the clock network one layer range, so the
+       trunk routes on Metal2 to Metal5 with the group trees (runs/09).
+     - layer settings held by the floorplan check in CI, layer rules,
+       insertion and skew (check-physical)
    * - A 100 um channel between the lane columns leaves about 250 tracks
        after routing adjustments, too few for lane 1's keystream, counter
        blocks and control.

@@ -10,6 +10,18 @@ read_db [flow_dir]/route/eco.odb
 read_libraries
 set block [ord::get_db_block]
 
+# INSTANCE NAMES
+# The tie cells that scan replacement splits off are named like the nets that they drive, which Yosys
+# and Verilator refuse in a netlist. They take a suffix.
+set renamed 0
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        $inst rename "[$inst getName]_cell"
+        incr renamed
+    }
+}
+puts "instances renamed: $renamed"
+
 # DATABASE AND NETLIST
 global_connect
 check_supplies
@@ -36,4 +48,4 @@ with_report final_area.txt {
 }
 
 # LAYOUT PICTURE
-save_image -resolution 4 [report_file final.png]
+save_image -web [report_file final.png]

@@ -55,6 +55,11 @@ def main():
             empty.append(cell.name)
     if empty:
         stop(f"{len(empty)} cells without a drawn view: {' '.join(sorted(empty)[:20])}")
+    # UNUSED LIBRARY CELLS
+    # The kit's GDS brings every cell of the library, and those that the design leaves out stand as tops.
+    for cell in list(layout.top_cells()):
+        if cell.cell_index() != top.cell_index():
+            layout.delete_cell_rec(cell.cell_index())
     if len(layout.top_cells()) != 1:
         names = " ".join(cell.name for cell in layout.top_cells())
         stop(f"more than one top cell: {names}")
