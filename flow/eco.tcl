@@ -2,6 +2,7 @@ set flow_root [file dirname [info script]]
 source $flow_root/settings.tcl
 source $flow_root/settings_layout.tcl
 source $flow_root/lib.tcl
+source $flow_root/lib_layout.tcl
 set out [flow_dir]/route
 set_thread_count [threads]
 
@@ -27,7 +28,7 @@ proc timing_summary {name} {
 }
 
 # BEFORE
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed $out/eco_before.spef
 timing_summary eco_before.txt
 
 # CELLS AS ROUTED
@@ -71,6 +72,29 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
+
+# WIRES AT MACRO PINS AND PORTS
+# The detailed router leaves diagonal segments where it reaches off-grid macro pins and ports, and
+# refuses them when it reads the routing back (DRT-1010), so those nets are routed again as well.
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    set outside [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set outside 1
+            break
+        }
+    }
+    if {$outside} {
+        dict set touched [$net getName] $net
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
 puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_iterations 50
 
@@ -84,5 +108,5 @@ write_db $out/eco.odb
 
 # AFTER
 set_case_analysis 0 [get_ports $scan_enable_port]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed $out/eco_after.spef
 timing_summary eco_after.txt

@@ -2,6 +2,7 @@ set flow_root [file dirname [info script]]
 source $flow_root/settings.tcl
 source $flow_root/settings_layout.tcl
 source $flow_root/lib.tcl
+source $flow_root/lib_layout.tcl
 set out [flow_dir]/final
 file mkdir $out
 set_thread_count [threads]
@@ -33,7 +34,7 @@ write_verilog -remove_cells [concat $fill_cells $antenna_cell] $out/$design.v
 # Slow corner only, with the kit's extraction rules: the sign-off command judges every corner and mode.
 set ::clock_tree_built 1
 read_constraints func
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed $out/$design.spef
 with_report final_timing.txt {
     report_tns
     report_wns
