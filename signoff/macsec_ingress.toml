@@ -1,6 +1,9 @@
 include = "signoff/macsec_ingress.limits.toml"
 design = "design.json"
 patience = 4
+# The tester drives the four scan clocks from one 40 ns period with rising edges 10 ns apart.
+related_clocks = [["scan_clk0", "scan_clk1"], ["scan_clk0", "scan_clk2"], ["scan_clk0", "scan_clk3"],
+                  ["scan_clk1", "scan_clk2"], ["scan_clk1", "scan_clk3"], ["scan_clk2", "scan_clk3"]]
 
 # A trial layout in another flow folder is judged with -D layout=build/flow-NAME.
 [vars]
@@ -87,3 +90,50 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 sources.VDD = [["TopMetal2", 686.64, 2095.32], ["TopMetal2", 2059.92, 2095.32], ["TopMetal2", 686.64, 17.70], ["TopMetal2", 2059.92, 17.70]]
 sources.VSS = [["TopMetal2", 686.64, 2070.32], ["TopMetal2", 2059.92, 2070.32], ["TopMetal2", 686.64, 42.70], ["TopMetal2", 2059.92, 42.70]]
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "test mode bypasses both reset synchronizers, and the tester holds the resets steady while it captures"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset asserts at once and releases through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+modes = ["func"]
+reason = "the ring reset asserts at once and releases through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the synchronized core reset clears the ring side's core-alive synchronizer, which tells the ring node that the core is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_plane.u_ring_bridge.ack", "u_control_plane.u_ring_node.req"]
+reason = "request and answer toggles of the ring handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_plane.u_ring_node.req_write", "u_control_plane.u_ring_node.req_wdata",
+        "u_control_plane.u_ring_node.req_addr_high", "u_control_plane.u_ring_node.req_addr"]
+to = ["u_control_plane.u_ring_bridge.cmd_write", "u_control_plane.u_ring_bridge.cmd_wdata",
+      "u_control_plane.u_ring_bridge.cmd_addr_high", "u_control_plane.u_ring_bridge.cmd_addr"]
+reason = "the request is held from before its toggle until the answer returns, and the core takes it on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_plane.u_register_access.cmd_rdata", "u_control_plane.u_register_access.cmd_status"]
+to = ["u_control_plane.u_ring_node.main_rdata", "u_control_plane.u_ring_node.main_has_data",
+      "u_control_plane.u_ring_node.main_status"]
+reason = "the answer is held from before its toggle until the next request, and the ring node takes it on the synchronized answer toggle"
