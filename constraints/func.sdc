@@ -27,6 +27,17 @@ set_output_delay {*}$core_outside -min 0.0 $egress_outputs
 set_input_delay {*}$core_outside -max 3.8 [get_ports m_axis_tready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports m_axis_tready]
 
+# SCAN PORTS
+# Functional mode holds scan_en at 0, so scan_in reaches only scan data inputs that no flop selects, and
+# scan_out carries chain ends that nothing outside reads in this mode. The ports get the core budgets and
+# their paths are false here; shift mode times them.
+set_input_delay {*}$core_outside -max 3.8 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 4.3 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+
 # REGISTER RING
 set ring_outside [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {ring_in_data* ring_in_valid}]

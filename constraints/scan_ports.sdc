@@ -17,12 +17,25 @@ set_input_delay {*}$group3_outside -max 16.0 [get_ports m_axis_tready]
 set_input_delay {*}$group3_outside -min 0.0 [get_ports m_axis_tready]
 
 # SCAN PORTS
-# The chains are cut from the scan flops in group order. Until they are stitched, every scan input counts
-# from group 0, where the first chain starts, and every scan output from group 3, where the last ends.
-set_input_delay {*}$group0_outside -max 16.0 [get_ports {scan_in*}]
-set_input_delay {*}$group0_outside -min 0.0 [get_ports {scan_in*}]
-set_output_delay {*}$group3_outside -max 16.0 [get_ports {scan_out*}]
-set_output_delay {*}$group3_outside -min 0.0 [get_ports {scan_out*}]
+# The chains are cut in group order into 16 equal lengths, so with the group shares of 30.2%, 16.3%,
+# 31.6% and 21.9% each scan input counts from the group of its chain's first flop and each scan output
+# from the group of its last. The scan chain check holds the chain definition to these groups.
+set group1_outside [at_mean_arrival scan_clk1]
+set group2_outside [at_mean_arrival scan_clk2]
+foreach {group first last} {0 0 4 1 5 7 2 8 12 3 13 15} {
+    set outside [set group${group}_outside]
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        set_input_delay {*}$outside -max 16.0 [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
+    }
+}
+foreach {group first last} {0 0 3 1 4 6 2 7 11 3 12 15} {
+    set outside [set group${group}_outside]
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        set_output_delay {*}$outside -max 16.0 [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
+    }
+}
 
 # RESETS
 # In test modes both resets reach their registers directly, past the synchronizers, from a tester that

@@ -5,6 +5,8 @@ FINAL_DIR := $(FLOW_DIR)/final
 FINAL_CHAINS := $(FINAL_DIR)/chains.json
 OWN_CHECKS := scan-check scan-sim gate-bist gate-reset check-scan-ir check-physical
 OWN_FAULTS := scan-check-faults scan-sim-faults gate-bist-faults gate-reset-faults check-scan-ir-faults check-physical-faults
+# The checks judge the layout as it stands and never remake it.
+KEEP_LAYOUT := -o $(FINAL_DIR)/$(TOP).odb -o $(FINAL_DIR)/$(TOP).v -o $(FINAL_DIR)/$(TOP).gds
 FINAL_VARS := IR_CHAINS=$(FINAL_CHAINS) SCAN_DB=$(FINAL_DIR)/$(TOP).odb SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_CHAINS=$(FINAL_CHAINS) \
 	SCAN_SIM_DIR=$(FINAL_DIR)/scan_sim
 
@@ -22,11 +24,11 @@ signoff-command:
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log
 
 own-checks:
-	@$(MAKE) --no-print-directory scan-definition $(FINAL_VARS) || exit 1
+	@$(MAKE) --no-print-directory $(KEEP_LAYOUT) scan-definition $(FINAL_VARS) || exit 1
 	@failed=""; \
 	for check in $(OWN_CHECKS) $(OWN_FAULTS); do \
 		echo "=== $$check"; \
-		$(MAKE) --no-print-directory $$check $(FINAL_VARS) || failed="$$failed $$check"; \
+		$(MAKE) --no-print-directory $(KEEP_LAYOUT) $$check $(FINAL_VARS) || failed="$$failed $$check"; \
 	done; \
 	echo; \
 	for check in $(OWN_CHECKS) $(OWN_FAULTS); do \

@@ -66,6 +66,12 @@ def crowd_group(definition):
         chain["lockup_latches"] = []
 
 
+def regroup_ends(definition):
+    chain = definition["chains"][5]
+    chain["cells"][0]["group"] = 2
+    chain["cells"][-1]["group"] = 0
+
+
 FAULTS = [
     ("ports", swap_ports),
     ("coverage", drop_cell),
@@ -75,6 +81,7 @@ FAULTS = [
     ("crossings", skip_group),
     ("synchronizers", sync_end),
     ("group_share", crowd_group),
+    ("port_groups", regroup_ends),
 ]
 
 

@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 import json
+import os
+import re
 import sys
 
 BALANCE_LIMIT = 0.02
 GROUP_SHARE_LIMIT = 0.35
+SCAN_PORTS_SDC = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "constraints", "scan_ports.sdc")
 
 
 def check(definition):
@@ -125,7 +128,35 @@ def check(definition):
     ]
     rule("group_share", faults, ", ".join(f"group {group} {100 * share:.1f}%" for group, share in shares.items()))
 
+    # PORT GROUPS
+    # The scan port constraints name, for each port, the group whose scan clock times it.
+    faults = []
+    expected = port_groups(SCAN_PORTS_SDC)
+    for chain in chains:
+        ends = {"scan_in": chain["cells"][0]["group"], "scan_out": chain["cells"][-1]["group"]}
+        for port, group in ends.items():
+            name = chain[port]
+            if name not in expected:
+                faults.append(f"{name} has no group in the scan port constraints")
+            elif expected[name] != group:
+                faults.append(f"{name} is timed from group {expected[name]}, its chain's end cell is in group {group}")
+    rule("port_groups", faults, f"{len(expected)} scan ports timed from the group of their chain's end")
+
     return passes, failures, counts, lengths, latch_count
+
+
+def port_groups(path):
+    with open(path) as handle:
+        text = handle.read()
+    found = {}
+    for ranges, kind in re.findall(r"foreach \{group first last\} \{([\d ]+)\} \{.*?(scan_in|scan_out)", text, re.S):
+        numbers = [int(value) for value in ranges.split()]
+        for group, first, last in zip(numbers[0::3], numbers[1::3], numbers[2::3]):
+            for chain in range(first, last + 1):
+                found[f"{kind}[{chain}]"] = group
+    if not found:
+        raise ValueError(f"no scan port groups in {path}")
+    return found
 
 
 def main():
