@@ -29,13 +29,15 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports m_axis_tready]
 
 # SCAN PORTS
 # Functional mode holds scan_en at 0, so scan_in reaches only scan data inputs that no flop selects, and
-# scan_out carries chain ends that nothing outside reads in this mode. The ports get the core budgets and
-# their paths are false here; shift mode times them.
+# scan_out carries chain ends that nothing outside reads in this mode. The ports get the core budgets,
+# and shift mode times them. scan_in[0] enters the ring node's flops, a crossing into ring_clk, so the
+# inputs keep a bound of one core period without hold.
 set_input_delay {*}$core_outside -max 3.8 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 4.3 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
-set_false_path -from [get_ports scan_in*]
+set_max_delay 8.51 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
 # REGISTER RING

@@ -6,39 +6,54 @@ AXI4-Stream ports and puts the verdict in TUSER on the last beat. Keys, subkeys 
 daisy-chained 16-bit register ring. The block is built flat in IHP SG13G2 at 117.5 MHz, with three AES lanes,
 a 32-bit-per-cycle GHASH unit, 13 SRAM macros and staggered-clock full scan.
 
-The design is not signed off. The RTL is not frozen.
+The design is not signed off. The RTL is frozen as of commit adf05bd, its last change (see below); the first full pass to GDS
+and through the sign-off command is done, with the misses listed in signoff/pending.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
 ## Targets and results
 
-Figures from the commit and run named in each row. Placement figures are at the slow corner (1.08 V,
-125 C) with 5% OCV, the uncertainty and estimated parasitics, before the clock tree; nothing is routed yet.
+The layout figures are from run 12 (runs/11): `make gds` from an empty build at commit 06422cf, with its
+final database written from the routed database and judged by a full `signoff run` (every check, the
+modes func, capture and shift, the slow, typical and fast corners, extracted parasitics, 5% OCV). Its ECO
+stage did not complete (runs/11). Earlier figures name their own commit and run.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | GCM-AES-256 throughput, maximum frames | at least 2,150 Mb/s | 3,244.1 Mb/s | adf05bd, signoff bench (bench_aes256_mbps) |
-| verdict latency after the ICV's last beat | at most 14 cycles | 14 cycles | adf05bd, signoff bench (bench_verdict_latency_cycles) |
-| bench runs | all pass | 12 of 12 | adf05bd, signoff bench |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 0083334, CI trial (signoff mutants) |
-| clock | 117.5 MHz (8.51 ns) | placed WNS -0.13 ns, TNS -0.82 ns | ad44f6e, runs/08 |
-| placed slack, this milestone | -0.43 ns or better | -0.13 ns | ad44f6e, runs/08 |
-| hold | closed in every mode at both corners | -0.57 ns with ideal clocks (no tree yet) | ad44f6e, runs/08 |
-| cells | about 33,000 (estimate) | 69,581 logic cells, 10,482 flops | ad44f6e, runs/08 |
-| outline | 1.3 wide to 1 high | core 2598.72 x 1999.62 um (1.300) | ad44f6e, runs/08 |
-| starting utilization | 52% | 52.0% (54.0% after placement) | ad44f6e, runs/08 |
-| macros | 11 planned, 13 with three lanes | 13 | ad44f6e, runs/08 |
-| scan chains | 16, balanced within 2% | 16 of 655 to 656 flops (0.15%) | ad44f6e, runs/08 |
-| scan groups | at most 35% of the scan flops each | 30.2%, 16.3%, 31.6%, 21.9% | ad44f6e, runs/08 |
-| supply taps | four per rail on TopMetal2 | four per rail, two north and two south | ad44f6e, runs/08 |
-| insertion delay, skew | 3.0 ns, 0.6 ns | not yet built | |
-| static IR drop | 1.6% at the workload | not yet run | |
-| DRC, LVS, routing | clean | not yet routed | |
+| verdict latency after the ICV's last beat | at most 14 cycles | 14 cycles (18 with shared SCI prefixes, listed) | adf05bd, signoff bench; data plane unit test |
+| bench runs, RTL and both netlists | all pass | 12 of 12; gatesim 24 of 24 | run 12, signoff bench and gatesim |
+| coverage | 90% of lines and branches | 100% and 100% with six exclusions | 7779263, signoff coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | run 12, signoff mutants |
+| equivalence, RTL rules, structure | pass | pass | run 12, signoff equiv, rtl, structure |
+| clock | 117.5 MHz (8.51 ns) | setup -2.25 ns at the slow corner, 1,114 endpoints (TNS -759.8 ns) | run 12, signoff slack |
+| hold | closed in every mode and corner | -0.24 ns at SRAM inputs (96 endpoints, slow), -0.71 ns in capture | run 12, signoff slack |
+| insertion delay, skew | at most 3.0 ns, 0.6 ns | see check-physical in runs/11 | run 12, check-physical |
+| clock pin slew | at most 150 ps at typical | 536 ps at 5 pins (reset synchronizer) | run 12, signoff clocks |
+| hold cells | under 8% of cell area | 1.22% (1,138 cells) | run 12, final database |
+| cells | about 33,000 (estimate) | 88,571 placed (69,581 logic cells synthesized) | run 12 |
+| outline | 1.3 wide to 1 high | die 2746.56 x 2113.02 um (5.804 mm2), core 2598.72 x 1999.62 um | run 12 |
+| utilization | 52% at the start | 52.0% at the floorplan, 57% final | run 12 |
+| macros | 11 planned, 13 with three lanes | 13, legal, supplies reached | run 12, signoff macros and grid |
+| scan chains | 16, within 2%, flushed | 16 of 655 to 656 flops, all flushed on the final netlist | run 12, scan-check and scan-sim |
+| scan groups | at most 35% each | 30.2%, 16.3%, 31.6%, 21.9% | run 12, scan-check |
+| memory BIST, reset | every macro; no unknown control output | pass, pass | run 12, gate-bist and gate-reset |
+| static IR drop at the workload | at most 1.6% | VDD within, VSS 3.17% (a rail fed from 850 um away) | run 12, signoff ir |
+| routing | no violation, layers Metal1 to Metal5 | 0 router violations, routing check pass | run 12, signoff routing |
+| antenna | no violation | 234 nets | run 12, signoff antenna |
+| DRC, LVS | clean | LVS pass; DRC see runs/11 | run 12, signoff drc and lvs |
+| supply taps | four per rail on TopMetal2 | four per rail, two north and two south | run 12, check-floorplan |
 
 Open items are listed in signoff/pending and in the design review table (doc/design_review.rst). The
-most important: short frames with SCI reach 18 cycles of latency when two valid SCs of one uplink share
-their first four SCI bytes (data plane unit test), and the clock tree, routing and sign-off of the
-layout are the next stage.
+largest are setup at the slow corner (long routed nets over their capacitance limit, and the reset
+tree), hold at the SRAM inputs, the antenna repair that a later global route undid, and the VSS rail
+gap; the last two are fixed in the scripts and shown fixed at global route in run 13.
+
+## RTL freeze
+
+The RTL is frozen as of commit adf05bd, its last change; the full pass of run 12 called for none. From here on an RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit message. The outline then becomes a goal on die_area_um2: 5,803,536 um2 as
+derived in doc/plan.rst.
 
 ## Contents
 
