@@ -33,7 +33,8 @@ antenna        fail      234 nets, worst ratio 417 (bist_addr[1], Metal3)
 electrical     fail      slew on 234 pins, capacitance on 115 pins (slow corner)
 slack          fail      setup -2.25 ns on 1,114 endpoints (func, slow), hold -0.24 ns
 clocks         fail      clock pin slew 536 ps at 5 pins (typical), port skew 1.24 ns
-constrained    fail      scan_in and scan_out without port delay in func mode
+constrained    fail      scan_in and scan_out without port delay in func mode; passes
+                         with commit aa531e6 (sdc, constrained, exceptions rerun)
 ir             fail      VSS 3.17% against 1.6%
 drc            see below
 =============  ========  ====================================================================
