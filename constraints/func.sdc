@@ -36,9 +36,14 @@ set_input_delay {*}$core_outside -max 3.8 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 4.3 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports scan_in*]
-set_false_path -hold -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# The chains are stitched after placement, and until then the scan ports reach no register.
+set scan_net [get_nets -quiet {scan_in[0]}]
+set stitched [expr {[llength $scan_net] ? [llength [get_pins -quiet -of_objects $scan_net]] : 0}]
+if {$stitched > 0} {
+    set_max_delay 8.51 -ignore_clock_latency -from [get_ports scan_in*]
+    set_false_path -hold -from [get_ports scan_in*]
+    set_false_path -to [get_ports scan_out*]
+}
 
 # REGISTER RING
 set ring_outside [at_mean_arrival ring_clk]
