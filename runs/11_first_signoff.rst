@@ -36,8 +36,13 @@ clocks         fail      clock pin slew 536 ps at 5 pins (typical), port skew 1.
 constrained    fail      scan_in and scan_out without port delay in func mode; passes
                          with commit aa531e6 (sdc, constrained, exceptions rerun)
 ir             fail      VSS 3.17% against 1.6%
-drc            see below
+drc            pass      3 of 3, main and extra rules, 93 minutes; density not checked
+goals          pass      bench_aes256_mbps 3244.1, bench_verdict_latency_cycles 14
+record         error     no runs/signoff.csv row yet
 =============  ========  ====================================================================
+
+Figures of the run: die 5.8035e6 um2, cells 1.5396e6 um2, wire length 7.15 m, power 193.94 mW on the
+functional workload (65.8 to 136.0 us of the bench's workload run).
 
 .. code-block:: text
 
@@ -84,4 +89,15 @@ scan-sim         pass      every chain flushed at its length on the final netlis
 gate-bist        pass      BIST done, result 0, every macro exercised
 gate-reset       pass      no control output unknown after reset
 check-scan-ir    fail      VSS 8.25% at 1.25 times the shift power (80.5 mW at the fast corner); VDD 0.41%
+check-physical   fail      func slow: insertion 3.705 ns, skew 1.206 ns; func fast: 1.867 ns, 0.661 ns;
+                           shift groups 1 to 3 within both at the fast corner; SRAM counter clock pins
+                           0.451 ns slew against Liberty's 0.380 ns at the fast corner; hold cells 1.21%,
+                           utilization 57.2%, taps, layers and TopMetal2 spacing pass
 ===============  ========  ============================================================
+
+The fault cases of the own checks ran after them (make own-checks). Those of scan-check (10), scan-sim
+(2), gate-bist (3), gate-reset (2) and check-scan-ir (2) were all caught. Of check-physical's, the tap,
+layer, TopMetal2 spacing, hold cell, utilization and chain balance cases were caught, but the skew and
+the slew cases were missed on this layout: it already fails skew and slew with other worst pins, and the
+fault harness asks for the doctored cell to be named. That is a weakness of the harness on a failing
+layout, listed in signoff/pending.

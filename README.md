@@ -28,7 +28,7 @@ stage did not complete (runs/11). Earlier figures name their own commit and run.
 | equivalence, RTL rules, structure | pass | pass | run 12, signoff equiv, rtl, structure |
 | clock | 117.5 MHz (8.51 ns) | setup -2.25 ns at the slow corner, 1,114 endpoints (TNS -759.8 ns) | run 12, signoff slack |
 | hold | closed in every mode and corner | -0.24 ns at SRAM inputs (96 endpoints, slow), -0.71 ns in capture | run 12, signoff slack |
-| insertion delay, skew | at most 3.0 ns, 0.6 ns | see check-physical in runs/11 | run 12, check-physical |
+| insertion delay, skew | at most 3.0 ns, 0.6 ns | slow: 3.705 ns, 1.206 ns; fast: 1.867 ns, 0.661 ns (func, extracted) | run 12, check-physical |
 | clock pin slew | at most 150 ps at typical | 536 ps at 5 pins (reset synchronizer) | run 12, signoff clocks |
 | hold cells | under 8% of cell area | 1.22% (1,138 cells) | run 12, final database |
 | cells | about 33,000 (estimate) | 88,571 placed (69,581 logic cells synthesized) | run 12 |
@@ -38,10 +38,11 @@ stage did not complete (runs/11). Earlier figures name their own commit and run.
 | scan chains | 16, within 2%, flushed | 16 of 655 to 656 flops, all flushed on the final netlist | run 12, scan-check and scan-sim |
 | scan groups | at most 35% each | 30.2%, 16.3%, 31.6%, 21.9% | run 12, scan-check |
 | memory BIST, reset | every macro; no unknown control output | pass, pass | run 12, gate-bist and gate-reset |
+| power at the functional workload | measured | 193.94 mW (typical corner) | run 12, signoff power |
 | static IR drop at the workload | at most 1.6% | VDD within, VSS 3.17% (a rail fed from 850 um away) | run 12, signoff ir |
 | routing | no violation, layers Metal1 to Metal5 | 0 router violations, routing check pass | run 12, signoff routing |
 | antenna | no violation | 234 nets | run 12, signoff antenna |
-| DRC, LVS | clean | LVS pass; DRC see runs/11 | run 12, signoff drc and lvs |
+| DRC, LVS | clean | DRC pass (main and extra rules; density not checked), LVS pass | run 12, signoff drc and lvs |
 | supply taps | four per rail on TopMetal2 | four per rail, two north and two south | run 12, check-floorplan |
 
 Open items are listed in signoff/pending and in the design review table (doc/design_review.rst). The
