@@ -14,11 +14,12 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 10   run 9, tree trials 1 to 4     clock tree                 -0.02     -0.02     +0.03      --        --   --          09
 11   run 9 with trial 3 tree       global route, stopped      -1.19     -229      +0.05      0 (2nd)   --   --          10
 12   make gds at 06422cf           routed, signed off (FAIL)  -2.25     -759.8    -0.24      0         DRC  1,517,749   10, 11
-13   run 12 with the grid fix      detailed route             -0.55     -85.8     +0.05      0         --   --          10
+13   run 12 with the grid fix      routed, ECO stopped        -0.55     -85.8     +0.05      0         0    --          10
 ===  ============================  =========================  ========  ========  =========  ========  ===  ==========  ======
 
 Runs 10 to 13 report slow-corner figures: run 10 after the tree's repair with estimated parasitics, runs
 11 and 13 at global route after repair, run 12 from the sign-off command with extracted parasitics and
 5% OCV (func mode; area is the standard-cell area without fill and diodes). Run 11's overflow figure is
 for its second global route settings; the first, stopped after 18 extra iterations, had overflow. Run 13
-was still in detailed routing at the end of the session.
+routed with no router violation and 42 nets over an antenna rule (234 in run 12); its ECO stage met the
+same 1.09 million violations after the detailed router's first iteration as run 12's and was stopped.
