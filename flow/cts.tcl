@@ -15,6 +15,18 @@ set_dont_use $dont_use
 unset_case_analysis [get_ports $scan_enable_port]
 set block [ord::get_db_block]
 
+# PORT BUFFERS
+# Every data and test port meets the logic through a buffer of its own beside the port, so that what
+# lies outside sees one known cell; the chains are stitched by now, so the scan ports get theirs too.
+# buffer_ports passes over inputs under case analysis and over the clocks of the SDC: the test mode is
+# freed while it runs, and the scan clocks, which functional mode does not define, are held untouched.
+unset_case_analysis [get_ports test_mode]
+set scan_clock_nets [get_nets {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
+set_dont_touch $scan_clock_nets
+buffer_ports -inputs -outputs -buffer_cell [lindex $port_buffer 0]
+unset_dont_touch $scan_clock_nets
+set_case_analysis 0 [get_ports test_mode]
+
 # GROUP ROOTS
 # The placer leaves each group's clock mux beside the scan clock pins. It moves to the middle of the
 # registers that it clocks, through the clock gates, so that the trunk ends where the group's tree starts.
@@ -93,6 +105,38 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 detailed_placement
+
+# FAR CLOCK SINKS
+# The tree builder hangs a register that placement left apart from the rest of its group on a branch
+# net high in the tree (in the first routed run, the core reset synchronizer 600 um from its driver,
+# with 536 ps of clock slew). Such a register moves beside the buffer that drives its clock.
+set moved 0
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set driver NULL
+    foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu $clock_sink_reach]} {
+        puts [format "far clock sink %s: %.1f um from %s, moved beside it" [$inst getName] \
+            [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] [$driver getName]]
+        $inst setLocation $driver_x $driver_y
+        incr moved
+    }
+}
+if {$moved} {
+    detailed_placement
+}
 write_db $out/tree.odb
 
 # PROPAGATED CLOCKS
@@ -100,9 +144,186 @@ set ::clock_tree_built 1
 read_constraints func
 unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
+
+# RING TREE IN TEST MODES
+# In the test modes scan_clk0 clocks group 0 and the ring logic through their own muxes, so their trees
+# below the muxes must end together: the ring's small tree ends earlier than group 0's, which misses hold
+# from the ring into group 0 and spreads the port registers of scan_clk0. Delay cells after the ring mux
+# make up the difference, as measured below the two muxes at this stage's corner; in functional mode
+# ring_clk is asynchronous to core_clk and its port budgets follow its tree.
+proc plain {name} {
+    return [string map {\\ ""} $name]
+}
+proc tree_sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv|slgcp|dlygate|mux)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[tree_sinks [$output getNet]]
+                }
+            }
+        } elseif {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+            lappend found [plain [$inst getName]]/[[$iterm getMTerm] getName]
+        }
+    }
+    return $found
+}
+# Mean latency, in ns at the loaded corner, from the mux output to the registers below it.
+proc tree_latency {group clock} {
+    set mux u_clock_mux_$group.u_mux
+    sta::worst_slack_cmd max
+    set start [dict get [::clock_arrival::at_vertex [lindex [[get_pins $mux/X] vertices] 0] rise] $clock]
+    set start [lindex [dict values $start] 0]
+    set sinks [tree_sinks [[[[ord::get_db_block] findInst $mux] findITerm X] getNet]]
+    set wanted [dict create]
+    foreach sink $sinks {
+        dict set wanted $sink 1
+    }
+    set total 0.0
+    set count 0
+    dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+        if {[dict exists $wanted [plain [sta::get_full_name $pin]]]} {
+            set total [expr {$total + [lindex [dict values $corners] 0] - $start}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        stop "no registers found below $mux"
+    }
+    return [expr {[sta::time_sta_ui [expr {$total / $count}]]}]
+}
+set ring_mux [$block findInst u_clock_mux_ring.u_mux]
+lassign [$ring_mux getLocation] ring_x ring_y
+unset_dont_use $ring_delay_cell
+set delays 0
+while {1} {
+    set group0 [tree_latency g0 core_clk]
+    set ring [tree_latency ring ring_clk]
+    puts [format "ring tree: %.3f ns below its mux, group 0 tree %.3f ns" $ring $group0]
+    if {$delays > 0} {
+        set step [expr {$ring - $last_ring}]
+    } else {
+        set step 0.0
+    }
+    if {$group0 - $ring <= $step / 2.0 || $group0 - $ring < $ring_balance_ns || $delays >= $ring_delay_limit} {
+        break
+    }
+    set last_ring $ring
+    incr delays
+    insert_buffer -net [[[$ring_mux findITerm X] getNet] getName] -buffer_cell $ring_delay_cell \
+        -location [list [microns $ring_x] [microns $ring_y]] -buffer_name ring_clock_delay_$delays \
+        -net_name ring_clock_delay_${delays}_clk
+    estimate_parasitics -placement
+}
+puts "ring tree: $delays delay cells after the ring clock mux"
+
 with_report cts_tree.txt {
     report_clock_latency
 }
+
+# RESET TREES
+# Repair of the design splits a reset net by fanout into a chain of small buffers, 15 deep for the
+# 5,700 registers of the core reset, which misses recovery. Each synchronized reset instead gets a
+# balanced tree: its loads are cut in halves along the longer side of their box until each part has at
+# most the fanout limit, and a buffer at each part's middle drives it; the buffers' inputs are cut the
+# same way, level by level, until the synchronizer's output drives at most the fanout limit.
+proc buffers_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+            lappend found [$inst getName] {*}[buffers_below [[$inst findITerm X] getNet]]
+        }
+    }
+    return $found
+}
+proc cut_loads {items fanout} {
+    set count [llength $items]
+    if {$count <= $fanout} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
+    set first [expr {(($count + $fanout - 1) / $fanout / 2) * $fanout}]
+    return [concat [cut_loads [lrange $sorted 0 [expr {$first - 1}]] $fanout] \
+        [cut_loads [lrange $sorted $first end] $fanout]]
+}
+proc build_reset_tree {driver prefix} {
+    set block [ord::get_db_block]
+    set level 0
+    set total 0
+    while {1} {
+        set net [$driver getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+            }
+        }
+        if {[llength $loads] <= $::reset_fanout} {
+            break
+        }
+        set master [[ord::get_db] findMaster [lindex $::reset_buffers [expr {min($level, [llength $::reset_buffers] - 1)}]]]
+        set index 0
+        foreach part [cut_loads $loads $::reset_fanout] {
+            set name ${prefix}_${level}_$index
+            set buffer [odb::dbInst_create $block $master $name]
+            set output [odb::dbNet_create $block ${name}_n]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+            set x 0
+            set y 0
+            foreach load $part {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $output
+                incr x [lindex $load 0]
+                incr y [lindex $load 1]
+            }
+            $buffer setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+            $buffer setPlacementStatus PLACED
+            incr index
+        }
+        incr total $index
+        incr level
+    }
+    return [list $level $total]
+}
+foreach sync {u_core_reset_sync u_ring_reset_sync} name {core_reset_tree ring_reset_tree} {
+    set stage [$block findInst "$sync.stage2\$_DFF_PN0_"]
+    if {$stage eq "NULL"} {
+        stop "no second stage in $sync"
+    }
+    set driver NULL
+    foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} {
+            set driver [[$iterm getInst] findITerm X]
+        }
+    }
+    if {$driver eq "NULL"} {
+        stop "no test bypass mux after $sync"
+    }
+    set old [buffers_below [$driver getNet]]
+    if {[llength $old]} {
+        remove_buffers {*}$old
+    }
+    lassign [build_reset_tree $driver $name] levels count
+    puts "$name: [llength $old] buffers removed, $count placed in $levels levels"
+}
+estimate_parasitics -placement
 
 # REPAIR
 repair_design -max_wire_length $max_wire_length

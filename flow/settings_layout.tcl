@@ -6,10 +6,20 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 # Clock wire on Metal4 and Metal5 adds little delay over 400 um, and each buffer level adds 0.1 ns.
 set cts_buffer_distance 400
+# A register whose clock driver stands further away than this (um) moves beside it after the tree.
+set clock_sink_reach 150
 set hold_margin_ns 0.05
 # Hold repair may use the delay cells, which synthesis and placement leave out.
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set mux_cell sg13g2_mux2_2
+# The ring tree is brought to group 0's latency below their muxes with these delay cells, within the
+# tolerance, and with at most the limit of cells.
+set ring_delay_cell sg13g2_dlygate4sd3_1
+set ring_balance_ns 0.15
+set ring_delay_limit 4
+# Reset trees: loads per buffer, and the buffer of each level from the registers up.
+set reset_fanout 8
+set reset_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set max_wire_length 800
 # Hold buffers may take this share of the instances.
 set hold_buffer_percent 20
@@ -23,4 +33,8 @@ set antenna_iterations 5
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
+# ECO: the fast corner joins the slow one, and antenna repair gets this many rounds after the router.
+set fast_corner fast_1p32V_m40C
+set fast_macro_corner fast_1p32V_m55C
+set eco_antenna_rounds 3
 
