@@ -6,12 +6,27 @@ source $flow_root/lib_layout.tcl
 set out [flow_dir]/route
 set_thread_count [threads]
 
+# CORNERS
+# The earlier stages time the slow corner alone. The routed design is repaired at the slow and the fast
+# corner together, so that hold misses that only the fast corner shows (SRAM inputs) are mended too.
 read_db $out/routed.odb
-read_libraries
+define_corners slow fast
+set slow_corner $corner
+foreach name {slow fast} cells [list $corner $fast_corner] macros [list $corner $fast_macro_corner] {
+    read_liberty -corner $name $platform_dir/lib/sg13g2_stdcell_$cells.lib
+    set ::corner $macros
+    foreach master $macro_masters {
+        read_liberty -corner $name [macro_view $master lib]
+    }
+}
+set ::corner $slow_corner
 set ::clock_tree_built 1
 read_constraints func
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set_dont_use $dont_use
 unset_dont_use $hold_cells
 set block [ord::get_db_block]
@@ -24,15 +39,34 @@ proc timing_summary {name} {
         report_worst_slack -min
         report_checks -path_delay max -group_path_count 5 -format end
         report_checks -path_delay min -group_path_count 5 -format end
+        report_check_types -max_slew -max_capacitance -violators -max_count 20
     }
 }
 
+# Extraction with the kit's rules for both corners, read back through a SPEF, as sign-off reads it.
+proc extract_both {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
 # BEFORE
-extract_routed $out/eco_before.spef
+# The routed database is extracted in a session of its own (flow/extract.tcl), since the extractor
+# rewrites the wires of the database that it reads and the router then misreads them.
+set env(EXTRACT_DB) $out/routed.odb
+set env(EXTRACT_SPEF) $out/eco_before.spef
+if {[catch {exec openroad -exit -no_init -threads [threads] $flow_root/extract.tcl >@ stdout 2>@ stderr} message]} {
+    stop "extraction of the routed database failed: $message"
+}
+read_spef -corner slow $out/eco_before.spef
+read_spef -corner fast $out/eco_before.spef
 timing_summary eco_before.txt
 
-# CELLS AS ROUTED
-# Every instance keeps its master and place here, so that the nets of changed cells can lose their wires.
+# CELLS AND NETS AS ROUTED
+# Each instance keeps its master and place, and each net its pins, so that the nets that repair changes
+# lose their wires and only those are routed again.
 proc cell_states {} {
     set states [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -40,8 +74,20 @@ proc cell_states {} {
     }
     return $states
 }
+proc net_states {} {
+    set states [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+        dict set states [$net getName] [lsort $pins]
+    }
+    return $states
+}
 remove_fillers
-set before [cell_states]
+set cells_before [cell_states]
+set nets_before [net_states]
 
 # REPAIR
 # The enable is free while repair runs, as in every stage, so that its own loads are repaired too.
@@ -50,31 +96,47 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -max_passes $repair_passes -max_iterations $repair_iterations
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $hold_buffer_percent
+
+# LEGALIZE
+# Cells that repair left as they were are locked, so that the legalizer moves only new and resized cells
+# and the wires of the rest still meet their pins.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
-set after [cell_states]
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set cells_after [cell_states]
+set nets_after [net_states]
 
 # WIRES OF CHANGED NETS
 set touched [dict create]
-dict for {name state} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+dict for {name state} $cells_after {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
         continue
     }
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+            dict set touched [$net getName] 1
         }
     }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        dict set touched $name 1
     }
 }
 
 # WIRES AT MACRO PINS AND PORTS
-# The detailed router leaves diagonal segments where it reaches off-grid macro pins and ports, and
+# The detailed router leaves short diagonal segments where it reaches off-grid macro pins and ports, and
 # refuses them when it reads the routing back (DRT-1010), so those nets are routed again as well.
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
@@ -88,18 +150,32 @@ foreach net [$block getNets] {
         }
     }
     if {$outside} {
-        dict set touched [$net getName] $net
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+        dict set touched [$net getName] 1
     }
 }
-puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+dict for {name flag} $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set added [expr {[dict size $cells_after] - [dict size $cells_before]}]
+puts "eco: $added cells added, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_iterations 50
 
 # DETAILED ROUTE
 detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter $route_end_iteration -verbose 1
+
+# ANTENNAS
+# Diodes where a routed net still breaks the rule, and the router again, as often as the rounds allow.
+for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
+    set broken [check_antennas]
+    puts "eco antenna round $round: $broken nets"
+    if {$broken == 0 || ![repair_antennas -ratio_margin $antenna_margin]} {
+        break
+    }
+    detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter $route_end_iteration -verbose 1
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -108,5 +184,5 @@ write_db $out/eco.odb
 
 # AFTER
 set_case_analysis 0 [get_ports $scan_enable_port]
-extract_routed $out/eco_after.spef
+extract_both $out/eco_after.spef
 timing_summary eco_after.txt

@@ -60,7 +60,7 @@ $(FLOW_DIR)/route/global.sha256: $(FLOW_DIR)/cts/cts.odb flow/route_global.tcl $
 $(FLOW_DIR)/route/detail.sha256: $(FLOW_DIR)/route/global.odb flow/route_detail.tcl $(FLOW_LIBRARY) $(LAYOUT_SETTINGS) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/route/eco.sha256: $(FLOW_DIR)/route/routed.odb flow/eco.tcl flow/lib_layout.tcl $(CONSTRAINTS) $(FLOW_LIBRARY) $(LAYOUT_SETTINGS) FORCE
+$(FLOW_DIR)/route/eco.sha256: $(FLOW_DIR)/route/routed.odb flow/eco.tcl flow/extract.tcl flow/lib_layout.tcl $(CONSTRAINTS) $(FLOW_LIBRARY) $(LAYOUT_SETTINGS) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/final/inputs.sha256: $(FLOW_DIR)/route/eco.odb flow/final.tcl flow/lib_layout.tcl $(FLOW_LIBRARY) $(LAYOUT_SETTINGS) FORCE

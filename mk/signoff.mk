@@ -1,6 +1,7 @@
 # SIGN-OFF
-# The command judges the final database first. Our own checks run after it, each in a make of its own so
-# that one failure leaves the others to run, and the summary lists every verdict.
+# The command and our own checks judge the final database side by side, each with a log of its own in
+# the build folder; our checks run each in a make of its own so that one failure leaves the others to
+# run, and the summary lists every verdict.
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_CHAINS := $(FINAL_DIR)/chains.json
 OWN_CHECKS := scan-check scan-sim gate-bist gate-reset check-scan-ir check-physical
@@ -13,9 +14,12 @@ FINAL_VARS := IR_CHAINS=$(FINAL_CHAINS) SCAN_DB=$(FINAL_DIR)/$(TOP).odb SCAN_NET
 .PHONY: signoff signoff-command own-checks own-faults
 
 signoff: $(FINAL_DIR)/$(TOP).gds
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-command || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	@mkdir -p $(BUILD); status=0; \
+	$(MAKE) --no-print-directory signoff-command > $(BUILD)/signoff-command.log 2>&1 & command=$$!; \
+	$(MAKE) --no-print-directory own-checks > $(BUILD)/own-checks.log 2>&1 || status=1; \
+	wait $$command || status=1; \
+	echo "=== signoff command ($(BUILD)/signoff-command.log)"; tail -n 60 $(BUILD)/signoff-command.log; \
+	echo "=== own checks ($(BUILD)/own-checks.log)"; grep -E '^OWN CHECK' $(BUILD)/own-checks.log; \
 	exit $$status
 
 signoff-command:
