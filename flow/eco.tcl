@@ -6,10 +6,22 @@ source $flow_root/lib_layout.tcl
 set out [flow_dir]/route
 set_thread_count [threads]
 
+# ROUNDS
+# The stage runs this script once for each round. Round 1 reads the routed database; each later round
+# reads the one before, since the first round's rerouting moves the parasitics that its repair saw
+# (run 14: -0.36 ns after repair, -1.02 ns once rerouted; a second round left -0.38 ns).
+if {![info exists ::env(ECO_ROUND)] || ![info exists ::env(ECO_OUTPUT)]} {
+    stop "ECO_ROUND and ECO_OUTPUT name the round and the database that it writes"
+}
+set round $::env(ECO_ROUND)
+set input [expr {$round == 1 ? "$out/routed.odb" : "$out/eco[expr {$round - 1}].odb"}]
+set output $out/$::env(ECO_OUTPUT)
+set tag eco$round
+
 # CORNERS
 # The earlier stages time the slow corner alone. The routed design is repaired at the slow and the fast
 # corner together, so that hold misses that only the fast corner shows (SRAM inputs) are mended too.
-read_db $out/routed.odb
+read_db $input
 define_corners slow fast
 set slow_corner $corner
 foreach name {slow fast} cells [list $corner $fast_corner] macros [list $corner $fast_macro_corner] {
@@ -55,14 +67,14 @@ proc extract_both {spef} {
 # BEFORE
 # The routed database is extracted in a session of its own (flow/extract.tcl), since the extractor
 # rewrites the wires of the database that it reads and the router then misreads them.
-set env(EXTRACT_DB) $out/routed.odb
-set env(EXTRACT_SPEF) $out/eco_before.spef
+set env(EXTRACT_DB) $input
+set env(EXTRACT_SPEF) $out/${tag}_before.spef
 if {[catch {exec openroad -exit -no_init -threads [threads] $flow_root/extract.tcl >@ stdout 2>@ stderr} message]} {
     stop "extraction of the routed database failed: $message"
 }
-read_spef -corner slow $out/eco_before.spef
-read_spef -corner fast $out/eco_before.spef
-timing_summary eco_before.txt
+read_spef -corner slow $out/${tag}_before.spef
+read_spef -corner fast $out/${tag}_before.spef
+timing_summary ${tag}_before.txt
 
 # CELLS AND NETS AS ROUTED
 # Each instance keeps its master and place, and each net its pins, so that the nets that repair changes
@@ -160,29 +172,29 @@ dict for {name flag} $touched {
     }
 }
 set added [expr {[dict size $cells_after] - [dict size $cells_before]}]
-puts "eco: $added cells added, [dict size $touched] nets routed again"
+puts "$tag: $added cells added, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_iterations 50
 
 # DETAILED ROUTE
-detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter $route_end_iteration -verbose 1
+detailed_route -output_drc [report_file ${tag}_drc.rpt] -droute_end_iter $route_end_iteration -verbose 1
 
 # ANTENNAS
 # Diodes where a routed net still breaks the rule, and the router again, as often as the rounds allow.
-for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
+for {set pass 1} {$pass <= $eco_antenna_rounds} {incr pass} {
     set broken [check_antennas]
-    puts "eco antenna round $round: $broken nets"
+    puts "$tag antenna round $pass: $broken nets"
     if {$broken == 0 || ![repair_antennas -ratio_margin $antenna_margin]} {
         break
     }
-    detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter $route_end_iteration -verbose 1
+    detailed_route -output_drc [report_file ${tag}_drc.rpt] -droute_end_iter $route_end_iteration -verbose 1
 }
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-check_antennas -report_file [report_file eco_antenna.txt]
-write_db $out/eco.odb
+check_antennas -report_file [report_file ${tag}_antenna.txt]
+write_db $output
 
 # AFTER
 set_case_analysis 0 [get_ports $scan_enable_port]
-extract_both $out/eco_after.spef
-timing_summary eco_after.txt
+extract_both $out/${tag}_after.spef
+timing_summary ${tag}_after.txt

@@ -105,9 +105,11 @@ $(FLOW_DIR)/route/routed.odb: $(FLOW_DIR)/route/detail.sha256
 	@mkdir -p $(LOGS)
 	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(LOGS)/route_detail.log
 
+# Two rounds of repair and reroute, each in a session of its own; the second reads the first's database.
 $(FLOW_DIR)/route/eco.odb: $(FLOW_DIR)/route/eco.sha256
 	@mkdir -p $(LOGS)
-	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+	set -o pipefail; $(FLOW_ENV) ECO_ROUND=1 ECO_OUTPUT=eco1.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco1.log
+	set -o pipefail; $(FLOW_ENV) ECO_ROUND=2 ECO_OUTPUT=eco.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco2.log
 
 $(FLOW_DIR)/final/$(TOP).odb: $(FLOW_DIR)/final/inputs.sha256
 	@mkdir -p $(LOGS)
@@ -151,3 +153,10 @@ flow-clean:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# LAYOUT PICTURE
+# runs/layout.png is made from the final stage's picture by this target, with ImageMagick, scaled down
+# and reduced to 48 colours so that it is small enough to commit.
+.PHONY: layout-picture
+layout-picture: $(FLOW_DIR)/reports/final.png
+	convert $< -resize 600x -colors 48 runs/layout.png
