@@ -106,9 +106,11 @@ there is none, and the test or run that covers it. Three rows are still partly o
      - Macro clocks come early in the skew window and about one delay cell
        is added per input, about 2.9% of the cell area.
      - hold at sign-off in every mode and corner, hold cell area
-       (check-physical). Still open: the macro clock pins arrive with the
-       late half of the registers, and the first routed run needed 838 more
-       delay cells at the SRAM inputs (runs/10)
+       (check-physical). Still open: the macro clock pins arrive after the
+       registers (run 14: 3.63 ns at the latest SRAM clock pin, the
+       registers from 2.47 ns, slow corner), and the ECO stage closes hold
+       at the SRAM inputs at both corners with 370 more delay cells
+       (runs/12)
    * - Replicated GHASH registers that drive 32 loads still break the fanout
        limit of 8.
      - minor

@@ -13,8 +13,11 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 9    RTL of commit ad44f6e         detailed placement         -0.13     -0.82     -0.57      0         --   1,375,881   08
 10   run 9, tree trials 1 to 4     clock tree                 -0.02     -0.02     +0.03      --        --   --          09
 11   run 9 with trial 3 tree       global route, stopped      -1.19     -229      +0.05      0 (2nd)   --   --          10
-12   make gds at 06422cf           routed, signed off (FAIL)  -2.25     -759.8    -0.24      0         DRC  1,517,749   10, 11
+12   make gds at 06422cf           routed, signed off (FAIL)  -2.25     -759.8    -0.24      0         0    1,517,749   10, 11
 13   run 12 with the grid fix      routed, ECO stopped        -0.55     -85.8     +0.05      0         0    --          10
+14   make gds at 9174489           signed off (FAIL)          -1.57     -359.9    -0.11      0         0    1,548,280   12
+15   ECO trials on run 13          ECO route, stopped         --        --        --         --        --   --          12
+16   run 14, second ECO round      slack, electrical only     -0.90     -79.0     -0.11      --        --   --          12
 ===  ============================  =========================  ========  ========  =========  ========  ===  ==========  ======
 
 Runs 10 to 13 report slow-corner figures: run 10 after the tree's repair with estimated parasitics, runs
@@ -23,3 +26,7 @@ Runs 10 to 13 report slow-corner figures: run 10 after the tree's repair with es
 for its second global route settings; the first, stopped after 18 extra iterations, had overflow. Run 13
 routed with no router violation and 42 nets over an antenna rule (234 in run 12); its ECO stage met the
 same 1.09 million violations after the detailed router's first iteration as run 12's and was stopped.
+Runs 14 and 16 give the sign-off command's figures: run 14 from the full run (func setup at the slow
+corner; the hold column is the worst of every mode, -0.11 ns in capture and shift at the fast corner,
+while func hold is met at every corner), run 16 from its slack and electrical checks alone. Run 15 is
+the set of ECO trials on run 13's routed database (runs/12).
