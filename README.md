@@ -15,8 +15,9 @@ SRAM clock pins arrive late); the misses are listed in signoff/pending.
 
 ## Targets and results
 
-The layout figures are from run 14 (runs/12): `make route` and `make gds` on eight threads at commits
-b3204ee and 9174489, then `make signoff` at 9174489 in a clean checkout, which found every stage up to
+The layout figures are from run 14 (runs/12): `make route` and `make gds` on eight threads with the
+scripts of commits b3204ee and 9174489, then `make signoff` at 9174489 in the working checkout with no
+uncommitted change to a tracked file, which found every stage up to
 date by its content stamps and ran the sign-off command in full (every check, the modes func, capture
 and shift, the slow, typical and fast corners, extracted parasitics, 5% OCV) beside our own checks. The
 build folder was not empty: synthesis came from run 13's folder, whose inputs were unchanged, and scan
