@@ -145,6 +145,195 @@ read_constraints func
 unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 
+# MACRO CLOCK PINS
+# The tree builder balances each SRAM clock pin against the registers with chains of delay buffers; in
+# run 14 the pins arrived 0.3 to 1.2 ns after the earliest registers, at the late end of the window,
+# where the plan puts them in its early half, and the SRAMs' long clock-to-output (7 ns at the slow
+# corner) made their read paths the worst. Each pin gets a buffer of its own beside it, and the
+# buffer's input climbs the pin's own path towards the group root until the pin arrives near the
+# target, a low quantile of the registers' latencies; delay buffers left without a load are removed.
+proc clock_rise_latency {pin} {
+    set edge_time [[sta::find_clock core_clk] time rise]
+    set latency ""
+    set vertex [lindex [$pin vertices] 0]
+    foreach transition {rise fall} {
+        set paths [$vertex path_iterator $transition max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> name mark]} {
+                continue
+            }
+            if {$name eq "core_clk" && $mark eq "^"} {
+                set time [expr {[$path arrival] - $edge_time}]
+                if {$latency eq "" || $time > $latency} {
+                    set latency $time
+                }
+            }
+        }
+        $paths finish
+    }
+    if {$latency eq ""} {
+        return ""
+    }
+    return [expr {$latency * 1e9}]
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+proc sram_clock_iterms {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match RM_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach pin {A_CLK B_CLK} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+proc iterm_pin {iterm} {
+    return [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+sta::worst_slack_cmd max
+set register_latencies {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[string match RM_* [[[$pin instance] cell] name]]} {
+        continue
+    }
+    set latency [clock_rise_latency $pin]
+    if {$latency ne ""} {
+        lappend register_latencies $latency
+    }
+}
+if {![llength $register_latencies]} {
+    stop "no register has a propagated arrival of core_clk"
+}
+set register_latencies [lsort -real $register_latencies]
+set macro_target [lindex $register_latencies [expr {int([llength $register_latencies] * $macro_clock_quantile)}]]
+puts [format "macro clock pins: registers from %.3f to %.3f ns, target %.3f ns" [lindex $register_latencies 0] \
+    [lindex $register_latencies end] $macro_target]
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+# The path up from a net, through buffers, to the first node that is no buffer: each node is a net and
+# the arrival at its driver.
+proc clock_path_nodes {net} {
+    set nodes {}
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        lappend nodes [list $net [clock_rise_latency [iterm_pin $driver]]]
+        if {![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $nodes
+}
+# Buffers that drive nothing are removed, up the path from the net.
+proc remove_dead_buffers {net} {
+    set removed 0
+    while {[load_count $net] == 0} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set inst [$driver getInst]
+        set above [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set net $above
+    }
+    return $removed
+}
+# Each pin first gets its own buffer beside it, on the pin's net; then, round by round, the buffer's
+# input moves up the path to the deepest node from which the pin, by the delay measured from the
+# buffer's present node, arrives no later than the target.
+set index 0
+set pins {}
+foreach iterm [sram_clock_iterms] {
+    incr index
+    set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master macro_clock_buffer_$index]
+    set net [odb::dbNet_create [ord::get_db_block] macro_clock_$index]
+    $net setSigType CLOCK
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm A] connect $old
+    set box [[$iterm getInst] getBBox]
+    set pin_box [$iterm getBBox]
+    $buffer setLocation [$pin_box xMin] [expr {[$box yMin] - [dbu 10.0]}]
+    $buffer setPlacementStatus PLACED
+    lappend pins [list $iterm $buffer]
+}
+detailed_placement
+for {set round 1} {$round <= $macro_clock_rounds} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set moves 0
+    foreach entry $pins {
+        lassign $entry iterm buffer
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set latency [clock_rise_latency [iterm_pin $iterm]]
+        set nodes [clock_path_nodes [[$buffer findITerm A] getNet]]
+        if {$latency eq "" || [lindex $nodes 0 1] eq ""} {
+            stop "$name or its buffer has no propagated arrival of core_clk"
+        }
+        set below [expr {$latency - [lindex $nodes 0 1]}]
+        set chosen [lindex $nodes end 0]
+        foreach node $nodes {
+            lassign $node node_net arrival
+            if {$arrival ne "" && $arrival + $below <= $macro_target + $macro_clock_tolerance} {
+                set chosen $node_net
+                break
+            }
+        }
+        set old [[$buffer findITerm A] getNet]
+        if {$chosen eq $old} {
+            puts [format "macro clock pin %s, round %d: %.3f ns, kept" $name $round $latency]
+            continue
+        }
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $chosen
+        set removed [remove_dead_buffers $old]
+        incr moves
+        puts [format "macro clock pin %s, round %d: %.3f ns, %d nodes up, %d buffers removed" $name $round \
+            $latency [lsearch -index 0 $nodes $chosen] $removed]
+    }
+    if {$moves == 0} {
+        break
+    }
+    detailed_placement
+}
+global_connect
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach entry $pins {
+    set iterm [lindex $entry 0]
+    puts [format "macro clock pin %s/%s: %.3f ns" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [clock_rise_latency [iterm_pin $iterm]]]
+}
+
 # RING TREE IN TEST MODES
 # In the test modes scan_clk0 clocks group 0 and the ring logic through their own muxes, so their trees
 # below the muxes must end together: the ring's small tree ends earlier than group 0's, which misses hold

@@ -8,6 +8,12 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 400
 # A register whose clock driver stands further away than this (um) moves beside it after the tree.
 set clock_sink_reach 150
+# SRAM clock pins: the buffer beside each pin, the quantile of the registers' latencies that they aim
+# at, the tolerance above it in ns, and the rounds in which their buffers may climb the tree.
+set macro_clock_buffer sg13g2_buf_16
+set macro_clock_quantile 0.02
+set macro_clock_tolerance 0.05
+set macro_clock_rounds 3
 set hold_margin_ns 0.05
 # Hold repair may use the delay cells, which synthesis and placement leave out.
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
