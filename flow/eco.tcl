@@ -102,12 +102,132 @@ set cells_before [cell_states]
 set nets_before [net_states]
 
 # REPAIR
-# The enable is free while repair runs, as in every stage, so that its own loads are repaired too.
+# The enable is free while repair runs, as in every stage, so that its own loads are repaired too; so is
+# the test mode while the design is repaired, since its net reaches the clock muxes and the reset
+# bypasses across the die and broke the slew limit by 1.1 ns at sign-off in run 16.
 unset_case_analysis [get_ports $scan_enable_port]
 global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
 repair_design
-repair_timing -setup -max_passes $repair_passes -max_iterations $repair_iterations
+
+# LIMITS IN THE EXTRACTED VIEW
+# Without estimated parasitics repair_design judges the nets by wire load (EST-0027): before run 16's
+# second round it found 32 slew and 45 capacitance misses where the extracted view showed 124 pins, and
+# mended none of them. Each net that still breaks a slew or capacitance limit at either corner in the
+# extracted view, clock nets apart, gets the next stronger size of its driver where the kit has one, and
+# otherwise a buffer beside its driver that takes over all its loads. A resized driver keeps its net's
+# extracted wires, so the repair below sees the net as it is; a buffer moves the wire to its own output,
+# which the session cannot see until the net is extracted again (run 19: a buffer on a register that
+# drives SRAM data inputs left -0.60 ns of hold that the session did not see), so the next round repairs
+# what such a buffer changed.
+proc stronger_master {master} {
+    if {![regexp {^(.*)_(\d+)$} [$master getName] -> base size]} {
+        return NULL
+    }
+    foreach next {2 4 8 16} {
+        if {$next > $size} {
+            set found [[ord::get_db] findMaster ${base}_$next]
+            if {$found ne "NULL"} {
+                return $found
+            }
+        }
+    }
+    return NULL
+}
+proc limit_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -max_count 100000
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[string match *VIOLATED* $line]} {
+            stop "unread line of the limit report: $line"
+        }
+    }
+    return [lsort -unique $pins]
+}
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [$iterm getBBox]
+            return [list [$box xCenter] [$box yCenter]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [$box xCenter] [$box yCenter]]
+    }
+    return ""
+}
+set drive_nets [dict create]
+foreach name [limit_violators] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        stop "limit report names $name, which is no pin"
+    }
+    lassign [sta::sta_to_db_pin $pin] iterm bterm
+    set object [expr {$iterm ne "NULL" ? $iterm : $bterm}]
+    set net [$object getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} {
+        continue
+    }
+    dict set drive_nets [$net getName] $net
+}
+set index 0
+set resized 0
+dict for {name net} $drive_nets {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver ne "NULL" && ![[$driver getMaster] isBlock]} {
+        set stronger [stronger_master [$driver getMaster]]
+        if {$stronger ne "NULL"} {
+            replace_cell [$driver getName] [$stronger getName]
+            incr resized
+            continue
+        }
+    }
+    set location [driver_location $net]
+    if {$location eq ""} {
+        continue
+    }
+    incr index
+    lassign $location x y
+    insert_buffer -net $name -buffer_cell $limit_buffer -location [list [microns $x] [microns $y]] \
+        -buffer_name ${tag}_drive_$index -net_name ${tag}_drive_${index}_net
+}
+puts "$tag: [dict size $drive_nets] nets over a slew or capacitance limit, $resized drivers resized, $index buffered at their drivers"
+set_case_analysis 0 [get_ports test_mode]
+
+# TEST-MODE PATHS
+# The ECO repairs in functional mode, where two kinds of path that sign-off times in the test modes are
+# relaxed; for repair they are held to what the test modes ask. SRAM outputs to the BIST compare
+# registers are two-cycle paths in functional mode, while capture mode gives those from the SRAMs of
+# scan group 0 one stagger step of 10 ns less 1.2 ns of uncertainty into the compare registers of group 1
+# (run 16: -2.35 ns at u_memory_bist.result[7]); a bound of 9.0 ns, less the functional uncertainty,
+# stands for that step, and a path bound outranks the multicycle path. Functional mode times no hold
+# from the scan inputs, which shift mode does (run 16: -0.113 ns at the fast corner from scan_in[7]);
+# their hold is timed here against the core clock's input budget. Both exceptions are restored before
+# the report after routing; removing the bound also removes the multicycle path of those SRAMs, which is
+# therefore set again.
+set bist_sources [get_cells $eco_bist_capture_sources]
+set bist_compare [get_cells u_control_plane.u_memory_bist.result*]
+if {[llength $bist_sources] != [llength $eco_bist_capture_sources] || ![llength $bist_compare]} {
+    stop "the BIST capture sources or compare registers are missing"
+}
+set_max_delay $eco_bist_capture_ns -from $bist_sources -to $bist_compare
+unset_path_exceptions -hold -from [get_ports scan_in*]
+
+repair_timing -setup -setup_margin $eco_setup_margin_ns -max_passes $repair_passes -max_iterations $repair_iterations
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $hold_buffer_percent
+unset_path_exceptions -setup -from $bist_sources -to $bist_compare
+set_multicycle_path 2 -setup -from $bist_sources -to $bist_compare
+set_false_path -hold -from [get_ports scan_in*]
 
 # LEGALIZE
 # Cells that repair left as they were are locked, so that the legalizer moves only new and resized cells
