@@ -337,7 +337,13 @@ muxes are sized up to sg13g2_mux2_2. Three sg13g2_buf_16 form the trunk: one at
 the ``core_clk`` pin, one at the trunk's corner and one in the middle of the
 four muxes, which it drives. TritonCTS then builds the trees below the muxes
 and the gates, with clusters of at most 8 sinks (the kit's fanout limit) and
-buffers every 400 um, and balances the groups with delay buffers. The global
+buffers every 400 um, and balances the groups with delay buffers. TritonCTS
+also balances each SRAM clock pin with chains of delay buffers, which clocked
+the pins 0.3 to 1.2 ns after the earliest registers in run 14. Each SRAM clock
+pin therefore gets a sg13g2_buf_16 beside it, whose input climbs the pin's own
+path towards the group root, in up to three rounds, until the pin arrives
+within 0.05 ns of the registers' 2% latency quantile; delay buffers left
+without a load are removed (run 18). The global
 router gives every net of the clock network one layer range, so the trunk is
 routed on Metal2 to Metal5 with the rest of the tree, and the TopMetal1 legs
 are not built (runs/09).

@@ -18,6 +18,10 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 14   make gds at 9174489           signed off (FAIL)          -1.57     -359.9    -0.11      0         0    1,548,280   12
 15   ECO trials on run 13          ECO route, stopped         --        --        --         --        --   --          12
 16   run 14, second ECO round      slack, electrical only     -0.90     -79.0     -0.11      --        --   --          12
+17   clean checkout of 5a8a63b     signed off (FAIL)          -1.18     -82.2     -0.10      0         1    1,548,641   13
+18   run 14, tree of d92effc       detailed route             -1.25     -35.07    -0.38      0         --   --          13
+19   run 16, ECO trial round 3     slack, electrical only     -0.61     -25.5     -0.60      --        --   --          13
+20   run 16, ECO of 4b6b631        ECO route, stopped         --        --        --         --        --   --          13
 ===  ============================  =========================  ========  ========  =========  ========  ===  ==========  ======
 
 Runs 10 to 13 report slow-corner figures: run 10 after the tree's repair with estimated parasitics, runs
@@ -30,3 +34,10 @@ Runs 14 and 16 give the sign-off command's figures: run 14 from the full run (fu
 corner; the hold column is the worst of every mode, -0.11 ns in capture and shift at the fast corner,
 while func hold is met at every corner), run 16 from its slack and electrical checks alone. Run 15 is
 the set of ECO trials on run 13's routed database (runs/12).
+
+Run 17 is ``make signoff`` on a clean checkout with an empty build folder: every stage from synthesis to
+the GDS and the sign-off command in full beside the own checks. Its figures are the command's (func setup
+at the slow corner; the hold column is the worst of every mode, -0.10 ns in capture and shift at the fast
+corner; recovery -1.03 ns; one DRC violation). Run 18 gives the flow's own extraction of its routed
+database before the ECO (slow corner), run 19 the command's slack and electrical checks alone (hold
+-0.60 ns at two SRAM data inputs, in every mode); run 20 was stopped in its ECO round (runs/13).

@@ -6,62 +6,60 @@ AXI4-Stream ports and puts the verdict in TUSER on the last beat. Keys, subkeys 
 daisy-chained 16-bit register ring. The block is built flat in IHP SG13G2 at 117.5 MHz, with three AES lanes,
 a 32-bit-per-cycle GHASH unit, 13 SRAM macros and staggered-clock full scan.
 
-The design is not signed off. The RTL is frozen as of commit adf05bd, its last change (see below). Run 14,
-the layout that `make signoff` judged last, passes every check of the sign-off command but slack and
-electrical (and the record, kept for a passing layout), and every own check but check-physical (the
-SRAM clock pins arrive late); the misses are listed in signoff/pending.
+The design is not signed off. The RTL is frozen as of commit adf05bd, its last change (see below). Run 17,
+`make signoff` on a clean checkout of commit 5a8a63b with an empty build folder, rebuilt the design from
+synthesis to GDS and passes every check of the sign-off command but drc (one Metal2 space), slack and
+electrical (and the record, kept for a passing layout), and every own check but check-physical
+(insertion delay and skew) and its fault harness; the misses are listed in signoff/pending. Commits d92effc and later change the tree and ECO stages
+(runs 18 to 20); no full run has used them yet.
 
 ![Routed layout](runs/layout.png)
 
 ## Targets and results
 
-The layout figures are from run 14 (runs/12): `make route` and `make gds` on eight threads with the
-scripts of commits b3204ee and 9174489, then `make signoff` at 9174489 in the working checkout with no
-uncommitted change to a tracked file, which found every stage up to
-date by its content stamps and ran the sign-off command in full (every check, the modes func, capture
-and shift, the slow, typical and fast corners, extracted parasitics, 5% OCV) beside our own checks. The
-build folder was not empty: synthesis came from run 13's folder, whose inputs were unchanged, and scan
-replacement onward was rebuilt by make in this run. The antenna, clocks and ir checks failed there only
-on their own pending rows, which nothing failed under; with the rows removed, a second run of those
-three checks on the same layout passed (build/signoff-recheck). Run 16 (slack and electrical only)
-judges a second ECO round on run 14's database; the flow runs two rounds since commit 1d675b9, which no
-full `make signoff` has run yet. Earlier figures name their own commit and run.
+The layout figures are from run 17 (runs/13): `git clone` of commit 5a8a63b into a new folder with an
+empty build folder, then `make signoff` on eight threads, which ran every stage from synthesis to the
+GDS (3 hours 26 minutes) and the sign-off command in full (every check, the modes func, capture and
+shift, the slow, typical and fast corners, extracted parasitics, 5% OCV) beside our own checks. Runs 18
+to 20 try the tree and ECO changes of commits d92effc and 4b6b631 on run 14's and run 16's databases
+(runs/13); their figures are named as such. Earlier figures name their own commit and run.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| GCM-AES-256 throughput, maximum frames | at least 2,150 Mb/s | 3,244.1 Mb/s | adf05bd, run 14, signoff bench (bench_aes256_mbps) |
-| verdict latency after the ICV's last beat | at most 14 cycles | 14 cycles (18 with shared SCI prefixes, listed) | adf05bd, run 14, signoff bench; data plane unit test |
-| bench runs, RTL and both netlists | all pass | 12 of 12 (20 items); gatesim 24 of 24 | run 14, signoff bench and gatesim |
-| coverage | 90% of lines and branches | 100% and 100% with six exclusions | 7779263, run 14, signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | run 14, signoff mutants |
-| equivalence, RTL rules, structure, crossings | pass | pass (crossings 11 of 11) | run 14, signoff equiv, rtl, structure, crossings |
-| clock | 117.5 MHz (8.51 ns) | setup -1.571 ns at the slow corner, 782 endpoints (TNS -359.9 ns); capture and shift -2.40 ns on 3 SRAM-to-BIST paths; run 16: -0.902 ns, 354 endpoints (TNS -79.0 ns) | run 14, signoff slack; run 16 |
-| hold | closed in every mode and corner | func: met at every corner; capture and shift: -0.113 ns on one scan input path (fast) | run 14, signoff slack |
-| recovery | met | met at every corner (run 12: -0.36 ns) | run 14, signoff slack |
-| insertion delay, skew | at most 3.0 ns, 0.6 ns | slow: 3.629 ns, 1.159 ns; fast: 1.790 ns, 0.623 ns (func, extracted; worst at an SRAM clock pin) | run 14, check-physical |
-| clock pin slew, port skew | at most 150 ps at typical; port skew by the limits | pass; SRAM clock pins of the two counter macros 0.433 and 0.384 ns against their Liberty limit of 0.380 ns at the fast corner (own check) | run 14, signoff clocks; check-physical |
-| hold cells | under 8% of cell area | 1.57% (1,489 cells, 24,315 um2) | run 14, check-physical |
-| cells | about 33,000 (estimate) | 93,169 placed (69,581 logic cells synthesized; 1.548 mm2 of cells) | run 14 |
-| outline | 1.3 wide to 1 high | die 2746.56 x 2113.02 um (5.804 mm2), core 2598.72 x 1999.62 um | run 14 |
-| utilization | 52% at the start | 52.0% at the floorplan, 57.3% final | run 14, check-physical |
-| macros | 11 planned, 13 with three lanes | 13, legal, supplies reached | run 14, signoff macros and grid |
-| scan chains | 16, within 2%, flushed | 16 of 655 to 656 flops, all flushed on the final netlist | run 14, scan-check and scan-sim |
-| scan groups | at most 35% each | 30.2%, 16.3%, 31.6%, 21.9% | run 14, scan-check |
-| memory BIST, reset | every macro; no unknown control output | pass, pass | run 14, gate-bist and gate-reset |
-| power at the functional workload | measured | 193.24 mW (typical corner) | run 14, signoff power |
-| static IR drop at the workload | at most 1.6% | VDD 0.51%, VSS 0.56% (run 12: VSS 3.17%) | run 14, signoff ir |
-| scan shift IR drop | at most 2% at 1.25 times | VDD 0.40%, VSS 0.45% (fast corner) | run 14, check-scan-ir |
-| routing | no violation, layers Metal1 to Metal5 | 0 router violations, routing check pass | run 14, signoff routing |
-| antenna | no violation | none | run 14, signoff antenna |
-| electrical | within Liberty and SDC limits | slew on 160 pins and capacitance on 93 (slow); SRAM pin slew and load at typical and fast; port buffers pass | run 14, signoff electrical |
-| DRC, LVS | clean | DRC pass (862 rules, 0 violations; density not checked), LVS pass (13 of 13) | run 14, signoff drc and lvs |
-| supply taps | four per rail on TopMetal2 | four per rail, two north and two south | run 14, check-physical |
+| GCM-AES-256 throughput, maximum frames | at least 2,150 Mb/s | 3,244.1 Mb/s | adf05bd, run 17, signoff bench (bench_aes256_mbps) |
+| verdict latency after the ICV's last beat | at most 14 cycles | 14 cycles (18 with shared SCI prefixes, listed) | adf05bd, run 17, signoff bench; data plane unit test |
+| bench runs, RTL and both netlists | all pass | 12 of 12 (20 items); gatesim 24 of 24 | run 17, signoff bench and gatesim |
+| coverage | 90% of lines and branches | 100% and 100% with six exclusions | 7779263, run 17, signoff coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | run 17, signoff mutants |
+| equivalence, RTL rules, structure, crossings | pass | pass (crossings 11 of 11) | run 17, signoff equiv, rtl, structure, crossings |
+| clock | 117.5 MHz (8.51 ns) | setup -1.177 ns at the slow corner, 335 endpoints (TNS -82.19 ns); capture and shift -2.366 ns on 3 SRAM-to-BIST paths; run 19 (ECO trial): -0.609 ns, 203 endpoints (TNS -25.46 ns), capture -0.980 ns | run 17, signoff slack; run 19 |
+| hold | closed in every mode and corner | func: met at every corner; capture and shift: -0.100 ns on one scan input path (fast); run 19: -0.603 ns at two SRAM data inputs | run 17, signoff slack; run 19 |
+| recovery | met | -1.029 ns on 4 endpoints behind two buf_1 fanout buffers of the core reset tree (run 14: met) | run 17, signoff slack |
+| insertion delay, skew | at most 3.0 ns, 0.6 ns | slow: 3.584 ns, 1.122 ns; fast: 1.753 ns, 0.591 ns (func, extracted; worst at an SRAM clock pin); run 18 (tree of d92effc, routed, flow extraction): SRAM pins 2.28 to 2.87 ns, registers 2.45 to 3.28 ns | run 17, check-physical; run 18 |
+| clock pin slew, port skew | at most 150 ps at typical; port skew by the limits | pass; SRAM clock pins of the two counter macros 0.455 and 0.404 ns against their Liberty limit of 0.380 ns at the fast corner (own check) | run 17, signoff clocks; check-physical |
+| hold cells | under 8% of cell area | 1.58% (1,495 cells, 24,413 um2) | run 17, check-physical |
+| cells | about 33,000 (estimate) | 93,213 placed (69,581 logic cells synthesized; 1.549 mm2 of cells) | run 17 |
+| outline | 1.3 wide to 1 high | die 2746.56 x 2113.02 um (5.804 mm2), core 2598.72 x 1999.62 um | run 17 |
+| utilization | 52% at the start | 52.0% at the floorplan, 57.3% final | run 17, check-physical |
+| macros | 11 planned, 13 with three lanes | 13, legal, supplies reached | run 17, signoff macros and grid |
+| scan chains | 16, within 2%, flushed | 16 of 655 to 656 flops, all flushed on the final netlist | run 17, scan-check and scan-sim |
+| scan groups | at most 35% each | 30.2%, 16.3%, 31.6%, 21.9% | run 17, scan-check |
+| memory BIST, reset | every macro; no unknown control output | pass, pass | run 17, gate-bist and gate-reset |
+| power at the functional workload | measured | 193.17 mW (typical corner) | run 17, signoff power |
+| static IR drop at the workload | at most 1.6% | 0.56% (6.70 mV; run 12: VSS 3.17%) | run 17, signoff ir |
+| scan shift IR drop | at most 2% at 1.25 times | VDD 0.40%, VSS 0.45% (fast corner) | run 17, check-scan-ir |
+| routing | no violation, layers Metal1 to Metal5 | 0 router violations, 7.175 m, routing check pass | run 17, signoff routing |
+| antenna | no violation | none | run 17, signoff antenna |
+| electrical | within Liberty and SDC limits | slow: slew on 148 pins, capacitance on 95; typical: 21 and 41; fast: 22 and 8 (SRAM pins); run 19: slow 63 and 52 | run 17, signoff electrical; run 19 |
+| DRC, LVS | clean | DRC fail: one M2.b space (0.21 um) at (1516.32, 871.32) (density not checked; run 14: none); LVS pass (13 of 13) | run 17, signoff drc and lvs |
+| supply taps | four per rail on TopMetal2 | four per rail, two north and two south | run 17, check-physical |
 
 Open items are listed in signoff/pending and in the design review table (doc/design_review.rst). The
-largest are setup at the slow corner (logic paths through weak cells on long nets, which a second ECO
-round cut to -0.90 ns in run 16), the SRAM clock pins that arrive after the registers (insertion
-delay, skew and hold cells), the electrical limits of the SRAM pins at the typical and fast corners,
-and three test-mode paths.
+largest are setup at the slow corner (logic paths through weak cells on long nets; the ECO of commit
+4b6b631 cut them to -0.61 ns in a trial, run 19), the slew and capacitance limits that the ECO's
+repair judged by wire load, the clock tree's insertion delay and skew (the SRAM clock pins, which
+commit d92effc moves early, and the gated GHASH and lane trees), a recovery miss in the core reset
+tree, one DRC space violation, and the test-mode paths.
 
 ## RTL freeze
 
@@ -113,8 +111,8 @@ shift simulation on the final netlist (scan-check, scan-sim), memory BIST throug
 final netlist (gate-bist), a four-state reset simulation in Icarus (gate-reset), the random-fill scan
 shift IR drop at 1.25 times its power (check-scan-ir), and insertion delay, skew and clock slew by mode
 and corner, hold cell area, utilization, chain balance, taps and layer rules (check-physical). The
-command takes about 95 minutes on eight threads, most of it in DRC, and the flow about three hours
-from placement, most of it in detailed routing and the ECO. `make layout-picture` makes runs/layout.png
+command takes about 95 minutes on eight threads, most of it in DRC, and the flow about three and a half
+hours from synthesis (run 17), most of it in detailed routing and the ECO. `make layout-picture` makes runs/layout.png
 from the final stage's picture (ImageMagick).
 
 The test command is `make ci`.
