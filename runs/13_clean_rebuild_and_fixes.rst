@@ -4,8 +4,7 @@ A clean rebuild, SRAM clock pins and the ECO's limits
 Runs 17 to 20 of the table. Run 17 is ``make signoff`` on a clean checkout of commit 5a8a63b with an
 empty build folder. Run 18 tries the tree stage's handling of the SRAM clock pins (commit d92effc) on
 run 14's stitched database, through detailed route. Runs 19 and 20 try the ECO stage's repair changes
-as a third round on run 16's database; run 20, the version that the flow now runs, was stopped
-unfinished.
+as a third round on run 16's database; run 20 is the version that the flow now runs.
 
 Run 17: make signoff from a clean checkout
 ------------------------------------------
@@ -146,28 +145,33 @@ Causes found in run 16's logs and reports:
 - Setup is repaired to a margin of 0.3 ns, since the flow's extraction read 0.5 ns better than the
   sign-off command in run 16.
 
-Both runs read run 16's ECO database as round 3 on four threads. Run 19 buffered all 76 nets over a
-limit and was followed by flow/final.tcl, flow/gds.py and ``signoff run --only slack,electrical``.
-Run 20, the version that the flow now runs, resized 16 drivers and buffered 60; its ECO round was still
-in its antenna rounds' detailed route after 1 hour 40 minutes and was stopped unfinished, so it has no
-sign-off figures.
+Both runs read run 16's ECO database as round 3 on four threads, followed by flow/final.tcl,
+flow/gds.py and ``signoff run --only slack,electrical``. Run 19 buffered all 76 nets over a limit; run
+20, the version that the flow now runs (commit 4b6b631), resized 16 drivers and buffered 60, and took
+1 hour 37 minutes for its round.
 
-=====================  ===================================  ===================================
-sign-off item          run 16                               run 19
-=====================  ===================================  ===================================
-setup, func, slow      -0.902 ns, 354 endpoints, TNS        -0.609 ns, 203 endpoints, TNS
-                       -79.04 ns                            -25.46 ns
-setup, capture/shift   -2.351 ns, 3 endpoints               -0.980 ns, 1 endpoint
-hold, func             met                                  -0.603 ns (slow), 2 endpoints
-hold, capture/shift    -0.113 ns (fast), 1 endpoint         -0.603 ns (slow), 2 endpoints
-slew, slow             157 pins                             63 pins
-capacitance, slow      97 pins                              52 pins
-slew, typical / fast   not counted here                     19 / 20 pins
-=====================  ===================================  ===================================
+=====================  =======================  =======================  =======================
+sign-off item          run 16                   run 19                   run 20
+=====================  =======================  =======================  =======================
+setup, func, slow      -0.902 ns, 354           -0.609 ns, 203           -0.862 ns, 200
+                       endpoints, TNS -79.04    endpoints, TNS -25.46    endpoints, TNS -30.48
+setup, capture/shift   -2.351 ns, 3 endpoints   -0.980 ns, 1 endpoint    -1.005 ns, 1 endpoint
+hold, func             met                      -0.603 ns (slow), 2      met
+                                                endpoints
+hold, capture/shift    -0.113 ns (fast), 1      -0.603 ns (slow), 2      met
+                       endpoint                 endpoints
+slew, slow             157 pins                 63 pins                  72 pins
+capacitance, slow      97 pins                  52 pins                  51 pins
+slew, typical / fast   not counted here         19 / 20 pins             19 / 20 pins
+capacitance, typ/fast  not counted here         6 / 1 pins               7 / 2 pins
+=====================  =======================  =======================  =======================
 
 Run 19's new hold miss is the buffer's own doing: a buf_8 beside g_lane[1].u_lane.macro_data[39]
 took over its 0.34 pF of wire to two SRAM data inputs, so the data now arrive 0.60 ns before the
 SRAM's hold time of 1.02 ns has passed. The session could not see it: the driver's net kept its extracted
 wire and the buffer's new net had none until the next extraction. Run 20 therefore resizes a driver
 where it can, which keeps the extracted wire on the same net, and leaves what a buffer changes to the
-next round. Whether it does so is not yet measured: run 20 did not finish.
+next round. Run 20 has no hold miss in any mode; its worst setup path (u_ghash.g_operand[2] to
+u_ghash.previous[70]) is 0.25 ns worse than run 19's, with as many endpoints. The slew misses left
+at the slow corner are nets that the round's own buffers and reroute changed, and the SRAM inputs at
+the typical and fast corners, whose drivers no round has yet reached.

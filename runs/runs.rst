@@ -21,7 +21,7 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 17   clean checkout of 5a8a63b     signed off (FAIL)          -1.18     -82.2     -0.10      0         1    1,548,641   13
 18   run 14, tree of d92effc       detailed route             -1.25     -35.07    -0.38      0         --   --          13
 19   run 16, ECO trial round 3     slack, electrical only     -0.61     -25.5     -0.60      --        --   --          13
-20   run 16, ECO of 4b6b631        ECO route, stopped         --        --        --         --        --   --          13
+20   run 16, ECO of 4b6b631        slack, electrical only     -0.86     -30.5     +0.01      --        --   --          13
 ===  ============================  =========================  ========  ========  =========  ========  ===  ==========  ======
 
 Runs 10 to 13 report slow-corner figures: run 10 after the tree's repair with estimated parasitics, runs
@@ -40,4 +40,4 @@ the GDS and the sign-off command in full beside the own checks. Its figures are 
 at the slow corner; the hold column is the worst of every mode, -0.10 ns in capture and shift at the fast
 corner; recovery -1.03 ns; one DRC violation). Run 18 gives the flow's own extraction of its routed
 database before the ECO (slow corner), run 19 the command's slack and electrical checks alone (hold
--0.60 ns at two SRAM data inputs, in every mode); run 20 was stopped in its ECO round (runs/13).
+-0.60 ns at two SRAM data inputs, in every mode) and run 20 likewise (hold met in every mode).

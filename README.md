@@ -11,7 +11,7 @@ The design is not signed off. The RTL is frozen as of commit adf05bd, its last c
 synthesis to GDS and passes every check of the sign-off command but drc (one Metal2 space), slack and
 electrical (and the record, kept for a passing layout), and every own check but check-physical
 (insertion delay and skew) and its fault harness; the misses are listed in signoff/pending. Commits d92effc and later change the tree and ECO stages
-(runs 18 to 20); no full run has used them yet.
+(runs 18 to 20, on earlier databases); no full run has used them yet.
 
 ![Routed layout](runs/layout.png)
 
@@ -32,8 +32,8 @@ to 20 try the tree and ECO changes of commits d92effc and 4b6b631 on run 14's an
 | coverage | 90% of lines and branches | 100% and 100% with six exclusions | 7779263, run 17, signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | run 17, signoff mutants |
 | equivalence, RTL rules, structure, crossings | pass | pass (crossings 11 of 11) | run 17, signoff equiv, rtl, structure, crossings |
-| clock | 117.5 MHz (8.51 ns) | setup -1.177 ns at the slow corner, 335 endpoints (TNS -82.19 ns); capture and shift -2.366 ns on 3 SRAM-to-BIST paths; run 19 (ECO trial): -0.609 ns, 203 endpoints (TNS -25.46 ns), capture -0.980 ns | run 17, signoff slack; run 19 |
-| hold | closed in every mode and corner | func: met at every corner; capture and shift: -0.100 ns on one scan input path (fast); run 19: -0.603 ns at two SRAM data inputs | run 17, signoff slack; run 19 |
+| clock | 117.5 MHz (8.51 ns) | setup -1.177 ns at the slow corner, 335 endpoints (TNS -82.19 ns); capture and shift -2.366 ns on 3 SRAM-to-BIST paths; run 20 (ECO of 4b6b631 as a third round on run 16): -0.862 ns, 200 endpoints (TNS -30.48 ns), capture -1.005 ns | run 17, signoff slack; run 20 |
+| hold | closed in every mode and corner | func: met at every corner; capture and shift: -0.100 ns on one scan input path (fast); run 20: met in every mode (+0.014 ns) | run 17, signoff slack; run 20 |
 | recovery | met | -1.029 ns on 4 endpoints behind two buf_1 fanout buffers of the core reset tree (run 14: met) | run 17, signoff slack |
 | insertion delay, skew | at most 3.0 ns, 0.6 ns | slow: 3.584 ns, 1.122 ns; fast: 1.753 ns, 0.591 ns (func, extracted; worst at an SRAM clock pin); run 18 (tree of d92effc, routed, flow extraction): SRAM pins 2.28 to 2.87 ns, registers 2.45 to 3.28 ns | run 17, check-physical; run 18 |
 | clock pin slew, port skew | at most 150 ps at typical; port skew by the limits | pass; SRAM clock pins of the two counter macros 0.455 and 0.404 ns against their Liberty limit of 0.380 ns at the fast corner (own check) | run 17, signoff clocks; check-physical |
@@ -50,13 +50,13 @@ to 20 try the tree and ECO changes of commits d92effc and 4b6b631 on run 14's an
 | scan shift IR drop | at most 2% at 1.25 times | VDD 0.40%, VSS 0.45% (fast corner) | run 17, check-scan-ir |
 | routing | no violation, layers Metal1 to Metal5 | 0 router violations, 7.175 m, routing check pass | run 17, signoff routing |
 | antenna | no violation | none | run 17, signoff antenna |
-| electrical | within Liberty and SDC limits | slow: slew on 148 pins, capacitance on 95; typical: 21 and 41; fast: 22 and 8 (SRAM pins); run 19: slow 63 and 52 | run 17, signoff electrical; run 19 |
+| electrical | within Liberty and SDC limits | slow: slew on 148 pins, capacitance on 95; typical: 21 and 41; fast: 22 and 8 (SRAM pins); run 20: slow 72 and 51, typical 19 and 7, fast 20 and 2 | run 17, signoff electrical; run 20 |
 | DRC, LVS | clean | DRC fail: one M2.b space (0.21 um) at (1516.32, 871.32) (density not checked; run 14: none); LVS pass (13 of 13) | run 17, signoff drc and lvs |
 | supply taps | four per rail on TopMetal2 | four per rail, two north and two south | run 17, check-physical |
 
 Open items are listed in signoff/pending and in the design review table (doc/design_review.rst). The
 largest are setup at the slow corner (logic paths through weak cells on long nets; the ECO of commit
-4b6b631 cut them to -0.61 ns in a trial, run 19), the slew and capacitance limits that the ECO's
+4b6b631 cut them to -0.86 ns and 200 endpoints as a third round on run 16, run 20), the slew and capacitance limits that the ECO's
 repair judged by wire load, the clock tree's insertion delay and skew (the SRAM clock pins, which
 commit d92effc moves early, and the gated GHASH and lane trees), a recovery miss in the core reset
 tree, one DRC space violation, and the test-mode paths.
