@@ -108,7 +108,20 @@ set nets_before [net_states]
 unset_case_analysis [get_ports $scan_enable_port]
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
+
+# The reset trees are balanced by the tree stage. Repair by wire load split two of their leaf nets with
+# buf_1 fanout buffers in run 17 (recovery -1.03 ns at g_lane[2]), so they are held while it runs and
+# left to the extracted-view repair below.
+set reset_tree_nets [get_nets -quiet *_reset_tree_*]
+foreach pin [get_pins -quiet *_reset_tree_*/A] {
+    lappend reset_tree_nets [get_nets -of_objects $pin]
+}
+if {![llength $reset_tree_nets]} {
+    stop "no reset tree nets"
+}
+set_dont_touch $reset_tree_nets
 repair_design
+unset_dont_touch $reset_tree_nets
 
 # LIMITS IN THE EXTRACTED VIEW
 # Without estimated parasitics repair_design judges the nets by wire load (EST-0027): before run 16's

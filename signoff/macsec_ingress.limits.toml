@@ -69,3 +69,18 @@ min = 2150
 [[goal]]
 figure = "bench_verdict_latency_cycles"
 max = 14
+
+# OUTLINE
+# Set at RTL freeze: (1.271 mm2 of scan-inserted cells + 1.431 mm2 of macros) / 0.52 = 5.196 mm2 of core
+# at 1.3 to 1, 2598.72 x 1999.62 um, with 56.7 um for the ring above and below: 2746.56 x 2113.02 um.
+
+[[goal]]
+figure = "die_area_um2"
+min = 5745000
+max = 5803600
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.295
+max = 1.305
