@@ -71,9 +71,10 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # MEMORY BIST COMPARE
-# A BIST read's data stay on the macro outputs for two cycles: memory BIST never reads, writes or leaves BIST
-# at the edge after a read, which an assertion in memory_bist holds in every bench run, and the compare
-# register takes the data at the second edge.
-set_multicycle_path 2 -setup -from [get_cells *u_sram] -to [get_cells u_control_plane.u_memory_bist.result*]
+# Each SRAM wrapper compares its macro's BIST read data in a mismatch flag on the macro's own clock. A BIST
+# read's data stay on the macro outputs for two cycles: memory BIST never reads, writes or leaves BIST at
+# the edge after a read, which an assertion in memory_bist holds in every bench run, and the flag takes
+# the data at the second edge.
+set_multicycle_path 2 -setup -from [get_cells *u_sram] -to [get_cells *bist_mismatch*]
 # The hold check stays at the launch edge of the two-cycle path.
-set_multicycle_path 1 -hold -from [get_cells *u_sram] -to [get_cells u_control_plane.u_memory_bist.result*]
+set_multicycle_path 1 -hold -from [get_cells *u_sram] -to [get_cells *bist_mismatch*]

@@ -218,28 +218,13 @@ puts "$tag: [dict size $drive_nets] nets over a slew or capacitance limit, $resi
 set_case_analysis 0 [get_ports test_mode]
 
 # TEST-MODE PATHS
-# The ECO repairs in functional mode, where two kinds of path that sign-off times in the test modes are
-# relaxed; for repair they are held to what the test modes ask. SRAM outputs to the BIST compare
-# registers are two-cycle paths in functional mode, while capture mode gives those from the SRAMs of
-# scan group 0 one stagger step of 10 ns less 1.2 ns of uncertainty into the compare registers of group 1
-# (run 16: -2.35 ns at u_memory_bist.result[7]); a bound of 9.0 ns, less the functional uncertainty,
-# stands for that step, and a path bound outranks the multicycle path. Functional mode times no hold
-# from the scan inputs, which shift mode does (run 16: -0.113 ns at the fast corner from scan_in[7]);
-# their hold is timed here against the core clock's input budget. Both exceptions are restored before
-# the report after routing; removing the bound also removes the multicycle path of those SRAMs, which is
-# therefore set again.
-set bist_sources [get_cells $eco_bist_capture_sources]
-set bist_compare [get_cells u_control_plane.u_memory_bist.result*]
-if {[llength $bist_sources] != [llength $eco_bist_capture_sources] || ![llength $bist_compare]} {
-    stop "the BIST capture sources or compare registers are missing"
-}
-set_max_delay $eco_bist_capture_ns -from $bist_sources -to $bist_compare
+# Functional mode times no hold from the scan inputs, which shift mode does (run 16: -0.113 ns at the
+# fast corner from scan_in[7]), so their hold is timed here against the core clock's input budget and
+# the false path is restored before the report after routing.
 unset_path_exceptions -hold -from [get_ports scan_in*]
 
 repair_timing -setup -setup_margin $eco_setup_margin_ns -max_passes $repair_passes -max_iterations $repair_iterations
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $hold_buffer_percent
-unset_path_exceptions -setup -from $bist_sources -to $bist_compare
-set_multicycle_path 2 -setup -from $bist_sources -to $bist_compare
 set_false_path -hold -from [get_ports scan_in*]
 
 # LEGALIZE

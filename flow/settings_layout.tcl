@@ -47,9 +47,4 @@ set eco_antenna_rounds 3
 # the ECO repairs setup to this margin; nets over a limit get this buffer beside their driver.
 set eco_setup_margin_ns 0.3
 set limit_buffer sg13g2_buf_8
-# SRAM to BIST compare paths from the SRAMs of scan group 0, one stagger step before the compare
-# registers' group 1 in capture mode (the other groups' SRAMs have 20 to 40 ns), are repaired to this
-# bound, which stands for that step.
-set eco_bist_capture_sources {u_hash_keys.u_sram u_pn_state.u_sram u_sc_table.u_sram}
-set eco_bist_capture_ns 9.0
 

@@ -65,7 +65,9 @@ module control_plane #(
     output wire                      bist_data,
     output wire [2*LANES+6:0]        bist_ren,
     output wire [2*LANES+6:0]        bist_wen,
-    input  wire [64*(2*LANES+7)-1:0] bist_dout
+    output wire                      bist_expect,
+    output wire [2*LANES+6:0]        bist_check,
+    input  wire [2*LANES+6:0]        bist_mismatch
 );
 
     // RING DOMAIN
@@ -248,7 +250,9 @@ module control_plane #(
         .bist_data(bist_data),
         .bist_ren(bist_ren),
         .bist_wen(bist_wen),
-        .bist_dout(bist_dout)
+        .bist_expect(bist_expect),
+        .bist_check(bist_check),
+        .bist_mismatch(bist_mismatch)
     );
 
 endmodule

@@ -222,7 +222,9 @@ module macsec_ingress #(
     wire bist_data;
     wire [MACROS-1:0] bist_ren;
     wire [MACROS-1:0] bist_wen;
-    wire [64*MACROS-1:0] bist_dout;
+    wire bist_expect;
+    wire [MACROS-1:0] bist_check;
+    wire [MACROS-1:0] bist_mismatch;
 
     // DATA PLANE
     datapath #(
@@ -386,7 +388,10 @@ module macsec_ingress #(
                 .bist_ren(bist_ren[2*lane]),
                 .bist_wen(bist_wen[2*lane]),
                 .bist_addr(bist_addr),
-                .bist_din({64{bist_data}})
+                .bist_din({64{bist_data}}),
+                .bist_expect(bist_expect),
+                .bist_check(bist_check[2*lane]),
+                .bist_mismatch(bist_mismatch[2*lane])
             );
 
             sram_512x64 u_rk_lo (
@@ -400,11 +405,11 @@ module macsec_ingress #(
                 .bist_ren(bist_ren[2*lane+1]),
                 .bist_wen(bist_wen[2*lane+1]),
                 .bist_addr(bist_addr),
-                .bist_din({64{bist_data}})
+                .bist_din({64{bist_data}}),
+                .bist_expect(bist_expect),
+                .bist_check(bist_check[2*lane+1]),
+                .bist_mismatch(bist_mismatch[2*lane+1])
             );
-
-            assign bist_dout[64*(2*lane) +: 64] = rk_hi_dout;
-            assign bist_dout[64*(2*lane+1) +: 64] = rk_lo_dout;
         end
     endgenerate
 
@@ -443,7 +448,10 @@ module macsec_ingress #(
         .bist_ren(bist_ren[M_SC]),
         .bist_wen(bist_wen[M_SC]),
         .bist_addr(bist_addr[5:0]),
-        .bist_din({64{bist_data}})
+        .bist_din({64{bist_data}}),
+        .bist_expect(bist_expect),
+        .bist_check(bist_check[M_SC]),
+        .bist_mismatch(bist_mismatch[M_SC])
     );
 
     sram_64x64 u_hash_keys (
@@ -457,7 +465,10 @@ module macsec_ingress #(
         .bist_ren(bist_ren[M_HK]),
         .bist_wen(bist_wen[M_HK]),
         .bist_addr(bist_addr[5:0]),
-        .bist_din({64{bist_data}})
+        .bist_din({64{bist_data}}),
+        .bist_expect(bist_expect),
+        .bist_check(bist_check[M_HK]),
+        .bist_mismatch(bist_mismatch[M_HK])
     );
 
     sram_64x64 u_pn_state (
@@ -471,7 +482,10 @@ module macsec_ingress #(
         .bist_ren(bist_ren[M_PN]),
         .bist_wen(bist_wen[M_PN]),
         .bist_addr(bist_addr[5:0]),
-        .bist_din({64{bist_data}})
+        .bist_din({64{bist_data}}),
+        .bist_expect(bist_expect),
+        .bist_check(bist_check[M_PN]),
+        .bist_mismatch(bist_mismatch[M_PN])
     );
 
     sram_256x64 u_counters_sc (
@@ -485,7 +499,10 @@ module macsec_ingress #(
         .bist_ren(bist_ren[M_CNT_SC]),
         .bist_wen(bist_wen[M_CNT_SC]),
         .bist_addr(bist_addr[7:0]),
-        .bist_din({64{bist_data}})
+        .bist_din({64{bist_data}}),
+        .bist_expect(bist_expect),
+        .bist_check(bist_check[M_CNT_SC]),
+        .bist_mismatch(bist_mismatch[M_CNT_SC])
     );
 
     sram_256x64 u_counters_sa (
@@ -499,7 +516,10 @@ module macsec_ingress #(
         .bist_ren(bist_ren[M_CNT_SA]),
         .bist_wen(bist_wen[M_CNT_SA]),
         .bist_addr(bist_addr[7:0]),
-        .bist_din({64{bist_data}})
+        .bist_din({64{bist_data}}),
+        .bist_expect(bist_expect),
+        .bist_check(bist_check[M_CNT_SA]),
+        .bist_mismatch(bist_mismatch[M_CNT_SA])
     );
 
     // ELASTIC BUFFER
@@ -516,7 +536,10 @@ module macsec_ingress #(
         .bist_ren(bist_ren[M_EB_HI]),
         .bist_wen(bist_wen[M_EB_HI]),
         .bist_addr(bist_addr[7:0]),
-        .bist_din({32{bist_data}})
+        .bist_din({32{bist_data}}),
+        .bist_expect(bist_expect),
+        .bist_check(bist_check[M_EB_HI]),
+        .bist_mismatch(bist_mismatch[M_EB_HI])
     );
 
     sram_2p_256x32 u_eb_lo (
@@ -531,16 +554,11 @@ module macsec_ingress #(
         .bist_ren(bist_ren[M_EB_LO]),
         .bist_wen(bist_wen[M_EB_LO]),
         .bist_addr(bist_addr[7:0]),
-        .bist_din({32{bist_data}})
+        .bist_din({32{bist_data}}),
+        .bist_expect(bist_expect),
+        .bist_check(bist_check[M_EB_LO]),
+        .bist_mismatch(bist_mismatch[M_EB_LO])
     );
-
-    assign bist_dout[64*M_SC +: 64] = sctm_dout;
-    assign bist_dout[64*M_HK +: 64] = hkm_dout;
-    assign bist_dout[64*M_PN +: 64] = pnm_dout;
-    assign bist_dout[64*M_CNT_SC +: 64] = cnt_sc_dout;
-    assign bist_dout[64*M_CNT_SA +: 64] = cnt_sa_dout;
-    assign bist_dout[64*M_EB_HI +: 64] = {eb_dout[63:32], eb_dout[63:32]};
-    assign bist_dout[64*M_EB_LO +: 64] = {eb_dout[31:0], eb_dout[31:0]};
 
     // CONTROL PLANE
     control_plane #(
@@ -608,7 +626,9 @@ module macsec_ingress #(
         .bist_data(bist_data),
         .bist_ren(bist_ren),
         .bist_wen(bist_wen),
-        .bist_dout(bist_dout)
+        .bist_expect(bist_expect),
+        .bist_check(bist_check),
+        .bist_mismatch(bist_mismatch)
     );
 
 endmodule

@@ -14,7 +14,9 @@ module memory_bist #(
     output reg                       bist_data,
     output reg  [2*LANES+6:0]        bist_ren,
     output reg  [2*LANES+6:0]        bist_wen,
-    input  wire [64*(2*LANES+7)-1:0] bist_dout
+    output reg                       bist_expect,
+    output reg  [2*LANES+6:0]        bist_check,
+    input  wire [2*LANES+6:0]        bist_mismatch
 );
 
     localparam MACROS = 2 * LANES + 7;
@@ -25,6 +27,8 @@ module memory_bist #(
     // SEQUENCE
     // Elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, down r0. Each read is followed by
     // an idle cycle, so a read, idle and write take three cycles per address and the last element two.
+    // The March test flushes one cycle longer than the clear, so that result holds the last compare
+    // when done rises.
     reg       running;
     reg       flushing;
     reg [1:0] flush_count;
@@ -81,7 +85,7 @@ module memory_bist #(
                 end
             end else if (flushing) begin
                 flush_count <= flush_count + 2'd1;
-                if (flush_count == 2'd1) begin
+                if (flush_count == {march, ~march}) begin
                     flushing <= 1'b0;
                     done <= 1'b1;
                 end
@@ -107,45 +111,34 @@ module memory_bist #(
     end
 
     // COMPARE
-    // Read data are compared two cycles after the read edge, so the path from every macro's DOUT to
-    // result is a two-cycle path and is constrained as one.
+    // Each wrapper compares its own macro's read data in a mismatch flag on the macro's clock, at the
+    // second edge after the read. Memory BIST sends the expected value and the check strobes one cycle
+    // ahead of that edge and gathers the flags at the edge after it.
     reg [MACROS-1:0] check_first;
-    reg [MACROS-1:0] check_second;
     reg              expect_first;
-    reg              expect_second;
-
-    wire [MACROS-1:0] mismatch;
-
-    genvar macro;
-    generate
-        for (macro = 0; macro < MACROS; macro = macro + 1) begin : g_compare
-            wire [63:0] word = bist_dout[64 * macro +: 64];
-            assign mismatch[macro] = expect_second ? ~&word : |word;
-        end
-    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             check_first <= {MACROS{1'b0}};
-            check_second <= {MACROS{1'b0}};
+            bist_check <= {MACROS{1'b0}};
             expect_first <= 1'b0;
-            expect_second <= 1'b0;
+            bist_expect <= 1'b0;
             result <= {MACROS{1'b0}};
         end else begin
             check_first <= bist_ren;
-            check_second <= check_first;
+            bist_check <= check_first;
             expect_first <= ~bist_data;
-            expect_second <= expect_first;
+            bist_expect <= expect_first;
             if (march_start) begin
                 result <= {MACROS{1'b0}};
             end else begin
-                result <= result | (check_second & mismatch);
+                result <= result | bist_mismatch;
             end
         end
     end
 
-    // DOUT must hold from a BIST read until result takes it, so no macro may be read or written, nor
-    // its collar leave BIST, at the edge after that read.
+    // DOUT must hold from a BIST read until the wrapper's mismatch flag takes it, so no macro may be read
+    // or written, nor its collar leave BIST, at the edge after that read.
     always @(posedge clk) begin
         if (rst_n) begin
             assert (~|(check_first & (bist_ren | bist_wen | {MACROS{~bist_en}})));

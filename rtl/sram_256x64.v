@@ -11,7 +11,10 @@ module sram_256x64 (
     input  wire bist_ren,
     input  wire bist_wen,
     input  wire [7:0] bist_addr,
-    input  wire [63:0] bist_din
+    input  wire [63:0] bist_din,
+    input  wire bist_expect,
+    input  wire bist_check,
+    output reg  bist_mismatch
 );
 
     // COLLAR
@@ -40,5 +43,12 @@ module sram_256x64 (
         .A_BIST_DIN({64{1'b0}}),
         .A_BIST_BM({64{1'b0}})
     );
+
+    // BIST COMPARE
+    // The flag takes a BIST read's data at the second edge after the read, on the macro's own clock, so
+    // the read data never leave the wrapper. Functional mode times DOUT to the flag as a two-cycle path.
+    always @(posedge clk) begin
+        bist_mismatch <= bist_check & (bist_expect ? ~&dout : |dout);
+    end
 
 endmodule

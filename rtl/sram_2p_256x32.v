@@ -12,7 +12,10 @@ module sram_2p_256x32 (
     input  wire        bist_ren,
     input  wire        bist_wen,
     input  wire [7:0]  bist_addr,
-    input  wire [31:0] bist_din
+    input  wire [31:0] bist_din,
+    input  wire        bist_expect,
+    input  wire        bist_check,
+    output reg         bist_mismatch
 );
 
     // COLLAR
@@ -59,5 +62,13 @@ module sram_2p_256x32 (
         .B_BIST_DIN(32'd0),
         .B_BIST_BM(32'd0)
     );
+
+    // BIST COMPARE
+    // The flag takes a BIST read's port B data at the second edge after the read, on the macro's own
+    // clock, so the read data never leave the wrapper. Functional mode times DOUT to the flag as a
+    // two-cycle path.
+    always @(posedge clk) begin
+        bist_mismatch <= bist_check & (bist_expect ? ~&dout : |dout);
+    end
 
 endmodule

@@ -209,7 +209,9 @@ module control_plane_tb;
     wire                 bist_data;
     wire  [MACROS-1:0]   bist_ren;
     wire  [MACROS-1:0]   bist_wen;
-    wire  [64*MACROS-1:0] bist_dout;
+    wire                 bist_expect;
+    wire  [MACROS-1:0]   bist_check;
+    wire  [MACROS-1:0]   bist_mismatch;
 
     control_plane #(
         .LANES(LANES)
@@ -276,7 +278,9 @@ module control_plane_tb;
         .bist_data(bist_data),
         .bist_ren(bist_ren),
         .bist_wen(bist_wen),
-        .bist_dout(bist_dout)
+        .bist_expect(bist_expect),
+        .bist_check(bist_check),
+        .bist_mismatch(bist_mismatch)
     );
 
     // MACROS
@@ -285,85 +289,73 @@ module control_plane_tb;
     genvar key_macro;
     generate
         for (key_macro = 0; key_macro < 2 * LANES; key_macro++) begin : g_round_keys
-            wire [63:0] dout;
-
             sram_512x64 u_macro (
                 .clk(core_clk),
                 .ren(1'b0),
                 .wen(1'b0),
                 .addr(9'd0),
                 .din(64'd0),
-                .dout(dout),
+                .dout(),
                 .bist_en(bist_en),
                 .bist_ren(bist_ren[key_macro]),
                 .bist_wen(bist_wen[key_macro]),
                 .bist_addr(bist_addr),
-                .bist_din({64{bist_data}})
+                .bist_din({64{bist_data}}),
+                .bist_expect(bist_expect),
+                .bist_check(bist_check[key_macro]),
+                .bist_mismatch(bist_mismatch[key_macro])
             );
-
-            assign bist_dout[64 * key_macro +: 64] = dout;
         end
     endgenerate
 
-    wire [63:0] sc_table_dout;
-    wire [63:0] hash_keys_dout;
-    wire [63:0] pn_state_dout;
-    wire [31:0] eb_hi_dout;
-    wire [31:0] eb_lo_dout;
-
     sram_64x64 u_sc_table (
-        .clk(core_clk), .ren(1'b0), .wen(1'b0), .addr(6'd0), .din(64'd0), .dout(sc_table_dout),
+        .clk(core_clk), .ren(1'b0), .wen(1'b0), .addr(6'd0), .din(64'd0), .dout(),
         .bist_en(bist_en), .bist_ren(bist_ren[M_SC]), .bist_wen(bist_wen[M_SC]),
-        .bist_addr(bist_addr[5:0]), .bist_din({64{bist_data}})
+        .bist_addr(bist_addr[5:0]), .bist_din({64{bist_data}}), .bist_expect(bist_expect),
+        .bist_check(bist_check[M_SC]), .bist_mismatch(bist_mismatch[M_SC])
     );
 
     sram_64x64 u_hash_keys (
-        .clk(core_clk), .ren(1'b0), .wen(1'b0), .addr(6'd0), .din(64'd0), .dout(hash_keys_dout),
+        .clk(core_clk), .ren(1'b0), .wen(1'b0), .addr(6'd0), .din(64'd0), .dout(),
         .bist_en(bist_en), .bist_ren(bist_ren[M_HK]), .bist_wen(bist_wen[M_HK]),
-        .bist_addr(bist_addr[5:0]), .bist_din({64{bist_data}})
+        .bist_addr(bist_addr[5:0]), .bist_din({64{bist_data}}), .bist_expect(bist_expect),
+        .bist_check(bist_check[M_HK]), .bist_mismatch(bist_mismatch[M_HK])
     );
 
     sram_64x64 u_pn_state (
-        .clk(core_clk), .ren(1'b0), .wen(1'b0), .addr(6'd0), .din(64'd0), .dout(pn_state_dout),
+        .clk(core_clk), .ren(1'b0), .wen(1'b0), .addr(6'd0), .din(64'd0), .dout(),
         .bist_en(bist_en), .bist_ren(bist_ren[M_PN]), .bist_wen(bist_wen[M_PN]),
-        .bist_addr(bist_addr[5:0]), .bist_din({64{bist_data}})
+        .bist_addr(bist_addr[5:0]), .bist_din({64{bist_data}}), .bist_expect(bist_expect),
+        .bist_check(bist_check[M_PN]), .bist_mismatch(bist_mismatch[M_PN])
     );
 
     sram_256x64 u_counters_sc (
         .clk(core_clk), .ren(cnt_sc_ren), .wen(cnt_sc_wen), .addr(cnt_sc_addr), .din(cnt_sc_din),
         .dout(cnt_sc_dout), .bist_en(bist_en), .bist_ren(bist_ren[M_CNT_SC]),
-        .bist_wen(bist_wen[M_CNT_SC]), .bist_addr(bist_addr[7:0]), .bist_din({64{bist_data}})
+        .bist_wen(bist_wen[M_CNT_SC]), .bist_addr(bist_addr[7:0]), .bist_din({64{bist_data}}),
+        .bist_expect(bist_expect), .bist_check(bist_check[M_CNT_SC]), .bist_mismatch(bist_mismatch[M_CNT_SC])
     );
 
     sram_256x64 u_counters_sa (
         .clk(core_clk), .ren(cnt_sa_ren), .wen(cnt_sa_wen), .addr(cnt_sa_addr), .din(cnt_sa_din),
         .dout(cnt_sa_dout), .bist_en(bist_en), .bist_ren(bist_ren[M_CNT_SA]),
-        .bist_wen(bist_wen[M_CNT_SA]), .bist_addr(bist_addr[7:0]), .bist_din({64{bist_data}})
+        .bist_wen(bist_wen[M_CNT_SA]), .bist_addr(bist_addr[7:0]), .bist_din({64{bist_data}}),
+        .bist_expect(bist_expect), .bist_check(bist_check[M_CNT_SA]), .bist_mismatch(bist_mismatch[M_CNT_SA])
     );
 
     sram_2p_256x32 u_eb_hi (
         .clk(core_clk), .wen(1'b0), .waddr(8'd0), .din(32'd0), .ren(1'b0), .raddr(8'd0),
-        .dout(eb_hi_dout), .bist_en(bist_en), .bist_ren(bist_ren[M_EB_HI]),
-        .bist_wen(bist_wen[M_EB_HI]), .bist_addr(bist_addr[7:0]), .bist_din({32{bist_data}})
+        .dout(), .bist_en(bist_en), .bist_ren(bist_ren[M_EB_HI]),
+        .bist_wen(bist_wen[M_EB_HI]), .bist_addr(bist_addr[7:0]), .bist_din({32{bist_data}}),
+        .bist_expect(bist_expect), .bist_check(bist_check[M_EB_HI]), .bist_mismatch(bist_mismatch[M_EB_HI])
     );
 
     sram_2p_256x32 u_eb_lo (
         .clk(core_clk), .wen(1'b0), .waddr(8'd0), .din(32'd0), .ren(1'b0), .raddr(8'd0),
-        .dout(eb_lo_dout), .bist_en(bist_en), .bist_ren(bist_ren[M_EB_LO]),
-        .bist_wen(bist_wen[M_EB_LO]), .bist_addr(bist_addr[7:0]), .bist_din({32{bist_data}})
+        .dout(), .bist_en(bist_en), .bist_ren(bist_ren[M_EB_LO]),
+        .bist_wen(bist_wen[M_EB_LO]), .bist_addr(bist_addr[7:0]), .bist_din({32{bist_data}}),
+        .bist_expect(bist_expect), .bist_check(bist_check[M_EB_LO]), .bist_mismatch(bist_mismatch[M_EB_LO])
     );
-
-    // A stuck data bit can be planted on the PN state read path.
-    logic       pn_fault = 1'b0;
-    wire [63:0] pn_state_seen = pn_fault ? (pn_state_dout | 64'h0000_0000_0008_0000) : pn_state_dout;
-
-    assign bist_dout[64 * M_SC +: 64] = sc_table_dout;
-    assign bist_dout[64 * M_HK +: 64] = hash_keys_dout;
-    assign bist_dout[64 * M_PN +: 64] = pn_state_seen;
-    assign bist_dout[64 * M_CNT_SC +: 64] = cnt_sc_dout;
-    assign bist_dout[64 * M_CNT_SA +: 64] = cnt_sa_dout;
-    assign bist_dout[64 * M_EB_HI +: 64] = {eb_hi_dout, eb_hi_dout};
-    assign bist_dout[64 * M_EB_LO +: 64] = {eb_lo_dout, eb_lo_dout};
 
     // DATA PLANE STAND-IN
     port_standin #(.ADDR_WIDTH(6)) u_sc_port (
@@ -988,10 +980,11 @@ module control_plane_tb;
             end
         end
 
-        pn_fault = 1'b1;
+        // A data bit stuck at 1 on the PN state read path, inside the wrapper
+        force u_pn_state.dout[19] = 1'b1;
         check_write(32'h0000_0002, 64'h1, OK, "BIST start with a stuck bit");
         wait_ready();
-        pn_fault = 1'b0;
+        release u_pn_state.dout[19];
         check_read(32'h0000_0003, OK, 64'd1 << M_PN, "BIST_RESULT with a stuck bit");
         check_read(32'h0000_0001, OK, 64'h1C, "STATUS after a failing BIST");
 

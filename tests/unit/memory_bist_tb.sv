@@ -1,28 +1,32 @@
 `timescale 1ps/1ps
 
-// BEHAVIOURAL MACRO WITH FAULTS
-// Sees the full BIST address, so an access beyond its depth is caught rather than aliased. A two-port
-// macro writes on port A and reads on port B, which gives the same behaviour at the collar.
-module bist_memory #(
+// BEHAVIOURAL MACROS WITH FAULTS
+// One write port and one read port on a common clock. A single-port macro drives both from port A, a
+// two-port macro writes on port A and reads on port B. The fault fields are set from the testbench.
+module faulty_memory #(
     parameter DEPTH = 64,
-    parameter WIDTH = 64
+    parameter WIDTH = 64,
+    parameter BITS = 6
 ) (
-    input  logic        clk,
-    input  logic        bist_en,
-    input  logic        ren,
-    input  logic        wen,
-    input  logic [8:0]  addr,
-    input  logic        data,
-    output logic [63:0] dout,
-    input  logic [2:0]  fault_kind,
-    input  logic [8:0]  fault_addr,
-    input  logic [5:0]  fault_bit,
-    input  logic        fault_value,
-    input  logic [8:0]  aggressor_addr
+    input  logic             clk,
+    input  logic             write,
+    input  logic [BITS-1:0]  write_addr,
+    input  logic [WIDTH-1:0] din,
+    input  logic             read,
+    input  logic [BITS-1:0]  read_addr,
+    output logic [WIDTH-1:0] dout
 );
 
     // Fault kinds: 0 none, 1 cell stuck at fault_value, 2 read bit stuck at fault_value, 3 a rising write
-    // to the aggressor cell sets the victim bit (coupling), 4 the cell cannot fall (transition).
+    // to the aggressor cell sets the victim bit (coupling), 4 the cell cannot fall (transition), 5 the
+    // fifth read of the word, the last one in March C-, returns the bit inverted.
+    int   fault_kind = 0;
+    int   fault_addr = 0;
+    int   fault_bit = 0;
+    logic fault_value = 1'b0;
+    int   aggressor_addr = 0;
+    int   victim_reads = 0;
+
     logic [WIDTH-1:0] mem [0:DEPTH-1];
     logic [WIDTH-1:0] read_data;
     logic [WIDTH-1:0] fault_mask;
@@ -30,34 +34,144 @@ module bist_memory #(
     assign fault_mask = WIDTH'(1) << fault_bit;
 
     always @(posedge clk) begin
-        if (bist_en && (ren || wen)) begin
-            if (ren && wen) begin
-                $display("ERROR %m at %0t ps: read and write together", $time);
+        if (read && write) begin
+            $display("ERROR %m at %0t ps: read and write together", $time);
+        end
+        if (write) begin
+            if (fault_kind == 3 && int'(write_addr) == aggressor_addr && din[0] && (mem[write_addr] & fault_mask) == 0) begin
+                mem[fault_addr] = mem[fault_addr] | fault_mask;
             end
-            if (addr >= DEPTH) begin
-                $display("ERROR %m at %0t ps: access at %0d beyond the depth %0d", $time, addr, DEPTH);
-            end else if (wen) begin
-                if (fault_kind == 3'd3 && addr == aggressor_addr && data && (mem[addr] & fault_mask) == 0) begin
-                    mem[fault_addr] = mem[fault_addr] | fault_mask;
-                end
-                if (fault_kind == 3'd4 && addr == fault_addr && !data) begin
-                    mem[addr] = mem[addr] & fault_mask;
-                end else begin
-                    mem[addr] = {WIDTH{data}};
-                end
-                if (fault_kind == 3'd1 && addr == fault_addr) begin
-                    mem[addr] = fault_value ? (mem[addr] | fault_mask) : (mem[addr] & ~fault_mask);
-                end
+            if (fault_kind == 4 && int'(write_addr) == fault_addr && !din[0]) begin
+                mem[write_addr] = mem[write_addr] & fault_mask;
             end else begin
-                read_data <= mem[addr];
+                mem[write_addr] = din;
+            end
+            if (fault_kind == 1 && int'(write_addr) == fault_addr) begin
+                mem[write_addr] = fault_value ? (mem[write_addr] | fault_mask) : (mem[write_addr] & ~fault_mask);
+            end
+        end
+        if (read) begin
+            read_data <= mem[read_addr];
+            if (int'(read_addr) == fault_addr) begin
+                victim_reads = victim_reads + 1;
+                if (fault_kind == 5 && victim_reads == 5) begin
+                    read_data <= mem[read_addr] ^ fault_mask;
+                end
             end
         end
     end
 
-    wire [WIDTH-1:0] seen = (fault_kind != 3'd2) ? read_data
-                          : fault_value ? (read_data | fault_mask) : (read_data & ~fault_mask);
+    assign dout = (fault_kind != 2) ? read_data
+                : fault_value ? (read_data | fault_mask) : (read_data & ~fault_mask);
 
-    assign dout = (WIDTH == 64) ? 64'(seen) : {2{seen[31:0]}};
+endmodule
+
+// The kit's ports, so that the unit test runs the wrappers as they are.
+module single_port_macro #(
+    parameter DEPTH = 64,
+    parameter BITS = 6
+) (
+    input  logic            A_CLK,
+    input  logic            A_MEN,
+    input  logic            A_WEN,
+    input  logic            A_REN,
+    input  logic [BITS-1:0] A_ADDR,
+    input  logic [63:0]     A_DIN,
+    input  logic            A_DLY,
+    output logic [63:0]     A_DOUT,
+    input  logic [63:0]     A_BM,
+    input  logic            A_BIST_CLK,
+    input  logic            A_BIST_EN,
+    input  logic            A_BIST_MEN,
+    input  logic            A_BIST_WEN,
+    input  logic            A_BIST_REN,
+    input  logic [BITS-1:0] A_BIST_ADDR,
+    input  logic [63:0]     A_BIST_DIN,
+    input  logic [63:0]     A_BIST_BM
+);
+
+    faulty_memory #(
+        .DEPTH(DEPTH),
+        .WIDTH(64),
+        .BITS(BITS)
+    ) u_memory (
+        .clk(A_CLK),
+        .write(A_MEN & A_WEN),
+        .write_addr(A_ADDR),
+        .din(A_DIN),
+        .read(A_MEN & A_REN & ~A_WEN),
+        .read_addr(A_ADDR),
+        .dout(A_DOUT)
+    );
+
+    always @(posedge A_CLK) begin
+        if (A_BIST_EN !== 1'b0 || A_BM !== '1 || A_DLY !== 1'b1 || (A_MEN !== 1'b1 && (A_WEN | A_REN) === 1'b1)) begin
+            $display("ERROR %m at %0t ps: tie-offs or enables wrong", $time);
+        end
+    end
+
+endmodule
+
+module RM_IHPSG13_1P_512x64_c2_bm_bist (
+    input  logic A_CLK, A_MEN, A_WEN, A_REN, input logic [8:0] A_ADDR, input logic [63:0] A_DIN,
+    input  logic A_DLY, output logic [63:0] A_DOUT, input logic [63:0] A_BM, input logic A_BIST_CLK,
+    input  logic A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, input logic [8:0] A_BIST_ADDR,
+    input  logic [63:0] A_BIST_DIN, A_BIST_BM
+);
+    single_port_macro #(.DEPTH(512), .BITS(9)) u_port (.*);
+endmodule
+
+module RM_IHPSG13_1P_256x64_c2_bm_bist (
+    input  logic A_CLK, A_MEN, A_WEN, A_REN, input logic [7:0] A_ADDR, input logic [63:0] A_DIN,
+    input  logic A_DLY, output logic [63:0] A_DOUT, input logic [63:0] A_BM, input logic A_BIST_CLK,
+    input  logic A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, input logic [7:0] A_BIST_ADDR,
+    input  logic [63:0] A_BIST_DIN, A_BIST_BM
+);
+    single_port_macro #(.DEPTH(256), .BITS(8)) u_port (.*);
+endmodule
+
+module RM_IHPSG13_1P_64x64_c2_bm_bist (
+    input  logic A_CLK, A_MEN, A_WEN, A_REN, input logic [5:0] A_ADDR, input logic [63:0] A_DIN,
+    input  logic A_DLY, output logic [63:0] A_DOUT, input logic [63:0] A_BM, input logic A_BIST_CLK,
+    input  logic A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, input logic [5:0] A_BIST_ADDR,
+    input  logic [63:0] A_BIST_DIN, A_BIST_BM
+);
+    single_port_macro #(.DEPTH(64), .BITS(6)) u_port (.*);
+endmodule
+
+module RM_IHPSG13_2P_256x32_c2_bm_bist (
+    input  logic A_CLK, A_MEN, A_WEN, A_REN, input logic [7:0] A_ADDR, input logic [31:0] A_DIN,
+    input  logic A_DLY, output logic [31:0] A_DOUT, input logic [31:0] A_BM, input logic A_BIST_CLK,
+    input  logic A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, input logic [7:0] A_BIST_ADDR,
+    input  logic [31:0] A_BIST_DIN, A_BIST_BM,
+    input  logic B_CLK, B_MEN, B_WEN, B_REN, input logic [7:0] B_ADDR, input logic [31:0] B_DIN,
+    input  logic B_DLY, output logic [31:0] B_DOUT, input logic [31:0] B_BM, input logic B_BIST_CLK,
+    input  logic B_BIST_EN, B_BIST_MEN, B_BIST_WEN, B_BIST_REN, input logic [7:0] B_BIST_ADDR,
+    input  logic [31:0] B_BIST_DIN, B_BIST_BM
+);
+
+    faulty_memory #(
+        .DEPTH(256),
+        .WIDTH(32),
+        .BITS(8)
+    ) u_memory (
+        .clk(B_CLK),
+        .write(A_MEN & A_WEN),
+        .write_addr(A_ADDR),
+        .din(A_DIN),
+        .read(B_MEN & B_REN),
+        .read_addr(B_ADDR),
+        .dout(B_DOUT)
+    );
+
+    assign A_DOUT = 32'd0;
+
+    always @(posedge B_CLK) begin
+        if (A_BIST_EN !== 1'b0 || B_BIST_EN !== 1'b0 || A_BM !== '1 || A_REN !== 1'b0 || B_WEN !== 1'b0
+            || A_DLY !== 1'b1 || B_DLY !== 1'b1) begin
+            $display("ERROR %m at %0t ps: tie-offs or enables wrong", $time);
+        end
+    end
 
 endmodule
 
@@ -89,7 +203,9 @@ module memory_bist_tb;
     wire                  bist_data;
     wire [MACROS-1:0]     bist_ren;
     wire [MACROS-1:0]     bist_wen;
-    wire [64*MACROS-1:0]  bist_dout;
+    wire                  bist_expect;
+    wire [MACROS-1:0]     bist_check;
+    wire [MACROS-1:0]     bist_mismatch;
 
     memory_bist #(
         .LANES(LANES)
@@ -105,54 +221,82 @@ module memory_bist_tb;
         .bist_data(bist_data),
         .bist_ren(bist_ren),
         .bist_wen(bist_wen),
-        .bist_dout(bist_dout)
+        .bist_expect(bist_expect),
+        .bist_check(bist_check),
+        .bist_mismatch(bist_mismatch)
     );
 
     // MACROS
-    // Depths in macro order: round keys 512, SC table, hash keys and PN state 64, counters 256, and the
-    // elastic buffer halves 256 by 32.
+    // The RTL wrappers in macro order: round keys 512 deep, SC table, hash keys and PN state 64, counters
+    // 256, and the elastic buffer halves 256 by 32. Functional ports are idle.
     function automatic int depth_of(input int macro);
         if (macro < 2 * LANES) return 512;
         if (macro < 2 * LANES + 3) return 64;
         return 256;
     endfunction
 
-    logic [2:0] fault_kind [MACROS];
-    logic [8:0] fault_addr [MACROS];
-    logic [5:0] fault_bit [MACROS];
-    logic       fault_value [MACROS];
-    logic [8:0] aggressor_addr [MACROS];
-
     genvar macro;
     generate
         for (macro = 0; macro < MACROS; macro++) begin : g_macro
-            bist_memory #(
-                .DEPTH(depth_of(macro)),
-                .WIDTH(macro >= 2 * LANES + 5 ? 32 : 64)
-            ) u_memory (
-                .clk(clk),
-                .bist_en(bist_en),
-                .ren(bist_ren[macro]),
-                .wen(bist_wen[macro]),
-                .addr(bist_addr),
-                .data(bist_data),
-                .dout(bist_dout[64 * macro +: 64]),
-                .fault_kind(fault_kind[macro]),
-                .fault_addr(fault_addr[macro]),
-                .fault_bit(fault_bit[macro]),
-                .fault_value(fault_value[macro]),
-                .aggressor_addr(aggressor_addr[macro])
-            );
+            if (macro < 2 * LANES) begin : g_key
+                sram_512x64 u_wrapper (
+                    .clk(clk), .ren(1'b0), .wen(1'b0), .addr(9'd0), .din(64'd0), .dout(),
+                    .bist_en(bist_en), .bist_ren(bist_ren[macro]), .bist_wen(bist_wen[macro]),
+                    .bist_addr(bist_addr), .bist_din({64{bist_data}}), .bist_expect(bist_expect),
+                    .bist_check(bist_check[macro]), .bist_mismatch(bist_mismatch[macro])
+                );
+            end else if (macro < 2 * LANES + 3) begin : g_table
+                sram_64x64 u_wrapper (
+                    .clk(clk), .ren(1'b0), .wen(1'b0), .addr(6'd0), .din(64'd0), .dout(),
+                    .bist_en(bist_en), .bist_ren(bist_ren[macro]), .bist_wen(bist_wen[macro]),
+                    .bist_addr(bist_addr[5:0]), .bist_din({64{bist_data}}), .bist_expect(bist_expect),
+                    .bist_check(bist_check[macro]), .bist_mismatch(bist_mismatch[macro])
+                );
+            end else if (macro < 2 * LANES + 5) begin : g_counter
+                sram_256x64 u_wrapper (
+                    .clk(clk), .ren(1'b0), .wen(1'b0), .addr(8'd0), .din(64'd0), .dout(),
+                    .bist_en(bist_en), .bist_ren(bist_ren[macro]), .bist_wen(bist_wen[macro]),
+                    .bist_addr(bist_addr[7:0]), .bist_din({64{bist_data}}), .bist_expect(bist_expect),
+                    .bist_check(bist_check[macro]), .bist_mismatch(bist_mismatch[macro])
+                );
+            end else begin : g_buffer
+                sram_2p_256x32 u_wrapper (
+                    .clk(clk), .wen(1'b0), .waddr(8'd0), .din(32'd0), .ren(1'b0), .raddr(8'd0), .dout(),
+                    .bist_en(bist_en), .bist_ren(bist_ren[macro]), .bist_wen(bist_wen[macro]),
+                    .bist_addr(bist_addr[7:0]), .bist_din({32{bist_data}}), .bist_expect(bist_expect),
+                    .bist_check(bist_check[macro]), .bist_mismatch(bist_mismatch[macro])
+                );
+            end
         end
     endgenerate
 
+    `define PLANT(memory) begin \
+        memory.fault_kind = kind; \
+        memory.fault_addr = addr; \
+        memory.fault_bit = bit_index; \
+        memory.fault_value = value; \
+        memory.aggressor_addr = aggressor; \
+        memory.victim_reads = 0; \
+    end
+
     task automatic plant(input int target, input int kind, input int addr, input int bit_index,
                          input logic value, input int aggressor);
-        fault_kind[target] = 3'(kind);
-        fault_addr[target] = 9'(addr);
-        fault_bit[target] = 6'(bit_index);
-        fault_value[target] = value;
-        aggressor_addr[target] = 9'(aggressor);
+        case (target)
+            0: `PLANT(g_macro[0].g_key.u_wrapper.u_sram.u_port.u_memory)
+            1: `PLANT(g_macro[1].g_key.u_wrapper.u_sram.u_port.u_memory)
+            2: `PLANT(g_macro[2].g_key.u_wrapper.u_sram.u_port.u_memory)
+            3: `PLANT(g_macro[3].g_key.u_wrapper.u_sram.u_port.u_memory)
+            4: `PLANT(g_macro[4].g_key.u_wrapper.u_sram.u_port.u_memory)
+            5: `PLANT(g_macro[5].g_key.u_wrapper.u_sram.u_port.u_memory)
+            6: `PLANT(g_macro[6].g_table.u_wrapper.u_sram.u_port.u_memory)
+            7: `PLANT(g_macro[7].g_table.u_wrapper.u_sram.u_port.u_memory)
+            8: `PLANT(g_macro[8].g_table.u_wrapper.u_sram.u_port.u_memory)
+            9: `PLANT(g_macro[9].g_counter.u_wrapper.u_sram.u_port.u_memory)
+            10: `PLANT(g_macro[10].g_counter.u_wrapper.u_sram.u_port.u_memory)
+            11: `PLANT(g_macro[11].g_buffer.u_wrapper.u_sram.u_memory)
+            12: `PLANT(g_macro[12].g_buffer.u_wrapper.u_sram.u_memory)
+            default: error($sformatf("no macro %0d", target));
+        endcase
     endtask
 
     // OPERATION LOG
@@ -253,11 +397,19 @@ module memory_bist_tb;
         return bad;
     endfunction
 
-    int done_pulses = 0;
+    int                done_pulses = 0;
+    logic [MACROS-1:0] result_at_done;
 
     always @(posedge clk) begin
         if (rst_n && done) begin
             done_pulses++;
+        end
+    end
+
+    // Register access takes result in the cycle of done.
+    always @(negedge clk) begin
+        if (rst_n && done) begin
+            result_at_done = result;
         end
     end
 
@@ -287,6 +439,9 @@ module memory_bist_tb;
         end
         if (done_pulses != pulses + 1) begin
             error("more than one done pulse");
+        end
+        if (result !== result_at_done) begin
+            error($sformatf("result %b at done, %b after it", result_at_done, result));
         end
     endtask
 
@@ -319,6 +474,26 @@ module memory_bist_tb;
         rst_n = 1'b1;
         repeat (2) @(negedge clk);
 
+        // HOLD HAZARD
+        // With +hazard, a second read follows the first read of the March test at once, which the
+        // assertion in memory_bist must stop.
+        if ($test$plusargs("hazard")) begin
+            @(negedge clk);
+            march_start = 1'b1;
+            @(negedge clk);
+            march_start = 1'b0;
+            while (dut.check_first == '0) begin
+                @(negedge clk);
+            end
+            force dut.bist_ren = dut.check_first;
+            @(negedge clk);
+            release dut.bist_ren;
+            repeat (4) @(negedge clk);
+            error("a read at the edge after a read was not stopped");
+            $display("FAIL");
+            $finish;
+        end
+
         // CLEAN MARCH
         clear_logs();
         run(1'b1, cycles);
@@ -345,13 +520,14 @@ module memory_bist_tb;
         end
 
         // PLANTED FAULTS
-        // Every macro gets each fault kind in turn, at the first and last word and at random words.
-        for (int round = 0; round < 4 * MACROS * 4; round++) begin
+        // Every macro gets each fault kind in turn, at the first and last word and at random words. A
+        // fault of kind 5 at word 0 shows only in the last read of the March test.
+        for (int round = 0; round < 5 * MACROS * 4; round++) begin
             target = round % MACROS;
-            kind = 1 + (round / MACROS) % 4;
+            kind = 1 + (round / MACROS) % 5;
             depth = depth_of(target);
             width = (target >= 2 * LANES + 5) ? 32 : 64;
-            case ((round / (4 * MACROS)) % 4)
+            case ((round / (5 * MACROS)) % 4)
                 0: addr = 0;
                 1: addr = depth - 1;
                 default: addr = $urandom_range(1, depth - 2);
