@@ -410,6 +410,32 @@ def scenario(name, seed):
                     pn[association.index] = pn.get(association.index, 0) + 1
                     frames.append((channel.uplink, build_frame(channel, association, pn[association.index],
                                                                random_payload(rng, n), explicit, True)))
+    elif name.startswith("prefix_"):
+        # prefix_M_N: the last M SCs, all on uplink 0, share their first N SCI bytes.
+        members, shared = (int(field) for field in name.split("_")[1:])
+        if members not in range(2, 17) or shared not in range(1, 8):
+            raise SystemExit("bad prefix set " + name)
+        base = bytes([0x02, 0x30, 0x40, 0x50, 0x60, 0x70, 0x00, 0x01])
+        first = 16 - members
+        for index in range(16):
+            if index >= first:
+                member = index - first
+                sci = base[:shared] + bytes([base[shared] ^ (0x80 | member)]) + base[shared + 1:]
+                tables.add_channel(rng, index, sci, 0, member % 2 == 1, ans=(0, 1), next_pn=1)
+            else:
+                sci = bytes([0x0A + index]) + base[1:]
+                tables.add_channel(rng, index, sci, index & 1, False, ans=(0, 1), next_pn=1)
+        reference_tables = clone(tables)
+        pn = {}
+        for n in list(range(1, 21)) + [32, 47, 48, 100, 500]:
+            for index in range(first, 16):
+                channel = reference_tables.channels[index]
+                association = channel.slots[n & 1]
+                kinds = [True, False] if channel.sci[6:] == b"\x00\x01" else [True]
+                for explicit in kinds:
+                    pn[association.index] = pn.get(association.index, 0) + 1
+                    frames.append((0, build_frame(channel, association, pn[association.index],
+                                                  random_payload(rng, n), explicit, True)))
     elif name == "throughput":
         sci = bytes([0x02, 0x66, 0x77, 0x88, 0x99, 0xAA, 0x00, 0x01])
         tables.add_channel(rng, 3, sci, 0, True, ans=(1, None), next_pn=1)

@@ -490,6 +490,8 @@ module datapath_tb;
     initial begin
         longint worst;
         int     worst_frame;
+        int     late_frames;
+        int     checked_frames;
         longint started;
         longint bytes;
         logic [1:0]  status;
@@ -573,9 +575,21 @@ module datapath_tb;
                 worst_frame = f;
             end
         end
-        $display("latency worst %0d cycles (frame %0d)", worst, worst_frame);
+        late_frames = 0;
+        checked_frames = 0;
         for (int f = 0; f < frame_total; f++) begin
-            if (frames[f][15:0] != 16'h1FF && last_time[f] - icv_time[f] > 14 && latency_limit != 0)
+            if (frames[f][15:0] != 16'h1FF) begin
+                checked_frames++;
+                if (last_time[f] - icv_time[f] > latency_limit) late_frames++;
+            end
+        end
+        if (latency_limit != 0)
+            $display("latency worst %0d cycles (frame %0d), %0d of %0d frames above %0d", worst, worst_frame,
+                     late_frames, checked_frames, latency_limit);
+        else
+            $display("latency worst %0d cycles (frame %0d)", worst, worst_frame);
+        for (int f = 0; f < frame_total; f++) begin
+            if (frames[f][15:0] != 16'h1FF && last_time[f] - icv_time[f] > latency_limit && latency_limit != 0)
                 $display("  frame %0d: %0d beats, ICV beat %0d at %0d, S at +%0d, last block at +%0d, last beat at +%0d",
                          f, frames[f][31:16], frames[f][15:0], icv_time[f], s_time[f] - icv_time[f],
                          block_time[f] - icv_time[f], last_time[f] - icv_time[f]);

@@ -51,8 +51,16 @@ for source in "${sources[@]}"; do
     [ -f "$source" ] || fail "missing $source"
 done
 
+# 2, 4 or 16 SCs of one uplink sharing 1 to 7 leading SCI bytes
+prefix_sets=()
+for members in 2 4 16; do
+    for shared in 1 2 3 4 5 6 7; do
+        prefix_sets+=("prefix_${members}_${shared}")
+    done
+done
+
 # Frame sets with their expected egress, from the reference in datapath_frames.py
-for set in mixed latency shared throughput replay retire; do
+for set in mixed latency shared throughput replay retire "${prefix_sets[@]}"; do
     python3 tests/unit/datapath_frames.py "$set" "$build/$set" 7 > "$build/$set.txt" 2>&1 \
         || fail "frame set $set failed, see $build/$set.txt"
 done
@@ -73,6 +81,9 @@ runs=(
     "throughput +dir=$build/throughput +pace=full +throughput=2150"
     "retire +dir=$build/retire +pace=line +retire=10"
 )
+for set in "${prefix_sets[@]}"; do
+    runs+=("latency_$set +dir=$build/$set +pace=line +latency=14")
+done
 status=0
 for run in "${runs[@]}"; do
     name=${run%% *}
