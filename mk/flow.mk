@@ -155,8 +155,13 @@ flow-clean:
 FORCE:
 
 # LAYOUT PICTURE
-# runs/layout.png is made from the final stage's picture by this target, with ImageMagick, scaled down
-# and reduced to 48 colours so that it is small enough to commit.
+# The macros, the cells coloured by unit and the clock trunk, without the power grid. The dump is read
+# from the final database and drawn with numpy and ImageMagick, in a palette of 64 colours so that the
+# picture is small enough to commit.
+LAYOUT_PICTURE ?= runs/layout.png
+LAYOUT_PICTURE_DATA ?= $(FLOW_DIR)/reports/layout_picture.txt
 .PHONY: layout-picture
-layout-picture: $(FLOW_DIR)/reports/final.png
-	convert $< -resize 600x -colors 48 runs/layout.png
+layout-picture: $(FLOW_DIR)/final/$(TOP).odb
+	@mkdir -p $(dir $(LAYOUT_PICTURE_DATA))
+	PICTURE_DB=$< PICTURE_DATA=$(LAYOUT_PICTURE_DATA) openroad -exit -no_init -threads 1 scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(LAYOUT_PICTURE_DATA) $(LAYOUT_PICTURE)

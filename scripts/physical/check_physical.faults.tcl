@@ -41,6 +41,56 @@ proc add_cells {master_name prefix count} {
     }
 }
 
+# The scan flop whose reference arrivals of both clocks stand least after each clock's earliest sink.
+proc earliest_flop {first_clock second_clock} {
+    if {![info exists ::env(FAULT_LATENCIES)]} {
+        stop "FAULT_LATENCIES is not set"
+    }
+    set arrivals [dict create]
+    set earliest [dict create]
+    foreach file $::env(FAULT_LATENCIES) {
+        set handle [open $file]
+        foreach line [split [read $handle] \n] {
+            if {![regexp {^(\S+)\s+([0-9.]+)\s+(\S+)$} $line -> clock latency pin] || $clock ni [list $first_clock $second_clock]} {
+                continue
+            }
+            if {![dict exists $earliest $clock] || $latency < [dict get $earliest $clock]} {
+                dict set earliest $clock $latency
+            }
+            if {[regexp {^(.+)/CLK$} $pin -> name]} {
+                dict set arrivals $name $clock $latency
+            }
+        }
+        close $handle
+    }
+    set best ""
+    dict for {name clocks} $arrivals {
+        if {[dict size $clocks] < 2} {
+            continue
+        }
+        set score [expr {max([dict get $clocks $first_clock] - [dict get $earliest $first_clock], \
+            [dict get $clocks $second_clock] - [dict get $earliest $second_clock])}]
+        if {$best eq "" || $score < [lindex $best 1]} {
+            set best [list $name $score]
+        }
+    }
+    if {$best eq ""} {
+        stop "no flop in the reference arrivals of both $first_clock and $second_clock"
+    }
+    set name [lindex $best 0]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL" || [[$inst getMaster] findMTerm SCD] eq "NULL"} {
+        stop "$name is no scan flop of the database"
+    }
+    dict for {clock latency} [dict get $arrivals $name] {
+        puts [format "FAULT NOTE %s reaches %s at %.3f ns, %.3f ns after the earliest sink" $name $clock $latency [expr {$latency - [dict get $earliest $clock]}]]
+    }
+    return $inst
+}
+
 # Cells in front of a sink's clock pin, each on a new net, placed on the sink.
 proc insert_before {sink pin master_name prefix count} {
     set block [ord::get_db_block]
@@ -96,8 +146,9 @@ switch -- $::env(FAULT) {
         add_cells sg13g2_buf_16 fault_utilization_ 1000
     }
     skew {
-        # Four delay cells ahead of one lane 1 flop, which shift mode clocks from scan_clk2.
-        set flop [flop_in {g_lane[1].}]
+        # Four delay cells ahead of one flop of scan_clk2's group. The flop is the one that arrives
+        # nearest the earliest sink of both trees in the reference run, so that it meets both limits there.
+        set flop [earliest_flop core_clk scan_clk2]
         insert_before $flop CLK sg13g2_dlygate4sd3_1 fault_skew 4
         puts "FAULT SINK [string map {\\ ""} [$flop getName]]"
     }

@@ -7,7 +7,9 @@ export PHYSICAL_REPORTS=$reports
 export PHYSICAL_EXTRACT=$(grep -qE '(func|shift|capture):' <<< "$sessions" && echo 1 || echo 0)
 mkdir -p "$reports"
 summary=$reports/summary.txt
+misses=$reports/misses.txt
 : > "$summary"
+: > "$misses"
 
 # The layout session extracts the parasitics that the clock sessions read, so none may be left from
 # an earlier database.
@@ -43,6 +45,7 @@ check_chains() {
         echo "PASS chain_balance: $(grep '^PASS balance:' <<< "$output" | sed 's/^PASS balance: //'), within 2% of the longest"
     elif grep -q '^FAIL balance:' <<< "$output"; then
         echo "FAIL chain_balance: $(grep -c '^FAIL balance:' <<< "$output") faults, $(grep -m1 '^FAIL balance:' <<< "$output" | sed 's/^FAIL balance: //')"
+        grep '^FAIL balance:' <<< "$output" | sed 's/^FAIL balance: /MISS chain_balance: /'
     else
         echo "FAIL chain_balance: could not run (exit $status)"
     fi
@@ -66,11 +69,15 @@ for session in $sessions; do
             line="FAIL $check: did not run (exit $status after $((SECONDS - started)) s, see $log)"
         fi
         echo "$line" | tee -a "$summary"
+        grep -F "MISS $check: " "$log" >> "$misses"
     done
 done
 
 passed=$(grep -c '^PASS ' "$summary")
 failed=$(grep -c '^FAIL ' "$summary")
 verdict=$([ "$failed" -eq 0 ] && [ "$passed" -gt 0 ] && echo PASS || echo FAIL)
+if [ -s "$misses" ]; then
+    echo "check_physical: $(wc -l < "$misses") faults, each listed in $misses" | tee -a "$summary"
+fi
 echo "check_physical: $passed passed, $failed failed, PHYSICAL CHECK $verdict" | tee -a "$summary"
 [ "$verdict" = PASS ]

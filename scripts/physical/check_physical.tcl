@@ -34,10 +34,17 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # VERDICTS
-# A check whose code stops with an error fails with the error as its reason.
-proc verdict {check faults detail} {
+# A check whose code stops with an error fails with the error as its reason. A failed check prints a
+# MISS line for each of its faults, worst first, after its verdict.
+proc verdict {check faults detail {headline ""}} {
     if {[llength $faults]} {
-        puts "FAIL $check: [llength $faults] faults, [join [lrange $faults 0 4] {; }]"
+        if {$headline eq ""} {
+            set headline [join [lrange $faults 0 4] {; }]
+        }
+        puts "FAIL $check: [llength $faults] faults, $headline"
+        foreach fault $faults {
+            puts "MISS $check: $fault"
+        }
     } else {
         puts "PASS $check: $detail"
     }
@@ -476,7 +483,8 @@ proc check_tree {check clock handle} {
     }
     set latencies {}
     set kinds [dict create flop 0 latch 0 macro 0]
-    set faults [lmap name [lrange $::bare_clock_drivers 0 4] {format "%s drives a clock net without parasitics" $name}]
+    set bare [lmap name $::bare_clock_drivers {format "%s drives a clock net without parasitics" $name}]
+    set faults $bare
     foreach pin $sinks {
         set latency [rise_latency $pin $clock]
         set name [get_full_name $pin]
@@ -488,27 +496,39 @@ proc check_tree {check clock handle} {
         lappend latencies [list [expr {$latency * 1e9}] $name]
         puts $handle [format "%-10s %8.4f  %s" $clock [expr {$latency * 1e9}] $name]
     }
-    set latencies [lsort -real -index 0 $latencies]
-    lassign [lindex $latencies 0] earliest earliest_pin
-    lassign [lindex $latencies end] latest latest_pin
+    set latencies [lsort -real -decreasing -index 0 $latencies]
+    lassign [lindex $latencies end] earliest earliest_pin
+    lassign [lindex $latencies 0] latest latest_pin
     set skew [expr {$latest - $earliest}]
     set population "[llength $latencies] sinks ([dict get $kinds flop] flops, [dict get $kinds latch] latches, [dict get $kinds macro] macro pins)"
+    set unannotated [expr {[llength $bare] ? ", [llength $bare] clock drivers without parasitics" : ""}]
+
+    # Every sink over the insertion limit
     set insertion_faults $faults
-    if {$latest > $::insertion_limit_ns} {
-        set late 0
-        foreach entry $latencies {
-            if {[lindex $entry 0] > $::insertion_limit_ns} {
-                incr late
-            }
+    foreach entry $latencies {
+        lassign $entry latency name
+        if {$latency <= $::insertion_limit_ns} {
+            break
         }
-        lappend insertion_faults [format "%.3f ns at %s, %d sinks over %.1f ns" $latest $latest_pin $late $::insertion_limit_ns]
+        lappend insertion_faults [format "%s at %.3f ns, over %.1f ns" $name $latency $::insertion_limit_ns]
     }
-    verdict insertion.$check $insertion_faults [format "%.3f ns at %s (limit %.1f), %s" $latest $latest_pin $::insertion_limit_ns $population]
+    set late [expr {[llength $insertion_faults] - [llength $faults]}]
+    verdict insertion.$check $insertion_faults [format "%.3f ns at %s (limit %.1f), %s" $latest $latest_pin $::insertion_limit_ns $population] \
+        [format "%.3f ns at %s, %d sinks over %.1f ns%s" $latest $latest_pin $late $::insertion_limit_ns $unannotated]
+
+    # Every sink later than the skew limit after the earliest
     set skew_faults $faults
-    if {$skew > $::skew_limit_ns} {
-        lappend skew_faults [format "%.3f ns from %.3f at %s to %.3f at %s" $skew $earliest $earliest_pin $latest $latest_pin]
+    foreach entry $latencies {
+        lassign $entry latency name
+        if {$latency - $earliest <= $::skew_limit_ns} {
+            break
+        }
+        lappend skew_faults [format "%s at %.3f ns, %.3f ns after the earliest sink, over %.1f ns" $name $latency [expr {$latency - $earliest}] $::skew_limit_ns]
     }
-    verdict skew.$check $skew_faults [format "%.3f ns from %.3f at %s to %.3f at %s (limit %.1f)" $skew $earliest $earliest_pin $latest $latest_pin $::skew_limit_ns]
+    set spread [expr {[llength $skew_faults] - [llength $faults]}]
+    verdict skew.$check $skew_faults [format "%.3f ns from %.3f at %s to %.3f at %s (limit %.1f)" $skew $earliest $earliest_pin $latest $latest_pin $::skew_limit_ns] \
+        [format "%.3f ns from %.3f at %s to %.3f at %s, %d sinks over %.1f ns after the earliest%s" \
+            $skew $earliest $earliest_pin $latest $latest_pin $spread $::skew_limit_ns $unannotated]
 }
 
 # Transition limits that the SDC sets, recorded as it is read.
@@ -566,7 +586,7 @@ proc check_clock_slew {check} {
         }
     }
 
-    set faults [lmap name [lrange $::bare_clock_drivers 0 4] {list -1e9 "$name drives a clock net without parasitics"}]
+    set faults [lmap name $::bare_clock_drivers {list -1e9 "$name drives a clock net without parasitics"}]
     set worst ""
     set unlimited 0
     set max_slew 0.0
