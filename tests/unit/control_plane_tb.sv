@@ -125,10 +125,18 @@ module control_plane_tb;
     // CLOCKS AND RESETS
     logic core_clk = 1'b0;
     logic ring_clk = 1'b0;
-    logic core_pad_rst_n = 1'b0;
-    logic ring_pad_rst_n = 1'b0;
+    logic core_pad_rst_n = 1'b1;
+    logic ring_pad_rst_n = 1'b1;
     wire  core_rst_n;
     wire  ring_rst_n;
+
+    // Both pins fall before the first clock edge. A pin held low from time zero has no falling edge, so the
+    // synchronizers would keep their random start state until their first clock edge.
+    initial begin
+        #1;
+        core_pad_rst_n = 1'b0;
+        ring_pad_rst_n = 1'b0;
+    end
 
     always #4255 core_clk = ~core_clk;
 
@@ -427,10 +435,15 @@ module control_plane_tb;
         endcase
     endfunction
 
+    // A core reset clears the uplink counters. The table clear after it, or after BIST, zeroes both counter
+    // macros, and the uplink counters keep what they hold then.
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             stat_valid <= 1'b0;
             gap <= 0;
+            for (int i = 0; i < 6; i++) begin
+                ref_uplink[i] = 32'd0;
+            end
         end else if (stat_valid) begin
             if (stat_ready) begin
                 apply_event(stat_verdict, stat_uplink, stat_sc_hit, stat_sc, stat_sa, stat_encrypted, stat_octets);
@@ -479,6 +492,12 @@ module control_plane_tb;
         end
         if (started && core_rst_n && tables_cleared) begin
             cleared_pulses++;
+        end
+        if (core_rst_n && tables_cleared) begin
+            for (int i = 0; i < 256; i++) begin
+                ref_sc[i] = 64'd0;
+                ref_sa[i] = 64'd0;
+            end
         end
         if (key_wr) begin
             key_writes++;
@@ -540,8 +559,10 @@ module control_plane_tb;
         end
     end
 
+    // A packet that a ring reset cuts ends there. The next one starts no earlier than the first edge after
+    // the node leaves reset, because words arriving during the release would start a packet mid-way.
     task automatic send_packet(input logic [255:0] words, input int length);
-        while (ring_sending) begin
+        while (ring_sending || !ring_pad_rst_n || ring_rst_n !== 1'b1) begin
             @(negedge ring_clk);
         end
         ring_sending = 1'b1;
@@ -942,18 +963,46 @@ module control_plane_tb;
         end
         u_sc_port.delay = 2;
 
+        // A request that ends before its last word gets no answer and changes nothing.
         tag = new_tag();
         send_packet(request_words(1'b0, 32'h0000, 64'd0, tag), 2);
-        send_packet(request_words(1'b0, 32'h0000, 64'd0, tag), 4);
         send_packet(request_words(1'b1, 32'h0010, 64'd1, tag), 6);
-        send_packet(request_words(1'b1, 32'h0010, 64'd1, tag), 8);
-        send_packet(request_words(1'b1, 32'h0010, 64'd1, tag) | 256'h0200, 7);
         send_packet(request_words(1'b0, 32'h0000, 64'd0, tag), 1);
         idle_ring(60);
         if (find_answer(tag) >= 0) begin
             error("malformed packet answered");
         end
         check_read(32'h0000_0010, OK, {32'd0, ref_uplink[0]}, "uplink counter after malformed writes");
+
+        // Words after the last one are ignored.
+        tag = new_tag();
+        send_packet(request_words(1'b0, 32'h0000, 64'd0, tag) | (256'(16'($urandom)) << 48), 4);
+        wait_answer(tag, 1'b0, status, rdata);
+        if (status !== OK || rdata !== ID_VALUE) begin
+            error($sformatf("read with a word after its last answered %0d with %h", status, rdata));
+        end
+        value = {$urandom, $urandom};
+        tag = new_tag();
+        send_packet(request_words(1'b1, 32'h0010, value, tag) | (256'(16'($urandom)) << 112), 8);
+        wait_answer(tag, 1'b1, status, rdata);
+        if (status !== OK) begin
+            error($sformatf("write with a word after its last answered %0d", status));
+        end
+        ref_uplink[0] = value[31:0];
+        check_read(32'h0000_0010, OK, {32'd0, ref_uplink[0]}, "uplink counter after a write with an extra word");
+
+        // Every opcode but read and write is answered BAD_ADDRESS, at read and at write length.
+        for (int opcode = 2; opcode < 16; opcode++) begin
+            tag = new_tag();
+            words = request_words(1'b1, 32'h0010, {$urandom, $urandom}, tag);
+            words[11:8] = 4'(opcode);
+            send_packet(words, (opcode % 2 == 0) ? 3 : 7);
+            wait_answer(tag, 1'b1, status, rdata);
+            if (status !== BAD_ADDRESS) begin
+                error($sformatf("opcode %0d answered %0d", opcode, status));
+            end
+        end
+        check_read(32'h0000_0010, OK, {32'd0, ref_uplink[0]}, "uplink counter after unknown opcodes");
 
         // MEMORY BIST
         traffic = 1'b1;
@@ -971,7 +1020,6 @@ module control_plane_tb;
         if (cleared_pulses != 2) begin
             error("no table clear after BIST");
         end
-        clear_reference();
         check_counters("counters after BIST");
         for (int i = 0; i < 64; i++) begin
             if (u_sc_table.u_sram.i_SRAM_1P_behavioral_bm_bist.memory[i] !== 64'd0
@@ -1073,7 +1121,7 @@ module control_plane_tb;
                 begin
                     send_packet(request_words(1'b0, 32'h2015, 64'd0, tag), 3);
                     for (int i = 0; i < 3; i++) begin
-                        send_packet(random_packet(5) | 256'h1000, 5);
+                        send_packet(random_packet(5), 5);
                     end
                 end
                 begin
@@ -1096,8 +1144,7 @@ module control_plane_tb;
             check_read(32'h0000_0000, OK, ID_VALUE, "first read after both resets");
             wait_ready();
             check_read(32'h0000_2015, OK, u_sc_port.mem[21], "SC read after both resets");
-            clear_reference();
-            check_read(32'h0000_0012, OK, 64'd0, "uplink counter after both resets");
+            check_read(32'h0000_0012, OK, {32'd0, ref_uplink[2]}, "uplink counter after both resets");
         end
 
         // END

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/unit/aes_lane"
+build="${UNIT_BUILD:-$root/build/unit}/aes_lane"
 log="$build/run.log"
 
 fail() {

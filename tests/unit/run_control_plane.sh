@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/unit/control_plane"
+build="${UNIT_BUILD:-$root/build/unit}/control_plane"
 log="$build/run.log"
 seed="${SEED:-1}"
 

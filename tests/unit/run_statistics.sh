@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/unit/statistics"
+build="${UNIT_BUILD:-$root/build/unit}/statistics"
 log="$build/run.log"
 seed="${SEED:-1}"
 

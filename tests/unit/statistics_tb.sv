@@ -11,8 +11,14 @@ module statistics_tb;
 
     // CLOCK AND RESET
     logic clk = 1'b0;
-    logic rst_n = 1'b0;
+    logic rst_n = 1'b1;
     longint cycle = 0;
+
+    // The reset falls before the first edge, so that it clears the random start state asynchronously.
+    initial begin
+        #1;
+        rst_n = 1'b0;
+    end
 
     always #4255 clk = ~clk;
 
@@ -37,7 +43,6 @@ module statistics_tb;
     logic [63:0] host_wdata = 64'd0;
     wire         host_done;
     wire  [63:0] host_rdata;
-    logic        clear = 1'b0;
     wire         idle;
     wire         cnt_sc_ren;
     wire         cnt_sc_wen;
@@ -69,7 +74,6 @@ module statistics_tb;
         .host_wdata(host_wdata),
         .host_done(host_done),
         .host_rdata(host_rdata),
-        .clear(clear),
         .idle(idle),
         .cnt_sc_ren(cnt_sc_ren),
         .cnt_sc_wen(cnt_sc_wen),
@@ -86,19 +90,29 @@ module statistics_tb;
     sram_256x64 u_counters_sc (
         .clk(clk), .ren(cnt_sc_ren), .wen(cnt_sc_wen), .addr(cnt_sc_addr), .din(cnt_sc_din),
         .dout(cnt_sc_dout), .bist_en(1'b0), .bist_ren(1'b0), .bist_wen(1'b0), .bist_addr(8'd0),
-        .bist_din(64'd0)
+        .bist_din(64'd0), .bist_expect(1'b0), .bist_check(1'b0), .bist_mismatch()
     );
 
     sram_256x64 u_counters_sa (
         .clk(clk), .ren(cnt_sa_ren), .wen(cnt_sa_wen), .addr(cnt_sa_addr), .din(cnt_sa_din),
         .dout(cnt_sa_dout), .bist_en(1'b0), .bist_ren(1'b0), .bist_wen(1'b0), .bist_addr(8'd0),
-        .bist_din(64'd0)
+        .bist_din(64'd0), .bist_expect(1'b0), .bist_check(1'b0), .bist_mismatch()
     );
 
     always @(posedge clk) begin
         if (rst_n && (cnt_sc_ren && cnt_sc_wen || cnt_sa_ren && cnt_sa_wen)) begin
             error("read and write to a counter macro in one cycle");
         end
+    end
+
+    // The macro enables clear at the first edge of a reset, not at once, and stay low.
+    logic reset_edge = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n && reset_edge && (cnt_sc_ren || cnt_sc_wen || cnt_sa_ren || cnt_sa_wen || host_done)) begin
+            error("macro enable or host_done high in reset");
+        end
+        reset_edge <= !rst_n;
     end
 
     // REFERENCE
@@ -143,10 +157,53 @@ module statistics_tb;
         endcase
     endfunction
 
+    // Every macro word that an event changes is logged with its old value, so that after a reset in the
+    // middle of an update the word may read either value.
+    logic [1:0]  changed_space [$];
+    logic [7:0]  changed_addr [$];
+    logic [63:0] changed_before [$];
+    longint      changed_cycle [$];
+
+    task automatic log_changes(input logic [3:0] sc, input logic [4:0] sa, input logic [63:0] sc_before [0:15],
+                               input logic [63:0] sa_before [0:7]);
+        for (int counter = 0; counter < 16; counter++) begin
+            if (ref_sc[{sc, 4'(counter)}] !== sc_before[counter]) begin
+                changed_space.push_back(2'd1);
+                changed_addr.push_back({sc, 4'(counter)});
+                changed_before.push_back(sc_before[counter]);
+                changed_cycle.push_back(cycle);
+            end
+        end
+        for (int counter = 0; counter < 8; counter++) begin
+            if (ref_sa[{sa, 3'(counter)}] !== sa_before[counter]) begin
+                changed_space.push_back(2'd2);
+                changed_addr.push_back({sa, 3'(counter)});
+                changed_before.push_back(sa_before[counter]);
+                changed_cycle.push_back(cycle);
+            end
+        end
+        while (changed_cycle.size() > 0 && changed_cycle[0] < cycle - 64) begin
+            void'(changed_space.pop_front());
+            void'(changed_addr.pop_front());
+            void'(changed_before.pop_front());
+            void'(changed_cycle.pop_front());
+        end
+    endtask
+
+    logic [63:0] sc_before [0:15];
+    logic [63:0] sa_before [0:7];
+
     always @(posedge clk) begin
         if (rst_n && stat_valid) begin
             if (stat_ready) begin
+                for (int counter = 0; counter < 16; counter++) begin
+                    sc_before[counter] = ref_sc[{stat_sc, 4'(counter)}];
+                end
+                for (int counter = 0; counter < 8; counter++) begin
+                    sa_before[counter] = ref_sa[{stat_sa, 3'(counter)}];
+                end
                 apply_event(stat_verdict, stat_uplink, stat_sc_hit, stat_sc, stat_sa, stat_encrypted, stat_octets);
+                log_changes(stat_sc, stat_sa, sc_before, sa_before);
                 events++;
                 accept_cycle = cycle;
             end else begin
@@ -166,7 +223,8 @@ module statistics_tb;
     logic       source_on = 1'b0;
     int         gap = 0;
 
-    // Inputs change at the falling edge and outputs are read there, so nothing races the rising edge.
+    // Inputs change at the falling edge and outputs are read there, so nothing races the rising edge. A
+    // core reset withdraws an event not yet taken, as it resets the data plane too.
     task automatic offer_event(input logic [2:0] verdict, input logic uplink, input logic hit,
                                input logic [3:0] sc, input logic [4:0] sa, input logic encrypted,
                                input logic [10:0] octets);
@@ -181,7 +239,7 @@ module statistics_tb;
         do begin
             @(posedge clk);
             #1;
-        end while (accept_cycle != cycle - 1);
+        end while (accept_cycle != cycle - 1 && rst_n);
         @(negedge clk);
         stat_valid = 1'b0;
     endtask
@@ -301,6 +359,72 @@ module statistics_tb;
         end
     endtask
 
+    // CORE RESET
+    // The pin falls at a random point of a cycle and is released just after a rising edge, as from the
+    // synchronizer. The uplink counters clear at once. The macros are left to the table clear, so only
+    // the words of an update that the reset cut may read their old value.
+    longint reset_cycle;
+    int     cut_old = 0;
+    int     cut_new = 0;
+
+    task automatic core_reset();
+        #($urandom_range(1, 8509));
+        rst_n = 1'b0;
+        reset_cycle = cycle;
+        for (int index = 0; index < 6; index++) begin
+            ref_uplink[index] = 32'd0;
+        end
+        #200ns;
+        @(posedge clk);
+        #1;
+        rst_n = 1'b1;
+    endtask
+
+    // Words changed by events taken within 20 cycles of the reset read either their new value or one of the
+    // values before those events, and the reference takes what was read.
+    task automatic settle_cut_updates(input string what);
+        logic [63:0] rdata;
+        logic [63:0] expected;
+        logic        allowed;
+        bit          read_once [logic [9:0]];
+        for (int entry = 0; entry < changed_cycle.size(); entry++) begin
+            if (changed_cycle[entry] >= reset_cycle - 20 && changed_cycle[entry] <= reset_cycle
+                && !read_once.exists({changed_space[entry], changed_addr[entry]})) begin
+                read_once[{changed_space[entry], changed_addr[entry]}] = 1'b1;
+                host_access(1'b0, changed_space[entry], changed_addr[entry], 64'd0, rdata, expected);
+                allowed = (rdata === expected);
+                for (int other = 0; other < changed_cycle.size(); other++) begin
+                    if (changed_cycle[other] >= reset_cycle - 20 && changed_cycle[other] <= reset_cycle
+                        && changed_space[other] == changed_space[entry] && changed_addr[other] == changed_addr[entry]
+                        && rdata === changed_before[other]) begin
+                        allowed = 1'b1;
+                    end
+                end
+                if (rdata === expected) begin
+                    cut_new++;
+                end else begin
+                    cut_old++;
+                end
+                if (!allowed) begin
+                    error($sformatf("%s: space %0d address %h read %h, neither before nor after the cut update",
+                                    what, changed_space[entry], changed_addr[entry], rdata));
+                end
+                if (changed_space[entry] == 2'd1) begin
+                    ref_sc[changed_addr[entry]] = rdata;
+                end else begin
+                    ref_sa[changed_addr[entry]] = rdata;
+                end
+            end
+        end
+    endtask
+
+    task automatic check_ready(input string what);
+        repeat (2) @(negedge clk);
+        if (!idle || !stat_ready) begin
+            error($sformatf("not idle and ready %s", what));
+        end
+    endtask
+
     // SEQUENCE
     logic [63:0] rdata;
     logic [63:0] value;
@@ -330,10 +454,7 @@ module statistics_tb;
         end
         repeat (5) @(negedge clk);
         rst_n = 1'b1;
-        repeat (2) @(negedge clk);
-        if (!idle || !stat_ready) begin
-            error("not idle and ready after reset");
-        end
+        check_ready("after reset");
 
         // HOST ACCESS ALONE
         fill_counters();
@@ -425,15 +546,70 @@ module statistics_tb;
         $display("peak rate %0d events in %0d cycles", events - events_before, cycle - first_cycle);
         check_all("counters after full rate");
 
-        // CLEAR
-        clear = 1'b1;
-        @(negedge clk);
-        clear = 1'b0;
-        for (int index = 0; index < 6; index++) begin
-            ref_uplink[index] = 32'd0;
-        end
-        check_all("uplink counters after clear");
+        // RESET WHILE IDLE
+        core_reset();
+        check_ready("after a reset while idle");
+        check_all("counters after a reset while idle");
 
+        // RESET IN EVERY CYCLE OF AN UPDATE
+        // An OK frame changes four words. The reset falls at every offset from its acceptance to past its
+        // second write.
+        for (offset = 0; offset <= 8; offset++) begin
+            wait_idle();
+            fork
+                offer_event(3'd0, 1'b0, 1'b1, 4'($urandom), 5'($urandom), 1'($urandom), 11'($urandom_range(1, 2047)));
+                begin
+                    do begin
+                        @(posedge clk);
+                        #1;
+                    end while (accept_cycle != cycle - 1);
+                    repeat (offset) @(posedge clk);
+                    core_reset();
+                end
+            join
+            check_ready($sformatf("after a reset at offset %0d", offset));
+            settle_cut_updates($sformatf("reset at offset %0d", offset));
+        end
+        check_all("counters after resets in an update");
+
+        // RESET IN MID-TRAFFIC
+        for (int round = 0; round < 8; round++) begin
+            gap_most = $urandom_range(0, 4);
+            sc_most = 15;
+            sa_most = 31;
+            source_on = 1'b1;
+            repeat ($urandom_range(20, 400)) @(negedge clk);
+            fork
+                core_reset();
+                begin
+                    @(negedge rst_n);
+                    source_on = 1'b0;
+                end
+            join
+            wait_idle();
+            settle_cut_updates($sformatf("reset in traffic, round %0d", round));
+            check_all($sformatf("counters after a reset in traffic, round %0d", round));
+        end
+
+        // FIRST CYCLE AFTER A RESET
+        // An event and a host access each start in the first cycle after the release.
+        core_reset();
+        @(negedge clk);
+        first_cycle = cycle;
+        offer_event(3'd2, 1'b1, 1'b0, 4'd0, 5'd0, 1'b0, 11'd64);
+        if (accept_cycle != first_cycle) begin
+            error("event in the first cycle after a reset not taken at once");
+        end
+        wait_idle();
+        host_check(2'd0, 8'd3, "uplink counter counted in the first cycle after a reset");
+        core_reset();
+        @(negedge clk);
+        value = {$urandom, $urandom};
+        host_write(2'd1, 8'h57, value);
+        host_check(2'd1, 8'h57, "SC counter written in the first cycle after a reset");
+        check_all("counters after first accesses");
+
+        $display("words of cut updates: %0d read the old value, %0d the new", cut_old, cut_new);
         $display("events %0d", events);
         if (errors == 0) begin
             $display("PASS");
