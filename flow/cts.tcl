@@ -68,17 +68,80 @@ foreach group {g0 g1 g2 g3 ring} {
 }
 
 # CLOCK GATES
-# A clock gate stands in the middle of the registers that it clocks, so that its weak output drives
-# only a short wire to the root of its own tree.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-        continue
+# One gate for each unit adds its own delay above a tree of five levels, which the tree builder then
+# matched on every other branch (registers at 2.46 to 3.32 ns in run 17, the GHASH and lane registers
+# last). Each gate is cloned instead: the loads are cut in halves along the longer side of their box until
+# each part has at most the gate fanout, and a clone in the middle of each part clocks it directly, so
+# that the clones take the place of the leaf buffers. The clones share the enable and the test enable,
+# and the gates' own nets get no tree.
+proc cut_loads {items fanout} {
+    set count [llength $items]
+    if {$count <= $fanout} {
+        return [list $items]
     }
-    set loads [clock_loads [[$inst findITerm GCLK] getNet]]
-    lassign [centroid $loads] x y
-    place_inst -name [$inst getName] -location [list $x $y] -status PLACED
-    puts [format "clock gate %s: %d loads around (%.1f, %.1f)" [$inst getName] [llength $loads] $x $y]
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
+    set first [expr {(($count + $fanout - 1) / $fanout / 2) * $fanout}]
+    return [concat [cut_loads [lrange $sorted 0 [expr {$first - 1}]] $fanout] \
+        [cut_loads [lrange $sorted $first end] $fanout]]
 }
+proc load_points {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+        }
+    }
+    return $loads
+}
+proc place_at_middle {inst part} {
+    set x 0
+    set y 0
+    foreach load $part {
+        incr x [lindex $load 0]
+        incr y [lindex $load 1]
+    }
+    $inst setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+    $inst setPlacementStatus PLACED
+}
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gates $inst
+    }
+}
+set gate_index 0
+foreach gate $gates {
+    incr gate_index
+    set output [[$gate findITerm GCLK] getNet]
+    set loads [load_points $output]
+    set parts [cut_loads $loads $clock_gate_fanout]
+    place_at_middle $gate [lindex $parts 0]
+    set index 0
+    foreach part [lrange $parts 1 end] {
+        incr index
+        set clone [odb::dbInst_create $block [$gate getMaster] clock_gate_${gate_index}_$index]
+        foreach pin {CLK GATE SCE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block clock_gate_${gate_index}_${index}_clk]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach load $part {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        place_at_middle $clone $part
+    }
+    puts [format "clock gate %s: %d loads on %d gates" [$gate getName] [llength $loads] [llength $parts]]
+}
+detailed_placement
 
 # TRUNK
 # core_clk enters at the southwest corner. Its first buffer stands at the pin, the second at the
@@ -100,7 +163,10 @@ foreach name {clock_root clock_trunk_corner clock_trunk_middle} location [list \
 detailed_placement
 
 # TREES
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+# Trees below the group and ring muxes only: the trunk stands, and the clock gates drive their
+# registers directly.
+set tree_nets [lmap group {g0 g1 g2 g3 ring} {[[[$block findInst u_clock_mux_$group.u_mux] findITerm X] getNet] getName}]
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -clk_nets $tree_nets \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -repair_clock_nets
@@ -109,31 +175,159 @@ detailed_placement
 # FAR CLOCK SINKS
 # The tree builder hangs a register that placement left apart from the rest of its group on a branch
 # net high in the tree (in the first routed run, the core reset synchronizer 600 um from its driver,
-# with 536 ps of clock slew). Such a register moves beside the buffer that drives its clock.
-set moved 0
-foreach inst [$block getInsts] {
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
-        continue
-    }
-    set driver NULL
-    foreach iterm [[$clock getNet] getITerms] {
+# with 536 ps of clock slew; in the first trial of the gate clones, the BIST flags beside their SRAMs
+# on level-one buffers, 1.0 ns before the other registers). Such a register joins the nearest leaf of
+# its own group, and of its own clock gate, that has room under the fanout limit within reach; where no
+# leaf has, a copy of the nearest leaf whose input net has room is placed beside it, and failing that it
+# moves beside the buffer that drives its clock. The BIST flags join their SRAMs' clocks further down.
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+            return [$iterm getInst]
         }
     }
+    return NULL
+}
+proc clock_source {inst} {
+    set gate ""
+    while {$inst ne "NULL"} {
+        if {[string match u_clock_mux_* [$inst getName]]} {
+            return [list [$inst getName] $gate]
+        }
+        set master [[$inst getMaster] getName]
+        if {$master eq "sg13g2_slgcp_1"} {
+            if {$gate eq ""} {
+                set gate [[[$inst findITerm GATE] getNet] getName]
+            }
+            set input [$inst findITerm CLK]
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            set input [$inst findITerm A]
+        } else {
+            break
+        }
+        if {[$input getNet] eq "NULL"} {
+            break
+        }
+        set inst [net_driver_inst [$input getNet]]
+    }
+    return [list "" $gate]
+}
+proc is_register {inst} {
+    return [expr {[$inst findITerm CLK] ne "NULL" && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]}]
+}
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![is_register $inst] || [[$inst findITerm CLK] getNet] eq "NULL"} {
+        continue
+    }
+    set driver [net_driver_inst [[$inst findITerm CLK] getNet]]
+    if {$driver eq "NULL" || [dict exists $leaves [$driver getName]]} {
+        continue
+    }
+    set output [[$inst findITerm CLK] getNet]
+    dict set leaves [$driver getName] [list $driver $output [llength [load_points $output]] [clock_source $driver]]
+}
+proc leaf_input {inst} {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        return [$inst findITerm CLK]
+    }
+    return [$inst findITerm A]
+}
+proc leaf_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+set joined 0
+set moved 0
+set added 0
+foreach inst [$block getInsts] {
+    if {![is_register $inst] || [[$inst findITerm CLK] getNet] eq "NULL"} {
+        continue
+    }
+    set clock [$inst findITerm CLK]
+    set driver [net_driver_inst [$clock getNet]]
     if {$driver eq "NULL"} {
         continue
     }
     lassign [$driver getLocation] driver_x driver_y
     lassign [$inst getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu $clock_sink_reach]} {
-        puts [format "far clock sink %s: %.1f um from %s, moved beside it" [$inst getName] \
-            [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] [$driver getName]]
-        $inst setLocation $driver_x $driver_y
-        incr moved
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= [dbu $clock_sink_reach] || [string match *.bist_mismatch* [$inst getName]]} {
+        continue
     }
+    set source [lindex [dict get $leaves [$driver getName]] 3]
+    set best ""
+    set best_distance [dbu $clock_sink_reach]
+    dict for {name leaf} $leaves {
+        lassign $leaf candidate net count candidate_source
+        if {$count >= $cts_cluster_size || $candidate_source ne $source || $name eq [$driver getName]} {
+            continue
+        }
+        lassign [$candidate getLocation] leaf_x leaf_y
+        set leaf_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$leaf_distance <= $best_distance} {
+            set best $name
+            set best_distance $leaf_distance
+        }
+    }
+    if {$best ne ""} {
+        lassign [dict get $leaves $best] candidate net count candidate_source
+        $clock disconnect
+        $clock connect $net
+        dict set leaves $best [list $candidate $net [expr {$count + 1}] $candidate_source]
+        puts [format "far clock sink %s: %.1f um from %s, joins %s at %.1f um" [$inst getName] \
+            [microns $distance] [$driver getName] $best [microns $best_distance]]
+        incr joined
+        continue
+    }
+    # A new leaf beside the register, a copy of the nearest leaf whose own input net has room.
+    set best ""
+    set best_distance ""
+    dict for {name leaf} $leaves {
+        lassign $leaf candidate net count candidate_source
+        set input [leaf_input $candidate]
+        if {$candidate_source ne $source || [llength [load_points [$input getNet]]] >= $cts_cluster_size} {
+            continue
+        }
+        lassign [$candidate getLocation] leaf_x leaf_y
+        set leaf_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$best_distance eq "" || $leaf_distance < $best_distance} {
+            set best $name
+            set best_distance $leaf_distance
+        }
+    }
+    if {$best ne ""} {
+        set model [lindex [dict get $leaves $best] 0]
+        incr added
+        set leaf [odb::dbInst_create $block [$model getMaster] far_clock_leaf_$added]
+        foreach iterm [$model getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$leaf findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        set net [odb::dbNet_create $block far_clock_leaf_${added}_clk]
+        $net setSigType CLOCK
+        [leaf_output $leaf] connect $net
+        $clock disconnect
+        $clock connect $net
+        $leaf setLocation $x $y
+        $leaf setPlacementStatus PLACED
+        dict set leaves [$leaf getName] [list $leaf $net 1 $source]
+        puts [format "far clock sink %s: %.1f um from %s, new leaf beside it after %s" [$inst getName] \
+            [microns $distance] [$driver getName] $best]
+        incr moved
+        continue
+    }
+    puts [format "far clock sink %s: %.1f um from %s, moved beside it" [$inst getName] \
+        [microns $distance] [$driver getName]]
+    $inst setLocation $driver_x $driver_y
+    incr moved
 }
+puts "far clock sinks: $joined joined a near leaf, $added new leaves, [expr {$moved - $added}] moved"
 if {$moved} {
     detailed_placement
 }
@@ -286,6 +480,21 @@ foreach iterm [sram_clock_iterms] {
     $buffer setPlacementStatus PLACED
     lappend pins [list $iterm $buffer]
 }
+# Each wrapper's BIST mismatch flag takes its macro's read data, so it shares the macro's clock buffer
+# (port B's on the two-port macros, whose B data it compares).
+foreach entry $pins {
+    lassign $entry iterm buffer
+    set sram [[$iterm getInst] getName]
+    set flag [$block findInst "[string range $sram 0 end-7].bist_mismatch\$_DFF_P_"]
+    if {![string match *.u_sram $sram] || $flag eq "NULL"} {
+        stop "no BIST mismatch flag beside $sram"
+    }
+    if {[[$iterm getMTerm] getName] ne "A_CLK" || [[$iterm getInst] findITerm B_CLK] eq "NULL"} {
+        set flag_clock [$flag findITerm CLK]
+        $flag_clock disconnect
+        $flag_clock connect [$iterm getNet]
+    }
+}
 detailed_placement
 for {set round 1} {$round <= $macro_clock_rounds} {incr round} {
     estimate_parasitics -placement
@@ -434,34 +643,13 @@ proc buffers_below {net} {
     }
     return $found
 }
-proc cut_loads {items fanout} {
-    set count [llength $items]
-    if {$count <= $fanout} {
-        return [list $items]
-    }
-    set xs [lmap item $items {lindex $item 0}]
-    set ys [lmap item $items {lindex $item 1}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
-    set first [expr {(($count + $fanout - 1) / $fanout / 2) * $fanout}]
-    return [concat [cut_loads [lrange $sorted 0 [expr {$first - 1}]] $fanout] \
-        [cut_loads [lrange $sorted $first end] $fanout]]
-}
 proc build_reset_tree {driver prefix} {
     set block [ord::get_db_block]
     set level 0
     set total 0
     while {1} {
         set net [$driver getNet]
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                set box [[$iterm getInst] getBBox]
-                lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-                    [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
-            }
-        }
+        set loads [load_points $net]
         if {[llength $loads] <= $::reset_fanout} {
             break
         }
@@ -473,17 +661,12 @@ proc build_reset_tree {driver prefix} {
             set output [odb::dbNet_create $block ${name}_n]
             [$buffer findITerm A] connect $net
             [$buffer findITerm X] connect $output
-            set x 0
-            set y 0
             foreach load $part {
                 set iterm [lindex $load 2]
                 $iterm disconnect
                 $iterm connect $output
-                incr x [lindex $load 0]
-                incr y [lindex $load 1]
             }
-            $buffer setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
-            $buffer setPlacementStatus PLACED
+            place_at_middle $buffer $part
             incr index
         }
         incr total $index

@@ -19,12 +19,15 @@ set output $out/$::env(ECO_OUTPUT)
 set tag eco$round
 
 # CORNERS
-# The earlier stages time the slow corner alone. The routed design is repaired at the slow and the fast
-# corner together, so that hold misses that only the fast corner shows (SRAM inputs) are mended too.
+# The earlier stages time the slow corner alone. The routed design is repaired at the slow, typical and
+# fast corners together, so that hold misses that only the fast corner shows (SRAM inputs) are mended
+# too, and so are the SRAM pins' slew limits, which are tighter at the typical corner than at the slow one
+# (run 17: u_eb_lo B_REN 0.87 ns against 0.476 ns, typical only).
 read_db $input
-define_corners slow fast
+define_corners slow typical fast
 set slow_corner $corner
-foreach name {slow fast} cells [list $corner $fast_corner] macros [list $corner $fast_macro_corner] {
+foreach name {slow typical fast} cells [list $corner $typical_corner $fast_corner] \
+        macros [list $corner $typical_corner $fast_macro_corner] {
     read_liberty -corner $name $platform_dir/lib/sg13g2_stdcell_$cells.lib
     set ::corner $macros
     foreach master $macro_masters {
@@ -60,8 +63,9 @@ proc extract_both {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $spef
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+    foreach name {slow typical fast} {
+        read_spef -corner $name $spef
+    }
 }
 
 # BEFORE
@@ -72,8 +76,9 @@ set env(EXTRACT_SPEF) $out/${tag}_before.spef
 if {[catch {exec openroad -exit -no_init -threads [threads] $flow_root/extract.tcl >@ stdout 2>@ stderr} message]} {
     stop "extraction of the routed database failed: $message"
 }
-read_spef -corner slow $out/${tag}_before.spef
-read_spef -corner fast $out/${tag}_before.spef
+foreach name {slow typical fast} {
+    read_spef -corner $name $out/${tag}_before.spef
+}
 timing_summary ${tag}_before.txt
 
 # CELLS AND NETS AS ROUTED

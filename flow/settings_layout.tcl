@@ -4,6 +4,8 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # The kit's fanout limit of 8 binds the clock nets too.
 set cts_cluster_size 8
 set cts_cluster_diameter 60
+# Each clock gate is cloned so that every clone clocks at most this many registers.
+set clock_gate_fanout 8
 # Clock wire on Metal4 and Metal5 adds little delay over 400 um, and each buffer level adds 0.1 ns.
 set cts_buffer_distance 400
 # A register whose clock driver stands further away than this (um) moves beside it after the tree.
@@ -39,7 +41,9 @@ set antenna_iterations 5
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
-# ECO: the fast corner joins the slow one, and antenna repair gets this many rounds after the router.
+# ECO: the typical and fast corners join the slow one, and antenna repair gets this many rounds after
+# the router.
+set typical_corner typ_1p20V_25C
 set fast_corner fast_1p32V_m40C
 set fast_macro_corner fast_1p32V_m55C
 set eco_antenna_rounds 3
