@@ -10,7 +10,7 @@ read_db [flow_dir]/cts/cts.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints func
-source $platform_dir/setRC.tcl
+source $flow_root/layer_rc.tcl
 set_dont_use $dont_use
 unset_dont_use $hold_cells
 unset_case_analysis [get_ports $scan_enable_port]

@@ -6,7 +6,7 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 # Each clock gate is cloned so that every clone clocks at most this many registers.
 set clock_gate_fanout 8
-# Clock wire on Metal4 and Metal5 adds little delay over 400 um, and each buffer level adds 0.1 ns.
+# A clock wire of 400 um adds little delay beside a buffer level (about 0.1 ns).
 set cts_buffer_distance 400
 # A register whose clock driver stands further away than this (um) moves beside it after the tree.
 set clock_sink_reach 150

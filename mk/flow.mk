@@ -6,7 +6,7 @@ FLOW_DIR ?= $(BUILD)/flow$(if $(FLOW_TAG),-$(FLOW_TAG))
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 MODES := func capture shift
 
-FLOW_LIBRARY := flow/settings.tcl flow/lib.tcl
+FLOW_LIBRARY := flow/settings.tcl flow/lib.tcl flow/layer_rc.tcl
 LAYOUT_SETTINGS := flow/settings_layout.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_ENV := FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS)
