@@ -28,17 +28,23 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # MACROS
+# The kit's behavioural cores stand under shells of our own, which let the bench plant a read fault
+# for memory BIST.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/sram_models.sv"]
 
 # SCAN
 [[inserted]]
@@ -137,3 +143,4 @@ from = ["u_control_plane.u_register_access.cmd_rdata", "u_control_plane.u_regist
 to = ["u_control_plane.u_ring_node.main_rdata", "u_control_plane.u_ring_node.main_has_data",
       "u_control_plane.u_ring_node.main_status"]
 reason = "the answer is held from before its toggle until the next request, and the ring node takes it on the synchronized answer toggle"
+

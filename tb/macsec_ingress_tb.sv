@@ -46,6 +46,19 @@ module macsec_ingress_tb;
         $finish;
     endfunction
 
+    // A latency miss leaves the scoreboard intact, so the run goes on to report every miss and its worst
+    // figure, and still ends in BENCH FAIL.
+    int latency_misses = 0;
+
+    function automatic void latency_miss(string message);
+        if (finished)
+            return;
+        error_count++;
+        latency_misses++;
+        if (latency_misses <= 40)
+            $display("ERROR at %0.3f ns, core cycle %0d, ring cycle %0d: %s", $realtime, core_cycle, ring_cycle, message);
+    endfunction
+
     function automatic void note(string message);
         if (!finished)
             $display("[%0d] %s", core_cycle, message);
@@ -494,7 +507,7 @@ module macsec_ingress_tb;
                         if (latency > worst_latency)
                             worst_latency = latency;
                         if (latency_limit >= 0 && latency > latency_limit)
-                            fail($sformatf("frame %0d (%s, %0d bytes, %s): verdict latency %0d cycles, limit %0d",
+                            latency_miss($sformatf("frame %0d (%s, %0d bytes, %s): verdict latency %0d cycles, limit %0d",
                                 frame.id, frame.label, frame.stream.size(), verdict_name(frame.verdict), latency, latency_limit));
                     end
                 end else begin
@@ -1276,7 +1289,7 @@ module macsec_ingress_tb;
 
         case (test_name)
             "workload": watchdog_us = 800.0;
-            "bist": watchdog_us = 3000.0;
+            "bist": watchdog_us = 6000.0;
             default: watchdog_us = 2500.0;
         endcase
         fork
@@ -1291,6 +1304,8 @@ module macsec_ingress_tb;
         if (!finished) begin
             finished = 1'b1;
             $display("frames sent %0d, received %0d, core cycles %0d", frames_sent, frames_received, core_cycle);
+            if (latency_misses > 0)
+                $display("%0d frames over the latency limit", latency_misses);
             if (error_count == 0)
                 $display("BENCH PASS");
             else

@@ -151,6 +151,90 @@ task automatic test_latency();
     $display("FIGURE verdict_latency_cycles %0d", worst_latency);
 endtask
 
+// SHARED SCI PREFIXES
+// Every SC is valid on uplink 1 with an SA of AN 0. The SCIs of a group of them share their first three
+// or four bytes and the others start differently, and frames go to the keyed SCs of the group. The
+// lookup reads the hash subkey early on the first four SCI bytes, so it has to guess here.
+function automatic logic [63:0] prefix_sci(int sc, bit member, int shared_bytes);
+    logic [31:0] high;
+    if (!member)
+        high = {16'h025D, 8'(sc), 8'h0F};
+    else if (shared_bytes == 4)
+        high = 32'h025C_000F;
+    else
+        high = {24'h025C_00, 8'(sc)};
+    return {high, 8'(sc), 24'h20_0001};
+endfunction
+
+task automatic shared_prefix_pass(int members, int shared_bytes, bit aes256);
+    int keyed[4] = '{3, 7, 11, 15};
+    int spacing = 16 / members;
+    int targets[$];
+    frame_item frames[$];
+    frame_item frame;
+    int latency;
+    int worst = loop_start;
+    int misses = loop_start;
+
+    for (int sc = 0; sc < 16; sc++) begin
+        for (int slot = 0; slot < 2; slot++)
+            if (model.sa_valid(2 * sc + slot))
+                retire_sa(sc, slot);
+        configure_sc(sc, prefix_sci(sc, sc % spacing == spacing - 1, shared_bytes), 1'b1, aes256, 1'b1, 32'd0);
+        enable_sa(sc, 0, 2'd0);
+    end
+    foreach (keyed[i])
+        if (keyed[i] % spacing == spacing - 1)
+            targets.push_back(keyed[i]);
+
+    set_line_rate(2.0);
+    for (int n = 1; n <= 47; n++) begin
+        foreach (targets[i]) begin
+            frame = sa_frame(2 * targets[i], 1'b1, 1'b1, n, 32'(model.next_pn[2 * targets[i]]));
+            frame.label = $sformatf("%s, %s, %0d SCs share %0d SCI bytes", frame.label,
+                aes256 ? "GCM-AES-256" : "GCM-AES-128", members, shared_bytes);
+            expect_verdict(frame, VERDICT_OK);
+            send_measured(frame);
+            frames.push_back(frame);
+        end
+    end
+    wait_drained();
+
+    foreach (frames[i]) begin
+        latency = int'(frames[i].done_cycle - frames[i].icv_cycle);
+        if (latency > worst)
+            worst = latency;
+        if (latency > latency_limit)
+            misses++;
+    end
+    note($sformatf("%0d SCs share %0d SCI bytes, %s: worst latency %0d cycles, %0d of %0d frames over %0d",
+        members, shared_bytes, aes256 ? "GCM-AES-256" : "GCM-AES-128", worst, misses, frames.size(), latency_limit));
+    foreach (targets[i])
+        check_sa_counters(2 * targets[i]);
+endtask
+
+// Not among the signed-off runs, because the 14 cycles are still missed when four SCI bytes are shared.
+task automatic test_latency_shared();
+    int keyed[4] = '{3, 7, 11, 15};
+
+    start_up();
+    latency_limit = 14;
+
+    // Keys are expanded for GCM-AES-256 once, and the GCM-AES-128 passes use their first 11 round keys.
+    foreach (keyed[i]) begin
+        configure_sc(keyed[i], '0, 1'b1, 1'b1, 1'b1, 32'd0, 1'b0);
+        write_keys(2 * keyed[i], random_key());
+    end
+    for (int cipher = 1; cipher >= 0; cipher--) begin
+        shared_prefix_pass(2, 4, cipher);
+        shared_prefix_pass(4, 4, cipher);
+        shared_prefix_pass(16, 4, cipher);
+        shared_prefix_pass(16, 3, cipher);
+    end
+
+    $display("FIGURE shared_prefix_latency_cycles %0d", worst_latency);
+endtask
+
 // CAPTURE MODE
 // A tester changes modes only while every clock is low, and resets the block in the new mode.
 task automatic wait_clocks_low();
@@ -1101,6 +1185,39 @@ task automatic sweep_core_reset(int offsets, int step, bit write);
     end
 endtask
 
+// A core reset before each beat of a frame's SecTAG and first data, each followed by short frames with
+// SL set, which must parse as if the lost frame had never started. The SC is set up and its SA valid.
+task automatic reset_in_header(int sc, logic [63:0] sci);
+    int sa = 2 * sc;
+    int lengths[4] = '{1, 4, 17, 47};
+    frame_item frame;
+
+    latency_limit = 14;
+    for (int position = 1; position <= 5; position++) begin
+        pace_mode = PACE_FULL;
+        frame = sa_frame(sa, position % 2, 1, 9 + 8 * position, 32'(model.next_pn[sa]));
+        frame.pause_beat = position;
+        frame.pause_cycles = 100;
+        send_frame(frame);
+        while (!(tx_frame == frame && tx_beat == position))
+            @(negedge core_step);
+        core_reset_now();
+        wait_ready();
+
+        configure_sc(sc, sci, 1'b0, 1'b1, 1'b1, 32'd0);
+        enable_sa(sc, 0, 2'd0);
+        set_line_rate(2.0);
+        foreach (lengths[i]) begin
+            frame = sa_frame(sa, (i + position) % 2, 1, lengths[i], 32'(model.next_pn[sa]));
+            frame.label = $sformatf("%s, after a reset before beat %0d", frame.label, position);
+            expect_verdict(frame, VERDICT_OK);
+            send_measured(frame);
+        end
+        wait_drained();
+    end
+    check_sa_counters(sa);
+endtask
+
 task automatic test_core_reset();
     ring_request request;
     frame_item frame;
@@ -1174,6 +1291,8 @@ task automatic test_core_reset();
         expect_verdict(frame, VERDICT_OK);
     end
     wait_drained();
+
+    reset_in_header(3, sci_of(48'h02_00_00_00_00_e3));
 
     // Each cycle of a request's transfer between the clocks
     sweep_core_reset(90, 1, 1'b0);
@@ -1445,7 +1564,7 @@ endtask
 
 // MEMORY BIST
 // Polls STATUS until the March test ends, checking the ring rules meanwhile.
-task automatic run_bist_to_end();
+task automatic run_bist_to_end(logic [12:0] faulty = '0);
     logic [63:0] status;
     longint start = core_cycle;
     int probes = 0;
@@ -1468,13 +1587,13 @@ task automatic run_bist_to_end();
             fail("memory BIST did not end");
     end
     bist_holds_ready = 1'b0;
-    if (status[3] || status[1])
-        fail($sformatf("STATUS %h at the end of BIST", status));
-    reg_expect(ADDR_BIST_RESULT, 64'h0, "after a clean BIST");
+    if (status[3] != |faulty || status[1])
+        fail($sformatf("STATUS %h at the end of BIST, with faults planted in macros %b", status, faulty));
+    reg_expect(ADDR_BIST_RESULT, 64'(faulty), "after BIST");
     model.clear_tables(1'b1);
     wait_ready(BIST_MAX_CYCLES);
     bist_active = 1'b0;
-    reg_expect(ADDR_STATUS, 64'h14, "after BIST and its clear");
+    reg_expect(ADDR_STATUS, {60'h1, |faulty, 3'b100}, "after BIST and its clear");
 endtask
 
 task automatic bist_at_beat(int position);
@@ -1634,6 +1753,53 @@ task automatic bist_during_padding();
     check_sa_counters(13);
 endtask
 
+// PLANTED MEMORY FAULTS
+// A fault planted in one macro's model must set that macro's bit of BIST_RESULT and no other. The
+// models are picked by their wrappers' instance names, in the order of BIST_RESULT.
+task automatic bist_with_fault(int macro, int address, int bit_index, bit value, int first_read);
+    string sites[13] = '{"g_lane[0].u_rk_hi", "g_lane[0].u_rk_lo", "g_lane[1].u_rk_hi", "g_lane[1].u_rk_lo",
+        "g_lane[2].u_rk_hi", "g_lane[2].u_rk_lo", "u_sc_table", "u_hash_keys", "u_pn_state", "u_counters_sc",
+        "u_counters_sa", "u_eb_hi", "u_eb_lo"};
+
+    sram_fault_pkg::site = sites[macro];
+    sram_fault_pkg::address = address;
+    sram_fault_pkg::bit_index = bit_index;
+    sram_fault_pkg::value = value;
+    sram_fault_pkg::first_read = first_read;
+    sram_fault_pkg::planted++;
+    note($sformatf("fault in %s: bit %0d of word %0d reads %0d from read %0d", sites[macro], bit_index, address,
+        value, first_read));
+
+    bist_active = 1'b1;
+    reg_write(ADDR_BIST_CONTROL, 64'h1);
+    run_bist_to_end(13'(1) << macro);
+
+    sram_fault_pkg::site = "";
+    sram_fault_pkg::planted++;
+endtask
+
+// Each macro gets a stuck bit at a random word, read wrong from the first read. Four of them, one of
+// each macro type, get a bit that reads wrong only at the last read of the March test (word 0 in the
+// final down r0), whose compare must still reach BIST_RESULT before BIST done is set.
+task automatic bist_fault_sweep();
+    int depths[13] = '{512, 512, 512, 512, 512, 512, 64, 64, 64, 256, 256, 256, 256};
+    int widths[13] = '{64, 64, 64, 64, 64, 64, 64, 64, 64, 64, 64, 32, 32};
+    int last_read[4] = '{5, 8, 10, 12};
+
+    for (int macro = 0; macro < 13; macro++)
+        bist_with_fault(macro, $urandom_range(depths[macro] - 1), $urandom_range(widths[macro] - 1),
+            1'($urandom), 1);
+    foreach (last_read[i])
+        bist_with_fault(last_read[i], 0, $urandom_range(widths[last_read[i]] - 1), 1'b1, 5);
+
+    // A core reset clears the result of a failed BIST
+    bist_with_fault(8, 3, 17, 1'b0, 1);
+    core_reset_pulse();
+    wait_ready();
+    reg_expect(ADDR_BIST_RESULT, 64'h0, "after a core reset");
+    reg_expect(ADDR_STATUS, 64'h10, "after a core reset");
+endtask
+
 task automatic test_bist();
     frame_item frame;
 
@@ -1653,6 +1819,7 @@ task automatic test_bist();
     send_frame(frame);
     expect_verdict(frame, VERDICT_NO_SA);
     wait_drained();
+    bist_fault_sweep();
 
     for (int position = 0; position < 5; position++)
         bist_at_beat(position);
@@ -2052,6 +2219,7 @@ task automatic run_test(string name);
     case (name)
         "workload": test_workload();
         "latency": test_latency();
+        "latency_shared": test_latency_shared();
         "minimum": test_minimum();
         "mixed": test_mixed();
         "verdicts": test_verdicts();

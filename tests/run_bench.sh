@@ -2,9 +2,32 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
+threads=${THREADS:-4}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"
+
+# ARGUMENTS
+# --extra NAME adds the run +test=NAME, which design.json does not list. Other arguments pick the
+# design.json runs whose plusargs contain one of them. With only extra runs named, no other run starts.
+extra=()
+picks=()
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --extra)
+            if [ $# -lt 2 ] || [ -z "$2" ]; then
+                echo "--extra needs the name of a run"
+                exit 1
+            fi
+            extra+=("+test=$2")
+            shift 2
+            ;;
+        *)
+            picks+=("$1")
+            shift
+            ;;
+    esac
+done
 
 # DESIGN AND BENCH FILES
 mapfile -t rtl < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
@@ -15,11 +38,18 @@ if [ ${#rtl[@]} -eq 0 ] || [ ${#bench[@]} -eq 0 ] || [ ${#runs[@]} -eq 0 ]; then
     exit 1
 fi
 
+if [ ${#extra[@]} -gt 0 ] && [ ${#picks[@]} -eq 0 ]; then
+    runs=("${extra[@]}")
+else
+    runs+=("${extra[@]}")
+fi
+
 # BUILD
-if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps +define+FUNCTIONAL \
+if ! verilator --binary --timing -j "$threads" -Wno-fatal --timescale 1ns/1ps +define+FUNCTIONAL \
         --top-module macsec_ingress_tb -Itb -Mdir "$build/obj" \
         "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
-        "$kit"/sg13g2_sram/verilog/*.v \
+        "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+        "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" tb/sram_models.sv \
         "${rtl[@]}" "${bench[@]}" > "$build/verilate.log" 2>&1; then
     grep -m 20 '%Error' "$build/verilate.log"
     echo "build failed, see $build/verilate.log"
@@ -27,12 +57,12 @@ if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps +define+FUN
 fi
 
 # RUNS
-# Arguments, if any, pick the runs whose plusargs contain one of them.
 passed=0
 failed=0
 for run in "${runs[@]}"; do
     name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
-    if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qF -f - <(echo "$run"); then
+    if [ ${#picks[@]} -gt 0 ] && ! printf '%s\n' "${extra[@]}" | grep -qxF -- "$run" \
+            && ! printf '%s\n' "${picks[@]}" | grep -qF -f - <(echo "$run"); then
         continue
     fi
     log="$build/${name//[^A-Za-z0-9_=,.-]/_}.log"
@@ -47,7 +77,7 @@ for run in "${runs[@]}"; do
         printf '%-34s PASS %6d ms %s\n' "$name" "$milliseconds" "$figures"
     else
         failed=$((failed + 1))
-        printf '%-34s FAIL %6d ms %s\n' "$name" "$milliseconds" "$(grep -m 1 -E '^ERROR|%Error|Assertion' "$log")"
+        printf '%-34s FAIL %6d ms %s%s\n' "$name" "$milliseconds" "$figures" "$(grep -m 1 -E '^ERROR|%Error|Assertion' "$log")"
     fi
 done
 
