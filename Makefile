@@ -16,6 +16,7 @@ all: place
 -include mk/gate.mk
 -include mk/physical.mk
 -include mk/ir.mk
+-include mk/views.mk
 -include mk/signoff.mk
 
 # SIGN-OFF GROUPS

@@ -144,3 +144,16 @@ to = ["u_control_plane.u_ring_node.main_rdata", "u_control_plane.u_ring_node.mai
       "u_control_plane.u_ring_node.main_status"]
 reason = "the answer is held from before its toggle until the next request, and the ring node takes it on the synchronized answer toggle"
 
+# VIEWS
+# make views builds them from the final layout, and make views-commit copies them into views/.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
