@@ -3,7 +3,7 @@ Design review
 
 The plan was checked against concrete frames, traffic and budgets before
 design work started. Each row gives a case that failed, the fix or the reason
-there is none, and the test or run that covers it. Three rows are still partly open.
+there is none, and the test or run that covers it. Four rows are still partly open.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +57,7 @@ there is none, and the test or run that covers it. Three rows are still partly o
      - BIST stops the ingress, waits until egress, commit and statistics are
        idle, refuses table writes, and reruns the table clear afterwards with
        every SA invalid.
-     - test=bist
+     - test=bist, with a planted read fault in each macro
    * - With shift edges at 0, 10, 20 and 30 ns and a lockup latch transparent
        while the launching clock is low, a chain crossing from group 0 to 3
        loses a bit, from 3 to 0 gains one, and from 0 to 2 races. Balancing
@@ -163,11 +163,15 @@ there is none, and the test or run that covers it. Three rows are still partly o
        first four bytes, the uplink and the AN, and confirmed when the whole
        SCI has matched. This meets 14 cycles. Still open: when two valid SCs
        of one uplink share their first four SCI bytes, the guess can be
-       wrong, H is read again and the latency is 18 cycles. A full fix needs
-       H earlier without a guess; a second GHASH multiplier would break the
-       specification's 32 bits per cycle.
-     - test=latency (14 cycles); data plane unit test with shared SCI
-       prefixes (18 cycles, listed as a miss)
+       wrong, H is read again and the latency is 17 cycles at the top level
+       and 18 in the data plane unit test. Driving the subkey address from
+       the binding cycle and taking H from the macro's output in its read
+       cycle reached 16 cycles in a trial. A full fix needs H earlier without
+       a guess; a second GHASH multiplier would break the specification's
+       32 bits per cycle, and subkeys in flops would add about 0.31 mm2.
+     - test=latency (14 cycles); make bench-shared (2, 4 and 16 SCs sharing
+       four SCI bytes: 17 cycles, listed as a miss); data plane unit test
+       with prefix sweeps of 1 to 7 shared bytes (18 cycles from 4 bytes)
    * - A retire written in the cycle in which a frame of that SA is looked
        up: the frame binds on the old valid bit, and a retire that waits only
        for frames already past lookup completes while it is in flight.
@@ -181,6 +185,16 @@ there is none, and the test or run that covers it. Three rows are still partly o
      - A commit in the cycle of the read and in the cycle after is
        forwarded into the new frame's copy of the PN word.
      - commit-pipeline Murphi model (both traces), test=review
+   * - In capture mode the group 0 macros' read data reach memory BIST's
+       compare registers in group 1 in the 10 ns between staggered edges,
+       less 1.2 ns of uncertainty, after up to 7 ns of clock-to-output:
+       setup failed by 2.366 ns in run 17.
+     - serious
+     - Each SRAM wrapper compares its own macro's read data in a mismatch
+       flag on the macro's clock, and memory BIST gathers the 13 flags one
+       cycle later.
+     - memory BIST unit test (260 planted faults), test=bist with planted
+       faults; capture timing not yet in a full run
    * - The plan's scan groups put 40.4% of the 11,973 scan flops in group 0
        and 37.4% in group 3, so two shift steps each move more than the 35%
        that the package allows.

@@ -343,22 +343,47 @@ selects ``core_clk`` in functional mode and its group's scan clock when
 ``ring_clk`` has a small tree of its own near the south edge.
 
 The tree stage (flow/cts.tcl) builds this structure as follows. Each group mux
-and each clock gate is first moved to the middle of the registers that it
-clocks, so that the mux or gate drives a short wire into its own tree. The
-muxes are sized up to sg13g2_mux2_2. Three sg13g2_buf_16 form the trunk: one at
-the ``core_clk`` pin, one at the trunk's corner and one in the middle of the
-four muxes, which it drives. TritonCTS then builds the trees below the muxes
-and the gates, with clusters of at most 8 sinks (the kit's fanout limit) and
-buffers every 400 um, and balances the groups with delay buffers. TritonCTS
-also balances each SRAM clock pin with chains of delay buffers, which clocked
-the pins 0.3 to 1.2 ns after the earliest registers in run 14. Each SRAM clock
-pin therefore gets a sg13g2_buf_16 beside it, whose input climbs the pin's own
-path towards the group root, in up to three rounds, until the pin arrives
-within 0.05 ns of the registers' 2% latency quantile; delay buffers left
-without a load are removed (run 18). The global
-router gives every net of the clock network one layer range, so the trunk is
-routed on Metal2 to Metal5 with the rest of the tree, and the TopMetal1 legs
-are not built (runs/09).
+is first moved to the middle of the registers that it clocks and sized up to
+sg13g2_mux2_2. Three sg13g2_buf_16 form the trunk: one at the ``core_clk`` pin,
+one at the trunk's corner and one in the middle of the four muxes, which it
+drives. Each clock gate is then cloned: its registers are cut in halves along
+the longer side of their box until each part holds at most 8 (the kit's fanout
+limit), and a clone in the middle of each part clocks it directly. The lanes
+and GHASH get 111 and 194 clones, which share the enable and the test enable.
+TritonCTS builds trees only below the group and ring muxes (``-clk_nets``),
+with clusters of at most 8 sinks and buffers every 400 um, so the clones take
+the place of leaf buffers and the groups are not balanced against each other
+by delay chains on the trunk. A register that TritonCTS hangs on a far branch
+joins the nearest leaf of its own group and gate with room under the fanout
+limit, or a copy of such a leaf placed beside it. Each SRAM clock pin then gets
+a sg13g2_buf_16 beside it, whose input climbs the pin's own path towards the
+group root, in up to three rounds, until the pin arrives within 0.05 ns of the
+registers' 2% latency quantile (run 18). The wrapper's BIST mismatch flag
+shares that buffer. The global router gives every net of the clock network
+one layer range, so the trunk is routed on Metal2 to Metal5 with the rest of
+the tree, and the TopMetal1 legs are not built (runs/09).
+
+Until commit 5fdf938 one gate clocked each lane and GHASH through a tree of
+five buffer levels behind it, and TritonCTS matched that on every other branch,
+the slower groups with up to eight delay buffers ahead of their mux. Run 21's
+routed registers arrived at 2.45 to 3.29 ns (flow extraction, slow corner),
+the latest in group 3 behind such a chain.
+
+Each reset is released by its two-flop synchronizer and a test bypass mux,
+and reaches its registers through a balanced tree that the tree stage builds
+(flow/cts.tcl, reset trees): the loads are cut in halves along the longer side
+of their box until each part has at most 8, with a buffer in the middle of
+each part, level by level up to the mux. The core reset takes 4 levels (848
+buffers, sg13g2_buf_2 at the registers up to sg13g2_buf_16 at the root) and the
+ring reset 2 levels (21 buffers). The release has one core clock period from
+the second stage's clock to the registers' recovery check, less the
+uncertainty: about 2.7 ns of clock latency, 0.4 ns of clock-to-output, 0.5 ns
+of mux and 2.4 ns of tree leave about 3.4 ns before the recovery time at the
+slow corner (trial of commit 5fdf938 at global route). The ECO stage holds the
+reset trees while repair_design runs, because repair by wire load split two
+leaf nets with sg13g2_buf_1 fanout buffers in run 17 and recovery failed by
+1.03 ns there. Some units also use the synchronized reset as data (a
+synchronous clear), and those paths meet the same period.
 
 .. list-table:: Scan groups
    :header-rows: 1
@@ -408,6 +433,54 @@ The tree budgets are an insertion delay of at most 3.0 ns and a skew of at most
 shift mode. The farthest sinks, the key macros of lane 1, lie about 3.9 mm from
 the clock pin in Manhattan distance, so the trunk takes most of the insertion
 and the group trees must stay shallow.
+
+The budget below splits the 3.0 ns level by level at the slow corner, with
+extracted parasitics, and leaves 0.25 ns for the 5% late derate and for
+extraction. The measured column is run 21's routed tree (flow extraction),
+which is the tree before commit 5fdf938.
+
+.. list-table:: Clock tree budget, slow corner
+   :header-rows: 1
+   :widths: 34 30 12 24
+
+   * - level
+     - cells
+     - budget (ns)
+     - run 21 (ns, cumulative)
+   * - pin to the trunk root
+     - input, sg13g2_buf_16 at the pin
+     - 0.20
+     - 0.21
+   * - trunk to its corner
+     - wire, sg13g2_buf_16
+     - 0.20
+     - 0.40
+   * - trunk to the middle
+     - wire, sg13g2_buf_16
+     - 0.27
+     - 0.67
+   * - group mux
+     - wire, sg13g2_mux2_2
+     - 0.45
+     - 1.03 to 1.24, group 3 1.89
+   * - group tree
+     - 4 to 5 levels of sg13g2_buf_16
+     - 0.90
+     - 1.2 to 1.6 below the mux, with the leaf
+   * - leaf
+     - sg13g2_buf_16 or a gate clone on up to 8 registers
+     - 0.35
+     - registers 2.45 to 3.29
+   * - total
+     -
+     - 2.37 (gated 2.72)
+     - SRAM pins 2.28 to 2.87
+
+A gated register passes the gate clone after a leaf buffer, so it takes about
+0.35 ns more than an ungated one, and the window of 0.6 ns must hold that step.
+The SRAM clock pins and the BIST flags beside them are to sit in the early half
+of the window. The gated branches of run 21 and the delay chain of group 3 put
+its registers over both budgets.
 
 The macro clock pins are balanced into the early half of the skew window
 because the SRAM inputs need a long hold time. At the slow corner the kit's
