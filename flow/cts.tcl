@@ -534,6 +534,33 @@ for {set round 1} {$round <= $macro_clock_rounds} {incr round} {
     }
     detailed_placement
 }
+
+# A pin that still arrives before the target, since its own branch of the builder's macro tree is
+# shallower than the registers' trees, gets delay cells ahead of its buffer (run 24's tree stage: the
+# elastic buffer, PN, hash-key and SC table pins at 1.95 to 2.10 ns against a target of 2.57 ns).
+unset_dont_use $macro_delay_cell
+for {set round 1} {$round <= $macro_delay_limit} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set added 0
+    foreach entry $pins {
+        lassign $entry iterm buffer
+        set latency [clock_rise_latency [iterm_pin $iterm]]
+        if {$latency >= $macro_target - $macro_clock_tolerance} {
+            continue
+        }
+        lassign [$buffer getLocation] x y
+        insert_buffer -buffer_cell $macro_delay_cell -load_pins [get_pins [string map {\\ ""} [$buffer getName]]/A] \
+            -location [list [microns $x] [microns $y]] -buffer_name macro_clock_delay -net_name macro_clock_delay_net
+        incr added
+    }
+    puts "macro clock pins, delay round $round: $added delay cells"
+    if {$added == 0} {
+        break
+    }
+    detailed_placement
+}
+set_dont_use $macro_delay_cell
 global_connect
 estimate_parasitics -placement
 sta::worst_slack_cmd max

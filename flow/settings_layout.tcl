@@ -16,6 +16,9 @@ set macro_clock_buffer sg13g2_buf_16
 set macro_clock_quantile 0.02
 set macro_clock_tolerance 0.05
 set macro_clock_rounds 3
+# Delay cells put ahead of a pin's buffer where the pin still arrives early, and the most for one pin.
+set macro_delay_cell sg13g2_dlygate4sd1_1
+set macro_delay_limit 3
 set hold_margin_ns 0.05
 # Hold repair may use the delay cells, which synthesis and placement leave out.
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
