@@ -59,27 +59,30 @@ proc timing_summary {name} {
     }
 }
 
-# Extraction with the kit's rules for both corners, read back through a SPEF, as sign-off reads it.
-proc extract_both {spef} {
+# Extraction with the kit's rules for every corner, read back through SPEFs, as sign-off reads them.
+proc read_corner_spefs {base} {
+    foreach name {slow typical fast} {
+        read_spef -corner $name ${base}_$name.spef
+    }
+}
+proc extract_both {base} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $spef
-    foreach name {slow typical fast} {
-        read_spef -corner $name $spef
-    }
+    write_corner_spefs ${base}_typical.spef ${base}_slow.spef ${base}_fast.spef
+    read_corner_spefs $base
 }
 
 # BEFORE
 # The routed database is extracted in a session of its own (flow/extract.tcl), since the extractor
 # rewrites the wires of the database that it reads and the router then misreads them.
 set env(EXTRACT_DB) $input
-set env(EXTRACT_SPEF) $out/${tag}_before.spef
+set env(EXTRACT_SPEF) $out/${tag}_before_typical.spef
+set env(EXTRACT_SLOW_SPEF) $out/${tag}_before_slow.spef
+set env(EXTRACT_FAST_SPEF) $out/${tag}_before_fast.spef
 if {[catch {exec openroad -exit -no_init -threads [threads] $flow_root/extract.tcl >@ stdout 2>@ stderr} message]} {
     stop "extraction of the routed database failed: $message"
 }
-foreach name {slow typical fast} {
-    read_spef -corner $name $out/${tag}_before.spef
-}
+read_corner_spefs $out/${tag}_before
 timing_summary ${tag}_before.txt
 
 # CELLS AND NETS AS ROUTED
@@ -320,5 +323,5 @@ write_db $output
 
 # AFTER
 set_case_analysis 0 [get_ports $scan_enable_port]
-extract_both $out/${tag}_after.spef
+extract_both $out/${tag}_after
 timing_summary ${tag}_after.txt

@@ -7,10 +7,12 @@ source $flow_root/settings.tcl
 source $flow_root/lib.tcl
 set_thread_count [threads]
 
-if {![info exists ::env(EXTRACT_DB)] || ![info exists ::env(EXTRACT_SPEF)]} {
-    stop "EXTRACT_DB and EXTRACT_SPEF name the database and the SPEF"
+foreach name {EXTRACT_DB EXTRACT_SPEF EXTRACT_SLOW_SPEF EXTRACT_FAST_SPEF} {
+    if {![info exists ::env($name)]} {
+        stop "EXTRACT_DB names the database, EXTRACT_SPEF, EXTRACT_SLOW_SPEF and EXTRACT_FAST_SPEF the SPEFs"
+    }
 }
 read_db $::env(EXTRACT_DB)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(EXTRACT_SPEF)
+write_corner_spefs $::env(EXTRACT_SPEF) $::env(EXTRACT_SLOW_SPEF) $::env(EXTRACT_FAST_SPEF)

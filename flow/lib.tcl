@@ -34,6 +34,19 @@ proc threads {} {
 }
 
 # OpenROAD only from here on.
+
+# Writes the extracted parasitics as the nominal SPEF and, scaled as sign-off scales them, as the SPEF
+# of the slow and of the fast corner.
+proc write_corner_spefs {nominal slow fast} {
+    write_spef $nominal
+    set slow_scale [dict get $::extraction_scale slow]
+    set fast_scale [dict get $::extraction_scale fast]
+    adjust_rc -cc_factor $slow_scale -gndc_factor $slow_scale
+    write_spef $slow
+    # Each adjust_rc scales the extracted figures, not those of the one before.
+    adjust_rc -cc_factor $fast_scale -gndc_factor $fast_scale
+    write_spef $fast
+}
 proc read_libraries {} {
     read_liberty $::cell_lib
     foreach master $::macro_masters {

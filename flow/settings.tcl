@@ -32,6 +32,11 @@ set tie_low {sg13g2_tielo L_LO}
 set tie_high {sg13g2_tiehi L_HI}
 set port_buffer {sg13g2_buf_1 A X}
 
+# EXTRACTION
+# The kit's OpenRCX rules are nominal only, and sign-off takes the slow and fast corners' capacitance as
+# 1.12 and 0.88 times theirs; the flow's own extraction scales its SPEF alike for those corners.
+set extraction_scale {slow 1.12 fast 0.88}
+
 # SCAN
 set scan_twins {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1

@@ -60,29 +60,38 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).pg.v &: $(VIEWS_DB) scripts/views/ab
 # PARASITICS
 # The kit's qualified OpenRCX rules are the nominal ones from its reference extractor, which the flow uses
 # too. Its min, nom and max rules made with Magic are left out of the kit's own flow setup, so one
-# extraction serves the three corners under their own names.
-$(VIEWS_WORK)/$(TOP).spef: $(VIEWS_DB) flow/extract.tcl
-	@mkdir -p $(@D) $(VIEWS_LOGS)
-	set -o pipefail; EXTRACT_DB=$(VIEWS_DB) EXTRACT_SPEF=$@ THREADS=$(VIEWS_THREADS) \
-		$(VIEWS_OPENROAD) flow/extract.tcl 2>&1 | tee $(VIEWS_LOGS)/extract.log
+# extraction serves the three corners: nominal at the typical corner, and with its capacitance scaled as
+# sign-off scales it at the slow and fast corners.
+$(VIEWS_WORK)/$(TOP).spef $(VIEWS_WORK)/$(TOP)_slow.spef $(VIEWS_WORK)/$(TOP)_fast.spef &: $(VIEWS_DB) flow/extract.tcl \
+		$(FLOW_LIBRARY)
+	@mkdir -p $(VIEWS_WORK) $(VIEWS_LOGS)
+	set -o pipefail; EXTRACT_DB=$(VIEWS_DB) EXTRACT_SPEF=$(VIEWS_WORK)/$(TOP).spef \
+		EXTRACT_SLOW_SPEF=$(VIEWS_WORK)/$(TOP)_slow.spef EXTRACT_FAST_SPEF=$(VIEWS_WORK)/$(TOP)_fast.spef \
+		THREADS=$(VIEWS_THREADS) $(VIEWS_OPENROAD) flow/extract.tcl 2>&1 | tee $(VIEWS_LOGS)/extract.log
 
-$(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_WORK)/$(TOP).spef
+$(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef: $(VIEWS_WORK)/$(TOP)_slow.spef
+	ln -f $< $@
+
+$(VIEWS_DIR)/$(TOP)_typ_1p20V_25C.spef: $(VIEWS_WORK)/$(TOP).spef
+	ln -f $< $@
+
+$(VIEWS_DIR)/$(TOP)_fast_1p32V_m40C.spef: $(VIEWS_WORK)/$(TOP)_fast.spef
 	ln -f $< $@
 
 # SDC AND TIMING REPORTS
 # Each mode and corner is timed in a session of its own, as sign-off does. The slow session also writes
 # the mode's standalone SDC.
-$(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_REPORTS)/timing_%_slow_1p08V_125C.txt: $(VIEWS_DB) $(VIEWS_WORK)/$(TOP).spef \
+$(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_REPORTS)/timing_%_slow_1p08V_125C.txt: $(VIEWS_DB) $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef \
 		scripts/views/timing.tcl $(VIEWS_SCRIPTS) $(wildcard $(VIEWS_CONSTRAINTS)/*.sdc)
 	@mkdir -p $(VIEWS_LOGS)
-	set -o pipefail; $(VIEWS_ENV) MODE=$* CORNER=slow_1p08V_125C VIEWS_SPEF=$(VIEWS_WORK)/$(TOP).spef \
+	set -o pipefail; $(VIEWS_ENV) MODE=$* CORNER=slow_1p08V_125C VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef \
 		VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_$*.sdc VIEWS_REPORT=$(VIEWS_REPORTS)/timing_$*_slow_1p08V_125C.txt \
 		$(VIEWS_OPENROAD) scripts/views/timing.tcl 2>&1 | tee $(VIEWS_LOGS)/timing_$*_slow_1p08V_125C.log
 
-$(VIEWS_REPORTS)/timing_%_fast_1p32V_m40C.txt: $(VIEWS_DB) $(VIEWS_WORK)/$(TOP).spef \
+$(VIEWS_REPORTS)/timing_%_fast_1p32V_m40C.txt: $(VIEWS_DB) $(VIEWS_DIR)/$(TOP)_fast_1p32V_m40C.spef \
 		scripts/views/timing.tcl $(VIEWS_SCRIPTS) $(wildcard $(VIEWS_CONSTRAINTS)/*.sdc)
 	@mkdir -p $(VIEWS_LOGS)
-	set -o pipefail; $(VIEWS_ENV) MODE=$* CORNER=fast_1p32V_m40C VIEWS_SPEF=$(VIEWS_WORK)/$(TOP).spef VIEWS_REPORT=$@ \
+	set -o pipefail; $(VIEWS_ENV) MODE=$* CORNER=fast_1p32V_m40C VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_fast_1p32V_m40C.spef VIEWS_REPORT=$@ \
 		$(VIEWS_OPENROAD) scripts/views/timing.tcl 2>&1 | tee $(VIEWS_LOGS)/timing_$*_fast_1p32V_m40C.log
 
 # LIBERTY
