@@ -788,8 +788,8 @@ Power
 - One supply, VDD and VSS at 1.2 V (1.08 V at the slow corner). Each SRAM's
   VDD and VDDARRAY join VDD.
 - Four taps per rail on TopMetal2, two on the north edge and two on the south
-  edge, at a quarter and three quarters of the width (x = 552 um and
-  1,656 um).
+  edge, at a quarter and three quarters of the die's width (x = 686.64 um and
+  2,059.92 um on the die of 2,746.56 um, run 20).
 - TopMetal2 straps run east to west and TopMetal1 straps north to south,
   TopMetal1 also carrying the clock trunk. Metal5 straps cross each SRAM's
   Metal4 supply pins, and Metal1 follows the rows. Where a TopMetal2 line wider

@@ -63,9 +63,10 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	set -o pipefail; NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_CHAINS) BUILD=$(SCAN_SIM_DIR) THREADS=$(SCAN_THREADS) \
 		bash tests/scan/run_scan_sim.sh 2>&1 | tee $(SCAN_LOGS)/scan_sim.log
 
-scan-sim-faults: $(SCAN_DB) $(SCAN_CHAINS)
+scan-sim-faults: $(SCAN_DB) $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@mkdir -p $(SCAN_LOGS)
-	set -o pipefail; SCAN_DB=$(SCAN_DB) CHAINS=$(SCAN_CHAINS) BUILD=$(SCAN_SIM_DIR)-faults OPENROAD="$(SCAN_OPENROAD)" \
+	set -o pipefail; SCAN_DB=$(SCAN_DB) NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_CHAINS) BUILD=$(SCAN_SIM_DIR)-faults \
+		THREADS=$(SCAN_THREADS) OPENROAD="$(SCAN_OPENROAD)" \
 		bash tests/scan/run_scan_sim.faults.sh 2>&1 | tee $(SCAN_LOGS)/scan_sim_faults.log
 
 FORCE:

@@ -47,15 +47,29 @@ def untie_reset(text, port):
     sys.exit(f"no flop found behind {port}")
 
 
+# One macro instance leaves the netlist, and its output nets stay undriven.
+def remove_macro(text, name):
+    for match, _ in instances(text):
+        if match.group(1).startswith("RM_IHPSG13_") and match.group(2).lstrip("\\") == name:
+            print(f"macro {name} ({match.group(1)}) removed")
+            return text[:match.start()] + text[match.end():]
+    sys.exit(f"no macro {name} in the netlist")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", type=Path)
     parser.add_argument("broken", type=Path)
-    parser.add_argument("--untie-reset", metavar="PORT", required=True,
-                        help="tie high the reset pin of the flop driving PORT")
+    fault = parser.add_mutually_exclusive_group(required=True)
+    fault.add_argument("--untie-reset", metavar="PORT", help="tie high the reset pin of the flop driving PORT")
+    fault.add_argument("--remove-macro", metavar="INSTANCE", help="remove the macro INSTANCE")
     args = parser.parse_args()
 
-    text = untie_reset(args.netlist.read_text(), args.untie_reset)
+    text = args.netlist.read_text()
+    if args.untie_reset:
+        text = untie_reset(text, args.untie_reset)
+    else:
+        text = remove_macro(text, args.remove_macro)
     args.broken.write_text(text)
 
 

@@ -6,13 +6,19 @@ from pathlib import Path
 
 TOP = "macsec_ingress"
 
-# Macros that the design must hold, by kit cell
-MACRO_COUNTS = {
-    "RM_IHPSG13_1P_512x64_c2_bm_bist": 6,
-    "RM_IHPSG13_1P_64x64_c2_bm_bist": 3,
-    "RM_IHPSG13_1P_256x64_c2_bm_bist": 2,
-    "RM_IHPSG13_2P_256x32_c2_bm_bist": 2,
-}
+# Macros that the design must hold, with their kit cell and BIST_RESULT bit (LANES = 3)
+LANES = 3
+MACROS = [(f"g_lane[{lane}].u_rk_{half}.u_sram", "RM_IHPSG13_1P_512x64_c2_bm_bist", 2 * lane + offset)
+          for lane in range(LANES) for offset, half in enumerate(("hi", "lo"))]
+MACROS += [(name, cell, 2 * LANES + index) for index, (name, cell) in enumerate([
+    ("u_sc_table.u_sram", "RM_IHPSG13_1P_64x64_c2_bm_bist"),
+    ("u_hash_keys.u_sram", "RM_IHPSG13_1P_64x64_c2_bm_bist"),
+    ("u_pn_state.u_sram", "RM_IHPSG13_1P_64x64_c2_bm_bist"),
+    ("u_counters_sc.u_sram", "RM_IHPSG13_1P_256x64_c2_bm_bist"),
+    ("u_counters_sa.u_sram", "RM_IHPSG13_1P_256x64_c2_bm_bist"),
+    ("u_eb_hi.u_sram", "RM_IHPSG13_2P_256x32_c2_bm_bist"),
+    ("u_eb_lo.u_sram", "RM_IHPSG13_2P_256x32_c2_bm_bist"),
+])]
 
 # Write data bit that a fault run ties low
 FAULT_BIT = 5
@@ -113,18 +119,25 @@ def write_data_net(pins, cell, name):
     return f"dut.{escaped(net)}"
 
 
+# Each macro of the design gets a probe and a line in check_macros. A macro that the netlist lacks or
+# holds as another cell fails the bench at its start, and so does a macro that the design does not have.
 def macro_probes(body):
-    macros = sorted((name, cell) for cell, name in INSTANCE.findall(body) if cell.startswith("RM_IHPSG13_"))
+    found = {name.lstrip("\\"): (name, cell) for cell, name in INSTANCE.findall(body) if cell.startswith("RM_IHPSG13_")}
     data_nets = {name: write_data_net(pins, cell, name) for cell, name, pins in MACRO_INSTANCE.findall(body)}
-    counts = {cell: sum(1 for _, kind in macros if kind == cell) for cell in set(cell for _, cell in macros)}
-    if counts != MACRO_COUNTS:
-        sys.exit(f"macros in the netlist {counts} differ from the design's {MACRO_COUNTS}")
 
     probes = []
+    problems = []
+    probed = 0
     checks = ["task check_macros;", "    begin"]
     faults = ["task tie_write_data(input [8*64-1:0] name);", "    begin", "        case (name)"]
-    for index, (name, cell) in enumerate(macros):
-        label = name.lstrip("\\")
+    for index, (label, expected_cell, bit) in enumerate(MACROS):
+        if label not in found:
+            problems.append(f"macro {label} (BIST_RESULT bit {bit}) is not in the netlist")
+            continue
+        name, cell = found[label]
+        if cell != expected_cell:
+            problems.append(f"macro {label} (BIST_RESULT bit {bit}) is a {cell}, not a {expected_cell}")
+            continue
         depth = int(re.search(r"_(\d+)x\d+_", cell).group(1))
         bits = depth.bit_length() - 1
         pin = f"dut.{escaped(name)}."
@@ -135,18 +148,26 @@ def macro_probes(body):
             port_b = ["b_clk(1'b0)", "b_write(1'b0)", "b_read(1'b0)", f"b_address({bits}'d0)"]
         pins = ["window(bist_window)", f"a_clk({pin}A_CLK)", f"a_write({pin}A_MEN & {pin}A_WEN)",
                 f"a_read({pin}A_MEN & {pin}A_REN)", f"a_address({pin}A_ADDR)"] + port_b
+        probed += 1
         probes.append(f"macro_probe #(.DEPTH({depth}), .BITS({bits})) probe_{index} (")
         probes.append(",\n".join(f"    .{item}" for item in pins))
         probes += [");", ""]
-        checks.append(f"        check_macro(\"{label}\", {depth}, probe_{index}.writes, probe_{index}.reads, "
+        checks.append(f"        check_macro(\"{label}\", {bit}, {depth}, probe_{index}.writes, probe_{index}.reads, "
                       f"probe_{index}.written, probe_{index}.read_back);")
         if data_nets[name]:
             faults.append(f"            \"{label}\": force {data_nets[name].rstrip()} = 1'b0;")
         else:
             faults.append(f"            \"{label}\": stop(\"write data bit {FAULT_BIT} of {label} is a constant\");")
+    known = {label for label, _, _ in MACROS}
+    problems += [f"macro {label} ({cell}) is not a macro of the design" for label, (_, cell) in sorted(found.items())
+                 if label not in known]
     checks += ["    end", "endtask"]
     faults += ["            default: stop(\"no such macro\");", "        endcase", "    end", "endtask"]
-    return probes + checks + [""] + faults, len(macros)
+    report = ["task report_netlist_macros;", "    begin"]
+    report += [f"        fail(\"{problem}\");" for problem in problems]
+    report += ["    end", "endtask"]
+    header = [f"localparam MACROS_EXPECTED = {len(MACROS)};", ""]
+    return header + probes + checks + [""] + faults + [""] + report, probed, problems
 
 
 # Scan flops on the longest path from a scan_out bit back to scan_in, through buffers, delay cells and
@@ -204,9 +225,11 @@ def main():
     report = f"{len(connections)} port bits, {renamed} instances renamed, longest scan chain {chain} flops"
 
     if args.macros:
-        lines, count = macro_probes(body)
+        lines, count, problems = macro_probes(body)
         (args.output / "gate_macros.svh").write_text("\n".join([stamp] + lines) + "\n")
-        report += f", {count} macros probed"
+        report += f", {count} of {len(MACROS)} macros probed"
+        for problem in problems:
+            report += f"\n{problem}"
     print(report)
 
 

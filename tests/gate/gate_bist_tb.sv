@@ -135,10 +135,12 @@ module gate_bist_tb;
         end
     endtask
 
+    // A stopped run still lists every macro, so that the log shows which ones BIST went through.
     task stop(input string message);
         begin
             fail(message);
             $display("stopped at %0t", $realtime);
+            report_macros;
             $finish;
         end
     endtask
@@ -263,16 +265,39 @@ module gate_bist_tb;
         end
     endtask
 
-    task check_macro(input string name, input integer depth, input integer writes, input integer reads,
-                     input integer written, input integer read_back);
+    // A macro passes when every March pass reached every word and its BIST_RESULT bit reads clear. The
+    // bits stay unknown until BIST_RESULT has been read.
+    reg [63:0] bist_result = {64{1'bx}};
+    integer macros_checked = 0;
+    integer macros_passed = 0;
+
+    task check_macro(input string name, input integer bit_number, input integer depth, input integer writes,
+                     input integer reads, input integer written, input integer read_back);
         reg exercised;
+        reg passed;
         begin
             exercised = writes >= MARCH_PASSES * depth && reads >= MARCH_PASSES * depth
                         && written == depth && read_back == depth;
-            $display("macro %0s: depth %0d, %0d writes, %0d reads, %0d words written, %0d words read", name, depth,
-                     writes, reads, written, read_back);
+            passed = exercised && bist_result[bit_number] === 1'b0;
+            macros_checked = macros_checked + 1;
+            if (passed)
+                macros_passed = macros_passed + 1;
+            $display("macro %0s: BIST_RESULT bit %0d is %b, depth %0d, %0d writes, %0d reads, %0d words written, %0d words read, %0s",
+                     name, bit_number, bist_result[bit_number], depth, writes, reads, written, read_back,
+                     passed ? "PASS" : "FAIL");
             if (!exercised)
                 fail($sformatf("macro %0s was not exercised by BIST", name));
+        end
+    endtask
+
+    // Each of the design's macros must be in the netlist and pass.
+    task report_macros;
+        begin
+            check_macros;
+            $display("macros: %0d of %0d passed", macros_passed, MACROS_EXPECTED);
+            if (macros_checked != MACROS_EXPECTED || macros_passed != MACROS_EXPECTED)
+                fail($sformatf("count: %0d of %0d macros checked, %0d passed", macros_checked, MACROS_EXPECTED,
+                               macros_passed));
         end
     endtask
 
@@ -284,6 +309,7 @@ module gate_bist_tb;
 
     initial begin
         $timeformat(-9, 2, " ns", 0);
+        report_netlist_macros;
         if ($value$plusargs("tie_write_data=%s", tied)) begin
             tie_write_data(tied);
             $display("write data bit of %0s tied low", tied);
@@ -310,14 +336,14 @@ module gate_bist_tb;
         $display("BIST done after %0d core cycles, STATUS %h", core_cycles - bist_start, status);
         if (status & STATUS_BIST_FAIL)
             fail("STATUS reports BIST fail");
-        reg_read(ADDR_BIST_RESULT, value);
-        $display("BIST_RESULT %h", value);
-        if (value != 64'd0)
-            fail($sformatf("BIST_RESULT is %h", value));
+        reg_read(ADDR_BIST_RESULT, bist_result);
+        $display("BIST_RESULT %h", bist_result);
+        if (bist_result != 64'd0)
+            fail($sformatf("BIST_RESULT is %h", bist_result));
         wait_status(STATUS_READY, STATUS_READY, READY_CORE_CYCLES, "after BIST", status);
 
         // Every macro took every March pass
-        check_macros;
+        report_macros;
 
         if (failures == 0)
             $display("PASS");

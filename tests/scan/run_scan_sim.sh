@@ -8,6 +8,7 @@ CHAINS=${CHAINS:-build/flow/scan_chains/chains.json}
 BUILD=${BUILD:-build/scan/sim}
 THREADS=${THREADS:-4}
 SEED=${SEED:-1}
+EXPECTED_CHAINS=16
 KIT=${PDK_ROOT:-/nonexistent}/ihp-sg13g2/libs.ref
 CELL_LIB=$KIT/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 MACROS="RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -38,7 +39,7 @@ yosys -q -p "read_liberty -ignore_miss_func $CELL_LIB; write_verilog -noattr $BU
     || fail "cell models failed, see $BUILD/models.log"
 yosys -q -p "read_liberty -lib $macro_libs; write_verilog -noattr -blackboxes $BUILD/macros.v" >> "$BUILD/models.log" 2>&1 \
     || fail "macro shells failed, see $BUILD/models.log"
-python3 tests/scan/chain_bench.py "$CHAINS" "$NETLIST" "$BUILD" || fail "cannot build the testbench from $CHAINS"
+python3 tests/scan/chain_bench.py "$CHAINS" "$NETLIST" "$BUILD" "$EXPECTED_CHAINS" || fail "cannot build the testbench from $CHAINS"
 
 # BUILD
 start=$EPOCHREALTIME

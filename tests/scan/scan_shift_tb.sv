@@ -28,6 +28,10 @@ module scan_shift_tb;
     int cell_errors [CHAINS];
     int first_bad_cell [CHAINS];
     int failures = 0;
+    int passed = 0;
+    bit chain_failed [CHAINS];
+    int ends_in;
+    int ends_out;
     int seed = 1;
 
     // SCAN CLOCKS
@@ -66,7 +70,7 @@ module scan_shift_tb;
         for (int strobe = 0; strobe <= LONGEST + 8; strobe++) begin
             next_strobe();
             for (int chain = 0; chain < CHAINS; chain++) begin
-                if (delay[chain] < 0 && scan_out[chain] === value) begin
+                if (delay[chain] < 0 && scan_out[SCAN_OUT_BIT[chain]] === value) begin
                     delay[chain] = strobe;
                 end
             end
@@ -95,7 +99,7 @@ module scan_shift_tb;
         for (int strobe = 0; strobe <= PATTERN; strobe++) begin
             next_strobe();
             for (int chain = 0; chain < CHAINS; chain++) begin
-                if (strobe >= LENGTH[chain] && scan_out[chain] !== pattern[chain][strobe - LENGTH[chain]]) begin
+                if (strobe >= LENGTH[chain] && scan_out[SCAN_OUT_BIT[chain]] !== pattern[chain][strobe - LENGTH[chain]]) begin
                     shift_errors[chain]++;
                 end
                 for (int position = 0; position < LENGTH[chain] && position < strobe; position++) begin
@@ -110,34 +114,59 @@ module scan_shift_tb;
             if (strobe < PATTERN) begin
                 for (int chain = 0; chain < CHAINS; chain++) begin
                     pattern[chain][strobe] = 1'($urandom);
-                    scan_in[chain] = pattern[chain][strobe];
+                    scan_in[SCAN_IN_BIT[chain]] = pattern[chain][strobe];
                 end
             end
         end
 
         // RESULTS
         for (int chain = 0; chain < CHAINS; chain++) begin
-            $display("chain %2d  groups %0d-%0d  length %4d  flushed %4d/%4d  shift errors %4d  cell errors %4d%s",
-                chain, FIRST_GROUP[chain], LAST_GROUP[chain], LENGTH[chain], rise_delay[chain], fall_delay[chain],
-                shift_errors[chain], cell_errors[chain],
-                first_bad_cell[chain] >= 0 ? $sformatf("  first at cell %0d", first_bad_cell[chain]) : "");
+            chain_failed[chain] = 0;
             if (rise_delay[chain] != LENGTH[chain] || fall_delay[chain] != LENGTH[chain]) begin
                 $display("FAIL length: chain %0d flushes in %0d/%0d periods, its definition gives %0d",
-                    chain, rise_delay[chain], fall_delay[chain], LENGTH[chain]);
-                failures++;
+                    NUMBER[chain], rise_delay[chain], fall_delay[chain], LENGTH[chain]);
+                chain_failed[chain] = 1;
             end
             if (shift_errors[chain] != 0) begin
-                $display("FAIL shift: chain %0d returned %0d of %0d bits wrong", chain, shift_errors[chain],
+                $display("FAIL shift: chain %0d returned %0d of %0d bits wrong", NUMBER[chain], shift_errors[chain],
                     PATTERN + 1 - LENGTH[chain]);
-                failures++;
+                chain_failed[chain] = 1;
             end
             if (cell_errors[chain] != 0) begin
-                $display("FAIL order: chain %0d had %0d cell values that differ from its definition's order",
-                    chain, cell_errors[chain]);
+                $display("FAIL order: chain %0d had %0d cell values that differ from its definition's order, first at cell %0d",
+                    NUMBER[chain], cell_errors[chain], first_bad_cell[chain]);
+                chain_failed[chain] = 1;
+            end
+            $display("chain %2d: scan_in[%0d] to scan_out[%0d], groups %0d to %0d, length %0d, flushed in %0d/%0d, %0d shift errors, %0d cell errors, %s",
+                NUMBER[chain], SCAN_IN_BIT[chain], SCAN_OUT_BIT[chain], FIRST_GROUP[chain], LAST_GROUP[chain],
+                LENGTH[chain], rise_delay[chain], fall_delay[chain], shift_errors[chain], cell_errors[chain],
+                chain_failed[chain] ? "FAIL" : "PASS");
+            failures += chain_failed[chain];
+            passed += !chain_failed[chain];
+        end
+
+        // COUNT
+        // Each scan_in and scan_out port of the design must end exactly one chain that passed.
+        if (CHAINS != EXPECTED_CHAINS || SCAN_OUTPUTS != EXPECTED_CHAINS) begin
+            $display("FAIL count: the definition has %0d chains and the netlist %0d scan_out ports, the design %0d",
+                CHAINS, SCAN_OUTPUTS, EXPECTED_CHAINS);
+            failures++;
+        end
+        for (int port = 0; port < EXPECTED_CHAINS; port++) begin
+            ends_in = 0;
+            ends_out = 0;
+            for (int chain = 0; chain < CHAINS; chain++) begin
+                ends_in += !chain_failed[chain] && SCAN_IN_BIT[chain] == port;
+                ends_out += !chain_failed[chain] && SCAN_OUT_BIT[chain] == port;
+            end
+            if (ends_in != 1 || ends_out != 1) begin
+                $display("FAIL count: %0d passing chains from scan_in[%0d], %0d to scan_out[%0d]",
+                    ends_in, port, ends_out, port);
                 failures++;
             end
         end
-        $display("simulated %0d ns, %0d chains, longest %0d", $time, CHAINS, LONGEST);
+        $display("simulated %0d ns, longest chain %0d", $time, LONGEST);
+        $display("chains: %0d of %0d passed", passed, EXPECTED_CHAINS);
         if (failures) begin
             $display("SCAN FAIL");
         end else begin
