@@ -154,7 +154,8 @@ Run 21: make signoff from a clean checkout of f0508a8
 ``git clone`` of the repository at commit f0508a8 into a new folder with a new empty build folder, then
 ``make signoff`` on eight threads. The layout took 3 hours 31 minutes (synthesis to scan stitching 11
 minutes, tree 7, global route 10, detailed route 73, ECO rounds 54 and 47, final database and GDS 9), the
-sign-off command more than 116 minutes beside the own checks, most of it in DRC. The ECO's own view (nominal
+sign-off command 2 hours 6 minutes beside the own checks, most of it in DRC; make ended after
+5 hours 34 minutes. The ECO's own view (nominal
 extraction, short of the coupling capacitance) read -1.36 ns before round 1, -0.29 ns after it and
 -0.10 ns (TNS -0.15 ns) after round 2.
 
@@ -180,9 +181,8 @@ constrained    pass      26 of 26
 exceptions     pass
 macros, grid   pass
 lvs            pass      13 of 13
-drc            running   the back-end, front-end, well and five of six further decks found
-                         nothing (run 17: one M2.b space); the last deck still ran when this
-                         record was written
+drc            clean     every deck found nothing (run 17: one M2.b space); failed only
+                         because the pending row of that space had nothing under it
 electrical     open      slow: slew on 63 pins (u_parser.beat_is[1] 2.772 ns against 2.507 ns),
                          capacitance on 37 (fanout41124 375.3 fF against 300 fF); typical: slew on
                          19 (u_pn_state A_BM 0.669 ns against 0.476 ns), capacitance on 1; fast:
@@ -193,8 +193,9 @@ slack          open      func setup -0.626 ns (398 endpoints, TNS -55.6 ns), GHA
 record         open      no runs/signoff.csv row, kept for a passing layout
 =============  ========  ====================================================================
 
-The command had not printed its verdict when this record was written; every other check had ended
-as the table gives. Own checks: scan-check, scan-sim (all 16 chains flushed), gate-bist, gate-reset and
+The verdict line was ``SIGNOFF FAIL macsec_ingress (not signed off): 25 passed; failed: drc; open:
+slack, electrical, record``, goals 6 of 6 (die 5,803,536 um2, aspect 1.2998), power 192.88 mW, wire
+7.174 m. Own checks: scan-check, scan-sim (all 16 chains flushed), gate-bist, gate-reset and
 check-scan-ir pass with their fault cases caught; check-physical fails on five items: insertion
 3.277 ns and skew 1.003 ns (func, slow; run 17: 3.584 and 1.122 ns), insertion 3.178 and 3.580 ns
 for scan_clk1 and scan_clk2 and skew 0.740 ns for scan_clk3 (shift, slow); the fast corner passes

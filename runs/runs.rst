@@ -22,7 +22,7 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 18   run 14, tree of d92effc       detailed route             -1.25     -35.07    -0.38      0         --   --          13
 19   run 16, ECO trial round 3     slack, electrical only     -0.61     -25.5     -0.60      --        --   --          13
 20   run 16, ECO of 4b6b631        slack, electrical only     -0.86     -30.5     +0.01      --        --   --          13
-21   clean checkout of f0508a8     signed off, DRC running    -0.63     -55.6     +0.003     0         --   1,539,789   14
+21   clean checkout of f0508a8     signed off (FAIL)          -0.63     -55.6     +0.003     0         0    1,539,789   14
 22   RTL of d20ec9f, tree 5fdf938  global route               -0.69     -96.7     -0.04      0         --   --          14
 23   run 22 with calibrated RC     global route, DR stopped   -0.52     -19.3     +0.02      0         --   --          14
 24   run 23, tree of f796b38       clock tree                 -0.42     -10.05    +0.04      --        --   --          14
@@ -48,6 +48,7 @@ database before the ECO (slow corner), run 19 the command's slack and electrical
 
 Run 21 is ``make signoff`` on a clean checkout of commit f0508a8 with an empty build folder; its figures
 are the command's (func setup at the slow corner; the hold column is the worst of every mode and corner;
-area is the standard-cell area from check-physical). Runs 22 to 24 are trials from synthesis of the RTL
+area is the standard-cell area from check-physical; DRC failed only on the stale pending row of run 17's
+space). Runs 22 to 24 are trials from synthesis of the RTL
 of d20ec9f on four threads, with each stage's own report at the slow corner: run 22 with the platform's
 wire RC, runs 23 and 24 with the calibrated RC of 0027870 (runs/14).

@@ -7,9 +7,9 @@ daisy-chained 16-bit register ring. The block is built flat in IHP SG13G2 at 117
 a 32-bit-per-cycle GHASH unit, 13 SRAM macros and staggered-clock full scan.
 
 The design is not signed off. Run 21, `make signoff` on a clean checkout of commit f0508a8 with an empty
-build folder, rebuilt the design from synthesis to GDS and passes every check of the sign-off command that had ended but
-slack and electrical (and the record, kept for a passing layout), with DRC still running at the time of writing
-(every deck that had ended found nothing, the Metal2 space of run 17 included); of our own checks only
+build folder, rebuilt the design from synthesis to GDS and passes every check of the sign-off command but
+slack and electrical (and the record, kept for a passing layout); DRC is clean (run 17's Metal2 space is gone), and the
+command failed it only for the pending row of that space, now removed; of our own checks only
 check-physical (insertion delay and skew at the slow corner) and its fault harness of that commit fail. The misses are listed in
 signoff/pending. Later commits move the BIST compare into the SRAM wrappers (d20ec9f), clone the clock
 gates to the leaves (5fdf938), calibrate the estimated wire RC (0027870), scale the flow's extraction as
@@ -45,11 +45,11 @@ of later trials name their run.
 | macros | 11 planned, 13 with three lanes | 13, legal, supplies reached | f0508a8, run 21, signoff macros and grid |
 | scan chains | 16, within 2%, flushed | 16 of 655 to 656 flops, all flushed on the final netlist; each chain named in the log (16 of 16 on run 20's netlist with a97106c's count check) | f0508a8, run 21, scan-check and scan-sim |
 | memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named (13 of 13 on run 20's netlist and on the netlist of d20ec9f's RTL with a97106c) | f0508a8, run 21, gate-bist and gate-reset |
-| power, static IR drop | measured; at most 1.6% | pass (signoff power and ir) | f0508a8, run 21 |
+| power, static IR drop | measured; at most 1.6% | 192.88 mW (typical corner); IR pass | f0508a8, run 21, signoff power and ir |
 | scan shift IR drop | at most 2% at 1.25 times | pass | f0508a8, run 21, check-scan-ir |
 | routing, antenna | no violation, layers Metal1 to Metal5 | pass, pass | f0508a8, run 21, signoff routing and antenna |
 | electrical | within Liberty and SDC limits | slow: slew on 63 pins, capacitance on 37; typical: slew on 19 (SRAM A_BM pins), capacitance on 1; fast: slew on 19 | f0508a8, run 21, signoff electrical |
-| DRC, LVS | clean | every deck that had ended found nothing; one of the kit's decks still ran when this was written; LVS pass (13 of 13) | f0508a8, run 21, signoff drc and lvs |
+| DRC, LVS | clean | DRC clean (density not checked); LVS pass (13 of 13) | f0508a8, run 21, signoff drc and lvs |
 | supply taps | four per rail on TopMetal2 | four per rail, two north and two south | f0508a8, run 21, check-physical |
 | hand-off views | built by make, rebuilt check | LEF, Liberty (three corners), SDC of run 21 in views/; views-check 21 of 21, fault cases 12 of 12 | 0c75a59, make views on run 21 |
 
