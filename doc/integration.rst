@@ -97,14 +97,15 @@ on the north edge.
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The LEF abstract obstructs every layer from Metal1 to TopMetal2 over the whole
-die. The chip may therefore route no wire across the block, on any layer, and
-must take its own signals and its own power grid around it, up to the pins and
-the supply taps. Signal pins are
-reached from outside the outline on their own layer. The block's TopMetal2
-comes no closer than 7.7 um to the die edge, so a chip line that stays outside
-the outline keeps the 5 um that the kit's TM2.bR rule asks between wide
-TopMetal2 lines running side by side.
+The LEF abstract obstructs Metal1 to Metal5 over the whole die, so the chip
+must take its signals around the block. Signal pins are reached from outside
+the outline on their own layer. TopMetal1 and TopMetal2 are open except for the
+block's own shapes on them: the supply rings and straps, which are the VDD and
+VSS pins (see Supply), and the clock trunk's TopMetal1 wires, which are
+obstructed with the layer's spacing. Only the chip's supply grid may cross the
+block on those two layers, and nothing in the LEF stops a chip router from
+putting a signal there, so the chip's flow must keep signals off them over the
+block.
 
 Clocks
 ------
@@ -258,12 +259,58 @@ Their limits are these:
 Supply
 ------
 
-The block has one supply, VDD and VSS at 1.2 V. Each rail has four taps on
-TopMetal2, two on the north edge and two on the south edge, at a quarter and
-three quarters of the width. Each tap is a 20 x 20 um square on the block's
-TopMetal2 ring. The chip must connect all eight.
+The block has one supply, VDD and VSS at 1.2 V. Each rail has a ring of
+20 um lines and straps 10 um wide at a pitch of 100 um, running east to west
+on TopMetal2 and north to south on TopMetal1. In the LEF abstract the VDD and
+VSS pins (USE POWER and USE GROUND) are these rings and straps, in one port per
+rail, so the chip grid can connect anywhere on them.
 
-.. list-table:: Supply taps, from the LEF of run 20's layout (centres)
+.. list-table:: Supply pin shapes in the LEF that make views writes from run 21's layout
+   :header-rows: 1
+   :widths: 10 14 40 36
+
+   * - rail
+     - layer
+     - ring (um)
+     - straps (um)
+   * - VDD
+     - TopMetal2
+     - y = 7.70 to 27.70 and 2,085.32 to 2,105.32, x = 24.92 to 2,721.64
+     - 20, lower edges at y = 116.70 to 2,016.70
+   * - VSS
+     - TopMetal2
+     - y = 32.70 to 52.70 and 2,060.32 to 2,080.32, x = 49.92 to 2,696.64
+     - 20, lower edges at y = 101.70 to 2,001.70
+   * - VDD
+     - TopMetal1
+     - x = 24.92 to 44.92 and 2,701.64 to 2,721.64, y = 7.70 to 2,105.32
+     - 26, left edges at x = 133.92 to 2,633.92
+   * - VSS
+     - TopMetal1
+     - x = 49.92 to 69.92 and 2,676.64 to 2,696.64, y = 32.70 to 2,080.32
+     - 26, left edges at x = 118.92 to 2,618.92
+
+The abstract obstructs Metal1 to Metal5 over the whole die. On TopMetal1 and
+TopMetal2 it obstructs only the wires and vias of other nets, bloated by the
+layer's minimum spacing (1.64 and 2.0 um). No cell or macro of the kit has
+shapes on these layers, and run 21 routes no signal there, so the two layers
+carry no obstruction at all. The chip may put its own grid over the block on
+these layers, but no signal, because the block was extracted with nothing
+above Metal5 but its own grid.
+
+The block's TopMetal2 lines are 10 and 20 um wide. A chip line on TopMetal2
+that runs beside one of them for more than 50 um must keep 5 um from it (the
+kit's TM2.bR). The technology LEF gives a router only the 2 um minimum spacing,
+so the chip's own DRC must check this.
+
+The specification asks for four taps per rail from the chip's TopMetal2, two on
+the north edge and two on the south edge, at a quarter and three quarters of
+the width. The floorplan marks each as a 20 x 20 um square on the TopMetal2
+ring, and the IR drop below takes the supply at these eight points. The chip
+grid must therefore connect at least at all eight, and further connections
+along the rings and straps only lower the drop.
+
+.. list-table:: Supply taps of the floorplan, runs 20 and 21 (centres)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -288,12 +335,11 @@ TopMetal2 ring. The chip must connect all eight.
      - 686.64, 2,059.92
      - 2,095.32
 
-The VDD ring runs 7.7 um inside the north and south edges and the VSS ring
-behind it, so each VSS tap lies behind a VDD tap at the same x, 5 um further
-from the edge. A chip connection to a VSS tap therefore cannot come straight
-in from the edge on TopMetal2, and the obstruction covers the rest of
-TopMetal2 over the die. No chip-level grid has yet been connected to these
-taps.
+The VSS ring runs inside the VDD ring with a 5 um gap, so a chip line on
+TopMetal2 cannot reach a VSS tap from outside the die without crossing VDD. It
+can come in on TopMetal1 under the VDD ring, between the block's TopMetal1
+straps (75 um apart at the taps), and rise to the VSS ring through TopVia2. No
+chip-level grid has yet been connected to the block.
 
 The specification allows 2% of static IR drop per rail at 1.25 times the
 heavier of two workloads, which is 1.6% at the workload itself. The drop of the

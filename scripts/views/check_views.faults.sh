@@ -8,8 +8,10 @@ mkdir -p "$work"
 # fault | file that is broken | check that must fail | text its line must hold
 cases=(
     "lef_pin|$top.lef|ports.lef|s_axis_tdata[5] missing"
-    "lef_supply|$top.lef|supply.lef|VDD has 0 of 4 shapes on TopMetal2"
-    "lef_obstruction|$top.lef|obstructions.lef|on TopMetal1"
+    "lef_supply|$top.lef|supply.lef|VDD has no shape on TopMetal2"
+    "lef_supply_outline|$top.lef|supply_outline.lef|VDD rectangle -20 7.7 0 27.7"
+    "lef_supply_access|$top.lef|supply_access.lef|on TopMetal2 overlaps an obstruction"
+    "lef_obstruction|$top.lef|obstructions.lef|on Metal5"
     "lib_pin|${top}_slow_1p08V_125C.lib|ports.lib.slow_1p08V_125C|m_axis_tvalid missing"
     "lib_supply|${top}_typ_1p20V_25C.lib|ports.lib.typ_1p20V_25C|VDD is no primary_power pg_pin"
     "lib_arcs|${top}_fast_1p32V_m40C.lib|arcs.lib.fast_1p32V_m40C|against ring_clk"
@@ -39,7 +41,14 @@ for entry in "${cases[@]}"; do
     case $fault in
         lef_pin) sed '/^  PIN s_axis_tdata\[5\]$/,/^  END s_axis_tdata\[5\]$/d' "$source" > "$target" ;;
         lef_supply) sed '/^  PIN VDD$/,/^  END VDD$/s/LAYER TopMetal2/LAYER TopMetal1/' "$source" > "$target" ;;
-        lef_obstruction) sed '/^  OBS$/,/^  END$/{/LAYER TopMetal1 ;/,+1d}' "$source" > "$target" ;;
+        lef_supply_outline)
+            awk '/^  PIN VDD$/ {inside = 1} inside && $1 == "RECT" && !moved {$0 = "        RECT  -20 7.7 0 27.7 ;"; moved = 1} {print}' \
+                "$source" > "$target" ;;
+        lef_supply_access)
+            # The whole outline obstructed on TopMetal2, as the abstract once was.
+            read -r width height < <(awk '$1 == "SIZE" {print $2, $4}' "$source")
+            sed "/^  OBS\$/a\\    LAYER TopMetal2 ;\\n     RECT  0 0 $width $height ;" "$source" > "$target" ;;
+        lef_obstruction) sed '/^  OBS$/,/^  END$/{/LAYER Metal5 ;/,+1d}' "$source" > "$target" ;;
         lib_pin) sed 's/pin("m_axis_tvalid")/pin("m_axis_valid")/' "$source" > "$target" ;;
         lib_supply)
             # The supply pin as write_timing_model writes it.

@@ -5,9 +5,9 @@ import re
 import sys
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-SUPPLY_LAYER = "TopMetal2"
+SUPPLY_LAYERS = ["TopMetal1", "TopMetal2"]
+CHIP_LAYER = "TopMetal2"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
-TAPS_PER_RAIL = 4
 MODEL_CLOCKS = ["core_clk", "ring_clk"]
 MODEL_ARCS = ["setup_rising", "hold_rising", "rising_edge"]
 
@@ -71,7 +71,7 @@ def lef_macro(path, top):
             if not inside:
                 continue
             if words[0] == "PIN":
-                pin = pins.setdefault(words[1], {"direction": None, "use": None, "layers": []})
+                pin = pins.setdefault(words[1], {"direction": None, "use": None, "shapes": []})
                 section = "pin"
             elif words[0] == "OBS":
                 section = "obs"
@@ -87,12 +87,14 @@ def lef_macro(path, top):
                 pin["use"] = words[1]
             elif words[0] == "LAYER":
                 layer = words[1]
-                if section == "pin":
-                    pin["layers"].append(layer)
-                elif section == "obs":
+                if section == "obs":
                     obstructions.setdefault(layer, [])
             elif words[0] == "RECT" and section == "obs":
                 obstructions[layer].append(tuple(float(value) for value in words[1:5]))
+            elif words[0] == "RECT" and section == "pin":
+                pin["shapes"].append((layer, tuple(float(value) for value in words[1:5])))
+            elif words[0] == "POLYGON" and section in ("pin", "obs"):
+                raise ValueError(f"a polygon on {layer}, which the check does not read")
             elif words[0] == "SIZE":
                 size = (float(words[1]), float(words[3]))
     if not inside or size is None:
@@ -133,6 +135,10 @@ def liberty_cell(path, top):
     if stack:
         raise ValueError(f"{len(stack)} groups left open in {path}")
     return pins
+
+
+def rectangle(name, layer, box):
+    return f"{name} rectangle {' '.join(f'{value:g}' for value in box)} on {layer}"
 
 
 def compare(name, expected, found, source, faults=()):
@@ -183,14 +189,17 @@ def main():
     try:
         pins, obstructions, size = lef_macro(path(f"{top}.lef"), top)
     except (OSError, ValueError) as error:
-        for check in ("ports.lef", "supply.lef", "obstructions.lef"):
+        for check in ("ports.lef", "supply.lef", "supply_outline.lef", "supply_access.lef", "obstructions.lef"):
             rule(check, [str(error)], "")
         pins = None
     if pins is not None:
         signal_pins = {name: pin["direction"] for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
         compare("ports.lef", ports, signal_pins, f"{top}.lef")
 
+        # SUPPLY PINS
+        # The chip connects on TopMetal2, so each rail needs a shape there.
         faults = []
+        supply_shapes = []
         for supply, use in SUPPLIES.items():
             pin = pins.get(supply)
             if pin is None:
@@ -198,22 +207,43 @@ def main():
                 continue
             if pin["use"] != use:
                 faults.append(f"{supply} has USE {pin['use']}, not {use}")
-            taps = [layer for layer in pin["layers"] if layer == SUPPLY_LAYER]
-            if len(taps) != TAPS_PER_RAIL or len(pin["layers"]) != TAPS_PER_RAIL:
-                faults.append(f"{supply} has {len(taps)} of {len(pin['layers'])} shapes on {SUPPLY_LAYER}, the floorplan has {TAPS_PER_RAIL} taps")
+            if not any(layer == CHIP_LAYER for layer, _ in pin["shapes"]):
+                faults.append(f"{supply} has no shape on {CHIP_LAYER}")
+            supply_shapes += [(supply, layer, box) for layer, box in pin["shapes"]]
         for name, pin in pins.items():
             if pin["use"] in ("POWER", "GROUND") and name not in SUPPLIES:
                 faults.append(f"supply pin {name} is no rail of the block")
-        rule("supply.lef", faults, f"{', '.join(SUPPLIES)} each have {TAPS_PER_RAIL} taps on {SUPPLY_LAYER}")
+        counts = {supply: sum(1 for name, layer, _ in supply_shapes if name == supply and layer == CHIP_LAYER) for supply in SUPPLIES}
+        rule("supply.lef", faults, " and ".join(f"{supply} {count}" for supply, count in counts.items()) + f" shapes on {CHIP_LAYER}")
 
+        faults = [f"{rectangle(*shape)} leaves the {size[0]:g} x {size[1]:g} um outline" for shape in supply_shapes
+                  if shape[2][0] < 0 or shape[2][1] < 0 or shape[2][2] > size[0] or shape[2][3] > size[1]]
+        rule("supply_outline.lef", faults, f"{len(supply_shapes)} supply shapes inside the outline")
+
+        # The chip grid must reach every supply shape, so none may overlap an obstruction on its layer.
+        faults = []
+        for name, layer, box in supply_shapes:
+            for other in obstructions.get(layer, []):
+                if min(box[2], other[2]) > max(box[0], other[0]) and min(box[3], other[3]) > max(box[1], other[1]):
+                    faults.append(f"{rectangle(name, layer, box)} overlaps an obstruction")
+                    break
+        layers = sorted({layer for _, layer, _ in supply_shapes})
+        rule("supply_access.lef", faults, f"no supply shape overlaps an obstruction on {', '.join(layers)}")
+
+        # OBSTRUCTIONS
+        # Every layer below the supply layers is obstructed over the whole outline.
         faults = []
         for layer in LAYERS:
+            if layer in SUPPLY_LAYERS:
+                continue
             boxes = obstructions.get(layer, [])
             if not any(box[0] <= 0 and box[1] <= 0 and box[2] >= size[0] and box[3] >= size[1] for box in boxes):
                 faults.append(f"no obstruction covers the {size[0]} x {size[1]} um outline on {layer}")
         for layer in sorted(obstructions.keys() - set(LAYERS)):
             faults.append(f"obstruction on {layer}, which the block does not use")
-        rule("obstructions.lef", faults, f"the outline is obstructed on {', '.join(LAYERS)}")
+        full = [layer for layer in LAYERS if layer not in SUPPLY_LAYERS]
+        rule("obstructions.lef", faults, f"the outline is obstructed on {', '.join(full)}, "
+             + ", ".join(f"{len(obstructions.get(layer, []))} obstructions on {layer}" for layer in SUPPLY_LAYERS))
 
     # LIBERTY
     for corner in options.corners:

@@ -51,7 +51,7 @@ of later trials name their run.
 | electrical | within Liberty and SDC limits | slow: slew on 63 pins, capacitance on 37; typical: slew on 19 (SRAM A_BM pins), capacitance on 1; fast: slew on 19 | f0508a8, run 21, signoff electrical |
 | DRC, LVS | clean | DRC clean (density not checked); LVS pass (13 of 13) | f0508a8, run 21, signoff drc and lvs |
 | supply taps | four per rail on TopMetal2 | four per rail, two north and two south | f0508a8, run 21, check-physical |
-| hand-off views | built by make, rebuilt check | LEF, Liberty (three corners), SDC of run 21 in views/; views-check 21 of 21, fault cases 12 of 12 | 0c75a59, make views on run 21 |
+| hand-off views | built by make, rebuilt check | LEF, Liberty (three corners), SDC of run 21 in views/; views-check 23 of 23, fault cases 14 of 14 (supply pins on TopMetal1 and TopMetal2) | make views-check on run 21, LEF of this commit |
 
 Open items are listed in signoff/pending and in the design review table (doc/design_review.rst). The
 largest are setup at the slow corner (the worst path spends 4 ns in sg13g2_buf_1 fanout buffers that the
