@@ -6,7 +6,7 @@ CONFIG := signoff/$(TOP).toml
 THREADS ?= 8
 BUILD := build
 
-.PHONY: all ci bench bench-shared mutants early units clean
+.PHONY: all ci bench mutants early units clean
 
 all: place
 
@@ -25,10 +25,6 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff-mutants -j $(THREADS)
-
-# BENCH RUNS OUTSIDE SIGN-OFF
-bench-shared:
-	BENCH_BUILD=$(BUILD)/bench-shared THREADS=$(THREADS) bash tests/run_bench.sh --extra latency_shared
 
 early: $(BUILD)/flow/place/global.odb
 	signoff run $(CONFIG) --early $(BUILD)/flow/place/global.odb --out $(BUILD)/signoff-early -j $(THREADS)

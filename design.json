@@ -107,7 +107,9 @@
       "+test=ring_reset",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
       "+test=bist",
-      "+test=review"
+      "+test=review",
+      "+test=latency_shared",
+      "+test=ring_busy"
     ],
     "timescale": "1ns/1ps"
   },

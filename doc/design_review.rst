@@ -159,19 +159,16 @@ there is none, and the test or run that covers it. Four rows are still partly op
        16 digit cycles, so the last beat leaves about 17 cycles after the
        ICV.
      - serious
-     - H of the likely SA is read one beat early, from a match on the SCI's
-       first four bytes, the uplink and the AN, and confirmed when the whole
-       SCI has matched. This meets 14 cycles. Still open: when two valid SCs
-       of one uplink share their first four SCI bytes, the guess can be
-       wrong, H is read again and the latency is 17 cycles at the top level
-       and 18 in the data plane unit test. Driving the subkey address from
-       the binding cycle and taking H from the macro's output in its read
-       cycle reached 16 cycles in a trial. A full fix needs H earlier without
-       a guess; a second GHASH multiplier would break the specification's
-       32 bits per cycle, and subkeys in flops would add about 0.31 mm2.
-     - test=latency (14 cycles); make bench-shared (2, 4 and 16 SCs sharing
-       four SCI bytes: 17 cycles, listed as a miss); data plane unit test
-       with prefix sweeps of 1 to 7 shared bytes (18 cycles from 4 bytes)
+     - GHASH takes the frame's first block before H is known and multiplies
+       it by H digit by digit as the digits arrive, since A1 H is the sum of
+       each digit of H times A1 x^(32k). The first 32 bits of every SA's H
+       are kept in flops beside the macro (1,024 flops), and the binding
+       decision addresses the macro in its own cycle, so no guess is read.
+       This meets 14 cycles whatever SCs share; it costs about 0.10 mm2.
+     - test=latency (14 cycles); test=latency_shared (2, 4 and 16 SCs
+       sharing four SCI bytes: 14 cycles); data plane unit test with prefix
+       sweeps of 1 to 7 shared bytes (14 cycles); GHASH unit test drives H's
+       leading digits ahead of H
    * - A retire written in the cycle in which a frame of that SA is looked
        up: the frame binds on the old valid bit, and a retire that waits only
        for frames already past lookup completes while it is in flight.

@@ -465,6 +465,10 @@ Every response other than OK to a read is one word.
   while another is in progress is answered BUSY. The BUSY response and the
   response of the request in progress can leave in either order, and the host
   tells them apart by the tag.
+- Every request taken while another is in progress gets a BUSY response of its
+  own, and the BUSY responses leave in the order their requests were taken. A
+  request whose BUSY response has not yet left is still in progress, so a
+  request taken then is answered BUSY as well.
 - A request packet that ends before its last word is dropped without a
   response. Words after the last one are ignored. Forwarded packets pass as
   they are, whatever their length.

@@ -269,13 +269,18 @@ too late, so we build three lanes. Frames with SL from 1 to 16 need only two
 blocks, and frames with SL from 33 to 47 are at least two beats longer, which
 pays for their fourth block.
 
-The same count shows a miss that more lanes do not cure. With SL from 1 to 4
-and SCI the ICV ends in beat 5, at cycle 19, but GHASH can start only when H is
-in, at cycle 17, and then needs 16 digit cycles (A 8, C 4, lengths 4). The tag
-is compared at cycle 34 and the last beat is handed over at cycle 36, 17 cycles
-after the ICV, against the limit of 14. This case is open. It needs GHASH to
-absorb two digits per cycle until it has caught up, or H sooner, and
-test=latency will show the measured figure.
+The same count shows a case that more lanes do not cure. With SL from 1 to 4
+and SCI the ICV ends in beat 5, at cycle 19, but H can be read only once the
+whole SCI has matched, and it arrives at cycle 17. Sixteen digit cycles from
+there (A 8, C 4, lengths 4) would put the last beat 18 cycles after the ICV.
+GHASH therefore takes the first block of A into its multiplicand while it
+waits, and multiplies it by H digit by digit as the digits come in, since
+A1 H is the sum of each digit H\ :sub:`k` times A1 x\ :sup:`32k`. The first
+32 bits of every SA's H are kept in flops beside the hash-key macro (1,024
+flops, about 0.08 mm2), so the first product starts in the cycle after the
+binding decision, which addresses the macro directly. Only the second block
+needs the whole of H, and the last beat leaves 14 cycles after the ICV
+whatever the SCs of the uplink share (test=latency_shared).
 
 Long frames (SL = 0, 48 bytes of secure data or more) are set by GHASH. The
 keystream of the last data block is issued when its first byte arrives, at
@@ -503,6 +508,13 @@ flow from the RTL of commit 5a8a63b), with areas from the kit's typical
 Liberty. Scan replacement raises the cell area to 1.271 mm2, and placement,
 the clock tree, hold repair and the ECO bring the layout to about 93,000
 cells (run 17).
+
+The subkey flops of the shared-prefix fix add to the SA lookup. A synthesis of
+that RTL with the same steps (read_slang, the flow's script, slow-corner
+Liberty, before scan) gives the lookup 14,278 cells, 2,618 flops and
+236,092 um2 (155,651 um2 before), GHASH 227,809 um2 (222,455 um2 before) and
+the data plane 541,262 um2 in all, about 0.10 mm2 more after scan
+replacement. The table below predates this change.
 
 Commit d20ec9f has since moved the BIST compare from memory BIST into the
 SRAM wrappers. A synthesis of that commit's RTL with the same script changes

@@ -44,6 +44,7 @@ module datapath #(
     output wire                  gh_h_valid,
     input  wire                  gh_h_ready,
     output wire [127:0]          gh_h_data,
+    output wire [1:0]            gh_h_lead,
     input  wire                  gh_s_valid,
     output wire                  gh_s_ready,
     input  wire [127:0]          gh_s_data,
@@ -154,15 +155,11 @@ module datapath #(
     wire        match_sa_hit;
     wire [4:0]  match_sa;
     wire        match_cipher;
-    wire        candidate_valid;
-    wire [4:0]  candidate_sa;
     wire        explicit_sc_hit;
     wire [3:0]  explicit_sc;
     wire        explicit_sa_hit;
     wire [4:0]  explicit_sa;
     wire        explicit_cipher;
-    wire        prefetch_valid;
-    wire [4:0]  prefetch_sa;
     wire        decide_valid;
     wire        decide_bound;
     wire [4:0]  decide_sa;
@@ -232,16 +229,12 @@ module datapath #(
         .match_sa_hit(match_sa_hit),
         .match_sa(match_sa),
         .match_cipher(match_cipher),
-        .candidate_valid(candidate_valid),
-        .candidate_sa(candidate_sa),
         .explicit_sc_hit(explicit_sc_hit),
         .explicit_sc(explicit_sc),
         .explicit_sa_hit(explicit_sa_hit),
         .explicit_sa(explicit_sa),
         .explicit_cipher(explicit_cipher),
         .sa_valid(sa_valid),
-        .prefetch_valid(prefetch_valid),
-        .prefetch_sa(prefetch_sa),
         .decide_valid(decide_valid),
         .decide_bound(decide_bound),
         .decide_sa(decide_sa),
@@ -324,22 +317,19 @@ module datapath #(
         .match_sa_hit(match_sa_hit),
         .match_sa(match_sa),
         .match_cipher(match_cipher),
-        .candidate_valid(candidate_valid),
-        .candidate_sa(candidate_sa),
         .explicit_sc_hit(explicit_sc_hit),
         .explicit_sc(explicit_sc),
         .explicit_sa_hit(explicit_sa_hit),
         .explicit_sa(explicit_sa),
         .explicit_cipher(explicit_cipher),
         .sa_valid(sa_valid),
-        .prefetch_valid(prefetch_valid),
-        .prefetch_sa(prefetch_sa),
         .decide_valid(decide_valid),
         .decide_bound(decide_bound),
         .decide_sa(decide_sa),
         .gh_h_valid(gh_h_valid),
         .gh_h_ready(gh_h_ready),
         .gh_h_data(gh_h_data),
+        .gh_h_lead(gh_h_lead),
         .bind_valid(bound_valid),
         .bind_sc(bound_sc),
         .attr_valid(attr_valid),

@@ -18,6 +18,7 @@ module ghash (
     input  wire         h_valid,
     output reg          h_ready,
     input  wire [127:0] h_data,
+    input  wire [1:0]   h_lead,             // leading digits of the next subkey on h_data before h_valid
 
     output reg          s_valid,
     input  wire         s_ready,
@@ -78,6 +79,9 @@ module ghash (
     reg          operand_first;
     reg          operand_last;
     reg          operand_final;     // last digit of the length block
+    reg          gathering;         // the frame's first block goes into the multiplicand
+    reg          swapping;          // its products take the subkey digit by digit
+    reg  [1:0]   swap_index;
     reg  [127:0] accumulator;
     reg  [127:0] previous;          // digits of the last block's result not yet used
     wire [127:0] operand;
@@ -97,6 +101,9 @@ module ghash (
                        || advance
                        || (phase != DATA)
                        || (key_loaded && !fifo_empty)
+                       || (!frame_open && !fifo_empty)
+                       || gathering
+                       || swapping
                        || !in_ready;
 
     clock_gate u_clock_gate (
@@ -148,13 +155,45 @@ module ghash (
     // Zero digits fill A to a block boundary before C, and the last block of the frame.
     wire operand_free;
     wire need_pad;
+    wire swap_start;
+    wire gather;
     wire fetch;
+    wire swap_ready;
+    wire swap_load;
+    wire digit_load;
 
     assign advance = operand_valid && !(operand_final && s_valid);
     assign operand_free = !operand_valid || advance;
     assign need_pad = !head_aad && !in_text && (digit_index != 2'd0);
-    assign fetch = operand_free && ((phase != DATA) || (key_loaded && head_valid));
+
+    // A frame whose subkey is still three or more cycles away gathers its first block into the
+    // multiplicand and then multiplies it by the subkey digits as they arrive, since A1 H is also the
+    // sum of each digit of H times A1 x^(32k). Only the next block needs the whole of H.
+    assign swap_start = (phase == DATA) && !frame_open && !gathering && !swapping
+                     && !key_loaded && !h_valid && !h_lead[1];
+    assign gather = gathering || swap_start;
+    assign fetch = operand_free && !swapping
+                && ((phase == DATA) ? (head_valid && (key_loaded || gather))
+                                    : (key_loaded || (digit_index != 2'd0)));
     assign pop = fetch && (phase == DATA) && !need_pad;
+    assign swap_ready = key_loaded || h_valid || ((swap_index == 2'd0) && (h_lead != 2'd0))
+                     || ((swap_index == 2'd1) && (h_lead == 2'd3));
+    assign swap_load = swapping && operand_free && swap_ready;
+    assign digit_load = (fetch && !gather) || swap_load;
+
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gathering <= 1'b0;
+            swapping <= 1'b0;
+            swap_index <= 2'd0;
+        end else if (fetch && gather) begin
+            gathering <= (digit_index != 2'd3);
+            swapping <= (digit_index == 2'd3);
+        end else if (swap_load) begin
+            swap_index <= swap_index + 2'd1;
+            swapping <= (swap_index != 2'd3);
+        end
+    end
 
     reg [31:0] fetch_digit;
 
@@ -238,6 +277,12 @@ module ghash (
         end
     end
 
+    wire [127:0] swap_key;
+    wire [31:0]  swap_digit;
+
+    assign swap_key = key_loaded ? hash_key : key_in_order;
+    assign swap_digit = swap_key[swap_index * 32 +: 32];
+
     // LOOP
     // Digit k of a block is multiplied by H x^(32k), so the digits are taken in arrival order.
     wire [127:0] product;
@@ -256,9 +301,10 @@ module ghash (
     // The product arrives last, so the other terms of the next operand are combined first.
     assign sum = product ^ (operand_first ? 128'd0 : accumulator);
     assign carry = advance && operand_last && !operand_final;
-    assign data_digit = reflect32(fetch_digit);
+    assign data_digit = swapping ? swap_digit : reflect32(fetch_digit);
     assign operand_next = carry ? product[31:0] ^ (accumulator[31:0] ^ data_digit) : previous[31:0] ^ data_digit;
-    assign multiplicand_next = (digit_index == 2'd0) ? hash_key : times_x32(multiplicand[127:0]);
+    assign multiplicand_next = gather ? {data_digit, multiplicand[127:32]}
+                             : ((digit_index == 2'd0) && !swapping) ? hash_key : times_x32(multiplicand[127:0]);
 
     // The copies split the fanout of the digit and the multiplicand into the partial products.
     // Keep stops synthesis from merging them back into one register.
@@ -272,7 +318,7 @@ module ghash (
             always @(posedge gated_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     value <= 32'd0;
-                end else if (fetch) begin
+                end else if (digit_load) begin
                     value <= operand_next;
                 end
             end
@@ -287,7 +333,7 @@ module ghash (
             always @(posedge gated_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     value <= 128'd0;
-                end else if (fetch) begin
+                end else if (fetch || (swap_load && (swap_index != 2'd0))) begin
                     value <= multiplicand_next;
                 end
             end
@@ -303,8 +349,12 @@ module ghash (
             operand_last <= 1'b0;
             operand_final <= 1'b0;
         end else begin
-            operand_valid <= fetch || (operand_valid && !advance);
-            if (fetch) begin
+            operand_valid <= digit_load || (operand_valid && !advance);
+            if (swap_load) begin
+                operand_first <= (swap_index == 2'd0);
+                operand_last <= (swap_index == 2'd3);
+                operand_final <= 1'b0;
+            end else if (digit_load) begin
                 operand_first <= (digit_index == 2'd0);
                 operand_last <= (digit_index == 2'd3);
                 operand_final <= (phase == LENGTH) && (digit_index == 2'd3);

@@ -32,8 +32,6 @@ module ingress_parser #(
     input  wire        match_sa_hit,
     input  wire [4:0]  match_sa,
     input  wire        match_cipher,
-    input  wire        candidate_valid,
-    input  wire [4:0]  candidate_sa,
     input  wire        explicit_sc_hit,
     input  wire [3:0]  explicit_sc,
     input  wire        explicit_sa_hit,
@@ -41,8 +39,6 @@ module ingress_parser #(
     input  wire        explicit_cipher,
     input  wire [31:0] sa_valid,
 
-    output reg         prefetch_valid,
-    output reg  [4:0]  prefetch_sa,
     output reg         decide_valid,
     output reg         decide_bound,
     output reg  [4:0]  decide_sa,
@@ -208,15 +204,14 @@ module ingress_parser #(
 
     // SC MATCH
     // The implicit SCI is matched on beat 1, its first two bytes already on beat 0. An explicit SCI
-    // is matched in two halves, the first on beat 2, so that the hash subkey of the likely SA can
-    // be read one beat early.
+    // is matched in two halves, the first on beat 2.
     always @(*) begin
         match_hi = {byte4, byte5, byte6, byte7};
         match_lo = {byte0, byte1, byte2, byte3};
     end
 
     assign match_uplink = uplink;
-    assign match_an = beat_is[1] ? byte6[1:0] : an;
+    assign match_an = byte6[1:0];
     assign match_keep_tail = beat_is[0];
     assign match_keep_hi = beat_is[2];
     assign match_implicit = beat_is[1];
@@ -285,8 +280,6 @@ module ingress_parser #(
         mark_last = 1'b0;
         unbound_last = 1'b0;
         last_bytes = 3'd4;
-        prefetch_valid = 1'b0;
-        prefetch_sa = match_sa;
         decide_valid = 1'b0;
         decide_bound = 1'b0;
         decide_sa = bind_sa;
@@ -330,7 +323,6 @@ module ingress_parser #(
                         end else begin
                             use_first = 1'b1;
                             use_second = 1'b1;
-                            prefetch_valid = ~beat1_sc & match_sa_hit;
                         end
                     end else if (beat_is[2] & pn_zero) begin
                         phase_next = PASS;
@@ -360,8 +352,6 @@ module ingress_parser #(
                     end else if (~bind_beat) begin
                         use_first = 1'b1;
                         use_second = 1'b1;
-                        prefetch_valid = candidate_valid;
-                        prefetch_sa = candidate_sa;
                     end else begin
                         phase_next = STRIP;
                         bound_next = bind_now;

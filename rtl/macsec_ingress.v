@@ -141,6 +141,7 @@ module macsec_ingress #(
     wire gh_h_valid;
     wire gh_h_ready;
     wire [127:0] gh_h_data;
+    wire [1:0] gh_h_lead;
     wire gh_s_valid;
     wire gh_s_ready;
     wire [127:0] gh_s_data;
@@ -268,6 +269,7 @@ module macsec_ingress #(
         .gh_h_valid(gh_h_valid),
         .gh_h_ready(gh_h_ready),
         .gh_h_data(gh_h_data),
+        .gh_h_lead(gh_h_lead),
         .gh_s_valid(gh_s_valid),
         .gh_s_ready(gh_s_ready),
         .gh_s_data(gh_s_data),
@@ -430,6 +432,7 @@ module macsec_ingress #(
         .h_valid(gh_h_valid),
         .h_ready(gh_h_ready),
         .h_data(gh_h_data),
+        .h_lead(gh_h_lead),
         .s_valid(gh_s_valid),
         .s_ready(gh_s_ready),
         .s_data(gh_s_data),

@@ -55,6 +55,7 @@ module ring_node (
 
     // RECEIVE
     reg [2:0] main_state;
+    reg [1:0] busy_count;
     reg [2:0] rx_count;
     reg [3:0] rx_op;
     reg [7:0] rx_tag;
@@ -67,6 +68,7 @@ module ring_node (
     wire rx_unknown = (rx_op != OP_READ) & (rx_op != OP_WRITE) & (rx_count >= 3'd3);
     wire rx_good = rx_end & (rx_read | rx_write | rx_unknown);
     wire rx_word = rx_active & in_valid;
+    wire busy_pending = (busy_count != 2'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -81,7 +83,7 @@ module ring_node (
                 rx_count <= 3'd1;
                 rx_op <= in_data[11:8];
                 rx_tag <= in_data[7:0];
-                rx_store <= (main_state == MAIN_IDLE);
+                rx_store <= (main_state == MAIN_IDLE) & ~busy_pending;
             end else if (rx_word) begin
                 if (rx_count != 3'd7) begin
                     rx_count <= rx_count + 3'd1;
@@ -120,12 +122,12 @@ module ring_node (
     reg  [3:0]  main_status;
     reg         main_has_data;
     reg  [63:0] main_rdata;
-    reg         busy_pending;
-    reg  [7:0]  busy_tag;
+    reg  [15:0] busy_queue;             // oldest tag in bits 7:0
     reg         send_active;
     reg  [2:0]  send_index;
     reg  [3:0]  hold_count;
 
+    wire [7:0] busy_tag = busy_queue[7:0];
     wire answer_main = (main_state == MAIN_ANSWER);
     wire answer_ready = answer_main | busy_pending;
     wire answer_start = ~send_active & (hold_count == 4'd0) & ~out_valid & answer_ready & (~forward | packet_start);
@@ -206,18 +208,40 @@ module ring_node (
         end
     end
 
-    // Only one BUSY answer waits at a time, and a request arriving meanwhile gets none.
+    // BUSY QUEUE
+    // While a BUSY answer waits, every new request is answered BUSY too, so only the main answer and the
+    // forwarded words held while it was sent can go ahead. Two more requests take at least eight ring
+    // cycles that add nothing to the output, which clears that, so at most two answers wait.
+    wire busy_push = rx_good & ~rx_store;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            busy_pending <= 1'b0;
-            busy_tag <= 8'h00;
+            busy_queue <= 16'h0000;
+            busy_count <= 2'd0;
         end else begin
-            if (rx_good && !rx_store && !busy_pending) begin
-                busy_pending <= 1'b1;
-                busy_tag <= rx_tag;
-            end else if (answer_busy) begin
-                busy_pending <= 1'b0;
+            if (answer_busy) begin
+                busy_queue <= {8'h00, busy_queue[15:8]};
             end
+
+            if (busy_push) begin
+                if (busy_count == {1'b0, answer_busy}) begin
+                    busy_queue[7:0] <= rx_tag;
+                end else begin
+                    busy_queue[15:8] <= rx_tag;
+                end
+            end
+
+            if (busy_push && !answer_busy) begin
+                busy_count <= busy_count + 2'd1;
+            end else if (answer_busy && !busy_push) begin
+                busy_count <= busy_count - 2'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(busy_push && !answer_busy && (busy_count == 2'd2)));
         end
     end
 

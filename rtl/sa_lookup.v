@@ -20,8 +20,6 @@ module sa_lookup #(
     output wire         match_sa_hit,
     output wire [4:0]   match_sa,
     output wire         match_cipher,
-    output wire         candidate_valid,
-    output wire [4:0]   candidate_sa,
     output wire         explicit_sc_hit,
     output wire [3:0]   explicit_sc,
     output wire         explicit_sa_hit,
@@ -29,14 +27,13 @@ module sa_lookup #(
     output wire         explicit_cipher,
     output wire [31:0]  sa_valid,
 
-    input  wire         prefetch_valid,
-    input  wire [4:0]   prefetch_sa,
     input  wire         decide_valid,
     input  wire         decide_bound,
     input  wire [4:0]   decide_sa,
     output wire         gh_h_valid,
     input  wire         gh_h_ready,
     output wire [127:0] gh_h_data,
+    output reg  [1:0]   gh_h_lead,
 
     input  wire         bind_valid,
     input  wire [3:0]   bind_sc,
@@ -97,7 +94,7 @@ module sa_lookup #(
     // registered upper-half hits and the frame's own AN, so that the binding, the latest signal of
     // the cycle, goes through no beat select. The implicit and explicit forms have comparators of
     // their own, and the beat selects between their hits, because a select in front of the
-    // comparators drives every one of them and made the subkey prefetch the longest path.
+    // comparators drives every one of them.
     reg [15:0] hit;
     reg [15:0] hit_now;
     reg [15:0] implicit_high;
@@ -106,21 +103,17 @@ module sa_lookup #(
     reg [15:0] implicit_low;
     reg [15:0] slot0;
     reg [15:0] slot1;
-    reg [15:0] candidate;
     reg [15:0] first_hit;
-    reg [15:0] first_candidate;
     reg [15:0] explicit_hit;
     reg [15:0] explicit_slot0;
     reg [15:0] explicit_slot1;
     reg [15:0] first_explicit;
     reg        hit_below;
-    reg        candidate_below;
     reg        explicit_below;
     integer    k;
 
     always @(*) begin
         hit_below = 1'b0;
-        candidate_below = 1'b0;
         explicit_below = 1'b0;
         for (k = 0; k < 16; k = k + 1) begin
             implicit_high[k] = tail_hit[k] & (match_lo[31:16] == sci[k][47:32]);
@@ -131,11 +124,8 @@ module sa_lookup #(
             hit[k] = hit_now[k] & (match_implicit ? implicit_low[k] : low_hit[k]);
             slot0[k] = sa_enabled[2 * k] & (sa_an[2 * k] == match_an);
             slot1[k] = sa_enabled[2 * k + 1] & (sa_an[2 * k + 1] == match_an);
-            candidate[k] = hit_now[k] & (slot0[k] | slot1[k]);
             first_hit[k] = hit[k] & ~hit_below;
-            first_candidate[k] = candidate[k] & ~candidate_below;
             hit_below = hit_below | hit[k];
-            candidate_below = candidate_below | candidate[k];
 
             explicit_hit[k] = hi_hit[k] & low_hit[k];
             explicit_slot0[k] = sa_enabled[2 * k] & (sa_an[2 * k] == explicit_an);
@@ -158,7 +148,6 @@ module sa_lookup #(
 
     wire first_slot0 = |(first_hit & slot0);
     wire first_slot1 = |(first_hit & slot1);
-    wire candidate_slot0 = |(first_candidate & slot0);
     wire explicit_first_slot0 = |(first_explicit & explicit_slot0);
     wire explicit_first_slot1 = |(first_explicit & explicit_slot1);
 
@@ -167,8 +156,6 @@ module sa_lookup #(
     assign match_sa_hit = first_slot0 | first_slot1;
     assign match_sa = {match_sc, ~first_slot0};
     assign match_cipher = |(first_hit & sc_cipher);
-    assign candidate_valid = |candidate;
-    assign candidate_sa = {encode16(first_candidate), ~candidate_slot0};
     assign explicit_sc_hit = |explicit_hit;
     assign explicit_sc = encode16(first_explicit);
     assign explicit_sa_hit = explicit_first_slot0 | explicit_first_slot1;
@@ -396,8 +383,9 @@ module sa_lookup #(
     assign attr_protect = sc_capture[3];
 
     // HASH SUBKEY
-    // The subkey of the likely SA is read before the frame is bound and offered to GHASH only once
-    // the binding confirms it. Every frame gets one subkey in frame order, zero when unauthenticated.
+    // Every frame gets one subkey in frame order, zero when unauthenticated. A bound decision that
+    // finds the port free addresses the macro in its own cycle, as the last choice for the address.
+    // Others wait a cycle in the held stage and then the queue.
     localparam H_EMPTY = 3'd0;
     localparam H_READ_HI = 3'd1;
     localparam H_READ_LO = 3'd2;
@@ -406,18 +394,22 @@ module sa_lookup #(
 
     reg  [2:0]  h_phase;
     reg  [4:0]  h_sa;
-    reg         h_confirmed;
     reg         h_zero;
-    reg         h_early;                // read for the frame in the parser, not yet decided
-    reg  [63:0] h_high;
+    reg  [31:0] h_second;               // subkey bytes 4 to 7
     reg  [63:0] hk_capture;
-    reg         held_valid;             // a decision that did not confirm the early read
+    reg         held_valid;
     reg         held_bound;
     reg  [4:0]  held_sa;
 
-    // A decision that confirms the early read acts at once. Any other waits one cycle, because its
-    // SA comes from the match too late for the macro address.
-    wire        early_match = h_early & decide_bound & (decide_sa == h_sa);
+    wire        queue_empty;
+    wire [5:0]  queue_head;
+    wire        h_taken = gh_h_valid & gh_h_ready;
+    wire        h_free = (h_phase == H_EMPTY) | h_taken;
+    wire        decide_direct = decide_valid & h_free & queue_empty & ~held_valid;
+    wire        decide_read = decide_direct & decide_bound;
+    wire        held_direct = held_valid & h_free & queue_empty;
+    wire        decide_queue = held_valid & ~held_direct;
+    wire        queue_pop = h_free & ~queue_empty;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -425,33 +417,16 @@ module sa_lookup #(
             held_bound <= 1'b0;
             held_sa <= 5'd0;
         end else begin
-            held_valid <= decide_valid & ~early_match;
+            held_valid <= decide_valid & ~decide_direct;
             held_bound <= decide_bound;
             held_sa <= decide_sa;
         end
     end
 
-    wire        queue_empty;
-    wire [5:0]  queue_head;
-    wire        h_taken = gh_h_valid & gh_h_ready;
-    wire        h_free = (h_phase == H_EMPTY) | h_taken;
-    wire        early_wrong = h_early & held_bound;
-    wire        early_unauth = h_early & ~held_bound;
-    wire        decide_direct = ~h_early & h_free & queue_empty;
-    wire        decide_queue = held_valid & ~h_early & ~decide_direct;
-    wire        queue_pop = h_free & ~queue_empty & ~h_early;
-    wire        prefetch_start = prefetch_valid & h_free & queue_empty & ~h_early & ~held_valid;
-
-    // A prefetch comes from this cycle's match, so it starts only when no other read can, and it
-    // is the last choice made for the macro pins.
-    wire        start_other = (held_valid & early_wrong)
-                            | (held_valid & decide_direct & held_bound)
-                            | (queue_pop & ~queue_head[5]);
-    wire        start_read = start_other | prefetch_start;
-    wire [4:0]  other_sa = (held_valid & (h_early | decide_direct)) ? held_sa : queue_head[4:0];
-    wire [4:0]  start_sa = prefetch_start ? prefetch_sa : other_sa;
-    wire        start_zero = (held_valid & early_unauth)
-                           | (held_valid & decide_direct & ~held_bound)
+    wire        start_other = (held_direct & held_bound) | (queue_pop & ~queue_head[5]);
+    wire        start_read = decide_read | start_other;
+    wire [4:0]  other_sa = held_direct ? held_sa : queue_head[4:0];
+    wire        start_zero = (decide_direct & ~decide_bound) | (held_direct & ~held_bound)
                            | (queue_pop & queue_head[5]);
 
     sync_fifo #(
@@ -473,26 +448,14 @@ module sa_lookup #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             h_phase <= H_EMPTY;
-            h_sa <= 5'd0;
-            h_confirmed <= 1'b0;
             h_zero <= 1'b0;
-            h_early <= 1'b0;
         end else if (start_read) begin
             h_phase <= H_READ_HI;
-            h_sa <= start_sa;
             h_zero <= 1'b0;
-            h_confirmed <= ~prefetch_start;
-            h_early <= prefetch_start;
         end else if (start_zero) begin
             h_phase <= H_FULL;
             h_zero <= 1'b1;
-            h_confirmed <= 1'b1;
-            h_early <= 1'b0;
         end else begin
-            if (decide_valid & early_match) begin
-                h_confirmed <= 1'b1;
-                h_early <= 1'b0;
-            end
             case (h_phase)
                 H_READ_HI: h_phase <= H_READ_LO;
                 H_READ_LO: h_phase <= H_CAPTURE;
@@ -503,22 +466,58 @@ module sa_lookup #(
         end
     end
 
-    always @(posedge clk) begin
-        hk_capture <= hkm_dout;
-        if (h_phase == H_CAPTURE) begin
-            h_high <= hk_capture;
+    // The SA loads with every direct decision, bound or not, to keep the match off its enable.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            h_sa <= 5'd0;
+        end else if (decide_direct) begin
+            h_sa <= decide_sa;
+        end else if (start_other) begin
+            h_sa <= other_sa;
         end
     end
 
-    assign gh_h_valid = (h_phase == H_FULL) & h_confirmed;
-    assign gh_h_data = h_zero ? 128'd0 : {h_high, hk_capture};
+    always @(posedge clk) begin
+        hk_capture <= hkm_dout;
+        if (h_phase == H_CAPTURE) begin
+            h_second <= hk_capture[31:0];
+        end
+    end
+
+    // FIRST SUBKEY DIGIT
+    // Flops mirror subkey bytes 0 to 3 of every SA, written in the cycle the macro takes the word, so
+    // that GHASH can start on an SA that is known only three cycles before its first multiply.
+    reg  [31:0] subkey_first [0:31];
+
+    always @(posedge clk) begin
+        if (hkm_wen & ~hkm_addr[0]) begin
+            subkey_first[hkm_addr[5:1]] <= hkm_din[63:32];
+        end
+    end
+
+    // GHASH sees the subkey digit by digit as it is read: bytes 0 to 3 from the read's first cycle,
+    // bytes 4 to 7 with the first word's capture, and all of it in H_FULL.
+    wire [31:0] h_first = subkey_first[h_sa];
+    wire [31:0] h_second_now = (h_phase == H_CAPTURE) ? hk_capture[31:0] : h_second;
+
+    assign gh_h_valid = (h_phase == H_FULL);
+    assign gh_h_data = h_zero ? 128'd0 : {h_first, h_second_now, hk_capture};
+
+    always @(*) begin
+        case (h_phase)
+            H_READ_HI: gh_h_lead = 2'd1;
+            H_READ_LO: gh_h_lead = 2'd2;
+            H_CAPTURE: gh_h_lead = 2'd3;
+            default: gh_h_lead = 2'd0;
+        endcase
+    end
 
     // Host writes of hash subkeys take the port in cycles without a subkey read.
     reg        hk_pending;
     wire       hk_start = hk_req & ~hk_pending & ~hk_done;
-    wire       read_low = (h_phase == H_READ_HI) & ~start_zero & ~start_other;
+    wire       read_low = (h_phase == H_READ_HI);
     wire       hk_write_ready = hk_pending & ~start_other & ~read_low;
-    wire       hk_write_issue = hk_write_ready & ~prefetch_start;
+    wire       hk_write_issue = hk_write_ready & ~decide_direct;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -549,8 +548,8 @@ module sa_lookup #(
         end else begin
             hkm_ren <= start_read | read_low;
             hkm_wen <= hk_write_issue;
-            if (prefetch_start) begin
-                hkm_addr <= {prefetch_sa, 1'b0};
+            if (decide_direct) begin
+                hkm_addr <= {decide_sa, 1'b0};
             end else if (start_other) begin
                 hkm_addr <= {other_sa, 1'b0};
             end else if (read_low) begin

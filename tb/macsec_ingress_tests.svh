@@ -1113,6 +1113,137 @@ task automatic test_ring_traffic();
     check_sc_counters(1);
 endtask
 
+// BUSY ANSWERS
+int busy_answers = 0;
+int busy_executed = 0;
+int busy_waiting_most = 0;
+
+// A request for a node further on. Its hop count stays below 15, so it never looks like a response.
+function automatic void send_random_foreign(int length);
+    logic [15:0] words[$];
+    for (int i = 0; i < length; i++)
+        words.push_back(16'($urandom));
+    words[0][15:12] = 4'($urandom_range(1, 14));
+    send_foreign(words);
+endfunction
+
+// A retire waits for two frames held at the egress while followers arrive at the closest spacing, with
+// forwarded packets among them that hold the BUSY answers back. The egress is released after the given
+// number of ring cycles, so the retire's answer leaves among the followers' answers. A follower whose
+// header arrives while an executed request still has answer words to send must be BUSY, and one whose
+// header comes after every earlier answer has left must be executed. Between the two either outcome is
+// accepted. Margins of two ring cycles keep clear of the edge at which the node decides.
+task automatic busy_burst(int sc, int slot, int release_cycles);
+    int sa = 2 * sc + slot;
+    logic [1:0] an = model.sc_table[sc][2 + slot][2:1];
+    logic [31:0] word_address = ADDR_SC_TABLE + 32'(4 * sc + 2 + slot);
+    frame_item frames[2];
+    ring_request requests[$];
+    ring_request request;
+    longint answered[$];
+    longint busy_cycle = -1;
+    bit must_busy;
+    bit must_execute;
+    int waiting;
+
+    if (!model.sa_valid(sa))
+        enable_sa(sc, slot, an, model.next_pn[sa]);
+    ready_mode = READY_HOLD;
+    pace_mode = PACE_FULL;
+    frames[0] = sa_frame(sa, 1'b1, 1'b1, 300, 32'(model.next_pn[sa]));
+    send_frame(frames[0]);
+    frames[1] = sa_frame(sa, 1'b0, 1'b1, 280, 32'(model.next_pn[sa]));
+    send_frame(frames[1]);
+    while (!(tx_frame == frames[1] && tx_beat >= 6))
+        @(negedge core_step);
+    wait_core_cycles(20);
+
+    // Retire and followers
+    requests.push_back(start_request(1'b1, word_address, {61'h0, an, 1'b0}));
+    apply_write(word_address, {61'h0, an, 1'b0});
+    for (int i = 0; i < 16; i++) begin
+        repeat ($urandom_range(0, 3))
+            send_random_foreign($urandom_range(1, 16));
+        if ($urandom_range(0, 2) == 0)
+            requests.push_back(start_request(1'b1, ADDR_UPLINK_COUNTERS + 32'd5, {32'($urandom), 32'($urandom)}));
+        else
+            requests.push_back(start_request(1'b0, ADDR_ID, '0));
+    end
+    wait_ring_cycles(release_cycles);
+    ready_mode = READY_ALWAYS;
+    foreach (requests[k])
+        wait_request(requests[k], 2000);
+    wait_forwarded();
+    wait_drained();
+
+    // Checks
+    if (requests[0].status != STATUS_OK)
+        fail($sformatf("retire answered %s", status_name(requests[0].status)));
+    if (frames[1].done_cycle < 0 || requests[0].response_core_cycle <= frames[1].done_cycle)
+        fail("retire answered before the last bound frame left");
+    foreach (requests[k])
+        answered.push_back(requests[k].response_cycle + requests[k].words_expected - 1);
+    for (int k = 1; k < requests.size(); k++) begin
+        request = requests[k];
+        must_busy = 1'b0;
+        must_execute = 1'b1;
+        for (int j = 0; j < k; j++) begin
+            if (answered[j] > request.first_word_cycle - 2)
+                must_execute = 1'b0;
+            if (requests[j].status == STATUS_OK && answered[j] >= request.first_word_cycle + 2)
+                must_busy = 1'b1;
+        end
+        if (request.status == STATUS_BUSY) begin
+            busy_answers++;
+            if (must_execute)
+                fail($sformatf("follower %0d (tag %h) answered BUSY after every earlier answer had left", k,
+                    request.tag));
+            if (request.response_cycle <= busy_cycle)
+                fail($sformatf("BUSY answer to follower %0d (tag %h) left before an earlier one", k, request.tag));
+            busy_cycle = request.response_cycle;
+        end else if (request.status == STATUS_OK) begin
+            busy_executed++;
+            if (must_busy)
+                fail($sformatf("follower %0d (tag %h) executed while an earlier request was in progress", k,
+                    request.tag));
+            if (request.write)
+                apply_write(request.address, request.data);
+            else if (request.read_data != ID_VALUE)
+                fail($sformatf("ID read of follower %0d returned %h", k, request.read_data));
+        end else begin
+            fail($sformatf("follower %0d (tag %h) answered %s, expected BUSY or OK", k, request.tag,
+                status_name(request.status)));
+        end
+    end
+    host_check(ADDR_UPLINK_COUNTERS + 32'd5);
+
+    // BUSY answers waiting at once, each from the cycle after its request to its header
+    foreach (requests[k]) begin
+        if (requests[k].status != STATUS_BUSY)
+            continue;
+        waiting = 0;
+        foreach (requests[j])
+            if (requests[j].status == STATUS_BUSY && requests[j].last_word_cycle <= requests[k].last_word_cycle
+                    && requests[j].response_cycle > requests[k].last_word_cycle + 1)
+                waiting++;
+        if (waiting > busy_waiting_most)
+            busy_waiting_most = waiting;
+    end
+endtask
+
+task automatic test_ring_busy();
+    start_up();
+    configure_sc(6, sci_of(48'h02_00_00_00_00_b6), 1'b0, 1'b0, 1'b1, 32'd0);
+    install_sa(6, 1, 2'd2, random_key());
+    for (int round = 0; round < 60; round++)
+        busy_burst(6, 1, 6 * round);
+    check_sa_counters(13);
+    check_sc_counters(6);
+    check_uplink_counters();
+    note($sformatf("%0d BUSY answers, %0d followers executed, at most %0d BUSY answers waiting at once",
+        busy_answers, busy_executed, busy_waiting_most));
+endtask
+
 // EGRESS STALLS
 task automatic test_stalls();
     int percents[5] = '{50, 10, 95, 0, 70};
@@ -2224,6 +2355,7 @@ task automatic run_test(string name);
         "mixed": test_mixed();
         "verdicts": test_verdicts();
         "ring": test_ring_traffic();
+        "ring_busy": test_ring_busy();
         "stalls": test_stalls();
         "core_reset": test_core_reset();
         "ring_reset": test_ring_reset();

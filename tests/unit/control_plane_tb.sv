@@ -521,6 +521,7 @@ module control_plane_tb;
     time          packet_time;
     time          header_time;
     logic         ring_sending = 1'b0;
+    time          header_sent;
     logic [7:0]   tag_next = 8'h00;
     logic         tolerate = 1'b0;
 
@@ -573,6 +574,9 @@ module control_plane_tb;
             end
             ring_in_valid = 1'b1;
             ring_in_data = words[16 * i +: 16];
+            if (i == 0) begin
+                header_sent = $time;
+            end
         end
         @(negedge ring_clk);
         ring_in_valid = 1'b0;
@@ -737,6 +741,232 @@ module control_plane_tb;
         end
         for (int i = 0; i < 6; i++) begin
             ref_uplink[i] = 32'd0;
+        end
+    endtask
+
+    // REQUEST BURSTS
+    typedef struct {
+        logic [7:0]  tag;
+        logic        write;
+        logic [31:0] address;
+        logic [63:0] data;
+        time         sent;
+        int          length;
+        int          answers;
+        logic [3:0]  status;
+        logic [63:0] rdata;
+        int          answer_length;
+        time         first_left;
+        time         last_left;
+    } burst_request;
+
+    burst_request burst [$];
+    int           burst_rounds = 0;
+    int           burst_busy = 0;
+    int           burst_executed = 0;
+    int           burst_waiting_most = 0;
+
+    function automatic void collect_burst();
+        int index;
+        logic [255:0] words;
+        for (int k = 0; k < burst.size(); k++) begin
+            index = find_answer(burst[k].tag);
+            while (index >= 0) begin
+                words = answers[index];
+                if (burst[k].answers == 0) begin
+                    burst[k].status = words[11:8];
+                    burst[k].rdata = {words[31:16], words[47:32], words[63:48], words[79:64]};
+                    burst[k].answer_length = answer_lengths[index];
+                    burst[k].first_left = answer_times[index];
+                    burst[k].last_left = answer_times[index] + (answer_lengths[index] - 1) * 50ns;
+                end
+                burst[k].answers++;
+                answers.delete(index);
+                answer_lengths.delete(index);
+                answer_times.delete(index);
+                index = find_answer(burst[k].tag);
+            end
+        end
+    endfunction
+
+    function automatic logic burst_answered();
+        foreach (burst[k]) begin
+            if (burst[k].answers == 0) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    // Sends an SC table read and then followers at the closest spacing, with forwarded packets and writes
+    // among them when forwarding is set. A follower whose header arrives while an executed request still
+    // has answer words to send must be BUSY, and one whose header comes after every earlier answer has
+    // left must be executed. Between the two either outcome is accepted, which covers a header that arrives
+    // while only BUSY answers wait. Margins of two ring cycles keep clear of the edge at which the node
+    // decides.
+    task automatic request_burst(input int delay, input int followers, input logic forwarding);
+        burst_request request;
+        int waited = 0;
+        int kind;
+        time busy_left = 0;
+        logic must_busy;
+        logic must_execute;
+        logic writes_known = 1'b1;
+        logic [31:0] uplink_value = ref_uplink[3];
+        string       name;
+        int          waiting;
+
+        burst.delete();
+        burst_rounds++;
+        idle_ring(20);
+        if (answers.size() != 0) begin
+            error($sformatf("%0d answers nobody asked for before a burst", answers.size()));
+            answers.delete();
+            answer_lengths.delete();
+            answer_times.delete();
+        end
+        u_sc_port.delay = delay;
+
+        // Requests
+        for (int k = 0; k <= followers; k++) begin
+            kind = (k == 0) ? 1 : $urandom_range(0, forwarding ? 2 : 1);
+            request = '{default: '0};
+            request.tag = new_tag();
+            request.write = (kind == 2);
+            case (kind)
+                0: request.address = 32'h0000_0000;
+                1: request.address = 32'h2000 | $urandom_range(0, 63);
+                default: request.address = 32'h0000_0013;
+            endcase
+            request.data = {$urandom, $urandom};
+            request.length = request.write ? 7 : 3;
+            if (k > 0 && forwarding) begin
+                repeat ($urandom_range(0, 3)) begin
+                    send_forward($urandom_range(1, 16));
+                end
+            end
+            send_packet(request_words(request.write, request.address, request.data, request.tag),
+                        request.length);
+            request.sent = header_sent;
+            burst.push_back(request);
+        end
+
+        // Answers
+        collect_burst();
+        while (!burst_answered() && waited < 2000) begin
+            @(negedge ring_clk);
+            waited++;
+            collect_burst();
+        end
+        idle_ring(40);
+        collect_burst();
+
+        // Checks
+        for (int k = 0; k < burst.size(); k++) begin
+            request = burst[k];
+            name = request.write ? "write" : "read";
+            if (request.answers == 0) begin
+                error($sformatf("burst %0d: request %0d of %0d (tag %h, %s %h) got no answer", burst_rounds, k + 1,
+                                burst.size(), request.tag, name, request.address));
+                if (request.write) begin
+                    writes_known = 1'b0;
+                end
+                continue;
+            end
+            if (request.answers > 1) begin
+                error($sformatf("burst %0d: request %0d of %0d (tag %h) got %0d answers", burst_rounds, k + 1,
+                                burst.size(), request.tag, request.answers));
+            end
+            if (request.answer_length != ((!request.write && request.status == OK) ? 5 : 1)) begin
+                error($sformatf("burst %0d: answer to request %0d (tag %h, status %0d) has %0d words",
+                                burst_rounds, k + 1, request.tag, request.status, request.answer_length));
+            end
+
+            must_busy = 1'b0;
+            must_execute = 1'b1;
+            for (int j = 0; j < k; j++) begin
+                if (burst[j].answers == 0 || burst[j].last_left > request.sent - 100ns) begin
+                    must_execute = 1'b0;
+                end
+                if (burst[j].answers != 0 && burst[j].status == OK
+                    && burst[j].last_left >= request.sent + 100ns) begin
+                    must_busy = 1'b1;
+                end
+            end
+
+            if (request.status == BUSY) begin
+                burst_busy++;
+                if (must_execute) begin
+                    error($sformatf("burst %0d: request %0d of %0d (tag %h) answered BUSY after every earlier %s",
+                                    burst_rounds, k + 1, burst.size(), request.tag, "answer had left"));
+                end
+                if (request.first_left <= busy_left) begin
+                    error($sformatf("burst %0d: BUSY answer to request %0d of %0d (tag %h) left before an %s",
+                                    burst_rounds, k + 1, burst.size(), request.tag, "earlier one"));
+                end
+                busy_left = request.first_left;
+            end else if (request.status == OK) begin
+                burst_executed++;
+                if (must_busy) begin
+                    error($sformatf("burst %0d: request %0d of %0d (tag %h) executed while an earlier %s",
+                                    burst_rounds, k + 1, burst.size(), request.tag, "one was in progress"));
+                end
+                if (request.write) begin
+                    uplink_value = request.data[31:0];
+                end else if (request.address == 32'h0000_0000 && request.rdata !== ID_VALUE) begin
+                    error($sformatf("burst %0d: ID read gave %h", burst_rounds, request.rdata));
+                end else if (request.address != 32'h0000_0000
+                             && request.rdata !== u_sc_port.mem[request.address[5:0]]) begin
+                    error($sformatf("burst %0d: SC read %h gave %h, expected %h", burst_rounds, request.address,
+                                    request.rdata, u_sc_port.mem[request.address[5:0]]));
+                end
+            end else begin
+                error($sformatf("burst %0d: request %0d of %0d (tag %h) answered %0d, expected BUSY or OK",
+                                burst_rounds, k + 1, burst.size(), request.tag, request.status));
+            end
+        end
+
+        if (burst[0].answers != 0 && burst[0].status !== OK) begin
+            error($sformatf("burst %0d: first request answered %0d", burst_rounds, burst[0].status));
+        end
+
+        // BUSY answers waiting at once, each from the idle cycle after its request to its header. A lost
+        // answer waits to the end.
+        for (int k = 1; k < burst.size(); k++) begin
+            if (burst[k].answers == 0) begin
+                burst[k].status = BUSY;
+                burst[k].first_left = $time;
+            end
+        end
+        foreach (burst[k]) begin
+            if (burst[k].status == BUSY) begin
+                waiting = 0;
+                foreach (burst[j]) begin
+                    if (burst[j].status == BUSY
+                        && burst[j].sent + burst[j].length * 50ns <= burst[k].sent + burst[k].length * 50ns
+                        && burst[j].first_left > burst[k].sent + burst[k].length * 50ns) begin
+                        waiting++;
+                    end
+                end
+                if (waiting > burst_waiting_most) begin
+                    burst_waiting_most = waiting;
+                end
+            end
+        end
+        if (forward_expect.size() != 0) begin
+            error($sformatf("burst %0d: %0d forwarded packets missing", burst_rounds, forward_expect.size()));
+            forward_expect.delete();
+            forward_expect_length.delete();
+        end
+
+        // A BUSY write changes nothing. After an unanswered write the counter is unknown and is written again.
+        u_sc_port.delay = 2;
+        if (writes_known) begin
+            ref_uplink[3] = uplink_value;
+            check_read(32'h0000_0013, OK, {32'd0, ref_uplink[3]}, "uplink counter after a burst");
+        end else begin
+            ref_uplink[3] = $urandom;
+            check_write(32'h0000_0013, {32'd0, ref_uplink[3]}, OK, "uplink counter after a lost answer");
         end
     endtask
 
@@ -962,6 +1192,24 @@ module control_plane_tb;
             error("first request lost behind a BUSY answer");
         end
         u_sc_port.delay = 2;
+
+        // BUSY ANSWERS THAT WAIT
+        // The SC read's delay moves its answer across the followers in steps of about a third of a ring
+        // cycle. In some step it leaves as a BUSY answer is due, so that answer must wait while the next
+        // follower arrives.
+        for (int round = 0; round < 130; round++) begin
+            request_burst(2 * round, 10, 1'b0);
+        end
+        if (burst_waiting_most < 2) begin
+            error("no follower ended while a BUSY answer waited");
+        end
+
+        // Forwarded packets hold the BUSY answers back, and executed followers answer in between.
+        for (int round = 0; round < 500; round++) begin
+            request_burst($urandom_range(0, 60), 20, 1'b1);
+        end
+        $display("request bursts %0d, BUSY answers %0d, executed %0d, most BUSY answers waiting at once %0d",
+                 burst_rounds, burst_busy, burst_executed, burst_waiting_most);
 
         // A request that ends before its last word gets no answer and changes nothing.
         tag = new_tag();

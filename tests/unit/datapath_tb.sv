@@ -47,6 +47,7 @@ module datapath_tb;
     wire                  gh_h_valid;
     wire                  gh_h_ready;
     wire  [127:0]         gh_h_data;
+    wire  [1:0]           gh_h_lead;
     wire                  gh_s_valid;
     wire                  gh_s_ready;
     wire  [127:0]         gh_s_data;
@@ -126,7 +127,7 @@ module datapath_tb;
         .gh_in_valid(gh_in_valid), .gh_in_ready(gh_in_ready), .gh_digit0(gh_digit0), .gh_digit1(gh_digit1),
         .gh_count(gh_count), .gh_aad0(gh_aad0), .gh_aad1(gh_aad1), .gh_last(gh_last),
         .gh_last_bytes(gh_last_bytes), .gh_h_valid(gh_h_valid), .gh_h_ready(gh_h_ready),
-        .gh_h_data(gh_h_data), .gh_s_valid(gh_s_valid), .gh_s_ready(gh_s_ready), .gh_s_data(gh_s_data),
+        .gh_h_data(gh_h_data), .gh_h_lead(gh_h_lead), .gh_s_valid(gh_s_valid), .gh_s_ready(gh_s_ready), .gh_s_data(gh_s_data),
         .gh_busy(gh_busy),
         .sctm_ren(sctm_ren), .sctm_wen(sctm_wen), .sctm_addr(sctm_addr), .sctm_din(sctm_din),
         .sctm_dout(sctm_dout), .hkm_ren(hkm_ren), .hkm_wen(hkm_wen), .hkm_addr(hkm_addr),
@@ -185,7 +186,7 @@ module datapath_tb;
         .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
         .in_valid(gh_in_valid), .in_ready(gh_in_ready), .in_digit0(gh_digit0), .in_digit1(gh_digit1),
         .in_count(gh_count), .in_aad0(gh_aad0), .in_aad1(gh_aad1), .in_last(gh_last),
-        .in_last_bytes(gh_last_bytes), .h_valid(gh_h_valid), .h_ready(gh_h_ready), .h_data(gh_h_data),
+        .in_last_bytes(gh_last_bytes), .h_valid(gh_h_valid), .h_ready(gh_h_ready), .h_data(gh_h_data), .h_lead(gh_h_lead),
         .s_valid(gh_s_valid), .s_ready(gh_s_ready), .s_data(gh_s_data), .busy(gh_busy)
     );
 

@@ -26,6 +26,7 @@ module ghash_tb;
     reg          h_valid = 1'b0;
     wire         h_ready;
     reg  [127:0] h_data = 128'd0;
+    reg  [1:0]   h_lead = 2'd0;
     wire         s_valid;
     reg          s_ready = 1'b0;
     wire [127:0] s_data;
@@ -47,6 +48,7 @@ module ghash_tb;
         .h_valid(h_valid),
         .h_ready(h_ready),
         .h_data(h_data),
+        .h_lead(h_lead),
         .s_valid(s_valid),
         .s_ready(s_ready),
         .s_data(s_data),
@@ -172,6 +174,7 @@ module ghash_tb;
     int digits_total = 0;
     int refused_cycles = 0;
     int late_keys = 0;
+    int lead_keys = 0;
     int last_progress = 0;
     bit done = 0;
 
@@ -262,7 +265,9 @@ module ghash_tb;
     endtask
 
     // SUBKEY DRIVER
-    // In random and stall runs about half the frames present H only after some of their digits.
+    // In random and stall runs about half the frames present H only after some of their digits, and
+    // half of those first show its leading digits the way the lookup reads them, with the other bits
+    // random.
     task automatic send_keys();
         for (int f = 0; f < frame_total; f++) begin
             if ((mode == "random" || mode == "stall") && (random_word() % 2) == 0) begin
@@ -276,7 +281,19 @@ module ghash_tb;
                     h_data = {random_word(), random_word(), random_word(), random_word()};
                     @(negedge clk);
                 end
+                // A lead starts once the unit has finished the frame before and taken this one's first
+                // block, so that its products wait for the digits.
+                if ((random_word() % 2) == 0) begin
+                    while (results_taken < f || digits_sent[f] < ((frame_digits(f) < 4) ? frame_digits(f) : 4)) begin
+                        h_valid = 1'b0;
+                        h_data = {random_word(), random_word(), random_word(), random_word()};
+                        @(negedge clk);
+                    end
+                    send_lead(frame_key(f));
+                    lead_keys++;
+                end
             end
+            h_lead = 2'd0;
             h_valid = 1'b1;
             h_data = frame_key(f);
             while (!h_ready) begin
@@ -290,6 +307,22 @@ module ghash_tb;
             @(negedge clk);
             h_valid = 1'b0;
             h_data = {random_word(), random_word(), random_word(), random_word()};
+        end
+    endtask
+
+    task automatic send_lead(input logic [127:0] key);
+        int hold;
+        hold = 1 + int'(random_word() % 4);
+        for (int c = 0; c < hold + 1; c++) begin
+            h_lead = (c < hold) ? 2'd1 : 2'd2;
+            h_data = {key[127:96], random_word(), random_word(), random_word()};
+            @(negedge clk);
+        end
+        hold = 1 + int'(random_word() % 2);
+        for (int c = 0; c < hold; c++) begin
+            h_lead = 2'd3;
+            h_data = {key[127:64], random_word(), random_word()};
+            @(negedge clk);
         end
     endtask
 
@@ -419,8 +452,8 @@ module ghash_tb;
         end
         $display("ghash_tb: mode %s, %0d frames, %0d digits, %0d results, %0d cycles", mode, frame_total,
                  digits_total, results_taken, last_cycle - first_cycle);
-        $display("ghash_tb: %0d cycles with in_ready low, %0d subkeys after their frame's first digit",
-                 refused_cycles, late_keys);
+        $display("ghash_tb: %0d cycles with in_ready low, %0d subkeys after their frame's first digit, %0d of them led by digits",
+                 refused_cycles, late_keys, lead_keys);
         if (mode == "full") begin
             $display("FIGURE ghash_digits_per_cycle %0.3f", real'(digits_total) / real'(last_cycle - first_cycle));
         end
