@@ -487,6 +487,30 @@ The SRAM clock pins and the BIST flags beside them are to sit in the early half
 of the window. The gated branches of run 21 and the delay chain of group 3 put
 its registers over both budgets.
 
+The kit flow's tree builder branches in twos, so it stacked eight to nine
+sg13g2_buf_16 levels under a group mux where the fanout limit of 8 allows
+four (run 25's tree stage: 1.4 ns from the group 0 mux to a register). The
+flow therefore builds the group trees itself:
+
+- Leaves take the registers in the order of a Hilbert curve over the core, up
+  to 8 and within 80 um of the first, so that no register hangs far from its
+  leaf. Gate clones are cut the same way, and a clone takes the place of a leaf
+  buffer.
+- Above the leaves, the buffers of a level are cut in halves along the longer
+  side of their box until each part holds no more than the level's fanout, and
+  a buffer at the middle of each part drives it, up to one root buffer beside
+  the mux.
+- Every group gets the same number of levels above its leaves (three), each
+  with the smallest fanout that reaches its leaves in that many (7 or 8 for the
+  four groups, 4 for the ring), so that the groups end at about the same time.
+
+In trial 16 (run 25's stitched database, tree stage, calibrated estimate) the
+registers arrive at 2.07 to 3.02 ns after the stage's repair, against 2.19 to
+3.14 ns for the builder's tree of run 25, and the stage ends at -0.50 ns
+(run 25: -0.42 ns). The trunk takes 0.87 ns of that with the estimate's wire
+RC, and the group 0 tree's top nets, up to 0.8 pF of wire across the group,
+take 0.3 to 0.46 ns a level.
+
 The macro clock pins are balanced into the early half of the skew window
 because the SRAM inputs need a long hold time. At the slow corner the kit's
 Liberty asks up to 0.85 ns on the address and 1.05 ns on the data, against

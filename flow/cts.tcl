@@ -70,10 +70,10 @@ foreach group {g0 g1 g2 g3 ring} {
 # CLOCK GATES
 # One gate for each unit adds its own delay above a tree of five levels, which the tree builder then
 # matched on every other branch (registers at 2.46 to 3.32 ns in run 17, the GHASH and lane registers
-# last). Each gate is cloned instead: the loads are cut in halves along the longer side of their box until
-# each part has at most the gate fanout, and a clone in the middle of each part clocks it directly, so
-# that the clones take the place of the leaf buffers. The clones share the enable and the test enable,
-# and the gates' own nets get no tree.
+# last). Each gate is cloned instead: the loads are taken in the order of a Hilbert curve over the core
+# into parts of at most the gate fanout and within a diameter, and a clone in the middle of each part
+# clocks it directly, so that the clones take the place of the leaf buffers. The clones share the enable
+# and the test enable, and the gates' own nets get no tree.
 proc cut_loads {items fanout} {
     set count [llength $items]
     if {$count <= $fanout} {
@@ -87,6 +87,51 @@ proc cut_loads {items fanout} {
     set first [expr {(($count + $fanout - 1) / $fanout / 2) * $fanout}]
     return [concat [cut_loads [lrange $sorted 0 [expr {$first - 1}]] $fanout] \
         [cut_loads [lrange $sorted $first end] $fanout]]
+}
+proc hilbert_index {x y order} {
+    set index 0
+    for {set side [expr {1 << ($order - 1)}]} {$side > 0} {set side [expr {$side >> 1}]} {
+        set right [expr {($x & $side) > 0}]
+        set up [expr {($y & $side) > 0}]
+        incr index [expr {$side * $side * ((3 * $right) ^ $up)}]
+        if {!$up} {
+            if {$right} {
+                set x [expr {$side - 1 - $x}]
+                set y [expr {$side - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}
+proc leaf_clusters {loads fanout diameter} {
+    set core [[ord::get_db_block] getCoreArea]
+    set span [expr {max([$core dx], [$core dy]) / 4096.0}]
+    set ordered {}
+    foreach load $loads {
+        lassign $load x y
+        set cell_x [expr {min(4095, max(0, int(($x - [$core xMin]) / $span)))}]
+        set cell_y [expr {min(4095, max(0, int(($y - [$core yMin]) / $span)))}]
+        lappend ordered [list [hilbert_index $cell_x $cell_y 12] $load]
+    }
+    set parts {}
+    set part {}
+    foreach entry [lsort -integer -index 0 $ordered] {
+        set load [lindex $entry 1]
+        if {[llength $part]} {
+            lassign [lindex $part 0] first_x first_y
+            set distance [expr {abs([lindex $load 0] - $first_x) + abs([lindex $load 1] - $first_y)}]
+            if {[llength $part] >= $fanout || $distance > $diameter} {
+                lappend parts $part
+                set part {}
+            }
+        }
+        lappend part $load
+    }
+    if {[llength $part]} {
+        lappend parts $part
+    }
+    return $parts
 }
 proc load_points {net} {
     set loads {}
@@ -120,7 +165,7 @@ foreach gate $gates {
     incr gate_index
     set output [[$gate findITerm GCLK] getNet]
     set loads [load_points $output]
-    set parts [cut_loads $loads $clock_gate_fanout]
+    set parts [leaf_clusters $loads $clock_gate_fanout [dbu $clock_leaf_diameter]]
     place_at_middle $gate [lindex $parts 0]
     set index 0
     foreach part [lrange $parts 1 end] {
@@ -163,13 +208,86 @@ foreach name {clock_root clock_trunk_corner clock_trunk_middle} location [list \
 detailed_placement
 
 # TREES
-# Trees below the group and ring muxes only: the trunk stands, and the clock gates drive their
-# registers directly.
-set tree_nets [lmap group {g0 g1 g2 g3 ring} {[[[$block findInst u_clock_mux_$group.u_mux] findITerm X] getNet] getName}]
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -clk_nets $tree_nets \
-    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+# Below each group mux, and below the ring mux, a tree of equal depth. The leaves take the registers in
+# the order of a Hilbert curve over the core, up to the fanout limit and within a diameter, so that no
+# register hangs far from its leaf buffer. Above them, the buffers are cut in halves along the longer
+# side of their box into parts of at most the level's fanout, level by level, up to one buffer beside
+# the mux. The builder of the kit's flow branched in twos and stacked eight to nine buffer levels under
+# a group mux (1.4 ns in run 25's tree stage) where the fanout limit allows five. Every group takes the
+# same number of levels, each with the smallest fanout that reaches its leaves in that many, so that
+# the groups end together. The gate clones take the place of leaf buffers.
+proc clock_tree_depth {count} {
+    set depth 1
+    while {pow($::clock_tree_fanout, $depth) < $count} {
+        incr depth
+    }
+    return $depth
+}
+proc clock_leaves {net} {
+    set gates {}
+    set loads {}
+    foreach load [load_points $net] {
+        set inst [[lindex $load 2] getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+            lappend gates $load
+        } else {
+            lappend loads $load
+        }
+    }
+    return [list [leaf_clusters $loads $::clock_tree_fanout [dbu $::clock_leaf_diameter]] $gates]
+}
+proc add_clock_buffer {net name part} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_tree_buffer] $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach load $part {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    place_at_middle $buffer $part
+    lassign [$buffer getLocation] x y
+    return [list $x $y [$buffer findITerm A]]
+}
+proc build_clock_tree {net prefix depth leaves gates} {
+    set count [expr {[llength $leaves] + [llength $gates]}]
+    set fanout [expr {min($::clock_tree_fanout, max(2, int(ceil(pow($count, 1.0 / $depth)))))}]
+    set loads $gates
+    set index 0
+    foreach part $leaves {
+        lappend loads [add_clock_buffer $net ${prefix}_leaf_$index $part]
+        incr index
+    }
+    set total $index
+    for {set level 1} {$level <= $depth} {incr level} {
+        set above {}
+        set index 0
+        foreach part [cut_loads $loads $fanout] {
+            lappend above [add_clock_buffer $net ${prefix}_${level}_$index $part]
+            incr index
+        }
+        incr total $index
+        set loads $above
+    }
+    return [list $fanout $total]
+}
+set tree_groups {g0 g1 g2 g3 ring}
+set depth 1
+foreach group $tree_groups {
+    set net [[[$block findInst u_clock_mux_$group.u_mux] findITerm X] getNet]
+    set tree_leaves($group) [clock_leaves $net]
+    lassign $tree_leaves($group) leaves gates
+    set depth [expr {max($depth, [clock_tree_depth [expr {[llength $leaves] + [llength $gates]}]])}]
+}
+foreach group $tree_groups {
+    set net [[[$block findInst u_clock_mux_$group.u_mux] findITerm X] getNet]
+    lassign $tree_leaves($group) leaves gates
+    lassign [build_clock_tree $net clock_tree_$group $depth $leaves $gates] fanout count
+    puts "clock tree $group: [llength $leaves] leaves and [llength $gates] gates, $depth levels above them of fanout $fanout, $count buffers"
+}
 detailed_placement
 
 # FAR CLOCK SINKS
@@ -264,7 +382,7 @@ foreach inst [$block getInsts] {
     set best_distance [dbu $clock_sink_reach]
     dict for {name leaf} $leaves {
         lassign $leaf candidate net count candidate_source
-        if {$count >= $cts_cluster_size || $candidate_source ne $source || $name eq [$driver getName]} {
+        if {$count >= $clock_tree_fanout || $candidate_source ne $source || $name eq [$driver getName]} {
             continue
         }
         lassign [$candidate getLocation] leaf_x leaf_y
@@ -290,7 +408,7 @@ foreach inst [$block getInsts] {
     dict for {name leaf} $leaves {
         lassign $leaf candidate net count candidate_source
         set input [leaf_input $candidate]
-        if {$candidate_source ne $source || [llength [load_points [$input getNet]]] >= $cts_cluster_size} {
+        if {$candidate_source ne $source || [llength [load_points [$input getNet]]] >= $clock_tree_fanout} {
             continue
         }
         lassign [$candidate getLocation] leaf_x leaf_y
@@ -425,19 +543,16 @@ set macro_target [lindex $register_latencies [expr {int([llength $register_laten
 puts [format "macro clock pins: registers from %.3f to %.3f ns, target %.3f ns" [lindex $register_latencies 0] \
     [lindex $register_latencies end] $macro_target]
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
-# The path up from a net, through buffers, to the first node that is no buffer: each node is a net and
-# the arrival at its driver.
+# The path up from a net through the buffers that drive it: each node is a net and the arrival at its
+# driver. A group mux drives only its tree's root buffer, so the path ends below it.
 proc clock_path_nodes {net} {
     set nodes {}
     while {1} {
         set driver [net_driver $net]
-        if {$driver eq "NULL"} {
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
             break
         }
         lappend nodes [list $net [clock_rise_latency [iterm_pin $driver]]]
-        if {![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
-            break
-        }
         set net [[[$driver getInst] findITerm A] getNet]
     }
     return $nodes

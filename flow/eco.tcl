@@ -303,6 +303,9 @@ puts "$tag: $added cells added, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_iterations 50
 
 # DETAILED ROUTE
+# The router must accept the trunk's wires on TopMetal1.
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $trunk_layers 1] \
+    -clock [lindex $clock_layers 0]-[lindex $trunk_layers 1]
 detailed_route -output_drc [report_file ${tag}_drc.rpt] -droute_end_iter $route_end_iteration -verbose 1
 
 # ANTENNAS

@@ -125,6 +125,33 @@ proc report_file {name} {
     return [flow_dir]/reports/$name
 }
 
+# A guide file as a dictionary from each net to its block of guides, in the file's order.
+proc read_guide_file {path} {
+    set handle [open $path]
+    set lines [split [read $handle] \n]
+    close $handle
+    set guides [dict create]
+    set name ""
+    foreach line $lines {
+        if {$name eq ""} {
+            if {$line ne ""} {
+                set name $line
+                set text ""
+            }
+            continue
+        }
+        append text $line\n
+        if {$line eq ")"} {
+            dict set guides $name $text
+            set name ""
+        }
+    }
+    if {$name ne "" || ![dict size $guides]} {
+        stop "unreadable guide file $path"
+    }
+    return $guides
+}
+
 # Runs the commands, keeps what they print and log in a report, and still stops on an error.
 proc with_report {name body} {
     utl::teeFileBegin [report_file $name]

@@ -8,7 +8,10 @@ set_thread_count [threads]
 read_db $out/global.odb
 read_guides $out/global.guide
 read_libraries
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+# The trunk's guides reach TopMetal1, and the router takes one range for every net. The other nets
+# keep to their guides below it.
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $trunk_layers 1] \
+    -clock [lindex $clock_layers 0]-[lindex $trunk_layers 1]
 
 # FILL
 filler_placement $fill_cells

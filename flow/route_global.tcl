@@ -76,3 +76,33 @@ with_report route_global_timing.txt {
     report_checks -path_delay max -fields {fanout cap slew} -digits 3
 }
 
+# CLOCK TRUNK
+# The design is routed once more with the clock nets in the trunk's layer range, and the trunk nets'
+# guides from it replace those of the full route, which keeps every other clock net below TopMetal1.
+set trunk_nets {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(root|trunk_corner|trunk_middle)[0-9]*$} [$inst getName]]} {
+        lappend trunk_nets [[[$inst findITerm X] getNet] getName]
+    }
+}
+if {[llength $trunk_nets] != 3} {
+    stop "trunk nets found: $trunk_nets"
+}
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+global_route
+write_guides $out/trunk.guide
+set guides [read_guide_file $out/global.guide]
+set trunk_guides [read_guide_file $out/trunk.guide]
+foreach name $trunk_nets {
+    if {![dict exists $trunk_guides $name] || ![dict exists $guides $name]} {
+        stop "no guides of the trunk net $name"
+    }
+    dict set guides $name [dict get $trunk_guides $name]
+}
+set handle [open $out/global.guide w]
+dict for {name text} $guides {
+    puts -nonewline $handle "$name\n$text"
+}
+close $handle
+puts "clock trunk: [join $trunk_nets {, }] on [join $trunk_layers { to }]"
+

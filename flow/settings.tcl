@@ -96,9 +96,11 @@ set repair_iterations 500
 
 # ROUTING LAYERS
 set signal_layers {Metal2 Metal5}
-# The global router takes every net of the clock network as a clock, trunk or not, so the trunk keeps
-# to the signal layers too.
 set clock_layers {Metal2 Metal5}
+# The trunk from the clock pin to the group muxes runs north to south on TopMetal1 and east to west on
+# Metal5. The global router takes one layer range for every net of the clock network, so the trunk
+# nets get a pass of their own.
+set trunk_layers {Metal5 TopMetal1}
 set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
 set track_pitch_x 0.48
 set track_pitch_y 0.42

@@ -1,13 +1,12 @@
 # CLOCK TREE
 set cts_root_buffer sg13g2_buf_16
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_tree_buffer sg13g2_buf_16
 # The kit's fanout limit of 8 binds the clock nets too.
-set cts_cluster_size 8
-set cts_cluster_diameter 60
+set clock_tree_fanout 8
+# A leaf buffer takes registers within this distance (um) of the first that it takes.
+set clock_leaf_diameter 80
 # Each clock gate is cloned so that every clone clocks at most this many registers.
 set clock_gate_fanout 8
-# A clock wire of 400 um adds little delay beside a buffer level (about 0.1 ns).
-set cts_buffer_distance 400
 # A register whose clock driver stands further away than this (um) moves beside it after the tree.
 set clock_sink_reach 150
 # SRAM clock pins: the buffer beside each pin, the quantile of the registers' latencies that they aim
@@ -25,7 +24,7 @@ set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set mux_cell sg13g2_mux2_2
 # The ring tree is brought to group 0's latency below their muxes with these delay cells, within the
 # tolerance, and with at most the limit of cells.
-set ring_delay_cell sg13g2_dlygate4sd3_1
+set ring_delay_cell sg13g2_dlygate4sd1_1
 set ring_balance_ns 0.15
 set ring_delay_limit 4
 # Reset trees: loads per buffer, and the buffer of each level from the registers up.
