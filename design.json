@@ -107,9 +107,7 @@
       "+test=ring_reset",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
       "+test=bist",
-      "+test=review",
-      "+test=latency_shared",
-      "+test=ring_busy"
+      "+test=review"
     ],
     "timescale": "1ns/1ps"
   },

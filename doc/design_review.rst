@@ -165,8 +165,8 @@ there is none, and the test or run that covers it. Four rows are still partly op
        are kept in flops beside the macro (1,024 flops), and the binding
        decision addresses the macro in its own cycle, so no guess is read.
        This meets 14 cycles whatever SCs share; it costs about 0.10 mm2.
-     - test=latency (14 cycles); test=latency_shared (2, 4 and 16 SCs
-       sharing four SCI bytes: 14 cycles); data plane unit test with prefix
+     - test=latency (14 cycles, and its passes of 2, 4 and 16 SCs
+       sharing three or four SCI bytes: 14 cycles); data plane unit test with prefix
        sweeps of 1 to 7 shared bytes (14 cycles); GHASH unit test drives H's
        leading digits ahead of H
    * - A retire written in the cycle in which a frame of that SA is looked

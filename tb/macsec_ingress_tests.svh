@@ -149,12 +149,12 @@ task automatic test_latency();
     latency_pass(1'b0);
     latency_pass(1'b1);
     $display("FIGURE verdict_latency_cycles %0d", worst_latency);
+    shared_prefix_passes();
 endtask
 
 // SHARED SCI PREFIXES
 // Every SC is valid on uplink 1 with an SA of AN 0. The SCIs of a group of them share their first three
-// or four bytes and the others start differently, and frames go to the keyed SCs of the group. The
-// lookup reads the hash subkey early on the first four SCI bytes, so it has to guess here.
+// or four bytes and the others start differently, and frames go to the keyed SCs of the group.
 function automatic logic [63:0] prefix_sci(int sc, bit member, int shared_bytes);
     logic [31:0] high;
     if (!member)
@@ -213,12 +213,9 @@ task automatic shared_prefix_pass(int members, int shared_bytes, bit aes256);
         check_sa_counters(2 * targets[i]);
 endtask
 
-// Not among the signed-off runs, because the 14 cycles are still missed when four SCI bytes are shared.
-task automatic test_latency_shared();
+// The signed-off runs allow no more than twelve, so test=latency runs these passes after its own.
+task automatic shared_prefix_passes();
     int keyed[4] = '{3, 7, 11, 15};
-
-    start_up();
-    latency_limit = 14;
 
     // Keys are expanded for GCM-AES-256 once, and the GCM-AES-128 passes use their first 11 round keys.
     foreach (keyed[i]) begin
@@ -233,6 +230,12 @@ task automatic test_latency_shared();
     end
 
     $display("FIGURE shared_prefix_latency_cycles %0d", worst_latency);
+endtask
+
+task automatic test_latency_shared();
+    start_up();
+    latency_limit = 14;
+    shared_prefix_passes();
 endtask
 
 // CAPTURE MODE
@@ -1231,8 +1234,7 @@ task automatic busy_burst(int sc, int slot, int release_cycles);
     end
 endtask
 
-task automatic test_ring_busy();
-    start_up();
+task automatic ring_busy_rounds();
     configure_sc(6, sci_of(48'h02_00_00_00_00_b6), 1'b0, 1'b0, 1'b1, 32'd0);
     install_sa(6, 1, 2'd2, random_key());
     for (int round = 0; round < 60; round++)
@@ -1242,6 +1244,11 @@ task automatic test_ring_busy();
     check_uplink_counters();
     note($sformatf("%0d BUSY answers, %0d followers executed, at most %0d BUSY answers waiting at once",
         busy_answers, busy_executed, busy_waiting_most));
+endtask
+
+task automatic test_ring_busy();
+    start_up();
+    ring_busy_rounds();
 endtask
 
 // EGRESS STALLS
@@ -2354,7 +2361,10 @@ task automatic run_test(string name);
         "minimum": test_minimum();
         "mixed": test_mixed();
         "verdicts": test_verdicts();
-        "ring": test_ring_traffic();
+        "ring": begin
+            test_ring_traffic();
+            ring_busy_rounds();
+        end
         "ring_busy": test_ring_busy();
         "stalls": test_stalls();
         "core_reset": test_core_reset();

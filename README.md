@@ -29,7 +29,7 @@ of later trials name their run.
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | GCM-AES-256 throughput, maximum frames | at least 2,150 Mb/s | 3,244.1 Mb/s | f0508a8, run 21, signoff bench (bench_aes256_mbps) |
-| verdict latency after the ICV's last beat | at most 14 cycles | 14 cycles in the signed-off runs; 14 cycles for short frames when SCs of one uplink share four SCI bytes (test=latency_shared, signed-off runs from this commit on) | f0508a8, run 21, signoff bench; tests/run_bench.sh on the RTL of the shared-prefix commit |
+| verdict latency after the ICV's last beat | at most 14 cycles | 14 cycles in the signed-off runs; 14 cycles for short frames when SCs of one uplink share four SCI bytes (test=latency, in the signed-off runs from this commit on) | f0508a8, run 21, signoff bench; tests/run_bench.sh on the RTL of the shared-prefix commit |
 | bench runs, RTL and both netlists | all pass | 12 of 12 (20 items); gatesim 24 of 24 | f0508a8, run 21, signoff bench and gatesim |
 | coverage | 90% of lines and branches | pass (10 of 10 items) | f0508a8, run 21, signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | f0508a8, run 21, signoff mutants; a97106c, CI trial: pass |
