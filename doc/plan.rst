@@ -504,7 +504,7 @@ flow therefore builds the group trees itself:
   with the smallest fanout that reaches its leaves in that many (7 or 8 for the
   four groups, 4 for the ring), so that the groups end at about the same time.
 
-In trial 16 (run 25's stitched database, tree stage, calibrated estimate) the
+In run 26 (run 25's stitched database, tree stage, calibrated estimate) the
 registers arrive at 2.07 to 3.02 ns after the stage's repair, against 2.19 to
 3.14 ns for the builder's tree of run 25, and the stage ends at -0.50 ns
 (run 25: -0.42 ns). The trunk takes 0.87 ns of that with the estimate's wire

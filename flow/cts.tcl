@@ -25,6 +25,7 @@ set scan_clock_nets [get_nets {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
 set_dont_touch $scan_clock_nets
 buffer_ports -inputs -outputs -buffer_cell [lindex $port_buffer 0]
 unset_dont_touch $scan_clock_nets
+set_dont_use $repair_dont_use
 set_case_analysis 0 [get_ports test_mode]
 
 # GROUP ROOTS

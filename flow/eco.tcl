@@ -44,7 +44,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_dont_use $dont_use
 unset_dont_use $hold_cells
-set_dont_use $routed_dont_use
+set_dont_use $repair_dont_use
 set block [ord::get_db_block]
 
 proc timing_summary {name} {

@@ -13,7 +13,7 @@ read_constraints func
 source $flow_root/layer_rc.tcl
 set_dont_use $dont_use
 unset_dont_use $hold_cells
-set_dont_use $routed_dont_use
+set_dont_use $repair_dont_use
 unset_case_analysis [get_ports $scan_enable_port]
 set block [ord::get_db_block]
 

@@ -28,6 +28,11 @@ set dont_use {
     sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
     sg13g2_antennanp sg13g2_dfrbp_2 sg13g2_dfrbpq_2
 }
+# Repair leaves out the weakest buffer from placement on. In run 21 the ECO's repair_design, judging by
+# wire load, strung sg13g2_buf_1 fanout buffers on a GHASH multiplicand net (310 fF, 1.95 ns of slew,
+# 4 ns along the worst path), and in run 25 a buffer of placement's repair drove 373 fF once routed
+# (2.35 ns of slew, the worst path before the ECO at -1.95 ns).
+set repair_dont_use {sg13g2_buf_1}
 set tie_low {sg13g2_tielo L_LO}
 set tie_high {sg13g2_tiehi L_HI}
 set port_buffer {sg13g2_buf_1 A X}

@@ -53,8 +53,4 @@ set eco_antenna_rounds 3
 # the ECO repairs setup to this margin; nets over a limit get this buffer beside their driver.
 set eco_setup_margin_ns 0.3
 set limit_buffer sg13g2_buf_8
-# Repair after the tree leaves out the weakest buffer. In run 21 the ECO's repair_design, judging by wire
-# load, strung sg13g2_buf_1 fanout buffers on a GHASH multiplicand net (310 fF, 1.95 ns of slew, 4 ns
-# along the worst path) that its own extraction, short of the coupling capacitance, did not repair.
-set routed_dont_use {sg13g2_buf_1}
 
