@@ -11,6 +11,7 @@ read_constraints func
 source $flow_root/layer_rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
+set_dont_use $repair_dont_use
 
 # Functional mode holds the scan enable at 0, which hides its loads from repair. It is free while the
 # flow buffers it, and held again for the timing reports.
