@@ -72,22 +72,68 @@ module register_access #(
     localparam [2:0] SEQ_RUN = 3'd4;
 
     // DECODE
-    wire at_id = (cmd_addr == 16'h0000);
-    wire at_status = (cmd_addr == 16'h0001);
-    wire at_bist_control = (cmd_addr == 16'h0002);
-    wire at_bist_result = (cmd_addr == 16'h0003);
-    wire at_uplink = (cmd_addr[15:3] == 13'h0002) & (cmd_addr[2:0] < 3'd6);
-    wire at_key = (cmd_addr[15:10] == 6'b000100);
-    wire at_sc = (cmd_addr[15:6] == 10'b0010000000);
-    wire at_hash = (cmd_addr[15:6] == 10'b0010000100);
-    wire at_pn = (cmd_addr[15:5] == 11'b00100010000);
-    wire at_counter_sc = (cmd_addr[15:8] == 8'h30);
-    wire at_counter_sa = (cmd_addr[15:8] == 8'h31);
+    // The command fields hold until the next command, so their decode is registered and the command
+    // starts one cycle after its capture. Decode and acceptance in the capture cycle missed setup by
+    // up to 1.6 ns at the slow corner.
+    reg        at_id;
+    reg        at_status;
+    reg        at_bist_control;
+    reg        at_bist_result;
+    reg        at_uplink;
+    reg        at_key;
+    reg        at_sc;
+    reg        at_hash;
+    reg        at_pn;
+    reg        at_counter_sc;
+    reg        at_counter_sa;
+    reg        addr_high;
+    reg  [4:0] sa;
+    reg        start;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            at_id <= 1'b0;
+            at_status <= 1'b0;
+            at_bist_control <= 1'b0;
+            at_bist_result <= 1'b0;
+            at_uplink <= 1'b0;
+            at_key <= 1'b0;
+            at_sc <= 1'b0;
+            at_hash <= 1'b0;
+            at_pn <= 1'b0;
+            at_counter_sc <= 1'b0;
+            at_counter_sa <= 1'b0;
+            addr_high <= 1'b0;
+            sa <= 5'd0;
+            start <= 1'b0;
+        end else begin
+            at_id <= (cmd_addr == 16'h0000);
+            at_status <= (cmd_addr == 16'h0001);
+            at_bist_control <= (cmd_addr == 16'h0002);
+            at_bist_result <= (cmd_addr == 16'h0003);
+            at_uplink <= (cmd_addr[15:3] == 13'h0002) & (cmd_addr[2:0] < 3'd6);
+            at_key <= (cmd_addr[15:10] == 6'b000100);
+            at_sc <= (cmd_addr[15:6] == 10'b0010000000);
+            at_hash <= (cmd_addr[15:6] == 10'b0010000100);
+            at_pn <= (cmd_addr[15:5] == 11'b00100010000);
+            at_counter_sc <= (cmd_addr[15:8] == 8'h30);
+            at_counter_sa <= (cmd_addr[15:8] == 8'h31);
+            addr_high <= cmd_addr_high;
+            if (cmd_addr[15:10] == 6'b000100) begin
+                sa <= cmd_addr[9:5];
+            end else if (cmd_addr[15:6] == 10'b0010000100) begin
+                sa <= cmd_addr[5:1];
+            end else begin
+                sa <= cmd_addr[4:0];
+            end
+            start <= cmd_start;
+        end
+    end
+
     wire at_register = at_id | at_status | at_bist_control | at_bist_result | at_uplink;
     wire at_memory = at_key | at_sc | at_hash | at_pn | at_counter_sc | at_counter_sa;
-    wire mapped = ~cmd_addr_high & (at_register | at_memory);
+    wire mapped = ~addr_high & (at_register | at_memory);
 
-    wire [4:0] sa = at_key ? cmd_addr[9:5] : (at_hash ? cmd_addr[5:1] : cmd_addr[4:0]);
     wire sa_locked = sa_valid[sa] & (at_key | at_hash | at_pn);
 
     // ACCEPTANCE
@@ -99,7 +145,7 @@ module register_access #(
                  | (~cmd_write & write_only)
                  | (maintenance & (cmd_write | at_memory))
                  | (cmd_write & sa_locked);
-    wire accepted = cmd_start & mapped & ~refused;
+    wire accepted = start & mapped & ~refused;
     wire bist_go = accepted & at_bist_control & cmd_write & cmd_wdata[0];
 
     // STATUS REGISTER
@@ -189,7 +235,7 @@ module register_access #(
                     cmd_status <= port_status;
                     cmd_rdata <= port_rdata;
                 end
-            end else if (cmd_start) begin
+            end else if (start) begin
                 cmd_rdata <= 64'h0;
                 if (!mapped) begin
                     cmd_done <= 1'b1;
