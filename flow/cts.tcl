@@ -458,6 +458,90 @@ read_constraints func
 unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 
+proc plain {name} {
+    return [string map {\\ ""} $name]
+}
+proc tree_sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv|slgcp|dlygate|mux)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[tree_sinks [$output getNet]]
+                }
+            }
+        } elseif {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+            lappend found [plain [$inst getName]]/[[$iterm getMTerm] getName]
+        }
+    }
+    return $found
+}
+# Mean latency, in ns at the loaded corner, from the mux output to the registers below it.
+proc tree_latency {group clock} {
+    set mux u_clock_mux_$group.u_mux
+    sta::worst_slack_cmd max
+    set start [dict get [::clock_arrival::at_vertex [lindex [[get_pins $mux/X] vertices] 0] rise] $clock]
+    set start [lindex [dict values $start] 0]
+    set sinks [tree_sinks [[[[ord::get_db_block] findInst $mux] findITerm X] getNet]]
+    set wanted [dict create]
+    foreach sink $sinks {
+        dict set wanted $sink 1
+    }
+    set total 0.0
+    set count 0
+    dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+        if {[dict exists $wanted [plain [sta::get_full_name $pin]]]} {
+            set total [expr {$total + [lindex [dict values $corners] 0] - $start}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        stop "no registers found below $mux"
+    }
+    return [expr {[sta::time_sta_ui [expr {$total / $count}]]}]
+}
+
+# GROUP BALANCE
+# The groups' trees have the same depth, but their top nets span regions of different size and the
+# trunk reaches the muxes at different times, so a group that ends early gets buffers after its mux
+# until its registers' mean arrival is within the tolerance of the latest group's.
+proc group_arrival {group} {
+    set mux u_clock_mux_$group.u_mux
+    sta::worst_slack_cmd max
+    set start [dict get [::clock_arrival::at_vertex [lindex [[get_pins $mux/X] vertices] 0] rise] core_clk]
+    return [expr {[sta::time_sta_ui [lindex [dict values $start] 0]] + [tree_latency $group core_clk]}]
+}
+set balance_groups {g0 g1 g2 g3}
+for {set round 1} {$round <= $group_delay_limit} {incr round} {
+    set arrivals [dict create]
+    foreach group $balance_groups {
+        dict set arrivals $group [group_arrival $group]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts "group balance, round $round: [join [lmap group $balance_groups {format "%s %.3f" $group [dict get $arrivals $group]}] {, }] ns"
+    set added 0
+    foreach group $balance_groups {
+        if {[dict get $arrivals $group] >= $latest - $group_balance_ns} {
+            continue
+        }
+        set mux [$block findInst u_clock_mux_$group.u_mux]
+        lassign [$mux getLocation] x y
+        insert_buffer -net [[[$mux findITerm X] getNet] getName] -buffer_cell $clock_tree_buffer \
+            -location [list [microns $x] [microns $y]] -buffer_name group_balance_${group}_$round \
+            -net_name group_balance_${group}_${round}_clk
+        incr added
+    }
+    if {$added == 0} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # MACRO CLOCK PINS
 # The tree builder balances each SRAM clock pin against the registers with chains of delay buffers; in
 # run 14 the pins arrived 0.3 to 1.2 ns after the earliest registers, at the late end of the window,
@@ -689,55 +773,9 @@ foreach entry $pins {
 # RING TREE IN TEST MODES
 # In the test modes scan_clk0 clocks group 0 and the ring logic through their own muxes, so their trees
 # below the muxes must end together: the ring's small tree ends earlier than group 0's, which misses hold
-# from the ring into group 0 and spreads the port registers of scan_clk0. Delay cells after the ring mux
+# from the ring into group 0 and spreads the port registers of scan_clk0. Buffers after the ring mux
 # make up the difference, as measured below the two muxes at this stage's corner; in functional mode
 # ring_clk is asynchronous to core_clk and its port budgets follow its tree.
-proc plain {name} {
-    return [string map {\\ ""} $name]
-}
-proc tree_sinks {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|inv|slgcp|dlygate|mux)} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found {*}[tree_sinks [$output getNet]]
-                }
-            }
-        } elseif {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
-            lappend found [plain [$inst getName]]/[[$iterm getMTerm] getName]
-        }
-    }
-    return $found
-}
-# Mean latency, in ns at the loaded corner, from the mux output to the registers below it.
-proc tree_latency {group clock} {
-    set mux u_clock_mux_$group.u_mux
-    sta::worst_slack_cmd max
-    set start [dict get [::clock_arrival::at_vertex [lindex [[get_pins $mux/X] vertices] 0] rise] $clock]
-    set start [lindex [dict values $start] 0]
-    set sinks [tree_sinks [[[[ord::get_db_block] findInst $mux] findITerm X] getNet]]
-    set wanted [dict create]
-    foreach sink $sinks {
-        dict set wanted $sink 1
-    }
-    set total 0.0
-    set count 0
-    dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
-        if {[dict exists $wanted [plain [sta::get_full_name $pin]]]} {
-            set total [expr {$total + [lindex [dict values $corners] 0] - $start}]
-            incr count
-        }
-    }
-    if {$count == 0} {
-        stop "no registers found below $mux"
-    }
-    return [expr {[sta::time_sta_ui [expr {$total / $count}]]}]
-}
 set ring_mux [$block findInst u_clock_mux_ring.u_mux]
 lassign [$ring_mux getLocation] ring_x ring_y
 unset_dont_use $ring_delay_cell

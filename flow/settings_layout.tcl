@@ -5,8 +5,14 @@ set clock_tree_buffer sg13g2_buf_16
 set clock_tree_fanout 8
 # A leaf buffer takes registers within this distance (um) of the first that it takes.
 set clock_leaf_diameter 80
-# Each clock gate is cloned so that every clone clocks at most this many registers.
+# Each clock gate is cloned so that every clone clocks at most this many registers. An sg13g2_slgcp_1
+# took 0.55 ns on eight (run 26, routed), but four or six made the GHASH group too wide for three levels
+# of eight above its leaves, and the extra level cost every group more (runs 27 and 28).
 set clock_gate_fanout 8
+# Groups whose registers end earlier on average than the latest group by more than the tolerance (ns)
+# get up to the limit of buffers after their mux.
+set group_balance_ns 0.08
+set group_delay_limit 4
 # A register whose clock driver stands further away than this (um) moves beside it after the tree.
 set clock_sink_reach 150
 # SRAM clock pins: the buffer beside each pin, the quantile of the registers' latencies that they aim
@@ -22,9 +28,9 @@ set hold_margin_ns 0.05
 # Hold repair may use the delay cells, which synthesis and placement leave out.
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set mux_cell sg13g2_mux2_2
-# The ring tree is brought to group 0's latency below their muxes with these delay cells, within the
-# tolerance, and with at most the limit of cells.
-set ring_delay_cell sg13g2_dlygate4sd1_1
+# The ring tree is brought to group 0's latency below their muxes with these buffers, within the
+# tolerance, and with at most the limit of them. A delay cell overshot by 0.63 ns (run 27).
+set ring_delay_cell sg13g2_buf_16
 set ring_balance_ns 0.15
 set ring_delay_limit 4
 # Reset trees: loads per buffer, and the buffer of each level from the registers up.
