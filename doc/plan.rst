@@ -502,14 +502,21 @@ flow therefore builds the group trees itself:
   the mux.
 - Every group gets the same number of levels above its leaves (three), each
   with the smallest fanout that reaches its leaves in that many (7 or 8 for the
-  four groups, 4 for the ring), so that the groups end at about the same time.
+  four groups, 4 for the ring).
+- A group whose registers end earlier on average than the latest group's, by
+  more than 0.08 ns, gets up to four sg13g2_buf_16 after its mux, because the
+  trunk reaches the muxes at different times and the groups' top nets span
+  regions of different size. The ring's tree is brought to group 0's the same
+  way.
 
-In run 26 (run 25's stitched database, tree stage, calibrated estimate) the
-registers arrive at 2.07 to 3.02 ns after the stage's repair, against 2.19 to
-3.14 ns for the builder's tree of run 25, and the stage ends at -0.50 ns
-(run 25: -0.42 ns). The trunk takes 0.87 ns of that with the estimate's wire
-RC, and the group 0 tree's top nets, up to 0.8 pF of wire across the group,
-take 0.3 to 0.46 ns a level.
+Routed and extracted at the slow corner, the tree without the group balance
+(run 26) puts the registers at 2.01 to 2.91 ns, against 2.15 to 3.21 ns for the
+builder's tree of run 25, and the trunk on TopMetal1 and Metal5 reaches the
+muxes at 0.62 ns. The GHASH registers come last behind gate clones of eight
+(0.55 ns), and the egress and scheduler group first. With the group balance
+(run 29, tree stage, calibrated estimate) the groups' means lie within 0.06 ns
+and the registers at 2.13 to 2.95 ns. Neither tree has yet been through the ECO
+or sign-off (runs/15).
 
 The macro clock pins are balanced into the early half of the skew window
 because the SRAM inputs need a long hold time. At the slow corner the kit's

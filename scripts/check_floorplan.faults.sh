@@ -4,7 +4,7 @@ openroad_command=${OPENROAD:-openroad -exit -no_init}
 passed=0
 failed=0
 for case in utilization outline macro_orientation pin_edges keep_outs halo_cell:keep_outs pin_sides \
-        routing_layers tm2_spacing supply_taps rail_feeds; do
+        routing_layers trunk_layers:routing_layers tm2_spacing supply_taps rail_feeds; do
     fault=${case%%:*}
     check=${case#*:}
     output=$(FLOORPLAN_FAULT=$fault $openroad_command scripts/check_floorplan.tcl 2>&1)

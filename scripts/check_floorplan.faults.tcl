@@ -63,6 +63,9 @@ proc apply_fault {name} {
         routing_layers {
             set ::signal_layers {Metal2 TopMetal1}
         }
+        trunk_layers {
+            set ::trunk_layers {Metal5 TopMetal2}
+        }
         tm2_spacing {
             set net [$block findNet VDD]
             set layer [[ord::get_db_tech] findLayer TopMetal2]

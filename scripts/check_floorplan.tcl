@@ -253,6 +253,9 @@ if {$signal_layers ne {Metal2 Metal5}} {
 if {[level [lindex $clock_layers 1]] > [level $top_layer]} {
     lappend faults "clock layers reach [lindex $clock_layers 1], above $top_layer"
 }
+if {[level [lindex $trunk_layers 1]] > [level $top_layer]} {
+    lappend faults "the clock trunk reaches [lindex $trunk_layers 1], above $top_layer"
+}
 if {[level [lindex $grid_layers end]] > [level $top_supply_layer]} {
     lappend faults "the grid reaches [lindex $grid_layers end], above $top_supply_layer"
 }
@@ -276,7 +279,7 @@ foreach net [$block getNets] {
         }
     }
 }
-verdict routing_layers $faults "signals [join $signal_layers -], clocks [join $clock_layers -], grid [join $grid_layers {, }]"
+verdict routing_layers $faults "signals [join $signal_layers -], clocks [join $clock_layers -], trunk [join $trunk_layers -], grid [join $grid_layers {, }]"
 
 # TOPMETAL2 SPACING
 # A TopMetal2 line wider than tm2_wide_width that runs beside another for more than tm2_wide_run
