@@ -187,6 +187,30 @@ foreach gate $gates {
     }
     puts [format "clock gate %s: %d loads on %d gates" [$gate getName] [llength $loads] [llength $parts]]
 }
+
+# An sg13g2_slgcp_1 on eight registers gave their clock pins 306 ps of slew at the typical corner in
+# run 25, against sign-off's 150 ps, so every gate drives its registers through a buffer of its own.
+set gate_buffers 0
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    set loads [load_points $output]
+    incr gate_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_gate_buffer] clock_gate_buffer_$gate_buffers]
+    set net [odb::dbNet_create $block clock_gate_buffer_${gate_buffers}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach load $loads {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $output
+    place_at_middle $buffer $loads
+}
+puts "clock gate buffers: $gate_buffers"
 detailed_placement
 
 # TRUNK

@@ -9,6 +9,7 @@ set clock_leaf_diameter 80
 # took 0.55 ns on eight (run 26, routed), but four or six made the GHASH group too wide for three levels
 # of eight above its leaves, and the extra level cost every group more (runs 27 and 28).
 set clock_gate_fanout 8
+set clock_gate_buffer sg13g2_buf_8
 # Groups whose registers end earlier on average than the latest group by more than the tolerance (ns)
 # get up to the limit of buffers after their mux.
 set group_balance_ns 0.08
@@ -55,6 +56,8 @@ set typical_corner typ_1p20V_25C
 set fast_corner fast_1p32V_m40C
 set fast_macro_corner fast_1p32V_m55C
 set eco_antenna_rounds 3
+# The mode whose constraints each ECO round reads.
+set eco_modes {func func shift}
 # The flow's extraction read setup 0.5 ns better than sign-off's in run 16 (-0.38 against -0.90 ns), so
 # the ECO repairs setup to this margin; nets over a limit get this buffer beside their driver.
 set eco_setup_margin_ns 0.3
