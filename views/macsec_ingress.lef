@@ -1902,40 +1902,116 @@ MACRO macsec_ingress
     DIRECTION INOUT ;
     USE POWER ;
     PORT
+      LAYER TopMetal1 ;
+        RECT  2633.92 7.7 2643.92 2105.32 ;
+        RECT  2533.92 7.7 2543.92 2105.32 ;
+        RECT  2433.92 7.7 2443.92 2105.32 ;
+        RECT  2333.92 7.7 2343.92 2105.32 ;
+        RECT  2233.92 7.7 2243.92 2105.32 ;
+        RECT  2133.92 7.7 2143.92 2105.32 ;
+        RECT  2033.92 7.7 2043.92 2105.32 ;
+        RECT  1933.92 7.7 1943.92 2105.32 ;
+        RECT  1833.92 7.7 1843.92 2105.32 ;
+        RECT  1733.92 7.7 1743.92 2105.32 ;
+        RECT  1633.92 7.7 1643.92 2105.32 ;
+        RECT  1533.92 7.7 1543.92 2105.32 ;
+        RECT  1433.92 7.7 1443.92 2105.32 ;
+        RECT  1333.92 7.7 1343.92 2105.32 ;
+        RECT  1233.92 7.7 1243.92 2105.32 ;
+        RECT  1133.92 7.7 1143.92 2105.32 ;
+        RECT  1033.92 7.7 1043.92 2105.32 ;
+        RECT  933.92 7.7 943.92 2105.32 ;
+        RECT  833.92 7.7 843.92 2105.32 ;
+        RECT  733.92 7.7 743.92 2105.32 ;
+        RECT  633.92 7.7 643.92 2105.32 ;
+        RECT  533.92 7.7 543.92 2105.32 ;
+        RECT  433.92 7.7 443.92 2105.32 ;
+        RECT  333.92 7.7 343.92 2105.32 ;
+        RECT  233.92 7.7 243.92 2105.32 ;
+        RECT  133.92 7.7 143.92 2105.32 ;
+        RECT  2701.64 7.7 2721.64 2105.32 ;
+        RECT  24.92 7.7 44.92 2105.32 ;
       LAYER TopMetal2 ;
-        RECT  2049.92 7.7 2069.92 27.7 ;
-    END
-    PORT
-      LAYER TopMetal2 ;
-        RECT  676.64 7.7 696.64 27.7 ;
-    END
-    PORT
-      LAYER TopMetal2 ;
-        RECT  2049.92 2085.32 2069.92 2105.32 ;
-    END
-    PORT
-      LAYER TopMetal2 ;
-        RECT  676.64 2085.32 696.64 2105.32 ;
+        RECT  24.92 2016.7 2721.64 2026.7 ;
+        RECT  24.92 1916.7 2721.64 1926.7 ;
+        RECT  24.92 1816.7 2721.64 1826.7 ;
+        RECT  24.92 1716.7 2721.64 1726.7 ;
+        RECT  24.92 1616.7 2721.64 1626.7 ;
+        RECT  24.92 1516.7 2721.64 1526.7 ;
+        RECT  24.92 1416.7 2721.64 1426.7 ;
+        RECT  24.92 1316.7 2721.64 1326.7 ;
+        RECT  24.92 1216.7 2721.64 1226.7 ;
+        RECT  24.92 1116.7 2721.64 1126.7 ;
+        RECT  24.92 1016.7 2721.64 1026.7 ;
+        RECT  24.92 916.7 2721.64 926.7 ;
+        RECT  24.92 816.7 2721.64 826.7 ;
+        RECT  24.92 716.7 2721.64 726.7 ;
+        RECT  24.92 616.7 2721.64 626.7 ;
+        RECT  24.92 516.7 2721.64 526.7 ;
+        RECT  24.92 416.7 2721.64 426.7 ;
+        RECT  24.92 316.7 2721.64 326.7 ;
+        RECT  24.92 216.7 2721.64 226.7 ;
+        RECT  24.92 116.7 2721.64 126.7 ;
+        RECT  24.92 2085.32 2721.64 2105.32 ;
+        RECT  24.92 7.7 2721.64 27.7 ;
     END
   END VDD
   PIN VSS
     DIRECTION INOUT ;
     USE GROUND ;
     PORT
+      LAYER TopMetal1 ;
+        RECT  2618.92 32.7 2628.92 2080.32 ;
+        RECT  2518.92 32.7 2528.92 2080.32 ;
+        RECT  2418.92 32.7 2428.92 2080.32 ;
+        RECT  2318.92 32.7 2328.92 2080.32 ;
+        RECT  2218.92 32.7 2228.92 2080.32 ;
+        RECT  2118.92 32.7 2128.92 2080.32 ;
+        RECT  2018.92 32.7 2028.92 2080.32 ;
+        RECT  1918.92 32.7 1928.92 2080.32 ;
+        RECT  1818.92 32.7 1828.92 2080.32 ;
+        RECT  1718.92 32.7 1728.92 2080.32 ;
+        RECT  1618.92 32.7 1628.92 2080.32 ;
+        RECT  1518.92 32.7 1528.92 2080.32 ;
+        RECT  1418.92 32.7 1428.92 2080.32 ;
+        RECT  1318.92 32.7 1328.92 2080.32 ;
+        RECT  1218.92 32.7 1228.92 2080.32 ;
+        RECT  1118.92 32.7 1128.92 2080.32 ;
+        RECT  1018.92 32.7 1028.92 2080.32 ;
+        RECT  918.92 32.7 928.92 2080.32 ;
+        RECT  818.92 32.7 828.92 2080.32 ;
+        RECT  718.92 32.7 728.92 2080.32 ;
+        RECT  618.92 32.7 628.92 2080.32 ;
+        RECT  518.92 32.7 528.92 2080.32 ;
+        RECT  418.92 32.7 428.92 2080.32 ;
+        RECT  318.92 32.7 328.92 2080.32 ;
+        RECT  218.92 32.7 228.92 2080.32 ;
+        RECT  118.92 32.7 128.92 2080.32 ;
+        RECT  2676.64 32.7 2696.64 2080.32 ;
+        RECT  49.92 32.7 69.92 2080.32 ;
       LAYER TopMetal2 ;
-        RECT  2049.92 32.7 2069.92 52.7 ;
-    END
-    PORT
-      LAYER TopMetal2 ;
-        RECT  676.64 32.7 696.64 52.7 ;
-    END
-    PORT
-      LAYER TopMetal2 ;
-        RECT  2049.92 2060.32 2069.92 2080.32 ;
-    END
-    PORT
-      LAYER TopMetal2 ;
-        RECT  676.64 2060.32 696.64 2080.32 ;
+        RECT  49.92 2001.7 2696.64 2011.7 ;
+        RECT  49.92 1901.7 2696.64 1911.7 ;
+        RECT  49.92 1801.7 2696.64 1811.7 ;
+        RECT  49.92 1701.7 2696.64 1711.7 ;
+        RECT  49.92 1601.7 2696.64 1611.7 ;
+        RECT  49.92 1501.7 2696.64 1511.7 ;
+        RECT  49.92 1401.7 2696.64 1411.7 ;
+        RECT  49.92 1301.7 2696.64 1311.7 ;
+        RECT  49.92 1201.7 2696.64 1211.7 ;
+        RECT  49.92 1101.7 2696.64 1111.7 ;
+        RECT  49.92 1001.7 2696.64 1011.7 ;
+        RECT  49.92 901.7 2696.64 911.7 ;
+        RECT  49.92 801.7 2696.64 811.7 ;
+        RECT  49.92 701.7 2696.64 711.7 ;
+        RECT  49.92 601.7 2696.64 611.7 ;
+        RECT  49.92 501.7 2696.64 511.7 ;
+        RECT  49.92 401.7 2696.64 411.7 ;
+        RECT  49.92 301.7 2696.64 311.7 ;
+        RECT  49.92 201.7 2696.64 211.7 ;
+        RECT  49.92 101.7 2696.64 111.7 ;
+        RECT  49.92 2060.32 2696.64 2080.32 ;
+        RECT  49.92 32.7 2696.64 52.7 ;
     END
   END VSS
   OBS
@@ -1948,10 +2024,6 @@ MACRO macsec_ingress
     LAYER Metal4 ;
      RECT  0 0 2746.56 2113.02 ;
     LAYER Metal5 ;
-     RECT  0 0 2746.56 2113.02 ;
-    LAYER TopMetal1 ;
-     RECT  0 0 2746.56 2113.02 ;
-    LAYER TopMetal2 ;
      RECT  0 0 2746.56 2113.02 ;
   END
 END macsec_ingress
