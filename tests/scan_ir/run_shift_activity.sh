@@ -8,6 +8,7 @@ CHAINS=${CHAINS:-build/flow/scan_chains/chains.json}
 BUILD=${BUILD:-build/scan_ir/activity}
 THREADS=${THREADS:-2}
 SEED=${SEED:-1}
+EXPECTED_CHAINS=16
 CYCLES=${CYCLES:-}
 KIT=${PDK_ROOT:-/nonexistent}/ihp-sg13g2/libs.ref
 CELL_LIB=$KIT/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -51,7 +52,7 @@ yosys -q -p "read_liberty -ignore_miss_func $CELL_LIB; write_verilog -noattr $BU
     || fail "cell models failed, see $BUILD/models.log"
 yosys -q -p "read_liberty -lib $macro_libs; write_verilog -noattr -blackboxes $BUILD/macros.v" >> "$BUILD/models.log" 2>&1 \
     || fail "macro shells failed, see $BUILD/models.log"
-python3 tests/scan/chain_bench.py "$CHAINS" "$NETLIST" "$BUILD" || fail "cannot build the testbench from $CHAINS"
+python3 tests/scan/chain_bench.py "$CHAINS" "$NETLIST" "$BUILD" "$EXPECTED_CHAINS" || fail "cannot build the testbench from $CHAINS"
 
 # BUILD
 # Unique initial values give every flop and latch a random start state at run time. Verilator leaves
