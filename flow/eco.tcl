@@ -14,6 +14,10 @@ if {![info exists ::env(ECO_ROUND)] || ![info exists ::env(ECO_OUTPUT)]} {
     stop "ECO_ROUND and ECO_OUTPUT name the round and the database that it writes"
 }
 set round $::env(ECO_ROUND)
+set mode [lindex $eco_modes [expr {$round - 1}]]
+if {$mode eq ""} {
+    stop "no mode for ECO round $round"
+}
 set input [expr {$round == 1 ? "$out/routed.odb" : "$out/eco[expr {$round - 1}].odb"}]
 set output $out/$::env(ECO_OUTPUT)
 set tag eco$round
@@ -36,7 +40,7 @@ foreach name {slow typical fast} cells [list $corner $typical_corner $fast_corne
 }
 set ::corner $slow_corner
 set ::clock_tree_built 1
-read_constraints func
+read_constraints $mode
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustments {
@@ -110,131 +114,140 @@ remove_fillers
 set cells_before [cell_states]
 set nets_before [net_states]
 
-# REPAIR
-# The enable is free while repair runs, as in every stage, so that its own loads are repaired too; so is
-# the test mode while the design is repaired, since its net reaches the clock muxes and the reset
-# bypasses across the die and broke the slew limit by 1.1 ns at sign-off in run 16.
-unset_case_analysis [get_ports $scan_enable_port]
-global_route -start_incremental
-unset_case_analysis [get_ports test_mode]
+if {$mode eq "shift"} {
+    # SHIFT-MODE HOLD
+    # The ring logic and group 0 share scan_clk0 only in the test modes, so functional timing sees no
+    # hold between their trees (run 25: -0.267 ns from ring node registers to the replay unit's scan
+    # inputs in capture and shift). This round repairs hold alone, with the shift constraints.
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $hold_buffer_percent
+} else {
+    # REPAIR
+    # The enable is free while repair runs, as in every stage, so that its own loads are repaired too; so is
+    # the test mode while the design is repaired, since its net reaches the clock muxes and the reset
+    # bypasses across the die and broke the slew limit by 1.1 ns at sign-off in run 16.
+    unset_case_analysis [get_ports $scan_enable_port]
+    global_route -start_incremental
+    unset_case_analysis [get_ports test_mode]
 
-# The reset trees are balanced by the tree stage. Repair by wire load split two of their leaf nets with
-# buf_1 fanout buffers in run 17 (recovery -1.03 ns at g_lane[2]), so they are held while it runs and
-# left to the extracted-view repair below.
-set reset_tree_nets [get_nets -quiet *_reset_tree_*]
-foreach pin [get_pins -quiet *_reset_tree_*/A] {
-    lappend reset_tree_nets [get_nets -of_objects $pin]
-}
-if {![llength $reset_tree_nets]} {
-    stop "no reset tree nets"
-}
-set_dont_touch $reset_tree_nets
-repair_design
-unset_dont_touch $reset_tree_nets
-
-# LIMITS IN THE EXTRACTED VIEW
-# Without estimated parasitics repair_design judges the nets by wire load (EST-0027): before run 16's
-# second round it found 32 slew and 45 capacitance misses where the extracted view showed 124 pins, and
-# mended none of them. Each net that still breaks a slew or capacitance limit at either corner in the
-# extracted view, clock nets apart, gets the next stronger size of its driver where the kit has one, and
-# otherwise a buffer beside its driver that takes over all its loads. A resized driver keeps its net's
-# extracted wires, so the repair below sees the net as it is; a buffer moves the wire to its own output,
-# which the session cannot see until the net is extracted again (run 19: a buffer on a register that
-# drives SRAM data inputs left -0.60 ns of hold that the session did not see), so the next round repairs
-# what such a buffer changed.
-proc stronger_master {master} {
-    if {![regexp {^(.*)_(\d+)$} [$master getName] -> base size]} {
-        return NULL
+    # The reset trees are balanced by the tree stage. Repair by wire load split two of their leaf nets with
+    # buf_1 fanout buffers in run 17 (recovery -1.03 ns at g_lane[2]), so they are held while it runs and
+    # left to the extracted-view repair below.
+    set reset_tree_nets [get_nets -quiet *_reset_tree_*]
+    foreach pin [get_pins -quiet *_reset_tree_*/A] {
+        lappend reset_tree_nets [get_nets -of_objects $pin]
     }
-    foreach next {2 4 8 16} {
-        if {$next > $size} {
-            set found [[ord::get_db] findMaster ${base}_$next]
-            if {$found ne "NULL"} {
-                return $found
+    if {![llength $reset_tree_nets]} {
+        stop "no reset tree nets"
+    }
+    set_dont_touch $reset_tree_nets
+    repair_design
+    unset_dont_touch $reset_tree_nets
+
+    # LIMITS IN THE EXTRACTED VIEW
+    # Without estimated parasitics repair_design judges the nets by wire load (EST-0027): before run 16's
+    # second round it found 32 slew and 45 capacitance misses where the extracted view showed 124 pins, and
+    # mended none of them. Each net that still breaks a slew or capacitance limit at either corner in the
+    # extracted view, clock nets apart, gets the next stronger size of its driver where the kit has one, and
+    # otherwise a buffer beside its driver that takes over all its loads. A resized driver keeps its net's
+    # extracted wires, so the repair below sees the net as it is; a buffer moves the wire to its own output,
+    # which the session cannot see until the net is extracted again (run 19: a buffer on a register that
+    # drives SRAM data inputs left -0.60 ns of hold that the session did not see), so the next round repairs
+    # what such a buffer changed.
+    proc stronger_master {master} {
+        if {![regexp {^(.*)_(\d+)$} [$master getName] -> base size]} {
+            return NULL
+        }
+        foreach next {2 4 8 16} {
+            if {$next > $size} {
+                set found [[ord::get_db] findMaster ${base}_$next]
+                if {$found ne "NULL"} {
+                    return $found
+                }
             }
         }
+        return NULL
     }
-    return NULL
-}
-proc limit_violators {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators -max_count 100000
-    set text [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
-        } elseif {[string match *VIOLATED* $line]} {
-            stop "unread line of the limit report: $line"
+    proc limit_violators {} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -max_capacitance -violators -max_count 100000
+        set text [sta::redirect_string_end]
+        set pins {}
+        foreach line [split $text "\n"] {
+            if {[regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+                lappend pins $pin
+            } elseif {[string match *VIOLATED* $line]} {
+                stop "unread line of the limit report: $line"
+            }
         }
+        return [lsort -unique $pins]
     }
-    return [lsort -unique $pins]
-}
-proc driver_location {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set box [$iterm getBBox]
+    proc driver_location {net} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set box [$iterm getBBox]
+                return [list [$box xCenter] [$box yCenter]]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
             return [list [$box xCenter] [$box yCenter]]
         }
+        return ""
     }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        return [list [$box xCenter] [$box yCenter]]
-    }
-    return ""
-}
-set drive_nets [dict create]
-foreach name [limit_violators] {
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-        stop "limit report names $name, which is no pin"
-    }
-    lassign [sta::sta_to_db_pin $pin] iterm bterm
-    set object [expr {$iterm ne "NULL" ? $iterm : $bterm}]
-    set net [$object getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} {
-        continue
-    }
-    dict set drive_nets [$net getName] $net
-}
-set index 0
-set resized 0
-dict for {name net} $drive_nets {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+    set drive_nets [dict create]
+    foreach name [limit_violators] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            stop "limit report names $name, which is no pin"
         }
-    }
-    if {$driver ne "NULL" && ![[$driver getMaster] isBlock]} {
-        set stronger [stronger_master [$driver getMaster]]
-        if {$stronger ne "NULL"} {
-            replace_cell [$driver getName] [$stronger getName]
-            incr resized
+        lassign [sta::sta_to_db_pin $pin] iterm bterm
+        set object [expr {$iterm ne "NULL" ? $iterm : $bterm}]
+        set net [$object getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} {
             continue
         }
+        dict set drive_nets [$net getName] $net
     }
-    set location [driver_location $net]
-    if {$location eq ""} {
-        continue
+    set index 0
+    set resized 0
+    dict for {name net} $drive_nets {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver ne "NULL" && ![[$driver getMaster] isBlock]} {
+            set stronger [stronger_master [$driver getMaster]]
+            if {$stronger ne "NULL"} {
+                replace_cell [$driver getName] [$stronger getName]
+                incr resized
+                continue
+            }
+        }
+        set location [driver_location $net]
+        if {$location eq ""} {
+            continue
+        }
+        incr index
+        lassign $location x y
+        insert_buffer -net $name -buffer_cell $limit_buffer -location [list [microns $x] [microns $y]] \
+            -buffer_name ${tag}_drive_$index -net_name ${tag}_drive_${index}_net
     }
-    incr index
-    lassign $location x y
-    insert_buffer -net $name -buffer_cell $limit_buffer -location [list [microns $x] [microns $y]] \
-        -buffer_name ${tag}_drive_$index -net_name ${tag}_drive_${index}_net
+    puts "$tag: [dict size $drive_nets] nets over a slew or capacitance limit, $resized drivers resized, $index buffered at their drivers"
+    set_case_analysis 0 [get_ports test_mode]
+
+    # TEST-MODE PATHS
+    # Functional mode times no hold from the scan inputs, which shift mode does (run 16: -0.113 ns at the
+    # fast corner from scan_in[7]), so their hold is timed here against the core clock's input budget and
+    # the false path is restored before the report after routing.
+    unset_path_exceptions -hold -from [get_ports scan_in*]
+
+    repair_timing -setup -setup_margin $eco_setup_margin_ns -max_passes $repair_passes -max_iterations $repair_iterations
+    repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $hold_buffer_percent
+    set_false_path -hold -from [get_ports scan_in*]
 }
-puts "$tag: [dict size $drive_nets] nets over a slew or capacitance limit, $resized drivers resized, $index buffered at their drivers"
-set_case_analysis 0 [get_ports test_mode]
-
-# TEST-MODE PATHS
-# Functional mode times no hold from the scan inputs, which shift mode does (run 16: -0.113 ns at the
-# fast corner from scan_in[7]), so their hold is timed here against the core clock's input budget and
-# the false path is restored before the report after routing.
-unset_path_exceptions -hold -from [get_ports scan_in*]
-
-repair_timing -setup -setup_margin $eco_setup_margin_ns -max_passes $repair_passes -max_iterations $repair_iterations
-repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $hold_buffer_percent
-set_false_path -hold -from [get_ports scan_in*]
 
 # LEGALIZE
 # Cells that repair left as they were are locked, so that the legalizer moves only new and resized cells
@@ -325,6 +338,8 @@ check_antennas -report_file [report_file ${tag}_antenna.txt]
 write_db $output
 
 # AFTER
-set_case_analysis 0 [get_ports $scan_enable_port]
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports $scan_enable_port]
+}
 extract_both $out/${tag}_after
 timing_summary ${tag}_after.txt
