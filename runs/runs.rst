@@ -26,6 +26,13 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 22   RTL of d20ec9f, tree 5fdf938  global route               -0.69     -96.7     -0.04      0         --   --          14
 23   run 22 with calibrated RC     global route, DR stopped   -0.52     -19.3     +0.02      0         --   --          14
 24   run 23, tree of f796b38       clock tree                 -0.42     -10.05    +0.04      --        --   --          14
+25   clean checkout of f200640     signed off (FAIL)          -1.60     -84.04    -0.267     0         DRC25     1,544,434   15
+26   run 25, own tree and trunk    detailed route             -0.63     -11.60    +0.02      0         --   --          15
+27   run 26, clones of 4, balance  clock tree                 -0.23     -3.05     +0.02      --        --   --          15
+28   run 27 with clones of 6       clock tree, stopped        --        --        --         --        --   --          15
+29   run 26 with group balance     global route               -0.25     -3.79     -0.04      0         --   --          15
+30   run 29 with gate buffers      global route               -0.26     -4.12     -0.12      0         --   --          15
+31   run 25, ECO round in shift    ECO repair                 --        --        +0.05      --        --   --          15
 ===  ============================  =========================  ========  ========  =========  ========  ===  ==========  ======
 
 Runs 10 to 13 report slow-corner figures: run 10 after the tree's repair with estimated parasitics, runs
@@ -52,3 +59,10 @@ area is the standard-cell area from check-physical; DRC failed only on the stale
 space). Runs 22 to 24 are trials from synthesis of the RTL
 of d20ec9f on four threads, with each stage's own report at the slow corner: run 22 with the platform's
 wire RC, runs 23 and 24 with the calibrated RC of 0027870 (runs/14).
+
+Run 25 is ``make signoff`` on a clean checkout of commit f200640 with an empty build folder; its figures
+are the command's as for run 21 (the hold column is capture and shift at the slow corner). Runs 26 to 30
+are trials on run 25's stitched database on four threads, with each stage's own report at the slow
+corner (run 26: global route figures; its detailed route ended with no violation). Run 31 is the ECO's
+shift-mode hold round run once more on run 25's final database (runs/15).
+

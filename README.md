@@ -6,67 +6,71 @@ AXI4-Stream ports and puts the verdict in TUSER on the last beat. Keys, subkeys 
 daisy-chained 16-bit register ring. The block is built flat in IHP SG13G2 at 117.5 MHz, with three AES lanes,
 a 32-bit-per-cycle GHASH unit, 13 SRAM macros and staggered-clock full scan.
 
-The design is not signed off. Run 21, `make signoff` on a clean checkout of commit f0508a8 with an empty
+The design is not signed off. Run 25, `make signoff` on a clean checkout of commit f200640 with an empty
 build folder, rebuilt the design from synthesis to GDS and passes every check of the sign-off command but
-slack and electrical (and the record, kept for a passing layout); DRC is clean (run 17's Metal2 space is gone), and the
-command failed it only for the pending row of that space, now removed; of our own checks only
-check-physical (insertion delay and skew at the slow corner) and its fault harness of that commit fail. The misses are listed in
-signoff/pending. Later commits move the BIST compare into the SRAM wrappers (d20ec9f), clone the clock
-gates to the leaves (5fdf938), calibrate the estimated wire RC (0027870), scale the flow's extraction as
-sign-off does (0c75a59) and repair without the weakest buffer (aa067e3); they have run in trials up to
-global route (runs 22 to 24, runs/14), not in a full pass.
+slack, electrical, clocks and the rebuilt views (and the record, kept for a passing layout); DRC is clean
+in every deck.
+Of our own checks check-physical (insertion delay and skew at the slow corner) fails, and check-scan-ir and
+the IR reports of the views failed on a script argument that a later commit supplies. The misses are
+listed in signoff/pending. Later commits fix run 25's worst setup path in the RTL (037e0a1), meet the
+14-cycle verdict latency when SCs share SCI prefixes (77970d1), build the clock tree in the flow with the
+trunk on TopMetal1 (4c4ec4c, 1ca95d3, bbd166a) and repair hold in shift mode (db0512d); they have run
+in trials up to global route or detailed route (runs 26 to 31, runs/15), not in a full pass.
 
 ![Routed layout: macros, cells by unit, clock trunk](runs/layout.png)
 
 ## Targets and results
 
-The layout figures are from run 21 (runs/14): `git clone` of commit f0508a8 into a new folder with an
+The layout figures are from run 25 (runs/15): `git clone` of commit f200640 into a new folder with an
 empty build folder, then `make signoff` on eight threads, which ran every stage from synthesis to the
-GDS (3 hours 31 minutes) and the sign-off command in full (every check, the modes func, capture and
+GDS (3 hours 56 minutes) and the sign-off command in full (every check, the modes func, capture and
 shift, the slow, typical and fast corners, extracted parasitics, 5% OCV) beside our own checks. Figures
-of later trials name their run.
+of later commits and trials name their commit and run.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| GCM-AES-256 throughput, maximum frames | at least 2,150 Mb/s | 3,244.1 Mb/s | f0508a8, run 21, signoff bench (bench_aes256_mbps) |
-| verdict latency after the ICV's last beat | at most 14 cycles | 14 cycles in the signed-off runs; 14 cycles for short frames when SCs of one uplink share four SCI bytes (test=latency, in the signed-off runs from this commit on) | f0508a8, run 21, signoff bench; tests/run_bench.sh on the RTL of the shared-prefix commit |
-| bench runs, RTL and both netlists | all pass | 12 of 12 (20 items); gatesim 24 of 24 | f0508a8, run 21, signoff bench and gatesim |
-| coverage | 90% of lines and branches | pass (10 of 10 items) | f0508a8, run 21, signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | f0508a8, run 21, signoff mutants; a97106c, CI trial: pass |
-| equivalence, RTL rules, structure, crossings | pass | pass (crossings 11 of 11) | f0508a8, run 21 |
-| clock | 117.5 MHz (8.51 ns) | setup -0.626 ns at the slow corner, 398 endpoints (TNS -55.6 ns); capture and shift -0.253 ns on one SRAM-to-BIST path | f0508a8, run 21, signoff slack |
-| hold, recovery | closed in every mode and corner | met in every mode and corner (worst +0.003 ns, capture and shift at the fast corner) | f0508a8, run 21, signoff slack |
-| insertion delay, skew | at most 3.0 ns, 0.6 ns | slow: 3.277 ns, 1.003 ns (func); fast: 1.604 ns, 0.526 ns; shift, slow: scan_clk1 3.178 ns, scan_clk2 3.580 ns, scan_clk3 skew 0.740 ns. Run 24 (tree of f796b38, tree stage, calibrated estimate): every sink at 2.44 to 3.10 ns | f0508a8, run 21, check-physical; run 24 |
-| clock pin slew, port skew | within Liberty's limits; port skew by the limits | pass (slowest 0.489 ns at slow, 0.401 ns at fast) | f0508a8, run 21, signoff clocks; check-physical |
-| hold cells | under 8% of cell area | 0.95% (894 cells, 14,599 um2) | f0508a8, run 21, check-physical |
-| cells | about 33,000 (estimate) | 69,600 synthesized (1.102 mm2); 1.540 mm2 of cells placed (doc/plan.rst, size by unit) | f0508a8, run 21 |
-| outline | 5,745,000 to 5,803,600 um2, 1.295 to 1.305 wide to high | die 2746.56 x 2113.02 um (5,803,536 um2, 1.2998), core 2598.72 x 1999.62 um | f0508a8, run 21, signoff goals |
-| utilization | 52% at the start | 52.0% at the floorplan, 57.2% final | f0508a8, run 21, check-physical |
-| macros | 11 planned, 13 with three lanes | 13, legal, supplies reached | f0508a8, run 21, signoff macros and grid |
-| scan chains | 16, within 2%, flushed | 16 of 655 to 656 flops, all flushed on the final netlist; each chain named in the log (16 of 16 on run 20's netlist with a97106c's count check) | f0508a8, run 21, scan-check and scan-sim |
-| memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named (13 of 13 on run 20's netlist and on the netlist of d20ec9f's RTL with a97106c) | f0508a8, run 21, gate-bist and gate-reset |
-| power, static IR drop | measured; at most 1.6% | 192.88 mW (typical corner); IR pass | f0508a8, run 21, signoff power and ir |
-| scan shift IR drop | at most 2% at 1.25 times | pass | f0508a8, run 21, check-scan-ir |
-| routing, antenna | no violation, layers Metal1 to Metal5 | pass, pass | f0508a8, run 21, signoff routing and antenna |
-| electrical | within Liberty and SDC limits | slow: slew on 63 pins, capacitance on 37; typical: slew on 19 (SRAM A_BM pins), capacitance on 1; fast: slew on 19 | f0508a8, run 21, signoff electrical |
-| DRC, LVS | clean | DRC clean (density not checked); LVS pass (13 of 13) | f0508a8, run 21, signoff drc and lvs |
-| supply taps | four per rail on TopMetal2 | four per rail, two north and two south | f0508a8, run 21, check-physical |
-| hand-off views | built by make, rebuilt check | LEF, Liberty (three corners), SDC of run 21 in views/; views-check 23 of 23, fault cases 14 of 14 (supply pins on TopMetal1 and TopMetal2) | make views-check on run 21, LEF of this commit |
+| GCM-AES-256 throughput, maximum frames | at least 2,150 Mb/s | 3,244.1 Mb/s | f200640, run 25, signoff bench (bench_aes256_mbps) |
+| verdict latency after the ICV's last beat | at most 14 cycles | 14 cycles in the signed-off runs; 17 cycles for short frames when SCs of one uplink share four SCI bytes at f200640, 14 cycles from 77970d1 (test=latency, in the signed-off runs) | f200640, run 25, signoff bench; c1455b4, CI trial |
+| bench runs, RTL and both netlists | all pass | 12 of 12 (20 items); gatesim 24 of 24 | f200640, run 25, signoff bench and gatesim; 037e0a1, signoff bench |
+| coverage | 90% of lines and branches | pass (10 of 10 items) | f200640, run 25; 037e0a1, signoff coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | pass, survivors 11, 12 and 101 | f200640, run 25; 037e0a1, signoff mutants |
+| equivalence, RTL rules, structure, crossings | pass | pass (crossings 11 of 11, equiv 6 of 6) | f200640, run 25 |
+| clock | 117.5 MHz (8.51 ns) | setup -1.602 ns at the slow corner, 124 endpoints (TNS -84.04 ns), ring command decode to bist_mode (registered in 037e0a1) | f200640, run 25, signoff slack |
+| hold, recovery | closed in every mode and corner | func hold, recovery and removal met; capture and shift hold -0.267 ns (slow) on 4 scan inputs fed from the ring node, output hold -0.088 ns at ring_out_data (fast) | f200640, run 25, signoff slack |
+| insertion delay, skew | at most 3.0 ns, 0.6 ns | slow, func: 3.027 ns, 0.984 ns; fast: 1.600 ns, 0.590 ns; shift, slow: scan_clk0 skew 1.055 ns, scan_clk1 3.155 ns, scan_clk2 3.076 ns. Run 26 (own tree, trunk on TopMetal1, routed, flow extraction): 2.01 to 2.91 ns | f200640, run 25, check-physical; run 26 |
+| clock pin slew, port skew | within Liberty's limits and 150 ps at typical | typical: 306 ps on 3,766 register clock pins behind the gate clones (fixed in bbd166a, run 30 at the tree stage) | f200640, run 25, signoff clocks; check-physical |
+| hold cells | under 8% of cell area | 1.04% (987 cells, 16,079 um2) | f200640, run 25, check-physical |
+| cells | about 33,000 (estimate) | 69,497 synthesized at d20ec9f; 1.544 mm2 of cells placed (doc/plan.rst, size by unit) | f200640, run 25 |
+| outline | 5,745,000 to 5,803,600 um2, 1.295 to 1.305 wide to high | die 2746.56 x 2113.02 um (5,803,536 um2, 1.2998), core 2598.72 x 1999.62 um | f200640, run 25, signoff goals |
+| utilization | 52% at the start | 52.0% at the floorplan, 57.3% final | f200640, run 25, check-physical |
+| macros | 11 planned, 13 with three lanes | 13, legal, supplies reached | f200640, run 25, signoff macros and grid |
+| scan chains | 16, within 2%, flushed | 16 of 655 to 656 flops, all flushed on the final netlist, each named | f200640, run 25, scan-check and scan-sim |
+| memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named | f200640, run 25, gate-bist and gate-reset |
+| power, static IR drop | measured; at most 1.6% | 183.43 mW (typical corner); IR pass | f200640, run 25, signoff power and ir |
+| scan shift IR drop | at most 2% at 1.25 times | not measured in run 25: the check failed before simulating, for a script argument that b858fda supplies; run 21: pass | f200640, run 25, check-scan-ir; f0508a8, run 21 |
+| routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | pass, pass; run 25's trunk on Metal2 to Metal5, run 26's on TopMetal1 (1,166 um) and Metal5 | f200640, run 25, signoff routing and antenna; run 26 |
+| electrical | within Liberty and SDC limits | slow: slew on 20 pins, capacitance on 4; typical and fast: slew on 24 (SRAM bit-mask tie nets, fixed in bbd166a) | f200640, run 25, signoff electrical |
+| DRC, LVS | clean | DRC clean (3 of 3, density not checked); LVS pass (13 of 13) | f200640, run 25, signoff drc and lvs |
+| supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | f200640, run 25, check-physical; 9f737b8, views |
+| hand-off views | built by make, rebuilt check | views/ of run 25's layout with the scripts of 9f737b8; views-check 23 of 23, fault cases 14 of 14 | 9f737b8, make views-files and views-check on run 25 |
 
 Open items are listed in signoff/pending and in the design review table (doc/design_review.rst). The
-largest are setup at the slow corner (the worst path spends 4 ns in sg13g2_buf_1 fanout buffers that the
-ECO added while it judged by wire load, and the ECO's own view of the layout read 0.5 ns better than
-sign-off's, both fixed in later commits but not yet run in full), the clock tree's insertion delay and
-skew (the gated GHASH and lane trees and the delay chains on the trunk, which the gate clones of 5fdf938
-remove), the slew and capacitance limits at SRAM pins, the verdict latency of 17 cycles for short frames
-when SCs share their first four SCI bytes, and the trunk on TopMetal1.
+largest are setup and test-mode hold (run 25: the register access's one-cycle decode, registered in
+037e0a1; scan inputs fed from the ring node, which the ECO's shift-mode round repairs), the clock tree's
+insertion delay and skew (the flow's own tree, the group balance and the trunk on TopMetal1 have run to
+global or detailed route only), the clock slew behind the gate clones and the SRAM bit-mask tie nets
+(both fixed at the tree and scan stages, not yet in a full pass), and a full pass that repeats its views.
 
 ## RTL freeze
 
 The RTL was frozen at commit adf05bd. Since then an RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit message. Commit d20ec9f is the one change so far: each
-SRAM wrapper compares its own macro's BIST read data, because the group 0 macros' read data missed
-capture setup by 2.366 ns into the compare registers of group 1 (run 17). The outline is a goal on
+finding or a failing test, named in its commit message. The changes so far:
+
+| commit | change | reason |
+|---|---|---|
+| d20ec9f | each SRAM wrapper compares its own macro's BIST read data | the group 0 macros' read data missed capture setup by 2.366 ns into the compare registers of group 1 (run 17) |
+| 77970d1 | GHASH multiplies the first block by H digit by digit, the first 32 bits of every H in flops; the ring node queues its BUSY answers | test=latency_shared failed at 17 cycles against 14; a third ring request taken while busy got no answer (new unit test: 420 lost answers) |
+| 037e0a1 | the register access registers the command's address decode and starts the command a cycle after its capture | run 25's worst setup path, -1.60 ns at sign-off, ran from the capture registers through the decode and the acceptance in one cycle | The outline is a goal on
 die_area_um2 (5,745,000 to 5,803,600 um2; 5,803,536 um2 as built) and on the aspect ratio (1.295 to 1.305;
 1.2998 as built), as derived in doc/plan.rst.
 
