@@ -63,8 +63,9 @@ ring node earliest), scan_clk1 3.155 ns and 0.938 ns and scan_clk2 3.076 ns and 
 cells 1.04%, utilization 57.3%. check-scan-ir, its fault cases and the IR reports of make views
 failed before simulating: tests/scan_ir/run_shift_activity.sh did not pass the chain count that the
 bench generator has needed since a97106c. With that argument (commit b858fda) the
-bench builds and shifts 1,312 cycles through all 16 chains of run 25's final netlist; the drop of that
-rerun was not read before this record was written.
+bench builds and shifts 1,312 cycles through all 16 chains of run 25's final netlist, and
+``make check-scan-ir`` on that database passes: VDD 4.94 mV and VSS 6.22 mV at 1.25 times the shift
+activity (0.37% and 0.47% of 1.32 V, limit 2%).
 
 The flow's own figures at the slow corner show where the slack went:
 

@@ -11,7 +11,8 @@ build folder, rebuilt the design from synthesis to GDS and passes every check of
 slack, electrical, clocks and the rebuilt views (and the record, kept for a passing layout); DRC is clean
 in every deck.
 Of our own checks check-physical (insertion delay and skew at the slow corner) fails, and check-scan-ir and
-the IR reports of the views failed on a script argument that a later commit supplies. The misses are
+the IR reports of the views failed on a script argument that b858fda supplies (rerun on run 25's
+database: pass). The misses are
 listed in signoff/pending. Later commits fix run 25's worst setup path in the RTL (037e0a1), meet the
 14-cycle verdict latency when SCs share SCI prefixes (77970d1), build the clock tree in the flow with the
 trunk on TopMetal1 (4c4ec4c, 1ca95d3, bbd166a) and repair hold in shift mode (db0512d); they have run
@@ -47,7 +48,7 @@ of later commits and trials name their commit and run.
 | scan chains | 16, within 2%, flushed | 16 of 655 to 656 flops, all flushed on the final netlist, each named | f200640, run 25, scan-check and scan-sim |
 | memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named | f200640, run 25, gate-bist and gate-reset |
 | power, static IR drop | measured; at most 1.6% | 183.43 mW (typical corner); IR pass | f200640, run 25, signoff power and ir |
-| scan shift IR drop | at most 2% at 1.25 times | not measured in run 25: the check failed before simulating, for a script argument that b858fda supplies; run 21: pass | f200640, run 25, check-scan-ir; f0508a8, run 21 |
+| scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.37%, VSS 0.47% of 1.32 V at 1.25 times (run 25's own check failed before simulating, for a script argument that b858fda supplies) | b858fda, make check-scan-ir on run 25's final database |
 | routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | pass, pass; run 25's trunk on Metal2 to Metal5, run 26's on TopMetal1 (1,166 um) and Metal5 | f200640, run 25, signoff routing and antenna; run 26 |
 | electrical | within Liberty and SDC limits | slow: slew on 20 pins, capacitance on 4; typical and fast: slew on 24 (SRAM bit-mask tie nets, fixed in bbd166a) | f200640, run 25, signoff electrical |
 | DRC, LVS | clean | DRC clean (3 of 3, density not checked); LVS pass (13 of 13) | f200640, run 25, signoff drc and lvs |
