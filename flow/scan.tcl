@@ -91,8 +91,7 @@ puts "scan flops: $replaced, tie cells: [expr {($replaced + $scan_tie_fanout - 1
 
 # TIE CELLS
 # Synthesis leaves one tie cell a value. Its loads are shared out in name order, so that each tie
-# cell drives at most the fanout limit and stays near registers of one bus. SRAM pins get fewer a
-# cell: eight bit-mask pins on one tie cell reached 1.05 ns of slew against 0.60 ns in run 25. A new tie cell's name
+# cell drives at most the fanout limit and stays near registers of one bus. A new tie cell's name
 # differs from its net's: with both named alike, OpenSTA took the SPEF's name for the instance and
 # dropped the coupling capacitance at those nets (89,128 entries, 43 pF on run 18's extraction).
 foreach inst [$block getInsts] {
@@ -111,26 +110,13 @@ foreach inst [$block getInsts] {
             lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
         }
     }
-    set parts {}
-    foreach kind {cells macros} fanout [list $scan_tie_fanout $macro_tie_fanout] {
-        set group {}
-        foreach load [lsort -index 0 $loads] {
-            if {[[[[lindex $load 1] getInst] getMaster] isBlock] == ($kind eq "macros")} {
-                lappend group $load
-            }
-        }
-        for {set first 0} {$first < [llength $group]} {incr first $fanout} {
-            lappend parts [lrange $group $first [expr {$first + $fanout - 1}]]
-        }
-    }
-    set index 0
-    foreach part [lrange $parts 1 end] {
-        incr index
-        set name [$net getName]_$index
+    set loads [lsort -index 0 $loads]
+    for {set first $scan_tie_fanout} {$first < [llength $loads]} {incr first $scan_tie_fanout} {
+        set name [$net getName]_$first
         set split_net [odb::dbNet_create $block $name]
         set split_tie [odb::dbInst_create $block [$inst getMaster] ${name}_cell]
         [$split_tie findITerm [[$output getMTerm] getName]] connect $split_net
-        foreach load $part {
+        foreach load [lrange $loads $first [expr {$first + $scan_tie_fanout - 1}]] {
             set iterm [lindex $load 1]
             $iterm disconnect
             $iterm connect $split_net

@@ -51,7 +51,6 @@ set scan_twins {
 }
 set scan_enable_port scan_en
 set scan_tie_fanout 8
-set macro_tie_fanout 2
 
 # FLOORPLAN
 set aspect_ratio 1.3
