@@ -50,7 +50,7 @@ of later commits and trials name their commit and run.
 | power, static IR drop | measured; at most 1.6% | 183.43 mW (typical corner); IR pass | f200640, run 25, signoff power and ir |
 | scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.37%, VSS 0.47% of 1.32 V at 1.25 times (run 25's own check failed before simulating, for a script argument that b858fda supplies) | b858fda, make check-scan-ir on run 25's final database |
 | routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | pass, pass; run 25's trunk on Metal2 to Metal5, run 26's on TopMetal1 (1,166 um) and Metal5 | f200640, run 25, signoff routing and antenna; run 26 |
-| electrical | within Liberty and SDC limits | slow: slew on 20 pins, capacitance on 4; typical and fast: slew on 24 (SRAM bit-mask tie nets, fixed in bbd166a) | f200640, run 25, signoff electrical |
+| electrical | within Liberty and SDC limits | slow: slew on 20 pins, capacitance on 4; typical and fast: slew on 24 (SRAM bit-mask tie nets; a tie cell for every two pins grew the die and was taken back out in 74ab6e5) | f200640, run 25, signoff electrical |
 | DRC, LVS | clean | DRC clean (3 of 3, density not checked); LVS pass (13 of 13) | f200640, run 25, signoff drc and lvs |
 | supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | f200640, run 25, check-physical; 9f737b8, views |
 | hand-off views | built by make, rebuilt check | views/ of run 25's layout with the scripts of 9f737b8; views-check 23 of 23, fault cases 14 of 14 | 9f737b8, make views-files and views-check on run 25 |
@@ -60,7 +60,11 @@ largest are setup and test-mode hold (run 25: the register access's one-cycle de
 037e0a1; scan inputs fed from the ring node, which the ECO's shift-mode round repairs), the clock tree's
 insertion delay and skew (the flow's own tree, the group balance and the trunk on TopMetal1 have run to
 global or detailed route only), the clock slew behind the gate clones and the SRAM bit-mask tie nets
-(both fixed at the tree and scan stages, not yet in a full pass), and a full pass that repeats its views.
+(the first fixed at the tree stage, not yet in a full pass), the outline, and a full pass that repeats
+its views. The shared-prefix fix adds about 0.10 mm2 of cells, so the core sized at the specification's
+52% starting utilization gives a die of 2796.48 x 2150.82 um (6,014,781 um2, CI trial of c1455b4),
+over the locked window of 5,745,000 to 5,803,600 um2 that was derived from the frozen RTL: the next full
+pass will fail the goals check until one of the two is restated (row macsec_ingress:goals).
 
 ## RTL freeze
 
