@@ -9,26 +9,32 @@ register ring, scan, reset and secondary clock pins are on the south edge.
 Interface specification.
 
 The block is not signed off yet. The layout figures below name the run that
-made them, with run numbers as in the table of runs. The committed views come
-from run 21's layout (``make signoff`` on a clean checkout of commit f0508a8),
-which was built from the RTL before the BIST compare moved into the SRAM
-wrappers (commit d20ec9f) and with the clock tree of commit d92effc, before the
-gate clones of commit 5fdf938. Neither change adds or removes a port, but the
-timing model and the insertion delay will change with the next full run. The
-pin, tap and chain tables were read from run 20's layout, whose floorplan, pins
-and chains run 21 repeats.
+made them, with run numbers as in the table of runs. They come from run 25
+(``make signoff`` on a clean checkout of commit f200640), and the committed
+views were built from its final database with the view scripts of commit
+fec20d9. Later commits change the RTL (the GHASH first-block multiply and the
+ring node's BUSY queue of 77970d1, the registered command decode of 037e0a1),
+build the clock tree in the flow with the trunk on TopMetal1 (4c4ec4c, 1ca95d3,
+bbd166a) and add an ECO round for shift-mode hold (db0512d). None of them adds
+or removes a port, but they have not been in a full run. The timing model and
+the insertion delay will change with the next one, and the outline may grow.
 
 Outline and pins
 ----------------
 
 The die is 2,746.56 x 2,113.02 um (5.804 mm2), a rectangle of 1.3 to 1 with the
-core at 2,598.72 x 1,999.62 um inside the power ring. It holds 13 SRAM macros
-and about 93,000 placed cells (run 17). Every signal pin is 0.2 um wide and
-0.72 um deep at the die edge, except ``core_clk``, which is 0.3 x 1.0 um. The
-table gives the pins of run 20's final database, read from its block terminals.
-Positions are the pin centres along the edge, from the southwest corner.
+core at 2,598.72 x 1,999.62 um inside the power ring. In run 25 it holds 13 SRAM
+macros, 89,224 standard cells and 4,120 antenna diodes besides the fill, with
+1.544 mm2 of cell area. The RTL of 77970d1 adds about 0.10 mm2 of cells. Sized at the same
+52% starting utilization, a CI trial of commit c1455b4 gave a die of
+2,796.48 x 2,150.82 um, so the outline of the next layout is not yet fixed.
 
-.. list-table:: Pins of run 20's layout
+Every signal pin is 0.2 um wide and 0.72 um deep at the die edge, except
+``core_clk``, which is 0.3 x 1.0 um. The table gives the pins of the LEF
+abstract in views/, written from run 25's final database. Positions are the
+pin centres along the edge, from the southwest corner.
+
+.. list-table:: Pins of run 25's layout
    :header-rows: 1
    :widths: 36 8 12 22 22
 
@@ -99,10 +105,12 @@ Routing over the block
 
 The LEF abstract obstructs Metal1 to Metal5 over the whole die, so the chip
 must take its signals around the block. Signal pins are reached from outside
-the outline on their own layer. TopMetal1 and TopMetal2 are open except for the
-block's own shapes on them: the supply rings and straps, which are the VDD and
-VSS pins (see Supply), and the clock trunk's TopMetal1 wires, which are
-obstructed with the layer's spacing. Only the chip's supply grid may cross the
+the outline on their own layer. Run 25 routes every signal net, the clock
+trunk included, on Metal2 to Metal5 and puts no wire on TopMetal1 or TopMetal2
+(sign-off routing check). Those two layers carry only the supply rings and
+straps, which are the VDD and VSS pins (see Supply), so the LEF obstructs
+nothing there. A layout with the trunk on TopMetal1 will add obstructions for
+its wires with the layer's spacing. Only the chip's supply grid may cross the
 block on those two layers, and nothing in the LEF stops a chip router from
 putting a signal there, so the chip's flow must keep signals off them over the
 block.
@@ -132,35 +140,59 @@ scan group, and a tree behind each. The specification allows at most 3.0 ns of
 insertion delay and 0.6 ns of skew. We measure both with our own check
 (check-physical) on the extracted final layout.
 
-.. list-table:: Insertion delay and skew of ``core_clk``, functional mode
+.. list-table:: Insertion delay and skew of run 25, check-physical
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 18 24 24
 
-   * - layout
+   * - mode, clock
      - corner
      - insertion (ns)
      - skew (ns)
-   * - run 17, check-physical
+   * - functional, ``core_clk``
      - slow
-     - 3.584
-     - 1.122
-   * - run 17, check-physical
+     - 3.027
+     - 0.984
+   * - functional, ``core_clk``
      - fast
-     - 1.753
-     - 0.591
+     - 1.600
+     - 0.590
+   * - shift, ``scan_clk0``
+     - slow
+     - 2.856
+     - 1.055
+   * - shift, ``scan_clk1``
+     - slow
+     - 3.155
+     - 0.938
+   * - shift, ``scan_clk2``
+     - slow
+     - 3.076
+     - 0.621
+   * - shift, ``scan_clk3``
+     - slow
+     - 2.776
+     - 0.460
+   * - shift, ``scan_clk0`` to ``scan_clk3``
+     - fast
+     - 1.306 to 1.631
+     - 0.237 to 0.707
 
-Run 17 misses both limits at the slow corner, and its worst sink is an SRAM
-clock pin. In shift mode the groups of ``scan_clk1`` and ``scan_clk2`` reach
-3.183 and 4.016 ns there. The tree of commit d92effc, which hangs the SRAM
-clock pins near the earliest registers, brought the SRAM pins to 2.28 to
-2.87 ns and the registers to 2.45 to 3.28 ns in run 18 (routed, the flow's own
-extraction, slow corner). The tree of commit 5fdf938, with the clock gates cloned to the
-leaves, has not been in a full run, so no figure of it is given here.
+Run 25 misses both limits at the slow corner in functional mode. Eight sinks
+are over 3.0 ns, the latest a lane 0 register, and the egress registers come
+first at 2.044 ns. In shift mode the ring node, which joins group 0 on
+``scan_clk0``, is clocked earliest (1.801 ns), which gives that group its skew
+at both corners. The flow's own group trees with the trunk on TopMetal1 have
+run only in trials on run 25's database. Routed in run 26, they brought the
+register and SRAM clock pins to 2.013 to 2.906 ns (the flow's extraction, slow
+corner), but no full run has used them yet.
 
-The Liberty views carry the clock tree path of run 21's layout, which a chip
-tool uses to balance its own clock against the block's registers.
+The Liberty views carry the clock tree path of run 25's layout, which a chip
+tool uses to balance its own clock against the block's registers. It comes
+from OpenSTA's timing model, not from check-physical, and reads 2.934 ns
+against 3.027 ns at the slow corner. The check-physical figures above are the
+ones held to the limits.
 
-.. list-table:: ``core_clk`` clock tree path in the Liberty views of run 21, rising edge
+.. list-table:: ``core_clk`` clock tree path in the Liberty views of run 25, rising edge
    :header-rows: 1
    :widths: 40 30 30
 
@@ -168,14 +200,14 @@ tool uses to balance its own clock against the block's registers.
      - minimum (ns)
      - maximum (ns)
    * - slow_1p08V_125C
-     - 2.165
-     - 3.119
+     - 1.909
+     - 2.934
    * - typ_1p20V_25C
-     - 1.402
-     - 2.039
+     - 1.263
+     - 1.967
    * - fast_1p32V_m40C
-     - 0.942
-     - 1.435
+     - 0.879
+     - 1.387
 
 Port budgets
 ------------
@@ -184,7 +216,10 @@ The chip's own paths to and from the pins may use the delays below. They are
 counted from the mean clock arrival at the block's port registers, so the
 insertion delay does not eat them. Each input is timed with an sg13g2_buf_2
 driver and each output with a 20 fF load. The standalone SDC views give the
-same budgets with a reference pin at such a register.
+same budgets with a reference pin at such a register. In run 25 the 318
+``core_clk`` port registers lie within 0.173 ns of their mean arrival of
+2.299 ns, and the 290 ``ring_clk`` port registers within 0.153 ns of 1.625 ns
+(slow corner, sign-off clocks check).
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -248,13 +283,37 @@ Their limits are these:
   timed on the netlist with the SPEF and the capture and shift SDC.
 - One extraction with the kit's nominal OpenRCX rules serves all three
   corners, with its capacitance scaled by 1.12 at the slow corner and 0.88 at
-  the fast one, as the sign-off command scales it. On run 21 the timing report
-  of the views then reads the worst functional setup path at -0.63 ns and TNS
-  -55.60 ns (slow corner), as the sign-off command does (-0.626 ns, 55.6 ns).
+  the fast one, as the sign-off command scales it. On run 25 the timing report
+  of the views then reads the worst functional setup path at -1.60 ns and TNS
+  -84.04 ns (slow corner), as the sign-off command does (-1.602 ns, 84.04 ns).
 - The kit characterizes its fast SRAM views at -55 C, which the fast model
   uses beside the cells at -40 C.
-- They describe run 21's layout, which fails setup at the slow corner (-0.626
-  ns on 398 endpoints, sign-off command).
+- They describe run 25's layout, which fails sign-off as listed below.
+
+Run 25 at sign-off
+~~~~~~~~~~~~~~~~~~
+
+The sign-off command failed run 25 on the following timing and electrical
+checks. Functional hold, recovery and removal are met at every corner, and no
+failing functional path starts or ends at a port. The worst functional port
+paths have 2.78 ns of output setup slack (``m_axis_tdata[40]``, slow) and
+0.076 ns of input hold slack (``s_axis_tdata[31]``, fast).
+
+- Functional setup at the slow corner is -1.602 ns on 124 endpoints (TNS
+  -84.04 ns), inside the block, from the ring command's capture registers
+  through the register access's address decode to ``bist_mode``. Commit
+  037e0a1 registers that decode.
+- Capture and shift hold is -0.267 ns (slow) and -0.211 ns (fast) at four or
+  five scan inputs fed from ring node registers. Output hold at
+  ``ring_out_data`` is -0.038 ns (typical) and -0.088 ns (fast, 16 of 117
+  outputs) in the same modes, against the 0 ns minimum delay. The shift-mode
+  ECO round of db0512d repaired the scan inputs in its own view in a trial
+  (run 31), which has not been routed or signed off.
+- Clock pin slew at the typical corner is 306 ps against 150 ps on 3,766
+  register clock pins, all behind clock gate clones.
+- Slew is over the Liberty limit on 20 pins at the slow corner and 24 at the
+  typical and fast corners, all SRAM pins tied off by tie cells (bit masks and
+  the kit's BIST port), and capacitance on 4 pins at the slow corner.
 
 Supply
 ------
@@ -265,7 +324,7 @@ on TopMetal2 and north to south on TopMetal1. In the LEF abstract the VDD and
 VSS pins (USE POWER and USE GROUND) are these rings and straps, in one port per
 rail, so the chip grid can connect anywhere on them.
 
-.. list-table:: Supply pin shapes in the LEF that make views writes from run 21's layout
+.. list-table:: Supply pin shapes in the LEF that make views writes from run 25's layout
    :header-rows: 1
    :widths: 10 14 40 36
 
@@ -293,15 +352,16 @@ rail, so the chip grid can connect anywhere on them.
 The abstract obstructs Metal1 to Metal5 over the whole die. On TopMetal1 and
 TopMetal2 it obstructs only the wires and vias of other nets, bloated by the
 layer's minimum spacing (1.64 and 2.0 um). No cell or macro of the kit has
-shapes on these layers, and run 21 routes no signal there, so the two layers
+shapes on these layers, and run 25 routes no signal there, so the two layers
 carry no obstruction at all. The chip may put its own grid over the block on
 these layers, but no signal, because the block was extracted with nothing
 above Metal5 but its own grid.
 
 The block's TopMetal2 lines are 10 and 20 um wide. A chip line on TopMetal2
 that runs beside one of them for more than 50 um must keep 5 um from it (the
-kit's TM2.bR). The technology LEF gives a router only the 2 um minimum spacing,
-so the chip's own DRC must check this.
+kit's TM2.bR). Inside the block check-physical found no two of its 52
+TopMetal2 shapes closer than that (run 25). The technology LEF gives a router
+only the 2 um minimum spacing, so the chip's own DRC must check this.
 
 The specification asks for four taps per rail from the chip's TopMetal2, two on
 the north edge and two on the south edge, at a quarter and three quarters of
@@ -310,7 +370,7 @@ ring, and the IR drop below takes the supply at these eight points. The chip
 grid must therefore connect at least at all eight, and further connections
 along the rings and straps only lower the drop.
 
-.. list-table:: Supply taps of the floorplan, runs 20 and 21 (centres)
+.. list-table:: Supply taps of the floorplan, run 25 (centres)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -352,18 +412,18 @@ chip's own grid up to the taps comes on top of the block's.
    * - workload
      - drop
      - run and check
-   * - GCM-AES-256 maximum frames, 193.17 mW, typical corner
-     - 0.558%, worst rail
-     - run 17, sign-off command
-   * - same, 193.5 mW
-     - VDD 0.514%, VSS 0.559%
-     - make views on run 20, sign-off command
-   * - random-fill scan shift at 1.25 times, fast corner
-     - VDD 0.40%, VSS 0.45%
-     - run 17, check-scan-ir
-   * - same
-     - VDD 0.40%, VSS 0.45%
-     - make views on run 20, check-scan-ir
+   * - GCM-AES-256 maximum frames, 183.4 mW, typical corner
+     - VDD 0.521%, VSS 0.517%
+     - run 25, sign-off command
+   * - random-fill scan shift at 1.25 times its 77.8 mW, fast corner
+     - VDD 0.37%, VSS 0.47%
+     - run 25's final database, check-scan-ir of commit b858fda
+
+The functional figures are also those of the views' ir_func report of run 25.
+Run 25's own check-scan-ir and the views' ir_shift report failed before they
+simulated, because the shift testbench generator was called without its chain
+count. Commit b858fda supplies it, and the scan shift row comes from that
+check run once more on run 25's final database.
 
 Resets
 ------
@@ -382,8 +442,10 @@ Resets
 Both resets are released through two-flop synchronizers inside the block, so
 the chip needs none of its own for them. Both clocks must run during either
 reset. After ``core_rst_n`` rises the block clears its tables and raises
-``s_axis_tready`` within 300 ``core_clk`` cycles. A ring packet may start on
-the third ``ring_clk`` rising edge after ``ring_rst_n`` rises. A core reset cuts
+``s_axis_tready`` within 300 ``core_clk`` cycles (266 in the reset simulation
+of run 25's final netlist, gate-reset). A ring packet may start on the third
+``ring_clk`` rising edge after ``ring_rst_n`` rises, or on the fourth if the
+release falls inside the synchronizer's setup window. A core reset cuts
 a frame that is leaving without ``tlast``, so the packet buffer must drop a
 partial frame when the block's core reset is asserted, or share that reset.
 
@@ -397,6 +459,9 @@ Streams
   of a frame, and it decides from the verdict which frames to keep, because the
   block drops none.
 - The verdict limit of 14 cycles holds only while ``m_axis_tready`` is high.
+  Run 25's netlist meets it in the signed-off bench runs, but takes 17 cycles
+  for short frames when SCs of one uplink share four SCI bytes. The RTL of
+  77970d1 meets 14 cycles there too and has no layout yet.
 
 Register ring
 -------------
@@ -409,6 +474,10 @@ more while the block sends a response, when up to 8 words wait in the block.
 Responses of nodes before the block pass through it unchanged. The host must
 keep one request outstanding and must allow responses without a time limit,
 since a retire waits for the packet buffer to take the retired SA's frames.
+A request taken while another is in progress is answered BUSY. Run 25's
+netlist gives no response at all to a third request taken while two are in
+progress, which the RTL of 77970d1 answers BUSY too. A host that keeps one
+request outstanding never meets either case.
 
 Test
 ----
@@ -440,10 +509,11 @@ The chains are cut in group order, so a chain crosses only from group *k* to
 group *k* + 1. Each crossing has a lockup latch (sg13g2_dllrq_1, reset tied
 high) on the clock of the group before it, transparent while that clock is
 low, which adds no bit to the chain. Position 0 is the flop next to
-``scan_in``. The table is the chain definition as traced on run 20's final
-database. Its 16 chains hold all 10,482 scan flops, within 0.2% of each other.
+``scan_in``. The table is the chain definition that make views traced on run
+25's final database. Its 16 chains hold all 10,495 scan flops, within 0.2% of
+each other.
 
-.. list-table:: Scan chains of run 20's layout
+.. list-table:: Scan chains of run 25's layout
    :header-rows: 1
    :widths: 10 16 16 12 46
 
@@ -452,12 +522,7 @@ database. Its 16 chains hold all 10,482 scan flops, within 0.2% of each other.
      - clocks of ``scan_in``, ``scan_out``
      - length
      - lockup latch
-   * - 0 to 2
-     - 0
-     - 0, 0
-     - 655
-     -
-   * - 3
+   * - 0 to 3
      - 0
      - 0, 0
      - 656
@@ -465,24 +530,24 @@ database. Its 16 chains hold all 10,482 scan flops, within 0.2% of each other.
    * - 4
      - 0, 1
      - 0, 1
-     - 655
+     - 656
      - ``scan_lockup_4_1`` after position 541
    * - 5, 6
      - 1
      - 1, 1
-     - 655
+     - 656
      -
    * - 7
      - 1, 2
      - 1, 2
-     - 655
-     - ``scan_lockup_7_2`` after position 282
-   * - 8 to 10
+     - 656
+     - ``scan_lockup_7_2`` after position 283
+   * - 8
      - 2
      - 2, 2
      - 655
      -
-   * - 11
+   * - 9 to 11
      - 2
      - 2, 2
      - 656
@@ -490,16 +555,16 @@ database. Its 16 chains hold all 10,482 scan flops, within 0.2% of each other.
    * - 12
      - 2, 3
      - 2, 3
-     - 655
-     - ``scan_lockup_12_3`` after position 319
+     - 656
+     - ``scan_lockup_12_3`` after position 321
    * - 13 to 15
      - 3
      - 3, 3
-     - 655
+     - 656
      -
 
 Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``. The groups hold 30.2%,
-16.3%, 31.6% and 21.9% of the scan flops (run 17, scan-check).
+16.3%, 31.6% and 21.9% of the scan flops (run 25, scan-check).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -525,9 +590,9 @@ Two of our own checks simulate the final netlist. make scan-sim shifts a flush
 and a random pattern through every chain in shift mode and compares every
 cell in every period. make gate-bist runs the sequence above and probes every
 macro. Each prints one line for each chain or macro that it went through and
-fails unless the design's 16 chains or 13 macros all pass. The RTL of commit
-d20ec9f has no final layout yet, so gate-bist also ran on a netlist synthesized
-from it outside a numbered run.
+fails unless the design's 16 chains or 13 macros all pass. The RTL changes
+after run 25 (77970d1, 037e0a1) have no final netlist yet, so neither check
+has run on them.
 
 .. list-table::
    :header-rows: 1
@@ -537,57 +602,73 @@ from it outside a numbered run.
      - netlist
      - result
    * - scan-sim
-     - run 20, final
+     - run 25, final
      - 16 of 16 chains
    * - gate-bist
-     - run 20, final
+     - run 25, final
      - 13 of 13 macros, BIST done 7,826 cycles after the start request
-   * - gate-bist
-     - RTL of d20ec9f, synthesized
-     - 13 of 13 macros
 
 Views
 -----
 
-make views builds every hand-off view from the final layout into build/views,
-and make views-commit copies the LEF, Liberty and SDC views into views/. The
-sign-off command checks that the committed views equal the built ones. make
-views-check holds the LEF and Liberty pins to the netlist's ports and has
-OpenSTA read every Liberty and SDC view without a message, and make
-views-check-faults shows that it catches broken views.
+make views-files builds every hand-off view from the final layout into
+build/views, and make signoff builds them before the sign-off command. make
+views builds the same files and the reports beside them, and make
+views-commit copies the LEF, Liberty and SDC views into views/. The sign-off
+command checks that the committed views equal the built ones. make views-check
+holds the LEF and Liberty pins to the netlist's ports and has OpenSTA read
+every Liberty and SDC view without a message, and make views-check-faults
+shows that it catches broken views.
+
+views/ holds the views of run 25's layout, built with the scripts of commit
+fec20d9, and views-check passes on them (23 of 23). Run 25 itself failed the
+equality check, because views/ then still held run 21's views, and make views
+failed on the IR report of the shift workload (see Supply). A full run matches
+views/ only if it repeats run 25's layout, so the next one must refresh them
+with make views-commit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 44 18
+   :widths: 34 36 14 16
 
    * - view
      - file
+     - make target
      - committed
    * - LEF abstract
      - ``macsec_ingress.lef``
+     - views-files
      - views/
    * - Liberty, slow, typical and fast
      - ``macsec_ingress_<corner>.lib``
+     - views-files
      - views/
    * - SDC, standalone, functional, capture and shift
      - ``macsec_ingress_<mode>.sdc``
+     - views-files
      - views/
    * - GDS
      - ``macsec_ingress.gds``
+     - views-files
      - built only
    * - final netlist, without and with supply pins
      - ``macsec_ingress.v``, ``macsec_ingress.pg.v``
+     - views-files
      - built only
    * - scan-inserted netlist, as stitched
      - ``macsec_ingress_scan.v``
+     - views-files
      - built only
    * - SPEF, one extraction under each corner's name
      - ``macsec_ingress_<corner>.spef``
+     - views-files
      - built only
    * - scan chain definition, as built
      - ``macsec_ingress_chains.json``
+     - views-files
      - built only
    * - timing reports of every mode at the slow and fast corners, IR drop
        reports of the functional and shift workloads
      - ``reports/``
+     - views
      - built only
