@@ -322,15 +322,7 @@ detailed_placement
 # on level-one buffers, 1.0 ns before the other registers). Such a register joins the nearest leaf of
 # its own group, and of its own clock gate, that has room under the fanout limit within reach; where no
 # leaf has, a copy of the nearest leaf whose input net has room is placed beside it, and failing that it
-# moves beside the buffer that drives its clock. The BIST flags join their SRAMs' clocks further down.
-proc net_driver_inst {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
+# moves beside the buffer that drives its clock.
 proc clock_source {inst} {
     set gate ""
     while {$inst ne "NULL"} {
@@ -399,7 +391,7 @@ foreach inst [$block getInsts] {
     lassign [$driver getLocation] driver_x driver_y
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance <= [dbu $clock_sink_reach] || [string match *.bist_mismatch* [$inst getName]]} {
+    if {$distance <= [dbu $clock_sink_reach]} {
         continue
     }
     set source [lindex [dict get $leaves [$driver getName]] 3]
@@ -482,63 +474,10 @@ read_constraints func
 unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 
-proc plain {name} {
-    return [string map {\\ ""} $name]
-}
-proc tree_sinks {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|inv|slgcp|dlygate|mux)} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found {*}[tree_sinks [$output getNet]]
-                }
-            }
-        } elseif {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
-            lappend found [plain [$inst getName]]/[[$iterm getMTerm] getName]
-        }
-    }
-    return $found
-}
-# Mean latency, in ns at the loaded corner, from the mux output to the registers below it.
-proc tree_latency {group clock} {
-    set mux u_clock_mux_$group.u_mux
-    sta::worst_slack_cmd max
-    set start [dict get [::clock_arrival::at_vertex [lindex [[get_pins $mux/X] vertices] 0] rise] $clock]
-    set start [lindex [dict values $start] 0]
-    set sinks [tree_sinks [[[[ord::get_db_block] findInst $mux] findITerm X] getNet]]
-    set wanted [dict create]
-    foreach sink $sinks {
-        dict set wanted $sink 1
-    }
-    set total 0.0
-    set count 0
-    dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
-        if {[dict exists $wanted [plain [sta::get_full_name $pin]]]} {
-            set total [expr {$total + [lindex [dict values $corners] 0] - $start}]
-            incr count
-        }
-    }
-    if {$count == 0} {
-        stop "no registers found below $mux"
-    }
-    return [expr {[sta::time_sta_ui [expr {$total / $count}]]}]
-}
-
 # GROUP BALANCE
 # The groups' trees have the same depth, but their top nets span regions of different size and the
 # trunk reaches the muxes at different times, so a group that ends early gets buffers after its mux
 # until its registers' mean arrival is within the tolerance of the latest group's.
-proc group_arrival {group} {
-    set mux u_clock_mux_$group.u_mux
-    sta::worst_slack_cmd max
-    set start [dict get [::clock_arrival::at_vertex [lindex [[get_pins $mux/X] vertices] 0] rise] core_clk]
-    return [expr {[sta::time_sta_ui [lindex [dict values $start] 0]] + [tree_latency $group core_clk]}]
-}
 set balance_groups {g0 g1 g2 g3}
 for {set round 1} {$round <= $group_delay_limit} {incr round} {
     set arrivals [dict create]
@@ -704,21 +643,12 @@ foreach iterm [sram_clock_iterms] {
     $buffer setPlacementStatus PLACED
     lappend pins [list $iterm $buffer]
 }
-# Each wrapper's BIST mismatch flag takes its macro's read data, so it shares the macro's clock buffer
-# (port B's on the two-port macros, whose B data it compares).
-foreach entry $pins {
-    lassign $entry iterm buffer
-    set sram [[$iterm getInst] getName]
-    set flag [$block findInst "[string range $sram 0 end-7].bist_mismatch\$_DFF_P_"]
-    if {![string match *.u_sram $sram] || $flag eq "NULL"} {
-        stop "no BIST mismatch flag beside $sram"
-    }
-    if {[[$iterm getMTerm] getName] ne "A_CLK" || [[$iterm getInst] findITerm B_CLK] eq "NULL"} {
-        set flag_clock [$flag findITerm CLK]
-        $flag_clock disconnect
-        $flag_clock connect [$iterm getNet]
-    }
-}
+# Each wrapper's BIST mismatch flag stays on its group's register tree. On its macro's clock buffer,
+# placement had left it up to 1.2 mm from that buffer, on its way to the central BIST unit that reads it
+# (u_hash_keys: 353 ps of clock slew at the tree stage of run 30, against 150 ps). The macro's read data
+# is launched at the early half of the window and caught with the registers, which adds to its setup
+# time; its hold rests on the macros' clock-to-output (1.89 ns at the fast corner), well above the
+# window of the tree. The register tree keeps the flag in its macro's scan group.
 detailed_placement
 for {set round 1} {$round <= $macro_clock_rounds} {incr round} {
     estimate_parasitics -placement

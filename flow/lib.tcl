@@ -332,6 +332,70 @@ proc report_paths_by_unit {name {count 20000}} {
     close $handle
 }
 
+
+# CLOCK GROUPS
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+proc plain {name} {
+    return [string map {\\ ""} $name]
+}
+proc tree_sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv|slgcp|dlygate|mux)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[tree_sinks [$output getNet]]
+                }
+            }
+        } elseif {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+            lappend found [plain [$inst getName]]/[[$iterm getMTerm] getName]
+        }
+    }
+    return $found
+}
+# Mean latency, in ns at the loaded corner, from the mux output to the registers below it.
+proc tree_latency {group clock} {
+    set mux u_clock_mux_$group.u_mux
+    sta::worst_slack_cmd max
+    set start [dict get [::clock_arrival::at_vertex [lindex [[get_pins $mux/X] vertices] 0] rise] $clock]
+    set start [lindex [dict values $start] 0]
+    set sinks [tree_sinks [[[[ord::get_db_block] findInst $mux] findITerm X] getNet]]
+    set wanted [dict create]
+    foreach sink $sinks {
+        dict set wanted $sink 1
+    }
+    set total 0.0
+    set count 0
+    dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+        if {[dict exists $wanted [plain [sta::get_full_name $pin]]]} {
+            set total [expr {$total + [lindex [dict values $corners] 0] - $start}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        stop "no registers found below $mux"
+    }
+    return [expr {[sta::time_sta_ui [expr {$total / $count}]]}]
+}
+# Mean arrival of a group's registers from the clock source.
+proc group_arrival {group} {
+    set mux u_clock_mux_$group.u_mux
+    sta::worst_slack_cmd max
+    set start [dict get [::clock_arrival::at_vertex [lindex [[get_pins $mux/X] vertices] 0] rise] core_clk]
+    return [expr {[sta::time_sta_ui [lindex [dict values $start] 0]] + [tree_latency $group core_clk]}]
+}
+
 # A trial run keeps its changed settings in its own build folder.
 if {[info exists ::env(FLOW_DIR)] && [file exists $::env(FLOW_DIR)/overrides.tcl]} {
     source $::env(FLOW_DIR)/overrides.tcl

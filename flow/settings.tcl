@@ -51,6 +51,8 @@ set scan_twins {
 }
 set scan_enable_port scan_en
 set scan_tie_fanout 8
+# SRAM pins on one tie cell, after the floorplan (place_global.tcl)
+set macro_tie_fanout 2
 
 # FLOORPLAN
 set aspect_ratio 1.3
