@@ -18,6 +18,7 @@ all: place
 -include mk/ir.mk
 -include mk/views.mk
 -include mk/signoff.mk
+-include mk/formal.mk
 
 # SIGN-OFF GROUPS
 bench:

@@ -31,6 +31,9 @@ signoff_step ci-coverage --only coverage
 step "sign-off: mutants"
 signoff_step ci-mutants --only mutants
 
+step "formal proof of the ring node's BUSY bound, and its fault cases"
+make --no-print-directory prove prove-faults
+
 step "flow through global placement, with its own checks"
 make --no-print-directory THREADS="$THREADS" ci-flow
 

@@ -75,7 +75,9 @@ finding or a failing test, named in its commit message. The changes so far:
 |---|---|---|
 | d20ec9f | each SRAM wrapper compares its own macro's BIST read data | the group 0 macros' read data missed capture setup by 2.366 ns into the compare registers of group 1 (run 17) |
 | 77970d1 | GHASH multiplies the first block by H digit by digit, the first 32 bits of every H in flops; the ring node queues its BUSY answers | test=latency_shared failed at 17 cycles against 14; a third ring request taken while busy got no answer (new unit test: 420 lost answers) |
-| 037e0a1 | the register access registers the command's address decode and starts the command a cycle after its capture | run 25's worst setup path, -1.60 ns at sign-off, ran from the capture registers through the decode and the acceptance in one cycle | The outline is a goal on
+| 037e0a1 | the register access registers the command's address decode and starts the command a cycle after its capture | run 25's worst setup path, -1.60 ns at sign-off, ran from the capture registers through the decode and the acceptance in one cycle |
+
+The outline is a goal on
 die_area_um2 (5,745,000 to 5,803,600 um2; 5,803,536 um2 as built) and on the aspect ratio (1.295 to 1.305;
 1.2998 as built), as derived in doc/plan.rst.
 
@@ -85,7 +87,7 @@ die_area_um2 (5,745,000 to 5,803,600 um2; 5,803,536 um2 as built) and on the asp
 |---|---|
 | rtl/ | Verilog RTL, one module per file; macros, clock gates, clock muxes and synchronizers behind wrappers |
 | tb/ | self-checking top-level testbench (twelve runs) |
-| tests/ | unit tests (tests/unit), scan shift simulation (tests/scan), test inputs (tests/cases), known-answer vectors typed from the standards (tests/fixtures) |
+| tests/ | unit tests (tests/unit), scan shift simulation (tests/scan), the formal proof of the ring node (tests/formal), test inputs (tests/cases), known-answer vectors typed from the standards (tests/fixtures) |
 | model/ | reference model in Python and the two Murphi models (model/murphi) |
 | constraints/ | SDC by mode: func, capture, shift |
 | flow/ | the Tcl flow: synthesis, scan, floorplan and power grid, placement, clock tree, routing, ECO, GDS |
@@ -98,7 +100,7 @@ die_area_um2 (5,745,000 to 5,803,600 um2; 5,803,536 um2 as built) and on the asp
 
 The project needs these installed tools: `signoff` (the sign-off command, which judges every result; its verdict
 SIGNOFF PASS is the only sign-off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
-KLayout with its Python module and numpy (`$PYTHON_EXE`), Python 3, ImageMagick (for the layout picture only) and the IHP
+KLayout with its Python module and numpy (`$PYTHON_EXE`), SymbiYosys with yosys-smtbmc and Yices, Python 3, ImageMagick (for the layout picture only) and the IHP
 SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 `make model` also needs Debian's `rumur`, which it installs.
 
@@ -109,6 +111,7 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
     make mutants     # signoff: mutants
     make model-check # reference model against the known answers
     make model       # the Murphi models (outside CI, about two minutes)
+    make prove prove-faults  # formal proof of the ring node's BUSY queue bound, and its fault cases
     make units       # unit tests of the lanes, GHASH, data plane and control plane
     make scan-chains scan-check  # stitch the chains on the placement and check them
     make place       # synthesis, scan replacement, floorplan, power grid, placement
