@@ -114,6 +114,125 @@ remove_fillers
 set cells_before [cell_states]
 set nets_before [net_states]
 
+# CLOCK BALANCE
+# The tree stage balances the groups on estimated wires, and routed they come apart (run 32: group 1's
+# registers 0.35 to 0.45 ns after the others, 2.35 to 3.38 ns in all at the slow corner). The functional
+# rounds measure every leaf of the trees in the extracted view. A leaf that ends later than the insertion
+# target hangs from the net above its parent where that net has room under the fanout limit, which
+# saves about one level; then every leaf that ends earlier than the latest less the window gets buffers
+# ahead of it. A gate buffer's clone moves up in its place, and an SRAM clock buffer only takes delay.
+# The ring's leaves are counted from group 0's mux, since scan_clk0 clocks both in the test modes.
+proc pin_arrival {name clock} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        return ""
+    }
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals $clock]} {
+        return ""
+    }
+    return [sta::time_sta_ui [lindex [dict values [dict get $arrivals $clock]] 0]]
+}
+proc sink_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+set climbs {}
+set leaf_buffers [dict create]
+if {$mode eq "func"} {
+    sta::worst_slack_cmd max
+    set ring_offset [expr {[pin_arrival u_clock_mux_g0.u_mux/X core_clk] - [pin_arrival u_clock_mux_ring.u_mux/X ring_clk]}]
+    set leaf_arrivals [dict create]
+    dict for {clock pins} [::clock_arrival::latencies] {
+        if {$clock ni {core_clk ring_clk}} {
+            continue
+        }
+        dict for {pin corners} $pins {
+            set latency [sta::time_sta_ui [lindex [dict values $corners] 0]]
+            if {$clock eq "ring_clk"} {
+                set latency [expr {$latency + $ring_offset}]
+            }
+            set driver [net_driver_inst [[lindex [sta::sta_to_db_pin $pin] 0] getNet]]
+            if {$driver ne "NULL" && [regexp {^(clock_tree_\w+_leaf_\d+|clock_gate_buffer_\d+|macro_clock_buffer_\d+)$} [$driver getName]]} {
+                dict lappend leaf_arrivals [$driver getName] $latency
+            }
+        }
+    }
+    set latest 0.0
+    set earliest 1e9
+    dict for {name latencies} $leaf_arrivals {
+        set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+        dict set leaf_arrivals $name [list $mean [tcl::mathfunc::max {*}$latencies]]
+        set latest [expr {max($latest, [tcl::mathfunc::max {*}$latencies])}]
+        set earliest [expr {min($earliest, [tcl::mathfunc::min {*}$latencies])}]
+    }
+    puts [format "$tag clock leaves: %d, registers from %.3f to %.3f ns" [dict size $leaf_arrivals] $earliest $latest]
+
+    # Late leaves climb one level.
+    set latest_after 0.0
+    set added [dict create]
+    set removed [dict create]
+    set by_lateness [lsort -real -decreasing -index 1 [lmap {name arrival} $leaf_arrivals {list $name [lindex $arrival 1]}]]
+    foreach entry $by_lateness {
+        set name [lindex $entry 0]
+        lassign [dict get $leaf_arrivals $name] mean last
+        set leaf [$block findInst $name]
+        set mover $leaf
+        set pin A
+        if {[string match clock_gate_buffer_* $name]} {
+            set mover [net_driver_inst [[$leaf findITerm A] getNet]]
+            while {$mover ne "NULL" && [string match *_leaf_balance_* [$mover getName]]} {
+                set mover [net_driver_inst [[$mover findITerm A] getNet]]
+            }
+            if {$mover ne "NULL" && ![string match sg13g2_slgcp* [[$mover getMaster] getName]]} {
+                set mover NULL
+            }
+            set pin CLK
+        }
+        set gain 0.0
+        if {$last > $eco_insertion_target_ns && ![string match macro_clock_* $name] && $mover ne "NULL"} {
+            set parent [net_driver_inst [[$mover findITerm $pin] getNet]]
+            if {$parent ne "NULL" && [string match sg13g2_buf_* [[$parent getMaster] getName]]} {
+                set below [[$parent findITerm X] getNet]
+                set above [[$parent findITerm A] getNet]
+                set grandparent [net_driver_inst $above]
+                set clock [expr {[string match clock_tree_ring_* $name] ? "ring_clk" : "core_clk"}]
+                if {$grandparent ne "NULL" && [string match sg13g2_buf_* [[$grandparent getMaster] getName]] \
+                        && [sink_count $above] + [expr {[dict exists $added [$above getName]] ? [dict get $added [$above getName]] : 0}] < $clock_tree_fanout \
+                        && [sink_count $below] - [expr {[dict exists $removed [$below getName]] ? [dict get $removed [$below getName]] : 0}] > 1} {
+                    set gain [expr {[pin_arrival [plain [$parent getName]]/X $clock] - [pin_arrival [plain [$grandparent getName]]/X $clock]}]
+                    lappend climbs [list $mover $pin $above]
+                    dict incr added [$above getName]
+                    dict incr removed [$below getName]
+                }
+            }
+        }
+        dict set leaf_arrivals $name [list [expr {$mean - $gain}] [expr {$last - $gain}]]
+        set latest_after [expr {max($latest_after, $last - $gain)}]
+    }
+
+    # Early leaves take delay. An SRAM clock takes it in the first round only, so that the second
+    # round's hold repair sees the macro inputs with their clocks routed: run 35's second round
+    # delayed seven SRAM clocks and ended with -0.18 ns of hold at u_hash_keys' data input.
+    set target [expr {$latest_after - $leaf_window_ns}]
+    dict for {name arrival} $leaf_arrivals {
+        if {$round > 1 && [string match macro_clock_* $name]} {
+            continue
+        }
+        set count [expr {min($eco_leaf_delay_limit, int(($target - [lindex $arrival 0]) / $leaf_buffer_delay_ns + 0.5))}]
+        if {$count > 0} {
+            dict set leaf_buffers $name $count
+        }
+    }
+    puts [format "$tag clock balance: %d leaves climb a level, latest expected %.3f ns; %d leaves take %d buffers" \
+        [llength $climbs] $latest_after [dict size $leaf_buffers] [tcl::mathop::+ 0 {*}[dict values $leaf_buffers]]]
+}
+
 if {$mode eq "shift"} {
     # SHIFT-MODE HOLD
     # The ring logic and group 0 share scan_clk0 only in the test modes, so functional timing sees no
@@ -129,6 +248,20 @@ if {$mode eq "shift"} {
     unset_case_analysis [get_ports $scan_enable_port]
     global_route -start_incremental
     unset_case_analysis [get_ports test_mode]
+    foreach climb $climbs {
+        lassign $climb mover pin net
+        set iterm [$mover findITerm $pin]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    dict for {name count} $leaf_buffers {
+        lassign [[$block findInst $name] getLocation] x y
+        for {set index 1} {$index <= $count} {incr index} {
+            insert_buffer -load_pins [get_pins $name/A] -buffer_cell $leaf_delay_buffer \
+                -location [list [microns $x] [microns $y]] -buffer_name ${tag}_leaf_balance_${name}_$index \
+                -net_name ${tag}_leaf_balance_${name}_${index}_clk
+        }
+    }
 
     # The reset trees are balanced by the tree stage. Repair by wire load split two of their leaf nets with
     # buf_1 fanout buffers in run 17 (recovery -1.03 ns at g_lane[2]), so they are held while it runs and

@@ -14,6 +14,14 @@ set clock_gate_buffer sg13g2_buf_8
 # get up to the limit of buffers after their mux.
 set group_balance_ns 0.08
 set group_delay_limit 4
+# The ECO's clock balance: leaves whose registers end after the insertion target (ns) move up a level,
+# and leaves that end earlier than the latest less the window (ns) get buffers ahead of them, each worth
+# about the delay given, up to the limit.
+set eco_insertion_target_ns 2.9
+set leaf_window_ns 0.45
+set leaf_delay_buffer sg13g2_buf_4
+set leaf_buffer_delay_ns 0.09
+set eco_leaf_delay_limit 6
 # A register whose clock driver stands further away than this (um) moves beside it after the tree.
 set clock_sink_reach 150
 # SRAM clock pins: the buffer beside each pin, the quantile of the registers' latencies that they aim
