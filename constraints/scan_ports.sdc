@@ -17,19 +17,19 @@ set_input_delay {*}$group3_outside -max 16.0 [get_ports m_axis_tready]
 set_input_delay {*}$group3_outside -min 0.0 [get_ports m_axis_tready]
 
 # SCAN PORTS
-# The chains are cut in group order into 16 equal lengths, so with the group shares of 30.2%, 16.3%,
-# 31.6% and 21.9% each scan input counts from the group of its chain's first flop and each scan output
+# The chains are cut in group order into 16 equal lengths, so with the group shares of 36.2%, 15.0%,
+# 28.8% and 20.0% each scan input counts from the group of its chain's first flop and each scan output
 # from the group of its last. The scan chain check holds the chain definition to these groups.
 set group1_outside [at_mean_arrival scan_clk1]
 set group2_outside [at_mean_arrival scan_clk2]
-foreach {group first last} {0 0 4 1 5 7 2 8 12 3 13 15} {
+foreach {group first last} {0 0 5 1 6 8 2 9 12 3 13 15} {
     set outside [set group${group}_outside]
     for {set chain $first} {$chain <= $last} {incr chain} {
         set_input_delay {*}$outside -max 16.0 [get_ports "scan_in\[$chain\]"]
         set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
     }
 }
-foreach {group first last} {0 0 3 1 4 6 2 7 11 3 12 15} {
+foreach {group first last} {0 0 4 1 5 7 2 8 11 3 12 15} {
     set outside [set group${group}_outside]
     for {set chain $first} {$chain <= $last} {incr chain} {
         set_output_delay {*}$outside -max 16.0 [get_ports "scan_out\[$chain\]"]
