@@ -120,9 +120,11 @@ there is none, and the test or run that covers it. Four rows are still partly op
    * - TopMetal1 is a vertical layer, so it cannot carry the trunk's
        east-west legs.
      - minor
-     - The east-west legs run in Metal5. Still open: OpenROAD's global
-       router gives every net of the clock network one layer range, so the
-       trunk routes on Metal2 to Metal5 with the group trees (runs/09).
+     - The east-west legs run in Metal5. OpenROAD's global router gives
+       every net of the clock network one layer range, so the route stage
+       routes the design a second time with the clock range on Metal5 to
+       TopMetal1 and keeps only the trunk nets' guides from it. Run 32 routed
+       1,219 um of the trunk on TopMetal1 and nothing else there.
      - layer settings held by the floorplan check in CI, layer rules,
        insertion and skew (check-physical)
    * - A 100 um channel between the lane columns leaves about 250 tracks
@@ -188,10 +190,10 @@ there is none, and the test or run that covers it. Four rows are still partly op
        setup failed by 2.366 ns in run 17.
      - serious
      - Each SRAM wrapper compares its own macro's read data in a mismatch
-       flag on the macro's clock, and memory BIST gathers the 13 flags one
-       cycle later.
+       flag in the macro's scan group, and memory BIST gathers the 13 flags
+       one cycle later.
      - memory BIST unit test (260 planted faults), test=bist with planted
-       faults; capture timing not yet in a full run
+       faults; capture and shift setup met at sign-off in run 25
    * - The plan's scan groups put 40.4% of the 11,973 scan flops in group 0
        and 37.4% in group 3, so two shift steps each move more than the 35%
        that the package allows.

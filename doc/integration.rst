@@ -564,7 +564,11 @@ each other.
      -
 
 Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``. The groups hold 30.2%,
-16.3%, 31.6% and 21.9% of the scan flops (run 25, scan-check).
+16.3%, 31.6% and 21.9% of the scan flops (run 25, scan-check). The RTL of
+77970d1 adds 1,024 flops to group 0: in run 32 the 16 chains hold 719 or 720
+flops each, the groups 36.2%, 15.0%, 28.8% and 20.0%, and chains 5, 8 and 12
+cross a group. Group 0 is over the 35% that one shift step may move, and the
+chain table above will change when a unit moves out of it.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -441,8 +441,8 @@ and the group trees must stay shallow.
 
 The budget below splits the 3.0 ns level by level at the slow corner, with
 extracted parasitics, and leaves 0.25 ns for the 5% late derate and for
-extraction. The measured column is run 21's routed tree (flow extraction),
-which is the tree before commit 5fdf938.
+extraction. The measured column is run 32's routed tree (flow extraction),
+before the ECO.
 
 .. list-table:: Clock tree budget, slow corner
    :header-rows: 1
@@ -451,41 +451,42 @@ which is the tree before commit 5fdf938.
    * - level
      - cells
      - budget (ns)
-     - run 21 (ns, cumulative)
+     - run 32 (ns, cumulative)
    * - pin to the trunk root
      - input, sg13g2_buf_16 at the pin
      - 0.20
-     - 0.21
+     - 0.22
    * - trunk to its corner
      - wire, sg13g2_buf_16
      - 0.20
-     - 0.40
+     - 0.38
    * - trunk to the middle
      - wire, sg13g2_buf_16
      - 0.27
-     - 0.67
+     - 0.69
    * - group mux
      - wire, sg13g2_mux2_2
      - 0.45
-     - 1.03 to 1.24, group 3 1.89
+     - 0.94 to 1.20
    * - group tree
      - 4 to 5 levels of sg13g2_buf_16
      - 0.90
-     - 1.2 to 1.6 below the mux, with the leaf
+     - 2.09 to 3.04 at the last level above the leaves
    * - leaf
      - sg13g2_buf_16 or a gate clone on up to 8 registers
      - 0.35
-     - registers 2.45 to 3.29
+     - registers 2.35 to 3.38
    * - total
      -
      - 2.37 (gated 2.72)
-     - SRAM pins 2.28 to 2.87
+     - SRAM pins and BIST flags 2.38 to 3.02
 
-A gated register passes the gate clone after a leaf buffer, so it takes about
-0.35 ns more than an ungated one, and the window of 0.6 ns must hold that step.
-The SRAM clock pins and the BIST flags beside them are to sit in the early half
-of the window. The gated branches of run 21 and the delay chain of group 3 put
-its registers over both budgets.
+A gated register passes a gate clone and the clone's own buffer where an
+ungated one passes a leaf buffer. In run 32 the gated registers ended at 2.40
+to 3.17 ns and the others at 2.35 to 3.38 ns, so the gates no longer set the
+window. The spread of the group trees' top levels does. The SRAM clock pins
+are to sit in the early half of the window, and the BIST flags, which sat
+beside them before commit 5e220b1, are clocked like any other register.
 
 The kit flow's tree builder branches in twos, so it stacked eight to nine
 sg13g2_buf_16 levels under a group mux where the fanout limit of 8 allows
@@ -500,23 +501,38 @@ flow therefore builds the group trees itself:
   side of their box until each part holds no more than the level's fanout, and
   a buffer at the middle of each part drives it, up to one root buffer beside
   the mux.
-- Every group gets the same number of levels above its leaves (three), each
-  with the smallest fanout that reaches its leaves in that many (7 or 8 for the
-  four groups, 4 for the ring).
+- Every group gets the same number of levels above its leaves (four in run
+  32), each with the smallest fanout that reaches its leaves in that many (5
+  for the four groups, 3 for the ring).
 - A group whose registers end earlier on average than the latest group's, by
   more than 0.08 ns, gets up to four sg13g2_buf_16 after its mux, because the
   trunk reaches the muxes at different times and the groups' top nets span
   regions of different size. The ring's tree is brought to group 0's the same
   way.
 
-Routed and extracted at the slow corner, the tree without the group balance
-(run 26) puts the registers at 2.01 to 2.91 ns, against 2.15 to 3.21 ns for the
-builder's tree of run 25, and the trunk on TopMetal1 and Metal5 reaches the
-muxes at 0.62 ns. The GHASH registers come last behind gate clones of eight
-(0.55 ns), and the egress and scheduler group first. With the group balance
-(run 29, tree stage, calibrated estimate) the groups' means lie within 0.06 ns
-and the registers at 2.13 to 2.95 ns. Neither tree has yet been through the ECO
-or sign-off (runs/15).
+Run 32 is the first full pass of this tree (flow extraction of the routed
+database, slow corner). The trunk reaches the muxes at 0.94 to 1.20 ns, on
+1,219 um of TopMetal1, and the registers end at 2.35 to 3.38 ns. The group
+balance of the tree stage judged the groups on estimated wires and left
+group 1 latest by 0.35 to 0.45 ns once routed: its registers are spread over
+the die, so its root buffer drives three branches 2.5 mm apart (0.71 ns for
+that level), and its mux drives the root buffer over a 0.14 pF net (0.52 ns).
+
+The ECO therefore balances the routed tree in the extracted view, leaf by
+leaf, in each functional round. A leaf whose registers end after 2.9 ns
+hangs from the net above its parent where that net has room under the
+fanout limit, which saves about one level. Every leaf that ends earlier than
+the latest less 0.45 ns then gets sg13g2_buf_4 buffers ahead of it, each
+worth about 0.09 ns. A gate buffer's clone moves up in its place, an SRAM
+clock buffer only takes delay, which keeps the macros at the early end of
+the window, and the ring's leaves are counted from group 0's mux, since
+``scan_clk0`` clocks both in the test modes. In a trial on run 32's routed
+database (run 35, two rounds) 98% of the registers came within 2.81 to
+3.18 ns, but the latest stayed at 3.29 ns, since group 1's late leaves found
+no room under the fanout limit above their parents. The insertion delay
+itself has to come down at the top of the group trees: the root buffer
+belongs beside its mux, and the top level's long branches need a lower
+resistance than Metal2 to Metal5 give.
 
 The macro clock pins are balanced into the early half of the skew window
 because the SRAM inputs need a long hold time. At the slow corner the kit's
@@ -831,8 +847,9 @@ Power
 - One supply, VDD and VSS at 1.2 V (1.08 V at the slow corner). Each SRAM's
   VDD and VDDARRAY join VDD.
 - Four taps per rail on TopMetal2, two on the north edge and two on the south
-  edge, at a quarter and three quarters of the die's width (x = 686.64 um and
-  2,059.92 um on the die of 2,746.56 um, run 20).
+  edge, at a quarter and three quarters of the die's width (x = 699.00 um and
+  2,097.00 um on the die of 2,796.00 um, run 32). The sign-off configuration
+  names them as the supply's sources, so it follows the outline.
 - TopMetal2 straps run east to west and TopMetal1 straps north to south,
   TopMetal1 also carrying the clock trunk. Metal5 straps cross each SRAM's
   Metal4 supply pins, and Metal1 follows the rows. Where a TopMetal2 line wider

@@ -26,13 +26,17 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 22   RTL of d20ec9f, tree 5fdf938  global route               -0.69     -96.7     -0.04      0         --   --          14
 23   run 22 with calibrated RC     global route, DR stopped   -0.52     -19.3     +0.02      0         --   --          14
 24   run 23, tree of f796b38       clock tree                 -0.42     -10.05    +0.04      --        --   --          14
-25   clean checkout of f200640     signed off (FAIL)          -1.60     -84.04    -0.267     0         DRC25     1,544,434   15
+25   clean checkout of f200640     signed off (FAIL)          -1.60     -84.04    -0.267     0         0    1,544,434   15
 26   run 25, own tree and trunk    detailed route             -0.63     -11.60    +0.02      0         --   --          15
 27   run 26, clones of 4, balance  clock tree                 -0.23     -3.05     +0.02      --        --   --          15
 28   run 27 with clones of 6       clock tree, stopped        --        --        --         --        --   --          15
 29   run 26 with group balance     global route               -0.25     -3.79     -0.04      0         --   --          15
 30   run 29 with gate buffers      global route               -0.26     -4.12     -0.12      0         --   --          15
 31   run 25, ECO round in shift    ECO repair                 --        --        +0.05      --        --   --          15
+32   clean checkout of 72dd07d     signed off (see record)    -1.57     -20.99    met        0         --   1,717,353   16
+33   run 32's floorplan, 5e220b1   global route               -0.35     -2.27     -0.15      0         --   --          16
+34   run 26, ECO group balance     ECO round 1, stopped       --        --        --         --        --   --          16
+35   run 32, ECO leaf balance      ECO round 2                -1.27     -12.72    -0.18      --        --   --          16
 ===  ============================  =========================  ========  ========  =========  ========  ===  ==========  ======
 
 Runs 10 to 13 report slow-corner figures: run 10 after the tree's repair with estimated parasitics, runs
@@ -65,4 +69,10 @@ are the command's as for run 21 (the hold column is capture and shift at the slo
 are trials on run 25's stitched database on four threads, with each stage's own report at the slow
 corner (run 26: global route figures; its detailed route ended with no violation). Run 31 is the ECO's
 shift-mode hold round run once more on run 25's final database (runs/15).
+
+Run 32 is ``make signoff`` on a clean checkout of commit 72dd07d with an empty build folder; its figures
+are the command's (func setup at the slow corner; hold met in every mode and corner; area is the
+standard-cell area from check-physical; DRC as the record gives it). Run 33 is a trial from run 32's
+floorplan to global route with the scripts of 5e220b1, runs 34 and 35 ECO trials on routed databases
+(run 35: the ECO's own report after its second round, slow corner) (runs/16).
 

@@ -94,8 +94,8 @@ reason = "lockup latches between scan groups, transparent while the launching gr
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-sources.VDD = [["TopMetal2", 686.64, 2095.32], ["TopMetal2", 2059.92, 2095.32], ["TopMetal2", 686.64, 17.70], ["TopMetal2", 2059.92, 17.70]]
-sources.VSS = [["TopMetal2", 686.64, 2070.32], ["TopMetal2", 2059.92, 2070.32], ["TopMetal2", 686.64, 42.70], ["TopMetal2", 2059.92, 42.70]]
+sources.VDD = [["TopMetal2", 699.00, 2133.12], ["TopMetal2", 2097.00, 2133.12], ["TopMetal2", 699.00, 17.70], ["TopMetal2", 2097.00, 17.70]]
+sources.VSS = [["TopMetal2", 699.00, 2108.12], ["TopMetal2", 2097.00, 2108.12], ["TopMetal2", 699.00, 42.70], ["TopMetal2", 2097.00, 42.70]]
 
 # CROSSINGS
 [[crossing]]

@@ -6,65 +6,67 @@ AXI4-Stream ports and puts the verdict in TUSER on the last beat. Keys, subkeys 
 daisy-chained 16-bit register ring. The block is built flat in IHP SG13G2 at 117.5 MHz, with three AES lanes,
 a 32-bit-per-cycle GHASH unit, 13 SRAM macros and staggered-clock full scan.
 
-The design is not signed off. Run 25, `make signoff` on a clean checkout of commit f200640 with an empty
-build folder, rebuilt the design from synthesis to GDS and passes every check of the sign-off command but
-slack, electrical, clocks and the rebuilt views (and the record, kept for a passing layout); DRC is clean
-in every deck.
-Of our own checks check-physical (insertion delay and skew at the slow corner) fails, and check-scan-ir and
-the IR reports of the views failed on a script argument that b858fda supplies (rerun on run 25's
-database: pass). The misses are
-listed in signoff/pending. Later commits fix run 25's worst setup path in the RTL (037e0a1), meet the
-14-cycle verdict latency when SCs share SCI prefixes (77970d1), build the clock tree in the flow with the
-trunk on TopMetal1 (4c4ec4c, 1ca95d3, bbd166a) and repair hold in shift mode (db0512d); they have run
-in trials up to global route or detailed route (runs 26 to 31, runs/15), not in a full pass.
+The design is not signed off. Run 32, `make signoff` on a clean checkout of commit 72dd07d with an empty
+build folder, is the first full pass of the flow's own clock tree with the trunk on TopMetal1. It passes
+bench, gatesim, coverage, equivalence, crossings, structure, placement, routing, antenna, grid, macros,
+corners, parasitics, SDC, constraints and power, and closes hold in every mode and corner. It misses
+setup (-1.574 ns on 42 endpoints, a path through the core reset tree), the clock pin slew of five BIST
+flags, the SRAM tie nets' slew, the IR check (its supply sources still named run 25's taps) and the
+rebuilt views; DRC, LVS and the goals were still running at this writing (runs/16). Of our
+own checks scan-sim, gate-bist, gate-reset and check-scan-ir pass; scan-check (group 0 holds 36.2% of
+the scan flops) and check-physical (insertion 3.185 ns and skew 0.928 ns in functional mode, 29 signal
+nets on TopMetal1 after the ECO) fail. Later commits fix the flags and the tie nets (5e220b1), the scan
+port groups (5a32947) and the supply sources, and balance the routed tree leaf by leaf in the ECO
+(2860ebe; trial run 35: 98% of the registers within 2.81 to 3.18 ns, setup -1.27 ns); they have not
+been in a full pass. The misses are listed in signoff/pending.
 
-![Routed layout: macros, cells by unit, clock trunk](runs/layout.png)
+![Routed layout of run 32: macros, cells by unit, clock trunk and group trees](runs/layout.png)
 
 ## Targets and results
 
-The layout figures are from run 25 (runs/15): `git clone` of commit f200640 into a new folder with an
+The layout figures are from run 32 (runs/16): `git clone` of commit 72dd07d into a new folder with an
 empty build folder, then `make signoff` on eight threads, which ran every stage from synthesis to the
-GDS (3 hours 56 minutes) and the sign-off command in full (every check, the modes func, capture and
-shift, the slow, typical and fast corners, extracted parasitics, 5% OCV) beside our own checks. Figures
-of later commits and trials name their commit and run.
+GDS (4 hours 35 minutes) and the sign-off command in full (every check, the modes func, capture and
+shift, the slow, typical and fast corners, extracted parasitics, 5% OCV) beside our own checks. Rows
+that run 32 had not yet reported at this writing keep run 25's figures (runs/15), and figures of later
+commits and trials name their commit and run.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | GCM-AES-256 throughput, maximum frames | at least 2,150 Mb/s | 3,244.1 Mb/s | f200640, run 25, signoff bench (bench_aes256_mbps) |
 | verdict latency after the ICV's last beat | at most 14 cycles | 14 cycles in the signed-off runs; 17 cycles for short frames when SCs of one uplink share four SCI bytes at f200640, 14 cycles from 77970d1 (test=latency, in the signed-off runs) | f200640, run 25, signoff bench; c1455b4, CI trial |
-| bench runs, RTL and both netlists | all pass | 12 of 12 (20 items); gatesim 24 of 24 | f200640, run 25, signoff bench and gatesim; 037e0a1, signoff bench |
-| coverage | 90% of lines and branches | pass (10 of 10 items) | f200640, run 25; 037e0a1, signoff coverage |
+| bench runs, RTL and both netlists | all pass | 12 of 12 (20 items); gatesim 24 of 24 | 72dd07d, run 32, signoff bench and gatesim |
+| coverage | 90% of lines and branches | pass (10 of 10 items) | 72dd07d, run 32 |
 | mutants caught | 26 of 30, 14 of 20 in control | pass, survivors 11, 12 and 101 | f200640, run 25; 037e0a1, signoff mutants |
-| equivalence, RTL rules, structure, crossings | pass | pass (crossings 11 of 11, equiv 6 of 6) | f200640, run 25 |
-| clock | 117.5 MHz (8.51 ns) | setup -1.602 ns at the slow corner, 124 endpoints (TNS -84.04 ns), ring command decode to bist_mode (registered in 037e0a1) | f200640, run 25, signoff slack |
-| hold, recovery | closed in every mode and corner | func hold, recovery and removal met; capture and shift hold -0.267 ns (slow) on 4 scan inputs fed from the ring node, output hold -0.088 ns at ring_out_data (fast) | f200640, run 25, signoff slack |
-| insertion delay, skew | at most 3.0 ns, 0.6 ns | slow, func: 3.027 ns, 0.984 ns; fast: 1.600 ns, 0.590 ns; shift, slow: scan_clk0 skew 1.055 ns, scan_clk1 3.155 ns, scan_clk2 3.076 ns. Run 26 (own tree, trunk on TopMetal1, routed, flow extraction): 2.01 to 2.91 ns | f200640, run 25, check-physical; run 26 |
-| clock pin slew, port skew | within Liberty's limits and 150 ps at typical | typical: 306 ps on 3,766 register clock pins behind the gate clones (fixed in bbd166a, run 30 at the tree stage) | f200640, run 25, signoff clocks; check-physical |
-| hold cells | under 8% of cell area | 1.04% (987 cells, 16,079 um2) | f200640, run 25, check-physical |
-| cells | about 33,000 (estimate) | 69,497 synthesized at d20ec9f; 1.544 mm2 of cells placed (doc/plan.rst, size by unit) | f200640, run 25 |
-| outline | 5,745,000 to 5,803,600 um2, 1.295 to 1.305 wide to high | die 2746.56 x 2113.02 um (5,803,536 um2, 1.2998), core 2598.72 x 1999.62 um | f200640, run 25, signoff goals |
-| utilization | 52% at the start | 52.0% at the floorplan, 57.3% final | f200640, run 25, check-physical |
-| macros | 11 planned, 13 with three lanes | 13, legal, supplies reached | f200640, run 25, signoff macros and grid |
-| scan chains | 16, within 2%, flushed | 16 of 655 to 656 flops, all flushed on the final netlist, each named | f200640, run 25, scan-check and scan-sim |
-| memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named | f200640, run 25, gate-bist and gate-reset |
-| power, static IR drop | measured; at most 1.6% | 183.43 mW (typical corner); IR pass | f200640, run 25, signoff power and ir |
-| scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.37%, VSS 0.47% of 1.32 V at 1.25 times (run 25's own check failed before simulating, for a script argument that b858fda supplies) | b858fda, make check-scan-ir on run 25's final database |
-| routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | pass, pass; run 25's trunk on Metal2 to Metal5, run 26's on TopMetal1 (1,166 um) and Metal5 | f200640, run 25, signoff routing and antenna; run 26 |
-| electrical | within Liberty and SDC limits | slow: slew on 20 pins, capacitance on 4; typical and fast: slew on 24 (SRAM bit-mask tie nets; a tie cell for every two pins grew the die and was taken back out in 74ab6e5) | f200640, run 25, signoff electrical |
+| equivalence, RTL rules, structure, crossings | pass | pass (crossings 11 of 11, equiv 6 of 6) | 72dd07d, run 32 |
+| clock | 117.5 MHz (8.51 ns) | setup -1.574 ns at the slow corner, 42 endpoints (TNS -20.99 ns), core reset synchronizer through the reset tree and a lane's job_ready into the scheduler; trial run 35 with the ECO's leaf balance: -1.27 ns (TNS -12.72 ns) | 72dd07d, run 32, signoff slack; 2860ebe, run 35 |
+| hold, recovery | closed in every mode and corner | hold, recovery and removal met in every mode and corner (capture and shift output setup -9.09 ns at scan_out[7], its group fixed in 5a32947) | 72dd07d, run 32, signoff slack |
+| insertion delay, skew | at most 3.0 ns, 0.6 ns | func, slow: 3.185 ns, 0.928 ns; fast: 1.751 ns, 0.683 ns; shift, slow: scan_clk0 3.420 ns and 1.659 ns, scan_clk1 3.587 ns and 0.882 ns, scan_clk2 3.115 ns and 0.458 ns, scan_clk3 3.127 ns and 0.743 ns. Trial run 35 (ECO leaf balance, flow extraction): registers 2.54 to 3.29 ns, 98% within 2.81 to 3.18 ns | 72dd07d, run 32, check-physical; 2860ebe, run 35 |
+| clock pin slew, port skew | within Liberty's limits and 150 ps at typical | typical: 346 ps on 5 of 11,515 register clock pins, the BIST flags on their macros' clock buffers (on the register trees from 5e220b1: worst 72 ps at the tree stage of run 33); fast: u_eb_lo A_CLK 0.458 ns against 0.380 ns; port skew pass | 72dd07d, run 32, signoff clocks and check-physical |
+| hold cells | under 8% of cell area | 1.03% (1,085 cells, 17,699 um2) | 72dd07d, run 32, check-physical |
+| cells | about 33,000 (estimate) | 69,497 synthesized at d20ec9f; 1.717 mm2 of cells placed in run 32 (doc/plan.rst, size by unit) | 72dd07d, run 32 |
+| outline | 5,745,000 to 5,803,600 um2, 1.295 to 1.305 wide to high | die 2796.00 x 2150.82 um (6,013,693 um2, 1.3000) at 52% starting utilization with the RTL of 77970d1, over the window derived at the RTL freeze (row macsec_ingress:goals); the goals check had not reported at this writing | 72dd07d, run 32, floorplan |
+| utilization | 52% at the start | 52.0% at the floorplan, 58.3% final | 72dd07d, run 32, check-physical |
+| macros | 11 planned, 13 with three lanes | 13, legal, supplies reached | 72dd07d, run 32, signoff macros and grid |
+| scan chains | 16, within 2%, flushed | 16 of 719 to 720 flops, all flushed on the final netlist, each named; group 0 holds 36.2% of the scan flops, over 35% (scan-check fails) | 72dd07d, run 32, scan-check and scan-sim |
+| memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named | 72dd07d, run 32, gate-bist and gate-reset |
+| power, static IR drop | measured; at most 1.6% | power pass; IR not judged: the configuration's supply sources named run 25's tap positions on the larger die (fixed after the run) | 72dd07d, run 32, signoff power and ir |
+| scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.59%, VSS 0.73% of 1.32 V at 1.25 times | 72dd07d, run 32, check-scan-ir |
+| routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | pass, pass; trunk on 1,219 um of TopMetal1; 29 signal nets on TopMetal1 after the ECO (check-physical layers fails) | 72dd07d, run 32, signoff routing and antenna, check-physical |
+| electrical | within Liberty and SDC limits | slow: slew on 9 pins, capacitance on 2; typical 10 and fast 15 pins, all SRAM pins on tie cells of eight (tie cells of two from 5e220b1, run 33 at the tree stage: none over) | 72dd07d, run 32, signoff electrical |
 | DRC, LVS | clean | DRC clean (3 of 3, density not checked); LVS pass (13 of 13) | f200640, run 25, signoff drc and lvs |
-| supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | f200640, run 25, check-physical; 9f737b8, views |
+| supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | 72dd07d, run 32, check-physical; 9f737b8, views |
 | hand-off views | built by make, rebuilt check | views/ of run 25's layout with the scripts of 9f737b8; views-check 23 of 23, fault cases 14 of 14 | 9f737b8, make views-files and views-check on run 25 |
 
 Open items are listed in signoff/pending and in the design review table (doc/design_review.rst). The
-largest are setup and test-mode hold (run 25: the register access's one-cycle decode, registered in
-037e0a1; scan inputs fed from the ring node, which the ECO's shift-mode round repairs), the clock tree's
-insertion delay and skew (the flow's own tree, the group balance and the trunk on TopMetal1 have run to
-global or detailed route only), the clock slew behind the gate clones and the SRAM bit-mask tie nets
-(the first fixed at the tree stage, not yet in a full pass), the outline, and a full pass that repeats
-its views. The shared-prefix fix adds about 0.10 mm2 of cells, so the core sized at the specification's
-52% starting utilization gives a die of 2796.48 x 2150.82 um (6,014,781 um2, CI trial of c1455b4),
-over the locked window of 5,745,000 to 5,803,600 um2 that was derived from the frozen RTL: the next full
-pass will fail the goals check until one of the two is restated (row macsec_ingress:goals).
+largest are the clock tree's insertion delay (3.185 ns in run 32: the top levels of the group trees
+span the die on Metal2 to Metal5, and the ECO's leaf balance cannot move the latest leaves earlier),
+setup through the core reset tree into the scheduler, group 0's share of the scan flops (36.2% since
+the 1,024 subkey flops of 77970d1), the ECO's signal wires on TopMetal1, the outline, and a full pass
+that repeats its views. The shared-prefix fix adds about 0.10 mm2 of cells, so the core sized at the
+specification's 52% starting utilization gives a die of 2796.00 x 2150.82 um (6,013,693 um2, run 32),
+over the locked window of 5,745,000 to 5,803,600 um2 that was derived from the frozen RTL: the goals
+check fails until one of the two is restated (row macsec_ingress:goals).
 
 ## RTL freeze
 
