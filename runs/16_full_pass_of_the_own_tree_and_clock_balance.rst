@@ -14,7 +14,7 @@ Run 32: make signoff from a clean checkout of 72dd07d
 minutes, the tree 13, global route 9, detailed route 78 (no violation left), and the ECO rounds 71, 45
 and 42 minutes; the final database and GDS followed at 12:07, 4 hours 35 minutes after the start.
 
-The sign-off command's results as they stood when this record was written (DRC, LVS and goals still
+The sign-off command's results as they stood when this record was written (DRC and goals still
 running):
 
 =============  ========  ====================================================================
@@ -36,6 +36,8 @@ exceptions     pass
 constrained    pass      26 of 26
 sdc            pass      34 of 34
 power          pass
+lvs            pass      13 of 13
+rtl            pass      7 of 7
 routing        pass      6 of 6
 rebuilt        open      0 of 7 views equal: views/ holds run 25's
 ir             error     the supply sources at run 25's taps lie on no wire of VDD or VSS
@@ -151,7 +153,7 @@ branches with a lower resistance than Metal2 to Metal5 give.
 What failed or went unchecked
 -----------------------------
 
-- Run 32's DRC, LVS and goals were still running when this record was written.
+- Run 32's DRC and goals were still running when this record was written.
 - Run 33 stopped before detailed routing, so the tie cells and the flags have no extracted or signed-off
   figure yet.
 - Run 35 ran two of the ECO's three rounds and no sign-off check.

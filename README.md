@@ -8,11 +8,11 @@ a 32-bit-per-cycle GHASH unit, 13 SRAM macros and staggered-clock full scan.
 
 The design is not signed off. Run 32, `make signoff` on a clean checkout of commit 72dd07d with an empty
 build folder, is the first full pass of the flow's own clock tree with the trunk on TopMetal1. It passes
-bench, gatesim, coverage, equivalence, crossings, structure, placement, routing, antenna, grid, macros,
-corners, parasitics, SDC, constraints and power, and closes hold in every mode and corner. It misses
+bench, gatesim, coverage, equivalence, RTL rules, crossings, structure, placement, routing, antenna, grid,
+macros, corners, parasitics, SDC, constraints and power, and closes hold in every mode and corner. It misses
 setup (-1.574 ns on 42 endpoints, a path through the core reset tree), the clock pin slew of five BIST
 flags, the SRAM tie nets' slew, the IR check (its supply sources still named run 25's taps) and the
-rebuilt views; DRC, LVS and the goals were still running at this writing (runs/16). Of our
+rebuilt views; LVS passes, and DRC and the goals were still running at this writing (runs/16). Of our
 own checks scan-sim, gate-bist, gate-reset and check-scan-ir pass; scan-check (group 0 holds 36.2% of
 the scan flops) and check-physical (insertion 3.185 ns and skew 0.928 ns in functional mode, 29 signal
 nets on TopMetal1 after the ECO) fail. Later commits fix the flags and the tie nets (5e220b1), the scan
@@ -54,7 +54,7 @@ commits and trials name their commit and run.
 | scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.59%, VSS 0.73% of 1.32 V at 1.25 times | 72dd07d, run 32, check-scan-ir |
 | routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | pass, pass; trunk on 1,219 um of TopMetal1; 29 signal nets on TopMetal1 after the ECO (check-physical layers fails) | 72dd07d, run 32, signoff routing and antenna, check-physical |
 | electrical | within Liberty and SDC limits | slow: slew on 9 pins, capacitance on 2; typical 10 and fast 15 pins, all SRAM pins on tie cells of eight (tie cells of two from 5e220b1, run 33 at the tree stage: none over) | 72dd07d, run 32, signoff electrical |
-| DRC, LVS | clean | DRC clean (3 of 3, density not checked); LVS pass (13 of 13) | f200640, run 25, signoff drc and lvs |
+| DRC, LVS | clean | LVS pass (13 of 13) in run 32, its DRC still running at this writing; run 25: DRC clean (3 of 3, density not checked) | 72dd07d, run 32, signoff lvs; f200640, run 25, signoff drc |
 | supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | 72dd07d, run 32, check-physical; 9f737b8, views |
 | hand-off views | built by make, rebuilt check | views/ of run 25's layout with the scripts of 9f737b8; views-check 23 of 23, fault cases 14 of 14 | 9f737b8, make views-files and views-check on run 25 |
 
