@@ -835,6 +835,7 @@ estimate_parasitics -placement
 # REPAIR
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -max_passes $repair_passes -max_iterations $repair_iterations
+remove_rebuffer_chains tree
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -378,6 +378,7 @@ if {$mode eq "shift"} {
     unset_path_exceptions -hold -from [get_ports scan_in*]
 
     repair_timing -setup -setup_margin $eco_setup_margin_ns -max_passes $repair_passes -max_iterations $repair_iterations
+    remove_rebuffer_chains $tag
     repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $hold_buffer_percent
     set_false_path -hold -from [get_ports scan_in*]
 }

@@ -400,3 +400,69 @@ proc group_arrival {group} {
 if {[info exists ::env(FLOW_DIR)] && [file exists $::env(FLOW_DIR)/overrides.tcl]} {
     source $::env(FLOW_DIR)/overrides.tcl
 }
+
+# REBUFFER CHAINS
+# Setup repair can string rebuffer cells one after another on a side path, one a pass, and then fail on
+# it (run 32: 75 in series from the core reset synchronizer to a scan input of the ring node, 9.3 ns of
+# delay on a path of 8.51 ns). A rebuffer cell whose output drives nothing but one other rebuffer cell
+# links the two; each run of at least rebuffer_chain_min linked cells is removed whole, and the repair
+# that follows buffers the net again as one.
+proc rebuffer_chains {} {
+    set block [ord::get_db_block]
+    set next [dict create]
+    set has_previous [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match rebuffer* $name]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength [[$output getNet] getBTerms]] == 0 && [llength $loads] == 1
+                && [string match rebuffer* [[lindex $loads 0] getName]]} {
+            dict set next $name [[lindex $loads 0] getName]
+            dict set has_previous [[lindex $loads 0] getName] 1
+        }
+    }
+    set chains {}
+    dict for {name following} $next {
+        if {[dict exists $has_previous $name]} {
+            continue
+        }
+        set chain [list $name]
+        while {[dict exists $next [lindex $chain end]]} {
+            lappend chain [dict get $next [lindex $chain end]]
+        }
+        lappend chains $chain
+    }
+    return $chains
+}
+
+proc remove_rebuffer_chains {tag} {
+    set names {}
+    set longest 0
+    set count 0
+    foreach chain [rebuffer_chains] {
+        if {[llength $chain] > $longest} {
+            set longest [llength $chain]
+        }
+        if {[llength $chain] >= $::rebuffer_chain_min} {
+            lappend names {*}$chain
+            incr count
+        }
+    }
+    puts "$tag: $count rebuffer chains of $::rebuffer_chain_min cells or more ([llength $names] cells,\
+        longest $longest) removed"
+    # remove_buffers with no argument would strip every buffer, the clock trees' too.
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+}

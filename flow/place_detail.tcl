@@ -20,6 +20,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -max_passes $repair_passes -max_iterations $repair_iterations
+remove_rebuffer_chains placement
 
 # DETAILED PLACEMENT
 detailed_placement

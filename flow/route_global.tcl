@@ -53,6 +53,7 @@ with_report global_route.txt {
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -max_passes $repair_passes -max_iterations $repair_iterations
+remove_rebuffer_chains "global route"
 repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_connect

@@ -99,6 +99,8 @@ set place_pad 1
 # with a quarter of the negative slack.
 set place_timing_driven 1
 set repair_passes 20
+# Runs of linked rebuffer cells at least this long are taken out after each setup repair (lib.tcl).
+set rebuffer_chain_min 4
 set repair_iterations 500
 
 # ROUTING LAYERS

@@ -89,7 +89,20 @@ module aes_lane (
     reg  [127:0] tail_data;
 
     // JOB INPUT
-    assign job_ready = rst_n & ~pending_valid;
+    // The lane takes jobs from the second clock edge after the reset's release. A register of the free
+    // clock holds that, so that the reset tree's delay stays off the scheduler's ready path, which it
+    // had led by 1.57 ns at the slow corner while job_ready was formed from rst_n itself.
+    reg out_of_reset;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_of_reset <= 1'b0;
+        end else begin
+            out_of_reset <= 1'b1;
+        end
+    end
+
+    assign job_ready = out_of_reset & ~pending_valid;
 
     wire accept = job_valid & job_ready;
 

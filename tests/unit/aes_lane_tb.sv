@@ -280,8 +280,12 @@ module aes_lane_tb;
     // BUSY MONITOR
     int quiet = 0;
 
+    // The lane raises job_ready at the first edge after the reset's release, so quiet cycles count from
+    // there.
     always @(posedge clk) begin
-        if (!job_valid && !key_wr && pending_results.size() == 0)
+        if (!rst_n)
+            quiet <= 0;
+        else if (!job_valid && !key_wr && pending_results.size() == 0)
             quiet <= quiet + 1;
         else
             quiet <= 0;
