@@ -30,7 +30,7 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports m_axis_tready]
 # SCAN PORTS
 # Functional mode holds scan_en at 0, so scan_in reaches only scan data inputs that no flop selects, and
 # scan_out carries chain ends that nothing outside reads in this mode. The ports get the core budgets,
-# and shift mode times them. scan_in[0] enters the ring node's flops, a crossing into ring_clk, so the
+# and shift mode times them. A chain can begin on ring node flops, a crossing into ring_clk, so the
 # inputs keep a bound of one core period without hold.
 set_input_delay {*}$core_outside -max 3.8 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]

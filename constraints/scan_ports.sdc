@@ -1,12 +1,20 @@
 # GROUP 0 PORTS
-# The ingress stream and the register ring are registered in group 0, which the ring logic joins in test modes.
 set group0_outside [at_mean_arrival scan_clk0]
-set group0_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser s_axis_tvalid ring_in_data* ring_in_valid}]
-set group0_outputs [get_ports {s_axis_tready ring_out_data* ring_out_valid}]
+set group0_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser s_axis_tvalid}]
 set_input_delay {*}$group0_outside -max 16.0 $group0_inputs
 set_input_delay {*}$group0_outside -min 0.0 $group0_inputs
-set_output_delay {*}$group0_outside -max 16.0 $group0_outputs
-set_output_delay {*}$group0_outside -min 0.0 $group0_outputs
+set_output_delay {*}$group0_outside -max 16.0 [get_ports s_axis_tready]
+set_output_delay {*}$group0_outside -min 0.0 [get_ports s_axis_tready]
+
+# GROUP 1 PORTS
+# The register ring is registered in the ring logic, which joins group 1 in test modes.
+set group1_outside [at_mean_arrival scan_clk1]
+set ring_inputs [get_ports {ring_in_data* ring_in_valid}]
+set ring_outputs [get_ports {ring_out_data* ring_out_valid}]
+set_input_delay {*}$group1_outside -max 16.0 $ring_inputs
+set_input_delay {*}$group1_outside -min 0.0 $ring_inputs
+set_output_delay {*}$group1_outside -max 16.0 $ring_outputs
+set_output_delay {*}$group1_outside -min 0.0 $ring_outputs
 
 # GROUP 3 PORTS
 set group3_outside [at_mean_arrival scan_clk3]
@@ -17,10 +25,9 @@ set_input_delay {*}$group3_outside -max 16.0 [get_ports m_axis_tready]
 set_input_delay {*}$group3_outside -min 0.0 [get_ports m_axis_tready]
 
 # SCAN PORTS
-# The chains are cut in group order into 16 equal lengths, so with the group shares of 36.2%, 15.0%,
-# 28.8% and 20.0% each scan input counts from the group of its chain's first flop and each scan output
+# The chains are cut in group order into 16 equal lengths, so with the group shares of 32.9%, 18.3%,
+# 28.9% and 20.0% each scan input counts from the group of its chain's first flop and each scan output
 # from the group of its last. The scan chain check holds the chain definition to these groups.
-set group1_outside [at_mean_arrival scan_clk1]
 set group2_outside [at_mean_arrival scan_clk2]
 foreach {group first last} {0 0 5 1 6 8 2 9 12 3 13 15} {
     set outside [set group${group}_outside]

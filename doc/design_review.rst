@@ -201,3 +201,12 @@ there is none, and the test or run that covers it. Four rows are still partly op
      - Register access, statistics with its counters and memory BIST move
        to group 1, GHASH to group 2.
      - scan chain check on the stitched placement (group shares)
+   * - The 1,024 subkey flops of the shared-prefix fix join the lookup in
+       group 0, which then holds 4,165 of 11,512 scan flops (36.2%, run 32),
+       over the 35% that one shift step may move.
+     - serious
+     - The ring logic (ring node, the ring side of its bridge and the ring
+       reset synchronizer, 375 flops) moves to group 1 on ``scan_clk1``,
+       beside the core side of its bridge. Group 0 falls to 32.9% (chains
+       stitched on a global placement of 8f7975a with the change).
+     - scan chain check on the stitched placement (group shares)

@@ -179,12 +179,13 @@ insertion delay and 0.6 ns of skew. We measure both with our own check
 
 Run 25 misses both limits at the slow corner in functional mode. Eight sinks
 are over 3.0 ns, the latest a lane 0 register, and the egress registers come
-first at 2.044 ns. In shift mode the ring node, which joins group 0 on
+first at 2.044 ns. In shift mode the ring node, which then joined group 0 on
 ``scan_clk0``, is clocked earliest (1.801 ns), which gives that group its skew
-at both corners. The flow's own group trees with the trunk on TopMetal1 have
-run only in trials on run 25's database. Routed in run 26, they brought the
-register and SRAM clock pins to 2.013 to 2.906 ns (the flow's extraction, slow
-corner), but no full run has used them yet.
+at both corners. The ring node has since moved to group 1 on ``scan_clk1``.
+The flow's own group trees with the trunk on TopMetal1 have run only in trials
+on run 25's database. Routed in run 26, they brought the register and SRAM
+clock pins to 2.013 to 2.906 ns (the flow's extraction, slow corner), but no
+full run has used them yet.
 
 The Liberty views carry the clock tree path of run 25's layout, which a chip
 tool uses to balance its own clock against the block's registers. It comes
@@ -254,8 +255,10 @@ have no hold check. In functional mode the scan inputs are bounded to one
 
    * - ports
      - clock
-   * - ``s_axis_*``, ``ring_in_*``, ``ring_out_*``
+   * - ``s_axis_*``
      - ``scan_clk0``
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``scan_clk1``
    * - ``m_axis_*``
      - ``scan_clk3``
    * - ``scan_in[k]``
@@ -490,7 +493,7 @@ Test
      - use
    * - ``test_mode``
      - high in capture and shift. Each group then runs on its scan clock, the
-       ring logic on ``scan_clk0``, and the reset pins act directly. Low in
+       ring logic on ``scan_clk1``, and the reset pins act directly. Low in
        functional operation.
    * - ``scan_en``
      - high to shift, low to capture and in functional operation
@@ -567,8 +570,12 @@ Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``. The groups hold 30.2%,
 16.3%, 31.6% and 21.9% of the scan flops (run 25, scan-check). The RTL of
 77970d1 adds 1,024 flops to group 0: in run 32 the 16 chains hold 719 or 720
 flops each, the groups 36.2%, 15.0%, 28.8% and 20.0%, and chains 5, 8 and 12
-cross a group. Group 0 is over the 35% that one shift step may move, and the
-chain table above will change when a unit moves out of it.
+cross a group. Group 0 was then over the 35% that one shift step may move, so
+the ring logic has moved to group 1. Chains stitched on a global placement of
+8f7975a with that change hold 719 or 720 flops each, the groups 32.9%, 18.3%,
+28.9% and 20.0% of 11,515 scan flops, and chains 5, 8 and 12 still cross a
+group, so every scan port keeps its clock. No final layout has these chains
+yet, and the table above is still run 25's.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -952,7 +952,7 @@ Test mode
 ---------
 
 With ``test_mode`` high, group *k* of the core logic runs on ``scan_clk``\ *k*
-and the ring logic runs on ``scan_clk0``. ``core_clk`` and ``ring_clk`` then
+and the ring logic runs on ``scan_clk1``. ``core_clk`` and ``ring_clk`` then
 drive nothing, and the reset pins act on the logic directly, without the
 synchronizers. ``scan_en`` high shifts the 16 chains from ``scan_in`` to
 ``scan_out``. The tester drives ``scan_clk0`` to ``scan_clk3`` at 25 MHz with
@@ -964,5 +964,5 @@ Test mode is for scan testing. With the staggered scan clocks a group can take
 data that another group launched earlier in the same period, so frames are not
 processed as in functional operation and nothing is specified for them. The
 ring node keeps the release rule of functional operation: after ``ring_rst_n``
-rises it takes a packet from the third rising edge of ``scan_clk0``, because
+rises it takes a packet from the third rising edge of ``scan_clk1``, because
 its own synchronizers still need two edges.

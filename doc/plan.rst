@@ -333,7 +333,7 @@ Clocking
      - the ring node, asynchronous to ``core_clk``
    * - ``scan_clk0`` to ``scan_clk3``
      - 40 ns
-     - group *k* in test modes, and ``scan_clk0`` the ring node too
+     - group *k* in test modes, and ``scan_clk1`` the ring node too
 
 Setup uncertainty is 3% of each period (0.255 ns, 1.5 ns and 1.2 ns) and hold
 uncertainty is 50 ps. The ring and core domains meet only in the request and
@@ -398,13 +398,12 @@ synchronous clear), and those paths meet the same period.
      - units
      - place
    * - 0
-     - parser, lookup, replay and commit, ring node, SC table, hash-key and
-       PN wrappers
+     - parser, lookup, replay and commit, SC table, hash-key and PN wrappers
      - west strip and south band
    * - 1
-     - lane 0, register access, statistics with both counter wrappers, memory
-       BIST
-     - northwest and south band
+     - lane 0, ring node, register access, statistics with both counter
+       wrappers, memory BIST
+     - northwest, west strip and south band
    * - 2
      - lanes 1 and 2, GHASH
      - east column and central band
@@ -415,8 +414,20 @@ synchronous clear), and those paths meet the same period.
 The plan first put statistics, register access and BIST in group 0 and GHASH in
 group 3. The first scan stitching counted 40.4% of the 11,973 scan flops in
 group 0 and 37.4% in group 3, over the limit of 35%, so those units moved. By
-the flop counts of the synthesized netlist the groups now hold about 32%, 15%,
+the flop counts of the synthesized netlist the groups then held about 32%, 15%,
 32% and 21%.
+
+The 1,024 subkey flops of commit 77970d1 joined the lookup in group 0, and run
+32's chains put 4,165 of its 11,512 scan flops there (36.2%). The ring logic
+has therefore moved to group 1. It is the ring node, the ring side of its
+bridge and the ring reset synchronizer (375 flops), and its clock mux now
+selects ``scan_clk1`` in the test modes. The core side of the bridge is in
+group 1 already, so the ring handshake no longer crosses between groups in
+capture mode, and the ring's tree is balanced against group 1's tree instead
+of group 0's. Chains stitched on a global placement of commit 8f7975a with this
+change give 32.9%, 18.3%, 28.9% and 20.0% of the 11,515 scan flops. Group 0
+then stands 240 flops under the limit but only 9 under 33%, so the next unit
+to grow in group 0 should be weighed against it.
 
 - The tester drives the scan clocks at 25 MHz, 50% duty, with rising edges at
   0, 10, 20 and 30 ns. Capture and shift both use them, so no two groups
@@ -507,7 +518,7 @@ flow therefore builds the group trees itself:
 - A group whose registers end earlier on average than the latest group's, by
   more than 0.08 ns, gets up to four sg13g2_buf_16 after its mux, because the
   trunk reaches the muxes at different times and the groups' top nets span
-  regions of different size. The ring's tree is brought to group 0's the same
+  regions of different size. The ring's tree is brought to group 1's the same
   way.
 
 Run 32 is the first full pass of this tree (flow extraction of the routed
@@ -525,8 +536,8 @@ fanout limit, which saves about one level. Every leaf that ends earlier than
 the latest less 0.45 ns then gets sg13g2_buf_4 buffers ahead of it, each
 worth about 0.09 ns. A gate buffer's clone moves up in its place, an SRAM
 clock buffer only takes delay, which keeps the macros at the early end of
-the window, and the ring's leaves are counted from group 0's mux, since
-``scan_clk0`` clocks both in the test modes. In a trial on run 32's routed
+the window, and the ring's leaves are counted from group 1's mux, since
+``scan_clk1`` clocks both in the test modes. In a trial on run 32's routed
 database (run 35, two rounds) 98% of the registers came within 2.81 to
 3.18 ns, but the latest stayed at 3.29 ns, since group 1's late leaves found
 no room under the fanout limit above their parents. The insertion delay

@@ -471,6 +471,7 @@ write_db $out/tree.odb
 # PROPAGATED CLOCKS
 set ::clock_tree_built 1
 read_constraints func
+set_max_transition $flow_max_transition_ns [current_design]
 unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 
@@ -725,9 +726,9 @@ foreach entry $pins {
 }
 
 # RING TREE IN TEST MODES
-# In the test modes scan_clk0 clocks group 0 and the ring logic through their own muxes, so their trees
-# below the muxes must end together: the ring's small tree ends earlier than group 0's, which misses hold
-# from the ring into group 0 and spreads the port registers of scan_clk0. Buffers after the ring mux
+# In the test modes scan_clk1 clocks group 1 and the ring logic through their own muxes, so their trees
+# below the muxes must end together: the ring's small tree ends earlier than group 1's, which misses hold
+# from the ring into group 1 and spreads the port registers of scan_clk1. Buffers after the ring mux
 # make up the difference, as measured below the two muxes at this stage's corner; in functional mode
 # ring_clk is asynchronous to core_clk and its port budgets follow its tree.
 set ring_mux [$block findInst u_clock_mux_ring.u_mux]
@@ -735,15 +736,15 @@ lassign [$ring_mux getLocation] ring_x ring_y
 unset_dont_use $ring_delay_cell
 set delays 0
 while {1} {
-    set group0 [tree_latency g0 core_clk]
+    set group1 [tree_latency g1 core_clk]
     set ring [tree_latency ring ring_clk]
-    puts [format "ring tree: %.3f ns below its mux, group 0 tree %.3f ns" $ring $group0]
+    puts [format "ring tree: %.3f ns below its mux, group 1 tree %.3f ns" $ring $group1]
     if {$delays > 0} {
         set step [expr {$ring - $last_ring}]
     } else {
         set step 0.0
     }
-    if {$group0 - $ring <= $step / 2.0 || $group0 - $ring < $ring_balance_ns || $delays >= $ring_delay_limit} {
+    if {$group1 - $ring <= $step / 2.0 || $group1 - $ring < $ring_balance_ns || $delays >= $ring_delay_limit} {
         break
     }
     set last_ring $ring

@@ -121,7 +121,7 @@ set nets_before [net_states]
 # target hangs from the net above its parent where that net has room under the fanout limit, which
 # saves about one level; then every leaf that ends earlier than the latest less the window gets buffers
 # ahead of it. A gate buffer's clone moves up in its place, and an SRAM clock buffer only takes delay.
-# The ring's leaves are counted from group 0's mux, since scan_clk0 clocks both in the test modes.
+# The ring's leaves are counted from group 1's mux, since scan_clk1 clocks both in the test modes.
 proc pin_arrival {name clock} {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
@@ -146,7 +146,7 @@ set climbs {}
 set leaf_buffers [dict create]
 if {$mode eq "func"} {
     sta::worst_slack_cmd max
-    set ring_offset [expr {[pin_arrival u_clock_mux_g0.u_mux/X core_clk] - [pin_arrival u_clock_mux_ring.u_mux/X ring_clk]}]
+    set ring_offset [expr {[pin_arrival u_clock_mux_g1.u_mux/X core_clk] - [pin_arrival u_clock_mux_ring.u_mux/X ring_clk]}]
     set leaf_arrivals [dict create]
     dict for {clock pins} [::clock_arrival::latencies] {
         if {$clock ni {core_clk ring_clk}} {
@@ -235,9 +235,10 @@ if {$mode eq "func"} {
 
 if {$mode eq "shift"} {
     # SHIFT-MODE HOLD
-    # The ring logic and group 0 share scan_clk0 only in the test modes, so functional timing sees no
-    # hold between their trees (run 25: -0.267 ns from ring node registers to the replay unit's scan
-    # inputs in capture and shift). This round repairs hold alone, with the shift constraints.
+    # The ring logic and group 1 share scan_clk1 only in the test modes, so functional timing sees no
+    # hold between their trees (run 25, when the ring joined group 0: -0.267 ns from ring node
+    # registers to the replay unit's scan inputs in capture and shift). This round repairs hold alone,
+    # with the shift constraints.
     global_route -start_incremental
     repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $hold_buffer_percent
 } else {

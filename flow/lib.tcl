@@ -396,10 +396,6 @@ proc group_arrival {group} {
     return [expr {[sta::time_sta_ui [lindex [dict values $start] 0]] + [tree_latency $group core_clk]}]
 }
 
-# A trial run keeps its changed settings in its own build folder.
-if {[info exists ::env(FLOW_DIR)] && [file exists $::env(FLOW_DIR)/overrides.tcl]} {
-    source $::env(FLOW_DIR)/overrides.tcl
-}
 
 # REBUFFER CHAINS
 # Setup repair can string rebuffer cells one after another on a side path, one a pass, and then fail on
@@ -465,4 +461,9 @@ proc remove_rebuffer_chains {tag} {
     if {[llength $names]} {
         remove_buffers {*}$names
     }
+}
+
+# A trial run keeps its changed settings in its own build folder.
+if {[info exists ::env(FLOW_DIR)] && [file exists $::env(FLOW_DIR)/overrides.tcl]} {
+    source $::env(FLOW_DIR)/overrides.tcl
 }

@@ -7,6 +7,7 @@ set_thread_count [threads]
 read_db $out/global.odb
 read_libraries
 read_constraints func
+set_max_transition $flow_max_transition_ns [current_design]
 source $flow_root/layer_rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use

@@ -10,6 +10,7 @@ read_db [flow_dir]/cts/cts.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints func
+set_max_transition $flow_max_transition_ns [current_design]
 source $flow_root/layer_rc.tcl
 set_dont_use $dont_use
 unset_dont_use $hold_cells
@@ -80,13 +81,33 @@ with_report route_global_timing.txt {
 # CLOCK TRUNK
 # The design is routed once more with the clock nets in the trunk's layer range, and the trunk nets'
 # guides from it replace those of the full route, which keeps every other clock net below TopMetal1.
+# The trunk runs from core_clk to the group muxes and on to the first level below each group's root
+# buffer, whose net spans the group's region (run 32: 1.4 to 3.2 mm, 0.14 to 0.26 ns of wire on Metal2
+# to Metal5 at the slow corner).
 set trunk_nets {}
+set group_roots {}
 foreach inst [$block getInsts] {
-    if {[regexp {^clock_(root|trunk_corner|trunk_middle)[0-9]*$} [$inst getName]]} {
+    set name [$inst getName]
+    if {[regexp {^clock_(root|trunk_corner|trunk_middle)[0-9]*$} $name]} {
         lappend trunk_nets [[[$inst findITerm X] getNet] getName]
+    } elseif {[regexp {^u_clock_mux_g[0-3]\.u_mux$|^group_balance_g[0-3]_[0-9]+$} $name]} {
+        lappend trunk_nets [[[$inst findITerm X] getNet] getName]
+    } elseif {[regexp {^clock_tree_(g[0-3])_([0-9]+)_[0-9]+$} $name -> group level]} {
+        if {![dict exists $group_roots $group] || [lindex [dict get $group_roots $group] 0] < $level} {
+            dict set group_roots $group [list $level {}]
+        }
+        if {[lindex [dict get $group_roots $group] 0] == $level} {
+            dict set group_roots $group [list $level [concat [lindex [dict get $group_roots $group] 1] $inst]]
+        }
     }
 }
-if {[llength $trunk_nets] != 3} {
+dict for {group root} $group_roots {
+    if {[llength [lindex $root 1]] != 1} {
+        stop "group $group has [llength [lindex $root 1]] root buffers"
+    }
+    lappend trunk_nets [[[[lindex $root 1 0] findITerm X] getNet] getName]
+}
+if {[llength $trunk_nets] < 11 || [dict size $group_roots] != 4} {
     stop "trunk nets found: $trunk_nets"
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]

@@ -99,6 +99,10 @@ set place_pad 1
 # with a quarter of the negative slack.
 set place_timing_driven 1
 set repair_passes 20
+# Repair before routing holds data slews to 1.0 ns, against the kit's 2.5 ns. In run 32, 2,398 pins
+# ended over 1.0 ns at the slow corner, among them two of 1.43 and 1.32 ns on the worst path after the
+# reset tree's, with 2.95 ns of cell delay between them.
+set flow_max_transition_ns 1.0
 # Runs of linked rebuffer cells at least this long are taken out after each setup repair (lib.tcl).
 set rebuffer_chain_min 4
 set repair_iterations 500

@@ -37,11 +37,12 @@ set hold_margin_ns 0.05
 # Hold repair may use the delay cells, which synthesis and placement leave out.
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set mux_cell sg13g2_mux2_2
-# The ring tree is brought to group 0's latency below their muxes with these buffers, within the
-# tolerance, and with at most the limit of them. A delay cell overshot by 0.63 ns (run 27).
+# The ring tree is brought to group 1's latency below their muxes with these buffers, within the
+# tolerance, and with at most the limit of them. A delay cell overshot by 0.63 ns (run 27), and four
+# buffers left the ring 0.21 ns short of group 1 at the tree stage.
 set ring_delay_cell sg13g2_buf_16
 set ring_balance_ns 0.15
-set ring_delay_limit 4
+set ring_delay_limit 8
 # Reset trees: loads per buffer, and the buffer of each level from the registers up.
 set reset_fanout 8
 set reset_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -46,7 +46,7 @@ module macsec_ingress #(
     localparam M_EB_LO = 2 * LANES + 6;
 
     // CLOCKS
-    // Group 0: parser, lookup, commit, the ring node and the SC, hash-key and PN tables. Group 1: lane 0,
+    // Group 0: parser, lookup, commit and the SC, hash-key and PN tables. Group 1: lane 0, the ring node,
     // register access, statistics with its counters, and memory BIST. Group 2: the other lanes and GHASH.
     // Group 3: scheduler, egress and elastic buffer. This keeps every group under 35% of the scan flops.
     wire clk_g0;
@@ -83,10 +83,10 @@ module macsec_ingress #(
         .clk(clk_g3)
     );
 
-    // The ring logic shifts with group 0 in test modes.
+    // The ring logic shifts with group 1 in test modes, beside the core side of its bridge.
     clock_mux u_clock_mux_ring (
         .func_clk(ring_clk),
-        .test_clk(scan_clk0),
+        .test_clk(scan_clk1),
         .test_mode(test_mode),
         .clk(clk_ring)
     );

@@ -77,7 +77,7 @@ reason = "register access refuses every read of a hash subkey itself, so the loo
 [[coverage.exclude]]
 module = "ring_node"
 text = ["end else if (!ack) begin"]
-reason = "after req falls, the next request reaches MAIN_WAIT 7 ring cycles later at the earliest, and ack is low by then. It falls within 2 ring cycles at the specified clocks and within 5 in test mode, where core group 0 and the ring share scan_clk0. A ring reset also clears the ack synchronizer."
+reason = "after req falls, the next request reaches MAIN_WAIT 7 ring cycles later at the earliest, and ack is low by then. It falls within 2 ring cycles at the specified clocks and within 5 in test mode, where group 1 and the ring share scan_clk1. A ring reset also clears the ack synchronizer."
 
 [[coverage.exclude]]
 module = "egress"

@@ -315,13 +315,13 @@ task automatic capture_mode_access();
         check_uplink_counters();
     end
 
-    // The ring node takes a packet from the third rising edge of scan_clk0 after the release, as in
+    // The ring node takes a packet from the third rising edge of scan_clk1 after the release, as in
     // functional operation.
     ring_reset_assert();
     #(RESET_NS);
     ring_reset_release();
     repeat (2)
-        @(posedge scan_pins[0]);
+        @(posedge scan_pins[1]);
     request = start_request(1'b0, ADDR_ID, '0);
     wait_request(request, 40);
     if (request.status != STATUS_OK || request.read_data != ID_VALUE)

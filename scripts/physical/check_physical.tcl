@@ -326,11 +326,32 @@ proc check_layout {} {
     }
 
     # ROUTING LAYERS
-    # Signals stay on Metal5 and below. Clock nets too, except the trunk from core_clk to the group
-    # roots, which may use TopMetal1. Nothing but the grid reaches TopMetal2.
+    # Signals stay on Metal5 and below. Clock nets too, except the trunk, which may use TopMetal1. It
+    # runs from core_clk to the group muxes and on through each mux along its single-load buffers (the
+    # group balance buffers and the root buffer) up to the net that branches into the group's tree.
+    # Nothing but the grid reaches TopMetal2.
     run_check layers {
         set clock_nets [trace_clock_nets [clock_port_nets $::clock_port_pattern] 1]
         set trunk_nets [trace_clock_nets [clock_port_nets "^$::trunk_port\$"] 0]
+        set group_muxes {}
+        dict for {name net} $trunk_nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [regexp {^sg13g2_mux2_} [[[$iterm getInst] getMaster] getName]]} {
+                    lappend group_muxes [$iterm getInst]
+                }
+            }
+        }
+        foreach mux [lsort -unique $group_muxes] {
+            set net [[$mux findITerm X] getNet]
+            while {$net ne "NULL"} {
+                dict set trunk_nets [$net getName] $net
+                set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+                if {[llength $loads] != 1 || ![regexp {^sg13g2_buf_} [[[lindex $loads 0] getMaster] getName]]} {
+                    break
+                }
+                set net [[[lindex $loads 0] findITerm X] getNet]
+            }
+        }
         set signal_top [[$tech findLayer [lindex $::signal_layers 1]] getRoutingLevel]
         set trunk_top [[$tech findLayer TopMetal1] getRoutingLevel]
         set faults {}
