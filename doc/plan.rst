@@ -344,29 +344,27 @@ with the data held stable until the toggle has been seen.
 group roots. North-south legs run in TopMetal1 and east-west legs in Metal5,
 because TopMetal1 is a vertical layer. Each root is a clock mux wrapper that
 selects ``core_clk`` in functional mode and its group's scan clock when
-``test_mode`` is high, followed by the group's own tree on Metal2 to Metal5.
+``test_mode`` is high, followed by the group's own tree. The tree's root net,
+which spans the group's region, is routed like the trunk, and the levels
+below it run on Metal2 to Metal5.
 ``ring_clk`` has a small tree of its own near the south edge.
 
-The tree stage (flow/cts.tcl) builds this structure as follows. Each group mux
-is first moved to the middle of the registers that it clocks and sized up to
+The tree stage (flow/cts.tcl) builds this structure itself. Each group mux
+moves to the middle of the registers that it clocks and is sized up to
 sg13g2_mux2_2. Three sg13g2_buf_16 form the trunk: one at the ``core_clk`` pin,
 one at the trunk's corner and one in the middle of the four muxes, which it
-drives. Each clock gate is then cloned: its registers are cut in halves along
-the longer side of their box until each part holds at most 8 (the kit's fanout
-limit), and a clone in the middle of each part clocks it directly. The lanes
-and GHASH get 111 and 194 clones, which share the enable and the test enable.
-TritonCTS builds trees only below the group and ring muxes (``-clk_nets``),
-with clusters of at most 8 sinks and buffers every 400 um, so the clones take
-the place of leaf buffers and the groups are not balanced against each other
-by delay chains on the trunk. A register that TritonCTS hangs on a far branch
-joins the nearest leaf of its own group and gate with room under the fanout
-limit, or a copy of such a leaf placed beside it. Each SRAM clock pin then gets
-a sg13g2_buf_16 beside it, whose input climbs the pin's own path towards the
-group root, in up to three rounds, until the pin arrives within 0.05 ns of the
-registers' 2% latency quantile (run 18). The wrapper's BIST mismatch flag
-shares that buffer. The global router gives every net of the clock network
-one layer range, so the trunk is routed on Metal2 to Metal5 with the rest of
-the tree, and the TopMetal1 legs are not built (runs/09).
+drives. Each clock gate is cloned so that every clone clocks at most 8
+registers of one cluster, through an sg13g2_buf_8 of its own, and the clones
+take the place of leaf buffers. The group trees below the muxes are the
+flow's own (described below), every SRAM clock pin gets a buffer of its own
+that is moved up its path until the pin sits in the early half of the
+window, and the ring's tree is balanced against group 1's, which shares its
+scan clock. The global router gives every net of the clock network one layer
+range, so the route stage routes the design a second time with the clock
+range on Metal5 and TopMetal1 and keeps from it only the trunk's guides. The
+trunk runs from the pin to the muxes and on to each group's root net, the
+net of the root buffer that spans the group's region (from commit e8ffbff;
+before it, the trunk ended at the muxes).
 
 Until commit 5fdf938 one gate clocked each lane and GHASH through a tree of
 five buffer levels behind it, and TritonCTS matched that on every other branch,

@@ -277,6 +277,7 @@ if {$mode eq "shift"} {
     set_dont_touch $reset_tree_nets
     repair_design
     unset_dont_touch $reset_tree_nets
+    set_max_transition $eco_max_transition_ns [current_design]
 
     # LIMITS IN THE EXTRACTED VIEW
     # Without estimated parasitics repair_design judges the nets by wire load (EST-0027): before run 16's

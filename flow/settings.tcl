@@ -103,6 +103,10 @@ set repair_passes 20
 # ended over 1.0 ns at the slow corner, among them two of 1.43 and 1.32 ns on the worst path after the
 # reset tree's, with 2.95 ns of cell delay between them.
 set flow_max_transition_ns 1.0
+# The ECO's limit repair in the extracted view takes the data nets over 1.5 ns. In run 36's routed
+# database, before the ECO, the worst paths had nets of 1.9 to 3.3 ns (up to 2.9 ns of cell delay on
+# one sg13g2_nand3_1) that the kit's 2.5 ns limit left to setup repair.
+set eco_max_transition_ns 1.5
 # Runs of linked rebuffer cells at least this long are taken out after each setup repair (lib.tcl).
 set rebuffer_chain_min 4
 set repair_iterations 500

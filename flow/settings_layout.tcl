@@ -3,8 +3,11 @@ set cts_root_buffer sg13g2_buf_16
 set clock_tree_buffer sg13g2_buf_16
 # The kit's fanout limit of 8 binds the clock nets too.
 set clock_tree_fanout 8
-# A leaf buffer takes registers within this distance (um) of the first that it takes.
-set clock_leaf_diameter 80
+# A leaf buffer takes registers within this distance (um) of the first that it takes. At 80 um group 0
+# needed 526 leaves for its 3,790 registers, over the 512 that three levels of eight reach, so every
+# group took a fourth level; at 120 um it needs 499, and the groups' mean arrivals at the tree stage
+# fell from 2.58 to 2.70 ns to 2.41 to 2.49 ns (runs 39 and 40).
+set clock_leaf_diameter 120
 # Each clock gate is cloned so that every clone clocks at most this many registers. An sg13g2_slgcp_1
 # took 0.55 ns on eight (run 26, routed), but four or six made the GHASH group too wide for three levels
 # of eight above its leaves, and the extra level cost every group more (runs 27 and 28).

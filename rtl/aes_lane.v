@@ -32,12 +32,28 @@ module aes_lane (
     output wire         busy
 );
 
+    // RESET END
+    // The lane takes jobs from the second clock edge after the reset's release. A register of the free
+    // clock holds that, so that the reset tree's delay stays off the scheduler's ready path, which it
+    // had led by 1.57 ns at the slow corner while job_ready was formed from rst_n itself.
+    reg out_of_reset;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_of_reset <= 1'b0;
+        end else begin
+            out_of_reset <= 1'b1;
+        end
+    end
+
     // CLOCK GATE
     wire lane_clk;
     wire clock_enable;
 
-    // The gate also opens during reset, because the macro pin registers clear on a clock edge.
-    assign clock_enable = busy | job_valid | key_wr | ~rst_n;
+    // The gate also opens during reset and at the first edge after it, because the macro pin registers
+    // clear on a clock edge. The register above marks the reset's end, so the reset tree stays off the
+    // enable of the gate's clones.
+    assign clock_enable = busy | job_valid | key_wr | ~out_of_reset;
 
     clock_gate u_clock_gate (
         .clk(clk),
@@ -89,19 +105,6 @@ module aes_lane (
     reg  [127:0] tail_data;
 
     // JOB INPUT
-    // The lane takes jobs from the second clock edge after the reset's release. A register of the free
-    // clock holds that, so that the reset tree's delay stays off the scheduler's ready path, which it
-    // had led by 1.57 ns at the slow corner while job_ready was formed from rst_n itself.
-    reg out_of_reset;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            out_of_reset <= 1'b0;
-        end else begin
-            out_of_reset <= 1'b1;
-        end
-    end
-
     assign job_ready = out_of_reset & ~pending_valid;
 
     wire accept = job_valid & job_ready;

@@ -153,7 +153,9 @@ branches with a lower resistance than Metal2 to Metal5 give.
 What failed or went unchecked
 -----------------------------
 
-- Run 32's DRC and goals were still running when this record was written.
+- Run 32's DRC and goals never reported: the machine stopped the run while the command was in DRC.
+  Three of its decks had finished by then with no violation (the back-end deck and two of the six
+  extra decks); the other decks, the goals check and the verdict are missing.
 - Run 33 stopped before detailed routing, so the tie cells and the flags have no extracted or signed-off
   figure yet.
 - Run 35 ran two of the ECO's three rounds and no sign-off check.
