@@ -3,7 +3,8 @@ Design review
 
 The plan was checked against concrete frames, traffic and budgets before
 design work started. Each row gives a case that failed, the fix or the reason
-there is none, and the test or run that covers it. Four rows are still partly open.
+there is none, and the test or run that covers it. Rows whose cover names a
+later full pass are still open.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +125,8 @@ there is none, and the test or run that covers it. Four rows are still partly op
        every net of the clock network one layer range, so the route stage
        routes the design a second time with the clock range on Metal5 to
        TopMetal1 and keeps only the trunk nets' guides from it. Run 32 routed
-       1,219 um of the trunk on TopMetal1 and nothing else there.
+       1,219 um of the trunk on TopMetal1 and nothing else there. From commit
+       e8ffbff the trunk takes in each group's root net as well.
      - layer settings held by the floorplan check in CI, layer rules,
        insertion and skew (check-physical)
    * - A 100 um channel between the lane columns leaves about 250 tracks
@@ -210,3 +212,30 @@ there is none, and the test or run that covers it. Four rows are still partly op
        beside the core side of its bridge. Group 0 falls to 32.9% (chains
        stitched on a global placement of 8f7975a with the change).
      - scan chain check on the stitched placement (group shares)
+   * - A lane formed ``job_ready`` and its clock gate's enable from the
+       synchronized reset, so the first edge after the release timed the
+       whole core reset tree into the scheduler (run 32: -1.574 ns) and into
+       the enable of every clone of the lane's gate (run 36, routed: 169
+       endpoints, up to -0.62 ns).
+     - serious
+     - A register that the reset clears and the free clock sets marks the
+       reset's end, and both take it (commits 8f7975a and dd8a732). A lane
+       takes jobs one edge later than before.
+     - lane unit test (``job_ready`` low in reset and high after two quiet
+       cycles), bench; setup at sign-off in the next full pass
+   * - Setup repair strings rebuffer cells in series on a side path, one a
+       pass (run 32: ten chains of 4 to 75 cells, the longest with 9.3 ns on
+       the reset synchronizer's scan link).
+     - serious
+     - Every run of four or more linked rebuffer cells is removed after
+       each setup repair.
+     - chain counts in the stage logs (run 36: none formed), setup at
+       sign-off
+   * - Weak cells on long nets reach 1 to 3.3 ns of slew at the slow corner
+       under the kit's 2.5 ns limit (run 32: 2,398 pins over 1.0 ns; run 36's
+       worst routed paths), and cost up to 2.9 ns of delay in one cell.
+     - serious
+     - Repair holds data slews to 1.0 ns before routing and 1.5 ns in the
+       ECO's extracted view.
+     - stage reports (run 38: global route -0.04 ns against run 36's -0.19
+       ns on the same floorplan), setup at sign-off

@@ -503,16 +503,17 @@ four (run 25's tree stage: 1.4 ns from the group 0 mux to a register). The
 flow therefore builds the group trees itself:
 
 - Leaves take the registers in the order of a Hilbert curve over the core, up
-  to 8 and within 80 um of the first, so that no register hangs far from its
-  leaf. Gate clones are cut the same way, and a clone takes the place of a leaf
-  buffer.
+  to 8 and within 120 um of the first (80 um until commit dd8a732), so that no
+  register hangs far from its leaf. Gate clones are cut the same way, and a
+  clone takes the place of a leaf buffer.
 - Above the leaves, the buffers of a level are cut in halves along the longer
   side of their box until each part holds no more than the level's fanout, and
   a buffer at the middle of each part drives it, up to one root buffer beside
   the mux.
 - Every group gets the same number of levels above its leaves (four in run
-  32), each with the smallest fanout that reaches its leaves in that many (5
-  for the four groups, 3 for the ring).
+  32, three from commit dd8a732), each with the smallest fanout that reaches
+  its leaves in that many (5 for the four groups and 3 for the ring in run
+  32; 7 or 8 for the groups and 4 for the ring in trial run 41).
 - A group whose registers end earlier on average than the latest group's, by
   more than 0.08 ns, gets up to four sg13g2_buf_16 after its mux, because the
   trunk reaches the muxes at different times and the groups' top nets span
@@ -539,9 +540,14 @@ the window, and the ring's leaves are counted from group 1's mux, since
 database (run 35, two rounds) 98% of the registers came within 2.81 to
 3.18 ns, but the latest stayed at 3.29 ns, since group 1's late leaves found
 no room under the fanout limit above their parents. The insertion delay
-itself has to come down at the top of the group trees: the root buffer
-belongs beside its mux, and the top level's long branches need a lower
-resistance than Metal2 to Metal5 give.
+itself has to come down at the top of the group trees, where the long
+branches need a lower resistance than Metal2 to Metal5 give. The root nets
+therefore join the trunk on Metal5 and TopMetal1 (commit e8ffbff). On run
+36's floorplan and netlist (run 38, routed, before the ECO) that took group
+1's root net from 0.35 to 0.09 ns of wire, and the registers from 2.11 to
+3.47 ns down to 2.05 to 3.26 ns. Leaf clusters of up to 120 um (commit
+dd8a732) let group 0's 3,790 registers fit 499 leaves, under the 512 that
+three levels of eight reach, so every group tree drops its fourth level.
 
 The macro clock pins are balanced into the early half of the skew window
 because the SRAM inputs need a long hold time. At the slow corner the kit's

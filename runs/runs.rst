@@ -37,6 +37,12 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 33   run 32's floorplan, 5e220b1   global route               -0.35     -2.27     -0.15      0         --   --          16
 34   run 26, ECO group balance     ECO round 1, stopped       --        --        --         --        --   --          16
 35   run 32, ECO leaf balance      ECO round 2                -1.27     -12.72    -0.18      --        --   --          16
+36   clean checkout of 8f7975a     ECO (see record)           -0.99     -61.57    -0.28      0         --   --          17
+37   run 32's tree, root trunk     global route               -1.65     -18.25    -0.05      0         --   --          17
+38   run 36's floorplan, e8ffbff   detailed route             -0.43     -21.99    -0.10      0         --   --          17
+39   synthesis of e8ffbff          global route               -0.02     -0.05     +0.03      0         --   --          17
+40   run 39, clusters of 120 um    global route               -0.16     -3.39     0.00       0         --   --          17
+41   synthesis of dd8a732          global route               -0.21     -1.48     +0.02      0         --   --          17
 ===  ============================  =========================  ========  ========  =========  ========  ===  ==========  ======
 
 Runs 10 to 13 report slow-corner figures: run 10 after the tree's repair with estimated parasitics, runs
@@ -75,4 +81,10 @@ are the command's (func setup at the slow corner; hold met in every mode and cor
 standard-cell area from check-physical; DRC as the record gives it). Run 33 is a trial from run 32's
 floorplan to global route with the scripts of 5e220b1, runs 34 and 35 ECO trials on routed databases
 (run 35: the ECO's own report after its second round, slow corner) (runs/16).
+
+Run 36 is ``make signoff`` on a clean checkout of commit 8f7975a with an empty build folder; the row gives
+the flow's extraction of its routed database before the ECO (slow corner, func; hold the worst of that
+report), since the sign-off command had not reported when the record was written. Runs 37 to 41 are
+trials with each stage's own estimate at the slow corner, at global route, except run 38, whose row
+gives the flow's extraction of its routed database (runs/17).
 

@@ -6,19 +6,26 @@ AXI4-Stream ports and puts the verdict in TUSER on the last beat. Keys, subkeys 
 daisy-chained 16-bit register ring. The block is built flat in IHP SG13G2 at 117.5 MHz, with three AES lanes,
 a 32-bit-per-cycle GHASH unit, 13 SRAM macros and staggered-clock full scan.
 
-The design is not signed off. Run 32, `make signoff` on a clean checkout of commit 72dd07d with an empty
-build folder, is the first full pass of the flow's own clock tree with the trunk on TopMetal1. It passes
-bench, gatesim, coverage, equivalence, RTL rules, crossings, structure, placement, routing, antenna, grid,
-macros, corners, parasitics, SDC, constraints and power, and closes hold in every mode and corner. It misses
-setup (-1.574 ns on 42 endpoints, a path through the core reset tree), the clock pin slew of five BIST
-flags, the SRAM tie nets' slew, the IR check (its supply sources still named run 25's taps) and the
-rebuilt views; LVS passes, and DRC and the goals were still running at this writing (runs/16). Of our
-own checks scan-sim, gate-bist, gate-reset and check-scan-ir pass; scan-check (group 0 holds 36.2% of
-the scan flops) and check-physical (insertion 3.185 ns and skew 0.928 ns in functional mode, 29 signal
-nets on TopMetal1 after the ECO) fail. Later commits fix the flags and the tie nets (5e220b1), the scan
-port groups (5a32947) and the supply sources, and balance the routed tree leaf by leaf in the ECO
-(2860ebe; trial run 35: 98% of the registers within 2.81 to 3.18 ns, setup -1.27 ns); they have not
-been in a full pass. The misses are listed in signoff/pending.
+The design is not signed off. The latest sign-off figures come from run 32, `make signoff` on a clean checkout
+of commit 72dd07d with an empty build folder (runs/16). It passes bench, gatesim, coverage, equivalence,
+RTL rules, crossings, structure, placement, routing, antenna, grid, macros, corners, parasitics, SDC,
+constraints, power and LVS, and closes hold in every mode and corner. It misses setup (-1.574 ns on 42
+endpoints, a path through the core reset tree), the clock pin slew of five BIST flags, the SRAM tie
+nets' slew, the IR check (its supply sources named run 25's taps) and the rebuilt views, and the machine
+stopped it in DRC, so DRC and the goals never reported. Of our own checks scan-sim, gate-bist, gate-reset
+and check-scan-ir pass; scan-check (group 0 held 36.2% of the scan flops) and check-physical (insertion
+3.185 ns, skew 0.928 ns, 29 signal nets on TopMetal1 after the ECO) fail.
+
+Run 36, `make signoff` on a clean checkout of commit 8f7975a, takes the reset tree off the lanes'
+job_ready and removes the rebuffer chains of setup repair; it was still in the ECO at this writing
+(runs/17). Routed, before the ECO, its registers arrived at 2.11 to 3.47 ns and its worst path was
+-0.99 ns (flow extraction, slow corner); after the ECO's first round the registers span 2.62 to 3.17 ns
+and setup is -0.57 ns. Commits e8ffbff and dd8a732 follow from it and from trials 37 to 41: the trunk
+takes in each group's root net, repair holds data slews to 1.0 ns before routing and 1.5 ns in the ECO,
+the ring logic shifts with scan group 1 (group 0 at 32.9% of the scan flops), the lanes' clock gates
+take the reset-end register, and leaf clusters of 120 um give every group tree three levels instead of
+four. They have been through global route in trials, not through a full pass. The misses are listed
+in signoff/pending.
 
 ![Routed layout of run 32: macros, cells by unit, clock trunk and group trees](runs/layout.png)
 
@@ -39,34 +46,34 @@ commits and trials name their commit and run.
 | coverage | 90% of lines and branches | pass (10 of 10 items) | 72dd07d, run 32 |
 | mutants caught | 26 of 30, 14 of 20 in control | pass, survivors 11, 12 and 101 | f200640, run 25; 037e0a1, signoff mutants |
 | equivalence, RTL rules, structure, crossings | pass | pass (crossings 11 of 11, equiv 6 of 6) | 72dd07d, run 32 |
-| clock | 117.5 MHz (8.51 ns) | setup -1.574 ns at the slow corner, 42 endpoints (TNS -20.99 ns), core reset synchronizer through the reset tree and a lane's job_ready into the scheduler; trial run 35 with the ECO's leaf balance: -1.27 ns (TNS -12.72 ns) | 72dd07d, run 32, signoff slack; 2860ebe, run 35 |
+| clock | 117.5 MHz (8.51 ns) | setup -1.574 ns at the slow corner, 42 endpoints (TNS -20.99 ns), core reset synchronizer through the reset tree and a lane's job_ready into the scheduler; trial run 35 with the ECO's leaf balance: -1.27 ns (TNS -12.72 ns); run 36 (job_ready from a register) after the ECO's first round: -0.57 ns (TNS -3.88 ns, flow extraction) | 72dd07d, run 32, signoff slack; 2860ebe, run 35; 8f7975a, run 36, ECO report |
 | hold, recovery | closed in every mode and corner | hold, recovery and removal met in every mode and corner (capture and shift output setup -9.09 ns at scan_out[7], its group fixed in 5a32947) | 72dd07d, run 32, signoff slack |
-| insertion delay, skew | at most 3.0 ns, 0.6 ns | func, slow: 3.185 ns, 0.928 ns; fast: 1.751 ns, 0.683 ns; shift, slow: scan_clk0 3.420 ns and 1.659 ns, scan_clk1 3.587 ns and 0.882 ns, scan_clk2 3.115 ns and 0.458 ns, scan_clk3 3.127 ns and 0.743 ns. Trial run 35 (ECO leaf balance, flow extraction): registers 2.54 to 3.29 ns, 98% within 2.81 to 3.18 ns | 72dd07d, run 32, check-physical; 2860ebe, run 35 |
+| insertion delay, skew | at most 3.0 ns, 0.6 ns | func, slow: 3.185 ns, 0.928 ns; fast: 1.751 ns, 0.683 ns; shift, slow: scan_clk0 3.420 ns and 1.659 ns, scan_clk1 3.587 ns and 0.882 ns, scan_clk2 3.115 ns and 0.458 ns, scan_clk3 3.127 ns and 0.743 ns. Trial run 35 (ECO leaf balance, flow extraction): registers 2.54 to 3.29 ns, 98% within 2.81 to 3.18 ns. Run 36 (flow extraction, slow): registers 2.11 to 3.47 ns routed, 2.62 to 3.17 ns after the ECO's first round | 72dd07d, run 32, check-physical; 2860ebe, run 35; 8f7975a, run 36, ECO report |
 | clock pin slew, port skew | within Liberty's limits and 150 ps at typical | typical: 346 ps on 5 of 11,515 register clock pins, the BIST flags on their macros' clock buffers (on the register trees from 5e220b1: worst 72 ps at the tree stage of run 33); fast: u_eb_lo A_CLK 0.458 ns against 0.380 ns; port skew pass | 72dd07d, run 32, signoff clocks and check-physical |
 | hold cells | under 8% of cell area | 1.03% (1,085 cells, 17,699 um2) | 72dd07d, run 32, check-physical |
 | cells | about 33,000 (estimate) | 69,497 synthesized at d20ec9f; 1.717 mm2 of cells placed in run 32 (doc/plan.rst, size by unit) | 72dd07d, run 32 |
-| outline | 5,745,000 to 5,803,600 um2, 1.295 to 1.305 wide to high | die 2796.00 x 2150.82 um (6,013,693 um2, 1.3000) at 52% starting utilization with the RTL of 77970d1, over the window derived at the RTL freeze (row macsec_ingress:goals); the goals check had not reported at this writing | 72dd07d, run 32, floorplan |
+| outline | 5,745,000 to 5,803,600 um2, 1.295 to 1.305 wide to high | die 2796.00 x 2150.82 um (6,013,693 um2, 1.3000) at 52% starting utilization with the RTL of 77970d1, over the window derived at the RTL freeze (row macsec_ingress:goals); the goals check never reported, since the run was stopped in DRC | 72dd07d, run 32, floorplan |
 | utilization | 52% at the start | 52.0% at the floorplan, 58.3% final | 72dd07d, run 32, check-physical |
 | macros | 11 planned, 13 with three lanes | 13, legal, supplies reached | 72dd07d, run 32, signoff macros and grid |
-| scan chains | 16, within 2%, flushed | 16 of 719 to 720 flops, all flushed on the final netlist, each named; group 0 holds 36.2% of the scan flops, over 35% (scan-check fails) | 72dd07d, run 32, scan-check and scan-sim |
+| scan chains | 16, within 2%, flushed | 16 of 719 to 720 flops, all flushed on the final netlist, each named; group 0 holds 36.2% of the scan flops, over 35% (scan-check fails); with the ring logic in group 1 (e8ffbff) the chains stitched in trial run 41 give 32.9%, 18.3%, 28.9% and 20.0%, scan-check passes | 72dd07d, run 32, scan-check and scan-sim; dd8a732, run 41, scan-check |
 | memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named | 72dd07d, run 32, gate-bist and gate-reset |
 | power, static IR drop | measured; at most 1.6% | power pass; IR not judged: the configuration's supply sources named run 25's tap positions on the larger die (fixed after the run) | 72dd07d, run 32, signoff power and ir |
 | scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.59%, VSS 0.73% of 1.32 V at 1.25 times | 72dd07d, run 32, check-scan-ir |
 | routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | pass, pass; trunk on 1,219 um of TopMetal1; 29 signal nets on TopMetal1 after the ECO (check-physical layers fails) | 72dd07d, run 32, signoff routing and antenna, check-physical |
 | electrical | within Liberty and SDC limits | slow: slew on 9 pins, capacitance on 2; typical 10 and fast 15 pins, all SRAM pins on tie cells of eight (tie cells of two from 5e220b1, run 33 at the tree stage: none over) | 72dd07d, run 32, signoff electrical |
-| DRC, LVS | clean | LVS pass (13 of 13) in run 32, its DRC still running at this writing; run 25: DRC clean (3 of 3, density not checked) | 72dd07d, run 32, signoff lvs; f200640, run 25, signoff drc |
+| DRC, LVS | clean | LVS pass (13 of 13) in run 32, whose DRC was stopped unfinished (the three decks that finished found nothing); run 25: DRC clean (3 of 3, density not checked) | 72dd07d, run 32, signoff lvs; f200640, run 25, signoff drc |
 | supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | 72dd07d, run 32, check-physical; 9f737b8, views |
 | hand-off views | built by make, rebuilt check | views/ of run 25's layout with the scripts of 9f737b8; views-check 23 of 23, fault cases 14 of 14 | 9f737b8, make views-files and views-check on run 25 |
 
 Open items are listed in signoff/pending and in the design review table (doc/design_review.rst). The
-largest are the clock tree's insertion delay (3.185 ns in run 32: the top levels of the group trees
-span the die on Metal2 to Metal5, and the ECO's leaf balance cannot move the latest leaves earlier),
-setup through the core reset tree into the scheduler, group 0's share of the scan flops (36.2% since
-the 1,024 subkey flops of 77970d1), the ECO's signal wires on TopMetal1, the outline, and a full pass
-that repeats its views. The shared-prefix fix adds about 0.10 mm2 of cells, so the core sized at the
-specification's 52% starting utilization gives a die of 2796.00 x 2150.82 um (6,013,693 um2, run 32),
-over the locked window of 5,745,000 to 5,803,600 um2 that was derived from the frozen RTL: the goals
-check fails until one of the two is restated (row macsec_ingress:goals).
+largest are the clock tree's insertion delay (3.185 ns in run 32 and 3.17 ns after run 36's first ECO
+round: the top levels of the group trees span the die on Metal2 to Metal5, and the ECO's leaf balance
+raises the early leaves to the latest rather than lowering it; e8ffbff and dd8a732 rebuild the top),
+setup (long nets on weak cells, and the scheduler's lane choice), the ECO's signal wires on TopMetal1,
+the outline, and a full pass that repeats its views. The shared-prefix fix adds about 0.10 mm2 of cells,
+so the core sized at the specification's 52% starting utilization gives a die of 2796.00 x 2150.82 um
+(6,013,693 um2, run 32), over the locked window of 5,745,000 to 5,803,600 um2 that was derived from the
+frozen RTL: the goals check fails until one of the two is restated (row macsec_ingress:goals).
 
 ## RTL freeze
 
@@ -79,7 +86,8 @@ finding or a failing test, named in its commit message. The changes so far:
 | 77970d1 | GHASH multiplies the first block by H digit by digit, the first 32 bits of every H in flops; the ring node queues its BUSY answers | test=latency_shared failed at 17 cycles against 14; a third ring request taken while busy got no answer (new unit test: 420 lost answers) |
 | 037e0a1 | the register access registers the command's address decode and starts the command a cycle after its capture | run 25's worst setup path, -1.60 ns at sign-off, ran from the capture registers through the decode and the acceptance in one cycle |
 | 8f7975a | a lane's job_ready comes from a register that the reset clears and the free clock sets, one edge after the release | run 32's worst setup path, -1.574 ns at sign-off, ran from the core reset synchronizer through the whole reset tree and job_ready into the scheduler |
-| (this commit) | the ring logic shifts with scan group 1 (its clock mux takes scan_clk1) | scan-check on run 32: group 0 held 36.2% of the scan flops, over the specification's 35%; with the ring in group 1 the stitched chains give 32.9%, 18.3%, 28.9% and 20.0% |
+| e8ffbff | the ring logic shifts with scan group 1 (its clock mux takes scan_clk1) | scan-check on run 32: group 0 held 36.2% of the scan flops, over the specification's 35%; with the ring in group 1 the stitched chains give 32.9%, 18.3%, 28.9% and 20.0% |
+| dd8a732 | the lane's clock gate opens while the reset-end register is low, during reset and at the first edge after it | in run 36's routed database the gate's 169 clone enables of lanes 1 and 2 timed the core reset tree and missed setup by up to 0.62 ns |
 
 The outline is a goal on
 die_area_um2 (5,745,000 to 5,803,600 um2; 5,803,536 um2 as built) and on the aspect ratio (1.295 to 1.305;
