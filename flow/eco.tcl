@@ -217,12 +217,16 @@ if {$mode eq "func"} {
     }
 
     # Early leaves take delay. An SRAM clock takes it in the first round only, so that the second
-    # round's hold repair sees the macro inputs with their clocks routed: run 35's second round
-    # delayed seven SRAM clocks and ended with -0.18 ns of hold at u_hash_keys' data input.
-    set target [expr {$latest_after - $leaf_window_ns}]
+    # round's hold repair sees the macro inputs with their clocks routed (run 35's second round
+    # delayed seven SRAM clocks and ended with -0.18 ns of hold at u_hash_keys' data input), and only
+    # up to the early edge of the window.
     dict for {name arrival} $leaf_arrivals {
-        if {$round > 1 && [string match macro_clock_* $name]} {
-            continue
+        set target [expr {$latest_after - $leaf_window_ns}]
+        if {[string match macro_clock_* $name]} {
+            if {$round > 1} {
+                continue
+            }
+            set target [expr {$latest_after - $macro_window_ns}]
         }
         set count [expr {min($eco_leaf_delay_limit, int(($target - [lindex $arrival 0]) / $leaf_buffer_delay_ns + 0.5))}]
         if {$count > 0} {

@@ -143,8 +143,8 @@ shift simulation on the final netlist (scan-check, scan-sim), memory BIST throug
 final netlist (gate-bist), a four-state reset simulation in Icarus (gate-reset), the random-fill scan
 shift IR drop at 1.25 times its power (check-scan-ir), and insertion delay, skew and clock slew by mode
 and corner, hold cell area, utilization, chain balance, taps and layer rules (check-physical). The
-command takes about 95 minutes on eight threads, most of it in DRC, and the flow about three and a half
-hours from synthesis (runs 17 and 21), most of it in detailed routing and the ECO. `make signoff` also
+command takes about 95 minutes on eight threads, most of it in DRC, and the flow four and a half to five
+hours from synthesis (runs 32 and 36), most of it in detailed routing and the ECO's three rounds. `make signoff` also
 builds the view files before the command, and the views' reports and checks (views, views-check and
 its fault case) among the own checks; the committed views/ must then be refreshed with `make
 views-commit`, since the command's rebuilt check holds them equal to the built ones. The picture
