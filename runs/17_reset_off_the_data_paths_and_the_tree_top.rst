@@ -1,7 +1,7 @@
 Run 36, the reset off the data paths, and trials 37 to 41 on the tree's top
 ===========================================================================
 
-Runs 36 to 41 of the table. Run 36 is ``make signoff`` on a clean checkout of commit 8f7975a, which
+Runs 36 to 42 of the table. Run 36 is ``make signoff`` on a clean checkout of commit 8f7975a, which
 takes the core reset tree off the lanes' job_ready and removes the rebuffer chains that setup repair
 strings on side paths. Runs 37 to 41 are trials beside it for the commits that followed: the trunk
 extended to each group's root net, a data slew limit of 1.0 ns before routing, the ring logic in scan
@@ -28,8 +28,9 @@ Run 36: make signoff from a clean checkout of 8f7975a
 
 ``git clone`` of the repository at 8f7975a into a new folder with a new empty build folder, then ``make
 signoff`` on eight threads from 14:15, beside the trials. Synthesis to the stitched chains took 12
-minutes, the tree 10, global route 7 and detailed route 77 (no violation left). No stage strung a
-rebuffer chain of four cells or more.
+minutes, the tree 10, global route 7, detailed route 77 (no violation left) and the ECO rounds 74, 51
+and 53 minutes; the final database and GDS followed at 19:04, 4 hours 49 minutes after the start. No
+stage strung a rebuffer chain of four cells or more.
 
 ========================  =============  ==============  ====================
 stage (slow corner)       WNS (ns)       TNS (ns)        source
@@ -38,6 +39,9 @@ placement                 -0.13          -0.83           placement estimate
 tree                      -0.09          -0.29           placement estimate
 global route              -0.19          -0.42           global-route estimate
 routed, before the ECO    -0.99          -61.57          flow extraction
+after ECO round 1         -0.57          -3.88           flow extraction
+after ECO round 2         -0.56          -3.17           flow extraction
+final                     -0.17          -0.28           kit extraction
 ========================  =============  ==============  ====================
 
 Once routed, the worst paths ran through nets far longer than the estimates had them: an sg13g2_nand3_1
@@ -54,8 +58,13 @@ delay buffers towards the window below the latest register, 8,101 cells in all a
 again. After that round the registers span 2.62 to 3.17 ns, within the skew limit but over the insertion
 limit, and setup reads -0.57 ns (TNS -3.88 ns, worst at the egress's out_final) with hold at
 -0.15 ns (flow extraction, slow corner). The second round moved 75 late leaves up a level and gave 3
-leaves 6 buffers. The balance raises the early leaves to the latest rather than lowering it, so the
-insertion delay stays that of the latest branch.
+leaves 6 buffers, and its hold repair (109 buffers) met hold in its own view, while the extraction
+after it still read -0.27 ns at lane 0's round-key SRAM inputs, whose clocks the first round had raised
+with the registers (commit 6d156eb keeps the SRAM clocks at the early edge of the window). The third
+round repaired shift-mode hold alone (141 cells). The final database reads -0.17 ns of setup on three
+endpoints at the egress's out_final and +0.02 ns of hold in functional mode with the kit's extraction
+at the slow corner, at 61% utilization. The balance raises the early leaves to the latest rather than
+lowering it, so the insertion delay stays that of the latest branch.
 
 Trials
 ------
@@ -131,11 +140,26 @@ level-one buffer, since group 1's units lie in the northwest and in the south ba
 paths are the clone enables of lanes 1 and 2 from the reset tree, which commit dd8a732 removes; with
 the slew limit before routing, the pins over 1.0 ns fell from 2,482 to 473.
 
+Run 42: commit dd8a732 routed
+-----------------------------
+
+Run 42 is ``make signoff`` on a clean checkout of dd8a732 whose build folder was seeded with run 41's
+(the same commit's stages through global route, made on three threads), so make started at detailed
+route, on eight threads from 17:43; the route ended with no violation. Measured like runs 36 and 38
+(flow extraction, slow corner, before the ECO), its registers arrive at 1.97 to 2.85 ns (median 2.25
+ns, 95% by 2.49 ns, 99% by 2.67 ns), the first routed tree of this flow under the insertion limit of
+3.0 ns; the latest are still lane 0's macro data registers. Setup reads -0.41 ns (TNS -14.38 ns), the
+worst at the enables of GHASH's 206 gate clones. The ECO's first round planned no climb and 2,208 delay
+buffers on 1,218 leaves towards the window below the latest. That round ran the ECO of dd8a732 and
+was stopped with the session; commit 6d156eb changes the ECO, so it is to be run again from the routed
+database.
+
 What failed or went unchecked
 -----------------------------
 
 - Run 36's sign-off and own checks had not finished when this record was written.
 - Run 37 stopped in detailed routing, since run 38 covers the trunk on the newer netlist.
 - Run 38 was not taken through the ECO or signed off.
+- Run 42 stopped in the ECO's first round; its build folder was not empty at the start.
 - Runs 39 to 41 stop at global route; no routed or signed-off figure exists for the tree of 120 um
   clusters or for the ring in group 1.

@@ -43,6 +43,7 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 39   synthesis of e8ffbff          global route               -0.02     -0.05     +0.03      0         --   --          17
 40   run 39, clusters of 120 um    global route               -0.16     -3.39     0.00       0         --   --          17
 41   synthesis of dd8a732          global route               -0.21     -1.48     +0.02      0         --   --          17
+42   dd8a732, run 41's build       detailed route             -0.41     -14.38    -0.21      0         --   --          17
 ===  ============================  =========================  ========  ========  =========  ========  ===  ==========  ======
 
 Runs 10 to 13 report slow-corner figures: run 10 after the tree's repair with estimated parasitics, runs
@@ -86,5 +87,7 @@ Run 36 is ``make signoff`` on a clean checkout of commit 8f7975a with an empty b
 the flow's extraction of its routed database before the ECO (slow corner, func; hold the worst of that
 report), since the sign-off command had not reported when the record was written. Runs 37 to 41 are
 trials with each stage's own estimate at the slow corner, at global route, except run 38, whose row
-gives the flow's extraction of its routed database (runs/17).
+gives the flow's extraction of its routed database (runs/17). Run 42 is ``make signoff`` of dd8a732
+started from run 41's build folder, stopped in the ECO; its row gives the flow's extraction of its
+routed database.
 

@@ -24,10 +24,11 @@ and setup is -0.57 ns. Commits e8ffbff and dd8a732 follow from it and from trial
 takes in each group's root net, repair holds data slews to 1.0 ns before routing and 1.5 ns in the ECO,
 the ring logic shifts with scan group 1 (group 0 at 32.9% of the scan flops), the lanes' clock gates
 take the reset-end register, and leaf clusters of 120 um give every group tree three levels instead of
-four. They have been through global route in trials, not through a full pass. The misses are listed
-in signoff/pending.
+four. Run 42, `make signoff` of dd8a732 started from run 41's build folder, routed with its registers
+at 1.97 to 2.85 ns, the first routed tree under the 3.0 ns insertion limit, and was stopped in the ECO's
+first round; no full pass of these commits has finished. The misses are listed in signoff/pending.
 
-![Routed layout of run 32: macros, cells by unit, clock trunk and group trees](runs/layout.png)
+![Routed layout of run 36: macros, cells by unit, clock trunk and group trees](runs/layout.png)
 
 ## Targets and results
 
@@ -48,7 +49,7 @@ commits and trials name their commit and run.
 | equivalence, RTL rules, structure, crossings | pass | pass (crossings 11 of 11, equiv 6 of 6) | 72dd07d, run 32 |
 | clock | 117.5 MHz (8.51 ns) | setup -1.574 ns at the slow corner, 42 endpoints (TNS -20.99 ns), core reset synchronizer through the reset tree and a lane's job_ready into the scheduler; trial run 35 with the ECO's leaf balance: -1.27 ns (TNS -12.72 ns); run 36 (job_ready from a register) after the ECO's first round: -0.57 ns (TNS -3.88 ns, flow extraction) | 72dd07d, run 32, signoff slack; 2860ebe, run 35; 8f7975a, run 36, ECO report |
 | hold, recovery | closed in every mode and corner | hold, recovery and removal met in every mode and corner (capture and shift output setup -9.09 ns at scan_out[7], its group fixed in 5a32947) | 72dd07d, run 32, signoff slack |
-| insertion delay, skew | at most 3.0 ns, 0.6 ns | func, slow: 3.185 ns, 0.928 ns; fast: 1.751 ns, 0.683 ns; shift, slow: scan_clk0 3.420 ns and 1.659 ns, scan_clk1 3.587 ns and 0.882 ns, scan_clk2 3.115 ns and 0.458 ns, scan_clk3 3.127 ns and 0.743 ns. Trial run 35 (ECO leaf balance, flow extraction): registers 2.54 to 3.29 ns, 98% within 2.81 to 3.18 ns. Run 36 (flow extraction, slow): registers 2.11 to 3.47 ns routed, 2.62 to 3.17 ns after the ECO's first round | 72dd07d, run 32, check-physical; 2860ebe, run 35; 8f7975a, run 36, ECO report |
+| insertion delay, skew | at most 3.0 ns, 0.6 ns | func, slow: 3.185 ns, 0.928 ns; fast: 1.751 ns, 0.683 ns; shift, slow: scan_clk0 3.420 ns and 1.659 ns, scan_clk1 3.587 ns and 0.882 ns, scan_clk2 3.115 ns and 0.458 ns, scan_clk3 3.127 ns and 0.743 ns. Trial run 35 (ECO leaf balance, flow extraction): registers 2.54 to 3.29 ns, 98% within 2.81 to 3.18 ns. Run 36 (flow extraction, slow): registers 2.11 to 3.47 ns routed, 2.62 to 3.17 ns after the ECO's first round. Run 42 (trunk to the roots, three-level trees): 1.97 to 2.85 ns routed, before the ECO | 72dd07d, run 32, check-physical; 2860ebe, run 35; 8f7975a, run 36, ECO report; dd8a732, run 42 |
 | clock pin slew, port skew | within Liberty's limits and 150 ps at typical | typical: 346 ps on 5 of 11,515 register clock pins, the BIST flags on their macros' clock buffers (on the register trees from 5e220b1: worst 72 ps at the tree stage of run 33); fast: u_eb_lo A_CLK 0.458 ns against 0.380 ns; port skew pass | 72dd07d, run 32, signoff clocks and check-physical |
 | hold cells | under 8% of cell area | 1.03% (1,085 cells, 17,699 um2) | 72dd07d, run 32, check-physical |
 | cells | about 33,000 (estimate) | 69,497 synthesized at d20ec9f; 1.717 mm2 of cells placed in run 32 (doc/plan.rst, size by unit) | 72dd07d, run 32 |
@@ -63,7 +64,7 @@ commits and trials name their commit and run.
 | electrical | within Liberty and SDC limits | slow: slew on 9 pins, capacitance on 2; typical 10 and fast 15 pins, all SRAM pins on tie cells of eight (tie cells of two from 5e220b1, run 33 at the tree stage: none over) | 72dd07d, run 32, signoff electrical |
 | DRC, LVS | clean | LVS pass (13 of 13) in run 32, whose DRC was stopped unfinished (the three decks that finished found nothing); run 25: DRC clean (3 of 3, density not checked) | 72dd07d, run 32, signoff lvs; f200640, run 25, signoff drc |
 | supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | 72dd07d, run 32, check-physical; 9f737b8, views |
-| hand-off views | built by make, rebuilt check | views/ of run 25's layout with the scripts of 9f737b8; views-check 23 of 23, fault cases 14 of 14 | 9f737b8, make views-files and views-check on run 25 |
+| hand-off views | built by make, rebuilt check | views/ of run 36's layout (8f7975a, make views-commit); views-check on run 25's: 23 of 23, fault cases 14 of 14 | 8f7975a, run 36, make views-files; 9f737b8, views-check on run 25 |
 
 Open items are listed in signoff/pending and in the design review table (doc/design_review.rst). The
 largest are the clock tree's insertion delay (3.185 ns in run 32 and 3.17 ns after run 36's first ECO
