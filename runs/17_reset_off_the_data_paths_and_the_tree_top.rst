@@ -66,6 +66,47 @@ endpoints at the egress's out_final and +0.02 ns of hold in functional mode with
 at the slow corner, at 61% utilization. The balance raises the early leaves to the latest rather than
 lowering it, so the insertion delay stays that of the latest branch.
 
+The sign-off command's results as they stood when this record was written (the command was still
+running):
+
+=============  ========  ====================================================================
+check          result    figure or first miss
+=============  ========  ====================================================================
+lock, design   pass      2 of 2, 14 of 14
+size           pass
+structure      pass      7 of 7
+bench          pass      20 of 20
+crossings      pass      11 of 11
+equiv          pass      6 of 6
+coverage       pass      10 of 10
+grid           pass      7 of 7
+placement      pass      3 of 3
+antenna        pass
+parasitics     pass      3 of 3
+corners        pass      15 of 15
+power          pass      4 of 4
+exceptions     pass      3 of 3
+constrained    pass      26 of 26
+sdc            pass      34 of 34
+routing        pass      6 of 6
+clocks         pass      every item of 37 (the one fail is the pending row of run 32's clock
+                         pin slew, which no longer fails)
+rebuilt        open      0 of 7 views equal: views/ held run 25's
+electrical     open      one pin at the slow corner, u_eb_lo A_DIN[7] 0.614 ns of slew against
+                         0.595 ns; typical and fast pass (run 32: 9, 10 and 15 pins)
+slack          open      func setup -0.555 ns at the slow corner on 25 of 24,552 endpoints (TNS
+                         -3.18 ns), u_buffer.read_pointer[1] to the egress's out_final[7]; func
+                         hold -0.064 ns at the fast corner on 6 endpoints (the lookup's
+                         sc_capture to register access cmd_rdata); capture and shift hold
+                         -0.003 ns at the fast corner at u_counters_sa A_ADDR[5] from memory BIST
+=============  ========  ====================================================================
+
+Of our own checks, scan-sim (16 of 16 chains flushed), gate-bist (13 of 13 macros), gate-reset and
+check-scan-ir (VDD 0.51%, VSS 0.73% of 1.32 V at 1.25 times the random-fill shift power) pass.
+Scan-check fails group_share (group 0 at 36.2%, fixed in e8ffbff) and coverage: 81 scan flops of lane 1
+reach scan_en through 101 sg13g2_buf_2 in series, which placement built while scan_en was free for
+repair, one more than the chain definition follows (row scan_enable_chain).
+
 Trials
 ------
 
@@ -157,7 +198,8 @@ database.
 What failed or went unchecked
 -----------------------------
 
-- Run 36's sign-off and own checks had not finished when this record was written.
+- Run 36's sign-off (IR, macros, gatesim, mutants, RTL rules, DRC, LVS, goals) and check-physical and
+  the views' checks had not finished when this record was written.
 - Run 37 stopped in detailed routing, since run 38 covers the trunk on the newer netlist.
 - Run 38 was not taken through the ECO or signed off.
 - Run 42 stopped in the ECO's first round; its build folder was not empty at the start.

@@ -17,10 +17,13 @@ and check-scan-ir pass; scan-check (group 0 held 36.2% of the scan flops) and ch
 3.185 ns, skew 0.928 ns, 29 signal nets on TopMetal1 after the ECO) fail.
 
 Run 36, `make signoff` on a clean checkout of commit 8f7975a, takes the reset tree off the lanes'
-job_ready and removes the rebuffer chains of setup repair; it was still in the ECO at this writing
-(runs/17). Routed, before the ECO, its registers arrived at 2.11 to 3.47 ns and its worst path was
--0.99 ns (flow extraction, slow corner); after the ECO's first round the registers span 2.62 to 3.17 ns
-and setup is -0.57 ns. Commits e8ffbff and dd8a732 follow from it and from trials 37 to 41: the trunk
+job_ready and removes the rebuffer chains of setup repair (runs/17). Its sign-off was still running at
+this writing: setup is -0.555 ns on 25 endpoints (TNS -3.18 ns, run 32: -1.574 ns on 42), hold misses
+by 0.064 ns on 6 endpoints at the fast corner, one SRAM pin is 19 ps over its slew limit, and the
+checks that had reported by then (design, structure, bench, crossings, equivalence, coverage, grid,
+placement, antenna, parasitics, corners, power, clocks, exceptions, constraints, SDC, routing) pass;
+scan-sim, gate-bist, gate-reset and check-scan-ir pass, and scan-check fails. After the ECO's first round its registers spanned 2.62
+to 3.17 ns (flow extraction, slow corner). Commits e8ffbff and dd8a732 follow from it and from trials 37 to 41: the trunk
 takes in each group's root net, repair holds data slews to 1.0 ns before routing and 1.5 ns in the ECO,
 the ring logic shifts with scan group 1 (group 0 at 32.9% of the scan flops), the lanes' clock gates
 take the reset-end register, and leaf clusters of 120 um give every group tree three levels instead of
@@ -47,21 +50,21 @@ commits and trials name their commit and run.
 | coverage | 90% of lines and branches | pass (10 of 10 items) | 72dd07d, run 32 |
 | mutants caught | 26 of 30, 14 of 20 in control | pass, survivors 11, 12 and 101 | f200640, run 25; 037e0a1, signoff mutants |
 | equivalence, RTL rules, structure, crossings | pass | pass (crossings 11 of 11, equiv 6 of 6) | 72dd07d, run 32 |
-| clock | 117.5 MHz (8.51 ns) | setup -1.574 ns at the slow corner, 42 endpoints (TNS -20.99 ns), core reset synchronizer through the reset tree and a lane's job_ready into the scheduler; trial run 35 with the ECO's leaf balance: -1.27 ns (TNS -12.72 ns); run 36 (job_ready from a register) after the ECO's first round: -0.57 ns (TNS -3.88 ns, flow extraction) | 72dd07d, run 32, signoff slack; 2860ebe, run 35; 8f7975a, run 36, ECO report |
-| hold, recovery | closed in every mode and corner | hold, recovery and removal met in every mode and corner (capture and shift output setup -9.09 ns at scan_out[7], its group fixed in 5a32947) | 72dd07d, run 32, signoff slack |
+| clock | 117.5 MHz (8.51 ns) | setup -1.574 ns at the slow corner, 42 endpoints (TNS -20.99 ns), core reset synchronizer through the reset tree and a lane's job_ready into the scheduler; trial run 35 with the ECO's leaf balance: -1.27 ns (TNS -12.72 ns); run 36 (job_ready from a register): -0.555 ns on 25 endpoints (TNS -3.18 ns), u_buffer.read_pointer[1] to the egress's out_final[7] | 72dd07d, run 32, signoff slack; 2860ebe, run 35; 8f7975a, run 36, signoff slack |
+| hold, recovery | closed in every mode and corner | hold, recovery and removal met in every mode and corner (capture and shift output setup -9.09 ns at scan_out[7], its group fixed in 5a32947); run 36: func hold -0.064 ns at the fast corner on 6 endpoints, capture and shift -0.003 ns on one SRAM address | 72dd07d, run 32, signoff slack; 8f7975a, run 36, signoff slack |
 | insertion delay, skew | at most 3.0 ns, 0.6 ns | func, slow: 3.185 ns, 0.928 ns; fast: 1.751 ns, 0.683 ns; shift, slow: scan_clk0 3.420 ns and 1.659 ns, scan_clk1 3.587 ns and 0.882 ns, scan_clk2 3.115 ns and 0.458 ns, scan_clk3 3.127 ns and 0.743 ns. Trial run 35 (ECO leaf balance, flow extraction): registers 2.54 to 3.29 ns, 98% within 2.81 to 3.18 ns. Run 36 (flow extraction, slow): registers 2.11 to 3.47 ns routed, 2.62 to 3.17 ns after the ECO's first round. Run 42 (trunk to the roots, three-level trees): 1.97 to 2.85 ns routed, before the ECO | 72dd07d, run 32, check-physical; 2860ebe, run 35; 8f7975a, run 36, ECO report; dd8a732, run 42 |
-| clock pin slew, port skew | within Liberty's limits and 150 ps at typical | typical: 346 ps on 5 of 11,515 register clock pins, the BIST flags on their macros' clock buffers (on the register trees from 5e220b1: worst 72 ps at the tree stage of run 33); fast: u_eb_lo A_CLK 0.458 ns against 0.380 ns; port skew pass | 72dd07d, run 32, signoff clocks and check-physical |
+| clock pin slew, port skew | within Liberty's limits and 150 ps at typical | run 36: pass in every mode and corner (the BIST flags on the register trees from 5e220b1); run 32: typical 346 ps on 5 of 11,515 register clock pins, fast u_eb_lo A_CLK 0.458 ns against 0.380 ns (check-physical) | 8f7975a, run 36, signoff clocks; 72dd07d, run 32, check-physical |
 | hold cells | under 8% of cell area | 1.03% (1,085 cells, 17,699 um2) | 72dd07d, run 32, check-physical |
 | cells | about 33,000 (estimate) | 69,497 synthesized at d20ec9f; 1.717 mm2 of cells placed in run 32 (doc/plan.rst, size by unit) | 72dd07d, run 32 |
 | outline | 5,745,000 to 5,803,600 um2, 1.295 to 1.305 wide to high | die 2796.00 x 2150.82 um (6,013,693 um2, 1.3000) at 52% starting utilization with the RTL of 77970d1, over the window derived at the RTL freeze (row macsec_ingress:goals); the goals check never reported, since the run was stopped in DRC | 72dd07d, run 32, floorplan |
 | utilization | 52% at the start | 52.0% at the floorplan, 58.3% final | 72dd07d, run 32, check-physical |
 | macros | 11 planned, 13 with three lanes | 13, legal, supplies reached | 72dd07d, run 32, signoff macros and grid |
-| scan chains | 16, within 2%, flushed | 16 of 719 to 720 flops, all flushed on the final netlist, each named; group 0 holds 36.2% of the scan flops, over 35% (scan-check fails); with the ring logic in group 1 (e8ffbff) the chains stitched in trial run 41 give 32.9%, 18.3%, 28.9% and 20.0%, scan-check passes | 72dd07d, run 32, scan-check and scan-sim; dd8a732, run 41, scan-check |
-| memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named | 72dd07d, run 32, gate-bist and gate-reset |
+| scan chains | 16, within 2%, flushed | 16 of 719 to 720 flops, all flushed on the final netlist, each named (runs 32 and 36); group 0 holds 36.2% of the scan flops, over 35%, and in run 36 81 flops reach scan_en through 101 buffers in series (scan-check fails); with the ring logic in group 1 (e8ffbff) the chains stitched in trial run 41 give 32.9%, 18.3%, 28.9% and 20.0%, scan-check passes | 8f7975a, run 36, scan-check and scan-sim; dd8a732, run 41, scan-check |
+| memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named (13 of 13) | 8f7975a, run 36, gate-bist and gate-reset |
 | power, static IR drop | measured; at most 1.6% | power pass; IR not judged: the configuration's supply sources named run 25's tap positions on the larger die (fixed after the run) | 72dd07d, run 32, signoff power and ir |
-| scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.59%, VSS 0.73% of 1.32 V at 1.25 times | 72dd07d, run 32, check-scan-ir |
+| scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.51%, VSS 0.73% of 1.32 V at 1.25 times | 8f7975a, run 36, check-scan-ir |
 | routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | pass, pass; trunk on 1,219 um of TopMetal1; 29 signal nets on TopMetal1 after the ECO (check-physical layers fails) | 72dd07d, run 32, signoff routing and antenna, check-physical |
-| electrical | within Liberty and SDC limits | slow: slew on 9 pins, capacitance on 2; typical 10 and fast 15 pins, all SRAM pins on tie cells of eight (tie cells of two from 5e220b1, run 33 at the tree stage: none over) | 72dd07d, run 32, signoff electrical |
+| electrical | within Liberty and SDC limits | slow: slew on 9 pins, capacitance on 2; typical 10 and fast 15 pins, all SRAM pins on tie cells of eight; run 36 with tie cells of two: one pin at the slow corner (u_eb_lo A_DIN[7], 0.614 ns against 0.595 ns), typical and fast pass | 72dd07d, run 32, signoff electrical; 8f7975a, run 36 |
 | DRC, LVS | clean | LVS pass (13 of 13) in run 32, whose DRC was stopped unfinished (the three decks that finished found nothing); run 25: DRC clean (3 of 3, density not checked) | 72dd07d, run 32, signoff lvs; f200640, run 25, signoff drc |
 | supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | 72dd07d, run 32, check-physical; 9f737b8, views |
 | hand-off views | built by make, rebuilt check | views/ of run 36's layout (8f7975a, make views-commit); views-check on run 25's: 23 of 23, fault cases 14 of 14 | 8f7975a, run 36, make views-files; 9f737b8, views-check on run 25 |
