@@ -103,6 +103,11 @@ slack          open      func setup -0.555 ns at the slow corner on 25 of 24,552
 
 Of our own checks, scan-sim (16 of 16 chains flushed), gate-bist (13 of 13 macros), gate-reset and
 check-scan-ir (VDD 0.51%, VSS 0.73% of 1.32 V at 1.25 times the random-fill shift power) pass.
+Check-physical fails: functional insertion 3.591 ns and skew 0.821 ns at the slow corner (2.042 and 0.706
+ns at the fast corner), shift insertion 3.105 to 3.930 ns at the slow corner with scan_clk0 and scan_clk1
+over the skew limit (0.681 and 0.782 ns), and 22 signal nets on TopMetal1 after the ECO; clock pin slew,
+hold cells (1.19%) and utilization (52.0% at the start, 60.5% final) pass. The command's IR (2 of 2),
+mutants and RTL rules (7 of 7) passed as well.
 Scan-check fails group_share (group 0 at 36.2%, fixed in e8ffbff) and coverage: 81 scan flops of lane 1
 reach scan_en through 101 sg13g2_buf_2 in series, which placement built while scan_en was free for
 repair, one more than the chain definition follows (row scan_enable_chain).
@@ -188,8 +193,11 @@ Run 42 is ``make signoff`` on a clean checkout of dd8a732 whose build folder was
 (the same commit's stages through global route, made on three threads), so make started at detailed
 route, on eight threads from 17:43; the route ended with no violation. Measured like runs 36 and 38
 (flow extraction, slow corner, before the ECO), its registers arrive at 1.97 to 2.85 ns (median 2.25
-ns, 95% by 2.49 ns, 99% by 2.67 ns), the first routed tree of this flow under the insertion limit of
-3.0 ns; the latest are still lane 0's macro data registers. Setup reads -0.41 ns (TNS -14.38 ns), the
+ns, 95% by 2.49 ns, 99% by 2.67 ns), the first routed tree of this flow whose latest register the
+flow's extraction puts under 3.0 ns; the latest are still lane 0's macro data registers. Our own check,
+which reads sign-off's parasitics, put run 36's final tree later than the flow's measure (3.591 ns at
+its latest register against 3.17 ns after the first ECO round), so the check's verdict on this tree
+is still to come. Setup reads -0.41 ns (TNS -14.38 ns), the
 worst at the enables of GHASH's 206 gate clones. The ECO's first round planned no climb and 2,208 delay
 buffers on 1,218 leaves towards the window below the latest. That round ran the ECO of dd8a732 and
 was stopped with the session; commit 6d156eb changes the ECO, so it is to be run again from the routed
@@ -198,8 +206,8 @@ database.
 What failed or went unchecked
 -----------------------------
 
-- Run 36's sign-off (IR, macros, gatesim, mutants, RTL rules, DRC, LVS, goals) and check-physical and
-  the views' checks had not finished when this record was written.
+- Run 36's sign-off (macros, gatesim, DRC, LVS, goals) and the views' checks had not finished when this
+  record was written.
 - Run 37 stopped in detailed routing, since run 38 covers the trunk on the newer netlist.
 - Run 38 was not taken through the ECO or signed off.
 - Run 42 stopped in the ECO's first round; its build folder was not empty at the start.

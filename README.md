@@ -28,8 +28,8 @@ takes in each group's root net, repair holds data slews to 1.0 ns before routing
 the ring logic shifts with scan group 1 (group 0 at 32.9% of the scan flops), the lanes' clock gates
 take the reset-end register, and leaf clusters of 120 um give every group tree three levels instead of
 four. Run 42, `make signoff` of dd8a732 started from run 41's build folder, routed with its registers
-at 1.97 to 2.85 ns, the first routed tree under the 3.0 ns insertion limit, and was stopped in the ECO's
-first round; no full pass of these commits has finished. The misses are listed in signoff/pending.
+at 1.97 to 2.85 ns by the flow's extraction (the own check, with sign-off's parasitics, read run 36's
+final tree up to 0.42 ns later than that), and was stopped in the ECO's first round; no full pass of these commits has finished. The misses are listed in signoff/pending.
 
 ![Routed layout of run 36: macros, cells by unit, clock trunk and group trees](runs/layout.png)
 
@@ -52,7 +52,7 @@ commits and trials name their commit and run.
 | equivalence, RTL rules, structure, crossings | pass | pass (crossings 11 of 11, equiv 6 of 6) | 72dd07d, run 32 |
 | clock | 117.5 MHz (8.51 ns) | setup -1.574 ns at the slow corner, 42 endpoints (TNS -20.99 ns), core reset synchronizer through the reset tree and a lane's job_ready into the scheduler; trial run 35 with the ECO's leaf balance: -1.27 ns (TNS -12.72 ns); run 36 (job_ready from a register): -0.555 ns on 25 endpoints (TNS -3.18 ns), u_buffer.read_pointer[1] to the egress's out_final[7] | 72dd07d, run 32, signoff slack; 2860ebe, run 35; 8f7975a, run 36, signoff slack |
 | hold, recovery | closed in every mode and corner | hold, recovery and removal met in every mode and corner (capture and shift output setup -9.09 ns at scan_out[7], its group fixed in 5a32947); run 36: func hold -0.064 ns at the fast corner on 6 endpoints, capture and shift -0.003 ns on one SRAM address | 72dd07d, run 32, signoff slack; 8f7975a, run 36, signoff slack |
-| insertion delay, skew | at most 3.0 ns, 0.6 ns | func, slow: 3.185 ns, 0.928 ns; fast: 1.751 ns, 0.683 ns; shift, slow: scan_clk0 3.420 ns and 1.659 ns, scan_clk1 3.587 ns and 0.882 ns, scan_clk2 3.115 ns and 0.458 ns, scan_clk3 3.127 ns and 0.743 ns. Trial run 35 (ECO leaf balance, flow extraction): registers 2.54 to 3.29 ns, 98% within 2.81 to 3.18 ns. Run 36 (flow extraction, slow): registers 2.11 to 3.47 ns routed, 2.62 to 3.17 ns after the ECO's first round. Run 42 (trunk to the roots, three-level trees): 1.97 to 2.85 ns routed, before the ECO | 72dd07d, run 32, check-physical; 2860ebe, run 35; 8f7975a, run 36, ECO report; dd8a732, run 42 |
+| insertion delay, skew | at most 3.0 ns, 0.6 ns | func, slow: 3.185 ns, 0.928 ns; fast: 1.751 ns, 0.683 ns; shift, slow: scan_clk0 3.420 ns and 1.659 ns, scan_clk1 3.587 ns and 0.882 ns, scan_clk2 3.115 ns and 0.458 ns, scan_clk3 3.127 ns and 0.743 ns. Trial run 35 (ECO leaf balance, flow extraction): registers 2.54 to 3.29 ns, 98% within 2.81 to 3.18 ns. Run 36 (flow extraction, slow): registers 2.11 to 3.47 ns routed, 2.62 to 3.17 ns after the ECO's first round. Run 42 (trunk to the roots, three-level trees): 1.97 to 2.85 ns routed, before the ECO. Own check on run 36's final layout: func slow insertion 3.591 ns, skew 0.821 ns; fast 2.042 and 0.706 ns; clock pin slew passes at every corner | 72dd07d, run 32, check-physical; 2860ebe, run 35; 8f7975a, run 36, ECO report; dd8a732, run 42 |
 | clock pin slew, port skew | within Liberty's limits and 150 ps at typical | run 36: pass in every mode and corner (the BIST flags on the register trees from 5e220b1); run 32: typical 346 ps on 5 of 11,515 register clock pins, fast u_eb_lo A_CLK 0.458 ns against 0.380 ns (check-physical) | 8f7975a, run 36, signoff clocks; 72dd07d, run 32, check-physical |
 | hold cells | under 8% of cell area | 1.03% (1,085 cells, 17,699 um2) | 72dd07d, run 32, check-physical |
 | cells | about 33,000 (estimate) | 69,497 synthesized at d20ec9f; 1.717 mm2 of cells placed in run 32 (doc/plan.rst, size by unit) | 72dd07d, run 32 |
