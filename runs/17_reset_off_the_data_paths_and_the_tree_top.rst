@@ -107,7 +107,7 @@ Check-physical fails: functional insertion 3.591 ns and skew 0.821 ns at the slo
 ns at the fast corner), shift insertion 3.105 to 3.930 ns at the slow corner with scan_clk0 and scan_clk1
 over the skew limit (0.681 and 0.782 ns), and 22 signal nets on TopMetal1 after the ECO; clock pin slew,
 hold cells (1.19%) and utilization (52.0% at the start, 60.5% final) pass. The command's IR (2 of 2),
-mutants and RTL rules (7 of 7) passed as well.
+mutants, RTL rules (7 of 7) and LVS (13 of 13) passed as well.
 Scan-check fails group_share (group 0 at 36.2%, fixed in e8ffbff) and coverage: 81 scan flops of lane 1
 reach scan_en through 101 sg13g2_buf_2 in series, which placement built while scan_en was free for
 repair, one more than the chain definition follows (row scan_enable_chain).
@@ -206,7 +206,7 @@ database.
 What failed or went unchecked
 -----------------------------
 
-- Run 36's sign-off (macros, gatesim, DRC, LVS, goals) and the views' checks had not finished when this
+- Run 36's sign-off (macros, gatesim, DRC, goals) and the views' checks had not finished when this
   record was written.
 - Run 37 stopped in detailed routing, since run 38 covers the trunk on the newer netlist.
 - Run 38 was not taken through the ECO or signed off.

@@ -21,7 +21,8 @@ job_ready and removes the rebuffer chains of setup repair (runs/17). Its sign-of
 this writing: setup is -0.555 ns on 25 endpoints (TNS -3.18 ns, run 32: -1.574 ns on 42), hold misses
 by 0.064 ns on 6 endpoints at the fast corner, one SRAM pin is 19 ps over its slew limit, and the
 checks that had reported by then (design, structure, bench, crossings, equivalence, coverage, grid,
-placement, antenna, parasitics, corners, power, clocks, exceptions, constraints, SDC, routing) pass;
+placement, antenna, parasitics, corners, power, clocks, exceptions, constraints, SDC, routing, IR,
+mutants, RTL rules, LVS) pass;
 scan-sim, gate-bist, gate-reset and check-scan-ir pass, and scan-check fails. After the ECO's first round its registers spanned 2.62
 to 3.17 ns (flow extraction, slow corner). Commits e8ffbff and dd8a732 follow from it and from trials 37 to 41: the trunk
 takes in each group's root net, repair holds data slews to 1.0 ns before routing and 1.5 ns in the ECO,
