@@ -22,6 +22,13 @@ set input [expr {$round == 1 ? "$out/routed.odb" : "$out/eco[expr {$round - 1}].
 set output $out/$::env(ECO_OUTPUT)
 set tag eco$round
 
+# An SRAM clock is only brought to the latest less this window (ns), wider than leaf_window_ns, so that
+# it stays in the early half of the skew window: in run 36 the first round raised the macro clocks with
+# the registers, and the second round's hold repair left -0.27 ns at lane 0's round-key SRAM inputs once
+# routed. Only this stage reads it, so it stands here rather than among the layout settings that the
+# tree and route stages read.
+set macro_window_ns 0.55
+
 # CORNERS
 # The earlier stages time the slow corner alone. The routed design is repaired at the slow, typical and
 # fast corners together, so that hold misses that only the fast corner shows (SRAM inputs) are mended

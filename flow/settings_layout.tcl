@@ -22,10 +22,6 @@ set group_delay_limit 4
 # about the delay given, up to the limit.
 set eco_insertion_target_ns 2.9
 set leaf_window_ns 0.45
-# An SRAM clock is only brought to the latest less this wider window, so that it stays in the early half
-# of the skew window: in run 36 the first round raised the macro clocks with the registers, and the
-# second round's hold repair left -0.27 ns at lane 0's round-key SRAM inputs once routed.
-set macro_window_ns 0.55
 set leaf_delay_buffer sg13g2_buf_4
 set leaf_buffer_delay_ns 0.09
 set eco_leaf_delay_limit 6
