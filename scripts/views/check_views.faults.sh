@@ -40,7 +40,11 @@ for entry in "${cases[@]}"; do
     # BAD INPUT
     case $fault in
         lef_pin) sed '/^  PIN s_axis_tdata\[5\]$/,/^  END s_axis_tdata\[5\]$/d' "$source" > "$target" ;;
-        lef_supply) sed '/^  PIN VDD$/,/^  END VDD$/s/LAYER TopMetal2/LAYER TopMetal1/' "$source" > "$target" ;;
+        lef_supply)
+            # VDD's TopMetal2 shapes dropped. Moved to another layer, they would also meet its obstructions.
+            awk '/^  PIN VDD$/ {inside = 1} /^  END VDD$/ {inside = 0}
+                inside && $1 == "LAYER" {skip = ($2 == "TopMetal2")} !(inside && skip) {print}' \
+                "$source" > "$target" ;;
         lef_supply_outline)
             awk '/^  PIN VDD$/ {inside = 1} inside && $1 == "RECT" && !moved {$0 = "        RECT  -20 7.7 0 27.7 ;"; moved = 1} {print}' \
                 "$source" > "$target" ;;
