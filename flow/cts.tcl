@@ -760,12 +760,15 @@ with_report cts_tree.txt {
     report_clock_latency
 }
 
-# RESET TREES
-# Repair of the design splits a reset net by fanout into a chain of small buffers, 15 deep for the
-# 5,700 registers of the core reset, which misses recovery. Each synchronized reset instead gets a
-# balanced tree: its loads are cut in halves along the longer side of their box until each part has at
-# most the fanout limit, and a buffer at each part's middle drives it; the buffers' inputs are cut the
-# same way, level by level, until the synchronizer's output drives at most the fanout limit.
+# RESET, SCAN ENABLE AND GATE ENABLE TREES
+# Repair of the design splits a net by fanout into a chain of small buffers: 15 deep for the 5,700
+# registers of the core reset, which missed recovery; up to 97 deep for the scan enable's 11,700 loads
+# (run 42's placement, 1,761 sg13g2_buf_2, about 10 ns from the pin to lane 1's macro data registers);
+# and six levels, 2.26 ns, from the GHASH clock enable to its 206 gate clones (run 42 routed, -0.41 ns,
+# 75 of the 81 endpoints that missed setup). Each of these nets instead gets a balanced tree: its loads
+# are cut in halves along the longer side of their box until each part has at most the fanout limit,
+# and a buffer at each part's middle drives it; the buffers' inputs are cut the same way, level by
+# level, until the net's driver drives at most the fanout limit.
 proc buffers_below {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -830,6 +833,49 @@ foreach sync {u_core_reset_sync u_ring_reset_sync} name {core_reset_tree ring_re
     }
     lassign [build_reset_tree $driver $name] levels count
     puts "$name: [llength $old] buffers removed, $count placed in $levels levels"
+}
+
+# The scan enable's tree starts at the buffer beside its port, which buffer_ports leaves as placement's
+# repair made it. Shift and capture modes hold the pin constant, so sign-off times none of the tree; it
+# bounds the enable's delay and the buffers that a chain definition follows.
+set enable_port_net [[$block findBTerm $scan_enable_port] getNet]
+set enable_driver NULL
+foreach iterm [$enable_port_net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+        set enable_driver [[$iterm getInst] findITerm X]
+    }
+}
+if {$enable_driver eq "NULL" || [load_count $enable_port_net] != 1} {
+    stop "$scan_enable_port does not drive one buffer alone"
+}
+set old [buffers_below [$enable_driver getNet]]
+if {[llength $old]} {
+    remove_buffers {*}$old
+}
+lassign [build_reset_tree $enable_driver scan_enable_tree] levels count
+puts "scan_enable_tree: [llength $old] buffers removed, $count placed in $levels levels"
+
+# A cloned clock gate's enable reaches all its clones; each enable net that drives more than the fanout
+# limit gets a tree of its own, from whatever drives it.
+set enable_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        set net [[$inst findITerm GATE] getNet]
+        if {[lsearch -exact $enable_nets $net] < 0 && [load_count $net] > $reset_fanout} {
+            lappend enable_nets $net
+        }
+    }
+}
+set enable_index 0
+foreach net $enable_nets {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        stop "no driver on clock enable net [$net getName]"
+    }
+    set loads [load_count $net]
+    lassign [build_reset_tree $driver gate_enable_tree_$enable_index] levels count
+    puts "gate_enable_tree_$enable_index: [$net getName], $loads loads, $count buffers in $levels levels"
+    incr enable_index
 }
 estimate_parasitics -placement
 
