@@ -664,15 +664,21 @@ for {set round 1} {$round <= $macro_clock_rounds} {incr round} {
             stop "$name or its buffer has no propagated arrival of core_clk"
         }
         set below [expr {$latency - [lindex $nodes 0 1]}]
-        set chosen [lindex $nodes end 0]
+
+        # A full node is passed over: run 43's buffers climbed onto two level-2 nets that already drove
+        # eight buffers, a fanout of 10 and 9 at sign-off.
+        set old [[$buffer findITerm A] getNet]
+        set chosen $old
         foreach node $nodes {
             lassign $node node_net arrival
+            if {$node_net ne $old && [load_count $node_net] >= $clock_tree_fanout} {
+                continue
+            }
+            set chosen $node_net
             if {$arrival ne "" && $arrival + $below <= $macro_target + $macro_clock_tolerance} {
-                set chosen $node_net
                 break
             }
         }
-        set old [[$buffer findITerm A] getNet]
         if {$chosen eq $old} {
             puts [format "macro clock pin %s, round %d: %.3f ns, kept" $name $round $latency]
             continue
