@@ -788,7 +788,10 @@ proc buffers_below {net} {
     }
     return $found
 }
-proc build_reset_tree {driver prefix} {
+proc build_reset_tree {driver prefix {buffers ""}} {
+    if {$buffers eq ""} {
+        set buffers $::reset_buffers
+    }
     set block [ord::get_db_block]
     set level 0
     set total 0
@@ -798,7 +801,7 @@ proc build_reset_tree {driver prefix} {
         if {[llength $loads] <= $::reset_fanout} {
             break
         }
-        set master [[ord::get_db] findMaster [lindex $::reset_buffers [expr {min($level, [llength $::reset_buffers] - 1)}]]]
+        set master [[ord::get_db] findMaster [lindex $buffers [expr {min($level, [llength $buffers] - 1)}]]]
         set index 0
         foreach part [cut_loads $loads $::reset_fanout] {
             set name ${prefix}_${level}_$index
@@ -862,7 +865,9 @@ lassign [build_reset_tree $enable_driver scan_enable_tree] levels count
 puts "scan_enable_tree: [llength $old] buffers removed, $count placed in $levels levels"
 
 # A cloned clock gate's enable reaches all its clones; each enable net that drives more than the fanout
-# limit gets a tree of its own, from whatever drives it.
+# limit gets a tree of its own, from whatever drives it. The clones lie up to a leaf cluster apart, far
+# sparser than registers, and the reset trees' sizes left the GHASH enable 1.55 ns in two levels once
+# routed (run 44: an sg13g2_buf_2 on 265 fF), so these trees take larger buffers.
 set enable_nets {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
@@ -879,7 +884,7 @@ foreach net $enable_nets {
         stop "no driver on clock enable net [$net getName]"
     }
     set loads [load_count $net]
-    lassign [build_reset_tree $driver gate_enable_tree_$enable_index] levels count
+    lassign [build_reset_tree $driver gate_enable_tree_$enable_index $gate_enable_buffers] levels count
     puts "gate_enable_tree_$enable_index: [$net getName], $loads loads, $count buffers in $levels levels"
     incr enable_index
 }

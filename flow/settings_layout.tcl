@@ -49,6 +49,7 @@ set ring_delay_limit 8
 # Reset trees: loads per buffer, and the buffer of each level from the registers up.
 set reset_fanout 8
 set reset_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set gate_enable_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set max_wire_length 800
 # Hold buffers may take this share of the instances.
 set hold_buffer_percent 20
