@@ -8,39 +8,40 @@ register ring, scan, reset and secondary clock pins are on the south edge.
 ``core_clk`` enters at the southwest corner. Port behaviour is specified in the
 Interface specification.
 
-The block is not signed off. The figures below come from run 36, ``make
-signoff`` on a clean checkout of commit 8f7975a on eight threads, unless they
-name another run (run numbers as in the table of runs). The committed views
-were built from run 36's final database. Later commits move the ring logic to
-scan group 1 (e8ffbff), rework the clock tree (e8ffbff, dd8a732) and take the
-reset off the enable of the lanes' clock gates (dd8a732). They add or remove
-no port, but no full run of them has finished, so the timing model, the
-insertion delay and the test clock of the ring ports will change with the next
-layout.
+The block is not signed off. The figures below come from run 43, ``make
+signoff`` of commit 6df5ceb on eight threads, unless they name another run (run
+numbers as in the table of runs). Run 43 did not start from a clean checkout.
+It reused run 42's build folder, in which synthesis through detailed route had
+been built for commit dd8a732, whose stage inputs are those of 6df5ceb, and it
+ran the ECO, the final database, the GDS, the views and the sign-off command
+for 6df5ceb. The committed views were built from run 43's final database. The
+later commit 8771165 builds the scan enable and the enables of the clock gate
+clones as balanced buffer trees. It adds or removes no port, but the timing
+model and the insertion delay will change with the next layout.
 
 Outline and pins
 ----------------
 
-The die is 2,796.48 x 2,150.82 um (6,014,725 um2, 1.3 to 1), with the core at
-2,649.60 x 2,037.42 um inside the power ring, its lower left corner at
-(73.44, 56.70) um. The final layout holds 13 SRAM macros, 105,177 standard
+The die is 2,796.00 x 2,150.82 um (6,013,693 um2, 1.3 to 1), with the core at
+2,650.08 x 2,037.42 um inside the power ring, its lower left corner at
+(72.96, 56.70) um. The final layout holds 13 SRAM macros, 100,501 standard
 cells and 4,072 antenna diodes besides the fill. check-physical counts
-1.836 mm2 of cells, 52.0% utilization at the floorplan and 60.5% at the end.
+1.765 mm2 of cells, 52.0% utilization at the floorplan and 59.2% at the end.
 
 The floorplan sizes the core from the synthesized cell area at the
 specification's 52% starting utilization, so the outline can change with the
 RTL. The present one is larger than the window of the outline goal in the
 sign-off limits (5,745,000 to 5,803,600 um2), which was derived before commit
-77970d1 added about 0.10 mm2 of cells. Run 36 was stopped before the goals
-check.
+77970d1 added about 0.10 mm2 of cells. Run 43's goals check fails on the die
+area and passes its other five items, the aspect ratio among them.
 
 Every signal pin is 0.2 um wide and 0.72 um deep at the die edge, except
 ``core_clk``, which is 0.3 x 1.0 um. The table groups the 236 signal pins of
-the LEF abstract in views/, which agree with run 36's final DEF. Positions are
+the LEF abstract in views/, which agree with run 43's final DEF. Positions are
 pin centres along the edge, from the southwest corner. The LEF gives every
 pin's own position.
 
-.. list-table:: Pins of run 36's layout
+.. list-table:: Pins of run 43's layout
    :header-rows: 1
    :widths: 36 8 12 22 22
 
@@ -64,7 +65,7 @@ pin's own position.
    * - ``core_clk``
      - south
      - Metal2
-     - x = 83.52
+     - x = 83.04
      - 1
    * - ``scan_in[15:0]``
      - south
@@ -113,13 +114,14 @@ The LEF abstract obstructs Metal1 to Metal5 over the whole die, so the chip
 must take its signals around the block. Signal pins are reached from outside
 the outline on their own layer.
 
-On TopMetal1 the abstract holds 83 obstructions, the wires and vias of other
+On TopMetal1 the abstract holds 124 obstructions, the wires and vias of other
 nets than the supply, bloated by the layer's minimum spacing of 1.64 um. They
-are the clock trunk's north-south legs and pieces of 22 other nets (21 signal
-nets and one net of group 1's clock tree). check-physical fails its layer rule
-on these 22 nets. The sign-off
-routing check, whose top layer is TopMetal1 because of the trunk, passes.
-TopMetal2 carries nothing but the supply, so it has no obstruction.
+belong to six nets of the clock trunk (its north-south leg, group 1's mux
+output and the root net of each group) and to 12 signal nets, one of them a
+branch of the core reset tree. check-physical fails its layer rule on the 12
+signal nets. The sign-off routing check, whose top layer is TopMetal1 because
+of the trunk, passes. TopMetal2 carries nothing but the supply, so it has no
+obstruction.
 
 The chip may cross the block on TopMetal1 and TopMetal2 with its own supply
 grid only, clear of the TopMetal1 obstructions. The block's parasitics were
@@ -147,17 +149,20 @@ Clocks
      - 25 MHz
      - from the tester, ignored in functional operation
 
-``core_clk`` drives a buffered trunk from its pin to four clock muxes, one per
-scan group, and a tree behind each. The trunk's north-south legs run on
-TopMetal1 and its east-west legs on Metal5. ``ring_clk`` has a small tree of
-its own near the south edge. From the clock ports to the sinks the network
-holds 9,785 buffers and inverters. The specification allows at most 3.0 ns of
+``core_clk`` drives a buffered trunk from its pin through four clock muxes,
+one per scan group, to the root net of each group's tree, which spans the
+group's region. The trunk runs north to south on TopMetal1 and east to west on
+Metal5. Each group's tree has three levels of buffers above its leaf buffers
+and clock gate clones. ``ring_clk`` has a tree of its own near the south edge.
+In capture and shift its mux selects ``scan_clk1``, so the ring logic shifts
+with group 1 but on its own tree. From the clock ports to the sinks the network
+holds 4,089 buffers and inverters. The specification allows at most 3.0 ns of
 insertion delay and 0.6 ns of skew, over every ``core_clk`` sink in functional
 mode and within each group in shift mode. We measure both with our own check
 (check-physical), which extracts the final layout with the kit's OpenRCX
 rules.
 
-.. list-table:: Insertion delay and skew of run 36, check-physical
+.. list-table:: Insertion delay and skew of run 43, check-physical
    :header-rows: 1
    :widths: 34 18 24 24
 
@@ -167,64 +172,71 @@ rules.
      - skew (ns)
    * - functional, ``core_clk``
      - slow
-     - 3.591
-     - 0.821
+     - 2.727
+     - 0.579
    * - functional, ``core_clk``
      - fast
-     - 2.042
-     - 0.706
+     - 1.393
+     - 0.371
    * - shift, ``scan_clk0``
      - slow
-     - 3.105
-     - 0.681
+     - 2.560
+     - 0.311
    * - shift, ``scan_clk1``
      - slow
-     - 3.930
-     - 0.782
+     - 3.023
+     - 1.056
    * - shift, ``scan_clk2``
      - slow
-     - 3.547
-     - 0.294
+     - 2.729
+     - 0.240
    * - shift, ``scan_clk3``
      - slow
-     - 3.471
-     - 0.434
+     - 2.724
+     - 0.334
    * - shift, ``scan_clk0``
      - fast
-     - 1.679
-     - 0.577
+     - 1.312
+     - 0.217
    * - shift, ``scan_clk1``
      - fast
-     - 2.270
-     - 0.622
+     - 1.539
+     - 0.662
    * - shift, ``scan_clk2``
      - fast
-     - 1.703
-     - 0.153
+     - 1.296
+     - 0.112
    * - shift, ``scan_clk3``
      - fast
-     - 1.646
-     - 0.152
+     - 1.338
+     - 0.200
 
-Run 36 misses the insertion limit at the slow corner in every mode and group.
-In functional mode 8,175 of the 11,158 ``core_clk`` sinks arrive after 3.0 ns,
-the latest being lane 0's macro data registers at 3.591 ns and the earliest a
-parser register at 2.770 ns. Lane 0's macro data registers are also the late
-end of ``scan_clk1``'s skew. In this layout the ring node shifts with group 0,
-and its registers are the earliest of ``scan_clk0``. check-physical finds the
-slew within the Liberty limits on every clock pin in every mode at the slow and
-fast corners, and the sign-off clocks check passes every item that it
-measures. The flow's own extraction measured the registers at 2.621 to
-3.167 ns after the ECO's first round, and check-physical reads the final
-layout's latest register 0.42 ns later than that.
+Run 43 meets both limits in functional mode, and in shift mode for groups 0,
+2 and 3, at both corners. In functional mode the 11,157 ``core_clk`` sinks
+arrive at 2.149 to 2.727 ns at the slow corner, the earliest being the hash
+subkey SRAM's clock pin and the latest lane 0's macro data registers. The ECO's
+own extraction expected the latest register at 2.709 ns after its second
+round.
 
-The Liberty views carry the clock tree path of run 36's layout, which a chip
+``scan_clk1`` misses both limits because it reaches two trees. The ring
+logic's registers (the ring node, the ring side of the bridge's synchronizers
+and the ring reset synchronizer) and the lockup latch ``scan_lockup_8_2`` hang
+on the ring's tree and arrive at 1.968 to 2.107 ns at the slow corner, while
+group 1's own sinks arrive at 2.524 to 3.023 ns. The skew over ``scan_clk1`` is
+therefore 1.056 ns at the slow corner and 0.662 ns at the fast one, against
+0.499 ns and 0.344 ns within group 1's tree alone. Eleven of lane 0's macro
+data registers are over 3.0 ns at the slow corner, by at most 0.023 ns.
+check-physical finds the slew within the Liberty limits on every clock pin in
+every mode at the slow and fast corners, and the sign-off clocks check passes
+36 of 36 items.
+
+The Liberty views carry the clock tree path of run 43's layout, which a chip
 tool uses to balance its own clock against the block's registers. It comes
-from OpenSTA's timing model, not from check-physical, and reads 3.510 ns
-against 3.591 ns at the slow corner. The check-physical figures are the ones
+from OpenSTA's timing model, not from check-physical, and reads 2.609 ns
+against 2.727 ns at the slow corner. The check-physical figures are the ones
 held to the limits.
 
-.. list-table:: Clock tree path in the Liberty views of run 36, rising edge
+.. list-table:: Clock tree path in the Liberty views of run 43, rising edge
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -234,20 +246,20 @@ held to the limits.
      - ``ring_clk`` minimum (ns)
      - ``ring_clk`` maximum (ns)
    * - slow_1p08V_125C
-     - 2.648
-     - 3.510
-     - 2.072
-     - 2.290
+     - 2.020
+     - 2.609
+     - 1.546
+     - 1.696
    * - typ_1p20V_25C
-     - 1.707
-     - 2.433
-     - 1.316
-     - 1.456
+     - 1.310
+     - 1.732
+     - 0.986
+     - 1.112
    * - fast_1p32V_m40C
-     - 1.172
-     - 1.782
-     - 0.903
-     - 1.012
+     - 0.891
+     - 1.220
+     - 0.681
+     - 0.781
 
 Port budgets
 ------------
@@ -288,10 +300,10 @@ are bounded to one ``core_clk`` period from the pin to their synchronizers and
 have no hold check. In functional mode the scan inputs are bounded to one
 ``core_clk`` period without a hold check, and the scan outputs are not timed.
 
-No failing functional path of run 36 starts or ends at a stream or ring port.
-At sign-off the tightest are the input setup from ``m_axis_tready`` into the
-egress (0.807 ns of slack, slow corner) and the input hold at
-``ring_in_valid`` (0.097 ns, fast corner).
+No failing functional path of run 43 starts or ends at a stream or ring port.
+At sign-off the tightest are the input setup from ``s_axis_tvalid`` into the
+ingress input stage (0.953 ns of slack, slow corner) and the input hold at
+``ring_in_data[6]`` (0.140 ns, fast corner).
 
 .. list-table:: Capture and shift modes, 16 ns (40% of 40 ns) each way
    :header-rows: 1
@@ -302,9 +314,8 @@ egress (0.807 ns of slack, slow corner) and the input hold at
    * - ``s_axis_*``, ``scan_in[0]`` to ``scan_in[5]``, ``scan_out[0]`` to
        ``scan_out[4]``
      - ``scan_clk0``
-   * - ``ring_in_*``, ``ring_out_*``
-     - ``scan_clk0`` (``scan_clk1`` from commit e8ffbff)
-   * - ``scan_in[6]`` to ``scan_in[8]``, ``scan_out[5]`` to ``scan_out[7]``
+   * - ``ring_in_*``, ``ring_out_*``, ``scan_in[6]`` to ``scan_in[8]``,
+       ``scan_out[5]`` to ``scan_out[7]``
      - ``scan_clk1``
    * - ``scan_in[9]`` to ``scan_in[12]``, ``scan_out[8]`` to ``scan_out[11]``
      - ``scan_clk2``
@@ -315,12 +326,13 @@ egress (0.807 ns of slack, slow corner) and the input hold at
      - none, 16 ns from the pin to every register, no hold check
 
 ``scan_in[k]`` takes the clock of the group where chain *k* begins and
-``scan_out[k]`` the clock of the group where it ends.
+``scan_out[k]`` the clock of the group where it ends. The ring ports take
+``scan_clk1`` because the ring logic joins group 1 in the test modes.
 
-The reference registers of run 36 see their clocks arrive as follows, in the
+The reference registers of run 43 see their clocks arrive as follows, in the
 sign-off command's timing sessions.
 
-.. list-table:: Clock arrival at the reference register, run 36 sign-off (ns)
+.. list-table:: Clock arrival at the reference register, run 43 sign-off (ns)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -329,29 +341,39 @@ sign-off command's timing sessions.
      - typical
      - fast
    * - ``core_clk``, functional
-     - 2.987
-     - 1.920
-     - 1.319
+     - 2.308
+     - 1.489
+     - 1.022
    * - ``ring_clk``, functional
-     - 2.252
-     - 1.427
-     - 0.977
+     - 1.738
+     - 1.106
+     - 0.752
    * - ``scan_clk0``, capture and shift
-     - 2.946
-     - 1.905
-     - 1.316
+     - 2.455
+     - 1.577
+     - 1.078
    * - ``scan_clk1``, capture and shift
-     - 3.293
-     - 2.192
-     - 1.554
+     - 2.535
+     - 1.614
+     - 1.105
    * - ``scan_clk2``, capture and shift
-     - 3.380
-     - 2.167
-     - 1.487
+     - 2.575
+     - 1.640
+     - 1.111
    * - ``scan_clk3``, capture and shift
-     - 3.269
-     - 2.092
-     - 1.438
+     - 2.490
+     - 1.591
+     - 1.088
+
+The ring outputs miss their hold budget in capture and shift. The
+``scan_clk1`` reference register is one of group 1's, but the ring node's
+output registers take their clock from the ring's tree, at 2.00 ns against
+2.54 ns at the slow corner and 0.89 ns against 1.11 ns at the fast one.
+``ring_out_data`` therefore changes earlier than its 0 ns hold budget allows,
+on all 16 bits at every corner (by up to 0.094 ns at the slow corner and
+0.117 ns at the fast one), and ``ring_out_valid`` misses as well at the fast
+corner. Every other stream, ring and scan port meets its capture and shift
+budget.
 
 ``test_mode`` and ``scan_en`` are held constant in each mode's SDC, so no check
 covers a change of either pin. The time that ``scan_en`` needs to settle at
@@ -390,8 +412,8 @@ arcs in all.
      - 1
      - 1
    * - setup, ``scan_in``
-     - 15
-     - 1 (``scan_in[0]``)
+     - 16
+     -
    * - clock to output, ``scan_out``
      - 16
      -
@@ -400,22 +422,21 @@ arcs in all.
      - 1 each
 
 The reset and ``scan_in`` arcs stand for the functional-mode bounds under
-Port budgets, and no scan arc carries test timing. ``scan_in[0]`` is timed
-against ``ring_clk`` because chain 0 begins in the ring node in this layout.
-The functional SDC does not time ``scan_out``, so the chip can leave its arcs
-unused. The views have these further limits:
+Port budgets, and no scan arc carries test timing. The functional SDC does not
+time ``scan_out``, so the chip can leave its arcs unused. The views have these
+further limits:
 
 - Functional mode only. No scan clock has an arc, so capture and shift must be
   timed on the netlist with the SPEF and the capture and shift SDC.
 - One extraction with the kit's nominal OpenRCX rules serves all three
   corners, with its capacitance scaled by 1.12 at the slow corner and 0.88 at
-  the fast one, as the sign-off command scales it. On run 36 the timing
-  reports of make views then read functional setup at -0.55 ns (TNS -3.18 ns,
-  slow corner) and hold at -0.06 ns (TNS -0.19 ns, fast corner), as the
-  sign-off command does (-0.555 ns and -0.064 ns).
+  the fast one, as the sign-off command scales it. On run 43 the timing
+  reports of make views then read functional setup at -0.10 ns (TNS -0.13 ns,
+  slow corner) and a hold slack of 0.05 ns at the fast corner, as the sign-off
+  command does (-0.103 ns and 0.047 ns).
 - The kit characterizes its fast SRAM views at -55 C, which the fast model
   uses beside the cells at -40 C.
-- They describe run 36's layout, which fails sign-off as listed under
+- They describe run 43's layout, which fails sign-off as listed under
   Sign-off state.
 
 Supply
@@ -427,7 +448,7 @@ on TopMetal2 and north to south on TopMetal1. In the LEF abstract the VDD and
 VSS pins (USE POWER and USE GROUND) are these rings and straps, in one port per
 rail, so the chip grid can connect anywhere on them.
 
-.. list-table:: Supply pin shapes in the LEF of run 36's layout
+.. list-table:: Supply pin shapes in the LEF of run 43's layout
    :header-rows: 1
    :widths: 10 14 40 36
 
@@ -437,20 +458,20 @@ rail, so the chip grid can connect anywhere on them.
      - straps (um)
    * - VDD
      - TopMetal2
-     - y = 7.70 to 27.70 and 2,123.12 to 2,143.12, x = 24.44 to 2,772.04
+     - y = 7.70 to 27.70 and 2,123.12 to 2,143.12, x = 23.96 to 2,772.04
      - 20, lower edges at y = 116.70 to 2,016.70
    * - VSS
      - TopMetal2
-     - y = 32.70 to 52.70 and 2,098.12 to 2,118.12, x = 49.44 to 2,747.04
+     - y = 32.70 to 52.70 and 2,098.12 to 2,118.12, x = 48.96 to 2,747.04
      - 20, lower edges at y = 101.70 to 2,001.70
    * - VDD
      - TopMetal1
-     - x = 24.44 to 44.44 and 2,752.04 to 2,772.04, y = 7.70 to 2,143.12
-     - 26, left edges at x = 133.44 to 2,633.44
+     - x = 23.96 to 43.96 and 2,752.04 to 2,772.04, y = 7.70 to 2,143.12
+     - 26, left edges at x = 132.96 to 2,632.96
    * - VSS
      - TopMetal1
-     - x = 49.44 to 69.44 and 2,727.04 to 2,747.04, y = 32.70 to 2,118.12
-     - 26, left edges at x = 118.44 to 2,618.44
+     - x = 48.96 to 68.96 and 2,727.04 to 2,747.04, y = 32.70 to 2,118.12
+     - 26, left edges at x = 117.96 to 2,617.96
 
 The block's TopMetal2 lines are 10 and 20 um wide. A chip line on TopMetal2
 that runs beside one of them for more than 50 um must keep 5 um from it (the
@@ -461,14 +482,12 @@ TopMetal2 shapes closer than that. The technology LEF gives a router only the
 The specification asks for four taps per rail from the chip's TopMetal2, two on
 the north edge and two on the south edge, at a quarter and three quarters of
 the width. The floorplan marks each as a 20 x 20 um square on the TopMetal2
-ring, and check-physical finds all eight. Both IR analyses below take the
-supply at these taps. check-scan-ir feeds their centres, and the sign-off
-command feeds points of its configuration that lie inside them, 0.12 and
-0.36 um west of the centres. The chip grid must therefore connect at least at
-all eight, and further connections along the rings and straps only lower the
-drop.
+ring, and check-physical finds all eight. Both IR analyses below feed the
+supply at the centres of these taps. The chip grid must therefore connect at
+least at all eight, and further connections along the rings and straps only
+lower the drop.
 
-.. list-table:: Supply taps of the floorplan, run 36 (centres)
+.. list-table:: Supply taps of the floorplan, run 43 (centres)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -478,19 +497,19 @@ drop.
      - y (um)
    * - VDD
      - south
-     - 699.12, 2,097.36
+     - 699.00, 2,097.00
      - 17.70
    * - VSS
      - south
-     - 699.12, 2,097.36
+     - 699.00, 2,097.00
      - 42.70
    * - VSS
      - north
-     - 699.12, 2,097.36
+     - 699.00, 2,097.00
      - 2,108.12
    * - VDD
      - north
-     - 699.12, 2,097.36
+     - 699.00, 2,097.00
      - 2,133.12
 
 The VSS ring runs inside the VDD ring with a 5 um gap, so a chip line on
@@ -503,23 +522,23 @@ The specification allows 2% of static IR drop per rail at 1.25 times the
 heavier of two workloads, which is 1.6% at the workload itself. The heavier is
 the functional one. The drop of the chip's own grid up to the taps comes on
 top of the block's, so at the functional workload the chip's grid may take at
-most the 1.6% less the block's 0.67% on the worse rail, which is 0.93% of 1.2 V
-(11.2 mV).
+most the 1.6% less the block's 0.58% on the worse rail, which is 1.02% of 1.2 V
+(12.2 mV).
 
-.. list-table:: Static IR drop inside the block, from the taps, run 36
+.. list-table:: Static IR drop inside the block, from the taps, run 43
    :header-rows: 1
    :widths: 40 30 30
 
    * - workload
      - drop
      - check
-   * - GCM-AES-256 maximum frames (test=workload, 3,244.1 Mb/s), 235 mW,
+   * - GCM-AES-256 maximum frames (test=workload, 3,244.1 Mb/s), 201.8 mW,
        typical corner
-     - VDD 0.66%, VSS 0.67% of 1.2 V
+     - VDD 0.56%, VSS 0.58% of 1.2 V
      - sign-off command (ir), limit 1.6%
-   * - random-fill scan shift, 96.30 mW at the fast corner, taken at 1.25
-       times (120.38 mW)
-     - VDD 0.51%, VSS 0.73% of 1.32 V
+   * - random-fill scan shift, 86.70 mW at the fast corner, taken at 1.25
+       times (108.38 mW)
+     - VDD 0.46%, VSS 0.74% of 1.32 V
      - check-scan-ir, limit 2%
 
 Resets
@@ -540,7 +559,7 @@ Both resets are released through two-flop synchronizers inside the block, so
 the chip needs none of its own for them. Both clocks must run during either
 reset. After ``core_rst_n`` rises the block clears its tables and raises
 ``s_axis_tready`` within 300 ``core_clk`` cycles (266 in the reset simulation
-of run 36's final netlist, gate-reset). A ring packet may start on the third
+of run 43's final netlist, gate-reset). A ring packet may start on the third
 ``ring_clk`` rising edge after ``ring_rst_n`` rises, or on the fourth if the
 release falls inside the synchronizer's setup window. A core reset cuts a frame
 that is leaving without ``tlast``, so the packet buffer must drop a partial
@@ -558,7 +577,7 @@ Streams
 - The verdict limit of 14 cycles holds while ``m_axis_tready`` is high and the
   ingress stream stays within the combined line rate of both uplinks. Frames
   that arrive faster are buffered, and their verdicts come as the lanes catch
-  up. Run 36's bench measures 14 cycles (test=latency) and 3,244.1 Mb/s of
+  up. Run 43's bench measures 14 cycles (test=latency) and 3,244.1 Mb/s of
   maximum-size GCM-AES-256 frames (test=workload).
 
 Register ring
@@ -584,10 +603,9 @@ Test
    * - pin
      - use
    * - ``test_mode``
-     - high in capture and shift. Each group then runs on its scan clock, and
-       the reset pins act directly. In run 36's layout the ring logic runs on
-       ``scan_clk0``, and from commit e8ffbff on ``scan_clk1``. Low in
-       functional operation.
+     - high in capture and shift. Each group then runs on its scan clock, the
+       ring logic on ``scan_clk1`` with group 1, and the reset pins act
+       directly. Low in functional operation.
    * - ``scan_en``
      - high to shift, low to capture and in functional operation
    * - ``scan_clk0`` to ``scan_clk3``
@@ -632,10 +650,10 @@ group *k* + 1. Each crossing has a lockup latch (sg13g2_dllrq_1, reset tied
 high) on the clock of the group before it, transparent while that clock is
 low, which adds no bit to the chain. Position 0 is the flop next to
 ``scan_in``. The table is the chain definition that make views-files traced on
-run 36's final database. Its 16 chains hold all 11,515 scan flops, 719 or 720
+run 43's final database. Its 16 chains hold all 11,515 scan flops, 719 or 720
 each, within 0.14% of the longest.
 
-.. list-table:: Scan chains of run 36's layout
+.. list-table:: Scan chains of run 43's layout
    :header-rows: 1
    :widths: 10 16 16 16 42
 
@@ -653,7 +671,7 @@ each, within 0.14% of the longest.
      - 0, 1
      - 0, 1
      - 720
-     - ``scan_lockup_5_1`` after position 566
+     - ``scan_lockup_5_1`` after position 191
    * - 6, 7
      - 1
      - 1, 1
@@ -680,14 +698,13 @@ each, within 0.14% of the longest.
      - 720, 719, 720
      -
 
-Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``. The groups hold 4,165,
-1,729, 3,323 and 2,298 scan flops (36.2%, 15.0%, 28.9% and 20.0%). Group 0 is
-over the 35% that one shift step may move, so scan-check fails on run 36. The
-ring logic moves to group 1 in commit e8ffbff, and chains stitched on a global
-placement of that commit in trial run 41 give 32.9%, 18.3%, 28.9% and 20.0%.
-Scan-check also finds 81 scan flops of lane 1 whose scan enable passes 100 to
-106 sg13g2_buf_2 in series (counted in run 36's final netlist), while its trace
-stops after 100. Their ``scan_en`` delay is not timed (see Port budgets).
+Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``. The groups hold 3,790,
+2,104, 3,323 and 2,298 scan flops (32.9%, 18.3%, 28.9% and 20.0%), group 1
+with the 375 flops of the ring logic. Every group is within the 35% that one
+shift step may move, and scan-check passes all seven of its rules on run 43.
+In run 43's final netlist the scan enable reaches the scan flops through up to
+97 sg13g2_buf_2 in series (lane 1's macro data registers), within the 100 that
+scan-check traces. This delay is not timed (see Port budgets).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -725,13 +742,13 @@ gate-bist print one line for each chain or macro and fail unless the design's
      - netlist
      - result
    * - scan-sim
-     - run 36, final
+     - run 43, final
      - 16 of 16 chains
    * - gate-bist
-     - run 36, final
+     - run 43, final
      - 13 of 13 macros, BIST done 7,826 cycles after the start request
    * - gate-reset
-     - run 36, final
+     - run 43, final
      - pass, ``s_axis_tready`` 266 cycles after the release
 
 Views
@@ -746,17 +763,16 @@ holds the LEF and Liberty pins to the netlist's ports and has OpenSTA read
 every Liberty and SDC view without a message, and make views-check-faults
 shows that it catches broken views.
 
-views/ holds the seven views of run 36's layout, and they equal the files that
-run 36 built, byte for byte (compared with cmp). Run 36 was stopped before
-views-check reported and while make views wrote the functional IR report, so
-its reports hold the timing of every mode at the slow and fast corners and the
-chain list, but neither IR report. views-check, run afterwards on run 36's
-built views with the view scripts of 8f7975a, passes 23 of 23.
-views-check-faults, run the same way, catches 13 of its 14 broken views. The
-missed case moves VDD's TopMetal2 shapes to TopMetal1, where they now also
-overlap the TopMetal1 obstructions, so a second check fails beside the one that
-the case expects alone. A full run matches views/ only if it repeats run 36's
-layout, so the next one must refresh them with make views-commit.
+views/ holds the seven views of run 43's layout, and they equal the files that
+run 43 built, byte for byte (compared with cmp). Run 43's make views wrote
+every report in the table below, and views-check passes 23 of 23 on its built
+views. views-check-faults catches 13 of its 14 broken views in run 43. The
+missed case, as it stood in 6df5ceb, moves VDD's TopMetal2 shapes to TopMetal1,
+where they also overlap the TopMetal1 obstructions, so a second rule fails
+beside the one that the case expects alone. Commit a4a7ac4 drops the shapes
+instead, and it has not yet run in a full pass. A full run matches views/ only
+if it repeats run 43's layout, so the next one must refresh them with make
+views-commit.
 
 .. list-table::
    :header-rows: 1
@@ -807,8 +823,8 @@ layout, so the next one must refresh them with make views-commit.
 Sign-off state
 --------------
 
-The sign-off command had reported the checks below when run 36 was stopped. It
-printed no verdict.
+The sign-off command ends run 43 with SIGNOFF OPEN. It passes 26 checks, and
+slack, electrical, rebuilt, goals and record stay open.
 
 .. list-table::
    :header-rows: 1
@@ -818,37 +834,44 @@ printed no verdict.
      - checks and figures
    * - pass
      - lock (2 of 2), design (14 of 14), size (2 of 2), structure (7 of 7),
-       bench (20 of 20), crossings (11 of 11), equiv (6 of 6), coverage
-       (10 of 10), grid (7 of 7), placement (3 of 3), antenna, parasitics
-       (3 of 3), corners (15 of 15), power (4 of 4), exceptions (3 of 3),
-       constrained (26 of 26), sdc (34 of 34), routing (6 of 6), gatesim
-       (24 of 24), macros (19 of 19), ir (2 of 2), mutants (2 of 2), rtl
-       (7 of 7), lvs (13 of 13)
+       placement (3 of 3), bench (20 of 20), grid (7 of 7), antenna, crossings
+       (11 of 11), equiv (6 of 6), coverage (10 of 10), parasitics (3 of 3),
+       corners (15 of 15), exceptions (3 of 3), clocks (36 of 36), constrained
+       (26 of 26), sdc (34 of 34), power (4 of 4), gatesim (24 of 24), macros
+       (19 of 19), routing (6 of 6), ir (2 of 2), mutants (2 of 2), rtl
+       (7 of 7), lvs (13 of 13), drc (3 of 3, without the density rules and
+       with the SRAM macros as black boxes)
    * - open, slack
-     - Functional setup at the slow corner is -0.555 ns on 25 of 24,552
-       endpoints (TNS -3.18 ns), worst from ``u_buffer.read_pointer[1]`` to the
-       egress's ``out_final[7]``. Two of the 25 are the functional bound of
-       one period from ``scan_in[6]`` and ``scan_in[12]``. Functional hold at
-       the fast corner is -0.064 ns on 6 endpoints, the worst from the
-       lookup's ``sc_capture`` to the register access's ``cmd_rdata``.
-       Capture and shift hold at the fast corner is -0.003 ns at
-       ``u_counters_sa`` ``A_ADDR[5]``, driven from memory BIST.
+     - 50 of 57. Functional setup at the slow corner is -0.103 ns on 2 of
+       24,514 endpoints (TNS -0.127 ns), from the input stage's
+       ``main_data[6]`` to the lookup's ``hkm_ren``. Functional hold is met at
+       every corner. In capture and shift, output hold fails at
+       ``ring_out_data`` on 16 of 117 output endpoints at the slow and typical
+       corners and on 17 at the fast one, worst -0.094 ns (slow), -0.113 ns
+       (typical) and -0.117 ns (fast), as described under Port budgets.
    * - open, electrical
-     - Slew at the slow corner on one pin, ``u_eb_lo`` ``A_DIN[7]``, 0.614 ns
-       against 0.595 ns, in every mode. The typical and fast corners pass.
+     - 16 of 28. Capacitance at the slow corner on one pin,
+       ``u_sc_table`` ``A_DOUT[48]``, 68.68 fF against 64 fF, in every mode.
+       Fanout over 8 on 4 pins in every mode and corner, the worst being two
+       level-2 buffers of group 0's clock tree, ``clock_tree_g0_2_4`` at 10 and
+       ``clock_tree_g0_2_6`` at 9. Slew passes at every corner.
    * - open, rebuilt
-     - 0 of 7, because views/ still held run 25's views during the run
-   * - fail, clocks
-     - 36 of 37. Every measured item passes. The failing item reports that a
-       listed open item of run 32, clock pin slew, no longer fails.
-   * - not reported
-     - DRC and goals, since the run was stopped before they reported
+     - 0 of 7, because views/ still held run 36's views during the run
+   * - open, goals
+     - 5 of 6. The die area of 6,013,693 um2 is over the goal's 5,803,600 um2
+       (see Outline and pins).
+   * - open, record
+     - 0 of 1, because the table of signed-off figures has no row for the
+       block yet
 
-Of our own checks, scan-sim, gate-bist, gate-reset and check-scan-ir pass on
-run 36. Scan-check fails on group 0's share and on the 81 flops behind the
-buffer chain (see Test). check-physical fails on the insertion delay and
-skew (see Clocks) and on the 22 nets on TopMetal1 (see Routing over the
-block), and passes clock pin slew, hold cells (1.19% of the cell area),
-utilization, the supply taps, the TopMetal2 spacing and the chain balance.
-make views and views-check did not finish in the run (see Views), and none of
-the fault-case targets ran.
+Of our own checks, scan-check, scan-sim, gate-bist, gate-reset, check-scan-ir,
+make views and views-check pass on run 43. check-physical passes 28 of its 32
+rules and fails on the insertion delay and skew of ``scan_clk1`` (see Clocks)
+and on the 12 signal nets on TopMetal1 (see Routing over the block). It passes
+the insertion delay and skew of ``core_clk`` and of the other three groups,
+clock pin slew, hold cells (1.13% of the cell area), utilization, the supply
+taps, the TopMetal2 spacing and the chain balance. Every fault-case target
+catches all its cases (scan-check 10, scan-sim 3, gate-bist 4, gate-reset 2,
+check-scan-ir 2, check-physical 9), except views-check-faults with 13 of 14
+in the run. Its missed case is fixed in commit a4a7ac4, whose case script
+catches 14 of 14 on run 43's views (see Views).

@@ -9,13 +9,13 @@ END UNITS
 MACRO macsec_ingress
   FOREIGN macsec_ingress 0 0 ;
   CLASS BLOCK ;
-  SIZE 2796.48 BY 2150.82 ;
+  SIZE 2796 BY 2150.82 ;
   PIN core_clk
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  83.37 0 83.67 1 ;
+        RECT  82.89 0 83.19 1 ;
     END
   END core_clk
   PIN core_rst_n
@@ -31,7 +31,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1163.3 2796.48 1163.5 ;
+        RECT  2795.28 1163.3 2796 1163.5 ;
     END
   END m_axis_tdata[0]
   PIN m_axis_tdata[10]
@@ -39,7 +39,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1075.1 2796.48 1075.3 ;
+        RECT  2795.28 1075.1 2796 1075.3 ;
     END
   END m_axis_tdata[10]
   PIN m_axis_tdata[11]
@@ -47,7 +47,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1073 2796.48 1073.2 ;
+        RECT  2795.28 1073 2796 1073.2 ;
     END
   END m_axis_tdata[11]
   PIN m_axis_tdata[12]
@@ -55,7 +55,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1154.9 2796.48 1155.1 ;
+        RECT  2795.28 1154.9 2796 1155.1 ;
     END
   END m_axis_tdata[12]
   PIN m_axis_tdata[13]
@@ -63,7 +63,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1121.3 2796.48 1121.5 ;
+        RECT  2795.28 1121.3 2796 1121.5 ;
     END
   END m_axis_tdata[13]
   PIN m_axis_tdata[14]
@@ -71,7 +71,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1144.4 2796.48 1144.6 ;
+        RECT  2795.28 1144.4 2796 1144.6 ;
     END
   END m_axis_tdata[14]
   PIN m_axis_tdata[15]
@@ -79,7 +79,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1066.7 2796.48 1066.9 ;
+        RECT  2795.28 1066.7 2796 1066.9 ;
     END
   END m_axis_tdata[15]
   PIN m_axis_tdata[16]
@@ -87,7 +87,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1079.3 2796.48 1079.5 ;
+        RECT  2795.28 1079.3 2796 1079.5 ;
     END
   END m_axis_tdata[16]
   PIN m_axis_tdata[17]
@@ -95,7 +95,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1064.6 2796.48 1064.8 ;
+        RECT  2795.28 1064.6 2796 1064.8 ;
     END
   END m_axis_tdata[17]
   PIN m_axis_tdata[18]
@@ -103,7 +103,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1123.4 2796.48 1123.6 ;
+        RECT  2795.28 1123.4 2796 1123.6 ;
     END
   END m_axis_tdata[18]
   PIN m_axis_tdata[19]
@@ -111,7 +111,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1060.4 2796.48 1060.6 ;
+        RECT  2795.28 1060.4 2796 1060.6 ;
     END
   END m_axis_tdata[19]
   PIN m_axis_tdata[1]
@@ -119,7 +119,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1081.4 2796.48 1081.6 ;
+        RECT  2795.28 1081.4 2796 1081.6 ;
     END
   END m_axis_tdata[1]
   PIN m_axis_tdata[20]
@@ -127,7 +127,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1058.3 2796.48 1058.5 ;
+        RECT  2795.28 1058.3 2796 1058.5 ;
     END
   END m_axis_tdata[20]
   PIN m_axis_tdata[21]
@@ -135,7 +135,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1056.2 2796.48 1056.4 ;
+        RECT  2795.28 1056.2 2796 1056.4 ;
     END
   END m_axis_tdata[21]
   PIN m_axis_tdata[22]
@@ -143,7 +143,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1125.5 2796.48 1125.7 ;
+        RECT  2795.28 1125.5 2796 1125.7 ;
     END
   END m_axis_tdata[22]
   PIN m_axis_tdata[23]
@@ -151,7 +151,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1083.5 2796.48 1083.7 ;
+        RECT  2795.28 1083.5 2796 1083.7 ;
     END
   END m_axis_tdata[23]
   PIN m_axis_tdata[24]
@@ -159,7 +159,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1146.5 2796.48 1146.7 ;
+        RECT  2795.28 1146.5 2796 1146.7 ;
     END
   END m_axis_tdata[24]
   PIN m_axis_tdata[25]
@@ -167,7 +167,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1049.9 2796.48 1050.1 ;
+        RECT  2795.28 1049.9 2796 1050.1 ;
     END
   END m_axis_tdata[25]
   PIN m_axis_tdata[26]
@@ -175,7 +175,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1047.8 2796.48 1048 ;
+        RECT  2795.28 1047.8 2796 1048 ;
     END
   END m_axis_tdata[26]
   PIN m_axis_tdata[27]
@@ -183,7 +183,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1127.6 2796.48 1127.8 ;
+        RECT  2795.28 1127.6 2796 1127.8 ;
     END
   END m_axis_tdata[27]
   PIN m_axis_tdata[28]
@@ -191,7 +191,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1045.7 2796.48 1045.9 ;
+        RECT  2795.28 1045.7 2796 1045.9 ;
     END
   END m_axis_tdata[28]
   PIN m_axis_tdata[29]
@@ -199,7 +199,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1043.6 2796.48 1043.8 ;
+        RECT  2795.28 1043.6 2796 1043.8 ;
     END
   END m_axis_tdata[29]
   PIN m_axis_tdata[2]
@@ -207,7 +207,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1041.5 2796.48 1041.7 ;
+        RECT  2795.28 1041.5 2796 1041.7 ;
     END
   END m_axis_tdata[2]
   PIN m_axis_tdata[30]
@@ -215,7 +215,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1087.7 2796.48 1087.9 ;
+        RECT  2795.28 1087.7 2796 1087.9 ;
     END
   END m_axis_tdata[30]
   PIN m_axis_tdata[31]
@@ -223,7 +223,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1129.7 2796.48 1129.9 ;
+        RECT  2795.28 1129.7 2796 1129.9 ;
     END
   END m_axis_tdata[31]
   PIN m_axis_tdata[32]
@@ -231,7 +231,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1037.3 2796.48 1037.5 ;
+        RECT  2795.28 1037.3 2796 1037.5 ;
     END
   END m_axis_tdata[32]
   PIN m_axis_tdata[33]
@@ -239,7 +239,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1035.2 2796.48 1035.4 ;
+        RECT  2795.28 1035.2 2796 1035.4 ;
     END
   END m_axis_tdata[33]
   PIN m_axis_tdata[34]
@@ -247,7 +247,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1089.8 2796.48 1090 ;
+        RECT  2795.28 1089.8 2796 1090 ;
     END
   END m_axis_tdata[34]
   PIN m_axis_tdata[35]
@@ -255,7 +255,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1033.1 2796.48 1033.3 ;
+        RECT  2795.28 1033.1 2796 1033.3 ;
     END
   END m_axis_tdata[35]
   PIN m_axis_tdata[36]
@@ -263,7 +263,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1131.8 2796.48 1132 ;
+        RECT  2795.28 1131.8 2796 1132 ;
     END
   END m_axis_tdata[36]
   PIN m_axis_tdata[37]
@@ -271,7 +271,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1028.9 2796.48 1029.1 ;
+        RECT  2795.28 1028.9 2796 1029.1 ;
     END
   END m_axis_tdata[37]
   PIN m_axis_tdata[38]
@@ -279,7 +279,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1148.6 2796.48 1148.8 ;
+        RECT  2795.28 1148.6 2796 1148.8 ;
     END
   END m_axis_tdata[38]
   PIN m_axis_tdata[39]
@@ -287,7 +287,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1026.8 2796.48 1027 ;
+        RECT  2795.28 1026.8 2796 1027 ;
     END
   END m_axis_tdata[39]
   PIN m_axis_tdata[3]
@@ -295,7 +295,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1024.7 2796.48 1024.9 ;
+        RECT  2795.28 1024.7 2796 1024.9 ;
     END
   END m_axis_tdata[3]
   PIN m_axis_tdata[40]
@@ -303,7 +303,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1133.9 2796.48 1134.1 ;
+        RECT  2795.28 1133.9 2796 1134.1 ;
     END
   END m_axis_tdata[40]
   PIN m_axis_tdata[41]
@@ -311,7 +311,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1094 2796.48 1094.2 ;
+        RECT  2795.28 1094 2796 1094.2 ;
     END
   END m_axis_tdata[41]
   PIN m_axis_tdata[42]
@@ -319,7 +319,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1077.2 2796.48 1077.4 ;
+        RECT  2795.28 1077.2 2796 1077.4 ;
     END
   END m_axis_tdata[42]
   PIN m_axis_tdata[43]
@@ -327,7 +327,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1054.1 2796.48 1054.3 ;
+        RECT  2795.28 1054.1 2796 1054.3 ;
     END
   END m_axis_tdata[43]
   PIN m_axis_tdata[44]
@@ -335,7 +335,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1031 2796.48 1031.2 ;
+        RECT  2795.28 1031 2796 1031.2 ;
     END
   END m_axis_tdata[44]
   PIN m_axis_tdata[45]
@@ -343,7 +343,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1096.1 2796.48 1096.3 ;
+        RECT  2795.28 1096.1 2796 1096.3 ;
     END
   END m_axis_tdata[45]
   PIN m_axis_tdata[46]
@@ -351,7 +351,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1068.8 2796.48 1069 ;
+        RECT  2795.28 1068.8 2796 1069 ;
     END
   END m_axis_tdata[46]
   PIN m_axis_tdata[47]
@@ -359,7 +359,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1157 2796.48 1157.2 ;
+        RECT  2795.28 1157 2796 1157.2 ;
     END
   END m_axis_tdata[47]
   PIN m_axis_tdata[48]
@@ -367,7 +367,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1012.1 2796.48 1012.3 ;
+        RECT  2795.28 1012.1 2796 1012.3 ;
     END
   END m_axis_tdata[48]
   PIN m_axis_tdata[49]
@@ -375,7 +375,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1098.2 2796.48 1098.4 ;
+        RECT  2795.28 1098.2 2796 1098.4 ;
     END
   END m_axis_tdata[49]
   PIN m_axis_tdata[4]
@@ -383,7 +383,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1150.7 2796.48 1150.9 ;
+        RECT  2795.28 1150.7 2796 1150.9 ;
     END
   END m_axis_tdata[4]
   PIN m_axis_tdata[50]
@@ -391,7 +391,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1136 2796.48 1136.2 ;
+        RECT  2795.28 1136 2796 1136.2 ;
     END
   END m_axis_tdata[50]
   PIN m_axis_tdata[51]
@@ -399,7 +399,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1110.8 2796.48 1111 ;
+        RECT  2795.28 1110.8 2796 1111 ;
     END
   END m_axis_tdata[51]
   PIN m_axis_tdata[52]
@@ -407,7 +407,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1100.3 2796.48 1100.5 ;
+        RECT  2795.28 1100.3 2796 1100.5 ;
     END
   END m_axis_tdata[52]
   PIN m_axis_tdata[53]
@@ -415,7 +415,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1010 2796.48 1010.2 ;
+        RECT  2795.28 1010 2796 1010.2 ;
     END
   END m_axis_tdata[53]
   PIN m_axis_tdata[54]
@@ -423,7 +423,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1007.9 2796.48 1008.1 ;
+        RECT  2795.28 1007.9 2796 1008.1 ;
     END
   END m_axis_tdata[54]
   PIN m_axis_tdata[55]
@@ -431,7 +431,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1070.9 2796.48 1071.1 ;
+        RECT  2795.28 1070.9 2796 1071.1 ;
     END
   END m_axis_tdata[55]
   PIN m_axis_tdata[56]
@@ -439,7 +439,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1102.4 2796.48 1102.6 ;
+        RECT  2795.28 1102.4 2796 1102.6 ;
     END
   END m_axis_tdata[56]
   PIN m_axis_tdata[57]
@@ -447,7 +447,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1020.5 2796.48 1020.7 ;
+        RECT  2795.28 1020.5 2796 1020.7 ;
     END
   END m_axis_tdata[57]
   PIN m_axis_tdata[58]
@@ -455,7 +455,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1062.5 2796.48 1062.7 ;
+        RECT  2795.28 1062.5 2796 1062.7 ;
     END
   END m_axis_tdata[58]
   PIN m_axis_tdata[59]
@@ -463,7 +463,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1161.2 2796.48 1161.4 ;
+        RECT  2795.28 1161.2 2796 1161.4 ;
     END
   END m_axis_tdata[59]
   PIN m_axis_tdata[5]
@@ -471,7 +471,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1104.5 2796.48 1104.7 ;
+        RECT  2795.28 1104.5 2796 1104.7 ;
     END
   END m_axis_tdata[5]
   PIN m_axis_tdata[60]
@@ -479,7 +479,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1138.1 2796.48 1138.3 ;
+        RECT  2795.28 1138.1 2796 1138.3 ;
     END
   END m_axis_tdata[60]
   PIN m_axis_tdata[61]
@@ -487,7 +487,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1001.6 2796.48 1001.8 ;
+        RECT  2795.28 1001.6 2796 1001.8 ;
     END
   END m_axis_tdata[61]
   PIN m_axis_tdata[62]
@@ -495,7 +495,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1014.2 2796.48 1014.4 ;
+        RECT  2795.28 1014.2 2796 1014.4 ;
     END
   END m_axis_tdata[62]
   PIN m_axis_tdata[63]
@@ -503,7 +503,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1106.6 2796.48 1106.8 ;
+        RECT  2795.28 1106.6 2796 1106.8 ;
     END
   END m_axis_tdata[63]
   PIN m_axis_tdata[6]
@@ -511,7 +511,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 999.5 2796.48 999.7 ;
+        RECT  2795.28 999.5 2796 999.7 ;
     END
   END m_axis_tdata[6]
   PIN m_axis_tdata[7]
@@ -519,7 +519,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 997.4 2796.48 997.6 ;
+        RECT  2795.28 997.4 2796 997.6 ;
     END
   END m_axis_tdata[7]
   PIN m_axis_tdata[8]
@@ -527,7 +527,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1039.4 2796.48 1039.6 ;
+        RECT  2795.28 1039.4 2796 1039.6 ;
     END
   END m_axis_tdata[8]
   PIN m_axis_tdata[9]
@@ -535,7 +535,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1108.7 2796.48 1108.9 ;
+        RECT  2795.28 1108.7 2796 1108.9 ;
     END
   END m_axis_tdata[9]
   PIN m_axis_tkeep[0]
@@ -543,7 +543,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1005.8 2796.48 1006 ;
+        RECT  2795.28 1005.8 2796 1006 ;
     END
   END m_axis_tkeep[0]
   PIN m_axis_tkeep[1]
@@ -551,7 +551,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1018.4 2796.48 1018.6 ;
+        RECT  2795.28 1018.4 2796 1018.6 ;
     END
   END m_axis_tkeep[1]
   PIN m_axis_tkeep[2]
@@ -559,7 +559,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 993.2 2796.48 993.4 ;
+        RECT  2795.28 993.2 2796 993.4 ;
     END
   END m_axis_tkeep[2]
   PIN m_axis_tkeep[3]
@@ -567,7 +567,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1152.8 2796.48 1153 ;
+        RECT  2795.28 1152.8 2796 1153 ;
     END
   END m_axis_tkeep[3]
   PIN m_axis_tkeep[4]
@@ -575,7 +575,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1140.2 2796.48 1140.4 ;
+        RECT  2795.28 1140.2 2796 1140.4 ;
     END
   END m_axis_tkeep[4]
   PIN m_axis_tkeep[5]
@@ -583,7 +583,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 991.1 2796.48 991.3 ;
+        RECT  2795.28 991.1 2796 991.3 ;
     END
   END m_axis_tkeep[5]
   PIN m_axis_tkeep[6]
@@ -591,7 +591,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1022.6 2796.48 1022.8 ;
+        RECT  2795.28 1022.6 2796 1022.8 ;
     END
   END m_axis_tkeep[6]
   PIN m_axis_tkeep[7]
@@ -599,7 +599,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1112.9 2796.48 1113.1 ;
+        RECT  2795.28 1112.9 2796 1113.1 ;
     END
   END m_axis_tkeep[7]
   PIN m_axis_tlast
@@ -607,7 +607,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1016.3 2796.48 1016.5 ;
+        RECT  2795.28 1016.3 2796 1016.5 ;
     END
   END m_axis_tlast
   PIN m_axis_tready
@@ -615,7 +615,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1052 2796.48 1052.2 ;
+        RECT  2795.28 1052 2796 1052.2 ;
     END
   END m_axis_tready
   PIN m_axis_tuser[0]
@@ -623,7 +623,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1159.1 2796.48 1159.3 ;
+        RECT  2795.28 1159.1 2796 1159.3 ;
     END
   END m_axis_tuser[0]
   PIN m_axis_tuser[1]
@@ -631,7 +631,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1115 2796.48 1115.2 ;
+        RECT  2795.28 1115 2796 1115.2 ;
     END
   END m_axis_tuser[1]
   PIN m_axis_tuser[2]
@@ -639,7 +639,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1142.3 2796.48 1142.5 ;
+        RECT  2795.28 1142.3 2796 1142.5 ;
     END
   END m_axis_tuser[2]
   PIN m_axis_tuser[3]
@@ -647,7 +647,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1085.6 2796.48 1085.8 ;
+        RECT  2795.28 1085.6 2796 1085.8 ;
     END
   END m_axis_tuser[3]
   PIN m_axis_tuser[4]
@@ -655,7 +655,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 995.3 2796.48 995.5 ;
+        RECT  2795.28 995.3 2796 995.5 ;
     END
   END m_axis_tuser[4]
   PIN m_axis_tuser[5]
@@ -663,7 +663,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1117.1 2796.48 1117.3 ;
+        RECT  2795.28 1117.1 2796 1117.3 ;
     END
   END m_axis_tuser[5]
   PIN m_axis_tuser[6]
@@ -671,7 +671,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1091.9 2796.48 1092.1 ;
+        RECT  2795.28 1091.9 2796 1092.1 ;
     END
   END m_axis_tuser[6]
   PIN m_axis_tuser[7]
@@ -679,7 +679,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 989 2796.48 989.2 ;
+        RECT  2795.28 989 2796 989.2 ;
     END
   END m_axis_tuser[7]
   PIN m_axis_tuser[8]
@@ -687,7 +687,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1003.7 2796.48 1003.9 ;
+        RECT  2795.28 1003.7 2796 1003.9 ;
     END
   END m_axis_tuser[8]
   PIN m_axis_tvalid
@@ -695,7 +695,7 @@ MACRO macsec_ingress
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2795.76 1119.2 2796.48 1119.4 ;
+        RECT  2795.28 1119.2 2796 1119.4 ;
     END
   END m_axis_tvalid
   PIN ring_clk
@@ -1903,57 +1903,57 @@ MACRO macsec_ingress
     USE POWER ;
     PORT
       LAYER TopMetal1 ;
-        RECT  2633.44 7.7 2643.44 2143.12 ;
-        RECT  2533.44 7.7 2543.44 2143.12 ;
-        RECT  2433.44 7.7 2443.44 2143.12 ;
-        RECT  2333.44 7.7 2343.44 2143.12 ;
-        RECT  2233.44 7.7 2243.44 2143.12 ;
-        RECT  2133.44 7.7 2143.44 2143.12 ;
-        RECT  2033.44 7.7 2043.44 2143.12 ;
-        RECT  1933.44 7.7 1943.44 2143.12 ;
-        RECT  1833.44 7.7 1843.44 2143.12 ;
-        RECT  1733.44 7.7 1743.44 2143.12 ;
-        RECT  1633.44 7.7 1643.44 2143.12 ;
-        RECT  1533.44 7.7 1543.44 2143.12 ;
-        RECT  1433.44 7.7 1443.44 2143.12 ;
-        RECT  1333.44 7.7 1343.44 2143.12 ;
-        RECT  1233.44 7.7 1243.44 2143.12 ;
-        RECT  1133.44 7.7 1143.44 2143.12 ;
-        RECT  1033.44 7.7 1043.44 2143.12 ;
-        RECT  933.44 7.7 943.44 2143.12 ;
-        RECT  833.44 7.7 843.44 2143.12 ;
-        RECT  733.44 7.7 743.44 2143.12 ;
-        RECT  633.44 7.7 643.44 2143.12 ;
-        RECT  533.44 7.7 543.44 2143.12 ;
-        RECT  433.44 7.7 443.44 2143.12 ;
-        RECT  333.44 7.7 343.44 2143.12 ;
-        RECT  233.44 7.7 243.44 2143.12 ;
-        RECT  133.44 7.7 143.44 2143.12 ;
+        RECT  2632.96 7.7 2642.96 2143.12 ;
+        RECT  2532.96 7.7 2542.96 2143.12 ;
+        RECT  2432.96 7.7 2442.96 2143.12 ;
+        RECT  2332.96 7.7 2342.96 2143.12 ;
+        RECT  2232.96 7.7 2242.96 2143.12 ;
+        RECT  2132.96 7.7 2142.96 2143.12 ;
+        RECT  2032.96 7.7 2042.96 2143.12 ;
+        RECT  1932.96 7.7 1942.96 2143.12 ;
+        RECT  1832.96 7.7 1842.96 2143.12 ;
+        RECT  1732.96 7.7 1742.96 2143.12 ;
+        RECT  1632.96 7.7 1642.96 2143.12 ;
+        RECT  1532.96 7.7 1542.96 2143.12 ;
+        RECT  1432.96 7.7 1442.96 2143.12 ;
+        RECT  1332.96 7.7 1342.96 2143.12 ;
+        RECT  1232.96 7.7 1242.96 2143.12 ;
+        RECT  1132.96 7.7 1142.96 2143.12 ;
+        RECT  1032.96 7.7 1042.96 2143.12 ;
+        RECT  932.96 7.7 942.96 2143.12 ;
+        RECT  832.96 7.7 842.96 2143.12 ;
+        RECT  732.96 7.7 742.96 2143.12 ;
+        RECT  632.96 7.7 642.96 2143.12 ;
+        RECT  532.96 7.7 542.96 2143.12 ;
+        RECT  432.96 7.7 442.96 2143.12 ;
+        RECT  332.96 7.7 342.96 2143.12 ;
+        RECT  232.96 7.7 242.96 2143.12 ;
+        RECT  132.96 7.7 142.96 2143.12 ;
         RECT  2752.04 7.7 2772.04 2143.12 ;
-        RECT  24.44 7.7 44.44 2143.12 ;
+        RECT  23.96 7.7 43.96 2143.12 ;
       LAYER TopMetal2 ;
-        RECT  24.44 2016.7 2772.04 2026.7 ;
-        RECT  24.44 1916.7 2772.04 1926.7 ;
-        RECT  24.44 1816.7 2772.04 1826.7 ;
-        RECT  24.44 1716.7 2772.04 1726.7 ;
-        RECT  24.44 1616.7 2772.04 1626.7 ;
-        RECT  24.44 1516.7 2772.04 1526.7 ;
-        RECT  24.44 1416.7 2772.04 1426.7 ;
-        RECT  24.44 1316.7 2772.04 1326.7 ;
-        RECT  24.44 1216.7 2772.04 1226.7 ;
-        RECT  24.44 1116.7 2772.04 1126.7 ;
-        RECT  24.44 1016.7 2772.04 1026.7 ;
-        RECT  24.44 916.7 2772.04 926.7 ;
-        RECT  24.44 816.7 2772.04 826.7 ;
-        RECT  24.44 716.7 2772.04 726.7 ;
-        RECT  24.44 616.7 2772.04 626.7 ;
-        RECT  24.44 516.7 2772.04 526.7 ;
-        RECT  24.44 416.7 2772.04 426.7 ;
-        RECT  24.44 316.7 2772.04 326.7 ;
-        RECT  24.44 216.7 2772.04 226.7 ;
-        RECT  24.44 116.7 2772.04 126.7 ;
-        RECT  24.44 2123.12 2772.04 2143.12 ;
-        RECT  24.44 7.7 2772.04 27.7 ;
+        RECT  23.96 2016.7 2772.04 2026.7 ;
+        RECT  23.96 1916.7 2772.04 1926.7 ;
+        RECT  23.96 1816.7 2772.04 1826.7 ;
+        RECT  23.96 1716.7 2772.04 1726.7 ;
+        RECT  23.96 1616.7 2772.04 1626.7 ;
+        RECT  23.96 1516.7 2772.04 1526.7 ;
+        RECT  23.96 1416.7 2772.04 1426.7 ;
+        RECT  23.96 1316.7 2772.04 1326.7 ;
+        RECT  23.96 1216.7 2772.04 1226.7 ;
+        RECT  23.96 1116.7 2772.04 1126.7 ;
+        RECT  23.96 1016.7 2772.04 1026.7 ;
+        RECT  23.96 916.7 2772.04 926.7 ;
+        RECT  23.96 816.7 2772.04 826.7 ;
+        RECT  23.96 716.7 2772.04 726.7 ;
+        RECT  23.96 616.7 2772.04 626.7 ;
+        RECT  23.96 516.7 2772.04 526.7 ;
+        RECT  23.96 416.7 2772.04 426.7 ;
+        RECT  23.96 316.7 2772.04 326.7 ;
+        RECT  23.96 216.7 2772.04 226.7 ;
+        RECT  23.96 116.7 2772.04 126.7 ;
+        RECT  23.96 2123.12 2772.04 2143.12 ;
+        RECT  23.96 7.7 2772.04 27.7 ;
     END
   END VDD
   PIN VSS
@@ -1961,154 +1961,195 @@ MACRO macsec_ingress
     USE GROUND ;
     PORT
       LAYER TopMetal1 ;
-        RECT  2618.44 32.7 2628.44 2118.12 ;
-        RECT  2518.44 32.7 2528.44 2118.12 ;
-        RECT  2418.44 32.7 2428.44 2118.12 ;
-        RECT  2318.44 32.7 2328.44 2118.12 ;
-        RECT  2218.44 32.7 2228.44 2118.12 ;
-        RECT  2118.44 32.7 2128.44 2118.12 ;
-        RECT  2018.44 32.7 2028.44 2118.12 ;
-        RECT  1918.44 32.7 1928.44 2118.12 ;
-        RECT  1818.44 32.7 1828.44 2118.12 ;
-        RECT  1718.44 32.7 1728.44 2118.12 ;
-        RECT  1618.44 32.7 1628.44 2118.12 ;
-        RECT  1518.44 32.7 1528.44 2118.12 ;
-        RECT  1418.44 32.7 1428.44 2118.12 ;
-        RECT  1318.44 32.7 1328.44 2118.12 ;
-        RECT  1218.44 32.7 1228.44 2118.12 ;
-        RECT  1118.44 32.7 1128.44 2118.12 ;
-        RECT  1018.44 32.7 1028.44 2118.12 ;
-        RECT  918.44 32.7 928.44 2118.12 ;
-        RECT  818.44 32.7 828.44 2118.12 ;
-        RECT  718.44 32.7 728.44 2118.12 ;
-        RECT  618.44 32.7 628.44 2118.12 ;
-        RECT  518.44 32.7 528.44 2118.12 ;
-        RECT  418.44 32.7 428.44 2118.12 ;
-        RECT  318.44 32.7 328.44 2118.12 ;
-        RECT  218.44 32.7 228.44 2118.12 ;
-        RECT  118.44 32.7 128.44 2118.12 ;
+        RECT  2617.96 32.7 2627.96 2118.12 ;
+        RECT  2517.96 32.7 2527.96 2118.12 ;
+        RECT  2417.96 32.7 2427.96 2118.12 ;
+        RECT  2317.96 32.7 2327.96 2118.12 ;
+        RECT  2217.96 32.7 2227.96 2118.12 ;
+        RECT  2117.96 32.7 2127.96 2118.12 ;
+        RECT  2017.96 32.7 2027.96 2118.12 ;
+        RECT  1917.96 32.7 1927.96 2118.12 ;
+        RECT  1817.96 32.7 1827.96 2118.12 ;
+        RECT  1717.96 32.7 1727.96 2118.12 ;
+        RECT  1617.96 32.7 1627.96 2118.12 ;
+        RECT  1517.96 32.7 1527.96 2118.12 ;
+        RECT  1417.96 32.7 1427.96 2118.12 ;
+        RECT  1317.96 32.7 1327.96 2118.12 ;
+        RECT  1217.96 32.7 1227.96 2118.12 ;
+        RECT  1117.96 32.7 1127.96 2118.12 ;
+        RECT  1017.96 32.7 1027.96 2118.12 ;
+        RECT  917.96 32.7 927.96 2118.12 ;
+        RECT  817.96 32.7 827.96 2118.12 ;
+        RECT  717.96 32.7 727.96 2118.12 ;
+        RECT  617.96 32.7 627.96 2118.12 ;
+        RECT  517.96 32.7 527.96 2118.12 ;
+        RECT  417.96 32.7 427.96 2118.12 ;
+        RECT  317.96 32.7 327.96 2118.12 ;
+        RECT  217.96 32.7 227.96 2118.12 ;
+        RECT  117.96 32.7 127.96 2118.12 ;
         RECT  2727.04 32.7 2747.04 2118.12 ;
-        RECT  49.44 32.7 69.44 2118.12 ;
+        RECT  48.96 32.7 68.96 2118.12 ;
       LAYER TopMetal2 ;
-        RECT  49.44 2001.7 2747.04 2011.7 ;
-        RECT  49.44 1901.7 2747.04 1911.7 ;
-        RECT  49.44 1801.7 2747.04 1811.7 ;
-        RECT  49.44 1701.7 2747.04 1711.7 ;
-        RECT  49.44 1601.7 2747.04 1611.7 ;
-        RECT  49.44 1501.7 2747.04 1511.7 ;
-        RECT  49.44 1401.7 2747.04 1411.7 ;
-        RECT  49.44 1301.7 2747.04 1311.7 ;
-        RECT  49.44 1201.7 2747.04 1211.7 ;
-        RECT  49.44 1101.7 2747.04 1111.7 ;
-        RECT  49.44 1001.7 2747.04 1011.7 ;
-        RECT  49.44 901.7 2747.04 911.7 ;
-        RECT  49.44 801.7 2747.04 811.7 ;
-        RECT  49.44 701.7 2747.04 711.7 ;
-        RECT  49.44 601.7 2747.04 611.7 ;
-        RECT  49.44 501.7 2747.04 511.7 ;
-        RECT  49.44 401.7 2747.04 411.7 ;
-        RECT  49.44 301.7 2747.04 311.7 ;
-        RECT  49.44 201.7 2747.04 211.7 ;
-        RECT  49.44 101.7 2747.04 111.7 ;
-        RECT  49.44 2098.12 2747.04 2118.12 ;
-        RECT  49.44 32.7 2747.04 52.7 ;
+        RECT  48.96 2001.7 2747.04 2011.7 ;
+        RECT  48.96 1901.7 2747.04 1911.7 ;
+        RECT  48.96 1801.7 2747.04 1811.7 ;
+        RECT  48.96 1701.7 2747.04 1711.7 ;
+        RECT  48.96 1601.7 2747.04 1611.7 ;
+        RECT  48.96 1501.7 2747.04 1511.7 ;
+        RECT  48.96 1401.7 2747.04 1411.7 ;
+        RECT  48.96 1301.7 2747.04 1311.7 ;
+        RECT  48.96 1201.7 2747.04 1211.7 ;
+        RECT  48.96 1101.7 2747.04 1111.7 ;
+        RECT  48.96 1001.7 2747.04 1011.7 ;
+        RECT  48.96 901.7 2747.04 911.7 ;
+        RECT  48.96 801.7 2747.04 811.7 ;
+        RECT  48.96 701.7 2747.04 711.7 ;
+        RECT  48.96 601.7 2747.04 611.7 ;
+        RECT  48.96 501.7 2747.04 511.7 ;
+        RECT  48.96 401.7 2747.04 411.7 ;
+        RECT  48.96 301.7 2747.04 311.7 ;
+        RECT  48.96 201.7 2747.04 211.7 ;
+        RECT  48.96 101.7 2747.04 111.7 ;
+        RECT  48.96 2098.12 2747.04 2118.12 ;
+        RECT  48.96 32.7 2747.04 52.7 ;
     END
   END VSS
   OBS
     LAYER Metal1 ;
-     RECT  0 0 2796.48 2150.82 ;
+     RECT  0 0 2796 2150.82 ;
     LAYER Metal2 ;
-     RECT  0 0 2796.48 2150.82 ;
+     RECT  0 0 2796 2150.82 ;
     LAYER Metal3 ;
-     RECT  0 0 2796.48 2150.82 ;
+     RECT  0 0 2796 2150.82 ;
     LAYER Metal4 ;
-     RECT  0 0 2796.48 2150.82 ;
+     RECT  0 0 2796 2150.82 ;
     LAYER Metal5 ;
-     RECT  0 0 2796.48 2150.82 ;
+     RECT  0 0 2796 2150.82 ;
     LAYER TopMetal1 ;
-     RECT  1091.3 357.9 1096.22 491.76 ;
-     RECT  1091.37 357.97 1096.15 362.75 ;
-     RECT  1091.37 486.91 1096.15 491.69 ;
-     RECT  546.38 534.3 551.3 895.38 ;
-     RECT  546.45 890.53 551.23 895.31 ;
-     RECT  546.45 534.37 551.23 539.15 ;
-     RECT  767.54 333.96 772.46 584.58 ;
-     RECT  767.61 334.03 772.39 338.81 ;
-     RECT  767.61 579.73 772.39 584.51 ;
-     RECT  808.58 312.12 813.5 484.62 ;
-     RECT  808.65 312.19 813.43 316.97 ;
-     RECT  808.65 479.77 813.43 484.55 ;
-     RECT  651.26 602.34 656.18 711.42 ;
-     RECT  651.33 602.41 656.11 607.19 ;
-     RECT  651.33 706.57 656.11 711.35 ;
-     RECT  956.78 357.9 961.7 516.54 ;
-     RECT  956.85 511.69 961.63 516.47 ;
-     RECT  956.85 357.97 961.63 362.75 ;
-     RECT  1045.7 274.32 1050.62 554.34 ;
-     RECT  1045.77 549.49 1050.55 554.27 ;
-     RECT  1045.77 274.39 1050.55 279.17 ;
-     RECT  970.46 335.54 977.66 340.46 ;
-     RECT  972.74 333.96 977.66 340.46 ;
-     RECT  970.46 335.54 975.38 530.4 ;
-     RECT  972.81 334.03 977.59 338.81 ;
-     RECT  970.53 525.55 975.31 530.33 ;
-     RECT  813.14 318.84 818.06 485.46 ;
-     RECT  813.21 318.91 817.99 323.69 ;
-     RECT  813.21 480.61 817.99 485.39 ;
-     RECT  858.74 322.62 863.66 505.2 ;
-     RECT  858.81 322.69 863.59 327.47 ;
-     RECT  858.81 500.35 863.59 505.13 ;
-     RECT  85.82 60.12 90.74 1066.32 ;
+     RECT  1150.58 1113.48 1155.5 1157.04 ;
+     RECT  1150.65 1113.55 1155.43 1118.33 ;
+     RECT  1150.65 1152.19 1155.43 1156.97 ;
+     RECT  85.82 60.12 90.74 1060.02 ;
      RECT  85.89 60.19 90.67 64.97 ;
-     RECT  85.89 1061.47 90.67 1066.25 ;
-     RECT  965.9 620.82 970.82 939.9 ;
-     RECT  1155.14 1088.28 1160.06 1622.4 ;
-     RECT  965.97 620.89 970.75 625.67 ;
-     RECT  965.97 935.05 970.75 939.83 ;
-     RECT  1155.21 1617.55 1159.99 1622.33 ;
-     RECT  1155.21 1088.35 1159.99 1093.13 ;
-     RECT  1506.26 661.98 1511.18 1111.68 ;
-     RECT  1506.33 662.05 1511.11 666.83 ;
-     RECT  1506.33 1106.83 1511.11 1111.61 ;
-     RECT  669.5 350.76 674.42 505.2 ;
-     RECT  669.57 500.35 674.35 505.13 ;
-     RECT  669.57 350.83 674.35 355.61 ;
-     RECT  2564.18 1252.08 2569.1 1601.82 ;
-     RECT  2564.25 1596.97 2569.03 1601.75 ;
-     RECT  2564.25 1252.15 2569.03 1256.93 ;
-     RECT  1649.9 932.04 1654.82 1422.9 ;
-     RECT  1649.97 932.11 1654.75 936.89 ;
-     RECT  1649.97 1418.05 1654.75 1422.83 ;
-     RECT  2573.3 771.6 2578.22 970.56 ;
-     RECT  2347.58 541.86 2352.5 776.52 ;
-     RECT  2347.65 771.67 2352.43 776.45 ;
-     RECT  2573.37 771.67 2578.15 776.45 ;
-     RECT  2573.37 965.71 2578.15 970.49 ;
-     RECT  2347.65 541.93 2352.43 546.71 ;
-     RECT  747.02 1248.72 751.94 1601.4 ;
-     RECT  747.09 1596.55 751.87 1601.33 ;
-     RECT  747.09 1248.79 751.87 1253.57 ;
-     RECT  959.06 1239.48 963.98 1630.8 ;
-     RECT  959.13 1239.55 963.91 1244.33 ;
-     RECT  959.13 1625.95 963.91 1630.73 ;
-     RECT  2153.78 939.54 2160.98 944.46 ;
-     RECT  2156.06 545.64 2160.98 944.46 ;
-     RECT  2153.78 939.54 2158.7 1023.06 ;
-     RECT  2153.85 1018.21 2158.63 1022.99 ;
-     RECT  2156.13 545.71 2160.91 550.49 ;
-     RECT  2156.13 879.61 2160.91 884.39 ;
-     RECT  1111.82 349.92 1116.74 491.76 ;
-     RECT  1111.89 349.99 1116.67 354.77 ;
-     RECT  1111.89 486.91 1116.67 491.69 ;
-     RECT  1066.22 771.6 1071.14 951.24 ;
-     RECT  1159.7 670.8 1164.62 776.52 ;
-     RECT  1066.29 771.67 1071.07 776.45 ;
-     RECT  1066.29 946.39 1071.07 951.17 ;
-     RECT  1159.77 670.87 1164.55 675.65 ;
-     RECT  1159.77 771.67 1164.55 776.45 ;
-     RECT  1095.86 357.9 1100.78 505.2 ;
-     RECT  1095.93 500.35 1100.71 505.13 ;
-     RECT  1095.93 357.97 1100.71 362.75 ;
+     RECT  85.89 1055.17 90.67 1059.95 ;
+     RECT  1408.22 911.46 1413.14 1665.66 ;
+     RECT  1408.29 1660.81 1413.07 1665.59 ;
+     RECT  1408.29 911.53 1413.07 916.31 ;
+     RECT  2103.62 545.64 2108.54 776.52 ;
+     RECT  2103.69 545.71 2108.47 550.49 ;
+     RECT  2103.69 771.67 2108.47 776.45 ;
+     RECT  2598.38 580.92 2603.3 955.02 ;
+     RECT  2598.45 580.99 2603.23 585.77 ;
+     RECT  2598.45 950.17 2603.23 954.95 ;
+     RECT  2607.5 768.24 2612.42 952.08 ;
+     RECT  2591.54 541.86 2596.46 773.16 ;
+     RECT  2607.57 768.31 2612.35 773.09 ;
+     RECT  2607.57 947.23 2612.35 952.01 ;
+     RECT  2591.61 768.31 2596.39 773.09 ;
+     RECT  2591.61 541.93 2596.39 546.71 ;
+     RECT  1670.42 1249.98 1675.34 1421.22 ;
+     RECT  1670.49 1416.37 1675.27 1421.15 ;
+     RECT  1670.49 1250.05 1675.27 1254.83 ;
+     RECT  302.42 699.54 314.18 704.46 ;
+     RECT  1877.9 1081.14 1882.82 1100.34 ;
+     RECT  309.26 596.88 314.18 704.46 ;
+     RECT  302.42 699.54 307.34 917.22 ;
+     RECT  272.78 912.3 277.7 1259.52 ;
+     RECT  272.78 1254.6 277.7 1284.3 ;
+     RECT  284.18 1279.38 289.1 1593 ;
+     RECT  2561.9 1106.76 2566.82 1140.24 ;
+     RECT  284.25 1588.15 289.03 1592.93 ;
+     RECT  309.33 596.95 314.11 601.73 ;
+     RECT  272.85 912.37 277.63 917.15 ;
+     RECT  302.49 912.37 307.27 917.15 ;
+     RECT  272.85 1091.71 277.63 1096.49 ;
+     RECT  272.85 1279.45 277.63 1284.23 ;
+     RECT  284.25 1279.45 289.03 1284.23 ;
+     RECT  1877.97 1081.21 1882.75 1085.99 ;
+     RECT  1877.97 1095.49 1882.75 1100.27 ;
+     RECT  272.85 1254.67 277.63 1259.45 ;
+     RECT  2561.97 1106.83 2566.75 1111.61 ;
+     RECT  2561.97 1135.39 2566.75 1140.17 ;
+     RECT  1273.7 1585.14 1278.62 1891.62 ;
+     RECT  1143.74 1271.54 1150.94 1276.46 ;
+     RECT  1143.74 1153.38 1148.66 1276.46 ;
+     RECT  1146.02 1271.54 1150.94 1590.06 ;
+     RECT  1360.34 335.64 1365.26 1156.2 ;
+     RECT  1273.77 1886.77 1278.55 1891.55 ;
+     RECT  1273.77 1585.21 1278.55 1589.99 ;
+     RECT  1273.77 1817.47 1278.55 1822.25 ;
+     RECT  1146.09 1585.21 1150.87 1589.99 ;
+     RECT  1143.81 1153.45 1148.59 1158.23 ;
+     RECT  1143.81 1267.69 1148.59 1272.47 ;
+     RECT  1360.41 335.71 1365.19 340.49 ;
+     RECT  1360.41 1151.35 1365.19 1156.13 ;
+     RECT  1476.62 634.68 1481.54 1129.74 ;
+     RECT  1882.46 1074 1887.38 1722.36 ;
+     RECT  1558.7 1124.82 1563.62 1315.8 ;
+     RECT  1959.98 392.76 1964.9 880.68 ;
+     RECT  1944.02 875.76 1948.94 1002.48 ;
+     RECT  1944.02 997.56 1948.94 1078.92 ;
+     RECT  1882.53 1074.07 1887.31 1078.85 ;
+     RECT  1882.53 1717.51 1887.31 1722.29 ;
+     RECT  1476.69 634.75 1481.47 639.53 ;
+     RECT  1476.69 1124.89 1481.47 1129.67 ;
+     RECT  1882.53 1121.11 1887.31 1125.89 ;
+     RECT  1558.77 1310.95 1563.55 1315.73 ;
+     RECT  1960.05 392.83 1964.83 397.61 ;
+     RECT  1944.09 875.83 1948.87 880.61 ;
+     RECT  1960.05 875.83 1964.83 880.61 ;
+     RECT  1944.09 997.63 1948.87 1002.41 ;
+     RECT  1944.09 1074.07 1948.87 1078.85 ;
+     RECT  1558.77 1124.89 1563.55 1129.67 ;
+     RECT  607.94 1065.6 612.86 1172.58 ;
+     RECT  1378.58 909.36 1383.5 1233.9 ;
+     RECT  1476.62 471.72 1481.54 544.68 ;
+     RECT  2007.86 916.92 2012.78 942 ;
+     RECT  1068.5 1228.98 1073.42 1269.18 ;
+     RECT  1066.22 1223.54 1073.42 1228.46 ;
+     RECT  1068.5 1223.54 1073.42 1233.9 ;
+     RECT  1066.22 1167.66 1071.14 1228.46 ;
+     RECT  1462.94 539.76 1467.86 914.28 ;
+     RECT  1848.26 680.04 1853.18 921.84 ;
+     RECT  2561.9 937.08 2566.82 968.04 ;
+     RECT  2007.93 916.99 2012.71 921.77 ;
+     RECT  608.01 1065.67 612.79 1070.45 ;
+     RECT  1378.65 909.43 1383.43 914.21 ;
+     RECT  1476.69 471.79 1481.47 476.57 ;
+     RECT  608.01 1167.73 612.79 1172.51 ;
+     RECT  1378.65 1229.05 1383.43 1233.83 ;
+     RECT  1476.69 539.83 1481.47 544.61 ;
+     RECT  2007.93 937.15 2012.71 941.93 ;
+     RECT  1463.01 909.43 1467.79 914.21 ;
+     RECT  1848.33 680.11 1853.11 684.89 ;
+     RECT  1848.33 916.99 1853.11 921.77 ;
+     RECT  1066.29 1167.73 1071.07 1172.51 ;
+     RECT  1068.57 1229.05 1073.35 1233.83 ;
+     RECT  1068.57 1264.33 1073.35 1269.11 ;
+     RECT  1463.01 539.83 1467.79 544.61 ;
+     RECT  2561.97 937.15 2566.75 941.93 ;
+     RECT  2561.97 963.19 2566.75 967.97 ;
+     RECT  1547.3 961.44 1552.22 1445.58 ;
+     RECT  1547.37 961.51 1552.15 966.29 ;
+     RECT  1547.37 1440.73 1552.15 1445.51 ;
+     RECT  1485.74 321.36 1490.66 947.46 ;
+     RECT  1485.81 321.43 1490.59 326.21 ;
+     RECT  1485.81 942.61 1490.59 947.39 ;
+     RECT  959.06 357.9 963.98 490.92 ;
+     RECT  959.13 357.97 963.91 362.75 ;
+     RECT  959.13 486.07 963.91 490.85 ;
+     RECT  2304.26 1097.52 2309.18 1601.4 ;
+     RECT  2304.33 1097.59 2309.11 1102.37 ;
+     RECT  2304.33 1596.55 2309.11 1601.33 ;
+     RECT  2299.7 1252.5 2304.62 1606.44 ;
+     RECT  2299.77 1252.57 2304.55 1257.35 ;
+     RECT  2299.77 1601.59 2304.55 1606.37 ;
+     RECT  1446.98 961.44 1451.9 1325.88 ;
+     RECT  1447.05 1321.03 1451.83 1325.81 ;
+     RECT  1447.05 961.51 1451.83 966.29 ;
+     RECT  1111.82 903.9 1116.74 939.48 ;
+     RECT  1111.89 934.63 1116.67 939.41 ;
+     RECT  1111.89 903.97 1116.67 908.75 ;
   END
 END macsec_ingress
 END LIBRARY
