@@ -28,6 +28,8 @@ set tag eco$round
 # routed. Only this stage reads it, so it stands here rather than among the layout settings that the
 # tree and route stages read.
 set macro_window_ns 0.55
+# Delay buffers that the shift round may put on the ring mux's scan clock input.
+set ring_test_delay_limit 16
 
 # CORNERS
 # The earlier stages time the slow corner alone. The routed design is repaired at the slow, typical and
@@ -140,6 +142,11 @@ proc pin_arrival {name clock} {
     }
     return [sta::time_sta_ui [lindex [dict values [dict get $arrivals $clock]] 0]]
 }
+# Mean arrival of a group's registers on a clock, from the clock's source.
+proc mux_arrival {group clock} {
+    set start [dict get [::clock_arrival::at_vertex [lindex [[get_pins u_clock_mux_$group.u_mux/X] vertices] 0] rise] $clock]
+    return [expr {[sta::time_sta_ui [lindex [dict values $start] 0]] + [tree_latency $group $clock]}]
+}
 proc sink_count {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -251,6 +258,32 @@ if {$mode eq "shift"} {
     # registers to the replay unit's scan inputs in capture and shift). This round repairs hold alone,
     # with the shift constraints.
     global_route -start_incremental
+
+    # RING IN TEST MODES
+    # The functional rounds balance the ring's leaves against group 1 from the two muxes down, but
+    # scan_clk1 reaches the two muxes by paths of its own: in run 43 the ring's registers arrived at
+    # 1.968 ns and group 1's latest at 3.023 ns, which failed the shift skew and the ring ports' output
+    # hold. Buffers on the ring mux's scan clock input make up the difference in the test modes alone.
+    # Each buffer is measured as it goes in (run 47: eight of them, counted at the leaves' 0.09 ns,
+    # gave 1.03 ns for a difference of 0.69 ns).
+    set ring_mux [$block findInst u_clock_mux_ring.u_mux]
+    lassign [$ring_mux getLocation] x y
+    set ring_late [expr {[mux_arrival g1 scan_clk1] - [mux_arrival ring scan_clk1]}]
+    set first_late $ring_late
+    set ring_delays 0
+    set step 0.0
+    while {$ring_late > $ring_balance_ns && $ring_late > $step / 2.0 && $ring_delays < $ring_test_delay_limit} {
+        incr ring_delays
+        insert_buffer -load_pins [get_pins u_clock_mux_ring.u_mux/A1] -buffer_cell $leaf_delay_buffer \
+            -location [list [microns $x] [microns $y]] -buffer_name ${tag}_ring_test_clock_$ring_delays \
+            -net_name ${tag}_ring_test_clock_${ring_delays}_clk
+        set last_late $ring_late
+        set ring_late [expr {[mux_arrival g1 scan_clk1] - [mux_arrival ring scan_clk1]}]
+        set step [expr {$last_late - $ring_late}]
+    }
+    puts [format "$tag ring tree: %.3f ns before group 1 on scan_clk1, %d buffers on the ring mux's scan clock, %.3f ns after" \
+        $first_late $ring_delays $ring_late]
+
     repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $hold_buffer_percent
 } else {
     # REPAIR
