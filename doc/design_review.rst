@@ -239,3 +239,43 @@ later full pass are still open.
        ECO's extracted view.
      - stage reports (run 38: global route -0.04 ns against run 36's -0.19
        ns on the same floorplan), setup at sign-off
+   * - Repair of a high-fanout net strings small buffers in series: the
+       scan enable reached lane 1's macro data registers through 97
+       ``sg13g2_buf_2`` (run 42, about 10 ns), and the GHASH gate's 206
+       clones took their enable through six levels of buffers (2.26 ns, run
+       42 routed: 75 of 81 setup misses).
+     - serious
+     - The tree stage removes the scan enable's buffers and builds it, and
+       every cloned gate's enable net over the fanout limit, as a balanced
+       tree like the resets; the enable trees take sg13g2_buf_8 and
+       sg13g2_buf_16, since the clones lie far apart (run 44, routed: a
+       leaf sg13g2_buf_2 on 265 fF, -0.61 ns).
+     - tree stage log and scan enable depth (run 44: 7 to 11 buffers, GHASH
+       enable on two levels), global route (run 44: -0.10 ns against
+       -0.21 ns; run 48 with the larger buffers), scan-check coverage and
+       setup in the next full pass
+   * - The ECO's router takes signals up to TopMetal1 so that it accepts
+       the trunk's wires there, and routes the nets that took diodes in its
+       antenna repair onto that layer (run 36: 22 signal nets, run 43's
+       first round: 13, each with a diode of that round).
+     - moderate
+     - None yet. The plan's signal range for the antenna repair alone left
+       10 such nets on TopMetal1 (run 45), so the router itself takes them
+       up; the check stays failed.
+     - check-physical layers
+   * - The tree stage hung SRAM clock buffers on tree nets that already
+       drove eight buffers (run 43: fanout 10 and 9 at sign-off).
+     - moderate
+     - A move passes over a net at the fanout limit.
+     - clock net loads after the tree stage (run 46: none over eight,
+       run 42: four), electrical at sign-off in the next full pass
+   * - In the test modes the ring logic and group 1 share scan_clk1 through
+       muxes of their own, and the functional balance left the ring about
+       1 ns early (run 43: shift skew 1.056 ns, output hold -0.117 ns at
+       ring_out_data).
+     - serious
+     - The ECO's shift round measures the two groups on scan_clk1 and puts
+       buffers on the ring mux's scan clock input, one at a time, until
+       the means meet.
+     - ECO trials on run 43's second round (runs 47 and 49), check-physical
+       shift skew and the command's output hold in the next full pass

@@ -44,6 +44,13 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 40   run 39, clusters of 120 um    global route               -0.16     -3.39     0.00       0         --   --          17
 41   synthesis of dd8a732          global route               -0.21     -1.48     +0.02      0         --   --          17
 42   dd8a732, run 41's build       detailed route             -0.41     -14.38    -0.21      0         --   --          17
+43   6df5ceb, run 42's build       signed off (see record)    -0.103    -0.127    -0.117     0         0    1,765,355   18
+44   run 42's stitched, 8771165    detailed route             -0.61     -24.60    -0.10      0         --   --          18
+45   run 42 routed, antenna trial  ECO antenna repair         --        --        --         --        --   --          18
+46   run 42's stitched, fdd80c1    clock tree                 -0.08     -0.08     +0.01      --        --   --          18
+47   run 43's round 2, ring leg    ECO round 3                --        --        +0.01      --        --   --          18
+48   run 42's stitched, buf_8/16   global route               -0.20     -0.32     +0.02      0         --   --          18
+49   run 43's round 2, ring loop   ECO round 3                --        --        +0.05      --        --   --          18
 ===  ============================  =========================  ========  ========  =========  ========  ===  ==========  ======
 
 Runs 10 to 13 report slow-corner figures: run 10 after the tree's repair with estimated parasitics, runs
@@ -91,3 +98,9 @@ gives the flow's extraction of its routed database (runs/17). Run 42 is ``make s
 started from run 41's build folder, stopped in the ECO; its row gives the flow's extraction of its
 routed database.
 
+Run 43 is ``make signoff`` of commit 6df5ceb on run 42's build folder, whose stages from synthesis to
+detailed route were built for dd8a732 from the same inputs; its figures are the command's (func setup at
+the slow corner; the hold column is the worst of every mode and corner, output hold at the ring's ports in
+capture and shift; area is the standard-cell area from check-physical). Runs 44 to 49 are trials on run
+42's and run 43's databases on four threads (run 45 on two), with each stage's own figures at the slow
+corner (runs/18); run 44's row gives the flow's extraction of its routed database, as run 42's does.
