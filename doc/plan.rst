@@ -388,6 +388,15 @@ leaf nets with sg13g2_buf_1 fanout buffers in run 17 and recovery failed by
 1.03 ns there. Some units also use the synchronized reset as data (a
 synchronous clear), and those paths meet the same period.
 
+The scan enable and the enable of every cloned clock gate are built the same
+way in the tree stage, since repair strings a high-fanout net on small buffers
+in series: run 42's placement put up to 97 buffers between ``scan_en`` and a
+scan flop, and the GHASH gate's 206 clones took their enable through six
+levels (2.26 ns). The scan enable starts at the buffer beside its port (4
+levels, 1,725 buffers in trial run 44); a gate enable starts at its driver and
+takes sg13g2_buf_8 and sg13g2_buf_16 (2 levels for the GHASH gate), because the
+clones lie up to a leaf cluster apart.
+
 .. list-table:: Scan groups
    :header-rows: 1
    :widths: 12 58 30
