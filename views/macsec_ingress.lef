@@ -2026,130 +2026,132 @@ MACRO macsec_ingress
     LAYER Metal5 ;
      RECT  0 0 2796 2150.82 ;
     LAYER TopMetal1 ;
-     RECT  1150.58 1113.48 1155.5 1157.04 ;
-     RECT  1150.65 1113.55 1155.43 1118.33 ;
+     RECT  1150.58 1107.18 1155.5 1157.04 ;
+     RECT  1150.65 1107.25 1155.43 1112.03 ;
      RECT  1150.65 1152.19 1155.43 1156.97 ;
+     RECT  747.02 606.12 751.94 974.76 ;
+     RECT  747.09 606.19 751.87 610.97 ;
+     RECT  747.09 969.91 751.87 974.69 ;
      RECT  85.82 60.12 90.74 1060.02 ;
      RECT  85.89 60.19 90.67 64.97 ;
      RECT  85.89 1055.17 90.67 1059.95 ;
-     RECT  1408.22 911.46 1413.14 1665.66 ;
-     RECT  1408.29 1660.81 1413.07 1665.59 ;
-     RECT  1408.29 911.53 1413.07 916.31 ;
-     RECT  2103.62 545.64 2108.54 776.52 ;
-     RECT  2103.69 545.71 2108.47 550.49 ;
-     RECT  2103.69 771.67 2108.47 776.45 ;
-     RECT  2598.38 580.92 2603.3 955.02 ;
-     RECT  2598.45 580.99 2603.23 585.77 ;
-     RECT  2598.45 950.17 2603.23 954.95 ;
-     RECT  2607.5 768.24 2612.42 952.08 ;
-     RECT  2591.54 541.86 2596.46 773.16 ;
-     RECT  2607.57 768.31 2612.35 773.09 ;
-     RECT  2607.57 947.23 2612.35 952.01 ;
-     RECT  2591.61 768.31 2596.39 773.09 ;
+     RECT  1198.46 771.54 1203.38 951.24 ;
+     RECT  1191.62 771.54 1203.38 776.46 ;
+     RECT  1191.62 681.72 1196.54 776.46 ;
+     RECT  1198.53 946.39 1203.31 951.17 ;
+     RECT  1191.69 681.79 1196.47 686.57 ;
+     RECT  1478.9 1244.94 1483.82 1500.18 ;
+     RECT  1451.54 835.86 1456.46 1249.86 ;
+     RECT  1478.97 1495.33 1483.75 1500.11 ;
+     RECT  1478.97 1245.01 1483.75 1249.79 ;
+     RECT  1451.61 835.93 1456.39 840.71 ;
+     RECT  1451.61 1245.01 1456.39 1249.79 ;
+     RECT  1446.98 885.42 1451.9 1392.24 ;
+     RECT  1447.05 1387.39 1451.83 1392.17 ;
+     RECT  1447.05 885.49 1451.83 890.27 ;
+     RECT  806.3 696.42 811.22 932.34 ;
+     RECT  806.37 696.49 811.15 701.27 ;
+     RECT  806.37 927.49 811.15 932.27 ;
+     RECT  2591.54 541.86 2596.46 945.78 ;
+     RECT  2591.61 940.93 2596.39 945.71 ;
      RECT  2591.61 541.93 2596.39 546.71 ;
-     RECT  1670.42 1249.98 1675.34 1421.22 ;
-     RECT  1670.49 1416.37 1675.27 1421.15 ;
-     RECT  1670.49 1250.05 1675.27 1254.83 ;
-     RECT  302.42 699.54 314.18 704.46 ;
+     RECT  302.42 695.54 314.18 700.46 ;
      RECT  1877.9 1081.14 1882.82 1100.34 ;
-     RECT  309.26 596.88 314.18 704.46 ;
-     RECT  302.42 699.54 307.34 917.22 ;
+     RECT  309.26 596.88 314.18 700.46 ;
+     RECT  302.42 695.54 307.34 917.22 ;
      RECT  272.78 912.3 277.7 1259.52 ;
      RECT  272.78 1254.6 277.7 1284.3 ;
      RECT  284.18 1279.38 289.1 1593 ;
      RECT  2561.9 1106.76 2566.82 1140.24 ;
-     RECT  284.25 1588.15 289.03 1592.93 ;
-     RECT  309.33 596.95 314.11 601.73 ;
-     RECT  272.85 912.37 277.63 917.15 ;
-     RECT  302.49 912.37 307.27 917.15 ;
      RECT  272.85 1091.71 277.63 1096.49 ;
      RECT  272.85 1279.45 277.63 1284.23 ;
      RECT  284.25 1279.45 289.03 1284.23 ;
+     RECT  309.33 596.95 314.11 601.73 ;
+     RECT  272.85 912.37 277.63 917.15 ;
+     RECT  302.49 912.37 307.27 917.15 ;
+     RECT  284.25 1588.15 289.03 1592.93 ;
      RECT  1877.97 1081.21 1882.75 1085.99 ;
      RECT  1877.97 1095.49 1882.75 1100.27 ;
      RECT  272.85 1254.67 277.63 1259.45 ;
      RECT  2561.97 1106.83 2566.75 1111.61 ;
      RECT  2561.97 1135.39 2566.75 1140.17 ;
-     RECT  1273.7 1585.14 1278.62 1891.62 ;
+     RECT  1273.7 1578 1278.62 1893.3 ;
+     RECT  945.38 323.54 954.86 328.46 ;
+     RECT  949.94 323.54 954.86 340.56 ;
+     RECT  945.38 323.54 950.3 333 ;
+     RECT  945.38 199.56 950.3 328.46 ;
      RECT  1143.74 1271.54 1150.94 1276.46 ;
      RECT  1143.74 1153.38 1148.66 1276.46 ;
-     RECT  1146.02 1271.54 1150.94 1590.06 ;
+     RECT  1146.02 1271.54 1150.94 1582.92 ;
      RECT  1360.34 335.64 1365.26 1156.2 ;
-     RECT  1273.77 1886.77 1278.55 1891.55 ;
-     RECT  1273.77 1585.21 1278.55 1589.99 ;
+     RECT  1273.77 1578.07 1278.55 1582.85 ;
      RECT  1273.77 1817.47 1278.55 1822.25 ;
-     RECT  1146.09 1585.21 1150.87 1589.99 ;
+     RECT  1273.77 1888.45 1278.55 1893.23 ;
+     RECT  945.45 199.63 950.23 204.41 ;
+     RECT  1146.09 1578.07 1150.87 1582.85 ;
+     RECT  950.01 335.71 954.79 340.49 ;
+     RECT  945.45 328.15 950.23 332.93 ;
      RECT  1143.81 1153.45 1148.59 1158.23 ;
-     RECT  1143.81 1267.69 1148.59 1272.47 ;
+     RECT  1143.81 1269.79 1148.59 1274.57 ;
      RECT  1360.41 335.71 1365.19 340.49 ;
      RECT  1360.41 1151.35 1365.19 1156.13 ;
-     RECT  1476.62 634.68 1481.54 1129.74 ;
-     RECT  1882.46 1074 1887.38 1722.36 ;
-     RECT  1558.7 1124.82 1563.62 1315.8 ;
-     RECT  1959.98 392.76 1964.9 880.68 ;
-     RECT  1944.02 875.76 1948.94 1002.48 ;
-     RECT  1944.02 997.56 1948.94 1078.92 ;
-     RECT  1882.53 1074.07 1887.31 1078.85 ;
-     RECT  1882.53 1717.51 1887.31 1722.29 ;
-     RECT  1476.69 634.75 1481.47 639.53 ;
-     RECT  1476.69 1124.89 1481.47 1129.67 ;
-     RECT  1882.53 1121.11 1887.31 1125.89 ;
-     RECT  1558.77 1310.95 1563.55 1315.73 ;
-     RECT  1960.05 392.83 1964.83 397.61 ;
-     RECT  1944.09 875.83 1948.87 880.61 ;
-     RECT  1960.05 875.83 1964.83 880.61 ;
-     RECT  1944.09 997.63 1948.87 1002.41 ;
-     RECT  1944.09 1074.07 1948.87 1078.85 ;
-     RECT  1558.77 1124.89 1563.55 1129.67 ;
-     RECT  607.94 1065.6 612.86 1172.58 ;
-     RECT  1378.58 909.36 1383.5 1233.9 ;
-     RECT  1476.62 471.72 1481.54 544.68 ;
-     RECT  2007.86 916.92 2012.78 942 ;
-     RECT  1068.5 1228.98 1073.42 1269.18 ;
-     RECT  1066.22 1223.54 1073.42 1228.46 ;
-     RECT  1068.5 1223.54 1073.42 1233.9 ;
-     RECT  1066.22 1167.66 1071.14 1228.46 ;
-     RECT  1462.94 539.76 1467.86 914.28 ;
+     RECT  2007.86 392.76 2012.78 905.88 ;
+     RECT  2354.42 1279.38 2359.34 1735.8 ;
+     RECT  2007.93 392.83 2012.71 397.61 ;
+     RECT  2007.93 901.03 2012.71 905.81 ;
+     RECT  2354.49 1730.95 2359.27 1735.73 ;
+     RECT  2354.49 1279.45 2359.27 1284.23 ;
+     RECT  981.86 591.84 986.78 669 ;
+     RECT  1209.86 539.76 1214.78 596.76 ;
+     RECT  1378.58 909.36 1383.5 1236.84 ;
+     RECT  1476.62 471.72 1481.54 543 ;
+     RECT  2001.02 916.92 2005.94 949.14 ;
+     RECT  1068.5 1232.34 1073.42 1269.18 ;
+     RECT  1059.38 1081.14 1064.3 1237.26 ;
+     RECT  1456.1 539.76 1461.02 914.28 ;
      RECT  1848.26 680.04 1853.18 921.84 ;
-     RECT  2561.9 937.08 2566.82 968.04 ;
-     RECT  2007.93 916.99 2012.71 921.77 ;
-     RECT  608.01 1065.67 612.79 1070.45 ;
+     RECT  2561.9 944.22 2566.82 968.04 ;
+     RECT  2001.09 916.99 2005.87 921.77 ;
+     RECT  981.93 591.91 986.71 596.69 ;
+     RECT  1209.93 591.91 1214.71 596.69 ;
      RECT  1378.65 909.43 1383.43 914.21 ;
      RECT  1476.69 471.79 1481.47 476.57 ;
-     RECT  608.01 1167.73 612.79 1172.51 ;
-     RECT  1378.65 1229.05 1383.43 1233.83 ;
-     RECT  1476.69 539.83 1481.47 544.61 ;
-     RECT  2007.93 937.15 2012.71 941.93 ;
-     RECT  1463.01 909.43 1467.79 914.21 ;
+     RECT  981.93 664.15 986.71 668.93 ;
+     RECT  1209.93 539.83 1214.71 544.61 ;
+     RECT  1378.65 1231.99 1383.43 1236.77 ;
+     RECT  1476.69 538.15 1481.47 542.93 ;
+     RECT  2001.09 944.29 2005.87 949.07 ;
+     RECT  1059.45 1081.21 1064.23 1085.99 ;
+     RECT  1456.17 909.43 1460.95 914.21 ;
      RECT  1848.33 680.11 1853.11 684.89 ;
      RECT  1848.33 916.99 1853.11 921.77 ;
-     RECT  1066.29 1167.73 1071.07 1172.51 ;
-     RECT  1068.57 1229.05 1073.35 1233.83 ;
+     RECT  1068.57 1232.41 1073.35 1237.19 ;
      RECT  1068.57 1264.33 1073.35 1269.11 ;
-     RECT  1463.01 539.83 1467.79 544.61 ;
-     RECT  2561.97 937.15 2566.75 941.93 ;
+     RECT  1059.45 1232.41 1064.23 1237.19 ;
+     RECT  1456.17 539.83 1460.95 544.61 ;
+     RECT  2561.97 944.29 2566.75 949.07 ;
      RECT  2561.97 963.19 2566.75 967.97 ;
-     RECT  1547.3 961.44 1552.22 1445.58 ;
-     RECT  1547.37 961.51 1552.15 966.29 ;
-     RECT  1547.37 1440.73 1552.15 1445.51 ;
-     RECT  1485.74 321.36 1490.66 947.46 ;
-     RECT  1485.81 321.43 1490.59 326.21 ;
-     RECT  1485.81 942.61 1490.59 947.39 ;
-     RECT  959.06 357.9 963.98 490.92 ;
-     RECT  959.13 357.97 963.91 362.75 ;
-     RECT  959.13 486.07 963.91 490.85 ;
-     RECT  2304.26 1097.52 2309.18 1601.4 ;
-     RECT  2304.33 1097.59 2309.11 1102.37 ;
-     RECT  2304.33 1596.55 2309.11 1601.33 ;
-     RECT  2299.7 1252.5 2304.62 1606.44 ;
-     RECT  2299.77 1252.57 2304.55 1257.35 ;
-     RECT  2299.77 1601.59 2304.55 1606.37 ;
-     RECT  1446.98 961.44 1451.9 1325.88 ;
-     RECT  1447.05 1321.03 1451.83 1325.81 ;
-     RECT  1447.05 961.51 1451.83 966.29 ;
-     RECT  1111.82 903.9 1116.74 939.48 ;
-     RECT  1111.89 934.63 1116.67 939.41 ;
-     RECT  1111.89 903.97 1116.67 908.75 ;
+     RECT  2197.1 1252.5 2202.02 1603.08 ;
+     RECT  2197.17 1598.23 2201.95 1603.01 ;
+     RECT  2197.17 1252.57 2201.95 1257.35 ;
+     RECT  2495.78 1243.68 2500.7 1582.92 ;
+     RECT  2495.85 1578.07 2500.63 1582.85 ;
+     RECT  2495.85 1243.75 2500.63 1248.53 ;
+     RECT  858.74 1495.54 865.94 1500.46 ;
+     RECT  861.02 1248.72 865.94 1500.46 ;
+     RECT  858.74 1495.54 863.66 1585.44 ;
+     RECT  858.81 1502.05 863.59 1506.83 ;
+     RECT  861.09 1248.79 865.87 1253.57 ;
+     RECT  858.81 1580.59 863.59 1585.37 ;
+     RECT  1257.74 280.2 1262.66 554.34 ;
+     RECT  1257.81 280.27 1262.59 285.05 ;
+     RECT  1257.81 549.49 1262.59 554.27 ;
+     RECT  1469.78 472.56 1474.7 933.6 ;
+     RECT  1469.85 472.63 1474.63 477.41 ;
+     RECT  1469.85 928.75 1474.63 933.53 ;
+     RECT  865.58 519.18 870.5 1042.8 ;
+     RECT  865.65 519.25 870.43 524.03 ;
+     RECT  865.65 1037.95 870.43 1042.73 ;
   END
 END macsec_ingress
 END LIBRARY
