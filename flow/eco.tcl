@@ -49,7 +49,7 @@ foreach name {slow typical fast} cells [list $corner $typical_corner $fast_corne
 }
 set ::corner $slow_corner
 set ::clock_tree_built 1
-read_constraints $mode
+read_constraints [expr {$mode eq "shift" ? "shift" : "func"}]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustments {
@@ -285,6 +285,17 @@ if {$mode eq "shift"} {
         $first_late $ring_delays $ring_late]
 
     repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $hold_buffer_percent
+} elseif {$mode eq "setup"} {
+    # SETUP BY SIZING
+    # A functional round judges the buffers that it inserts without wires (EST-0027), so the last of them
+    # can leave setup worse than it found it once routed: in run 50 the second round's repair_design split
+    # a 9-load net of the input stage with a buf_4 whose eight loads took 0.19 pF once routed, and the
+    # worst path went from -0.11 to -0.45 ns at hkm_ren. This round only sizes cells and swaps pins, in
+    # the extracted view of the round before, so that every net is judged by its own wires.
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin_ns -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+        -max_passes $repair_passes -max_iterations $repair_iterations
+    repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $hold_buffer_percent
 } else {
     # REPAIR
     # The enable is free while repair runs, as in every stage, so that its own loads are repaired too; so is
@@ -518,7 +529,7 @@ check_antennas -report_file [report_file ${tag}_antenna.txt]
 write_db $output
 
 # AFTER
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
     set_case_analysis 0 [get_ports $scan_enable_port]
 }
 extract_both $out/${tag}_after

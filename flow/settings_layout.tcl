@@ -69,8 +69,8 @@ set typical_corner typ_1p20V_25C
 set fast_corner fast_1p32V_m40C
 set fast_macro_corner fast_1p32V_m55C
 set eco_antenna_rounds 3
-# The mode whose constraints each ECO round reads.
-set eco_modes {func func shift}
+# The mode of each ECO round: two functional rounds, hold in shift mode, and setup by sizing alone.
+set eco_modes {func func shift setup}
 # The flow's extraction read setup 0.5 ns better than sign-off's in run 16 (-0.38 against -0.90 ns), so
 # the ECO repairs setup to this margin; nets over a limit get this buffer beside their driver.
 set eco_setup_margin_ns 0.3
