@@ -23,7 +23,7 @@ def replace_pin(text, match, pin, value):
     return text[:match.start()] + new_body + text[match.end():]
 
 
-# The flop behind an output port, through buffers and inverters, loses its reset.
+# The flop behind an output port, through buffers, hold delay cells and inverters, loses its reset.
 def untie_reset(text, port):
     aliases = dict(re.findall(r"^\s*assign\s+(\\\S+|\w+)\s*=\s*(\\\S+|\w+)\s*;", text, re.M))
     drivers = {}
@@ -41,7 +41,7 @@ def untie_reset(text, port):
         if "RESET_B" in pins:
             print(f"RESET_B of {match.group(2)} ({cell}) behind {port} tied high, was {pins['RESET_B']}")
             return replace_pin(text, match, "RESET_B", "1'b1")
-        if not re.match(r"sg13g2_(buf|inv)_\d+$", cell):
+        if not re.match(r"sg13g2_(buf_\d+|inv_\d+|dlygate\w+)$", cell):
             sys.exit(f"{port} is driven through {cell} {match.group(2)}, not a flop with reset")
         net = pins["A"]
     sys.exit(f"no flop found behind {port}")
