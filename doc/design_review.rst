@@ -252,12 +252,13 @@ later full pass are still open.
        leaf sg13g2_buf_2 on 265 fF, -0.61 ns).
      - tree stage log and scan enable depth (run 44: 7 to 11 buffers, GHASH
        enable on two levels), global route (run 44: -0.10 ns against
-       -0.21 ns; run 48 with the larger buffers), scan-check coverage and
-       setup in the next full pass
+       -0.21 ns; run 48 with the larger buffers), scan-check coverage
+       (run 50: pass, 1,725 enable buffers in four levels), no gate clone
+       among run 50's setup misses
    * - The ECO's router takes signals up to TopMetal1 so that it accepts
        the trunk's wires there, and routes the nets that took diodes in its
        antenna repair onto that layer (run 36: 22 signal nets, run 43's
-       first round: 13, each with a diode of that round).
+       first round: 13, each with a diode of that round; run 50: 12).
      - moderate
      - None yet. The plan's signal range for the antenna repair alone left
        10 such nets on TopMetal1 (run 45), so the router itself takes them
@@ -268,7 +269,7 @@ later full pass are still open.
      - moderate
      - A move passes over a net at the fanout limit.
      - clock net loads after the tree stage (run 46: none over eight,
-       run 42: four), electrical at sign-off in the next full pass
+       run 42: four), electrical fanout at sign-off (run 50: pass)
    * - In the test modes the ring logic and group 1 share scan_clk1 through
        muxes of their own, and the functional balance left the ring about
        1 ns early (run 43: shift skew 1.056 ns, output hold -0.117 ns at
@@ -278,4 +279,16 @@ later full pass are still open.
        buffers on the ring mux's scan clock input, one at a time, until
        the means meet.
      - ECO trials on run 43's second round (runs 47 and 49), check-physical
-       shift skew and the command's output hold in the next full pass
+       shift skew (run 50: scan_clk1 2.978 ns and 0.493 ns at the slow
+       corner) and the command's output hold (run 50: met in every mode)
+   * - An ECO round judges the buffers that its own repair inserts without
+       wires, so its setup repair can pass a net that misses once routed:
+       run 50's second round split a 9-load net of the input stage with a
+       buf_4 whose eight loads took 0.19 pF, and func setup went from -0.11
+       to -0.45 ns at sign-off.
+     - serious
+     - A fourth round sizes cells and swaps pins alone in the extracted
+       view of the shift round's database, so every net it judges has its
+       wires.
+     - trial 51 on run 50's ECO database (the command: -0.027 ns on 3
+       endpoints, hold met), setup at sign-off in the next full pass

@@ -8,40 +8,48 @@ register ring, scan, reset and secondary clock pins are on the south edge.
 ``core_clk`` enters at the southwest corner. Port behaviour is specified in the
 Interface specification.
 
-The block is not signed off. The figures below come from run 43, ``make
-signoff`` of commit 6df5ceb on eight threads, unless they name another run (run
-numbers as in the table of runs). Run 43 did not start from a clean checkout.
-It reused run 42's build folder, in which synthesis through detailed route had
-been built for commit dd8a732, whose stage inputs are those of 6df5ceb, and it
-ran the ECO, the final database, the GDS, the views and the sign-off command
-for 6df5ceb. The committed views were built from run 43's final database. The
-later commit 8771165 builds the scan enable and the enables of the clock gate
-clones as balanced buffer trees. It adds or removes no port, but the timing
-model and the insertion delay will change with the next layout.
+The block is not signed off. The figures below come from run 50 unless they
+name another run (run numbers as in the table of runs). Run 50 is the run of
+release 1.0, ``make signoff`` of commit dad6fca from a clean checkout and an
+empty build folder on fourteen threads, so every stage from synthesis to the
+views was built for that commit. The committed views were copied from its
+build folder. The command's release bars (``signoff run --release``), run on
+the same build folder at commit 36ee421, whose views/ equal run 50's built
+views, end with SIGNOFF FAIL on slack, electrical, goals and record, each a
+listed miss (27 checks pass).
+
+Since run 43 the tree stage builds the scan enable and the enable of every
+clock gate clone as balanced buffer trees, and the ECO's shift round delays the
+ring mux's scan clock input until the ring logic arrives with group 1 on
+``scan_clk1``. Neither change adds or removes a port, but the insertion delay,
+the timing model and the ring ports' timing in capture and shift changed with
+them.
 
 Outline and pins
 ----------------
 
 The die is 2,796.00 x 2,150.82 um (6,013,693 um2, 1.3 to 1), with the core at
 2,650.08 x 2,037.42 um inside the power ring, its lower left corner at
-(72.96, 56.70) um. The final layout holds 13 SRAM macros, 100,501 standard
-cells and 4,072 antenna diodes besides the fill. check-physical counts
-1.765 mm2 of cells, 52.0% utilization at the floorplan and 59.2% at the end.
+(72.96, 56.70) um. The final layout holds 13 SRAM macros, 100,100 standard
+cells and 4,044 antenna diodes besides the fill. check-physical counts
+1.763 mm2 of cells, 52.0% utilization at the floorplan and 59.2% at the end.
 
 The floorplan sizes the core from the synthesized cell area at the
 specification's 52% starting utilization, so the outline can change with the
 RTL. The present one is larger than the window of the outline goal in the
 sign-off limits (5,745,000 to 5,803,600 um2), which was derived before commit
-77970d1 added about 0.10 mm2 of cells. Run 43's goals check fails on the die
-area and passes its other five items, the aspect ratio among them.
+77970d1 added about 0.10 mm2 of cells. The die area is therefore over the
+goal's 5,803,600 um2, while the aspect ratio (1.29997) is within its window.
+The goals check of the release run on run 50's build fails the die area
+(6,013,693 um2) and passes the aspect ratio.
 
 Every signal pin is 0.2 um wide and 0.72 um deep at the die edge, except
 ``core_clk``, which is 0.3 x 1.0 um. The table groups the 236 signal pins of
-the LEF abstract in views/, which agree with run 43's final DEF. Positions are
+the LEF abstract in views/, which agree with run 50's final DEF. Positions are
 pin centres along the edge, from the southwest corner. The LEF gives every
 pin's own position.
 
-.. list-table:: Pins of run 43's layout
+.. list-table:: Pins of run 50's layout
    :header-rows: 1
    :widths: 36 8 12 22 22
 
@@ -114,7 +122,7 @@ The LEF abstract obstructs Metal1 to Metal5 over the whole die, so the chip
 must take its signals around the block. Signal pins are reached from outside
 the outline on their own layer.
 
-On TopMetal1 the abstract holds 124 obstructions, the wires and vias of other
+On TopMetal1 the abstract holds 126 obstructions, the wires and vias of other
 nets than the supply, bloated by the layer's minimum spacing of 1.64 um. They
 belong to six nets of the clock trunk (its north-south leg, group 1's mux
 output and the root net of each group) and to 12 signal nets, one of them a
@@ -149,20 +157,23 @@ Clocks
      - 25 MHz
      - from the tester, ignored in functional operation
 
-``core_clk`` drives a buffered trunk from its pin through four clock muxes,
-one per scan group, to the root net of each group's tree, which spans the
-group's region. The trunk runs north to south on TopMetal1 and east to west on
-Metal5. Each group's tree has three levels of buffers above its leaf buffers
-and clock gate clones. ``ring_clk`` has a tree of its own near the south edge.
-In capture and shift its mux selects ``scan_clk1``, so the ring logic shifts
-with group 1 but on its own tree. From the clock ports to the sinks the network
-holds 4,089 buffers and inverters. The specification allows at most 3.0 ns of
-insertion delay and 0.6 ns of skew, over every ``core_clk`` sink in functional
-mode and within each group in shift mode. We measure both with our own check
-(check-physical), which extracts the final layout with the kit's OpenRCX
-rules.
+``core_clk`` drives a buffered trunk from its pin through four clock muxes, one
+per scan group, to the root net of each group's tree, which spans the group's
+region. The trunk runs north to south on TopMetal1 and east to west on Metal5.
+Each group's tree has three levels of buffers above its leaf buffers and clock
+gate clones. ``ring_clk`` has a tree of its own near the south edge. In capture
+and shift its mux selects ``scan_clk1``, so the ring logic shifts with group 1
+but on its own tree. Five sg13g2_buf_4 in series on the mux's scan clock input
+delay that tree in the test modes alone, so that the ring logic arrives with
+group 1. The ECO's shift round adds them one at a time, each measured, until
+the ring's mean arrival is within 0.15 ns of group 1's. From the clock ports to
+the sinks the network holds 3,870 buffers and inverters. The specification
+allows at most 3.0 ns of insertion delay and 0.6 ns of skew, over every
+``core_clk`` sink in functional mode and within each group in shift mode. We
+measure both with our own check (check-physical), which extracts the final
+layout with the kit's OpenRCX rules.
 
-.. list-table:: Insertion delay and skew of run 43, check-physical
+.. list-table:: Insertion delay and skew of run 50, check-physical
    :header-rows: 1
    :widths: 34 18 24 24
 
@@ -172,71 +183,69 @@ rules.
      - skew (ns)
    * - functional, ``core_clk``
      - slow
-     - 2.727
-     - 0.579
+     - 2.733
+     - 0.551
    * - functional, ``core_clk``
      - fast
-     - 1.393
-     - 0.371
+     - 1.385
+     - 0.348
    * - shift, ``scan_clk0``
      - slow
-     - 2.560
-     - 0.311
+     - 2.888
+     - 0.434
    * - shift, ``scan_clk1``
      - slow
-     - 3.023
-     - 1.056
+     - 2.978
+     - 0.493
    * - shift, ``scan_clk2``
      - slow
-     - 2.729
-     - 0.240
+     - 2.783
+     - 0.299
    * - shift, ``scan_clk3``
      - slow
-     - 2.724
-     - 0.334
+     - 2.615
+     - 0.229
    * - shift, ``scan_clk0``
      - fast
-     - 1.312
-     - 0.217
+     - 1.425
+     - 0.170
    * - shift, ``scan_clk1``
      - fast
-     - 1.539
-     - 0.662
+     - 1.518
+     - 0.381
    * - shift, ``scan_clk2``
      - fast
-     - 1.296
-     - 0.112
+     - 1.332
+     - 0.146
    * - shift, ``scan_clk3``
      - fast
-     - 1.338
-     - 0.200
+     - 1.301
+     - 0.149
 
-Run 43 meets both limits in functional mode, and in shift mode for groups 0,
-2 and 3, at both corners. In functional mode the 11,157 ``core_clk`` sinks
-arrive at 2.149 to 2.727 ns at the slow corner, the earliest being the hash
-subkey SRAM's clock pin and the latest lane 0's macro data registers. The ECO's
-own extraction expected the latest register at 2.709 ns after its second
-round.
+Run 50 meets both limits in functional mode and in shift mode for every group,
+at both corners. In functional mode the 11,157 ``core_clk`` sinks arrive at
+2.182 to 2.733 ns at the slow corner, the earliest being the port B clock pin
+of the elastic buffer SRAM ``u_eb_lo`` and the latest lane 0's macro data
+registers. The ECO's own extraction expected the latest register at 2.726 ns
+after its second round.
 
-``scan_clk1`` misses both limits because it reaches two trees. The ring
-logic's registers (the ring node, the ring side of the bridge's synchronizers
-and the ring reset synchronizer) and the lockup latch ``scan_lockup_8_2`` hang
-on the ring's tree and arrive at 1.968 to 2.107 ns at the slow corner, while
-group 1's own sinks arrive at 2.524 to 3.023 ns. The skew over ``scan_clk1`` is
-therefore 1.056 ns at the slow corner and 0.662 ns at the fast one, against
-0.499 ns and 0.344 ns within group 1's tree alone. Eleven of lane 0's macro
-data registers are over 3.0 ns at the slow corner, by at most 0.023 ns.
-check-physical finds the slew within the Liberty limits on every clock pin in
-every mode at the slow and fast corners, and the sign-off clocks check passes
-36 of 36 items.
+On ``scan_clk1`` the ring logic's registers (the ring node, the ring side of
+the bridge's synchronizers and the ring reset synchronizer) arrive with group
+1's own sinks. At the slow corner the 2,109 sinks span 2.485 ns (the clock pin
+of ``u_counters_sa``) to 2.978 ns (lane 0's macro data registers), and at the
+fast corner a ring node register is the earliest at 1.137 ns. Lane 0's macro
+data registers on ``scan_clk1`` come within 0.022 ns of the 3.0 ns limit at the
+slow corner, which is the smallest margin in the table. check-physical finds
+the slew within the Liberty limits on every clock pin in every mode at the slow
+and fast corners, and the sign-off clocks check passes 36 of 36 items.
 
-The Liberty views carry the clock tree path of run 43's layout, which a chip
+The Liberty views carry the clock tree path of run 50's layout, which a chip
 tool uses to balance its own clock against the block's registers. It comes
-from OpenSTA's timing model, not from check-physical, and reads 2.609 ns
-against 2.727 ns at the slow corner. The check-physical figures are the ones
+from OpenSTA's timing model, not from check-physical, and reads 2.622 ns
+against 2.733 ns at the slow corner. The check-physical figures are the ones
 held to the limits.
 
-.. list-table:: Clock tree path in the Liberty views of run 43, rising edge
+.. list-table:: Clock tree path in the Liberty views of run 50, rising edge
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -246,20 +255,20 @@ held to the limits.
      - ``ring_clk`` minimum (ns)
      - ``ring_clk`` maximum (ns)
    * - slow_1p08V_125C
-     - 2.020
-     - 2.609
-     - 1.546
+     - 2.055
+     - 2.622
+     - 1.526
      - 1.696
    * - typ_1p20V_25C
-     - 1.310
-     - 1.732
-     - 0.986
-     - 1.112
+     - 1.321
+     - 1.727
+     - 0.978
+     - 1.115
    * - fast_1p32V_m40C
-     - 0.891
-     - 1.220
-     - 0.681
-     - 0.781
+     - 0.903
+     - 1.214
+     - 0.675
+     - 0.784
 
 Port budgets
 ------------
@@ -300,10 +309,10 @@ are bounded to one ``core_clk`` period from the pin to their synchronizers and
 have no hold check. In functional mode the scan inputs are bounded to one
 ``core_clk`` period without a hold check, and the scan outputs are not timed.
 
-No failing functional path of run 43 starts or ends at a stream or ring port.
+No failing functional path of run 50 starts or ends at a stream or ring port.
 At sign-off the tightest are the input setup from ``s_axis_tvalid`` into the
-ingress input stage (0.953 ns of slack, slow corner) and the input hold at
-``ring_in_data[6]`` (0.140 ns, fast corner).
+ingress input stage (0.995 ns of slack, slow corner) and the input hold from
+``s_axis_tvalid`` into the same stage (0.111 ns, fast corner).
 
 .. list-table:: Capture and shift modes, 16 ns (40% of 40 ns) each way
    :header-rows: 1
@@ -329,10 +338,10 @@ ingress input stage (0.953 ns of slack, slow corner) and the input hold at
 ``scan_out[k]`` the clock of the group where it ends. The ring ports take
 ``scan_clk1`` because the ring logic joins group 1 in the test modes.
 
-The reference registers of run 43 see their clocks arrive as follows, in the
+The reference registers of run 50 see their clocks arrive as follows, in the
 sign-off command's timing sessions.
 
-.. list-table:: Clock arrival at the reference register, run 43 sign-off (ns)
+.. list-table:: Clock arrival at the reference register, run 50 sign-off (ns)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -341,39 +350,41 @@ sign-off command's timing sessions.
      - typical
      - fast
    * - ``core_clk``, functional
-     - 2.308
-     - 1.489
-     - 1.022
+     - 2.328
+     - 1.506
+     - 1.034
    * - ``ring_clk``, functional
-     - 1.738
-     - 1.106
-     - 0.752
+     - 1.720
+     - 1.092
+     - 0.744
    * - ``scan_clk0``, capture and shift
-     - 2.455
-     - 1.577
-     - 1.078
+     - 2.620
+     - 1.700
+     - 1.175
    * - ``scan_clk1``, capture and shift
-     - 2.535
-     - 1.614
-     - 1.105
+     - 2.606
+     - 1.666
+     - 1.141
    * - ``scan_clk2``, capture and shift
-     - 2.575
-     - 1.640
-     - 1.111
+     - 2.578
+     - 1.652
+     - 1.121
    * - ``scan_clk3``, capture and shift
-     - 2.490
-     - 1.591
-     - 1.088
+     - 2.521
+     - 1.611
+     - 1.096
 
-The ring outputs miss their hold budget in capture and shift. The
-``scan_clk1`` reference register is one of group 1's, but the ring node's
-output registers take their clock from the ring's tree, at 2.00 ns against
-2.54 ns at the slow corner and 0.89 ns against 1.11 ns at the fast one.
-``ring_out_data`` therefore changes earlier than its 0 ns hold budget allows,
-on all 16 bits at every corner (by up to 0.094 ns at the slow corner and
-0.117 ns at the fast one), and ``ring_out_valid`` misses as well at the fast
-corner. Every other stream, ring and scan port meets its capture and shift
-budget.
+In capture and shift the ring ports are timed against a register of group 1,
+while the ring node's registers hang on the ring's own tree. With the ECO's
+delay buffers on the ring mux's scan clock input, the ring node's output
+registers see ``scan_clk1`` at 2.54 ns against 2.61 ns at the reference
+register at the slow corner, and at 1.07 ns against 1.14 ns at the fast one.
+These arrivals come from our own OpenSTA session on the sign-off command's
+parasitics and capture SDC, without the derate. ``ring_out_*`` meets its 0 ns
+hold budget with 0.956 ns (slow), 0.541 ns (typical) and 0.327 ns (fast) of
+slack, and every stream, ring and scan port meets its capture and shift budget.
+The tightest of them are the input hold from ``scan_in[7]`` (0.103 ns) and the
+output hold at ``m_axis_tdata[33]`` (0.195 ns), both at the fast corner.
 
 ``test_mode`` and ``scan_en`` are held constant in each mode's SDC, so no check
 covers a change of either pin. The time that ``scan_en`` needs to settle at
@@ -430,13 +441,13 @@ further limits:
   timed on the netlist with the SPEF and the capture and shift SDC.
 - One extraction with the kit's nominal OpenRCX rules serves all three
   corners, with its capacitance scaled by 1.12 at the slow corner and 0.88 at
-  the fast one, as the sign-off command scales it. On run 43 the timing
-  reports of make views then read functional setup at -0.10 ns (TNS -0.13 ns,
-  slow corner) and a hold slack of 0.05 ns at the fast corner, as the sign-off
-  command does (-0.103 ns and 0.047 ns).
+  the fast one, as the sign-off command scales it. On run 50 the timing
+  reports of make views then read functional setup at -0.45 ns (TNS -3.46 ns,
+  slow corner) and a hold slack of 0.04 ns at the fast corner, as the sign-off
+  command does (-0.450 ns and 0.044 ns).
 - The kit characterizes its fast SRAM views at -55 C, which the fast model
   uses beside the cells at -40 C.
-- They describe run 43's layout, which fails sign-off as listed under
+- They describe run 50's layout, which fails sign-off as listed under
   Sign-off state.
 
 Supply
@@ -448,7 +459,7 @@ on TopMetal2 and north to south on TopMetal1. In the LEF abstract the VDD and
 VSS pins (USE POWER and USE GROUND) are these rings and straps, in one port per
 rail, so the chip grid can connect anywhere on them.
 
-.. list-table:: Supply pin shapes in the LEF of run 43's layout
+.. list-table:: Supply pin shapes in the LEF of run 50's layout
    :header-rows: 1
    :widths: 10 14 40 36
 
@@ -487,7 +498,7 @@ supply at the centres of these taps. The chip grid must therefore connect at
 least at all eight, and further connections along the rings and straps only
 lower the drop.
 
-.. list-table:: Supply taps of the floorplan, run 43 (centres)
+.. list-table:: Supply taps of the floorplan, run 50 (centres)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -522,23 +533,23 @@ The specification allows 2% of static IR drop per rail at 1.25 times the
 heavier of two workloads, which is 1.6% at the workload itself. The heavier is
 the functional one. The drop of the chip's own grid up to the taps comes on
 top of the block's, so at the functional workload the chip's grid may take at
-most the 1.6% less the block's 0.58% on the worse rail, which is 1.02% of 1.2 V
-(12.2 mV).
+most the 1.6% less the block's 0.57% on the worse rail, which is 1.03% of 1.2 V
+(12.4 mV).
 
-.. list-table:: Static IR drop inside the block, from the taps, run 43
+.. list-table:: Static IR drop inside the block, from the taps, run 50
    :header-rows: 1
    :widths: 40 30 30
 
    * - workload
      - drop
      - check
-   * - GCM-AES-256 maximum frames (test=workload, 3,244.1 Mb/s), 201.8 mW,
+   * - GCM-AES-256 maximum frames (test=workload, 3,244.1 Mb/s), 200.7 mW,
        typical corner
-     - VDD 0.56%, VSS 0.58% of 1.2 V
+     - VDD 0.57%, VSS 0.54% of 1.2 V
      - sign-off command (ir), limit 1.6%
-   * - random-fill scan shift, 86.70 mW at the fast corner, taken at 1.25
-       times (108.38 mW)
-     - VDD 0.46%, VSS 0.74% of 1.32 V
+   * - random-fill scan shift, 86.40 mW at the fast corner, taken at 1.25
+       times (108.00 mW)
+     - VDD 0.50%, VSS 0.67% of 1.32 V
      - check-scan-ir, limit 2%
 
 Resets
@@ -559,7 +570,7 @@ Both resets are released through two-flop synchronizers inside the block, so
 the chip needs none of its own for them. Both clocks must run during either
 reset. After ``core_rst_n`` rises the block clears its tables and raises
 ``s_axis_tready`` within 300 ``core_clk`` cycles (266 in the reset simulation
-of run 43's final netlist, gate-reset). A ring packet may start on the third
+of run 50's final netlist, gate-reset). A ring packet may start on the third
 ``ring_clk`` rising edge after ``ring_rst_n`` rises, or on the fourth if the
 release falls inside the synchronizer's setup window. A core reset cuts a frame
 that is leaving without ``tlast``, so the packet buffer must drop a partial
@@ -577,7 +588,7 @@ Streams
 - The verdict limit of 14 cycles holds while ``m_axis_tready`` is high and the
   ingress stream stays within the combined line rate of both uplinks. Frames
   that arrive faster are buffered, and their verdicts come as the lanes catch
-  up. Run 43's bench measures 14 cycles (test=latency) and 3,244.1 Mb/s of
+  up. Run 50's bench measures 14 cycles (test=latency) and 3,244.1 Mb/s of
   maximum-size GCM-AES-256 frames (test=workload).
 
 Register ring
@@ -650,10 +661,10 @@ group *k* + 1. Each crossing has a lockup latch (sg13g2_dllrq_1, reset tied
 high) on the clock of the group before it, transparent while that clock is
 low, which adds no bit to the chain. Position 0 is the flop next to
 ``scan_in``. The table is the chain definition that make views-files traced on
-run 43's final database. Its 16 chains hold all 11,515 scan flops, 719 or 720
+run 50's final database. Its 16 chains hold all 11,515 scan flops, 719 or 720
 each, within 0.14% of the longest.
 
-.. list-table:: Scan chains of run 43's layout
+.. list-table:: Scan chains of run 50's layout
    :header-rows: 1
    :widths: 10 16 16 16 42
 
@@ -701,10 +712,11 @@ each, within 0.14% of the longest.
 Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``. The groups hold 3,790,
 2,104, 3,323 and 2,298 scan flops (32.9%, 18.3%, 28.9% and 20.0%), group 1
 with the 375 flops of the ring logic. Every group is within the 35% that one
-shift step may move, and scan-check passes all seven of its rules on run 43.
-In run 43's final netlist the scan enable reaches the scan flops through up to
-97 sg13g2_buf_2 in series (lane 1's macro data registers), within the 100 that
-scan-check traces. This delay is not timed (see Port budgets).
+shift step may move, and scan-check passes all seven of its rules on run 50.
+The scan enable reaches the scan flops and the clock gates' scan inputs through
+a balanced buffer tree that the tree stage builds. In run 50's final netlist
+each load sits 7 to 13 buffers from the pin (1,745 buffers in all, sg13g2_buf_2
+to sg13g2_buf_16). This delay is not timed (see Port budgets).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -742,13 +754,13 @@ gate-bist print one line for each chain or macro and fail unless the design's
      - netlist
      - result
    * - scan-sim
-     - run 43, final
+     - run 50, final
      - 16 of 16 chains
    * - gate-bist
-     - run 43, final
+     - run 50, final
      - 13 of 13 macros, BIST done 7,826 cycles after the start request
    * - gate-reset
-     - run 43, final
+     - run 50, final
      - pass, ``s_axis_tready`` 266 cycles after the release
 
 Views
@@ -763,16 +775,12 @@ holds the LEF and Liberty pins to the netlist's ports and has OpenSTA read
 every Liberty and SDC view without a message, and make views-check-faults
 shows that it catches broken views.
 
-views/ holds the seven views of run 43's layout, and they equal the files that
-run 43 built, byte for byte (compared with cmp). Run 43's make views wrote
+views/ holds the seven views of run 50's layout, and they equal the files that
+run 50 built, byte for byte (compared with cmp). Run 50's make views wrote
 every report in the table below, and views-check passes 23 of 23 on its built
-views. views-check-faults catches 13 of its 14 broken views in run 43. The
-missed case, as it stood in 6df5ceb, moves VDD's TopMetal2 shapes to TopMetal1,
-where they also overlap the TopMetal1 obstructions, so a second rule fails
-beside the one that the case expects alone. Commit a4a7ac4 drops the shapes
-instead, and it has not yet run in a full pass. A full run matches views/ only
-if it repeats run 43's layout, so the next one must refresh them with make
-views-commit.
+views. views-check-faults catches its 14 cases. A run
+matches views/ only if it repeats run 50's layout, so a run of a later layout
+must refresh them with make views-commit.
 
 .. list-table::
    :header-rows: 1
@@ -823,8 +831,9 @@ views-commit.
 Sign-off state
 --------------
 
-The sign-off command ends run 43 with SIGNOFF OPEN. It passes 26 checks, and
-slack, electrical, rebuilt, goals and record stay open.
+When these notes were written, DRC was still running and the sign-off command
+of run 50 had no verdict. Of the 29 checks that had reported, 25 pass, frozen
+does not apply, and slack, electrical and rebuilt are open.
 
 .. list-table::
    :header-rows: 1
@@ -839,39 +848,38 @@ slack, electrical, rebuilt, goals and record stay open.
        corners (15 of 15), exceptions (3 of 3), clocks (36 of 36), constrained
        (26 of 26), sdc (34 of 34), power (4 of 4), gatesim (24 of 24), macros
        (19 of 19), routing (6 of 6), ir (2 of 2), mutants (2 of 2), rtl
-       (7 of 7), lvs (13 of 13), drc (3 of 3, without the density rules and
-       with the SRAM macros as black boxes)
+       (7 of 7), lvs (13 of 13)
    * - open, slack
-     - 50 of 57. Functional setup at the slow corner is -0.103 ns on 2 of
-       24,514 endpoints (TNS -0.127 ns), from the input stage's
+     - 56 of 57. Functional setup at the slow corner is -0.450 ns on 17 of
+       24,510 endpoints (TNS -3.461 ns), the worst from the input stage's
        ``main_data[6]`` to the lookup's ``hkm_ren``. Functional hold is met at
-       every corner. In capture and shift, output hold fails at
-       ``ring_out_data`` on 16 of 117 output endpoints at the slow and typical
-       corners and on 17 at the fast one, worst -0.094 ns (slow), -0.113 ns
-       (typical) and -0.117 ns (fast), as described under Port budgets.
+       every corner (0.044 ns at the fast corner), and capture and shift meet
+       setup and hold at every corner.
    * - open, electrical
-     - 16 of 28. Capacitance at the slow corner on one pin,
-       ``u_sc_table`` ``A_DOUT[48]``, 68.68 fF against 64 fF, in every mode.
-       Fanout over 8 on 4 pins in every mode and corner, the worst being two
-       level-2 buffers of group 0's clock tree, ``clock_tree_g0_2_4`` at 10 and
-       ``clock_tree_g0_2_6`` at 9. Slew passes at every corner.
+     - 25 of 28. Capacitance at the slow corner on one pin,
+       ``g_lane[0].u_rk_lo`` ``A_DOUT[5]``, 65.86 fF against 64 fF, in every
+       mode. Fanout and slew pass at every corner.
    * - open, rebuilt
-     - 0 of 7, because views/ still held run 36's views during the run
-   * - open, goals
-     - 5 of 6. The die area of 6,013,693 um2 is over the goal's 5,803,600 um2
-       (see Outline and pins).
-   * - open, record
-     - 0 of 1, because the table of signed-off figures has no row for the
-       block yet
+     - 0 of 7, because views/ still held run 43's views during the run
+   * - not reported
+     - drc, levels, goals, faults and record, and with them the verdict: the
+       kernel stopped the command for memory while its DRC ran the kit's
+       extra rules. The release run on the same build folder passes drc
+       (3 of 3, the kit's main decks) and fails goals on the die area
+       (6,013,693 um2) and record, which has no row yet.
 
-Of our own checks, scan-check, scan-sim, gate-bist, gate-reset, check-scan-ir,
-make views and views-check pass on run 43. check-physical passes 28 of its 32
-rules and fails on the insertion delay and skew of ``scan_clk1`` (see Clocks)
-and on the 12 signal nets on TopMetal1 (see Routing over the block). It passes
-the insertion delay and skew of ``core_clk`` and of the other three groups,
-clock pin slew, hold cells (1.13% of the cell area), utilization, the supply
-taps, the TopMetal2 spacing and the chain balance. Every fault-case target
-catches all its cases (scan-check 10, scan-sim 3, gate-bist 4, gate-reset 2,
-check-scan-ir 2, check-physical 9), except views-check-faults with 13 of 14
-in the run. Its missed case is fixed in commit a4a7ac4, whose case script
-catches 14 of 14 on run 43's views (see Views).
+Of our own checks, scan-check, scan-sim, gate-bist, gate-reset,
+check-scan-ir, make views and views-check pass on run 50. check-physical passes
+31 of its 32 rules and fails on the 12 signal nets on TopMetal1 (see Routing
+over the block). It passes the insertion delay and skew of every clock and
+group, clock pin slew, hold cells (1.07% of the cell area), utilization, the
+supply taps, the TopMetal2 spacing and the chain balance.
+
+The fault cases of scan-check (10), scan-sim (3), gate-bist (4) and
+check-scan-ir (2) are all caught. gate-reset-faults catches 1 of its 2 cases.
+Its ``ring_out_valid`` case ties high the reset of the flop that drives the
+port, but in run 50 the port is driven through a hold delay cell
+(sg13g2_dlygate4sd3_1), which the case script of dad6fca did not trace
+through, so it built no broken netlist and counted as missed. The script of
+52799cb follows delay cells and catches both cases on run 50's netlist.
+check-physical-faults catches its 9 cases and views-check-faults its 14.

@@ -51,6 +51,8 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 47   run 43's round 2, ring leg    ECO round 3                --        --        +0.01      --        --   --          18
 48   run 42's stitched, buf_8/16   global route               -0.20     -0.32     +0.02      0         --   --          18
 49   run 43's round 2, ring loop   ECO round 3                --        --        +0.05      --        --   --          18
+50   clean checkout of dad6fca     signed off (see record)    -0.45     -3.461    +0.043     0         0    1,762,922   19
+51   run 50's ECO, setup round    signed off (slack only)    -0.027    -0.041    +0.044     --        --   --          19
 ===  ============================  =========================  ========  ========  =========  ========  ===  ==========  ======
 
 Runs 10 to 13 report slow-corner figures: run 10 after the tree's repair with estimated parasitics, runs
@@ -104,3 +106,9 @@ the slow corner; the hold column is the worst of every mode and corner, output h
 capture and shift; area is the standard-cell area from check-physical). Runs 44 to 49 are trials on run
 42's and run 43's databases on four threads (run 45 on two), with each stage's own figures at the slow
 corner (runs/18); run 44's row gives the flow's extraction of its routed database, as run 42's does.
+
+Run 50 is ``make signoff`` of commit dad6fca from a clean checkout with an empty build folder on
+fourteen threads, the release run; its figures are the command's (func setup at the slow corner, the
+worst hold of every mode and corner, standard-cell area from check-physical). Run 51 is a fourth ECO
+round (setup by sizing alone, commit 24bc52e) on run 50's ECO database on four threads, judged by the
+command's slack and electrical checks alone on its final database (runs/19).

@@ -6,66 +6,103 @@ AXI4-Stream ports and puts the verdict in TUSER on the last beat. Keys, subkeys 
 daisy-chained 16-bit register ring. The block is built flat in IHP SG13G2 at 117.5 MHz, with three AES lanes,
 a 32-bit-per-cycle GHASH unit, 13 SRAM macros and staggered-clock full scan.
 
-The design is not signed off. The latest sign-off figures come from run 43, `make signoff` of commit 6df5ceb
-on eight threads, started from the build folder of run 42, whose stages from synthesis to detailed route
-had been built for dd8a732 from the same inputs (runs/18). The command passes 26 of its checks, among them
-bench, gatesim, coverage, equivalence, mutants, RTL rules, crossings, clocks, macros, routing, antenna,
-IR, power, LVS and DRC (3 of 3 decks, density not checked). Five items stay open, of which three are misses: slack (functional setup -0.103 ns on 2 of
-24,514 endpoints; functional hold met at every corner; output hold -0.094 to -0.117 ns at the ring's
-output ports in capture and shift), electrical (one SRAM output 4.7 fF over 64 fF at the slow corner, and
-a fanout of 10 and 9 on two clock buffers) and rebuilt (views/ held run 36's views during the run); the outline goal and the record stay open as listed in signoff/pending. Of our
-own checks scan-check, scan-sim, gate-bist, gate-reset and check-scan-ir pass; check-physical fails on
-scan_clk1 in shift mode (insertion 3.023 ns, skew 1.056 ns) and on 12 signal nets on TopMetal1, while the
-functional clock tree is within its limits for the first time (2.727 ns insertion, 0.579 ns skew at the
-slow corner). Commits after run 43 build the scan enable and the gate enables as balanced trees (8771165,
-with larger buffers in bb69c16 after trial run 44), keep the SRAM clock moves under the fanout limit (fdd80c1) and
-balance the ring's scan clock against group 1 in the ECO's shift round (7ce156d); no full pass of them has run yet.
-The ECO's signal wires on TopMetal1 have no fix yet (trial run 45). The misses are listed in signoff/pending.
+The design is not signed off. Release 1.0 is run 50, `make signoff` of commit dad6fca from a clean
+checkout with an empty build folder (runs/19, section Release 1.0 below). The release bars, run on
+that build, pass 27 of the command's checks, among them bench, gatesim, coverage, equivalence,
+mutants, crossings, clocks, macros, routing, antenna, IR, power, LVS and DRC, and hold is met in every
+mode at every corner. The misses are functional setup (-0.45 ns on 17 of 24,510 endpoints at the
+slow corner), one SRAM output's capacitance (65.86 fF against 64 fF at the slow corner) and the outline
+goal, with the record open, as listed in signoff/pending. Every own check passes except
+check-physical's layer rule (12 signal nets on TopMetal1) and one case of the gate-reset fault harness
+(fixed in 52799cb); every clock group is within its insertion and skew limits at both corners for the
+first time. The setup miss came from the ECO's
+second round, and commit 24bc52e adds a fourth ECO round that sizes cells alone: on run 50's ECO
+database (trial 51) the command reads -0.027 ns on 3 endpoints, with hold met everywhere. No full pass
+of 24bc52e has run yet.
 
-![Routed layout of run 43: macros, cells by unit, clock trunk and group trees](runs/layout.png)
+![Routed layout of run 50: macros, cells by unit, clock trunk and group trees](runs/layout.png)
 
 ## Targets and results
 
-The layout figures are from run 43 (runs/18): `make signoff` of commit 6df5ceb on eight threads, which
-rebuilt the ECO, the final database, the GDS and the views on run 42's detailed route (dd8a732, same stage
-inputs) and ran the sign-off command in full (every check, the modes func, capture and shift, the slow,
-typical and fast corners, extracted parasitics, 5% OCV) beside our own checks. It is not a clean-checkout
-run. Figures of other runs name their commit and run.
+The layout figures are from run 50 (runs/19): `make signoff` of commit dad6fca from a clean checkout on
+fourteen threads, which built every stage from synthesis and ran the sign-off command in full (every
+check, the modes func, capture and shift, the slow, typical and fast corners, extracted parasitics, 5%
+OCV) beside our own checks. Figures of other runs name their commit and run.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| GCM-AES-256 throughput, maximum frames | at least 2,150 Mb/s | 3,244.1 Mb/s | 6df5ceb, run 43, signoff bench (aes256_mbps) |
-| verdict latency after the ICV's last beat | at most 14 cycles | 14 cycles, also with 2, 4 and 16 SCs of one uplink sharing 3 or 4 SCI bytes | 6df5ceb, run 43, signoff bench (test=latency, test=latency_shared) |
-| bench runs, RTL and both netlists | all pass | 20 of 20 items; gatesim 24 of 24 | 6df5ceb, run 43, signoff bench and gatesim |
-| coverage | 90% of lines and branches | pass (10 of 10 items) | 6df5ceb, run 43 |
-| mutants caught | 26 of 30, 14 of 20 in control | pass (28 of 30, 19 of 20), survivors 11, 12 and 101 | 6df5ceb, run 43, signoff mutants |
-| equivalence, RTL rules, structure, crossings | pass | pass (equiv 6 of 6, rtl 7 of 7, structure 7 of 7, crossings 11 of 11) | 6df5ceb, run 43 |
-| clock | 117.5 MHz (8.51 ns) | func setup -0.103 ns at the slow corner on 2 of 24,514 endpoints (TNS -0.127 ns), u_input.main_data[6] to u_lookup.hkm_ren; run 36: -0.555 ns on 25, run 32: -1.574 ns on 42 | 6df5ceb, run 43, signoff slack |
-| hold, recovery | closed in every mode and corner | func hold, recovery and removal met at every corner; capture and shift output hold -0.094 ns (slow) to -0.117 ns (fast) at ring_out_data on 16 to 17 of 117 endpoints, the ring's tree 1 ns early on scan_clk1 | 6df5ceb, run 43, signoff slack |
-| insertion delay, skew | at most 3.0 ns, 0.6 ns | func: 2.727 ns and 0.579 ns at the slow corner, 1.393 ns and 0.371 ns at the fast corner; shift: scan_clk0, scan_clk2 and scan_clk3 pass, scan_clk1 3.023 ns and 1.056 ns at the slow corner, skew 0.662 ns at the fast corner (the ring logic early). Run 36: func 3.591 and 0.821 ns | 6df5ceb, run 43, check-physical |
-| clock pin slew, port skew | within Liberty's limits and 150 ps at typical | pass in every mode and corner (signoff clocks 36 of 36; check-physical slowest clock pin 0.513 ns at the slow corner, u_eb_lo A_CLK 0.368 ns against 0.595 ns) | 6df5ceb, run 43, signoff clocks, check-physical |
-| hold cells | under 8% of cell area | 1.13% (1,223 cells, 19,953 um2) | 6df5ceb, run 43, check-physical |
-| cells | about 33,000 (estimate) | 69,497 synthesized at d20ec9f; 1.765 mm2 of cells placed (doc/plan.rst, size by unit) | 6df5ceb, run 43, check-physical |
-| outline | 5,745,000 to 5,803,600 um2, 1.295 to 1.305 wide to high | die 2796.00 x 2150.82 um (6,013,693 um2, 1.3000) at 52% starting utilization with the RTL of 77970d1, over the window derived at the RTL freeze (row macsec_ingress:goals); goals 5 of 6, die_area_um2 open, die_aspect 1.29997 passes | 6df5ceb, run 43, views LEF |
-| utilization | 52% at the start | 52.0% at the floorplan, 59.2% final | 6df5ceb, run 43, check-physical |
-| macros | 11 planned, 13 with three lanes | 13, legal, supplies reached (macros 19 of 19, grid 7 of 7) | 6df5ceb, run 43, signoff macros and grid |
-| scan chains | 16, within 2%, flushed | 16 of 719 to 720 flops, all flushed on the final netlist, each named; group shares 32.9%, 18.3%, 28.9% and 20.0%; scan-check passes its seven rules | 6df5ceb, run 43, scan-check and scan-sim |
-| memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named (13 of 13) | 6df5ceb, run 43, gate-bist and gate-reset |
-| power, static IR drop | measured; at most 1.6% | power 201.8 mW (clock 57.6 mW, macros 52.1 mW) over the functional workload at the typical corner; static IR drop 0.58% (7.0 mV), ir 2 of 2 | 6df5ceb, run 43, signoff power and ir |
-| scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.46%, VSS 0.74% of 1.32 V at 1.25 times | 6df5ceb, run 43, check-scan-ir |
-| routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | routing 6 of 6, antenna pass; 7.85 m of wire, 11,251 um of it on TopMetal1 (the trunk and the nets below); 12 signal nets on TopMetal1 after the ECO, each one that took a diode in its antenna repair (check-physical layers fails) | 6df5ceb, run 43, signoff routing and antenna, check-physical |
-| electrical | within Liberty and SDC limits | u_sc_table A_DOUT[48] 68.68 fF against 64 fF at the slow corner; fanout 10 and 9 on two clock buffers of group 0 (fixed in fdd80c1); slew passes at every corner | 6df5ceb, run 43, signoff electrical |
-| DRC, LVS | clean | DRC pass (3 of 3 decks, 7,292 s; density not checked); LVS pass (13 of 13) | 6df5ceb, run 43, signoff drc and lvs |
-| supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | 6df5ceb, run 43, check-physical and views |
-| hand-off views | built by make, rebuilt check | views/ of run 43's layout (copied as make views-commit does); the command compared run 43's built views with run 36's in views/ (0 of 7) | 6df5ceb, run 43, make views-files |
+| GCM-AES-256 throughput, maximum frames | at least 2,150 Mb/s | 3,244.1 Mb/s | dad6fca, run 50, signoff bench (aes256_mbps) |
+| verdict latency after the ICV's last beat | at most 14 cycles | 14 cycles, also with 2, 4 and 16 SCs of one uplink sharing 3 or 4 SCI bytes | dad6fca, run 50, signoff bench (test=latency, test=latency_shared) |
+| bench runs, RTL and both netlists | all pass | 20 of 20 items; gatesim 24 of 24 | dad6fca, run 50, signoff bench and gatesim |
+| coverage | 90% of lines and branches | pass (10 of 10 items) | dad6fca, run 50 |
+| mutants caught | 26 of 30, 14 of 20 in control | pass (28 of 30, 19 of 20), survivors 11, 12 and 101 | dad6fca, run 50, signoff mutants |
+| equivalence, RTL rules, structure, crossings | pass | pass (equiv 6 of 6, rtl 7 of 7, structure 7 of 7, crossings 11 of 11) | dad6fca, run 50 |
+| clock | 117.5 MHz (8.51 ns) | func setup -0.45 ns at the slow corner on 17 of 24,510 endpoints (TNS -3.461 ns), u_input.main_data[6] to u_lookup.hkm_ren, after the ECO's second round; trial 51 (24bc52e on run 50's ECO database): -0.027 ns on 3 endpoints | dad6fca, run 50, signoff slack |
+| hold, recovery | closed in every mode and corner | met in every mode at every corner (worst +0.043 ns), the ring ports' output hold in capture and shift included; recovery and removal met | dad6fca, run 50, signoff slack |
+| insertion delay, skew | at most 3.0 ns, 0.6 ns | func: 2.733 ns and 0.551 ns at the slow corner, 1.385 ns and 0.348 ns at the fast corner; shift: every group passes, scan_clk1 2.978 ns and 0.493 ns at the slow corner, 1.518 ns and 0.381 ns at the fast corner | dad6fca, run 50, check-physical |
+| clock pin slew, port skew | within Liberty's limits and 150 ps at typical | pass in every mode and corner (signoff clocks 36 of 36; check-physical slowest clock pin 0.479 ns at the slow corner, u_eb_lo B_CLK 0.254 ns against 0.595 ns) | dad6fca, run 50, signoff clocks, check-physical |
+| hold cells | under 8% of cell area | 1.07% (1,158 cells, 18,895 um2) | dad6fca, run 50, check-physical |
+| cells | about 33,000 (estimate) | 75,008 cells synthesized; 1.763 mm2 of cells placed (doc/plan.rst, size by unit) | dad6fca, run 50, signoff size and check-physical |
+| outline | 5,745,000 to 5,803,600 um2, 1.295 to 1.305 wide to high | die 2796.00 x 2150.82 um (6,013,693 um2, 1.2999) at 52% starting utilization, over the window derived at the RTL freeze (row macsec_ingress:goals); goals 5 of 6, die_area_um2 fails, die_aspect passes | 36ee421 on run 50, signoff --release (goals) |
+| utilization | 52% at the start | 52.0% at the floorplan, 59.2% final | dad6fca, run 50, check-physical |
+| macros | 11 planned, 13 with three lanes | 13, legal, supplies reached (macros 19 of 19, grid 7 of 7) | dad6fca, run 50, signoff macros and grid |
+| scan chains | 16, within 2%, flushed | 16 of 719 to 720 flops, all flushed on the final netlist, each named; group shares 32.9%, 18.3%, 28.9% and 20.0%; scan-check passes its seven rules | dad6fca, run 50, scan-check and scan-sim |
+| memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named (13 of 13) | dad6fca, run 50, gate-bist and gate-reset |
+| power, static IR drop | measured; at most 1.6% | power 200.7 mW (clock 56.4 mW, macros 52.1 mW) over the functional workload at the typical corner; static IR drop 0.57% (6.8 mV), ir 2 of 2 | dad6fca, run 50, signoff power and ir |
+| scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.50%, VSS 0.67% of 1.32 V at 1.25 times | dad6fca, run 50, check-scan-ir |
+| routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | routing 6 of 6, antenna pass; 7.93 m of wire, 10,772 um of it on TopMetal1 (the trunk and the nets below); 12 signal nets on TopMetal1 after the ECO, each one that took a diode in its antenna repair (check-physical layers fails) | dad6fca, run 50, signoff routing and antenna, check-physical |
+| electrical | within Liberty and SDC limits | g_lane[0].u_rk_lo A_DOUT[5] 65.86 fF against 64 fF at the slow corner; slew and fanout pass at every corner | dad6fca, run 50, signoff electrical |
+| DRC, LVS | clean | DRC pass in the release run (3 of 3 decks, 2,696 s; the kit's extra rules and density not run); LVS pass (13 of 13). The command of make signoff was stopped for memory while its DRC ran the extra rules (runs/19) | 36ee421 on run 50, signoff --release; dad6fca, run 50, signoff lvs |
+| supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | dad6fca, run 50, check-physical and views |
+| hand-off views | built by make, rebuilt check | built by run 50 and committed in 78ece25; the release run on 36ee421 passes the rebuilt check (7 of 7) | 36ee421, run 50, signoff rebuilt |
 
 Open items are listed in signoff/pending and in the design review table (doc/design_review.rst). The
-largest are the ring's clock in the test modes (scan_clk1 skew and the ring ports' output hold), the
-ECO's signal wires on TopMetal1, one SRAM output's capacitance, the two setup endpoints, the outline,
-and a full pass that repeats its views. The shared-prefix fix adds about 0.10 mm2 of cells, so the core
-sized at the specification's 52% starting utilization gives a die of 2796.00 x 2150.82 um (6,013,693 um2),
-over the locked window of 5,745,000 to 5,803,600 um2 that was derived from the frozen RTL: the goals
-check fails until one of the two is restated (row macsec_ingress:goals).
+largest are functional setup (fixed in 24bc52e, not yet in a full pass), the ECO's signal wires on
+TopMetal1, one SRAM output's capacitance against the command's 1.12 times the extracted value, and the
+outline. The shared-prefix fix adds about 0.10 mm2 of cells, so the core sized at the specification's
+52% starting utilization gives a die of 2796.00 x 2150.82 um (6,013,693 um2), over the locked window of
+5,745,000 to 5,803,600 um2 that was derived from the frozen RTL: the goals check fails until one of the
+two is restated (row macsec_ingress:goals).
+
+## Release 1.0
+
+Release 1.0 is commit 36ee421. Its layout is run 50, `make signoff` of dad6fca from a clean checkout
+with an empty build folder on fourteen threads (runs/19). 36ee421 differs from dad6fca only in views/,
+which holds the views that run 50 built (78ece25), and in signoff/pending, which lost the rebuilt row,
+so every flow input of the release is dad6fca's.
+
+**The block is not signed off.** The release bars were run on run 50's build folder from 36ee421
+(`signoff run signoff/macsec_ingress.toml --release`, eight threads, 07:11 to 07:57). Their verdict is
+SIGNOFF FAIL, with 27 checks passed and only listed misses failed:
+
+| check | release 1.0 (run 50) | why |
+|---|---|---|
+| slack | func setup -0.45 ns at the slow corner, 17 of 24,510 endpoints; hold met everywhere | the ECO's second round buffered a 9-load net that it judged without wires; 24bc52e adds a sizing round (trial 51: -0.027 ns on 3 endpoints), not in the release |
+| electrical | g_lane[0].u_rk_lo A_DOUT[5] 65.86 fF against 64 fF, slow corner | the command takes 1.12 times the extracted capacitance, and the ECO's limit repair reads the pin just under the limit |
+| goals | die 6,013,693 um2 against at most 5,803,600 um2 | the locked window predates the 14-cycle latency fix (row macsec_ingress:goals) |
+| record | no row in runs/signoff.csv | figures are recorded once the layout passes |
+
+Every other check passes, among them bench (20 of 20), gatesim (24 of 24), coverage, equivalence,
+mutants, crossings, clocks, constraints, power, IR drop, antenna, routing, macros, LVS (13 of 13), DRC
+(3 of 3; the release runs the kit's main decks and leaves out its extra rules and density) and
+the rebuilt check of the committed views (7 of 7). A first attempt of the release bars, on four threads
+beside make signoff's own command, also failed rtl (1,909 registers' next states after an hour, from a
+second reading of the RTL); the second attempt passed rtl (7 of 7) as make signoff's command and a
+separate `--only rtl` run did on the same files. Its cause was not found; it came only under that load. Of our own checks, scan-check, scan-sim (16 chains,
+each named), gate-bist (13 macros, each named), gate-reset and check-scan-ir pass, and check-physical
+fails its layer rule alone (12 signal nets on TopMetal1); every fault harness catches its cases except
+gate-reset-faults, whose ring_out_valid case stopped at the ECO's hold cell in front of the port (fixed
+in 52799cb, 2 of 2 on run 50's netlist).
+
+To rebuild the release:
+
+    git clone <repository> macsec && cd macsec && git checkout 36ee421
+    mkdir -p /var/cache/macsec-build && ln -s /var/cache/macsec-build build
+    THREADS=14 make signoff      # about five hours: layout, views, the command and the own checks
+    signoff run signoff/macsec_ingress.toml --release --out build/signoff-release -j 8
+
+Results repeat exactly only at the same thread count. Later commits (24bc52e, the ECO's sizing round)
+change the layout and are not part of release 1.0.
 
 ## RTL freeze
 
@@ -134,9 +171,11 @@ the command's verdicts and a PASS or FAIL line for each own check. The own check
 shift simulation on the final netlist (scan-check, scan-sim), memory BIST through every macro on the
 final netlist (gate-bist), a four-state reset simulation in Icarus (gate-reset), the random-fill scan
 shift IR drop at 1.25 times its power (check-scan-ir), and insertion delay, skew and clock slew by mode
-and corner, hold cell area, utilization, chain balance, taps and layer rules (check-physical). The
-command takes about 95 minutes on eight threads, most of it in DRC, and the flow four and a half to five
-hours from synthesis (runs 32 and 36), most of it in detailed routing and the ECO's three rounds. `make signoff` also
+and corner, hold cell area, utilization, chain balance, taps and layer rules (check-physical). On
+fourteen threads the flow took three hours from synthesis to the views (run 50: detailed route ended
+75 minutes after the start, the ECO's rounds took 43, 29 and 17 minutes), and the command about two
+hours beside the own checks, most of it in DRC. From 24bc52e the ECO has a fourth round, which took 37
+minutes on four threads in trial 51. `make signoff` also
 builds the view files before the command, and the views' reports and checks (views, views-check and
 its fault case) among the own checks; the committed views/ must then be refreshed with `make
 views-commit`, since the command's rebuilt check holds them equal to the built ones. The picture
