@@ -28,6 +28,8 @@ set tag eco$round
 # routed. Only this stage reads it, so it stands here rather than among the layout settings that the
 # tree and route stages read.
 set macro_window_ns 0.55
+# Share of its Liberty capacitance limit over which a round buffers a macro output (MACRO OUTPUTS below).
+set macro_output_cap_share 0.8
 # Delay buffers that the shift round may put on the ring mux's scan clock input.
 set ring_test_delay_limit 16
 
@@ -156,6 +158,175 @@ proc sink_count {net} {
     }
     return $count
 }
+# LIMITS IN THE EXTRACTED VIEW
+# Without estimated parasitics repair_design judges the nets by wire load (EST-0027): before run 16's
+# second round it found 32 slew and 45 capacitance misses where the extracted view showed 124 pins, and
+# mended none of them. Each net that still breaks a slew or capacitance limit at either corner in the
+# extracted view, clock nets apart, gets the next stronger size of its driver where the kit has one, and
+# otherwise a buffer beside its driver that takes over all its loads. A resized driver keeps its net's
+# extracted wires, so the repair below sees the net as it is; a buffer moves the wire to its own output,
+# which the session cannot see until the net is extracted again (run 19: a buffer on a register that
+# drives SRAM data inputs left -0.60 ns of hold that the session did not see), so the next round repairs
+# what such a buffer changed.
+proc stronger_master {master} {
+    if {![regexp {^(.*)_(\d+)$} [$master getName] -> base size]} {
+        return NULL
+    }
+    foreach next {2 4 8 16} {
+        if {$next > $size} {
+            set found [[ord::get_db] findMaster ${base}_$next]
+            if {$found ne "NULL"} {
+                return $found
+            }
+        }
+    }
+    return NULL
+}
+proc limit_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -max_count 100000
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[string match *VIOLATED* $line]} {
+            stop "unread line of the limit report: $line"
+        }
+    }
+    return [lsort -unique $pins]
+}
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [$iterm getBBox]
+            return [list [$box xCenter] [$box yCenter]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [$box xCenter] [$box yCenter]]
+    }
+    return ""
+}
+# MACRO OUTPUTS
+# An SRAM output drives at most 64 fF, and a round's detailed route moves such a net's wires: in run 50
+# the second round took lane 0's round-key output A_DOUT[5] from 44.5 to 57.7 fF at the slow corner
+# (65.9 fF with its loads, against 64), after the last round that repaired limits. Each macro output is
+# therefore judged against a share of its Liberty limit, and one over it gets a buffer beside the macro
+# like any other net over its limit. In run 50's third round 82 outputs were over 80% of the limit, the
+# least setup slack among them 0.63 ns, which a buffer's delay leaves positive.
+proc macro_output_limits {} {
+    set limits [dict create]
+    foreach master $::macro_masters {
+        set file [open [macro_view $master lib]]
+        set text [read $file]
+        close $file
+        if {![regexp {capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*(pf|ff)\s*\)} $text -> unit_count unit]} {
+            stop "$master: no capacitive_load_unit in its Liberty view"
+        }
+        set farads [expr {$unit_count * ($unit eq "pf" ? 1e-12 : 1e-15)}]
+        set starts [regexp -all -indices -inline {(?:bus|pin)\s*\(\s*"?([A-Za-z_][A-Za-z0-9_]*)"?\s*\)\s*\{} $text]
+        set found 0
+        foreach {whole name} $starts {
+            set port [string range $text {*}$name]
+            set rest [string range $text [lindex $whole 1] end]
+            set next [regexp -indices -inline {(?:bus|pin)\s*\(} $rest]
+            set body [expr {$next eq "" ? $rest : [string range $rest 0 [lindex $next 0 0]]}]
+            if {![regexp {direction\s*:\s*output\s*;} $body]} {
+                continue
+            }
+            if {![regexp {max_capacitance\s*:\s*([0-9.eE+-]+)\s*;} $body -> limit]} {
+                stop "$master: output $port has no max_capacitance in its Liberty view"
+            }
+            dict set limits $master $port [expr {$limit * $farads}]
+            incr found
+        }
+        if {!$found} {
+            stop "$master: no output pin read from its Liberty view"
+        }
+    }
+    return $limits
+}
+proc macro_output_overloads {} {
+    set limits [macro_output_limits]
+    set scene [sta::find_scene slow]
+    if {$scene eq "" || $scene eq "NULL"} {
+        stop "no slow corner for the macro outputs' loads"
+    }
+    set nets {}
+    foreach inst [macro_instances] {
+        set master [[$inst getMaster] getName]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            set port [regsub {\[\d+\]$} [[$iterm getMTerm] getName] ""]
+            if {![dict exists $limits $master $port]} {
+                stop "$master: no Liberty limit read for output $port"
+            }
+            set limit [dict get $limits $master $port]
+            set load [sta::Net_capacitance [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] \
+                $scene max]
+            if {$load > $::macro_output_cap_share * $limit} {
+                lappend nets $net
+            }
+        }
+    }
+    return $nets
+}
+
+proc repair_extracted_limits {tag} {
+    set block [ord::get_db_block]
+    set drive_nets [dict create]
+    set overloads [macro_output_overloads]
+    foreach net $overloads {
+        dict set drive_nets [$net getName] $net
+    }
+    puts "$tag: [llength $overloads] macro outputs over [expr {round(100 * $::macro_output_cap_share)}]% of their capacitance limit"
+    foreach name [limit_violators] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            stop "limit report names $name, which is no pin"
+        }
+        lassign [sta::sta_to_db_pin $pin] iterm bterm
+        set object [expr {$iterm ne "NULL" ? $iterm : $bterm}]
+        set net [$object getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} {
+            continue
+        }
+        dict set drive_nets [$net getName] $net
+    }
+    set index 0
+    set resized 0
+    dict for {name net} $drive_nets {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver ne "NULL" && ![[$driver getMaster] isBlock]} {
+            set stronger [stronger_master [$driver getMaster]]
+            if {$stronger ne "NULL"} {
+                replace_cell [$driver getName] [$stronger getName]
+                incr resized
+                continue
+            }
+        }
+        set location [driver_location $net]
+        if {$location eq ""} {
+            continue
+        }
+        incr index
+        lassign $location x y
+        insert_buffer -net $name -buffer_cell $::limit_buffer -location [list [microns $x] [microns $y]] \
+            -buffer_name ${tag}_drive_$index -net_name ${tag}_drive_${index}_net
+    }
+    puts "$tag: [dict size $drive_nets] nets over a slew or capacitance limit, $resized drivers resized, $index buffered at their drivers"
+}
+
 set climbs {}
 set leaf_buffers [dict create]
 if {$mode eq "func"} {
@@ -291,8 +462,10 @@ if {$mode eq "shift"} {
     # can leave setup worse than it found it once routed: in run 50 the second round's repair_design split
     # a 9-load net of the input stage with a buf_4 whose eight loads took 0.19 pF once routed, and the
     # worst path went from -0.11 to -0.45 ns at hkm_ren. This round only sizes cells and swaps pins, in
-    # the extracted view of the round before, so that every net is judged by its own wires.
+    # the extracted view of the round before, so that every net is judged by its own wires. Limits are
+    # repaired first, since the functional rounds' rerouting moves them too.
     global_route -start_incremental
+    repair_extracted_limits $tag
     repair_timing -setup -setup_margin $eco_setup_margin_ns -skip_buffering -skip_gate_cloning -skip_buffer_removal \
         -max_passes $repair_passes -max_iterations $repair_iterations
     repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $hold_buffer_percent
@@ -334,98 +507,7 @@ if {$mode eq "shift"} {
     unset_dont_touch $reset_tree_nets
     set_max_transition $eco_max_transition_ns [current_design]
 
-    # LIMITS IN THE EXTRACTED VIEW
-    # Without estimated parasitics repair_design judges the nets by wire load (EST-0027): before run 16's
-    # second round it found 32 slew and 45 capacitance misses where the extracted view showed 124 pins, and
-    # mended none of them. Each net that still breaks a slew or capacitance limit at either corner in the
-    # extracted view, clock nets apart, gets the next stronger size of its driver where the kit has one, and
-    # otherwise a buffer beside its driver that takes over all its loads. A resized driver keeps its net's
-    # extracted wires, so the repair below sees the net as it is; a buffer moves the wire to its own output,
-    # which the session cannot see until the net is extracted again (run 19: a buffer on a register that
-    # drives SRAM data inputs left -0.60 ns of hold that the session did not see), so the next round repairs
-    # what such a buffer changed.
-    proc stronger_master {master} {
-        if {![regexp {^(.*)_(\d+)$} [$master getName] -> base size]} {
-            return NULL
-        }
-        foreach next {2 4 8 16} {
-            if {$next > $size} {
-                set found [[ord::get_db] findMaster ${base}_$next]
-                if {$found ne "NULL"} {
-                    return $found
-                }
-            }
-        }
-        return NULL
-    }
-    proc limit_violators {} {
-        sta::redirect_string_begin
-        report_check_types -max_slew -max_capacitance -violators -max_count 100000
-        set text [sta::redirect_string_end]
-        set pins {}
-        foreach line [split $text "\n"] {
-            if {[regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-                lappend pins $pin
-            } elseif {[string match *VIOLATED* $line]} {
-                stop "unread line of the limit report: $line"
-            }
-        }
-        return [lsort -unique $pins]
-    }
-    proc driver_location {net} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set box [$iterm getBBox]
-                return [list [$box xCenter] [$box yCenter]]
-            }
-        }
-        foreach bterm [$net getBTerms] {
-            set box [$bterm getBBox]
-            return [list [$box xCenter] [$box yCenter]]
-        }
-        return ""
-    }
-    set drive_nets [dict create]
-    foreach name [limit_violators] {
-        set pin [sta::find_pin $name]
-        if {$pin eq "NULL" || $pin eq ""} {
-            stop "limit report names $name, which is no pin"
-        }
-        lassign [sta::sta_to_db_pin $pin] iterm bterm
-        set object [expr {$iterm ne "NULL" ? $iterm : $bterm}]
-        set net [$object getNet]
-        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} {
-            continue
-        }
-        dict set drive_nets [$net getName] $net
-    }
-    set index 0
-    set resized 0
-    dict for {name net} $drive_nets {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver ne "NULL" && ![[$driver getMaster] isBlock]} {
-            set stronger [stronger_master [$driver getMaster]]
-            if {$stronger ne "NULL"} {
-                replace_cell [$driver getName] [$stronger getName]
-                incr resized
-                continue
-            }
-        }
-        set location [driver_location $net]
-        if {$location eq ""} {
-            continue
-        }
-        incr index
-        lassign $location x y
-        insert_buffer -net $name -buffer_cell $limit_buffer -location [list [microns $x] [microns $y]] \
-            -buffer_name ${tag}_drive_$index -net_name ${tag}_drive_${index}_net
-    }
-    puts "$tag: [dict size $drive_nets] nets over a slew or capacitance limit, $resized drivers resized, $index buffered at their drivers"
+    repair_extracted_limits $tag
     set_case_analysis 0 [get_ports test_mode]
 
     # TEST-MODE PATHS
