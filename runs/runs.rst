@@ -53,6 +53,10 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 49   run 43's round 2, ring loop   ECO round 3                --        --        +0.05      --        --   --          18
 50   clean checkout of dad6fca     signed off (see record)    -0.45     -3.461    +0.043     0         0    1,762,922   19
 51   run 50's ECO, setup round    signed off (slack only)    -0.027    -0.041    +0.044     --        --   --          19
+52   clean checkout, 875b62e ECO  signed off (see record)    -0.049    -0.092    +0.029     0         --   1,763,878   20
+53   run 50 round 3, macro bufs   ECO round 4                -0.09     -0.24     +0.05      --        --   --          20
+54   run 53, second setup round   ECO round 5                -0.23     -0.68     +0.05      --        --   --          20
+55   run 50 round 3, no swaps     ECO round 4 (see record)   --        --        --         --        --   --          20
 ===  ============================  =========================  ========  ========  =========  ========  ===  ==========  ======
 
 Runs 10 to 13 report slow-corner figures: run 10 after the tree's repair with estimated parasitics, runs
@@ -112,3 +116,10 @@ fourteen threads, the release run; its figures are the command's (func setup at 
 worst hold of every mode and corner, standard-cell area from check-physical). Run 51 is a fourth ECO
 round (setup by sizing alone, commit 24bc52e) on run 50's ECO database on four threads, judged by the
 command's slack and electrical checks alone on its final database (runs/19).
+
+Run 52 is ``make signoff`` on eight threads from a clean checkout of commit 74b5056 with an empty build
+folder, advanced to commit 875b62e before its ECO stage began (875b62e changes only the ECO's script,
+which no earlier stage reads); its figures are the command's (func setup at the slow corner, the worst
+hold of every mode and corner, standard-cell area from check-physical). Runs 53 and 55 are fourth ECO rounds on
+run 50's third-round database, run 54 a fifth round on run 53's, on three or four threads, with the
+flow's extraction after rerouting at the slow corner (runs/20).

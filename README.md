@@ -7,27 +7,25 @@ daisy-chained 16-bit register ring. The block is built flat in IHP SG13G2 at 117
 a 32-bit-per-cycle GHASH unit, 13 SRAM macros and staggered-clock full scan.
 
 The design is not signed off. Release 1.0 is run 50, `make signoff` of commit dad6fca from a clean
-checkout with an empty build folder (runs/19, section Release 1.0 below). The release bars, run on
-that build, pass 27 of the command's checks, among them bench, gatesim, coverage, equivalence,
-mutants, crossings, clocks, macros, routing, antenna, IR, power, LVS and DRC, and hold is met in every
-mode at every corner. The misses are functional setup (-0.45 ns on 17 of 24,510 endpoints at the
-slow corner), one SRAM output's capacitance (65.86 fF against 64 fF at the slow corner) and the outline
-goal, with the record open, as listed in signoff/pending. Every own check passes except
-check-physical's layer rule (12 signal nets on TopMetal1) and one case of the gate-reset fault harness
-(fixed in 52799cb); every clock group is within its insertion and skew limits at both corners for the
-first time. The setup miss came from the ECO's
-second round, and commit 24bc52e adds a fourth ECO round that sizes cells alone: on run 50's ECO
-database (trial 51) the command reads -0.027 ns on 3 endpoints, with hold met everywhere. No full pass
-of 24bc52e has run yet.
+checkout with an empty build folder (runs/19, section Release 1.0 below). The latest full pass is run
+52 (runs/20): `make signoff` from a clean checkout of 74b5056, advanced to 875b62e before its ECO stage
+(875b62e changes only the ECO's script). Its command passes bench, gatesim, coverage, equivalence,
+mutants, crossings, clocks, macros, routing, antenna, IR, power, LVS and every electrical limit at every
+corner, and hold is met in every mode at every corner (worst +0.029 ns). The misses are functional setup
+(-0.049 ns on 2 of 24,510 endpoints at the slow corner, in lane 1's AES round) and the outline goal, with
+the record open, as listed in signoff/pending; its DRC had not reported when these records were written.
+Every own check passes except check-physical's layer rule (14 signal nets on TopMetal1); every clock
+group is within its insertion and skew limits at both corners.
 
-![Routed layout of run 50: macros, cells by unit, clock trunk and group trees](runs/layout.png)
+![Routed layout of run 52: macros, cells by unit, clock trunk and group trees](runs/layout.png)
 
 ## Targets and results
 
-The layout figures are from run 50 (runs/19): `make signoff` of commit dad6fca from a clean checkout on
-fourteen threads, which built every stage from synthesis and ran the sign-off command in full (every
-check, the modes func, capture and shift, the slow, typical and fast corners, extracted parasitics, 5%
-OCV) beside our own checks. Figures of other runs name their commit and run.
+The layout figures are from run 50 (runs/19), `make signoff` of commit dad6fca from a clean checkout on
+fourteen threads, and from run 52 (runs/20), `make signoff` on eight threads from a clean checkout of
+74b5056 advanced to 875b62e before its ECO stage; each built every stage from synthesis and ran the
+sign-off command (every check, the modes func, capture and shift, the slow, typical and fast corners,
+extracted parasitics, 5% OCV) beside our own checks. Each row names its commit and run.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -37,11 +35,11 @@ OCV) beside our own checks. Figures of other runs name their commit and run.
 | coverage | 90% of lines and branches | pass (10 of 10 items) | dad6fca, run 50 |
 | mutants caught | 26 of 30, 14 of 20 in control | pass (28 of 30, 19 of 20), survivors 11, 12 and 101 | dad6fca, run 50, signoff mutants |
 | equivalence, RTL rules, structure, crossings | pass | pass (equiv 6 of 6, rtl 7 of 7, structure 7 of 7, crossings 11 of 11) | dad6fca, run 50 |
-| clock | 117.5 MHz (8.51 ns) | func setup -0.45 ns at the slow corner on 17 of 24,510 endpoints (TNS -3.461 ns), u_input.main_data[6] to u_lookup.hkm_ren, after the ECO's second round; trial 51 (24bc52e on run 50's ECO database): -0.027 ns on 3 endpoints | dad6fca, run 50, signoff slack |
-| hold, recovery | closed in every mode and corner | met in every mode at every corner (worst +0.043 ns), the ring ports' output hold in capture and shift included; recovery and removal met | dad6fca, run 50, signoff slack |
-| insertion delay, skew | at most 3.0 ns, 0.6 ns | func: 2.733 ns and 0.551 ns at the slow corner, 1.385 ns and 0.348 ns at the fast corner; shift: every group passes, scan_clk1 2.978 ns and 0.493 ns at the slow corner, 1.518 ns and 0.381 ns at the fast corner | dad6fca, run 50, check-physical |
+| clock | 117.5 MHz (8.51 ns) | func setup -0.049 ns at the slow corner on 2 of 24,510 endpoints (TNS -0.092 ns), g_lane[1].u_lane.state[85] to state[98] and head_data[98]; run 50: -0.45 ns on 17 endpoints | 875b62e, run 52, signoff slack |
+| hold, recovery | closed in every mode and corner | met in every mode at every corner (worst +0.029 ns, capture and shift at the fast corner), the ring ports' output hold in capture and shift included; recovery and removal met | 875b62e, run 52, signoff slack |
+| insertion delay, skew | at most 3.0 ns, 0.6 ns | func: 2.740 ns and 0.552 ns at the slow corner, 1.377 ns and 0.341 ns at the fast corner; shift: every group passes, scan_clk1 2.977 ns and 0.492 ns at the slow corner, 1.508 ns and 0.373 ns at the fast corner | 875b62e, run 52, check-physical |
 | clock pin slew, port skew | within Liberty's limits and 150 ps at typical | pass in every mode and corner (signoff clocks 36 of 36; check-physical slowest clock pin 0.479 ns at the slow corner, u_eb_lo B_CLK 0.254 ns against 0.595 ns) | dad6fca, run 50, signoff clocks, check-physical |
-| hold cells | under 8% of cell area | 1.07% (1,158 cells, 18,895 um2) | dad6fca, run 50, check-physical |
+| hold cells | under 8% of cell area | 1.06% (1,145 cells, 18,683 um2) | 875b62e, run 52, check-physical |
 | cells | about 33,000 (estimate) | 75,008 cells synthesized; 1.763 mm2 of cells placed (doc/plan.rst, size by unit) | dad6fca, run 50, signoff size and check-physical |
 | outline | 5,745,000 to 5,803,600 um2, 1.295 to 1.305 wide to high | die 2796.00 x 2150.82 um (6,013,693 um2, 1.2999) at 52% starting utilization, over the window derived at the RTL freeze (row macsec_ingress:goals); goals 5 of 6, die_area_um2 fails, die_aspect passes | 36ee421 on run 50, signoff --release (goals) |
 | utilization | 52% at the start | 52.0% at the floorplan, 59.2% final | dad6fca, run 50, check-physical |
@@ -50,15 +48,15 @@ OCV) beside our own checks. Figures of other runs name their commit and run.
 | memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named (13 of 13) | dad6fca, run 50, gate-bist and gate-reset |
 | power, static IR drop | measured; at most 1.6% | power 200.7 mW (clock 56.4 mW, macros 52.1 mW) over the functional workload at the typical corner; static IR drop 0.57% (6.8 mV), ir 2 of 2 | dad6fca, run 50, signoff power and ir |
 | scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.50%, VSS 0.67% of 1.32 V at 1.25 times | dad6fca, run 50, check-scan-ir |
-| routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | routing 6 of 6, antenna pass; 7.93 m of wire, 10,772 um of it on TopMetal1 (the trunk and the nets below); 12 signal nets on TopMetal1 after the ECO, each one that took a diode in its antenna repair (check-physical layers fails) | dad6fca, run 50, signoff routing and antenna, check-physical |
-| electrical | within Liberty and SDC limits | g_lane[0].u_rk_lo A_DOUT[5] 65.86 fF against 64 fF at the slow corner; slew and fanout pass at every corner | dad6fca, run 50, signoff electrical |
+| routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | routing 6 of 6, antenna pass; 14 signal nets on TopMetal1 after the ECO (check-physical layers fails; run 50: 12, with 7.93 m of wire, 10,772 um of it on TopMetal1) | 875b62e, run 52, signoff routing and antenna, check-physical |
+| electrical | within Liberty and SDC limits | every slew, capacitance and fanout item passes at every corner; the ECO buffers each SRAM output over 80% of its limit (875b62e). Run 50: g_lane[0].u_rk_lo A_DOUT[5] 65.86 fF against 64 fF | 875b62e, run 52, signoff electrical |
 | DRC, LVS | clean | DRC pass in the release run (3 of 3 decks, 2,696 s; the kit's extra rules and density not run); LVS pass (13 of 13). The command of make signoff was stopped for memory while its DRC ran the extra rules (runs/19) | 36ee421 on run 50, signoff --release; dad6fca, run 50, signoff lvs |
 | supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | dad6fca, run 50, check-physical and views |
-| hand-off views | built by make, rebuilt check | built by run 50 and committed in 78ece25; the release run on 36ee421 passes the rebuilt check (7 of 7) | 36ee421, run 50, signoff rebuilt |
+| hand-off views | built by make, rebuilt check | run 52's views, committed with its records; the release run on 36ee421 passed the rebuilt check (7 of 7) with run 50's | 875b62e, run 52; 36ee421, run 50, signoff rebuilt |
 
 Open items are listed in signoff/pending and in the design review table (doc/design_review.rst). The
-largest are functional setup (fixed in 24bc52e, not yet in a full pass), the ECO's signal wires on
-TopMetal1, one SRAM output's capacitance against the command's 1.12 times the extracted value, and the
+largest are functional setup (-0.049 ns on two endpoints in run 52, which the ECO's sizing round does
+not reach: the kit has xor2 and xnor2 in one size), the ECO's signal wires on TopMetal1, and the
 outline. The shared-prefix fix adds about 0.10 mm2 of cells, so the core sized at the specification's
 52% starting utilization gives a die of 2796.00 x 2150.82 um (6,013,693 um2), over the locked window of
 5,745,000 to 5,803,600 um2 that was derived from the frozen RTL: the goals check fails until one of the
