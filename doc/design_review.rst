@@ -291,4 +291,17 @@ later full pass are still open.
        view of the shift round's database, so every net it judges has its
        wires.
      - trial 51 on run 50's ECO database (the command: -0.027 ns on 3
-       endpoints, hold met), setup at sign-off in the next full pass
+       endpoints, hold met); run 52 at sign-off: -0.049 ns on 2 endpoints
+       (run 50: -0.45 ns on 17). Pin swaps leave the round's own session
+       optimistic (trials 53 and 54: +0.2 ns read after repair, -0.09 and
+       -0.23 ns once rerouted), so this row stays open
+   * - An SRAM output drives at most 64 fF, and a round's rerouting moves
+       such a net's wires after the last round that repairs limits (run 50:
+       lane 0's round-key A_DOUT[5] from 44.5 to 57.7 fF of wire, 65.86 fF
+       with its loads at sign-off).
+     - moderate
+     - Each functional and setup round of the ECO buffers every macro
+       output whose load exceeds 80% of its Liberty limit in the extracted
+       view (commit 875b62e).
+     - run 52: 99, 10 and 8 outputs buffered in rounds 1, 2 and 4;
+       electrical at sign-off passes at every corner

@@ -52,7 +52,7 @@ extracted parasitics, 5% OCV) beside our own checks. Each row names its commit a
 | electrical | within Liberty and SDC limits | every slew, capacitance and fanout item passes at every corner; the ECO buffers each SRAM output over 80% of its limit (875b62e). Run 50: g_lane[0].u_rk_lo A_DOUT[5] 65.86 fF against 64 fF | 875b62e, run 52, signoff electrical |
 | DRC, LVS | clean | DRC pass in the release run (3 of 3 decks, 2,696 s; the kit's extra rules and density not run); LVS pass (13 of 13). The command of make signoff was stopped for memory while its DRC ran the extra rules (runs/19) | 36ee421 on run 50, signoff --release; dad6fca, run 50, signoff lvs |
 | supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | dad6fca, run 50, check-physical and views |
-| hand-off views | built by make, rebuilt check | run 52's views, committed with its records; the release run on 36ee421 passed the rebuilt check (7 of 7) with run 50's | 875b62e, run 52; 36ee421, run 50, signoff rebuilt |
+| hand-off views | built by make, rebuilt check | run 52's views, committed in 77f1905: rebuilt 7 of 7 (`signoff run --only rebuilt` on run 52's build from 77f1905); release 1.0 (36ee421) keeps run 50's, which passed 7 of 7 in its release run | 77f1905, run 52; 36ee421, run 50, signoff rebuilt |
 
 Open items are listed in signoff/pending and in the design review table (doc/design_review.rst). The
 largest are functional setup (-0.049 ns on two endpoints in run 52, which the ECO's sizing round does
