@@ -10,6 +10,9 @@ set_thread_count [threads]
 # The stage runs this script once for each round. Round 1 reads the routed database; each later round
 # reads the one before, since the first round's rerouting moves the parasitics that its repair saw
 # (run 14: -0.36 ns after repair, -1.02 ns once rerouted; a second round left -0.38 ns).
+# A fifth round follows the four of the layout settings (FINAL ROUND below). It is named here rather than
+# there, so that no earlier stage reruns.
+lappend eco_modes final
 if {![info exists ::env(ECO_ROUND)] || ![info exists ::env(ECO_OUTPUT)]} {
     stop "ECO_ROUND and ECO_OUTPUT name the round and the database that it writes"
 }
@@ -32,6 +35,14 @@ set macro_window_ns 0.55
 set macro_output_cap_share 0.8
 # Delay buffers that the shift round may put on the ring mux's scan clock input.
 set ring_test_delay_limit 16
+# The last round (FINAL ROUND below) buffers the outputs of gates that the kit offers in one size only
+# where they drive more than this load (F) at the slow corner on a path with less setup slack than the
+# margin (ns). These stand here rather than among the layout settings, so that no earlier stage reruns.
+set final_buffer_load 30e-15
+set final_setup_margin_ns 0.1
+# A buf_4 loads such a gate with 3.5 fF where a buf_8 takes 8.0 fF (slow corner Liberty), and drives up
+# to 1.2 pF.
+set final_buffer_cell sg13g2_buf_4
 
 # CORNERS
 # The earlier stages time the slow corner alone. The routed design is repaired at the slow, typical and
@@ -468,6 +479,62 @@ if {$mode eq "shift"} {
     repair_extracted_limits $tag
     repair_timing -setup -setup_margin $eco_setup_margin_ns -skip_buffering -skip_gate_cloning -skip_buffer_removal \
         -max_passes $repair_passes -max_iterations $repair_iterations
+    repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $hold_buffer_percent
+} elseif {$mode eq "final"} {
+    # FINAL ROUND
+    # Run 52 ended at -0.049 ns on two lane-1 endpoints, state[98] and head_data[98], both behind one
+    # xnor2_1 of the AES round (u_round.c894) that drove 50.8 fF of wire and loads with a 0.69 ns slew
+    # and took 0.57 ns. The kit has xor2 and xnor2 in one size only, so the sizing round cannot reach
+    # it, and a functional round's repair_timing judges new buffers without wires (EST-0027). This
+    # round puts a buffer beside each such gate, so that the net's wire moves to the buffer's output
+    # and the gate drives only the buffer: each gate on a path with less than final_setup_margin_ns of
+    # slack whose output carries more than final_buffer_load at the slow corner and whose master has
+    # no stronger size, buffers and inverters apart (a buf_16 or inv_16 gains nothing from a buffer
+    # behind it; the first trial of this round put buf_8s behind three buf_16s). Only these nets change, so the rest keeps the wires that the extraction judged.
+    global_route -start_incremental
+    set scene [sta::find_scene slow]
+    if {$scene eq "" || $scene eq "NULL"} {
+        stop "no slow corner for the final round"
+    }
+    set weak [dict create]
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $final_setup_margin_ns]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            lassign [sta::sta_to_db_pin $pin] iterm bterm
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential] || [stronger_master $master] ne "NULL"
+                    || [regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            set load [sta::Net_capacitance [get_nets -of_objects $pin] $scene max]
+            if {$load > $final_buffer_load} {
+                dict set weak [$net getName] [list [$inst getName] [$master getName] $load]
+            }
+        }
+    }
+    puts "$tag: [llength $paths] endpoints under [format %.2f $final_setup_margin_ns] ns of setup slack"
+    set index 0
+    dict for {name entry} $weak {
+        lassign $entry driver master load
+        lassign [driver_location [$block findNet $name]] x y
+        incr index
+        puts [format "$tag: buffer %d on %s, driven by %s (%s), %.1f fF" $index $name $driver $master [expr {$load * 1e15}]]
+        insert_buffer -net $name -buffer_cell $final_buffer_cell -location [list [microns $x] [microns $y]] \
+            -buffer_name ${tag}_weak_driver_$index -net_name ${tag}_weak_driver_${index}_net
+    }
     repair_timing -hold -hold_margin $hold_margin_ns -max_buffer_percent $hold_buffer_percent
 } else {
     # REPAIR

@@ -105,14 +105,16 @@ $(FLOW_DIR)/route/routed.odb: $(FLOW_DIR)/route/detail.sha256
 	@mkdir -p $(LOGS)
 	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(LOGS)/route_detail.log
 
-# Four rounds of repair and reroute, each in a session of its own and reading the one before: two in
-# functional mode, hold alone in shift mode, then functional setup by sizing alone.
+# Five rounds of repair and reroute, each in a session of its own and reading the one before: two in
+# functional mode, hold alone in shift mode, functional setup by sizing alone, then buffers beside the
+# single-size gates on the last setup misses.
 $(FLOW_DIR)/route/eco.odb: $(FLOW_DIR)/route/eco.sha256
 	@mkdir -p $(LOGS)
 	set -o pipefail; $(FLOW_ENV) ECO_ROUND=1 ECO_OUTPUT=eco1.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco1.log
 	set -o pipefail; $(FLOW_ENV) ECO_ROUND=2 ECO_OUTPUT=eco2.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco2.log
 	set -o pipefail; $(FLOW_ENV) ECO_ROUND=3 ECO_OUTPUT=eco3.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco3.log
-	set -o pipefail; $(FLOW_ENV) ECO_ROUND=4 ECO_OUTPUT=eco.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco4.log
+	set -o pipefail; $(FLOW_ENV) ECO_ROUND=4 ECO_OUTPUT=eco4.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco4.log
+	set -o pipefail; $(FLOW_ENV) ECO_ROUND=5 ECO_OUTPUT=eco.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco5.log
 
 $(FLOW_DIR)/final/$(TOP).odb: $(FLOW_DIR)/final/inputs.sha256
 	@mkdir -p $(LOGS)
