@@ -262,7 +262,10 @@ later full pass are still open.
      - moderate
      - None yet. The plan's signal range for the antenna repair alone left
        10 such nets on TopMetal1 (run 45), so the router itself takes them
-       up; the check stays failed.
+       up; rerouting run 52's 14 such nets with the global router's signal
+       range at Metal2 to Metal5 put them back there, and the detailed
+       router refuses the trunk's guides when its own range ends at Metal5
+       (trial 58, DRT-0155). The check stays failed.
      - check-physical layers
    * - The tree stage hung SRAM clock buffers on tree nets that already
        drove eight buffers (run 43: fanout 10 and 9 at sign-off).
@@ -289,12 +292,17 @@ later full pass are still open.
      - serious
      - A fourth round sizes cells and swaps pins alone in the extracted
        view of the shift round's database, so every net it judges has its
-       wires.
+       wires; a fifth puts a buffer beside each single-size gate that
+       drives over 30 fF on a path under 0.1 ns of slack.
      - trial 51 on run 50's ECO database (the command: -0.027 ns on 3
        endpoints, hold met); run 52 at sign-off: -0.049 ns on 2 endpoints
        (run 50: -0.45 ns on 17). Pin swaps leave the round's own session
        optimistic (trials 53 and 54: +0.2 ns read after repair, -0.09 and
-       -0.23 ns once rerouted), so this row stays open
+       -0.23 ns once rerouted). Run 52's two misses lay behind one xnor2_1
+       of lane 1's AES round driving 50.8 fF, a gate that the kit has in
+       one size only; a fifth round (ffd6d6c) buffers such gates on paths
+       under 0.1 ns of slack. Trial 57 on run 52's ECO database (the
+       command: setup +0.056 ns, hold +0.030 ns, electrical 28 of 28)
    * - An SRAM output drives at most 64 fF, and a round's rerouting moves
        such a net's wires after the last round that repairs limits (run 50:
        lane 0's round-key A_DOUT[5] from 44.5 to 57.7 fF of wire, 65.86 fF
