@@ -57,6 +57,8 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 53   run 50 round 3, macro bufs   ECO round 4                -0.09     -0.24     +0.05      --        --   --          20
 54   run 53, second setup round   ECO round 5                -0.23     -0.68     +0.05      --        --   --          20
 55   run 50 round 3, no swaps     ECO round 4 (see record)   --        --        --         --        --   --          20
+57   run 52's ECO, fifth round    slack, electrical only     +0.056    0         +0.030     --        --   --          21
+58   run 52's ECO, TopMetal1 nets  reroute of 14 nets         --        --        --         --        --   --          21
 ===  ============================  =========================  ========  ========  =========  ========  ===  ==========  ======
 
 Runs 10 to 13 report slow-corner figures: run 10 after the tree's repair with estimated parasitics, runs
@@ -123,3 +125,7 @@ which no earlier stage reads); its figures are the command's (func setup at the 
 hold of every mode and corner, standard-cell area from check-physical). Runs 53 and 55 are fourth ECO rounds on
 run 50's third-round database, run 54 a fifth round on run 53's, on three or four threads, with the
 flow's extraction after rerouting at the slow corner (runs/20).
+
+Run 57 is the ECO's fifth round (commit ffd6d6c) on run 52's ECO database on three threads, judged by
+the command's slack and electrical checks on its final database; run 58 reroutes run 52's 14 nets on
+TopMetal1 with the plan's signal range for the global router (runs/21).
