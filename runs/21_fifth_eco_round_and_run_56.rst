@@ -41,6 +41,23 @@ one miss being the pending row ``macsec_ingress:slack`` with nothing left under 
 removed (3977208). The worst setup endpoint is now lane 0's ``head_data[20]`` (+0.06 ns), which the
 round did not touch.
 
+The GDS was then written from the trial's final database with flow/gds.py, and the command run on it
+from 01d5d7e with every check that the layout can change, four threads (``signoff run --only`` with
+structure, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, clocks, sdc,
+constrained, exceptions, equiv, gatesim, crossings, levels, goals, faults, slack and electrical; 18:35
+to 19:23). Verdict SIGNOFF PARTIAL: 20 checks pass, among them slack (57 of 57), electrical (28 of 28),
+lvs (13 of 13), gatesim (24 of 24), equiv (6 of 6), clocks (36 of 36), constrained (26 of 26), sdc
+(34 of 34), routing (6 of 6), antenna, macros (19 of 19), grid (7 of 7), power (4 of 4, 200.42 mW) and
+ir (2 of 2); goals is open on die_area_um2 (the pending row macsec_ingress:goals) and on the two bench
+figures, which this run did not measure; levels and faults are not applicable. Not run: lock, design,
+bench, coverage, mutants, size, rtl, frozen, rebuilt, record, and DRC, which was started separately at
+19:24 and had not reported when this record was written.
+
+check-physical on the trial's final database (floorplan of run 52): 31 of 32 rules pass, as in run 52:
+func insertion 2.744 ns and skew 0.556 ns at the slow corner, 1.379 and 0.342 ns at the fast corner;
+scan_clk1 in shift 2.983 and 0.495 ns at the slow corner; hold cells 1.06%; utilization 52.0% to
+59.2%. layers fails with the same 14 nets on TopMetal1 (trial 58 below).
+
 Trial 58: rerouting the ECO's nets on TopMetal1
 ------------------------------------------------
 

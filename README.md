@@ -17,6 +17,15 @@ the record open, as listed in signoff/pending; its DRC had not reported when the
 Every own check passes except check-physical's layer rule (14 signal nets on TopMetal1); every clock
 group is within its insertion and skew limits at both corners.
 
+The setup miss is closed by a fifth ECO round (ffd6d6c), which buffers the single-size gates that drive
+over 30 fF on the last paths under 0.1 ns of slack. On run 52's ECO database (trial 57, runs/21) the
+command passes slack (57 of 57: func setup +0.056 ns, hold +0.030 ns), electrical, LVS, gatesim,
+equivalence, clocks and the other 14 layout checks that were run; goals is open on the die area (and
+on the bench figures, which that run did not measure). The RTL checks, which the round cannot change,
+were not run on it, and its DRC was still running when these records were written. Run 56, `make signoff` from a
+clean checkout of a4ef537 advanced to ffd6d6c before its ECO stage, was in its ECO when these records
+were written.
+
 ![Routed layout of run 52: macros, cells by unit, clock trunk and group trees](runs/layout.png)
 
 ## Targets and results
@@ -35,8 +44,8 @@ extracted parasitics, 5% OCV) beside our own checks. Each row names its commit a
 | coverage | 90% of lines and branches | pass (10 of 10 items) | dad6fca, run 50 |
 | mutants caught | 26 of 30, 14 of 20 in control | pass (28 of 30, 19 of 20), survivors 11, 12 and 101 | dad6fca, run 50, signoff mutants |
 | equivalence, RTL rules, structure, crossings | pass | pass (equiv 6 of 6, rtl 7 of 7, structure 7 of 7, crossings 11 of 11) | dad6fca, run 50 |
-| clock | 117.5 MHz (8.51 ns) | func setup -0.049 ns at the slow corner on 2 of 24,510 endpoints (TNS -0.092 ns), g_lane[1].u_lane.state[85] to state[98] and head_data[98]; run 50: -0.45 ns on 17 endpoints | 875b62e, run 52, signoff slack |
-| hold, recovery | closed in every mode and corner | met in every mode at every corner (worst +0.029 ns, capture and shift at the fast corner), the ring ports' output hold in capture and shift included; recovery and removal met | 875b62e, run 52, signoff slack |
+| clock | 117.5 MHz (8.51 ns) | met: func setup +0.056 ns at the slow corner, slack 57 of 57, on run 52's ECO database with the fifth round (worst g_lane[0].u_lane.head_data[20]); run 52 without it: -0.049 ns on 2 of 24,510 endpoints (TNS -0.092 ns), g_lane[1].u_lane.state[85] to state[98] and head_data[98] | ffd6d6c, trial 57, signoff slack; 875b62e, run 52 |
+| hold, recovery | closed in every mode and corner | met in every mode at every corner (worst +0.030 ns in trial 57, +0.029 ns in run 52, capture and shift at the fast corner), the ring ports' output hold in capture and shift included; recovery and removal met | ffd6d6c, trial 57; 875b62e, run 52, signoff slack |
 | insertion delay, skew | at most 3.0 ns, 0.6 ns | func: 2.740 ns and 0.552 ns at the slow corner, 1.377 ns and 0.341 ns at the fast corner; shift: every group passes, scan_clk1 2.977 ns and 0.492 ns at the slow corner, 1.508 ns and 0.373 ns at the fast corner | 875b62e, run 52, check-physical |
 | clock pin slew, port skew | within Liberty's limits and 150 ps at typical | pass in every mode and corner (signoff clocks 36 of 36; check-physical slowest clock pin 0.479 ns at the slow corner, u_eb_lo B_CLK 0.254 ns against 0.595 ns) | dad6fca, run 50, signoff clocks, check-physical |
 | hold cells | under 8% of cell area | 1.06% (1,145 cells, 18,683 um2) | 875b62e, run 52, check-physical |
@@ -55,9 +64,9 @@ extracted parasitics, 5% OCV) beside our own checks. Each row names its commit a
 | hand-off views | built by make, rebuilt check | run 52's views, committed in 77f1905: rebuilt 7 of 7 (`signoff run --only rebuilt` on run 52's build from 77f1905); release 1.0 (36ee421) keeps run 50's, which passed 7 of 7 in its release run | 77f1905, run 52; 36ee421, run 50, signoff rebuilt |
 
 Open items are listed in signoff/pending and in the design review table (doc/design_review.rst). The
-largest are functional setup (-0.049 ns on two endpoints in run 52, which the ECO's sizing round does
-not reach: the kit has xor2 and xnor2 in one size), the ECO's signal wires on TopMetal1, and the
-outline. The shared-prefix fix adds about 0.10 mm2 of cells, so the core sized at the specification's
+largest are the ECO's signal wires on TopMetal1 and the outline; functional setup (-0.049 ns on two
+endpoints in run 52, behind an xnor2_1 that the sizing round cannot reach, since the kit has xor2 and
+xnor2 in one size) is met by the fifth ECO round in trial 57 and waits for a full pass. The shared-prefix fix adds about 0.10 mm2 of cells, so the core sized at the specification's
 52% starting utilization gives a die of 2796.00 x 2150.82 um (6,013,693 um2), over the locked window of
 5,745,000 to 5,803,600 um2 that was derived from the frozen RTL: the goals check fails until one of the
 two is restated (row macsec_ingress:goals).
@@ -173,7 +182,8 @@ and corner, hold cell area, utilization, chain balance, taps and layer rules (ch
 fourteen threads the flow took three hours from synthesis to the views (run 50: detailed route ended
 75 minutes after the start, the ECO's rounds took 43, 29 and 17 minutes), and the command about two
 hours beside the own checks, most of it in DRC. From 24bc52e the ECO has a fourth round, which took 37
-minutes on four threads in trial 51. `make signoff` also
+minutes on four threads in trial 51, and from ffd6d6c a fifth, which took 51 minutes on three threads
+in trial 57. `make signoff` also
 builds the view files before the command, and the views' reports and checks (views, views-check and
 its fault case) among the own checks; the committed views/ must then be refreshed with `make
 views-commit`, since the command's rebuilt check holds them equal to the built ones. The picture
