@@ -265,7 +265,9 @@ later full pass are still open.
        up; rerouting run 52's 14 such nets with the global router's signal
        range at Metal2 to Metal5 put them back there, and the detailed
        router refuses the trunk's guides when its own range ends at Metal5
-       (trial 58, DRT-0155). The check stays failed.
+       (trial 58, DRT-0155); obstructions on TopMetal1 beside the trunk
+       left the router unconverged (trial 59: 109 violations at the 24th
+       iteration). The check stays failed.
      - check-physical layers
    * - The tree stage hung SRAM clock buffers on tree nets that already
        drove eight buffers (run 43: fanout 10 and 9 at sign-off).

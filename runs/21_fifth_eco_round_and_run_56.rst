@@ -76,6 +76,18 @@ on that database, four threads, destroyed their wires and routed them again:
 So the detailed router itself takes these nets to TopMetal1 whenever its range includes that layer,
 and its range must include it for the trunk's guides. The row stays open with this attempt added.
 
+Trial 59: TopMetal1 blocked beside the trunk
+--------------------------------------------
+
+Fifth attempt, the same reroute of the same 14 nets on run 52's ECO database (four threads, from
+19:30), with obstructions on TopMetal1 over the whole die except 5 um either side of each x at which
+the trunk nets' TopMetal1 wires lie (25 such x, 20 obstructions), put in after the global route and
+before the detailed route, whose range stayed at Metal2 to TopMetal1. TopMetal1 wire fell from 11,132
+um (trial 58) to 6,928 um, but the detailed router did not converge: 87 Metal4 shorts stood from the
+11th to the 13th iteration, and 109 violations (87 Metal4 shorts, 6 Metal5 shorts, 12 Metal5 spacing,
+4 Via4 cut spacing) at the 24th, when it was stopped at 20:30. The nets that leave TopMetal1 there
+find no room below it where the obstructions end, so this way is not kept either.
+
 Run 56
 ------
 

@@ -59,6 +59,7 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 55   run 50 round 3, no swaps     ECO round 4 (see record)   --        --        --         --        --   --          20
 57   run 52's ECO, fifth round    slack, electrical only     +0.056    0         +0.030     --        --   --          21
 58   run 52's ECO, TopMetal1 nets  reroute of 14 nets         --        --        --         --        --   --          21
+59   trial 58 with TM1 blocked     detailed route, stopped    --        --        --         --        --   --          21
 ===  ============================  =========================  ========  ========  =========  ========  ===  ==========  ======
 
 Runs 10 to 13 report slow-corner figures: run 10 after the tree's repair with estimated parasitics, runs
@@ -128,4 +129,5 @@ flow's extraction after rerouting at the slow corner (runs/20).
 
 Run 57 is the ECO's fifth round (commit ffd6d6c) on run 52's ECO database on three threads, judged by
 the command's slack and electrical checks on its final database; run 58 reroutes run 52's 14 nets on
-TopMetal1 with the plan's signal range for the global router (runs/21).
+TopMetal1 with the plan's signal range for the global router, and run 59 the same with TopMetal1 blocked
+beside the trunk (runs/21).
