@@ -96,3 +96,12 @@ Run 56
 then advanced to ffd6d6c (the fifth round; it changes only ``flow/eco.tcl`` and the ECO's rule in
 ``mk/flow.mk``, which no earlier stage reads) and ``make signoff`` started at 17:59:42; at 18:35 it was
 advanced again to 3977208 (the pending row alone), during the ECO's first round.
+
+The detailed route of run 56 did not repeat run 52's, although both ran on eight threads from the same
+scripts: the routed databases differ, and the flow's extraction read -0.29 ns before the ECO (run 52:
+-0.27), -0.16 ns after its first round (run 52: -0.09) and -0.16 ns after its second (run 52: -0.07). The
+worst endpoints after the second round were ``g_lane[1].u_lane.state[98]`` (-0.16 ns), the key memory's
+read enable ``hkm_ren`` (-0.09), ``state[48]`` and ``head_data[98]`` (-0.03 each). The machine stopped
+during the third round (the second round's database was written at 20:11), so run 56 gave no sign-off
+figure, and whether the fifth round closes its lane-1 paths was not seen. Its build folder did not survive
+the stop.

@@ -57,6 +57,7 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 53   run 50 round 3, macro bufs   ECO round 4                -0.09     -0.24     +0.05      --        --   --          20
 54   run 53, second setup round   ECO round 5                -0.23     -0.68     +0.05      --        --   --          20
 55   run 50 round 3, no swaps     ECO round 4 (see record)   --        --        --         --        --   --          20
+56   clean checkout, ffd6d6c ECO  ECO round 2, stopped       -0.16     --        --         --        --   --          21
 57   run 52's ECO, fifth round    slack, electrical only     +0.056    0         +0.030     --        --   --          21
 58   run 52's ECO, TopMetal1 nets  reroute of 14 nets         --        --        --         --        --   --          21
 59   trial 58 with TM1 blocked     detailed route, stopped    --        --        --         --        --   --          21
