@@ -671,6 +671,85 @@ for {set pass 1} {$pass <= $eco_antenna_rounds} {incr pass} {
     }
     detailed_route -output_drc [report_file ${tag}_drc.rpt] -droute_end_iter $route_end_iteration -verbose 1
 }
+
+# SIGNALS ON THE TRUNK'S LAYER
+# The antenna repair routes the nets that take diodes while the range reaches TopMetal1 for the trunk, and
+# the global router then takes their long vertical runs over the macros, where Metal4 is blocked, up to
+# TopMetal1; the detailed router follows those guides (run 60's first round: 23 signal nets on TopMetal1,
+# each with a diode of that round). Each signal net with wire on the trunk's top layer is routed again in
+# the plan's signal range: its wire is destroyed, and since the global router routes a net again in an
+# incremental pass only when its pins change, one load pin is disconnected for a first pass and connected
+# again for a second, each in the signal range; the detailed router then follows the new guides (trial 61,
+# runs/22: 23 nets moved below TopMetal1, no router violation, no antenna).
+proc top_layer_signals {} {
+    set top [lindex $::trunk_layers 1]
+    set decoder [odb::dbWireDecoder]
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        $decoder begin [$net getWire]
+        while {[set opcode [$decoder next]] != 12} {
+            if {($opcode <= 5 && [[$decoder getLayer] getName] eq $top)
+                    || ($opcode == 7 && [[[$decoder getTechVia] getTopLayer] getName] eq $top)} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
+}
+proc load_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && ![[[$iterm getInst] getMaster] isBlock]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+for {set pass 1} {$pass <= $eco_antenna_rounds} {incr pass} {
+    set nets [top_layer_signals]
+    puts "$tag layer round $pass: [llength $nets] signal nets on [lindex $trunk_layers 1]"
+    if {[llength $nets] == 0} {
+        break
+    }
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    global_route -start_incremental
+    set moved {}
+    foreach net $nets {
+        set iterm [load_pin $net]
+        if {$iterm eq "NULL"} {
+            stop "no load pin to route [$net getName] again"
+        }
+        odb::dbWire_destroy [$net getWire]
+        $iterm disconnect
+        lappend moved [list $iterm $net]
+    }
+    global_route -end_incremental -congestion_iterations 50
+    global_route -start_incremental
+    foreach pair $moved {
+        lassign $pair iterm net
+        $iterm connect $net
+    }
+    global_route -end_incremental -congestion_iterations 50
+    set_routing_layers -signal [lindex $signal_layers 0]-[lindex $trunk_layers 1] \
+        -clock [lindex $clock_layers 0]-[lindex $trunk_layers 1]
+    detailed_route -output_drc [report_file ${tag}_drc.rpt] -droute_end_iter $route_end_iteration -verbose 1
+    set broken [check_antennas]
+    puts "$tag layer round $pass: $broken nets over an antenna rule"
+    if {$broken > 0} {
+        set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+        set repaired [repair_antennas -ratio_margin $antenna_margin]
+        set_routing_layers -signal [lindex $signal_layers 0]-[lindex $trunk_layers 1] \
+            -clock [lindex $clock_layers 0]-[lindex $trunk_layers 1]
+        if {$repaired} {
+            detailed_route -output_drc [report_file ${tag}_drc.rpt] -droute_end_iter $route_end_iteration \
+                -verbose 1
+        }
+    }
+}
+puts "$tag: [llength [top_layer_signals]] signal nets left on [lindex $trunk_layers 1]"
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
