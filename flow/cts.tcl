@@ -477,8 +477,12 @@ estimate_parasitics -placement
 
 # GROUP BALANCE
 # The groups' trees have the same depth, but their top nets span regions of different size and the
-# trunk reaches the muxes at different times, so a group that ends early gets buffers after its mux
-# until its registers' mean arrival is within the tolerance of the latest group's.
+# trunk reaches the muxes at different times, so a group that ends early gets buffers on its mux's
+# functional input (A0, from the trunk) until its registers' mean arrival is within the tolerance of the
+# latest group's. The scan clocks, whose edges stand 10 ns apart, need no such balance between groups,
+# and a buffer after the mux delayed them too: in run 60 group 1's two buffers there took scan_clk1 to
+# 3.016 ns at the slow corner, over the 3.0 ns limit, while the same registers met it in func (2.746 ns).
+# On A0 the shift latency of group 1 fell by 0.18 ns at the tree stage and func was unchanged (trial 63).
 set balance_groups {g0 g1 g2 g3}
 for {set round 1} {$round <= $group_delay_limit} {incr round} {
     set arrivals [dict create]
@@ -494,7 +498,7 @@ for {set round 1} {$round <= $group_delay_limit} {incr round} {
         }
         set mux [$block findInst u_clock_mux_$group.u_mux]
         lassign [$mux getLocation] x y
-        insert_buffer -net [[[$mux findITerm X] getNet] getName] -buffer_cell $clock_tree_buffer \
+        insert_buffer -load_pins [get_pins u_clock_mux_$group.u_mux/A0] -buffer_cell $clock_tree_buffer \
             -location [list [microns $x] [microns $y]] -buffer_name group_balance_${group}_$round \
             -net_name group_balance_${group}_${round}_clk
         incr added

@@ -83,3 +83,26 @@ checkout of 1e0662f, which c0c04a6 does not change) was copied into a new folder
 of c0c04a6, and ``make signoff`` ran there on eight threads from the ECO stage on, started at 23:10.
 First round: 23 signal nets on TopMetal1 after the antenna repair, 0 after one layer round, with no net
 over an antenna rule.
+
+Trial 63: the group balance buffers on the mux's functional input
+-----------------------------------------------------------------
+
+The tree stage of run 60 (from its stitched database, four threads) again, with each group balance buffer
+put on the group mux's functional input A0 (the trunk's leg) rather than after the mux. Groups 1 and 3
+each took one buffer there (run 60: two for group 1 and one for group 3 after the mux), and every group
+ended within the 0.08 ns tolerance (g0 2.464, g1 2.460, g2 2.507, g3 2.493 ns). OpenSTA's clock latency
+at the slow corner with placement parasitics, run 60's tree against the trial's:
+
+=========  ================  ================
+clock      run 60 (min/max)  trial 63
+=========  ================  ================
+core_clk   2.121 / 2.881     2.116 / 2.874
+scan_clk0  2.012 / 2.528     2.012 / 2.528
+scan_clk1  1.682 / 2.777     1.490 / 2.599
+scan_clk2  2.173 / 2.833     2.155 / 2.804
+scan_clk3  2.096 / 2.756     1.993 / 2.636
+=========  ================  ================
+
+Func setup after the tree stage's repair stayed at -0.08 ns. The scan_clk1 spread includes the ring's
+registers, which the ECO's shift round lines up with group 1 later. The change is in cts.tcl (the
+commit after c0c04a6); it moves every stage from the tree on, and no full pass has run it yet.
