@@ -260,15 +260,19 @@ later full pass are still open.
        antenna repair onto that layer (run 36: 22 signal nets, run 43's
        first round: 13, each with a diode of that round; run 50: 12).
      - moderate
-     - None yet. The plan's signal range for the antenna repair alone left
-       10 such nets on TopMetal1 (run 45), so the router itself takes them
-       up; rerouting run 52's 14 such nets with the global router's signal
-       range at Metal2 to Metal5 put them back there, and the detailed
-       router refuses the trunk's guides when its own range ends at Metal5
-       (trial 58, DRT-0155); obstructions on TopMetal1 beside the trunk
-       left the router unconverged (trial 59: 109 violations at the 24th
-       iteration). The check stays failed.
-     - check-physical layers
+     - The global router routes a net again in an incremental pass only
+       when its pins change, so earlier reroutes of such nets kept their
+       TopMetal1 guides (trials 58 and 59 did not close it). From commit
+       c0c04a6 each ECO round, after its antenna repair, destroys the wire
+       of every signal net on TopMetal1, disconnects one load pin for one
+       incremental global route in the signal range and connects it again
+       for a second, and lets the detailed router (trunk range) follow the
+       new guides; antennas that the new routes break are repaired in the
+       signal range.
+     - trial 61 on run 60's first round (23 nets moved, no router
+       violation, no antenna); run 62's ECO rounds (0 left after each
+       layer round); check-physical layers (run 60 without the change: 23
+       nets; run 62: see runs/22)
    * - The tree stage hung SRAM clock buffers on tree nets that already
        drove eight buffers (run 43: fanout 10 and 9 at sign-off).
      - moderate
@@ -304,7 +308,8 @@ later full pass are still open.
        of lane 1's AES round driving 50.8 fF, a gate that the kit has in
        one size only; a fifth round (ffd6d6c) buffers such gates on paths
        under 0.1 ns of slack. Trial 57 on run 52's ECO database (the
-       command: setup +0.056 ns, hold +0.030 ns, electrical 28 of 28)
+       command: setup +0.056 ns, hold +0.030 ns, electrical 28 of 28); run
+       60 from a clean checkout at sign-off: +0.004 ns, hold +0.047 ns
    * - An SRAM output drives at most 64 fF, and a round's rerouting moves
        such a net's wires after the last round that repairs limits (run 50:
        lane 0's round-key A_DOUT[5] from 44.5 to 57.7 fF of wire, 65.86 fF
@@ -315,3 +320,15 @@ later full pass are still open.
        view (commit 875b62e).
      - run 52: 99, 10 and 8 outputs buffered in rounds 1, 2 and 4;
        electrical at sign-off passes at every corner
+   * - In the test modes each group's scan clock passes the balance buffers
+       that the tree stage puts after the group's mux to line the groups up
+       in func, although the scan clocks' edges stand 10 ns apart and need
+       no balance between groups: run 60's scan_clk1 reached five registers
+       of lane 0 at 3.016 ns at the slow corner, over the 3.0 ns limit,
+       while func reached them at 2.746 ns.
+     - moderate
+     - From commit 2dd51e7 the balance buffers go on the mux's functional
+       input (A0).
+     - trial 63 at the tree stage (scan_clk1 2.777 to 2.599 ns, func
+       unchanged) and at global route (no overflow, -0.16 ns); no full
+       pass yet, check-physical insertion.shift

@@ -524,10 +524,14 @@ flow therefore builds the group trees itself:
   its leaves in that many (5 for the four groups and 3 for the ring in run
   32; 7 or 8 for the groups and 4 for the ring in trial run 41).
 - A group whose registers end earlier on average than the latest group's, by
-  more than 0.08 ns, gets up to four sg13g2_buf_16 after its mux, because the
-  trunk reaches the muxes at different times and the groups' top nets span
-  regions of different size. The ring's tree is brought to group 1's the same
-  way.
+  more than 0.08 ns, gets up to four sg13g2_buf_16 on its mux's functional
+  input (from commit 2dd51e7; after the mux before it), because the trunk
+  reaches the muxes at different times and the groups' top nets span regions
+  of different size. The scan clocks, whose edges stand 10 ns apart, need no
+  balance between groups, and buffers after the mux took group 1's shift
+  latency over 3.0 ns in run 60 (runs/22). The ring's tree is brought to
+  group 1's by delay cells after the ring mux at the tree stage, and on the
+  ring mux's scan clock input in the ECO's shift round.
 
 Run 32 is the first full pass of this tree (flow extraction of the routed
 database, slow corner). The trunk reaches the muxes at 0.94 to 1.20 ns, on

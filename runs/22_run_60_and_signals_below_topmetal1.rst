@@ -103,6 +103,8 @@ scan_clk2  2.173 / 2.833     2.155 / 2.804
 scan_clk3  2.096 / 2.756     1.993 / 2.636
 =========  ================  ================
 
-Func setup after the tree stage's repair stayed at -0.08 ns. The scan_clk1 spread includes the ring's
+Func setup after the tree stage's repair stayed at -0.08 ns; the global route stage on the trial's tree
+(six threads) had no overflow and func setup -0.16 ns, TNS -0.26 ns (run 60: -0.19 and -0.21 ns), with
+the balance buffers' nets among the trunk nets routed on Metal5 to TopMetal1. The scan_clk1 spread includes the ring's
 registers, which the ECO's shift round lines up with group 1 later. The change is in cts.tcl (the
 commit after c0c04a6); it moves every stage from the tree on, and no full pass has run it yet.
