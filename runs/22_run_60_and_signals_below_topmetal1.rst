@@ -108,3 +108,21 @@ Func setup after the tree stage's repair stayed at -0.08 ns; the global route st
 the balance buffers' nets among the trunk nets routed on Metal5 to TopMetal1. The scan_clk1 spread includes the ring's
 registers, which the ECO's shift round lines up with group 1 later. The change is in cts.tcl (the
 commit after c0c04a6); it moves every stage from the tree on, and no full pass has run it yet.
+
+Run 62 ended its ECO at 01:20 and its GDS at 01:21. Flow extraction after the rounds: -0.10, -0.09,
+(shift), -0.08 and +0.03 ns; the fifth round buffered the same seven drivers as run 60's. The layer
+rounds moved 23 signal nets in the first round, 2 in the second and 2 in the third (two of which then
+broke an antenna rule and took diodes in the signal range), and none was left after any round.
+
+The sign-off command, as far as it had reported when these records were written (01:57): PASS design,
+size, placement, structure, bench 20 of 20, antenna, grid 7 of 7, crossings 11 of 11, equiv 6 of 6,
+coverage 10 of 10, electrical 28 of 28, parasitics, slack 57 of 57, corners 15 of 15, macros 19 of 19,
+exceptions, clocks 36 of 36, constrained 26 of 26, sdc 34 of 34, routing 6 of 6, gatesim 24 of 24,
+power, ir, rtl 7 of 7, mutants; FAIL rebuilt (views/ held run 52's; 7 of 7 after ``make views-commit``
+in run 62's folder, and those views are committed). Slack: func setup +0.025 ns at the slow corner, +2.05
+typical, +2.86 fast; hold +0.089, +0.070 and +0.051 ns; capture and shift setup +0.59 ns, hold +0.051 ns.
+
+check-physical: layers passes (101,115 routed nets, 4,499 clock nets of which 16 trunk, 6 on TopMetal1,
+nothing above Metal5 elsewhere); func insertion 2.748 ns and skew 0.560 ns at the slow corner, 1.396 and
+0.355 ns at the fast corner; hold cells 1.04%; insertion.shift.scan_clk1.slow fails, 3.026 ns on 19
+registers of lane 0 (trial 63's change is not in this run).

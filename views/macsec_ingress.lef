@@ -2029,32 +2029,9 @@ MACRO macsec_ingress
      RECT  1150.58 1107.18 1155.5 1157.04 ;
      RECT  1150.65 1107.25 1155.43 1112.03 ;
      RECT  1150.65 1152.19 1155.43 1156.97 ;
-     RECT  747.02 606.12 751.94 973.92 ;
-     RECT  747.09 606.19 751.87 610.97 ;
-     RECT  747.09 969.07 751.87 973.85 ;
      RECT  85.82 60.12 90.74 1060.02 ;
      RECT  85.89 60.19 90.67 64.97 ;
      RECT  85.89 1055.17 90.67 1059.95 ;
-     RECT  959.06 327.66 963.98 519.06 ;
-     RECT  959.13 327.73 963.91 332.51 ;
-     RECT  959.13 514.21 963.91 518.99 ;
-     RECT  1198.46 771.54 1203.38 951.24 ;
-     RECT  1191.62 682.14 1196.54 776.46 ;
-     RECT  1191.62 771.54 1203.38 776.46 ;
-     RECT  1198.53 946.39 1203.31 951.17 ;
-     RECT  1191.69 682.21 1196.47 686.99 ;
-     RECT  1462.94 903.48 1467.86 1500.18 ;
-     RECT  1463.01 903.55 1467.79 908.33 ;
-     RECT  1463.01 1495.33 1467.79 1500.11 ;
-     RECT  1503.98 880.8 1508.9 1414.92 ;
-     RECT  1504.05 1410.07 1508.83 1414.85 ;
-     RECT  1504.05 880.87 1508.83 885.65 ;
-     RECT  646.7 594.78 651.62 779.88 ;
-     RECT  646.77 594.85 651.55 599.63 ;
-     RECT  646.77 775.03 651.55 779.81 ;
-     RECT  658.1 337.74 663.02 569.46 ;
-     RECT  658.17 337.81 662.95 342.59 ;
-     RECT  658.17 564.61 662.95 569.39 ;
      RECT  302.42 695.54 314.18 700.46 ;
      RECT  1877.9 1081.14 1882.82 1100.34 ;
      RECT  309.26 596.88 314.18 700.46 ;
@@ -2076,13 +2053,13 @@ MACRO macsec_ingress
      RECT  2561.97 1106.83 2566.75 1111.61 ;
      RECT  2561.97 1135.39 2566.75 1140.17 ;
      RECT  1273.7 1578 1278.62 1893.3 ;
-     RECT  1143.74 1275.54 1150.94 1280.46 ;
      RECT  945.38 323.54 954.86 328.46 ;
      RECT  949.94 323.54 954.86 340.56 ;
      RECT  945.38 323.54 950.3 333 ;
      RECT  945.38 199.56 950.3 328.46 ;
-     RECT  1143.74 1153.38 1148.66 1280.46 ;
-     RECT  1146.02 1275.54 1150.94 1582.92 ;
+     RECT  1143.74 1271.54 1150.94 1276.46 ;
+     RECT  1143.74 1153.38 1148.66 1276.46 ;
+     RECT  1146.02 1271.54 1150.94 1582.92 ;
      RECT  1360.34 335.64 1365.26 1156.2 ;
      RECT  1273.77 1888.45 1278.55 1893.23 ;
      RECT  1273.77 1578.07 1278.55 1582.85 ;
@@ -2092,15 +2069,23 @@ MACRO macsec_ingress
      RECT  950.01 335.71 954.79 340.49 ;
      RECT  945.45 328.15 950.23 332.93 ;
      RECT  1143.81 1153.45 1148.59 1158.23 ;
-     RECT  1143.81 1267.69 1148.59 1272.47 ;
+     RECT  1143.81 1269.79 1148.59 1274.57 ;
      RECT  1360.41 335.71 1365.19 340.49 ;
      RECT  1360.41 1151.35 1365.19 1156.13 ;
-     RECT  2007.86 392.76 2012.78 939.9 ;
-     RECT  2354.42 1279.38 2359.34 1735.8 ;
-     RECT  2007.93 392.83 2012.71 397.61 ;
-     RECT  2007.93 935.05 2012.71 939.83 ;
+     RECT  2007.86 394.02 2012.78 905.88 ;
+     RECT  2347.58 1263.84 2352.5 1372.46 ;
+     RECT  1558.7 1124.82 1563.62 1315.38 ;
+     RECT  1882.46 1262.16 1887.38 1720.68 ;
+     RECT  2347.58 1367.54 2359.34 1372.46 ;
+     RECT  2354.42 1367.54 2359.34 1735.8 ;
+     RECT  2007.93 394.09 2012.71 398.87 ;
+     RECT  2007.93 901.03 2012.71 905.81 ;
+     RECT  2347.65 1263.91 2352.43 1268.69 ;
+     RECT  1558.77 1124.89 1563.55 1129.67 ;
+     RECT  1558.77 1310.53 1563.55 1315.31 ;
+     RECT  1882.53 1715.83 1887.31 1720.61 ;
      RECT  2354.49 1730.95 2359.27 1735.73 ;
-     RECT  2354.49 1279.45 2359.27 1284.23 ;
+     RECT  1882.53 1262.23 1887.31 1267.01 ;
      RECT  981.86 591.84 986.78 669 ;
      RECT  1209.86 539.76 1214.78 596.76 ;
      RECT  1378.58 909.36 1383.5 1236.84 ;
@@ -2131,30 +2116,6 @@ MACRO macsec_ingress
      RECT  1456.17 539.83 1460.95 544.61 ;
      RECT  2561.97 944.29 2566.75 949.07 ;
      RECT  2561.97 963.19 2566.75 967.97 ;
-     RECT  2197.1 1252.5 2202.02 1605.18 ;
-     RECT  2197.17 1600.33 2201.95 1605.11 ;
-     RECT  2197.17 1252.57 2201.95 1257.35 ;
-     RECT  1558.7 860.64 1563.62 1291.44 ;
-     RECT  1558.77 1286.59 1563.55 1291.37 ;
-     RECT  1558.77 860.71 1563.55 865.49 ;
-     RECT  1579.22 983.7 1584.14 1412.4 ;
-     RECT  1579.29 983.77 1584.07 988.55 ;
-     RECT  1579.29 1407.55 1584.07 1412.33 ;
-     RECT  856.46 1495.54 863.66 1500.46 ;
-     RECT  856.46 1256.7 861.38 1500.46 ;
-     RECT  858.74 1495.54 863.66 1575.78 ;
-     RECT  858.81 1502.05 863.59 1506.83 ;
-     RECT  856.53 1256.77 861.31 1261.55 ;
-     RECT  858.81 1570.93 863.59 1575.71 ;
-     RECT  1109.54 1256.28 1114.46 1601.4 ;
-     RECT  1109.61 1596.55 1114.39 1601.33 ;
-     RECT  1109.61 1256.35 1114.39 1261.13 ;
-     RECT  1257.74 285.66 1262.66 554.34 ;
-     RECT  1257.81 285.73 1262.59 290.51 ;
-     RECT  1257.81 549.49 1262.59 554.27 ;
-     RECT  1469.78 309.6 1474.7 858.84 ;
-     RECT  1469.85 309.67 1474.63 314.45 ;
-     RECT  1469.85 853.99 1474.63 858.77 ;
   END
 END macsec_ingress
 END LIBRARY

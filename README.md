@@ -8,33 +8,32 @@ a 32-bit-per-cycle GHASH unit, 13 SRAM macros and staggered-clock full scan.
 
 The design is not signed off. Release 1.0 is run 50, `make signoff` of commit dad6fca from a clean
 checkout with an empty build folder (runs/19, section Release 1.0 below). The latest full pass is run
-52 (runs/20): `make signoff` from a clean checkout of 74b5056, advanced to 875b62e before its ECO stage
-(875b62e changes only the ECO's script). Its command passes bench, gatesim, coverage, equivalence,
-mutants, crossings, clocks, macros, routing, antenna, IR, power, LVS and every electrical limit at every
-corner, and hold is met in every mode at every corner (worst +0.029 ns). The misses are functional setup
-(-0.049 ns on 2 of 24,510 endpoints at the slow corner, in lane 1's AES round) and the outline goal, with
-the record open, as listed in signoff/pending; its DRC had not reported when these records were written.
-Every own check passes except check-physical's layer rule (14 signal nets on TopMetal1); every clock
-group is within its insertion and skew limits at both corners.
+60 (runs/22): `make signoff` from a clean checkout of 1e0662f with an empty build folder on fifteen
+threads. Its command passes 27 checks, among them slack (func setup +0.004 ns at the slow corner, hold
++0.047 ns), electrical, clocks, DRC (3 of 3 decks) and LVS; it failed rebuilt only because views/ still
+held run 52's views, and goals (die area) and record stay open as listed in signoff/pending. Its own
+checks pass except check-physical's layer rule (23 signal nets on TopMetal1) and scan_clk1's shift
+insertion (3.016 ns on five registers, over 3.0 ns).
 
-The setup miss is closed by a fifth ECO round (ffd6d6c), which buffers the single-size gates that drive
-over 30 fF on the last paths under 0.1 ns of slack. On run 52's ECO database (trial 57, runs/21) the
-command passes slack (57 of 57: func setup +0.056 ns, hold +0.030 ns), electrical, LVS, gatesim,
-equivalence, clocks and the other 14 layout checks that were run; goals is open on the die area (and
-on the bench figures, which that run did not measure). The RTL checks, which the round cannot change,
-were not run on it, and its DRC was still running when these records were written. Run 56, `make signoff` from a
-clean checkout of a4ef537 advanced to ffd6d6c before its ECO stage, was in its ECO when these records
-were written.
+Run 62 (runs/22) is the ECO of c0c04a6, which routes every signal net that the antenna repair takes up
+to TopMetal1 again below it, on run 60's routed database (run 60's folder up to the routed database,
+beside a clean checkout of c0c04a6, `make signoff` on eight threads). Its command passed every check
+that had reported when these records were written (func setup +0.025 ns, hold +0.051 ns, rebuilt 7 of
+7 with its views committed); check-physical's layer rule passes for the first time (only the trunk on
+TopMetal1), and the one own-check miss left is scan_clk1's shift insertion, 3.026 ns. Commit 2dd51e7
+puts the tree's group balance buffers on each mux's functional input so that the scan clocks no longer
+carry them (trial 63: scan_clk1 0.18 ns earlier at the tree stage, func unchanged); no full pass has
+run it yet.
 
-![Routed layout of run 52: macros, cells by unit, clock trunk and group trees](runs/layout.png)
+![Routed layout of run 62: macros, cells by unit, clock trunk and group trees](runs/layout.png)
 
 ## Targets and results
 
-The layout figures are from run 50 (runs/19), `make signoff` of commit dad6fca from a clean checkout on
-fourteen threads, and from run 52 (runs/20), `make signoff` on eight threads from a clean checkout of
-74b5056 advanced to 875b62e before its ECO stage; each built every stage from synthesis and ran the
-sign-off command (every check, the modes func, capture and shift, the slow, typical and fast corners,
-extracted parasitics, 5% OCV) beside our own checks. Each row names its commit and run.
+The layout figures are from run 60 (runs/22), `make signoff` of commit 1e0662f from a clean checkout on
+fifteen threads, and from run 62 (runs/22), the ECO of c0c04a6 on run 60's routed database on eight
+threads; the function figures are run 60's (the ECO cannot change them) and, where named, run 50's. Each
+ran the sign-off command (every check, the modes func, capture and shift, the slow, typical and fast
+corners, extracted parasitics, 5% OCV) beside our own checks. Each row names its commit and run.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -44,29 +43,28 @@ extracted parasitics, 5% OCV) beside our own checks. Each row names its commit a
 | coverage | 90% of lines and branches | pass (10 of 10 items) | dad6fca, run 50 |
 | mutants caught | 26 of 30, 14 of 20 in control | pass (28 of 30, 19 of 20), survivors 11, 12 and 101 | dad6fca, run 50, signoff mutants |
 | equivalence, RTL rules, structure, crossings | pass | pass (equiv 6 of 6, rtl 7 of 7, structure 7 of 7, crossings 11 of 11) | dad6fca, run 50 |
-| clock | 117.5 MHz (8.51 ns) | met: func setup +0.056 ns at the slow corner, slack 57 of 57, on run 52's ECO database with the fifth round (worst g_lane[0].u_lane.head_data[20]); run 52 without it: -0.049 ns on 2 of 24,510 endpoints (TNS -0.092 ns), g_lane[1].u_lane.state[85] to state[98] and head_data[98] | ffd6d6c, trial 57, signoff slack; 875b62e, run 52 |
-| hold, recovery | closed in every mode and corner | met in every mode at every corner (worst +0.030 ns in trial 57, +0.029 ns in run 52, capture and shift at the fast corner), the ring ports' output hold in capture and shift included; recovery and removal met | ffd6d6c, trial 57; 875b62e, run 52, signoff slack |
-| insertion delay, skew | at most 3.0 ns, 0.6 ns | func: 2.740 ns and 0.552 ns at the slow corner, 1.377 ns and 0.341 ns at the fast corner; shift: every group passes, scan_clk1 2.977 ns and 0.492 ns at the slow corner, 1.508 ns and 0.373 ns at the fast corner | 875b62e, run 52, check-physical |
-| clock pin slew, port skew | within Liberty's limits and 150 ps at typical | pass in every mode and corner (signoff clocks 36 of 36; check-physical slowest clock pin 0.479 ns at the slow corner, u_eb_lo B_CLK 0.254 ns against 0.595 ns) | dad6fca, run 50, signoff clocks, check-physical |
-| hold cells | under 8% of cell area | 1.06% (1,145 cells, 18,683 um2) | 875b62e, run 52, check-physical |
+| clock | 117.5 MHz (8.51 ns) | met: func setup +0.025 ns at the slow corner in run 62 (slack 57 of 57), +0.004 ns in run 60; capture and shift +0.59 ns | c0c04a6, run 62; 1e0662f, run 60, signoff slack |
+| hold, recovery | closed in every mode and corner | met in every mode at every corner (worst +0.051 ns in run 62, +0.047 ns in run 60, at the fast corner), the ring ports' output hold in capture and shift included; recovery and removal met | c0c04a6, run 62; 1e0662f, run 60, signoff slack |
+| insertion delay, skew | at most 3.0 ns, 0.6 ns | func: 2.748 ns and 0.560 ns at the slow corner, 1.396 ns and 0.355 ns at the fast corner; shift: scan_clk1 misses at the slow corner, 3.026 ns on 19 registers of lane 0 (run 60: 3.016 ns on 5), skew 0.492 ns; every other group and corner passes (scan_clk0 2.873 ns). Fixed at the tree stage in 2dd51e7 (trial 63), not yet in a full pass | c0c04a6, run 62, check-physical |
+| clock pin slew, port skew | within Liberty's limits and 150 ps at typical | pass in every mode and corner (signoff clocks 36 of 36, port skew 0.143 ns in run 60; check-physical slowest clock pin 0.480 ns at the slow corner, u_eb_lo B_CLK 0.262 ns against 0.595 ns) | c0c04a6, run 62; 1e0662f, run 60, signoff clocks, check-physical |
+| hold cells | under 8% of cell area | 1.04% (1,123 cells, 18,324 um2) | c0c04a6, run 62, check-physical |
 | cells | about 33,000 (estimate) | 75,008 cells synthesized; 1.763 mm2 of cells placed (doc/plan.rst, size by unit) | dad6fca, run 50, signoff size and check-physical |
 | outline | 5,745,000 to 5,803,600 um2, 1.295 to 1.305 wide to high | die 2796.00 x 2150.82 um (6,013,693 um2, 1.2999) at 52% starting utilization, over the window derived at the RTL freeze (row macsec_ingress:goals); goals 5 of 6, die_area_um2 fails, die_aspect passes | 36ee421 on run 50, signoff --release (goals) |
 | utilization | 52% at the start | 52.0% at the floorplan, 59.2% final | dad6fca, run 50, check-physical |
 | macros | 11 planned, 13 with three lanes | 13, legal, supplies reached (macros 19 of 19, grid 7 of 7) | dad6fca, run 50, signoff macros and grid |
 | scan chains | 16, within 2%, flushed | 16 of 719 to 720 flops, all flushed on the final netlist, each named; group shares 32.9%, 18.3%, 28.9% and 20.0%; scan-check passes its seven rules | dad6fca, run 50, scan-check and scan-sim |
 | memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named (13 of 13) | dad6fca, run 50, gate-bist and gate-reset |
-| power, static IR drop | measured; at most 1.6% | power 200.7 mW (clock 56.4 mW, macros 52.1 mW) over the functional workload at the typical corner; static IR drop 0.57% (6.8 mV), ir 2 of 2 | dad6fca, run 50, signoff power and ir |
-| scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.50%, VSS 0.67% of 1.32 V at 1.25 times | dad6fca, run 50, check-scan-ir |
-| routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | routing 6 of 6, antenna pass; 14 signal nets on TopMetal1 after the ECO (check-physical layers fails; run 50: 12, with 7.93 m of wire, 10,772 um of it on TopMetal1) | 875b62e, run 52, signoff routing and antenna, check-physical |
-| electrical | within Liberty and SDC limits | every slew, capacitance and fanout item passes at every corner; the ECO buffers each SRAM output over 80% of its limit (875b62e). Run 50: g_lane[0].u_rk_lo A_DOUT[5] 65.86 fF against 64 fF | 875b62e, run 52, signoff electrical |
-| DRC, LVS | clean | DRC pass in the release run (3 of 3 decks, 2,696 s; the kit's extra rules and density not run); LVS pass (13 of 13). The command of make signoff was stopped for memory while its DRC ran the extra rules (runs/19) | 36ee421 on run 50, signoff --release; dad6fca, run 50, signoff lvs |
+| power, static IR drop | measured; at most 1.6% | power 201.2 mW (clock 56.8 mW, macros 52.0 mW) over the functional workload at the typical corner; static IR drop 0.565% (6.8 mV), ir 2 of 2 | 1e0662f, run 60, signoff power and ir |
+| scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.50% of 1.32 V at 1.25 times | 1e0662f, run 60, check-scan-ir |
+| routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | routing 6 of 6, antenna pass; check-physical layers passes: 101,115 routed nets, nothing above Metal5 but the trunk (6 of its 16 nets on TopMetal1). Run 60, before the ECO's layer rounds: 23 signal nets on TopMetal1 | c0c04a6, run 62, signoff routing and antenna, check-physical |
+| electrical | within Liberty and SDC limits | every slew, capacitance and fanout item passes at every corner (28 of 28) | c0c04a6, run 62; 1e0662f, run 60, signoff electrical |
+| DRC, LVS | clean | DRC pass (3 of 3, the kit's main and extra rules, 3,156 s; density not checked) and LVS pass (13 of 13) in run 60; LVS pass in run 62 | 1e0662f, run 60; c0c04a6, run 62, signoff drc and lvs |
 | supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | dad6fca, run 50, check-physical and views |
-| hand-off views | built by make, rebuilt check | run 52's views, committed in 77f1905: rebuilt 7 of 7 (`signoff run --only rebuilt` on run 52's build from 77f1905); release 1.0 (36ee421) keeps run 50's, which passed 7 of 7 in its release run | 77f1905, run 52; 36ee421, run 50, signoff rebuilt |
+| hand-off views | built by make, rebuilt check | run 62's views, committed with these records: rebuilt 7 of 7 (`signoff run --only rebuilt` in run 62's folder after `make views-commit`); release 1.0 (36ee421) keeps run 50's | c0c04a6, run 62; 36ee421, run 50, signoff rebuilt |
 
 Open items are listed in signoff/pending and in the design review table (doc/design_review.rst). The
-largest are the ECO's signal wires on TopMetal1 and the outline; functional setup (-0.049 ns on two
-endpoints in run 52, behind an xnor2_1 that the sizing round cannot reach, since the kit has xor2 and
-xnor2 in one size) is met by the fifth ECO round in trial 57 and waits for a full pass. The shared-prefix fix adds about 0.10 mm2 of cells, so the core sized at the specification's
+largest are the outline and scan_clk1's shift insertion (3.026 ns in run 62, over 3.0 ns; the tree change
+of 2dd51e7 waits for a full pass). The shared-prefix fix adds about 0.10 mm2 of cells, so the core sized at the specification's
 52% starting utilization gives a die of 2796.00 x 2150.82 um (6,013,693 um2), over the locked window of
 5,745,000 to 5,803,600 um2 that was derived from the frozen RTL: the goals check fails until one of the
 two is restated (row macsec_ingress:goals).
