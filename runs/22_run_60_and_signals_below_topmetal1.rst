@@ -126,3 +126,8 @@ check-physical: layers passes (101,115 routed nets, 4,499 clock nets of which 16
 nothing above Metal5 elsewhere); func insertion 2.748 ns and skew 0.560 ns at the slow corner, 1.396 and
 0.355 ns at the fast corner; hold cells 1.04%; insertion.shift.scan_clk1.slow fails, 3.026 ns on 19
 registers of lane 0 (trial 63's change is not in this run).
+
+The command ended at 02:38: drc 3 of 3 (3,732 s) and lvs 13 of 13 passed; SIGNOFF FAIL, 27 passed;
+failed: rebuilt (run 52's views); open: goals, record. Own checks up to check-scan-ir-faults passed
+(scan-check, scan-sim, gate-bist, gate-reset, check-scan-ir, views, views-check and the fault targets
+so far), check-physical 31 of 32; the remaining fault targets had not ended at 02:46.

@@ -63,7 +63,7 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 59   trial 58 with TM1 blocked     detailed route, stopped    --        --        --         --        --   --          21
 60   clean checkout of 1e0662f    signed off (see record)    +0.004    0         +0.047     0         0    1,766,200   22
 61   run 60's ECO round 1, layers  reroute of 23 nets         --        --        --         --        0    --          22
-62   run 60 routed, c0c04a6 ECO   signed off (see record)    +0.025    0         +0.051     --        --   1,765,750   22
+62   run 60 routed, c0c04a6 ECO   signed off (see record)    +0.025    0         +0.051     --        0    1,765,750   22
 63   run 60's stitched, A0 bufs   global route               -0.16     -0.26     --         0         --   --          22
 ===  ============================  =========================  ========  ========  =========  ========  ===  ==========  ======
 

@@ -17,9 +17,9 @@ insertion (3.016 ns on five registers, over 3.0 ns).
 
 Run 62 (runs/22) is the ECO of c0c04a6, which routes every signal net that the antenna repair takes up
 to TopMetal1 again below it, on run 60's routed database (run 60's folder up to the routed database,
-beside a clean checkout of c0c04a6, `make signoff` on eight threads). Its command passed every check
-that had reported when these records were written (func setup +0.025 ns, hold +0.051 ns, rebuilt 7 of
-7 with its views committed); check-physical's layer rule passes for the first time (only the trunk on
+beside a clean checkout of c0c04a6, `make signoff` on eight threads). Its command passed 27 checks, DRC
+(3 of 3) and LVS among them (func setup +0.025 ns, hold +0.051 ns); rebuilt failed on run 52's views and
+passes 7 of 7 with run 62's committed; goals and record stay open; check-physical's layer rule passes for the first time (only the trunk on
 TopMetal1), and the one own-check miss left is scan_clk1's shift insertion, 3.026 ns. Commit 2dd51e7
 puts the tree's group balance buffers on each mux's functional input so that the scan clocks no longer
 carry them (trial 63: scan_clk1 0.18 ns earlier at the tree stage, func unchanged); no full pass has
@@ -58,7 +58,7 @@ corners, extracted parasitics, 5% OCV) beside our own checks. Each row names its
 | scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.50% of 1.32 V at 1.25 times | 1e0662f, run 60, check-scan-ir |
 | routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | routing 6 of 6, antenna pass; check-physical layers passes: 101,115 routed nets, nothing above Metal5 but the trunk (6 of its 16 nets on TopMetal1). Run 60, before the ECO's layer rounds: 23 signal nets on TopMetal1 | c0c04a6, run 62, signoff routing and antenna, check-physical |
 | electrical | within Liberty and SDC limits | every slew, capacitance and fanout item passes at every corner (28 of 28) | c0c04a6, run 62; 1e0662f, run 60, signoff electrical |
-| DRC, LVS | clean | DRC pass (3 of 3, the kit's main and extra rules, 3,156 s; density not checked) and LVS pass (13 of 13) in run 60; LVS pass in run 62 | 1e0662f, run 60; c0c04a6, run 62, signoff drc and lvs |
+| DRC, LVS | clean | DRC pass (3 of 3, the kit's main and extra rules; density not checked) and LVS pass (13 of 13) in run 62 (DRC 3,732 s) and in run 60 | 1e0662f, run 60; c0c04a6, run 62, signoff drc and lvs |
 | supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | dad6fca, run 50, check-physical and views |
 | hand-off views | built by make, rebuilt check | run 62's views, committed with these records: rebuilt 7 of 7 (`signoff run --only rebuilt` in run 62's folder after `make views-commit`); release 1.0 (36ee421) keeps run 50's | c0c04a6, run 62; 36ee421, run 50, signoff rebuilt |
 
