@@ -364,7 +364,14 @@ range, so the route stage routes the design a second time with the clock
 range on Metal5 and TopMetal1 and keeps from it only the trunk's guides. The
 trunk runs from the pin to the muxes and on to each group's root net, the
 net of the root buffer that spans the group's region (from commit e8ffbff;
-before it, the trunk ended at the muxes).
+before it, the trunk ended at the muxes). Each scan clock's leg, from its pin
+on the south edge through its buffers to the scan input of its group's mux,
+is a trunk of its own and is routed the same way from the commit after run 66:
+in run 66 scan_clk1 reached group 1's mux 0.29 ns after ``core_clk``, its last
+0.77 mm on Metal2 to Metal5 costing 0.52 ns into the mux, and took lane 0's
+registers to 3.065 ns in shift mode (runs/23). Every ECO round routes any
+other net that its antenna repair takes up to TopMetal1 again below it,
+clock nets included.
 
 Until commit 5fdf938 one gate clocked each lane and GHASH through a tree of
 five buffer levels behind it, and TritonCTS matched that on every other branch,

@@ -681,12 +681,19 @@ for {set pass 1} {$pass <= $eco_antenna_rounds} {incr pass} {
 # incremental pass only when its pins change, one load pin is disconnected for a first pass and connected
 # again for a second, each in the signal range; the detailed router then follows the new guides (trial 61,
 # runs/22: 23 nets moved below TopMetal1, no router violation, no antenna).
-proc top_layer_signals {} {
+# Clock nets other than the trunk's are routed again the same way: run 66's first round repaired an
+# antenna on the group tree net clock_tree_g0_1_34_clk with three diodes, and the repair took it up to
+# TopMetal1 in the clock range of the trunk.
+set trunk_net_names [dict create]
+foreach name [clock_trunk_nets] {
+    dict set trunk_net_names $name 1
+}
+proc top_layer_nets {} {
     set top [lindex $::trunk_layers 1]
     set decoder [odb::dbWireDecoder]
     set nets {}
     foreach net [$::block getNets] {
-        if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
+        if {[$net isSpecial] || [dict exists $::trunk_net_names [$net getName]] || [$net getWire] eq "NULL"} {
             continue
         }
         $decoder begin [$net getWire]
@@ -709,8 +716,8 @@ proc load_pin {net} {
     return NULL
 }
 for {set pass 1} {$pass <= $eco_antenna_rounds} {incr pass} {
-    set nets [top_layer_signals]
-    puts "$tag layer round $pass: [llength $nets] signal nets on [lindex $trunk_layers 1]"
+    set nets [top_layer_nets]
+    puts "$tag layer round $pass: [llength $nets] nets off the trunk on [lindex $trunk_layers 1]"
     if {[llength $nets] == 0} {
         break
     }
@@ -749,7 +756,7 @@ for {set pass 1} {$pass <= $eco_antenna_rounds} {incr pass} {
         }
     }
 }
-puts "$tag: [llength [top_layer_signals]] signal nets left on [lindex $trunk_layers 1]"
+puts "$tag: [llength [top_layer_nets]] nets off the trunk left on [lindex $trunk_layers 1]"
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -467,3 +467,70 @@ proc remove_rebuffer_chains {tag} {
 if {[info exists ::env(FLOW_DIR)] && [file exists $::env(FLOW_DIR)/overrides.tcl]} {
     source $::env(FLOW_DIR)/overrides.tcl
 }
+# The clock trunk's nets, which alone among the clock nets may run on TopMetal1: from core_clk to the
+# group muxes, on through each mux along the group balance buffers to the group's root buffer and the
+# net that this drives, and each scan clock's leg from its port through its buffers to a group mux's
+# scan input (A1). The legs cross the die as the functional trunk does (run 66: scan_clk1 from the south
+# edge to group 1's mux over about 1.8 mm, its last 0.77 mm on Metal2 to Metal5 into the mux at 0.52 ns,
+# against 0.20 ns behind the balance buffer beside the mux on the functional input).
+proc clock_trunk_nets {} {
+    set block [ord::get_db_block]
+    set names {}
+    set group_roots {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp {^clock_(root|trunk_corner|trunk_middle)[0-9]*$} $name]
+                || [regexp {^u_clock_mux_g[0-3]\.u_mux$|^group_balance_g[0-3]_[0-9]+$} $name]} {
+            lappend names [[[$inst findITerm X] getNet] getName]
+        } elseif {[regexp {^clock_tree_(g[0-3])_([0-9]+)_[0-9]+$} $name -> group level]} {
+            if {![dict exists $group_roots $group] || [lindex [dict get $group_roots $group] 0] < $level} {
+                dict set group_roots $group [list $level {}]
+            }
+            if {[lindex [dict get $group_roots $group] 0] == $level} {
+                dict set group_roots $group [list $level [concat [lindex [dict get $group_roots $group] 1] $inst]]
+            }
+        }
+    }
+    dict for {group root} $group_roots {
+        if {[llength [lindex $root 1]] != 1} {
+            stop "group $group has [llength [lindex $root 1]] root buffers"
+        }
+        lappend names [[[[lindex $root 1 0] findITerm X] getNet] getName]
+    }
+    if {[llength $names] < 11 || [dict size $group_roots] != 4} {
+        stop "trunk nets found: $names"
+    }
+    set legs 0
+    foreach port {scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            stop "no scan clock port $port"
+        }
+        set found [scan_leg_nets [$bterm getNet]]
+        if {![llength $found]} {
+            stop "$port reaches no group mux through buffers"
+        }
+        lappend names {*}$found
+        incr legs
+    }
+    return [lsort -unique $names]
+}
+# The nets from net through buffers to a group mux's A1 input, or nothing if no group mux lies behind it.
+proc scan_leg_nets {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^u_clock_mux_g[0-3]\.u_mux$} [$inst getName]] && [[$iterm getMTerm] getName] eq "A1"} {
+            lappend found [$net getName]
+        } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+            set below [scan_leg_nets [[$inst findITerm X] getNet]]
+            if {[llength $below]} {
+                lappend found [$net getName] {*}$below
+            }
+        }
+    }
+    return [lsort -unique $found]
+}

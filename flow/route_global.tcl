@@ -83,32 +83,12 @@ with_report route_global_timing.txt {
 # guides from it replace those of the full route, which keeps every other clock net below TopMetal1.
 # The trunk runs from core_clk to the group muxes and on to the first level below each group's root
 # buffer, whose net spans the group's region (run 32: 1.4 to 3.2 mm, 0.14 to 0.26 ns of wire on Metal2
-# to Metal5 at the slow corner).
-set trunk_nets {}
-set group_roots {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^clock_(root|trunk_corner|trunk_middle)[0-9]*$} $name]} {
-        lappend trunk_nets [[[$inst findITerm X] getNet] getName]
-    } elseif {[regexp {^u_clock_mux_g[0-3]\.u_mux$|^group_balance_g[0-3]_[0-9]+$} $name]} {
-        lappend trunk_nets [[[$inst findITerm X] getNet] getName]
-    } elseif {[regexp {^clock_tree_(g[0-3])_([0-9]+)_[0-9]+$} $name -> group level]} {
-        if {![dict exists $group_roots $group] || [lindex [dict get $group_roots $group] 0] < $level} {
-            dict set group_roots $group [list $level {}]
-        }
-        if {[lindex [dict get $group_roots $group] 0] == $level} {
-            dict set group_roots $group [list $level [concat [lindex [dict get $group_roots $group] 1] $inst]]
-        }
-    }
-}
-dict for {group root} $group_roots {
-    if {[llength [lindex $root 1]] != 1} {
-        stop "group $group has [llength [lindex $root 1]] root buffers"
-    }
-    lappend trunk_nets [[[[lindex $root 1 0] findITerm X] getNet] getName]
-}
-if {[llength $trunk_nets] < 11 || [dict size $group_roots] != 4} {
-    stop "trunk nets found: $trunk_nets"
+# to Metal5 at the slow corner), and from each scan clock port to its group mux (clock_trunk_nets).
+set trunk_nets [clock_trunk_nets]
+# The scan clocks are no clocks in the functional SDC, so their legs are marked as clock nets, which the
+# router then takes in the clock range.
+foreach name $trunk_nets {
+    [$block findNet $name] setSigType CLOCK
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 global_route

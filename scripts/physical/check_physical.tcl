@@ -126,6 +126,27 @@ proc trace_clock_nets {nets through_gates} {
     return $found
 }
 
+# The nets from net through buffers to the A1 input of one of the muxes, or none if no such mux lies
+# behind it.
+proc scan_leg {net muxes} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "A1" && $inst in $muxes} {
+            lappend found $net
+        } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+            set below [scan_leg [[$inst findITerm X] getNet] $muxes]
+            if {[llength $below]} {
+                lappend found $net {*}$below
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
 proc clock_port_nets {pattern} {
     set nets {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -326,10 +347,11 @@ proc check_layout {} {
     }
 
     # ROUTING LAYERS
-    # Signals stay on Metal5 and below. Clock nets too, except the trunk, which may use TopMetal1. It
-    # runs from core_clk to the group muxes and on through each mux along its single-load buffers (the
-    # group balance buffers and the root buffer) up to the net that branches into the group's tree.
-    # Nothing but the grid reaches TopMetal2.
+    # Signals stay on Metal5 and below. Clock nets too, except the trunks, which may use TopMetal1. The
+    # functional trunk runs from core_clk to the group muxes and on through each mux along its
+    # single-load buffers (the group balance buffers and the root buffer) up to the net that branches
+    # into the group's tree; each scan clock's trunk runs from its port through buffers to the scan input
+    # of a group mux. Nothing but the grid reaches TopMetal2.
     run_check layers {
         set clock_nets [trace_clock_nets [clock_port_nets $::clock_port_pattern] 1]
         set trunk_nets [trace_clock_nets [clock_port_nets "^$::trunk_port\$"] 0]
@@ -341,7 +363,13 @@ proc check_layout {} {
                 }
             }
         }
-        foreach mux [lsort -unique $group_muxes] {
+        set group_muxes [lsort -unique $group_muxes]
+        foreach net [clock_port_nets {^scan_clk[0-9]+$}] {
+            foreach leg [scan_leg $net $group_muxes] {
+                dict set trunk_nets [$leg getName] $leg
+            }
+        }
+        foreach mux $group_muxes {
             set net [[$mux findITerm X] getNet]
             while {$net ne "NULL"} {
                 dict set trunk_nets [$net getName] $net
