@@ -272,7 +272,11 @@ later full pass are still open.
      - trial 61 on run 60's first round (23 nets moved, no router
        violation, no antenna); run 62's ECO rounds (0 left after each
        layer round); check-physical layers (run 60 without the change: 23
-       nets; run 62: see runs/22)
+       nets; run 62: pass; run 66: no signal net, but one group tree
+       clock net that took diodes, which the layer rounds passed over;
+       from commit 80f5ced they take clock nets off the trunk too, trial
+       67: moved, layers passes; no full pass yet, row
+       clock_net_on_topmetal1)
    * - The tree stage hung SRAM clock buffers on tree nets that already
        drove eight buffers (run 43: fanout 10 and 9 at sign-off).
      - moderate
@@ -309,7 +313,8 @@ later full pass are still open.
        one size only; a fifth round (ffd6d6c) buffers such gates on paths
        under 0.1 ns of slack. Trial 57 on run 52's ECO database (the
        command: setup +0.056 ns, hold +0.030 ns, electrical 28 of 28); run
-       60 from a clean checkout at sign-off: +0.004 ns, hold +0.047 ns
+       60 from a clean checkout at sign-off: +0.004 ns, hold +0.047 ns;
+       run 66: +0.091 ns, hold +0.049 ns
    * - An SRAM output drives at most 64 fF, and a round's rerouting moves
        such a net's wires after the last round that repairs limits (run 50:
        lane 0's round-key A_DOUT[5] from 44.5 to 57.7 fF of wire, 65.86 fF
@@ -328,7 +333,14 @@ later full pass are still open.
        while func reached them at 2.746 ns.
      - moderate
      - From commit 2dd51e7 the balance buffers go on the mux's functional
-       input (A0).
+       input (A0). Run 66 showed that the scan leg itself is the cause:
+       from its pin on the south edge to group 1's mux it arrives 0.29 ns
+       after the trunk, its last 0.77 mm on Metal2 to Metal5. From commit
+       80f5ced each scan clock's leg is routed as a trunk on Metal5 and
+       TopMetal1.
      - trial 63 at the tree stage (scan_clk1 2.777 to 2.599 ns, func
-       unchanged) and at global route (no overflow, -0.16 ns); no full
-       pass yet, check-physical insertion.shift
+       unchanged); run 66 from a clean checkout with 2dd51e7:
+       check-physical insertion.shift.scan_clk1.slow 3.065 ns on 78
+       registers (miss); trial 68 at global route: the leg 0.25 ns
+       earlier; no full pass of 80f5ced yet (row
+       scan_clk1_shift_insertion)

@@ -65,6 +65,10 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 61   run 60's ECO round 1, layers  reroute of 23 nets         --        --        --         --        0    --          22
 62   run 60 routed, c0c04a6 ECO   signed off (see record)    +0.025    0         +0.051     --        0    1,765,750   22
 63   run 60's stitched, A0 bufs   global route               -0.16     -0.26     --         0         --   --          22
+64   clean checkout of 9986b5c    ECO round 2, stopped       -0.15     --        --         0         --   --          23
+66   clean checkout of de375cb    signed off (see record)    +0.091    0         +0.049     0         0    1,795,478   23
+67   run 66's ECO, clock layers   reroute of 1 clock net     --        --        --         --        0    --          23
+68   run 66's tree, scan legs     global route               --        --        --         --        --   --          23
 ===  ============================  =========================  ========  ========  =========  ========  ===  ==========  ======
 
 Runs 10 to 13 report slow-corner figures: run 10 after the tree's repair with estimated parasitics, runs
@@ -136,3 +140,11 @@ Run 57 is the ECO's fifth round (commit ffd6d6c) on run 52's ECO database on thr
 the command's slack and electrical checks on its final database; run 58 reroutes run 52's 14 nets on
 TopMetal1 with the plan's signal range for the global router, and run 59 the same with TopMetal1 blocked
 beside the trunk (runs/21).
+
+Run 64 is ``make signoff`` of 9986b5c from a clean checkout on seven threads, stopped in the ECO's second
+round with the session; its row gives the first round's flow extraction. Run 66 is ``make signoff`` of
+commit de375cb from a clean checkout with an empty build folder on fifteen threads; its figures are the
+command's (func setup at the slow corner, the worst hold of every mode and corner, standard-cell area
+from check-physical). Trial 67 runs the ECO's layer round with clock nets on run 66's ECO database, and
+trial 68 the route stage with the scan clock legs as trunks on run 66's tree, on four threads each
+(runs/23).

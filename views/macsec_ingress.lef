@@ -2026,12 +2026,24 @@ MACRO macsec_ingress
     LAYER Metal5 ;
      RECT  0 0 2796 2150.82 ;
     LAYER TopMetal1 ;
-     RECT  1150.58 1107.18 1155.5 1157.04 ;
-     RECT  1150.65 1107.25 1155.43 1112.03 ;
-     RECT  1150.65 1152.19 1155.43 1156.97 ;
+     RECT  1148.3 1115.58 1153.22 1157.04 ;
+     RECT  1148.37 1115.65 1153.15 1120.43 ;
+     RECT  1148.37 1152.19 1153.15 1156.97 ;
+     RECT  1394.54 898.44 1399.46 919.32 ;
+     RECT  1394.61 898.51 1399.39 903.29 ;
+     RECT  1394.61 914.47 1399.39 919.25 ;
+     RECT  1697.78 1074 1702.7 1138.56 ;
+     RECT  1371.74 902.22 1376.66 1068 ;
+     RECT  1697.85 1074.07 1702.63 1078.85 ;
+     RECT  1697.85 1133.71 1702.63 1138.49 ;
+     RECT  1371.81 902.29 1376.59 907.07 ;
+     RECT  1371.81 1063.15 1376.59 1067.93 ;
      RECT  85.82 60.12 90.74 1060.02 ;
      RECT  85.89 60.19 90.67 64.97 ;
      RECT  85.89 1055.17 90.67 1059.95 ;
+     RECT  605.66 698.52 610.58 779.88 ;
+     RECT  605.73 698.59 610.51 703.37 ;
+     RECT  605.73 775.03 610.51 779.81 ;
      RECT  302.42 695.54 314.18 700.46 ;
      RECT  1877.9 1081.14 1882.82 1100.34 ;
      RECT  309.26 596.88 314.18 700.46 ;
@@ -2039,7 +2051,7 @@ MACRO macsec_ingress
      RECT  272.78 912.3 277.7 1259.52 ;
      RECT  272.78 1254.6 277.7 1284.3 ;
      RECT  284.18 1279.38 289.1 1593 ;
-     RECT  2561.9 1106.76 2566.82 1140.24 ;
+     RECT  2561.9 1106.76 2566.82 1141.92 ;
      RECT  309.33 596.95 314.11 601.73 ;
      RECT  272.85 912.37 277.63 917.15 ;
      RECT  302.49 912.37 307.27 917.15 ;
@@ -2051,70 +2063,70 @@ MACRO macsec_ingress
      RECT  1877.97 1095.49 1882.75 1100.27 ;
      RECT  272.85 1254.67 277.63 1259.45 ;
      RECT  2561.97 1106.83 2566.75 1111.61 ;
-     RECT  2561.97 1135.39 2566.75 1140.17 ;
-     RECT  1273.7 1578 1278.62 1893.3 ;
-     RECT  945.38 323.54 954.86 328.46 ;
-     RECT  949.94 323.54 954.86 340.56 ;
-     RECT  945.38 323.54 950.3 333 ;
-     RECT  945.38 199.56 950.3 328.46 ;
+     RECT  2561.97 1137.07 2566.75 1141.85 ;
+     RECT  1273.7 1585.14 1278.62 1891.62 ;
+     RECT  1353.5 895.54 1365.26 900.46 ;
      RECT  1143.74 1271.54 1150.94 1276.46 ;
      RECT  1143.74 1153.38 1148.66 1276.46 ;
-     RECT  1146.02 1271.54 1150.94 1582.92 ;
-     RECT  1360.34 335.64 1365.26 1156.2 ;
-     RECT  1273.77 1888.45 1278.55 1893.23 ;
-     RECT  1273.77 1578.07 1278.55 1582.85 ;
+     RECT  1146.02 1271.54 1150.94 1590.06 ;
+     RECT  1360.34 335.64 1365.26 900.46 ;
+     RECT  1353.5 895.54 1358.42 1156.2 ;
+     RECT  1273.77 1585.21 1278.55 1589.99 ;
      RECT  1273.77 1817.47 1278.55 1822.25 ;
-     RECT  945.45 199.63 950.23 204.41 ;
-     RECT  1146.09 1578.07 1150.87 1582.85 ;
-     RECT  950.01 335.71 954.79 340.49 ;
-     RECT  945.45 328.15 950.23 332.93 ;
+     RECT  1273.77 1886.77 1278.55 1891.55 ;
+     RECT  1146.09 1585.21 1150.87 1589.99 ;
      RECT  1143.81 1153.45 1148.59 1158.23 ;
      RECT  1143.81 1269.79 1148.59 1274.57 ;
      RECT  1360.41 335.71 1365.19 340.49 ;
-     RECT  1360.41 1151.35 1365.19 1156.13 ;
-     RECT  2007.86 394.02 2012.78 905.88 ;
-     RECT  2347.58 1263.84 2352.5 1372.46 ;
-     RECT  1558.7 1124.82 1563.62 1315.38 ;
-     RECT  1882.46 1262.16 1887.38 1720.68 ;
-     RECT  2347.58 1367.54 2359.34 1372.46 ;
-     RECT  2354.42 1367.54 2359.34 1735.8 ;
-     RECT  2007.93 394.09 2012.71 398.87 ;
-     RECT  2007.93 901.03 2012.71 905.81 ;
-     RECT  2347.65 1263.91 2352.43 1268.69 ;
-     RECT  1558.77 1124.89 1563.55 1129.67 ;
-     RECT  1558.77 1310.53 1563.55 1315.31 ;
+     RECT  1353.57 1151.35 1358.35 1156.13 ;
+     RECT  1476.62 634.68 1481.54 1129.74 ;
+     RECT  1882.46 1074 1887.38 1720.68 ;
+     RECT  2306.54 1729.62 2311.46 1878.18 ;
+     RECT  1558.7 1124.82 1563.62 1315.8 ;
+     RECT  1959.98 392.76 1964.9 988.62 ;
+     RECT  1944.02 997.56 1948.94 1078.92 ;
+     RECT  1882.53 1074.07 1887.31 1078.85 ;
      RECT  1882.53 1715.83 1887.31 1720.61 ;
-     RECT  2354.49 1730.95 2359.27 1735.73 ;
-     RECT  1882.53 1262.23 1887.31 1267.01 ;
-     RECT  981.86 591.84 986.78 669 ;
-     RECT  1209.86 539.76 1214.78 596.76 ;
+     RECT  1476.69 634.75 1481.47 639.53 ;
+     RECT  1476.69 1124.89 1481.47 1129.67 ;
+     RECT  1882.53 1121.11 1887.31 1125.89 ;
+     RECT  2306.61 1729.69 2311.39 1734.47 ;
+     RECT  2306.61 1873.33 2311.39 1878.11 ;
+     RECT  1558.77 1310.95 1563.55 1315.73 ;
+     RECT  1960.05 392.83 1964.83 397.61 ;
+     RECT  1960.05 983.77 1964.83 988.55 ;
+     RECT  1944.09 997.63 1948.87 1002.41 ;
+     RECT  1944.09 1074.07 1948.87 1078.85 ;
+     RECT  1558.77 1124.89 1563.55 1129.67 ;
+     RECT  607.94 1065.6 612.86 1172.58 ;
+     RECT  981.86 562.86 986.78 669 ;
+     RECT  1207.58 539.76 1212.5 567.78 ;
      RECT  1378.58 909.36 1383.5 1236.84 ;
-     RECT  1476.62 471.72 1481.54 543 ;
-     RECT  2001.02 916.92 2005.94 949.14 ;
+     RECT  1476.62 471.72 1481.54 544.68 ;
      RECT  1068.5 1232.34 1073.42 1269.18 ;
-     RECT  1059.38 1081.14 1064.3 1237.26 ;
+     RECT  1059.38 1167.66 1064.3 1237.26 ;
      RECT  1456.1 539.76 1461.02 914.28 ;
      RECT  1848.26 680.04 1853.18 921.84 ;
-     RECT  2561.9 944.22 2566.82 968.04 ;
-     RECT  981.93 591.91 986.71 596.69 ;
-     RECT  1209.93 591.91 1214.71 596.69 ;
+     RECT  2561.9 937.08 2566.82 968.04 ;
      RECT  1378.65 909.43 1383.43 914.21 ;
      RECT  1476.69 471.79 1481.47 476.57 ;
-     RECT  2001.09 916.99 2005.87 921.77 ;
+     RECT  608.01 1065.67 612.79 1070.45 ;
+     RECT  608.01 1167.73 612.79 1172.51 ;
+     RECT  981.93 562.93 986.71 567.71 ;
      RECT  981.93 664.15 986.71 668.93 ;
-     RECT  1209.93 539.83 1214.71 544.61 ;
+     RECT  1207.65 562.93 1212.43 567.71 ;
+     RECT  1207.65 539.83 1212.43 544.61 ;
      RECT  1378.65 1231.99 1383.43 1236.77 ;
-     RECT  1476.69 538.15 1481.47 542.93 ;
-     RECT  2001.09 944.29 2005.87 949.07 ;
-     RECT  1059.45 1081.21 1064.23 1085.99 ;
+     RECT  1476.69 539.83 1481.47 544.61 ;
      RECT  1456.17 909.43 1460.95 914.21 ;
      RECT  1848.33 680.11 1853.11 684.89 ;
      RECT  1848.33 916.99 1853.11 921.77 ;
+     RECT  1059.45 1167.73 1064.23 1172.51 ;
      RECT  1068.57 1232.41 1073.35 1237.19 ;
      RECT  1068.57 1264.33 1073.35 1269.11 ;
      RECT  1059.45 1232.41 1064.23 1237.19 ;
      RECT  1456.17 539.83 1460.95 544.61 ;
-     RECT  2561.97 944.29 2566.75 949.07 ;
+     RECT  2561.97 937.15 2566.75 941.93 ;
      RECT  2561.97 963.19 2566.75 967.97 ;
   END
 END macsec_ingress
