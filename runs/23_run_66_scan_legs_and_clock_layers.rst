@@ -45,7 +45,8 @@ goals, record.
   macsec_ingress:record, see Record below).
 
 Own checks: scan-check, scan-sim, gate-bist (13 macros), gate-reset, check-scan-ir (VDD 0.53%, VSS 0.84%
-of 1.32 V at 1.25 times), views and views-check pass. check-physical fails 2 of 32:
+of 1.32 V at 1.25 times), views and views-check pass, and so does each fault target (the own checks
+ended at 07:29). check-physical fails 2 of 32:
 
 - layers: the group tree net ``clock_tree_g0_1_34_clk`` uses TopMetal1. The first ECO round put three
   antenna diodes on it, and the repair routed it in the clock range that reaches TopMetal1 for the trunk;
@@ -88,5 +89,12 @@ much, lane 0's registers would arrive at about 2.8 ns in shift. No full pass has
 Record
 ------
 
-``signoff run signoff/macsec_ingress.toml --record`` on run 66's build folder with run 66's views
-committed, twelve threads, started at 07:01: see the runs table's notes and the README for its verdict.
+``signoff run signoff/macsec_ingress.toml --record --out build/signoff-record -j 12`` on run 66's build
+folder, with run 66's views committed there, 07:01 to 07:55. Every check ran: SIGNOFF FAIL, 28 passed;
+failed: record, only because the pending row macsec_ingress:record still stood while the command wrote
+the figures ("nothing fails under the pending row ... remove the row"); open: goals (die_area_um2;
+die_aspect passes). rebuilt passed 7 of 7, slack 57 of 57 with the same figures as run 66's command
+(+0.091 ns, hold +0.049 ns), drc 3 of 3 (3,216 s) and lvs 13 of 13. The 20 figures it wrote are
+runs/signoff.csv, which the command generates and which is committed unchanged; the row is removed.
+With the row removed, ``signoff run --only size,placement,routing,slack,record`` on the same folder
+(08:03 to 08:11) passed record 9 of 9 against the committed file.
