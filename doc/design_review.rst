@@ -341,6 +341,7 @@ later full pass are still open.
      - trial 63 at the tree stage (scan_clk1 2.777 to 2.599 ns, func
        unchanged); run 66 from a clean checkout with 2dd51e7:
        check-physical insertion.shift.scan_clk1.slow 3.065 ns on 78
-       registers (miss); trial 68 at global route: the leg 0.25 ns
-       earlier; no full pass of 80f5ced yet (row
+       registers (miss); trial 68: the leg 0.25 ns earlier at global
+       route, 2.848 ns against 3.074 ns routed before the ECO; no full
+       pass of 80f5ced yet (row
        scan_clk1_shift_insertion)

@@ -83,8 +83,14 @@ A1, nine nets, marked as clock nets) routed the legs on Metal5 and TopMetal1 (ne
 Metal5 and 3 on TopMetal1, against 20 on Metal3, 20 on Metal4 and 6 on Metal5). With global-route
 parasitics at the slow corner, scan_clk1 reached group 1's mux output at 1.165 ns with the legs in the
 signal range and at 0.911 ns with them in the trunk's range, 0.25 ns earlier; the rest of the path was
-not compared, since that session routed every clock net in the trunk's range. If the routed leg gains as
-much, lane 0's registers would arrive at about 2.8 ns in shift. No full pass has run it yet.
+not compared, since that session routed every clock net in the trunk's range. The trial's global route
+was then routed in detail (route_detail.tcl, six threads, no violation) and judged by check-physical
+with its own extraction, as was run 66's routed database, both before any ECO round: scan_clk1 reaches
+lane 0's ``macro_data[12]`` at 2.848 ns in the trial against 3.074 ns in run 66 (slow corner), and
+insertion.shift.scan_clk1.slow passes there (func reaches the same register at 2.808 ns in the trial);
+layers passes on both (27 trunk nets; 21 of them on TopMetal1 in the trial, 8 in run 66). The skew
+items fail on both, since the ECO's rounds balance the leaves and line the ring up with group 1 only
+later. No full pass has run it yet.
 
 Record
 ------

@@ -19,7 +19,8 @@ insertion (3.065 ns on 78 registers of lane 0, over 3.0 ns) and the layer rule (
 net on TopMetal1 after the ECO's antenna repair).
 
 Commit 80f5ced, after run 66, routes each scan clock's leg from its pin to its group mux as a trunk on
-Metal5 and TopMetal1 (trial 68: the scan_clk1 leg 0.25 ns earlier at global route) and lets the ECO's
+Metal5 and TopMetal1 (trial 68: scan_clk1 at lane 0's registers 2.848 ns on the routed database
+before the ECO, against 3.074 ns for run 66's) and lets the ECO's
 layer rounds take clock nets off the trunk below TopMetal1 too (trial 67: the one net moved, layers
 passes). No full pass has run it yet, so HEAD's `make signoff` does not rebuild run 66's layout.
 
