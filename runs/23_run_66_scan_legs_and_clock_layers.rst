@@ -6,7 +6,7 @@ Run 64
 
 ``make signoff`` from a clean checkout of 9986b5c (the tree of 2dd51e7: group balance buffers on each
 mux's functional input) with an empty build folder on seven threads, started at 00:51. It reached the
-ECO's second round when the session stopped at 02:56 and was not resumed: global route -0.16 ns (no
+ECO's second round when the machine's runs were stopped at 02:56, and was not resumed: global route -0.16 ns (no
 overflow), detailed route ended 01:57, the first ECO round read -0.15 ns after its repair (flow
 extraction, slow corner). Its figures are not used elsewhere.
 

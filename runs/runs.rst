@@ -142,7 +142,7 @@ TopMetal1 with the plan's signal range for the global router, and run 59 the sam
 beside the trunk (runs/21).
 
 Run 64 is ``make signoff`` of 9986b5c from a clean checkout on seven threads, stopped in the ECO's second
-round with the session; its row gives the first round's flow extraction. Run 66 is ``make signoff`` of
+round when its runs were stopped; its row gives the first round's flow extraction. Run 66 is ``make signoff`` of
 commit de375cb from a clean checkout with an empty build folder on fifteen threads; its figures are the
 command's (func setup at the slow corner, the worst hold of every mode and corner, standard-cell area
 from check-physical). Trial 67 runs the ECO's layer round with clock nets on run 66's ECO database, and
