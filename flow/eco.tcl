@@ -412,25 +412,55 @@ if {$mode eq "func"} {
         set latest_after [expr {max($latest_after, $last - $gain)}]
     }
 
-    # Early leaves take delay. An SRAM clock takes it in the first round only, so that the second
-    # round's hold repair sees the macro inputs with their clocks routed (run 35's second round
-    # delayed seven SRAM clocks and ended with -0.18 ns of hold at u_hash_keys' data input), and only
-    # up to the early edge of the window.
+    # Early leaves take delay, up to the window below the latest register or the insertion target,
+    # whichever is earlier: in run 70 an SRAM clock that ended late after the first round set the second
+    # round's window, and the second round raised 1,331 leaves by up to 0.4 ns towards it. An SRAM clock
+    # takes delay in the first round only, so that the second round's hold repair sees the macro inputs
+    # with their clocks routed (run 35), and only up to the early edge of the window.
+    set reference [expr {min($latest_after, $eco_insertion_target_ns)}]
     dict for {name arrival} $leaf_arrivals {
-        set target [expr {$latest_after - $leaf_window_ns}]
         if {[string match macro_clock_* $name]} {
-            if {$round > 1} {
-                continue
-            }
-            set target [expr {$latest_after - $macro_window_ns}]
+            continue
         }
+        set count [expr {min($eco_leaf_delay_limit, int(($reference - $leaf_window_ns - [lindex $arrival 0]) / $leaf_buffer_delay_ns + 0.5))}]
+        if {$count > 0} {
+            dict set leaf_buffers $name $count
+        }
+    }
+
+    # An SRAM clock buffer hangs on a register leaf, so the delay ahead of that leaf reaches the SRAM too
+    # (run 70: six buffers ahead of the leaf and three of its own put u_hash_keys' clock at 3.43 ns). The
+    # leaf takes no more than keeps the SRAM clock within the reference, and the SRAM's own count allows
+    # for the leaf's.
+    dict for {name arrival} $leaf_arrivals {
+        if {![string match macro_clock_* $name]} {
+            continue
+        }
+        set parent [net_driver_inst [[[$block findInst $name] findITerm A] getNet]]
+        while {$parent ne "NULL" && [string match *_leaf_balance_* [$parent getName]]} {
+            set parent [net_driver_inst [[$parent findITerm A] getNet]]
+        }
+        set upstream 0
+        if {$parent ne "NULL" && [dict exists $leaf_buffers [$parent getName]]} {
+            set allowed [expr {max(0, int(($reference - [lindex $arrival 1]) / $leaf_buffer_delay_ns))}]
+            set upstream [expr {min($allowed, [dict get $leaf_buffers [$parent getName]])}]
+            if {$upstream > 0} {
+                dict set leaf_buffers [$parent getName] $upstream
+            } else {
+                dict unset leaf_buffers [$parent getName]
+            }
+        }
+        if {$round > 1} {
+            continue
+        }
+        set target [expr {$reference - $macro_window_ns - $upstream * $leaf_buffer_delay_ns}]
         set count [expr {min($eco_leaf_delay_limit, int(($target - [lindex $arrival 0]) / $leaf_buffer_delay_ns + 0.5))}]
         if {$count > 0} {
             dict set leaf_buffers $name $count
         }
     }
-    puts [format "$tag clock balance: %d leaves climb a level, latest expected %.3f ns; %d leaves take %d buffers" \
-        [llength $climbs] $latest_after [dict size $leaf_buffers] [tcl::mathop::+ 0 {*}[dict values $leaf_buffers]]]
+    puts [format "$tag clock balance: %d leaves climb a level, latest expected %.3f ns, reference %.3f ns; %d leaves take %d buffers" \
+        [llength $climbs] $latest_after $reference [dict size $leaf_buffers] [tcl::mathop::+ 0 {*}[dict values $leaf_buffers]]]
 }
 
 if {$mode eq "shift"} {
