@@ -275,8 +275,8 @@ later full pass are still open.
        nets; run 62: pass; run 66: no signal net, but one group tree
        clock net that took diodes, which the layer rounds passed over;
        from commit 80f5ced they take clock nets off the trunk too, trial
-       67: moved, layers passes; no full pass yet, row
-       clock_net_on_topmetal1)
+       67: moved, layers passes; run 71: pass, 27 trunk nets and nothing
+       else on TopMetal1)
    * - The tree stage hung SRAM clock buffers on tree nets that already
        drove eight buffers (run 43: fanout 10 and 9 at sign-off).
      - moderate
@@ -314,7 +314,7 @@ later full pass are still open.
        under 0.1 ns of slack. Trial 57 on run 52's ECO database (the
        command: setup +0.056 ns, hold +0.030 ns, electrical 28 of 28); run
        60 from a clean checkout at sign-off: +0.004 ns, hold +0.047 ns;
-       run 66: +0.091 ns, hold +0.049 ns
+       run 66: +0.091 ns, hold +0.049 ns; run 71: +0.011 ns, hold +0.055 ns
    * - An SRAM output drives at most 64 fF, and a round's rerouting moves
        such a net's wires after the last round that repairs limits (run 50:
        lane 0's round-key A_DOUT[5] from 44.5 to 57.7 fF of wire, 65.86 fF
@@ -342,6 +342,23 @@ later full pass are still open.
        unchanged); run 66 from a clean checkout with 2dd51e7:
        check-physical insertion.shift.scan_clk1.slow 3.065 ns on 78
        registers (miss); trial 68: the leg 0.25 ns earlier at global
-       route, 2.848 ns against 3.074 ns routed before the ECO; no full
-       pass of 80f5ced yet (row
-       scan_clk1_shift_insertion)
+       route, 2.848 ns against 3.074 ns routed before the ECO; run 71
+       with 80f5ced: scan_clk1 2.896 ns (pass), and the lag of scan_clk0,
+       scan_clk1 and scan_clk3 behind core_clk at their registers -0.02
+       to -0.07 ns, but scan_clk2, whose pin lies about 2.4 mm from its
+       mux, +0.37 ns: 3.123 ns on 1,732 registers of group 2 (miss, row
+       scan_clk2_shift_insertion)
+   * - The ECO's leaf balance raised every early leaf towards the latest
+       sink it measured, and counted an SRAM clock's own delay buffers
+       apart from those put ahead of the register leaf that it hangs on:
+       in run 70 the first round made u_hash_keys' clock the latest sink,
+       the second raised 1,331 leaves towards it, and func insertion read
+       3.431 ns and skew 1.068 ns on the third round's database.
+     - serious
+     - From commit 54fa4b3 each round balances towards the latest register
+       or the insertion target of 2.9 ns, whichever is earlier, and an
+       SRAM clock's count allows for its leaf's buffers, which may not take
+       the SRAM clock past that reference.
+     - run 71 (54fa4b3 on run 70's routed database): second round 0 leaves
+       buffered, registers 2.333 to 2.926 ns; check-physical func insertion
+       2.920 ns, skew 0.574 ns at the slow corner (pass)

@@ -18,12 +18,11 @@ the same build folder at commit 36ee421, whose views/ equal run 50's built
 views, end with SIGNOFF FAIL on slack, electrical, goals and record, each a
 listed miss (27 checks pass).
 
-The views committed after release 1.0 are those of run 52 (``make signoff``
-from a clean checkout of 74b5056, advanced to 875b62e before its ECO stage;
-runs/20). Their LEF differs from run 50's only in the obstructions on
-TopMetal1, which follow the ECO's routing; pins and die are unchanged. The
-timing figures below were read on run 50's views and were not read again on
-run 52's. Release 1.0 keeps run 50's views
+The views committed after release 1.0 are those of run 71 (``make signoff`` of
+54fa4b3, started at the ECO on run 70's routed database; runs/24). Their LEF
+differs from run 66's only in the obstructions, which follow the ECO's routing;
+pins and die are unchanged. The timing figures below were read on run 50's
+views and were not read again on later views. Release 1.0 keeps run 50's views
 at commit 36ee421.
 
 Since run 43 the tree stage builds the scan enable and the enable of every

@@ -369,7 +369,10 @@ on the south edge through its buffers to the scan input of its group's mux,
 is a trunk of its own and is routed the same way from the commit after run 66:
 in run 66 scan_clk1 reached group 1's mux 0.29 ns after ``core_clk``, its last
 0.77 mm on Metal2 to Metal5 costing 0.52 ns into the mux, and took lane 0's
-registers to 3.065 ns in shift mode (runs/23). Every ECO round routes any
+registers to 3.065 ns in shift mode (runs/23). In run 71 three legs reach
+their groups with ``core_clk`` or slightly before it. scan_clk2's pin lies about
+2.4 mm from group 2's mux, so its leg still arrives 0.37 ns late and group 2
+reaches 3.123 ns in shift mode (runs/24). Every ECO round routes any
 other net that its antenna repair takes up to TopMetal1 again below it,
 clock nets included.
 

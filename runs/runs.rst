@@ -69,6 +69,8 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 66   clean checkout of de375cb    signed off (see record)    +0.091    0         +0.049     0         0    1,795,478   23
 67   run 66's ECO, clock layers   reroute of 1 clock net     --        --        --         --        0    --          23
 68   run 66's tree, scan legs     global route               --        --        --         --        --   --          23
+70   clean checkout of 9a1eb41    GDS, checks stopped        -0.10     -0.27     +0.04      0         0    --          24
+71   run 70's route, 54fa4b3      signed off (see record)    +0.011    0         +0.055     0         0    1,817,004   24
 ===  ============================  =========================  ========  ========  =========  ========  ===  ==========  ======
 
 Runs 10 to 13 report slow-corner figures: run 10 after the tree's repair with estimated parasitics, runs
@@ -148,3 +150,10 @@ command's (func setup at the slow corner, the worst hold of every mode and corne
 from check-physical). Trial 67 runs the ECO's layer round with clock nets on run 66's ECO database, and
 trial 68 the route stage with the scan clock legs as trunks on run 66's tree, on four threads each
 (runs/23).
+
+Run 70 is ``make signoff`` of 9a1eb41 (the scan clock legs as trunks and the clock layer rounds of
+80f5ced) from a clean checkout with an empty build folder on fifteen threads; it reached the GDS and was
+stopped in its checks, and its row gives the flow's extraction after the second ECO round. Run 71 runs
+the ECO of 54fa4b3 on run 70's routed database (``make signoff`` from a clean checkout of 54fa4b3 with
+run 70's build folder up to detailed routing, whose inputs 54fa4b3 leaves unchanged); its figures are
+the command's as for run 66 (runs/24).

@@ -2029,21 +2029,15 @@ MACRO macsec_ingress
      RECT  1148.3 1115.58 1153.22 1157.04 ;
      RECT  1148.37 1115.65 1153.15 1120.43 ;
      RECT  1148.37 1152.19 1153.15 1156.97 ;
-     RECT  1394.54 898.44 1399.46 919.32 ;
-     RECT  1394.61 898.51 1399.39 903.29 ;
-     RECT  1394.61 914.47 1399.39 919.25 ;
-     RECT  1697.78 1074 1702.7 1138.56 ;
-     RECT  1371.74 902.22 1376.66 1068 ;
-     RECT  1697.85 1074.07 1702.63 1078.85 ;
-     RECT  1697.85 1133.71 1702.63 1138.49 ;
-     RECT  1371.81 902.29 1376.59 907.07 ;
-     RECT  1371.81 1063.15 1376.59 1067.93 ;
+     RECT  726.5 0 731.42 32.7 ;
+     RECT  712.82 53.82 717.74 189.78 ;
+     RECT  726.57 0 731.35 3.23 ;
+     RECT  726.57 27.85 731.35 32.63 ;
+     RECT  712.89 53.89 717.67 58.67 ;
+     RECT  712.89 184.93 717.67 189.71 ;
      RECT  85.82 60.12 90.74 1060.02 ;
      RECT  85.89 60.19 90.67 64.97 ;
      RECT  85.89 1055.17 90.67 1059.95 ;
-     RECT  605.66 698.52 610.58 779.88 ;
-     RECT  605.73 698.59 610.51 703.37 ;
-     RECT  605.73 775.03 610.51 779.81 ;
      RECT  302.42 695.54 314.18 700.46 ;
      RECT  1877.9 1081.14 1882.82 1100.34 ;
      RECT  309.26 596.88 314.18 700.46 ;
@@ -2065,69 +2059,79 @@ MACRO macsec_ingress
      RECT  2561.97 1106.83 2566.75 1111.61 ;
      RECT  2561.97 1137.07 2566.75 1141.85 ;
      RECT  1273.7 1585.14 1278.62 1891.62 ;
-     RECT  1353.5 895.54 1365.26 900.46 ;
+     RECT  1143.74 1037.88 1148.66 1156.2 ;
      RECT  1143.74 1271.54 1150.94 1276.46 ;
-     RECT  1143.74 1153.38 1148.66 1276.46 ;
+     RECT  1143.74 1151.28 1148.66 1276.46 ;
      RECT  1146.02 1271.54 1150.94 1590.06 ;
-     RECT  1360.34 335.64 1365.26 900.46 ;
-     RECT  1353.5 895.54 1358.42 1156.2 ;
+     RECT  1360.34 335.64 1365.26 1035.66 ;
      RECT  1273.77 1585.21 1278.55 1589.99 ;
      RECT  1273.77 1817.47 1278.55 1822.25 ;
      RECT  1273.77 1886.77 1278.55 1891.55 ;
      RECT  1146.09 1585.21 1150.87 1589.99 ;
-     RECT  1143.81 1153.45 1148.59 1158.23 ;
+     RECT  1143.81 1037.95 1148.59 1042.73 ;
+     RECT  1143.81 1151.35 1148.59 1156.13 ;
      RECT  1143.81 1269.79 1148.59 1274.57 ;
      RECT  1360.41 335.71 1365.19 340.49 ;
-     RECT  1353.57 1151.35 1358.35 1156.13 ;
+     RECT  1360.41 1030.81 1365.19 1035.59 ;
      RECT  1476.62 634.68 1481.54 1129.74 ;
-     RECT  1882.46 1074 1887.38 1720.68 ;
-     RECT  2306.54 1729.62 2311.46 1878.18 ;
+     RECT  1882.46 1074 1887.38 1722.36 ;
+     RECT  2306.54 1729.62 2311.46 1878.6 ;
      RECT  1558.7 1124.82 1563.62 1315.8 ;
-     RECT  1959.98 392.76 1964.9 988.62 ;
+     RECT  1944.02 843.54 1958.06 848.46 ;
+     RECT  1953.14 392.76 1958.06 848.46 ;
+     RECT  1944.02 843.54 1948.94 1002.48 ;
      RECT  1944.02 997.56 1948.94 1078.92 ;
+     RECT  2044.34 1715.76 2049.26 1734.54 ;
      RECT  1882.53 1074.07 1887.31 1078.85 ;
-     RECT  1882.53 1715.83 1887.31 1720.61 ;
+     RECT  1882.53 1717.51 1887.31 1722.29 ;
      RECT  1476.69 634.75 1481.47 639.53 ;
      RECT  1476.69 1124.89 1481.47 1129.67 ;
      RECT  1882.53 1121.11 1887.31 1125.89 ;
      RECT  2306.61 1729.69 2311.39 1734.47 ;
-     RECT  2306.61 1873.33 2311.39 1878.11 ;
+     RECT  2306.61 1873.75 2311.39 1878.53 ;
      RECT  1558.77 1310.95 1563.55 1315.73 ;
-     RECT  1960.05 392.83 1964.83 397.61 ;
-     RECT  1960.05 983.77 1964.83 988.55 ;
+     RECT  1953.21 392.83 1957.99 397.61 ;
      RECT  1944.09 997.63 1948.87 1002.41 ;
      RECT  1944.09 1074.07 1948.87 1078.85 ;
+     RECT  2044.41 1715.83 2049.19 1720.61 ;
      RECT  1558.77 1124.89 1563.55 1129.67 ;
-     RECT  607.94 1065.6 612.86 1172.58 ;
+     RECT  2044.41 1729.69 2049.19 1734.47 ;
      RECT  981.86 562.86 986.78 669 ;
-     RECT  1207.58 539.76 1212.5 567.78 ;
      RECT  1378.58 909.36 1383.5 1236.84 ;
-     RECT  1476.62 471.72 1481.54 544.68 ;
-     RECT  1068.5 1232.34 1073.42 1269.18 ;
-     RECT  1059.38 1167.66 1064.3 1237.26 ;
-     RECT  1456.1 539.76 1461.02 914.28 ;
-     RECT  1848.26 680.04 1853.18 921.84 ;
-     RECT  2561.9 937.08 2566.82 968.04 ;
      RECT  1378.65 909.43 1383.43 914.21 ;
-     RECT  1476.69 471.79 1481.47 476.57 ;
-     RECT  608.01 1065.67 612.79 1070.45 ;
-     RECT  608.01 1167.73 612.79 1172.51 ;
      RECT  981.93 562.93 986.71 567.71 ;
      RECT  981.93 664.15 986.71 668.93 ;
-     RECT  1207.65 562.93 1212.43 567.71 ;
-     RECT  1207.65 539.83 1212.43 544.61 ;
      RECT  1378.65 1231.99 1383.43 1236.77 ;
-     RECT  1476.69 539.83 1481.47 544.61 ;
-     RECT  1456.17 909.43 1460.95 914.21 ;
-     RECT  1848.33 680.11 1853.11 684.89 ;
-     RECT  1848.33 916.99 1853.11 921.77 ;
-     RECT  1059.45 1167.73 1064.23 1172.51 ;
-     RECT  1068.57 1232.41 1073.35 1237.19 ;
-     RECT  1068.57 1264.33 1073.35 1269.11 ;
-     RECT  1059.45 1232.41 1064.23 1237.19 ;
-     RECT  1456.17 539.83 1460.95 544.61 ;
-     RECT  2561.97 937.15 2566.75 941.93 ;
-     RECT  2561.97 963.19 2566.75 967.97 ;
+     RECT  990.98 522.12 995.9 700.08 ;
+     RECT  1353.5 696.42 1358.42 899.16 ;
+     RECT  991.05 695.23 995.83 700.01 ;
+     RECT  991.05 522.19 995.83 526.97 ;
+     RECT  1353.57 696.49 1358.35 701.27 ;
+     RECT  1353.57 894.31 1358.35 899.09 ;
+     RECT  487.1 272.64 492.02 505.2 ;
+     RECT  487.17 272.71 491.95 277.49 ;
+     RECT  487.17 500.35 491.95 505.13 ;
+     RECT  1052.54 507.84 1057.46 631.62 ;
+     RECT  1367.18 628.8 1372.1 667.32 ;
+     RECT  1052.61 507.91 1057.39 512.69 ;
+     RECT  1052.61 626.77 1057.39 631.55 ;
+     RECT  1367.25 628.87 1372.03 633.65 ;
+     RECT  1367.25 662.47 1372.03 667.25 ;
+     RECT  493.94 221.4 498.86 498.48 ;
+     RECT  494.01 493.63 498.79 498.41 ;
+     RECT  494.01 221.47 498.79 226.25 ;
+     RECT  1164.26 648.54 1169.18 1120.08 ;
+     RECT  1164.33 1115.23 1169.11 1120.01 ;
+     RECT  1164.33 648.61 1169.11 653.39 ;
+     RECT  507.62 333.96 512.54 653.04 ;
+     RECT  507.69 334.03 512.47 338.81 ;
+     RECT  507.69 648.19 512.47 652.97 ;
+     RECT  977.3 593.52 982.22 1092.36 ;
+     RECT  977.37 593.59 982.15 598.37 ;
+     RECT  977.37 1087.51 982.15 1092.29 ;
+     RECT  500.78 294.06 505.7 581.22 ;
+     RECT  500.85 294.13 505.63 298.91 ;
+     RECT  500.85 576.37 505.63 581.15 ;
   END
 END macsec_ingress
 END LIBRARY

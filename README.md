@@ -8,31 +8,25 @@ a 32-bit-per-cycle GHASH unit, 13 SRAM macros and staggered-clock full scan.
 
 The design is not signed off. Release 1.0 is run 50, `make signoff` of commit dad6fca from a clean
 checkout with an empty build folder (runs/19, section Release 1.0 below). The latest full pass is run
-66 (runs/23): `make signoff` from a clean checkout of de375cb with an empty build folder on fifteen
-threads. Its command passes 27 checks, among them slack (func setup +0.091 ns at the slow corner, hold
-+0.049 ns), electrical, clocks, DRC (3 of 3 decks) and LVS; it failed rebuilt only because views/ still
-held run 62's views (7 of 7 with run 66's, committed), and goals (die area) and record were open as
-listed in signoff/pending. Its figures are recorded in runs/signoff.csv (`signoff run --record` on
-run 66's folder with its views: 28 checks passed, goals open, and record failed only on its pending
-row, which is removed). Its own checks pass, fault cases included, except two items of check-physical: scan_clk1's shift
-insertion (3.065 ns on 78 registers of lane 0, over 3.0 ns) and the layer rule (one group tree clock
-net on TopMetal1 after the ECO's antenna repair).
+71 (runs/24): `make signoff` from a clean checkout of 54fa4b3 on fifteen threads, in a build folder that
+held run 70's stages up to detailed routing (run 70 is `make signoff` of 9a1eb41 from a clean checkout
+with an empty build folder; 54fa4b3 changes only the ECO script, so make started at the ECO). Its command
+passes 27 checks, among them slack (func setup +0.011 ns at the slow corner, hold +0.055 ns), electrical,
+clocks, DRC (3 of 3 decks) and LVS. It failed rebuilt only because views/ still held run 66's views (7 of
+7 with run 71's, committed) and record on the power figure (219.5 mW against 210.7 mW), which was then
+recorded again; goals (die area) is open as listed in signoff/pending. Its own checks pass, fault cases
+included, except one item of check-physical: scan_clk2's shift insertion, 3.123 ns on 1,732 registers
+of group 2 (row scan_clk2_shift_insertion).
 
-Commit 80f5ced, after run 66, routes each scan clock's leg from its pin to its group mux as a trunk on
-Metal5 and TopMetal1 (trial 68: scan_clk1 at lane 0's registers 2.848 ns on the routed database
-before the ECO, against 3.074 ns for run 66's) and lets the ECO's
-layer rounds take clock nets off the trunk below TopMetal1 too (trial 67: the one net moved, layers
-passes). No full pass has run it yet, so HEAD's `make signoff` does not rebuild run 66's layout.
-
-![Routed layout of run 66: macros, cells by unit, clock trunk and group trees](runs/layout.png)
+![Routed layout of run 71: macros, cells by unit, clock trunk and group trees](runs/layout.png)
 
 ## Targets and results
 
-The layout figures are from run 66 (runs/23), `make signoff` of commit de375cb from a clean checkout
-with an empty build folder on fifteen threads; the function figures are run 50's where named (run 66's
-command gave the same bench, coverage and mutant figures). The run ran the sign-off command (every
-check, the modes func, capture and shift, the slow, typical and fast corners, extracted parasitics, 5%
-OCV) beside our own checks. Each row names its commit and run.
+The layout figures are from run 71 (runs/24), `make signoff` of commit 54fa4b3 on fifteen threads
+from a clean checkout, with run 70's stages up to detailed routing; the function figures are run 50's
+where named (run 71's command gave the same bench, coverage and mutant figures). The run ran the
+sign-off command (every check, the modes func, capture and shift, the slow, typical and fast corners,
+extracted parasitics, 5% OCV) beside our own checks. Each row names its commit and run.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -42,28 +36,28 @@ OCV) beside our own checks. Each row names its commit and run.
 | coverage | 90% of lines and branches | pass (10 of 10 items) | dad6fca, run 50 |
 | mutants caught | 26 of 30, 14 of 20 in control | pass (28 of 30, 19 of 20), survivors 11, 12 and 101 | dad6fca, run 50, signoff mutants |
 | equivalence, RTL rules, structure, crossings | pass | pass (equiv 6 of 6, rtl 7 of 7, structure 7 of 7, crossings 11 of 11) | dad6fca, run 50 |
-| clock | 117.5 MHz (8.51 ns) | met: func setup +0.091 ns at the slow corner (slack 57 of 57), +1.98 ns typical, +2.82 ns fast; capture and shift +0.459 ns | de375cb, run 66, signoff slack |
-| hold, recovery | closed in every mode and corner | met in every mode at every corner (worst +0.049 ns at the fast corner), the ring ports' output hold in capture and shift included; recovery and removal met | de375cb, run 66, signoff slack |
-| insertion delay, skew | at most 3.0 ns, 0.6 ns | func: 2.834 ns and 0.592 ns at the slow corner, 1.549 ns and 0.505 ns at the fast corner; shift: scan_clk1 misses at the slow corner, 3.065 ns on 78 registers of lane 0 (run 60: 3.016 ns on 5), skew 0.522 ns; every other group and corner passes (scan_clk0 2.942 ns). The leg of scan_clk1 is routed as a trunk from 80f5ced (trial 68), not yet in a full pass (row scan_clk1_shift_insertion) | de375cb, run 66, check-physical |
-| clock pin slew, port skew | within Liberty's limits and 150 ps at typical | pass in every mode and corner (signoff clocks 36 of 36; port skew at typical 0.060 ns in func, 0.140 ns at worst on scan_clk1 in the test modes; check-physical slowest clock pin 0.956 ns at the slow corner, tightest g_lane[0].u_rk_lo A_CLK 0.307 ns against 0.595 ns) | de375cb, run 66, signoff clocks, check-physical |
-| hold cells | under 8% of cell area | 1.19% (1,308 cells, 21,348 um2) | de375cb, run 66, check-physical |
+| clock | 117.5 MHz (8.51 ns) | met: func setup +0.011 ns at the slow corner (slack 57 of 57), +1.86 ns typical, +2.74 ns fast; capture and shift +0.282 ns | 54fa4b3, run 71, signoff slack |
+| hold, recovery | closed in every mode and corner | met in every mode at every corner (worst +0.055 ns at the fast and slow corners), the ring ports' output hold in capture and shift included; recovery and removal met | 54fa4b3, run 71, signoff slack |
+| insertion delay, skew | at most 3.0 ns, 0.6 ns | func: 2.920 ns and 0.574 ns at the slow corner, 1.569 ns and 0.455 ns at the fast corner; shift: scan_clk2 misses at the slow corner, 3.123 ns on 1,732 registers of group 2, skew 0.410 ns, since its leg from the pin reaches the group 0.37 ns after core_clk (row scan_clk2_shift_insertion); every other group and corner passes (scan_clk1 2.896 ns, scan_clk0 2.780 ns) | 54fa4b3, run 71, check-physical |
+| clock pin slew, port skew | within Liberty's limits and 150 ps at typical | pass in every mode and corner (signoff clocks 36 of 36; port skew at typical 0.091 ns in func, 0.066 ns at worst on scan_clk0 in the test modes; check-physical slowest clock pin 0.877 ns at the slow corner, tightest g_lane[0].u_rk_lo A_CLK 0.314 ns against 0.595 ns) | 54fa4b3, run 71, signoff clocks, check-physical |
+| hold cells | under 8% of cell area | 1.03% (1,149 cells, 18,752 um2) | 54fa4b3, run 71, check-physical |
 | cells | about 33,000 (estimate) | 75,008 cells synthesized; 1.763 mm2 of cells placed (doc/plan.rst, size by unit) | dad6fca, run 50, signoff size and check-physical |
 | outline | 5,745,000 to 5,803,600 um2, 1.295 to 1.305 wide to high | die 2796.00 x 2150.82 um (6,013,693 um2, 1.2999) at 52% starting utilization, over the window derived at the RTL freeze (row macsec_ingress:goals); goals 5 of 6, die_area_um2 fails, die_aspect passes | 36ee421 on run 50, signoff --release (goals) |
-| utilization | 52% at the start | 52.0% at the floorplan, 59.8% final | de375cb, run 66, check-physical |
+| utilization | 52% at the start | 52.0% at the floorplan, 60.2% final | 54fa4b3, run 71, check-physical |
 | macros | 11 planned, 13 with three lanes | 13, legal, supplies reached (macros 19 of 19, grid 7 of 7) | dad6fca, run 50, signoff macros and grid |
-| scan chains | 16, within 2%, flushed | 16 of 719 to 720 flops, all flushed on the final netlist, each named; group shares 32.9%, 18.3%, 28.9% and 20.0%; scan-check passes its seven rules | de375cb, run 66, scan-check and scan-sim |
-| memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named (13 of 13) | de375cb, run 66, gate-bist and gate-reset |
-| power, static IR drop | measured; at most 1.6% | power 210.7 mW (clock 66.3 mW, macros 52.0 mW) over the functional workload at the typical corner; static IR drop 0.670% (8.0 mV), ir 2 of 2 | de375cb, run 66, signoff power and ir |
-| scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.53%, VSS 0.84% of 1.32 V at 1.25 times | de375cb, run 66, check-scan-ir |
-| routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | routing 6 of 6 (no router violation, 7.96 m of wire, 7,420 um on TopMetal1), antenna pass; check-physical layers fails on one group tree clock net on TopMetal1 (clock_tree_g0_1_34_clk, antenna diodes of the ECO's first round); no signal net above Metal5. From 80f5ced the layer rounds move such clock nets too (trial 67: layers passes), not yet in a full pass | de375cb, run 66, signoff routing and antenna, check-physical |
-| electrical | within Liberty and SDC limits | every slew, capacitance and fanout item passes at every corner (28 of 28) | de375cb, run 66, signoff electrical |
-| DRC, LVS | clean | DRC pass (3 of 3, the kit's main and extra rules; density not checked; 3,406 s) and LVS pass (13 of 13) | de375cb, run 66, signoff drc and lvs |
+| scan chains | 16, within 2%, flushed | 16 of 719 to 720 flops, all flushed on the final netlist, each named; group shares 32.9%, 18.3%, 28.9% and 20.0%; scan-check passes its seven rules | 54fa4b3, run 71, scan-check and scan-sim |
+| memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named (13 of 13) | 54fa4b3, run 71, gate-bist and gate-reset |
+| power, static IR drop | measured; at most 1.6% | power 219.5 mW (clock 75.1 mW, macros 52.0 mW) over the functional workload at the typical corner; static IR drop 0.683% (8.2 mV), ir 2 of 2 | 54fa4b3, run 71, signoff power and ir |
+| scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.54%, VSS 0.82% of 1.32 V at 1.25 times | 54fa4b3, run 71, check-scan-ir |
+| routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | routing 6 of 6 (no router violation, 7.98 m of wire, 8,952 um on TopMetal1), antenna pass; check-physical layers passes (27 trunk nets, the clock trunk and the four scan clock legs, 15 of them on TopMetal1; nothing else above Metal5) | 54fa4b3, run 71, signoff routing and antenna, check-physical |
+| electrical | within Liberty and SDC limits | every slew, capacitance and fanout item passes at every corner (28 of 28) | 54fa4b3, run 71, signoff electrical |
+| DRC, LVS | clean | DRC pass (3 of 3, the kit's main and extra rules; density not checked; 2,962 s) and LVS pass (13 of 13) | 54fa4b3, run 71, signoff drc and lvs |
 | supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | dad6fca, run 50, check-physical and views |
-| hand-off views | built by make, rebuilt check | run 66's views, committed with these records: rebuilt 7 of 7 (`signoff run --only rebuilt` in run 66's folder after `make views-commit`); release 1.0 (36ee421) keeps run 50's | de375cb, run 66; 36ee421, run 50, signoff rebuilt |
+| hand-off views | built by make, rebuilt check | run 71's views, committed with these records: rebuilt 7 of 7 (`signoff run --record --only rebuilt,...` in run 71's folder after `make views-commit`); release 1.0 (36ee421) keeps run 50's | 54fa4b3, run 71; 36ee421, run 50, signoff rebuilt |
 
 Open items are listed in signoff/pending and in the design review table (doc/design_review.rst). The
-largest are the outline, scan_clk1's shift insertion (3.065 ns in run 66, over 3.0 ns; the fix of
-80f5ced waits for a full pass) and a group tree clock net on TopMetal1 in run 66 (fixed in 80f5ced, same).
+largest are the outline and scan_clk2's shift insertion (3.123 ns in run 71, over 3.0 ns; its pin
+lies about 2.4 mm from group 2's mux).
 The shared-prefix fix adds about 0.10 mm2 of cells, so the core sized at the specification's
 52% starting utilization gives a die of 2796.00 x 2150.82 um (6,013,693 um2), over the locked window of
 5,745,000 to 5,803,600 um2 that was derived from the frozen RTL: the goals check fails until one of the
