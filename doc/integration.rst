@@ -158,8 +158,9 @@ Clocks
      - 117.5 MHz
      - southwest corner, runs whenever the block is in use
    * - ``ring_clk``
-     - 20 MHz
-     - asynchronous to ``core_clk``, must run while either reset is asserted
+     - up to 20 MHz
+     - at any phase to ``core_clk``, must run while either reset is asserted,
+       may stop between resets, and the node resumes where it stopped
    * - ``scan_clk0`` to ``scan_clk3``
      - 25 MHz
      - from the tester, ignored in functional operation
@@ -609,7 +610,9 @@ more while the block sends a response, when up to 8 words wait in the block.
 Responses of nodes before the block pass through it unchanged. The host must
 keep one request outstanding and must allow responses without a time limit,
 since a retire waits for the packet buffer to take the retired SA's frames.
-A request taken while another is in progress is answered BUSY.
+A request taken while another is in progress is answered BUSY. A host that
+resets the ring gives up its outstanding request, and reads back a write that
+it had sent.
 
 Test
 ----

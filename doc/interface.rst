@@ -12,8 +12,10 @@ Ports
 -----
 
 The top module has one parameter, ``LANES`` (2 or 3, default 3), the number of
-AES lanes. It changes no port, and nothing that can be seen besides the rate
-and the numbering of BIST_RESULT.
+AES lanes. It changes no port, and nothing that can be seen besides the
+latency, the rate and the numbering of BIST_RESULT. With LANES = 2 the verdict
+latency exceeds 20 cycles and maximum frames without SCI run at about 2,140
+Mb/s, so only LANES = 3 meets `Latency and rate`_.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +40,7 @@ and the numbering of BIST_RESULT.
      - in
      - 1
      -
-     - ring clock, 20 MHz, asynchronous to ``core_clk``
+     - ring clock, up to 20 MHz, at any phase to ``core_clk``
    * - ``ring_rst_n``
      - in
      - 1
@@ -363,11 +365,14 @@ with SL = 0 and 48 to 1,502 bytes of secure data, with and without SCI and with
 either cipher, as long as
 
 - ``m_axis_tready`` is high throughout, and
-- frames arrive at up to the combined line rate of both uplinks, 2 Gb/s within
-  a frame, which is one beat every 3.76 cycles on average.
+- frames arrive at up to the combined line rate of both uplinks, 2 Gb/s: beat
+  *k* of a frame no earlier than ceil(3.76 *k*) cycles after its first beat,
+  and a frame's first beat no earlier than (*L* + 24) x 0.47 cycles after the
+  previous frame's first beat, *L* being that previous frame's length (its
+  wire time at 2 Gb/s).
 
-Frames that arrive faster are buffered, and their verdicts come later as the
-lanes catch up.
+Frames that arrive faster, in bursts or with frames of the two uplinks back to
+back, are buffered, and their verdicts come later as the lanes catch up.
 
 With ``m_axis_tready`` held high, the block takes back-to-back maximum-size
 GCM-AES-256 frames (1,546 bytes) at 2,150 Mb/s of stream frame bytes or more.
@@ -442,7 +447,8 @@ in all.
        nothing changed
    * - 2
      - BAD_ADDRESS
-     - no such address, or an opcode other than 0 and 1
+     - no such address, or an opcode other than 0 and 1 in a packet of at
+       least three words
    * - 3
      - BUSY
      - taken while another request to this node was in progress, not executed
@@ -459,8 +465,10 @@ Every response other than OK to a read is one word.
   order. The order between a response and forwarded packets is therefore free,
   and a forwarded packet can be delayed by more than one cycle.
 - A request is in progress from its header until the last word of its
-  response has left. Requests are executed one at a time in the order they
-  were taken, and each sees the effect of every earlier write.
+  response has left. For a header taken at the edge that puts the last word
+  of a response on ``ring_out``, BUSY or execution is free. Requests are
+  executed one at a time in the order they were taken, and each sees the
+  effect of every earlier write.
 - The host keeps one request outstanding. A request to this node that is taken
   while another is in progress is answered BUSY. The BUSY response and the
   response of the request in progress can leave in either order, and the host
@@ -480,8 +488,10 @@ Register and memory map
 -----------------------
 
 Addresses count 64-bit words. Address bits 31:16 must be zero. An address that
-is not in this table is answered BAD_ADDRESS in every state. A read of a
-write-only address and a write to a read-only address are answered REFUSED.
+is not in this table is answered BAD_ADDRESS. While the core is in reset, a
+request with opcode 0 or 1 is answered CORE_RESET whatever its address. A read
+of a write-only address and a write to a read-only address are answered
+REFUSED.
 Bits that a table below does not list are ignored on write and read as zero,
 except in the unused counters, which read back what was written.
 
@@ -540,7 +550,9 @@ except in the unused counters, which read back what was written.
 
 While memory BIST runs, and while the table clear after a core reset or after
 BIST runs, every write and every read from 0x1000 upwards is answered REFUSED.
-Reads of the registers below 0x1000 work as usual.
+Reads of the registers below 0x1000 work as usual. The clear ends, STATUS bit 0
+falls and these refusals end one ``core_clk`` cycle before ``s_axis_tready``
+rises.
 
 Registers
 ~~~~~~~~~
@@ -570,6 +582,9 @@ Registers
      - no clear and no BIST is in progress. It falls when a BIST start is
        accepted, while the ingress may still take the rest of the frame in
        progress, and rises when ``s_axis_tready`` is released
+
+BIST running falls and BIST done and clear running rise at the same edge, and
+clear running falls as ingress ready rises.
 
 .. list-table:: BIST_CONTROL (0x0002)
    :header-rows: 1
@@ -706,8 +721,9 @@ PN state
 
 A PN state address holds the SA in bits 4:0. Bits 32:0 of the word are
 ``next_pn``. A read returns ``next_pn`` as the frames committed so far have
-left it. A write to the PN word of a valid SA is REFUSED. The host normally
-writes 1 before it installs an SA.
+left it, and shows the commit of every frame whose last beat left ``m_axis``
+before the request's first word entered ``ring_in``. A write to the PN word of
+a valid SA is REFUSED. The host normally writes 1 before it installs an SA.
 
 SC table rules
 ~~~~~~~~~~~~~~
@@ -735,7 +751,8 @@ the write executes.
      - REFUSED, the SA must be retired first
    * - word 2 or 3, valid 0, slot valid
      - a retire, after which no frame binds to the SA, and the response is sent
-       once every frame already bound to it has committed
+       once every frame looked up before the retire has committed, whatever
+       its SA
    * - word 2 or 3, valid 0, slot invalid
      - written, which changes only the AN
 
@@ -793,12 +810,14 @@ in bits 7:3 and the counter in bits 2:0.
      - 4 to 7
      - unused
 
-Every frame updates counters once, in frame order, after its last beat has left
-``m_axis``. A counter read or write is executed after the updates of every
-frame whose last beat left ``m_axis`` before the request's first word entered
-``ring_in``. A ring write to a counter is never lost or mixed with an update.
-The counter then holds the written value plus the updates ordered after the
-write. Frames that leave while the request is carried can fall on either side.
+Every frame updates counters once, in frame order, when its last beat enters
+the output register, up to two frames before it leaves ``m_axis``. A counter
+read or write is executed after the updates of every frame whose last beat left
+``m_axis`` before the request's first word entered ``ring_in``. A ring write to
+a counter is never lost or mixed with an update. The counter then holds the
+written value plus the updates ordered after the write. Frames that leave while
+the request is carried, and the frames whose last beats wait in the output
+register, can fall on either side.
 
 Memory BIST
 -----------
@@ -818,9 +837,10 @@ steps:
    every SC and SA is invalid.
 6. ``s_axis_tready`` rises again.
 
-Steps 3 to 5 take at most 16,384 ``core_clk`` cycles. Round keys and hash
-subkeys hold no usable values afterwards and must be written again before an
-SA is installed. The uplink counters keep their values.
+``s_axis_tready`` rises at most 16,384 ``core_clk`` cycles after the last
+drained frame has left ``m_axis``. Round keys and hash subkeys hold no usable
+values afterwards and must be written again before an SA is installed. The
+uplink counters keep their values.
 
 Resets
 ------
@@ -829,11 +849,12 @@ Both resets are asserted asynchronously and released through two-flop
 synchronizers. The logic of a domain leaves reset on the second rising edge of
 its clock after the pin rises, or on the third if the pin rises inside the
 synchronizer's setup window. Both clocks must run while either reset is
-asserted.
+asserted. ``ring_clk`` may stop between resets, and the node resumes where it
+stopped.
 
-A reset must last at least 200 ns, which is 4 ``ring_clk`` cycles and more than
-23 ``core_clk`` cycles. That length lets a core reset reach the ring domain
-through its two-flop synchronizer, and a ring reset reach the core domain, so
+A reset must last at least 200 ns and at least 4 ``ring_clk`` cycles, which is
+more than 23 ``core_clk`` cycles. That length lets a core reset reach the ring
+domain through its two-flop synchronizer, and a ring reset reach the core domain, so
 that both sides of the clock crossing restart in step.
 
 .. list-table::
@@ -862,8 +883,11 @@ that both sides of the clock crossing restart in step.
      - all tables, counters and traffic
    * - ring requests
      - a request in progress, or one whose last word arrives while
-       ``core_rst_n`` is low, is answered CORE_RESET
-     - a request in progress gets no response
+       ``core_rst_n`` is low, is answered CORE_RESET. A request that the core
+       completed before the reset is answered either as usual or CORE_RESET.
+     - a request in progress gets no response. A request whose last word
+       arrived 3 ``ring_clk`` cycles or more before the ring reset is
+       executed, and one closer to it may or may not be.
    * - after release
      - the table clear runs, about 260 cycles, and ``s_axis_tready`` rises
        within 300 ``core_clk`` cycles of the release
@@ -917,11 +941,16 @@ testbench must accept both.
        way, and whether a frame in flight counts against the SC or against its
        uplink's unknown SCI counter is free.
    * - install and frames in flight
-     - frames looked up before the install get NO_SA, later ones bind. The
-       order is free for frames that arrive while the request is carried.
+     - frames looked up before the install get NO_SA, later ones bind. A
+       request that does not wait behind another executes within 10
+       ``ring_clk`` cycles of its last word. The order is free for frames that
+       arrive while the request is carried.
    * - retire and frames in flight
      - frames bound before the retire keep the SA and complete normally. The
-       rest get NO_SA. The response follows the last bound frame's commit.
+       rest get NO_SA. The response follows the last bound frame's commit. A
+       request that does not wait behind another executes within 10
+       ``ring_clk`` cycles of its last word. The order is free for frames that
+       arrive while the request is carried.
    * - key write and a lane that still holds K0 of that SA from an earlier frame
      - frames bound after the next install use the keys as written
    * - frame counter update and ring access to the same counter
@@ -965,4 +994,6 @@ data that another group launched earlier in the same period, so frames are not
 processed as in functional operation and nothing is specified for them. The
 ring node keeps the release rule of functional operation: after ``ring_rst_n``
 rises it takes a packet from the third rising edge of ``scan_clk1``, because
-its own synchronizers still need two edges.
+its own synchronizers still need two edges. In capture mode (``test_mode``
+high, ``scan_en`` low) the ring node forwards packets on ``scan_clk1`` as in
+functional operation.

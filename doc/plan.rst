@@ -187,15 +187,23 @@ frame is 1,546 bytes on the stream (12 + 16 + 1,502 + 16), which is 194 beats,
    * - margin on 2,150 Mb/s
      - 1.6%
      - 52%
-   * - measured (bench run test=workload)
-     - not built
-     - to be measured
+   * - maximum frames with SCI, measured (test=workload)
+     - 2,162.7 Mb/s
+     - 3,244.1 Mb/s
+   * - maximum frames without SCI, measured
+     - 2,139.8 Mb/s
+     - not measured
 
-Two lanes meet the rate with 11 idle lane cycles per frame. The third lane is
-there for the latency of short frames, below. At the uplinks' combined line
-rate, minimum frames arrive every 54.5 cycles. Such a frame is 64 bytes before
-protection, 92 bytes on the stream, and 96 bytes on the wire plus 20 of
-preamble and gap. Each needs 4 AES blocks,
+On paper two lanes meet the rate with 11 idle lane cycles per frame. Measured,
+they carry maximum frames without SCI at 2,139.8 Mb/s, below the goal, so we
+build three lanes. The LANES = 3 figure is run 50's bench. The LANES = 2
+figures come from the bench with ``LANES`` set to 2 in a copy of commit
+de7818e: test=workload for frames with SCI, and 24 maximum frames without SCI
+(1,510 bytes of secure data, 96 AES blocks each) sent back to back in a scratch
+run. The third lane is also there for the latency of short frames, below. At
+the uplinks' combined line rate, minimum frames arrive every 54.5 cycles. Such
+a frame is 64 bytes before protection, 92 bytes on the stream, and 96 bytes on
+the wire plus 20 of preamble and gap. Each needs 4 AES blocks,
 which is 56 lane cycles spread over the lanes, and 24 GHASH cycles, so both
 keep up.
 
@@ -206,8 +214,8 @@ The latency is counted from the handshake of the beat that holds the ICV's last
 byte to the handshake of the last output beat, with frames arriving at 2 Gb/s,
 one beat every 3.76 cycles. Beat *k* of a frame is then taken at cycle
 ceil(3.76 *k*), counted from the first beat: 0, 4, 8, 12, 16, 19, 23, 27, 31.
-All figures below are our budget. The measured worst case comes from the bench
-run test=latency and is to be measured.
+All figures below are our budget. With LANES = 3 the bench run test=latency
+measures 14 cycles at worst (run 50).
 
 Short frames with SCI are the hard case. The SA is known only after beat 3,
 which carries the SCI's last byte, and a frame with SL from 17 to 32 needs J0
@@ -265,9 +273,11 @@ with GCM-AES-256, whose ICV ends in beat 7.
      - 20
 
 With two lanes the third block starts only when a lane comes free, 14 cycles
-too late, so we build three lanes. Frames with SL from 1 to 16 need only two
-blocks, and frames with SL from 33 to 47 are at least two beats longer, which
-pays for their fourth block.
+too late, so we build three lanes. The bench with ``LANES`` set to 2 (the copy
+of de7818e above) measures 21 cycles at worst in test=latency, and 18 cycles
+for frames with SL = 0 and 48 to 400 bytes of secure data paced at 2 Gb/s.
+Frames with SL from 1 to 16 need only two blocks, and frames with SL from 33 to
+47 are at least two beats longer, which pays for their fourth block.
 
 The same count shows a case that more lanes do not cure. With SL from 1 to 4
 and SCI the ICV ends in beat 5, at cycle 19, but H can be read only once the
