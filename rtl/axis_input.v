@@ -20,27 +20,36 @@ module axis_input (
     output wire [7:0]  beat_keep,
     output wire        beat_last,
     output wire        beat_user,
+    output wire        beat_empty,
 
     output wire        busy
 );
 
     reg        ready;
-    reg        in_frame;                // a frame has started at the port and its tlast is still to come
+    reg        in_frame;                // a beat with bytes has started a frame and its tlast is still to come
     reg        main_valid;
     reg [63:0] main_data;
     reg [7:0]  main_keep;
     reg        main_last;
     reg        main_user;
+    reg        main_empty;
     reg        skid_valid;
     reg [63:0] skid_data;
     reg [7:0]  skid_keep;
     reg        skid_last;
     reg        skid_user;
+    reg        skid_empty;
 
     wire take = s_axis_tvalid & ready;
     wire advance = ~main_valid | beat_ready;
-    wire skid_next = skid_valid ? ~advance : (take & ~advance);
-    wire in_frame_next = take ? ~s_axis_tlast : in_frame;
+
+    // Beats without bytes are dropped, except a tlast that ends a frame, which the parser closes on
+    // the beat before it. The data registers still load on every handshake, which keeps the tkeep
+    // decode off their enables.
+    wire empty = (s_axis_tkeep == 8'd0);
+    wire store = take & (~empty | (s_axis_tlast & in_frame));
+    wire skid_next = skid_valid ? ~advance : (store & ~advance);
+    wire in_frame_next = take ? (~s_axis_tlast & (in_frame | ~empty)) : in_frame;
 
     // Under quiesce the port finishes the frame in progress and then takes nothing more.
     wire ready_next = ready_enable & ~skid_next & ~(quiesce & ~in_frame_next);
@@ -56,7 +65,7 @@ module axis_input (
             in_frame <= in_frame_next;
             skid_valid <= skid_next;
             if (advance) begin
-                main_valid <= skid_valid | take;
+                main_valid <= skid_valid | store;
             end
         end
     end
@@ -67,27 +76,32 @@ module axis_input (
             main_keep <= 8'd0;
             main_last <= 1'b0;
             main_user <= 1'b0;
+            main_empty <= 1'b0;
             skid_data <= 64'd0;
             skid_keep <= 8'd0;
             skid_last <= 1'b0;
             skid_user <= 1'b0;
+            skid_empty <= 1'b0;
         end else begin
             if (advance & skid_valid) begin
                 main_data <= skid_data;
                 main_keep <= skid_keep;
                 main_last <= skid_last;
                 main_user <= skid_user;
+                main_empty <= skid_empty;
             end else if (advance & take) begin
                 main_data <= s_axis_tdata;
                 main_keep <= s_axis_tkeep;
                 main_last <= s_axis_tlast;
                 main_user <= s_axis_tuser;
+                main_empty <= empty;
             end
             if (take & ~advance) begin
                 skid_data <= s_axis_tdata;
                 skid_keep <= s_axis_tkeep;
                 skid_last <= s_axis_tlast;
                 skid_user <= s_axis_tuser;
+                skid_empty <= empty;
             end
         end
     end
@@ -98,6 +112,10 @@ module axis_input (
     assign beat_keep = main_keep;
     assign beat_last = main_last;
     assign beat_user = main_user;
-    assign busy = in_frame | main_valid | skid_valid;
+    assign beat_empty = main_empty;
+
+    // A beat can be taken in every cycle with ready high, and the data path's registered idle samples
+    // busy at that same edge, so ready counts as busy.
+    assign busy = ready | in_frame | main_valid | skid_valid;
 
 endmodule

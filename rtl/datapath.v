@@ -119,6 +119,7 @@ module datapath #(
     wire [7:0]  beat_keep;
     wire        beat_last;
     wire        beat_user;
+    wire        beat_empty;
     wire        input_busy;
 
     axis_input u_input (
@@ -138,6 +139,7 @@ module datapath #(
         .beat_keep(beat_keep),
         .beat_last(beat_last),
         .beat_user(beat_user),
+        .beat_empty(beat_empty),
         .busy(input_busy)
     );
 
@@ -212,6 +214,7 @@ module datapath #(
         .beat_keep(beat_keep),
         .beat_last(beat_last),
         .beat_user(beat_user),
+        .beat_empty(beat_empty),
         .eb_full(eb_full),
         .digit_full(digit_full),
         .bind_full(bind_full),

@@ -153,8 +153,11 @@ module ghash (
 
     // FETCH
     // Zero digits fill A to a block boundary before C, and the last block of the frame.
+    // A last digit without bytes (a frame that ends on an empty beat) at a block boundary stands for
+    // the length block's first digit, which is zero too, so that no zero block is hashed.
     wire operand_free;
     wire need_pad;
+    wire empty_close;
     wire swap_start;
     wire gather;
     wire fetch;
@@ -165,6 +168,7 @@ module ghash (
     assign advance = operand_valid && !(operand_final && s_valid);
     assign operand_free = !operand_valid || advance;
     assign need_pad = !head_aad && !in_text && (digit_index != 2'd0);
+    assign empty_close = head_last && (head_bytes == 3'd0) && (digit_index == 2'd0);
 
     // A frame whose subkey is still three or more cycles away gathers its first block into the
     // multiplicand and then multiplies it by the subkey digits as they arrive, since A1 H is also the
@@ -229,7 +233,7 @@ module ghash (
                             in_text <= 1'b1;
                         end
                         if (head_last) begin
-                            phase <= (digit_index == 2'd3) ? LENGTH : PAD;
+                            phase <= ((digit_index == 2'd3) || empty_close) ? LENGTH : PAD;
                         end
                     end
                 end
@@ -259,7 +263,7 @@ module ghash (
 
     assign key_taken = h_valid && h_ready;
     assign key_in_order = reflect128(h_data);
-    assign key_released = fetch && (phase == LENGTH) && (digit_index == 2'd0);
+    assign key_released = (fetch && (phase == LENGTH) && (digit_index == 2'd0)) || (pop && empty_close);
 
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -13,6 +13,7 @@ module ingress_parser #(
     input  wire [7:0]  beat_keep,
     input  wire        beat_last,
     input  wire        beat_user,
+    input  wire        beat_empty,          // a tlast beat without bytes
 
     input  wire        eb_full,
     input  wire        digit_full,
@@ -299,14 +300,13 @@ module ingress_parser #(
                         end else begin
                             use_first = 1'b1;
                             use_second = 1'b1;
-                            safe_next = 9'd1;
                         end
                     end else if (beat_is[1]) begin
                         if (~sectag_found | header_fault) begin
                             phase_next = PASS;
                             bad_header_next = sectag_found;
                             close_pass = beat_last;
-                            safe_next = 9'd2;
+                            safe_next = 9'd1;
                             decide_valid = 1'b1;
                             use_first = 1'b1;
                             first_digit = 32'd0;
@@ -323,12 +323,13 @@ module ingress_parser #(
                         end else begin
                             use_first = 1'b1;
                             use_second = 1'b1;
+                            safe_next = 9'd1;
                         end
                     end else if (beat_is[2] & pn_zero) begin
                         phase_next = PASS;
                         bad_header_next = 1'b1;
                         close_pass = beat_last;
-                        safe_next = beat + 9'd1;
+                        safe_next = beat;
                         decide_valid = 1'b1;
                         use_first = 1'b1;
                         first_digit = 32'd0;
@@ -373,7 +374,7 @@ module ingress_parser #(
 
                 PASS: begin
                     close_pass = beat_last;
-                    safe_next = beat + 9'd1;
+                    safe_next = beat;
                 end
 
                 STRIP: begin
@@ -428,6 +429,13 @@ module ingress_parser #(
                                 second_aad = ~e_bit;
                                 mark_last = 1'b1;
                                 last_bytes = {1'b0, byte_count[1:0] + 2'd3} + 3'd1;
+                                // The data of a frame that ends on an empty beat went out on the
+                                // beat before, so a digit without bytes carries the last mark.
+                                if (beat_empty) begin
+                                    use_first = 1'b1;
+                                    first_digit = 32'd0;
+                                    last_bytes = 3'd0;
+                                end
                             end
                         end
                     end else begin
@@ -442,7 +450,7 @@ module ingress_parser #(
                                 blocks_after = long_blocks;
                             end
                         end
-                        safe_next = (beat >= tag_beats + 9'd2) ? (beat - tag_beats - 9'd1) : 9'd1;
+                        safe_next = (beat >= tag_beats + 9'd3) ? (beat - tag_beats - 9'd2) : 9'd1;
                     end
                 end
 
@@ -487,7 +495,7 @@ module ingress_parser #(
     wire        decrypt_now = bound & e_bit & close_good;
     wire [7:0]  used_blocks = decrypt_now ? ({1'b0, octets[10:4]} + {7'd0, octets[3:0] != 4'd0}) : 8'd0;
     wire [7:0]  extra_blocks = bound ? (blocks - used_blocks) : 8'd0;
-    wire [8:0]  in_beats = beat + 9'd1;
+    wire [8:0]  in_beats = beat + {8'd0, ~beat_empty};
     wire        frame_record = bound & (phase == STRIP);
 
     wire        frame_uplink = frame_start ? beat_user : uplink;
@@ -626,7 +634,7 @@ module ingress_parser #(
     assign live_uplink = uplink;
     assign live_safe = safe;
 
-    assign eb_write = accept & (phase != SKIP);
+    assign eb_write = accept & (phase != SKIP) & ~beat_empty;
     assign eb_data = beat_data;
     assign busy = (phase != HEAD) | ~beat_is[0] | (in_flight != 5'd0);
 
