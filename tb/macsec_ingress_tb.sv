@@ -238,6 +238,7 @@ module macsec_ingress_tb;
     // Outcomes that tests collect over loops with waits in them
     longint leads[$];
     bit bound_offsets[$];
+    bit offers_taken[$];
     int ready_in_drain = 0;
 
     // STREAM DRIVER
@@ -247,6 +248,8 @@ module macsec_ingress_tb;
     int tx_beat = 0;
     int tx_pause = 0;
     bit tx_taken = 1'b0;
+    bit tx_started = 1'b0;
+    bit tx_empty = 1'b0;
     int pace_mode = PACE_FULL;
     real pace_rate = 0.0;
     real pace_credit = 0.0;
@@ -274,6 +277,11 @@ module macsec_ingress_tb;
         s_axis_tuser = 1'($urandom);
     endfunction
 
+    // An empty beat after the last data beat carries the frame's tlast.
+    function automatic bit empty_beat_last(frame_item frame);
+        return frame.empty_beats.size() > 0 && frame.empty_beats[$] == beat_count(frame);
+    endfunction
+
     function automatic void drive_stream_beat(frame_item frame, int beat);
         int size = frame.stream.size();
         s_axis_tvalid = 1'b1;
@@ -285,21 +293,35 @@ module macsec_ingress_tb;
                 s_axis_tkeep[k] = 1'b1;
             end
         end
-        s_axis_tlast = 8 * beat + 8 >= size;
+        s_axis_tlast = 8 * beat + 8 >= size && !empty_beat_last(frame);
+        s_axis_tuser = frame.uplink;
+    endfunction
+
+    function automatic void drive_empty_beat(frame_item frame, int beat);
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata = {$urandom, $urandom};
+        s_axis_tkeep = '0;
+        s_axis_tlast = beat == beat_count(frame) && frame.empty_beats.size() == 1;
         s_axis_tuser = frame.uplink;
     endfunction
 
     function automatic void stream_step();
         bit holding = s_axis_tvalid && !tx_taken;
         bit allowed;
+        int bytes;
 
         if (tx_taken && tx_frame != null) begin
-            if (tx_beat == 0)
+            if (!tx_started)
                 tx_frame.first_cycle = core_cycle;
-            if (tx_beat == last_input_beat(tx_frame))
-                tx_frame.icv_cycle = core_cycle;
-            tx_beat++;
-            if (tx_beat == beat_count(tx_frame)) begin
+            tx_started = 1'b1;
+            if (tx_empty) begin
+                void'(tx_frame.empty_beats.pop_front());
+            end else begin
+                if (tx_beat == last_input_beat(tx_frame))
+                    tx_frame.icv_cycle = core_cycle;
+                tx_beat++;
+            end
+            if (tx_beat == beat_count(tx_frame) && tx_frame.empty_beats.size() == 0) begin
                 tx_frame = null;
                 frames_sent++;
             end
@@ -316,6 +338,7 @@ module macsec_ingress_tb;
             if (tx_frame == null && tx_queue.size() > 0) begin
                 tx_frame = tx_queue.pop_front();
                 tx_beat = 0;
+                tx_started = 1'b0;
                 tx_pause = tx_frame.gap_before;
                 if (pace_mode == PACE_LINE)
                     pace_credit -= 24.0;   // FCS, preamble and interframe gap of the wire frame
@@ -326,15 +349,24 @@ module macsec_ingress_tb;
             end
 
             allowed = tx_frame != null && tx_pause == 0;
+            bytes = 0;
+            if (allowed) begin
+                tx_empty = tx_frame.empty_beats.size() > 0 && tx_frame.empty_beats[0] == tx_beat;
+                if (!tx_empty)
+                    bytes = beat_bytes(tx_frame.stream.size(), tx_beat);
+            end
             if (allowed && pace_mode == PACE_LINE)
-                allowed = pace_credit >= real'(beat_bytes(tx_frame.stream.size(), tx_beat));
+                allowed = pace_credit >= real'(bytes);
             if (allowed && pace_mode == PACE_RANDOM)
                 allowed = $urandom_range(99) < valid_percent;
 
             if (allowed) begin
-                drive_stream_beat(tx_frame, tx_beat);
+                if (tx_empty)
+                    drive_empty_beat(tx_frame, tx_beat);
+                else
+                    drive_stream_beat(tx_frame, tx_beat);
                 if (pace_mode == PACE_LINE)
-                    pace_credit -= real'(beat_bytes(tx_frame.stream.size(), tx_beat));
+                    pace_credit -= real'(bytes);
             end else begin
                 drive_stream_idle();
                 if (tx_pause > 0)
@@ -349,6 +381,7 @@ module macsec_ingress_tb;
         tx_queue.delete();
         tx_frame = null;
         tx_taken = 1'b0;
+        tx_empty = 1'b0;
         tx_pause = 0;
         drive_stream_idle();
     endfunction
@@ -1289,7 +1322,7 @@ module macsec_ingress_tb;
 
         case (test_name)
             "workload": watchdog_us = 800.0;
-            "bist": watchdog_us = 6000.0;
+            "bist", "bist_start": watchdog_us = 6000.0;
             default: watchdog_us = 2500.0;
         endcase
         fork

@@ -1278,6 +1278,144 @@ task automatic test_stalls();
     check_mixed_counters();
 endtask
 
+// EMPTY BEATS
+// Beats with tkeep zero, sent before the data beats that each case lists, and after the last one as
+// the frame's tlast beat. The frame's output, verdict and counters are those of the frame without them.
+localparam int EMPTY_CASES = 19;
+
+function automatic frame_item empty_tagged(int sa, bit with_sci, bit encrypt, int secure_length, int padding);
+    frame_options options = options_for(sa, with_sci, encrypt, secure_length, 32'(model.next_pn[sa]));
+    options.padding = padding;
+    return make_frame(options);
+endfunction
+
+function automatic frame_item empty_case(int index, output int verdict);
+    frame_item frame;
+    int positions[$];
+
+    verdict = VERDICT_OK;
+    case (index)
+        0: begin
+            frame = empty_tagged(9, 1'b1, 1'b1, 15, 0);
+            positions = '{4};
+        end
+        1: begin
+            frame = empty_tagged(9, 1'b1, 1'b1, 76, -1);
+            positions = '{15};
+        end
+        2: begin
+            frame = empty_tagged(9, 1'b1, 1'b1, 25, 0);
+            positions = '{0};
+        end
+        3, 4, 5, 6, 7, 8: begin
+            frame = empty_tagged(9, 1'b1, 1'b1, 15, 0);
+            positions = '{index < 6 ? index - 2 : index - 1};
+        end
+        9: begin
+            frame = empty_tagged(10, 1'b0, 1'b1, 28, 0);
+            positions = '{1};
+        end
+        10: begin
+            frame = empty_tagged(10, 1'b0, 1'b1, 28, 0);
+            positions = '{8};
+        end
+        11: begin
+            frame = empty_tagged(10, 1'b0, 1'b1, 28, 0);
+            positions = '{0, 2, 2, 8};
+        end
+        12: begin
+            frame = empty_tagged(10, 1'b0, 1'b0, 40, -1);
+            positions = '{3, 5};
+        end
+        13: begin
+            frame = empty_tagged(9, 1'b1, 1'b1, 15, 5);
+            positions = '{8};
+        end
+        14: begin
+            frame = empty_tagged(9, 1'b1, 1'b1, 100, -1);
+            positions = '{0, 9, 18};
+        end
+        15: begin
+            frame = make_untagged(1'b0, 7);
+            positions = '{0};
+            verdict = VERDICT_UNTAGGED;
+        end
+        16: begin
+            frame = make_untagged(1'b1, 8);
+            positions = '{1};
+            verdict = VERDICT_UNTAGGED;
+        end
+        17: begin
+            frame = make_untagged(1'b1, 64);
+            positions = '{3, 8};
+            verdict = VERDICT_UNTAGGED;
+        end
+        default: begin
+            frame = empty_tagged(10, 1'b0, 1'b1, 1, -1);
+            positions = '{1, 7};
+        end
+    endcase
+    frame.empty_beats = positions;
+    frame.label = $sformatf("%s, %0d bytes, empty beats before data beats", frame.label, frame.stream.size());
+    foreach (positions[i])
+        frame.label = $sformatf("%s %0d", frame.label, positions[i]);
+    return frame;
+endfunction
+
+task automatic send_empty_cases();
+    frame_item frame;
+    int verdict;
+    for (int index = 0; index < EMPTY_CASES; index++) begin
+        frame = empty_case(index, verdict);
+        send_frame(frame);
+        expect_verdict(frame, verdict);
+    end
+endtask
+
+task automatic empty_beat_cases();
+    frame_item frame;
+    int verdict;
+
+    configure_sc(4, sci_of(48'h02_00_00_00_00_44), 1'b0, 1'b0, 1'b1, 32'd0);
+    install_sa(4, 1, 2'd1, random_key());
+    configure_sc(5, sci_of(48'h02_00_00_00_00_55), 1'b1, 1'b1, 1'b1, 32'd0);
+    install_sa(5, 0, 2'd3, random_key());
+
+    // One at a time
+    pace_mode = PACE_FULL;
+    for (int index = 0; index < EMPTY_CASES; index++) begin
+        frame = empty_case(index, verdict);
+        send_frame(frame);
+        expect_verdict(frame, verdict);
+        wait_drained();
+    end
+
+    // Back to back, with the egress stalling
+    ready_mode = READY_RANDOM;
+    ready_percent = 40;
+    send_empty_cases();
+    wait_drained();
+
+    // With gaps between beats
+    ready_mode = READY_ALWAYS;
+    pace_mode = PACE_RANDOM;
+    valid_percent = 60;
+    send_empty_cases();
+    wait_drained();
+
+    pace_mode = PACE_FULL;
+    check_uplink_counters();
+    check_sc_counters(4);
+    check_sc_counters(5);
+    check_sa_counters(9);
+    check_sa_counters(10);
+endtask
+
+task automatic test_empty_beats();
+    start_up();
+    empty_beat_cases();
+endtask
+
 // CORE RESET
 // A reset is asserted half a cycle away from the core clock's edges, at a random point of the cycle.
 task automatic core_reset_now();
@@ -1968,6 +2106,161 @@ task automatic test_bist();
     report_drain_status();
 endtask
 
+// BIST START MEETING A FRAME
+// A frame is offered while a BIST start is being accepted, with no frame in progress before it. It is
+// either taken, and then leaves whole with its verdict before BIST done shows, or it waits until
+// s_axis_tready rises after the clear and is handled against the cleared tables. The offers are timed
+// from the core cycle in which the request's last ring word is driven.
+localparam int OFFER_ONE_BEAT = 0;
+localparam int OFFER_UNTAGGED = 1;
+localparam int OFFER_TAGGED = 2;
+
+task automatic wait_last_word(ring_request request, output longint cycle);
+    longint start = core_cycle;
+    while (request.last_word_cycle < 0) begin
+        @(negedge core_step);
+        if (core_cycle - start > 4000)
+            fail("the BIST start request was not sent");
+    end
+    // Frames queued after the driver's step of this cycle start in the next one.
+    #1;
+    cycle = core_cycle;
+endtask
+
+// Cycles from the last ring word to the first falling edge at which s_axis_tready is seen low
+task automatic bist_ready_fall(output int fall);
+    ring_request start;
+    longint last_word;
+    longint start_cycle;
+
+    bist_active = 1'b1;
+    start = start_request(1'b1, ADDR_BIST_CONTROL, 64'h1);
+    wait_last_word(start, last_word);
+    start_cycle = core_cycle;
+    while (s_axis_tready === 1'b1) begin
+        @(negedge core_step);
+        if (core_cycle - start_cycle > 4000)
+            fail("s_axis_tready did not fall for BIST");
+    end
+    fall = int'(core_cycle - last_word);
+    wait_request(start, 4000);
+    if (start.status != STATUS_OK)
+        fail($sformatf("BIST start answered %s", status_name(start.status)));
+    bist_holds_ready = 1'b1;
+    run_bist_to_end();
+    note($sformatf("s_axis_tready is low %0d cycles after the BIST start's last ring word", fall));
+endtask
+
+task automatic bist_start_offer(int kind, int gap);
+    frame_item frame;
+    engine_model cleared;
+    ring_request start;
+    longint last_word;
+    longint hold_cycle;
+    logic [63:0] status;
+    bit taken;
+
+    case (kind)
+        OFFER_ONE_BEAT: frame = make_untagged(1'b0, 7);
+        OFFER_UNTAGGED: frame = make_untagged(1'b1, 40);
+        default: begin
+            configure_sc(3, sci_of(48'h02_00_00_00_00_33), 1'b1, 1'b0, 1'b1, 32'd0);
+            install_sa(3, 0, 2'd2, random_key());
+            frame = sa_frame(6, 1'b1, 1'b1, 30, 32'd5);
+        end
+    endcase
+    frame.gap_before = gap;
+    frame.label = $sformatf("%s, offered %0d cycles after the start's last ring word", frame.label, gap + 1);
+
+    // Outcome of a frame taken after the clear
+    cleared = model.clone();
+    cleared.clear_tables(1'b1);
+    frame.alternative = new;
+    frame.alternative.stream = frame.stream;
+    frame.alternative.uplink = frame.uplink;
+    cleared.predict(frame.alternative);
+
+    bist_active = 1'b1;
+    start = start_request(1'b1, ADDR_BIST_CONTROL, 64'h1);
+    wait_last_word(start, last_word);
+    send_frame(frame);
+    if (kind == OFFER_TAGGED)
+        expect_verdict(frame, VERDICT_OK);
+    wait_request(start, 4000);
+    if (start.status != STATUS_OK)
+        fail($sformatf("BIST start answered %s", status_name(start.status)));
+
+    // The rest of a frame taken before the start is accepted
+    while (tx_queue.size() > 0 || (tx_frame == frame && frame.first_cycle >= 0))
+        @(negedge core_step);
+    wait_core_cycles(2);
+    hold_cycle = core_cycle;
+    bist_holds_ready = 1'b1;
+    taken = frame.first_cycle >= 0;
+
+    forever begin
+        read_status(status);
+        if (status[2])
+            break;
+        if (!status[1] || status[4] || status[3])
+            fail($sformatf("STATUS %h while BIST runs", status));
+        if (core_cycle - hold_cycle > BIST_MAX_CYCLES + 20000)
+            fail("memory BIST did not end");
+    end
+    if (taken && frame.done_cycle < 0)
+        fail($sformatf("frame %0d (%s) taken at cycle %0d was still inside when STATUS showed BIST done",
+            frame.id, frame.label, frame.first_cycle));
+    run_bist_to_end();
+    wait_drained();
+
+    if (taken && frame.took_alternative)
+        fail($sformatf("frame %0d (%s) taken before BIST left as if taken after the clear", frame.id, frame.label));
+    if (!taken && frame.alternative.verdict != frame.verdict && !frame.took_alternative)
+        fail($sformatf("frame %0d (%s) taken after the clear left as if taken before", frame.id, frame.label));
+    if (!taken)
+        model.uplink_counter = cleared.uplink_counter;
+    offers_taken.push_back(taken);
+
+    check_uplink_counters();
+    if (kind == OFFER_TAGGED) begin
+        check_sc_counters(3);
+        check_sa_counters(6);
+    end
+endtask
+
+task automatic bist_start_sweep(int kind, int fall);
+    string outcomes = "";
+    int taken = loop_start;
+
+    offers_taken.delete();
+    for (int gap = fall - 8; gap <= fall + 1; gap++)
+        bist_start_offer(kind, gap);
+    foreach (offers_taken[i]) begin
+        outcomes = {outcomes, offers_taken[i] ? "T" : "-"};
+        taken += offers_taken[i];
+    end
+    note($sformatf("frame kind %0d offered from %0d cycles after the last ring word (T taken before BIST): %s",
+        kind, fall - 7, outcomes));
+    if (taken == 0 || taken == offers_taken.size())
+        fail($sformatf("the offers of frame kind %0d did not cross the BIST start: %s", kind, outcomes));
+endtask
+
+task automatic bist_start_sweeps();
+    int fall;
+
+    host_write(ADDR_UPLINK_COUNTERS + 32'd1, 64'd31);
+    pace_mode = PACE_FULL;
+    bist_ready_fall(fall);
+    bist_start_sweep(OFFER_ONE_BEAT, fall);
+    bist_start_sweep(OFFER_UNTAGGED, fall);
+    bist_start_sweep(OFFER_TAGGED, fall);
+endtask
+
+task automatic test_bist_start();
+    start_up();
+    bist_start_sweeps();
+endtask
+
 // DESIGN REVIEW CASES
 // A retire that meets a frame's lookup either binds the frame, which then completes before the
 // response, or leaves it NO_SA. A PN write right after the response must then stand, since no bound
@@ -2367,10 +2660,12 @@ task automatic run_test(string name);
         end
         "ring_busy": test_ring_busy();
         "stalls": test_stalls();
+        "empty_beats": test_empty_beats();
         "core_reset": test_core_reset();
         "ring_reset": test_ring_reset();
         "resets": test_resets_both();
         "bist": test_bist();
+        "bist_start": test_bist_start();
         "review": test_review();
         default: fail($sformatf("unknown run '%s'", name));
     endcase

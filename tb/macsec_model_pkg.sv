@@ -89,6 +89,7 @@ package macsec_model_pkg;
         int gap_before = 0;
         int pause_beat = -1;
         int pause_cycles = 0;
+        int empty_beats[$];            // data beats that a beat with tkeep zero precedes, ascending
         bit measure_latency = 1'b0;
 
         // observed
