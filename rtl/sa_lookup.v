@@ -83,8 +83,10 @@ module sa_lookup #(
     reg [15:0] sc_cipher;
     reg [1:0]  sa_an [0:31];
     reg [31:0] sa_enabled;
-    reg [15:0] hi_hit;                  // uplink and upper SCI half matched on the previous SCI beat
+    reg [15:0] hi_hit;                  // valid, uplink and upper SCI half matched on beat 2
+    reg [15:0] high_hit;                // upper SCI half alone matched on beat 2
     reg [15:0] tail_hit;                // SCI bytes 0 and 1 matched by frame bytes 6 and 7 on beat 0
+    reg [31:0] frame_part;              // frame bytes behind the part-matches, from beat 0 or 2
 
     assign sa_valid = sa_enabled;
 
@@ -209,6 +211,36 @@ module sa_lookup #(
     wire host_read_issue = (sc_state == SC_READ) & ~attr_issue & (host_stage == 3'd0);
     wire host_write_issue = (sc_state == SC_WRITE) & ~attr_issue;
 
+    // PART-MATCH UPKEEP
+    // A write to word 0 or 1 of an SC redoes that SC's part-matches against the written word, so that
+    // a frame whose SCI beats straddle the write is matched against one state of the table. The match
+    // takes only the registers, which keeps the written word off the binding path.
+    wire        sci_write = sc_accept_write & (host_word == 2'd0);
+    wire        attr_write = sc_accept_write & (host_word == 2'd1);
+    wire [31:0] part_now = (match_keep_tail | match_keep_hi) ? match_hi : frame_part;
+    wire        tail_written = (part_now[15:0] == sc_wdata[63:48]);
+    wire        high_written = (part_now == sc_wdata[63:32]);
+    reg  [15:0] sci_written;
+    reg  [15:0] sc_written;
+    reg  [15:0] tail_next;
+    reg  [15:0] high_next;
+    reg  [15:0] hi_next;
+    reg         valid_next;
+    reg         uplink_next;
+    integer     m;
+
+    always @(*) begin
+        for (m = 0; m < 16; m = m + 1) begin
+            sci_written[m] = sci_write & (host_sc == m[3:0]);
+            sc_written[m] = (sci_write | attr_write) & (host_sc == m[3:0]);
+            tail_next[m] = sci_written[m] ? tail_written : (match_hi[15:0] == sci[m][63:48]);
+            high_next[m] = sci_written[m] ? high_written : (match_keep_hi ? explicit_high[m] : high_hit[m]);
+            valid_next = attr_write ? sc_wdata[0] : sc_valid[m];
+            uplink_next = attr_write ? sc_wdata[1] : sc_uplink[m];
+            hi_next[m] = sc_written[m] ? (high_next[m] & valid_next & (uplink_next == match_uplink)) : hit_now[m];
+        end
+    end
+
     // A retire clears the valid bit at once and then waits for every frame decided so far.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -288,7 +320,9 @@ module sa_lookup #(
             sc_cipher <= 16'd0;
             sa_enabled <= 32'd0;
             hi_hit <= 16'd0;
+            high_hit <= 16'd0;
             tail_hit <= 16'd0;
+            frame_part <= 32'd0;
         end else if (tables_cleared) begin
             for (j = 0; j < 16; j = j + 1) begin
                 sci[j] <= 64'd0;
@@ -301,15 +335,20 @@ module sa_lookup #(
             sc_cipher <= 16'd0;
             sa_enabled <= 32'd0;
             hi_hit <= 16'd0;
+            high_hit <= 16'd0;
             tail_hit <= 16'd0;
         end else begin
-            if (match_keep_tail) begin
-                for (j = 0; j < 16; j = j + 1) begin
-                    tail_hit[j] <= (match_hi[15:0] == sci[j][63:48]);
+            frame_part <= part_now;
+            for (j = 0; j < 16; j = j + 1) begin
+                if (match_keep_tail | sci_written[j]) begin
+                    tail_hit[j] <= tail_next[j];
                 end
-            end
-            if (match_keep_hi) begin
-                hi_hit <= hit_now;
+                if (match_keep_hi | sci_written[j]) begin
+                    high_hit[j] <= high_next[j];
+                end
+                if (match_keep_hi | sc_written[j]) begin
+                    hi_hit[j] <= hi_next[j];
+                end
             end
             if (sc_accept_write) begin
                 case (host_word)
