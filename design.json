@@ -107,7 +107,9 @@
       "+test=ring_reset",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
       "+test=bist",
-      "+test=review"
+      "+test=review",
+      "+test=sci_rewrite",
+      "+test=key_write_latency"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2352,6 +2352,115 @@ task automatic test_review();
     check_uplink_counters();
 endtask
 
+// SCI REWRITE AGAINST LOOKUP
+// SC 9 holds S = H || L with SA 18 on uplink 1. SC 2, lower and without a valid SA, never holds S, so
+// a write of SC 2's word swept across the lookup of a frame of S must leave the frame OK with SA 18.
+// The sweep runs from the frame's SCI beats ahead of the request's first word to its first beat after
+// the response, so the write executes between any two of the frame's beats at some offset. At every
+// offset the word goes to the second value and back, which tries both orders of the two values.
+task automatic rewrite_meets_lookup(int word, logic [63:0] first_value, logic [63:0] second_value,
+                                    int with_sci, int first_offset, int last_offset);   // with_sci -1 alternates
+    logic [31:0] address = ADDR_SC_TABLE + 32'(4 * 2 + word);
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    frame_item frame;
+    frame_item burst[$];
+    ring_request rewrite;
+
+    if (model.sc_table[2][word] !== first_value)
+        host_write(address, first_value);
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+        for (int turn = 0; turn < 2; turn++) begin
+            old_word = turn == 0 ? first_value : second_value;
+            new_word = turn == 0 ? second_value : first_value;
+            frame = sa_frame(18, with_sci < 0 ? offset % 2 == 0 : with_sci, 1, 40, 32'(model.next_pn[18]));
+            frame.label = $sformatf("%s, SC 2 word %0d %h to %h, request %0d cycles ahead of the frame", frame.label,
+                word, old_word, new_word, offset);
+            expect_verdict(frame, VERDICT_OK);
+
+            burst.delete();
+            burst.push_back(frame);
+            rewrite = new_request(1'b1, address, new_word);
+            request_against_frames(rewrite, burst, offset);
+            if (rewrite.status != STATUS_OK)
+                fail($sformatf("write of SC 2 word %0d answered %s", word, status_name(rewrite.status)));
+            apply_write(address, new_word);
+
+            if (offset == first_offset && frame.first_cycle + 16 >= rewrite.first_word_core_cycle)
+                fail($sformatf("the sweep from offset %0d starts after the frame's SCI beats", first_offset));
+            if (offset == last_offset && frame.first_cycle <= rewrite.response_core_cycle)
+                fail($sformatf("the sweep to offset %0d ends before the write's response", last_offset));
+        end
+    end
+endtask
+
+task automatic test_sci_rewrite();
+    logic [31:0] high = 32'h02A1_B2C3;
+    logic [31:0] low = 32'hD4E5_0001;
+    logic [31:0] other_high = 32'h02A9_B2C3;
+    logic [31:0] other_low = 32'hD4E6_0001;
+
+    start_up();
+    configure_sc(9, {high, low}, 1'b1, 1'b0, 1'b1, 32'd0);
+    install_sa(9, 0, 2'd1, random_key());
+    configure_sc(2, {high, other_low}, 1'b1, 1'b0, 1'b1, 32'd0);
+
+    // SC 2 between H || L' and H' || L, with and without SCI. An implicit SCI splits after byte 1, so H
+    // and H' differ in byte 1.
+    set_line_rate(2.0);
+    rewrite_meets_lookup(0, {high, other_low}, {other_high, low}, 1, -20, 80);
+    rewrite_meets_lookup(0, {high, other_low}, {other_high, low}, 0, -20, 80);
+    pace_mode = PACE_FULL;
+    rewrite_meets_lookup(0, {high, other_low}, {other_high, low}, 1, -20, 100);
+    rewrite_meets_lookup(0, {high, other_low}, {other_high, low}, 0, -20, 100);
+
+    // SC 2 made invalid and valid again
+    set_line_rate(2.0);
+    rewrite_meets_lookup(1, 64'h3, 64'h2, -1, -20, 80);
+
+    check_sa_counters(18);
+    check_sc_counters(9);
+    check_sc_counters(2);
+    check_uplink_counters();
+endtask
+
+// KEY WRITES DURING TRAFFIC
+// The host writes the round keys of SA 31, whose SC is invalid, back to back while short GCM-AES-256
+// frames arrive at the combined line rate. Every frame must still meet the verdict latency limit.
+task automatic test_key_write_latency();
+    frame_options options;
+    frame_item frame;
+    int sas[2] = '{0, 3};
+    int writes = loop_start;
+
+    start_up();
+    configure_sc(0, sci_of(48'h02_00_00_00_00_c0), 1'b0, 1'b1, 1'b1, 32'd0);
+    configure_sc(1, sci_of(48'h02_00_00_00_00_c1), 1'b1, 1'b1, 1'b1, 32'd0);
+    install_sa(0, 0, 2'd0, random_key());
+    install_sa(1, 1, 2'd2, random_key());
+
+    set_line_rate(2.0);
+    latency_limit = 14;
+    worst_latency = 0;
+    for (int i = 0; i < 160; i++) begin
+        options = options_for(sas[i % 2], 1'b1, 1'b1, 1 + (i / 2) % 4, 32'(model.next_pn[sas[i % 2]]));
+        options.padding = 0;
+        frame = make_frame(options);
+        expect_verdict(frame, VERDICT_OK);
+        send_measured(frame);
+    end
+
+    while (tx_queue.size() > 0 || tx_frame != null) begin
+        host_write(round_key_address(31, (writes / 2) % 15, writes % 2), {$urandom, $urandom});
+        writes++;
+    end
+    wait_drained();
+    note($sformatf("%0d round key writes, worst latency %0d cycles", writes, worst_latency));
+
+    check_sa_counters(0);
+    check_sa_counters(3);
+endtask
+
 // DISPATCH
 task automatic run_test(string name);
     case (name)
@@ -2372,6 +2481,8 @@ task automatic run_test(string name);
         "resets": test_resets_both();
         "bist": test_bist();
         "review": test_review();
+        "sci_rewrite": test_sci_rewrite();
+        "key_write_latency": test_key_write_latency();
         default: fail($sformatf("unknown run '%s'", name));
     endcase
 endtask
