@@ -109,7 +109,9 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
       "+test=bist",
       "+test=bist_start",
-      "+test=review"
+      "+test=review",
+      "+test=sci_rewrite",
+      "+test=key_write_latency"
     ],
     "timescale": "1ns/1ps"
   },
