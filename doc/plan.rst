@@ -338,7 +338,10 @@ Clocking
 Setup uncertainty is 3% of each period (0.255 ns, 1.5 ns and 1.2 ns) and hold
 uncertainty is 50 ps. The ring and core domains meet only in the request and
 response handshake of the ring node, a toggle through two-flop synchronizers
-with the data held stable until the toggle has been seen.
+with the data held stable until the toggle has been seen. A core reset reaches
+the ring node through a two-flop synchronizer that the synchronized core reset
+clears, and exactly one ring register samples its output, because the clear
+can fall inside the setup window of any ring flop.
 
 ``core_clk`` enters at the southwest corner and runs on a buffered trunk to four
 group roots. North-south legs run in TopMetal1 and east-west legs in Metal5,

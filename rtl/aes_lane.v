@@ -161,26 +161,30 @@ module aes_lane (
 
     // MACRO PINS
     // These registers clear synchronously, so that a reset never moves a macro input inside its hold
-    // window. A host write takes the pins in the cycle it arrives and the read waits.
+    // window. A host write takes the pins in the cycle it arrives and the read waits. The key write
+    // fields change only on clock edges, and a write loads address and data ahead of the clear, so a
+    // core reset at that edge leaves the write whole or drops its enable.
     always @(posedge lane_clk) begin
         if (!rst_n) begin
             macro_read <= 1'b0;
             macro_write_hi <= 1'b0;
             macro_write_lo <= 1'b0;
-            macro_address <= 9'd0;
-            macro_data <= 64'd0;
         end else begin
             macro_read <= start | step;
             macro_write_hi <= key_wr & ~key_wr_addr[0];
             macro_write_lo <= key_wr & key_wr_addr[0];
-            if (key_wr) begin
-                macro_address <= key_wr_addr[9:1];
-                macro_data <= key_wr_data;
-            end else if (step) begin
-                macro_address <= {read_sa, read_round};
-            end else if (start) begin
-                macro_address <= {start_sa, 3'd0, start_reuse};
-            end
+        end
+
+        if (key_wr) begin
+            macro_address <= key_wr_addr[9:1];
+            macro_data <= key_wr_data;
+        end else if (!rst_n) begin
+            macro_address <= 9'd0;
+            macro_data <= 64'd0;
+        end else if (step) begin
+            macro_address <= {read_sa, read_round};
+        end else if (start) begin
+            macro_address <= {start_sa, 3'd0, start_reuse};
         end
     end
 

@@ -218,11 +218,9 @@ module register_access #(
             sc_req <= 1'b0;
             hk_req <= 1'b0;
             pn_req <= 1'b0;
-            key_wr <= 1'b0;
             stats_req <= 1'b0;
         end else begin
             cmd_done <= 1'b0;
-            key_wr <= 1'b0;
 
             if (waiting) begin
                 if (port_done) begin
@@ -244,7 +242,6 @@ module register_access #(
                     cmd_done <= 1'b1;
                     cmd_status <= STATUS_REFUSED;
                 end else if (at_key) begin
-                    key_wr <= 1'b1;
                     cmd_done <= 1'b1;
                     cmd_status <= STATUS_OK;
                 end else if (at_sc) begin
@@ -266,6 +263,13 @@ module register_access #(
                 end
             end
         end
+    end
+
+    // The lanes load their macro address and data on key_wr, so it has no asynchronous reset. A core
+    // reset at the edge that ends a key write then cannot split those registers. It is low from the
+    // first edge of a reset because start is.
+    always @(posedge clk) begin
+        key_wr <= ~waiting & accepted & at_key;
     end
 
     // CLEAR AND BIST SEQUENCE

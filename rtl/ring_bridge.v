@@ -68,6 +68,8 @@ module ring_bridge (
     reg [1:0] core_state;
     reg       armed;
 
+    wire capture = (core_state == CORE_IDLE) & req_seen & armed;
+
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             core_state <= CORE_IDLE;
@@ -76,8 +78,6 @@ module ring_bridge (
             cmd_start <= 1'b0;
             cmd_write <= 1'b0;
             cmd_addr_high <= 1'b0;
-            cmd_addr <= 16'h0000;
-            cmd_wdata <= 64'h0;
         end else begin
             cmd_start <= 1'b0;
 
@@ -87,11 +87,9 @@ module ring_bridge (
 
             case (core_state)
                 CORE_IDLE: begin
-                    if (req_seen && armed) begin
+                    if (capture) begin
                         cmd_write <= ring_write;
                         cmd_addr_high <= ring_addr_high;
-                        cmd_addr <= ring_addr;
-                        cmd_wdata <= ring_wdata;
                         cmd_start <= 1'b1;
                         armed <= 1'b0;
                         core_state <= CORE_EXEC;
@@ -116,6 +114,15 @@ module ring_bridge (
                     end
                 end
             endcase
+        end
+    end
+
+    // The lanes write a round key straight from these fields, so a core reset must not clear them in the
+    // middle of a key write. They load only at a capture, which never falls within a command.
+    always @(posedge core_clk) begin
+        if (capture) begin
+            cmd_addr <= ring_addr;
+            cmd_wdata <= ring_wdata;
         end
     end
 

@@ -30,6 +30,7 @@ module ring_node (
     localparam [2:0] MAIN_CROSS = 3'd2;
     localparam [2:0] MAIN_CHECK = 3'd3;
     localparam [2:0] MAIN_ANSWER = 3'd4;
+    localparam [2:0] MAIN_SETTLE = 3'd5;
 
     // INPUT
     // The forwarding path runs from the input pins through the hop decrement to the output register,
@@ -134,11 +135,24 @@ module ring_node (
     wire answer_busy = answer_start & ~answer_main;
     wire send_last = send_active & (send_index == 3'd4);
 
+    // CORE ALIVE
+    // A core reset drops core_alive asynchronously to clk, so this is the only register that samples
+    // it. Flops that each took it directly could split at one edge into an undefined next state.
+    reg alive;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            alive <= 1'b0;
+        end else begin
+            alive <= core_alive;
+        end
+    end
+
     // Handshake toward the core, four phases: req rises once ack is low, the core raises ack with the
     // answer, req falls, then ack falls. A core reset clears ack and drops core_alive at once, so a
-    // request standing in either phase is answered CORE_RESET and req falls. The answer is checked one
-    // cycle after capture because a core reset starting at the capture edge can corrupt it, and core_alive
-    // is low reliably by then.
+    // request standing in either phase is answered CORE_RESET and req falls. The answer is checked two
+    // cycles after capture because a core reset starting at the capture edge can corrupt it, and alive is
+    // low reliably only one edge later than core_alive.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             main_state <= MAIN_IDLE;
@@ -158,7 +172,7 @@ module ring_node (
                         if (rx_unknown) begin
                             main_status <= STATUS_BAD_ADDRESS;
                             main_state <= MAIN_ANSWER;
-                        end else if (core_alive) begin
+                        end else if (alive) begin
                             main_state <= MAIN_WAIT;
                         end else begin
                             main_status <= STATUS_CORE_RESET;
@@ -168,7 +182,7 @@ module ring_node (
                 end
 
                 MAIN_WAIT: begin
-                    if (!core_alive) begin
+                    if (!alive) begin
                         main_status <= STATUS_CORE_RESET;
                         main_state <= MAIN_ANSWER;
                     end else if (!ack) begin
@@ -178,7 +192,7 @@ module ring_node (
                 end
 
                 MAIN_CROSS: begin
-                    if (!core_alive) begin
+                    if (!alive) begin
                         req <= 1'b0;
                         main_status <= STATUS_CORE_RESET;
                         main_state <= MAIN_ANSWER;
@@ -187,12 +201,16 @@ module ring_node (
                         main_status <= {2'b00, resp_status};
                         main_rdata <= resp_rdata;
                         main_has_data <= main_read & (resp_status == 2'd0);
-                        main_state <= MAIN_CHECK;
+                        main_state <= MAIN_SETTLE;
                     end
                 end
 
+                MAIN_SETTLE: begin
+                    main_state <= MAIN_CHECK;
+                end
+
                 MAIN_CHECK: begin
-                    if (!core_alive) begin
+                    if (!alive) begin
                         main_status <= STATUS_CORE_RESET;
                         main_has_data <= 1'b0;
                     end

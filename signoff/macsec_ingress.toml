@@ -121,6 +121,7 @@ reason = "the ring reset asserts at once and releases through its two-flop reset
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.stage2"]
+to = ["u_control_plane.u_ring_bridge.u_core_alive_sync.stage1", "u_control_plane.u_ring_bridge.u_core_alive_sync.stage2"]
 modes = ["func"]
 reason = "the synchronized core reset clears the ring side's core-alive synchronizer, which tells the ring node that the core is in reset"
 

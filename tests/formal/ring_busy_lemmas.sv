@@ -20,6 +20,7 @@ module ring_busy_lemmas (
 
     localparam [2:0] MAIN_IDLE = 3'd0;
     localparam [2:0] MAIN_ANSWER = 3'd4;
+    localparam [2:0] MAIN_SETTLE = 3'd5;
 
     reg [2:0] held_starts;
     reg [2:0] position;
@@ -90,7 +91,7 @@ module ring_busy_lemmas (
             assert (busy_count != 2'd3);
             assert (hold_count <= 4'd8);
             assert (hold_write - hold_read == hold_count[2:0]);
-            assert (main_state <= MAIN_ANSWER);
+            assert (main_state <= MAIN_SETTLE);
             assert (!main_has_data || main_read);
             assert (!send_active || (main_state == MAIN_ANSWER && main_has_data));
             assert (!send_active || (send_index >= 3'd1 && send_index <= 3'd4));

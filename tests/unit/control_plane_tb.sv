@@ -1338,15 +1338,15 @@ module control_plane_tb;
                     answer_time = header_time;
                 end
             join
-            // Without other traffic the header leaves two ring cycles after the answer is captured, and the
-            // core state is checked one cycle after capture. The header is seen at a falling edge.
+            // Without other traffic the header leaves three ring cycles after the answer is captured, and the
+            // core state is sampled one cycle after capture. The header is seen at a falling edge.
             if (status == OK && rdata !== u_sc_port.mem[21]) begin
                 error("wrong data in an answer around a core reset");
             end else if (status != OK && status != CORE_RESET) begin
                 error($sformatf("answer %0d around a core reset", status));
-            end else if (status == OK && reset_time < answer_time - 75ns) begin
+            end else if (status == OK && reset_time < answer_time - 125ns) begin
                 error("answer OK although the core reset came before its check");
-            end else if (status == CORE_RESET && reset_time > answer_time - 75ns) begin
+            end else if (status == CORE_RESET && reset_time > answer_time - 125ns) begin
                 error("answer CORE_RESET although the core reset came after its check");
             end
             check_read(32'h0000_0000, OK, ID_VALUE, "first read after a core reset");
