@@ -1,14 +1,19 @@
 # FORMAL PROOFS
-# A proof runs its base case and induction step side by side, on two threads. The faults target
-# passes when the overflow assertion fails on every broken copy of the RTL.
+# The BUSY bound runs its base case and induction step side by side, on two threads. The core reset
+# check is a bounded search on one thread. The faults target passes when the overflow assertion fails
+# on every broken copy of the RTL.
 BUILD ?= build
 FORMAL_DIR ?= $(BUILD)/formal
 
 .PHONY: prove prove-faults
 
+PROOFS := ring_busy ring_core_reset
+
 prove:
 	@mkdir -p $(FORMAL_DIR)
-	set -o pipefail; FORMAL_BUILD=$(FORMAL_DIR) bash tests/formal/run_proof.sh ring_busy 2>&1 | tee $(FORMAL_DIR)/prove.log
+	set -o pipefail; (failed=0; for name in $(PROOFS); do \
+		FORMAL_BUILD=$(FORMAL_DIR) bash tests/formal/run_proof.sh $$name || failed=1; \
+	done; exit $$failed) 2>&1 | tee $(FORMAL_DIR)/prove.log
 
 prove-faults:
 	@mkdir -p $(FORMAL_DIR)-faults
