@@ -1,13 +1,13 @@
 # FORMAL PROOFS
 # The BUSY bound runs its base case and induction step side by side, on two threads. The core reset
-# check is a bounded search on one thread. The faults target passes when the overflow assertion fails
-# on every broken copy of the RTL.
+# proof and its cover run take one thread each. The faults target passes when the overflow assertion
+# fails on every broken copy of the RTL.
 BUILD ?= build
 FORMAL_DIR ?= $(BUILD)/formal
 
 .PHONY: prove prove-faults
 
-PROOFS := ring_busy ring_core_reset
+PROOFS := ring_busy ring_core_reset ring_core_reset_cover
 
 prove:
 	@mkdir -p $(FORMAL_DIR)

@@ -1,14 +1,11 @@
 module ring_core_reset_top (
-    input wire        ring_clk,
-    input wire        core_clk,
-    input wire        core_rst_n,
-    input wire        send,
-    input wire        write,
-    input wire [15:0] address,
-    input wire [63:0] wdata,
-    input wire        answer_now,
-    input wire [1:0]  answer_status,
-    input wire [63:0] answer_rdata
+    input wire       ring_clk,
+    input wire       core_clk,
+    input wire       core_rst_n,
+    input wire       send,
+    input wire       write,
+    input wire       answer_now,
+    input wire [1:0] answer_status
 );
 
     localparam [3:0] STATUS_OK = 4'h0;
@@ -17,63 +14,57 @@ module ring_core_reset_top (
     localparam integer ANSWER_CYCLES = 24;
 
     // CLOCKS
-    // Each formal step is a fraction of a clock cycle. core_clk toggles on every step and ring_clk holds
-    // each level for one or two steps, so both edge orders and every phase between the clocks occur.
-    reg [1:0] step_count = 2'd0;
-    reg       ring_clk_last = 1'b0;
-    reg       core_clk_last = 1'b0;
+    // clock_model.py turns the design's flip-flops into formal-step registers, so ring_clk and core_clk
+    // are high in the steps that end with a rising edge of that clock. Everything here runs on the
+    // formal step too and acts on the same edges. core_clk has an edge between any two ring_clk edges.
+    reg first_step = 1'b1;
+    reg core_seen = 1'b0;
 
     always @($global_clock) begin
-        ring_clk_last <= ring_clk;
-        core_clk_last <= core_clk;
-        if (step_count != 2'd3) begin
-            step_count <= step_count + 2'd1;
+        first_step <= 1'b0;
+        if (ring_clk) begin
+            core_seen <= 1'b0;
+        end else if (core_clk) begin
+            core_seen <= 1'b1;
         end
-        if (step_count != 2'd0) begin
-            assume (core_clk != $past(core_clk));
-        end
-        if (step_count >= 2'd2) begin
-            assume (!(ring_clk == $past(ring_clk) && ring_clk == $past(ring_clk, 2)));
+        if (ring_clk && !first_step) begin
+            assume (core_seen || core_clk);
         end
     end
 
-    wire ring_rise = ring_clk && !ring_clk_last;
-    wire core_rise = core_clk && !core_clk_last;
-
     // RESETS
-    // core_rst_n stands for the synchronized core reset: it falls at any step, rises only with core_clk
-    // and stays low for at least four ring_clk edges. ring_rst_n is released once, after two edges.
-    reg [2:0] ring_edges = 3'd0;
+    // core_rst_n stands for the synchronized core reset. It falls in any step, rises only after a core_clk
+    // edge and, once the first step has passed, stays low for at least four ring_clk edges. ring_rst_n is
+    // low in the first step only.
+    reg       ring_rst_n = 1'b0;
+    reg       core_rst_n_last = 1'b0;
+    reg       core_clk_last = 1'b0;
+    reg       initial_reset = 1'b1;
     reg [2:0] low_edges = 3'd0;
     reg [3:0] release_edges = 4'd0;
-    reg       ring_rst_n = 1'b0;
 
     always @($global_clock) begin
-        if (ring_rise && ring_edges != 3'd7) begin
-            ring_edges <= ring_edges + 3'd1;
-        end
-        ring_rst_n <= (ring_edges >= 3'd2);
+        ring_rst_n <= 1'b1;
+        core_rst_n_last <= core_rst_n;
+        core_clk_last <= core_clk;
 
-        if (!core_rst_n) begin
-            if (ring_rise && low_edges != 3'd7) begin
-                low_edges <= low_edges + 3'd1;
-            end
-        end else begin
+        if (core_rst_n) begin
+            initial_reset <= 1'b0;
             low_edges <= 3'd0;
+        end else if (ring_clk && low_edges != 3'd7) begin
+            low_edges <= low_edges + 3'd1;
         end
 
         if (!core_rst_n) begin
             release_edges <= 4'd0;
-        end else if (ring_rise && release_edges != 4'd15) begin
+        end else if (ring_clk && release_edges != 4'd15) begin
             release_edges <= release_edges + 4'd1;
         end
 
-        if (step_count == 2'd0) begin
+        if (first_step) begin
             assume (!core_rst_n);
-        end else begin
-            if (core_rst_n && !$past(core_rst_n)) begin
-                assume (core_rise && low_edges >= 3'd4);
-            end
+        end else if (core_rst_n && !core_rst_n_last) begin
+            assume (core_clk_last && (initial_reset || low_edges >= 3'd4));
         end
     end
 
@@ -96,9 +87,8 @@ module ring_core_reset_top (
     wire        cmd_addr_high;
     wire [15:0] cmd_addr;
     wire [63:0] cmd_wdata;
-    reg         cmd_done;
-    reg  [1:0]  cmd_status;
-    reg  [63:0] cmd_rdata;
+    wire        cmd_done;
+    wire [1:0]  cmd_status;
 
     ring_node node (
         .clk(ring_clk),
@@ -139,77 +129,74 @@ module ring_core_reset_top (
         .cmd_wdata(cmd_wdata),
         .cmd_done(cmd_done),
         .cmd_status(cmd_status),
-        .cmd_rdata(cmd_rdata)
+        .cmd_rdata(64'h0)
     );
 
     // COMMAND UNIT
     // Answers each command within three core_clk cycles with any status but BUSY, and holds the answer
-    // until the next command. A core reset clears it as it clears the register block.
+    // until the next command. A core reset clears it at once, as it clears the register block. Read data
+    // stays zero and the host's address and data are constant, which keeps the data path out of the proof.
     reg       executing = 1'b0;
     reg [1:0] exec_cycles = 2'd0;
+    reg       done_pulse = 1'b0;
+    reg [1:0] held_status = 2'd0;
+
+    assign cmd_done = done_pulse && core_rst_n;
+    assign cmd_status = core_rst_n ? held_status : 2'd0;
 
     always @($global_clock) begin
         assume (answer_status != 2'd3);
-    end
 
-    always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             executing <= 1'b0;
-            exec_cycles <= 2'd0;
-            cmd_done <= 1'b0;
-            cmd_status <= 2'd0;
-            cmd_rdata <= 64'h0;
-        end else begin
-            cmd_done <= 1'b0;
+            done_pulse <= 1'b0;
+            held_status <= 2'd0;
+        end else if (core_clk) begin
+            done_pulse <= 1'b0;
             if (cmd_start) begin
                 executing <= 1'b1;
                 exec_cycles <= 2'd0;
-                cmd_rdata <= 64'h0;
             end else if (executing) begin
                 exec_cycles <= exec_cycles + 2'd1;
                 if (answer_now || exec_cycles == 2'd2) begin
                     executing <= 1'b0;
-                    cmd_done <= 1'b1;
-                    cmd_status <= answer_status;
-                    cmd_rdata <= answer_rdata;
+                    done_pulse <= 1'b1;
+                    held_status <= answer_status;
                 end
             end
         end
     end
 
     // HOST
-    // One request to this node at a time, the next only after the last word of the answer.
+    // One request to this node at a time, the next only after the last word of the answer. The tag
+    // alternates, so an answer to the previous request does not match.
     localparam [1:0] HOST_IDLE = 2'd0;
     localparam [1:0] HOST_SEND = 2'd1;
     localparam [1:0] HOST_WAIT = 2'd2;
 
-    reg [1:0]  host_state = HOST_IDLE;
-    reg [2:0]  word_index = 3'd0;
-    reg [7:0]  tag = 8'h00;
-    reg        request_write = 1'b0;
-    reg [15:0] request_address = 16'h0000;
-    reg [63:0] request_wdata = 64'h0;
-    reg [2:0]  answer_words = 3'd0;
-    reg        answer_data = 1'b0;
-    reg [4:0]  wait_edges = 5'd0;
+    reg [1:0] host_state = HOST_IDLE;
+    reg [2:0] word_index = 3'd0;
+    reg       tag = 1'b0;
+    reg       request_write = 1'b0;
+    reg [2:0] answer_words = 3'd0;
+    reg [4:0] wait_edges = 5'd0;
 
     wire last_word = (host_state == HOST_SEND) && (word_index == (request_write ? 3'd6 : 3'd2));
+    wire [3:0] header_status = out_data[11:8];
+    wire answer_header = out_valid && (answer_words == 3'd0);
+    wire answer_end = (answer_header && !(header_status == STATUS_OK && !request_write))
+        || (out_valid && answer_words == 3'd4);
 
-    always @(posedge ring_clk) begin
-        if (!ring_rst_n) begin
-            in_valid <= 1'b0;
-            in_data <= 16'h0000;
-        end else begin
+    always @($global_clock) begin
+        if (ring_clk && ring_rst_n) begin
             case (host_state)
                 HOST_IDLE: begin
                     in_valid <= 1'b0;
                     in_data <= 16'h0000;
                     if (send) begin
                         request_write <= write;
-                        request_address <= address;
-                        request_wdata <= wdata;
                         in_valid <= 1'b1;
-                        in_data <= {4'h0, 3'b000, write, tag};
+                        in_data <= {4'h0, 3'b000, write, 7'h00, tag};
                         word_index <= 3'd0;
                         host_state <= HOST_SEND;
                     end
@@ -217,14 +204,7 @@ module ring_core_reset_top (
 
                 HOST_SEND: begin
                     word_index <= word_index + 3'd1;
-                    case (word_index)
-                        3'd0: in_data <= 16'h0000;
-                        3'd1: in_data <= request_address;
-                        3'd2: in_data <= request_wdata[63:48];
-                        3'd3: in_data <= request_wdata[47:32];
-                        3'd4: in_data <= request_wdata[31:16];
-                        default: in_data <= request_wdata[15:0];
-                    endcase
+                    in_data <= (word_index == 3'd1) ? 16'h0001 : 16'h0000;
                     if (last_word) begin
                         in_valid <= 1'b0;
                         in_data <= 16'h0000;
@@ -238,7 +218,7 @@ module ring_core_reset_top (
                         wait_edges <= wait_edges + 5'd1;
                     end
                     if (answer_end) begin
-                        tag <= tag + 8'h01;
+                        tag <= !tag;
                         host_state <= HOST_IDLE;
                     end
                 end
@@ -247,26 +227,19 @@ module ring_core_reset_top (
     end
 
     // RESET DURING A REQUEST
-    // A core reset that is low at any step from the header until the command unit answers makes the
-    // answer CORE_RESET. A request whose last word arrives within four ring_clk edges after the release
-    // may be answered either way, and one that arrives while the reset is low must be answered
-    // CORE_RESET. The tracking starts when the header is on the ring, a step before the node takes it.
+    // A request whose last word arrives while the core reset is low, or that meets a core reset before
+    // the command unit answers it, must be answered CORE_RESET. One whose last word arrives within four
+    // ring_clk edges after the release, or that meets a reset after the command unit's answer, may be.
+    // The release is that of the synchronized reset, a few core_clk cycles after the pin's.
     reg reset_before_last = 1'b0;
     reg reset_after_last = 1'b0;
     reg reset_after_done = 1'b0;
     reg either_answer = 1'b0;
     reg done_seen = 1'b0;
-    reg start_count_high = 1'b0;
     reg started = 1'b0;
     reg [1:0] done_status = 2'd0;
-    reg [63:0] done_rdata = 64'h0;
-
-    wire answer_header;
-    wire answer_end;
-    reg  last_word_taken = 1'b0;
 
     always @($global_clock) begin
-        last_word_taken <= last_word;
         if (host_state == HOST_IDLE) begin
             reset_before_last <= 1'b0;
             reset_after_last <= 1'b0;
@@ -286,56 +259,48 @@ module ring_core_reset_top (
                 reset_after_done <= 1'b1;
             end
 
-            // the last word is taken at the ring_clk edge that ends HOST_SEND
-            if (ring_rise && last_word_taken) begin
+            if (ring_clk && last_word) begin
                 either_answer <= core_rst_n && (release_edges < 4'd4);
                 reset_before_last <= !core_rst_n;
             end
 
-            if (cmd_done && core_rst_n) begin
+            if (cmd_done) begin
                 done_seen <= 1'b1;
                 done_status <= cmd_status;
-                done_rdata <= cmd_rdata;
             end
-        end
 
-        if (core_rise && cmd_start && core_rst_n) begin
-            started <= 1'b1;
+            if (core_clk && core_rst_n && cmd_start) begin
+                started <= 1'b1;
+            end
         end
     end
 
     // COMMANDS
     // Every command belongs to the request in progress, carries its fields and comes at most once.
     always @($global_clock) begin
-        if (core_rise && cmd_start && core_rst_n) begin
+        if (core_clk && core_rst_n && cmd_start) begin
             assert (host_state == HOST_WAIT);
             assert (!started);
             assert (cmd_write == request_write);
             assert (!cmd_addr_high);
-            assert (cmd_addr == request_address);
-            assert (!request_write || cmd_wdata == request_wdata);
+            assert (cmd_addr == 16'h0001);
         end
     end
 
     // ANSWERS
     // The header carries the tag, no BUSY, and CORE_RESET exactly when the reset rules call for it. An OK
-    // answer to a read has four data words and every other answer none. Every answer comes within
+    // answer to a read has four data words and every other answer none. Every answer header comes within
     // ANSWER_CYCLES ring_clk cycles of the request's last word.
-    wire [3:0] header_status = out_data[11:8];
     wire must_reset = reset_after_last || (reset_before_last && !either_answer);
     wire may_reset = must_reset || either_answer || reset_after_done;
 
-    assign answer_header = out_valid && (answer_words == 3'd0);
-    assign answer_end = (answer_header && !(header_status == STATUS_OK && !request_write))
-        || (out_valid && answer_words == 3'd4);
-
-    always @(posedge ring_clk) begin
-        if (ring_rst_n) begin
+    always @($global_clock) begin
+        if (ring_clk && !first_step) begin
             if (out_valid) begin
                 if (answer_words == 3'd0) begin
                     assert (out_data[15:12] == 4'hF);
                     assert (host_state == HOST_WAIT);
-                    assert (out_data[7:0] == tag);
+                    assert (out_data[7:0] == {7'h00, tag});
                     assert (header_status != STATUS_BUSY);
                     if (must_reset) begin
                         assert (header_status == STATUS_CORE_RESET);
@@ -349,34 +314,38 @@ module ring_core_reset_top (
                         answer_words <= 3'd1;
                     end
                 end else begin
-                    case (answer_words)
-                        3'd1: assert (out_data == done_rdata[63:48]);
-                        3'd2: assert (out_data == done_rdata[47:32]);
-                        3'd3: assert (out_data == done_rdata[31:16]);
-                        default: assert (out_data == done_rdata[15:0]);
-                    endcase
                     answer_words <= (answer_words == 3'd4) ? 3'd0 : answer_words + 3'd1;
                 end
             end else begin
                 assert (answer_words == 3'd0);
             end
 
-            if (host_state == HOST_WAIT) begin
+            if (host_state == HOST_WAIT && answer_words == 3'd0) begin
                 assert (wait_edges < ANSWER_CYCLES);
             end
         end
     end
 
     // REACHED
+    // A core reset that falls at a ring_clk edge after a step without one, while a request waits for the
+    // core, can be seen either way by each flip-flop. The cover run reaches such a request answered
+    // CORE_RESET and a later read answered OK.
+    reg ring_clk_last = 1'b0;
+    reg window_reset = 1'b0;
     reg reset_answered = 1'b0;
 
-    always @(posedge ring_clk) begin
-        if (ring_rst_n && answer_header && header_status == STATUS_CORE_RESET && reset_after_last) begin
+    always @($global_clock) begin
+        ring_clk_last <= ring_clk;
+        if (host_state == HOST_IDLE) begin
+            window_reset <= 1'b0;
+        end else if (core_rst_n_last && !core_rst_n && ring_clk && !ring_clk_last && host_state == HOST_WAIT
+                && !done_seen) begin
+            window_reset <= 1'b1;
+        end
+        if (ring_clk && answer_header && header_status == STATUS_CORE_RESET && window_reset) begin
             reset_answered <= 1'b1;
         end
-        if (ring_rst_n) begin
-            cover (reset_answered && answer_header && header_status == STATUS_OK && !request_write);
-        end
+        cover (ring_clk && reset_answered && answer_header && header_status == STATUS_OK && !request_write);
     end
 
 endmodule

@@ -40,20 +40,39 @@ fi
 [ "$status" = FAIL ] || fail "sby ended $status (exit $code) after $elapsed s, see $work.log"
 
 # Every failed assertion with the length of its trace, which has one time step of 10 per clock cycle.
-failures=$(python3 - "$work" <<'PYTHON'
+# The smtbmc engine names a trace for each assertion in the JUnit report. ABC stops at the first
+# failure and leaves a single trace, which the summary lines of the log name.
+failures=$(python3 - "$work" "$work.log" <<'PYTHON'
 import glob
 import os
+import re
 import sys
 import xml.etree.ElementTree as tree
 
-work = sys.argv[1]
+work, log = sys.argv[1:]
+
+
+def cycles(trace):
+    times = [int(line[1:]) for line in open(trace) if line.startswith("#")]
+    return times[-1] // 10
+
+
+found = False
 for report in glob.glob(os.path.join(work, "*.xml")):
     for case in tree.parse(report).iter("testcase"):
         if case.find("failure") is None or not case.get("tracefile"):
             continue
         trace = os.path.join(work, case.get("tracefile"))
-        times = [int(line[1:]) for line in open(trace) if line.startswith("#")]
-        print(f"failed {case.get('location')}: counterexample of {times[-1] // 10} cycles in {trace}")
+        print(f"failed {case.get('location')}: counterexample of {cycles(trace)} cycles in {trace}")
+        found = True
+
+if not found:
+    summary = open(log).read()
+    traces = re.findall(r"summary: counterexample trace: (\S+)", summary)
+    locations = re.findall(r"summary: +failed assertion \S+ at (\S+) step \d+", summary)
+    if len(traces) == 1 and os.path.isfile(traces[0]):
+        for location in locations:
+            print(f"failed {location}: counterexample of {cycles(traces[0])} cycles in {traces[0]}")
 PYTHON
 )
 [ -n "$failures" ] || fail "sby reported FAIL without a counterexample, see $work.log"
