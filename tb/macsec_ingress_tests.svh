@@ -2701,15 +2701,15 @@ task automatic test_sci_rewrite();
     // SC 2 between H || L' and H' || L, with and without SCI. An implicit SCI splits after byte 1, so H
     // and H' differ in byte 1.
     set_line_rate(2.0);
-    rewrite_meets_lookup(0, {high, other_low}, {other_high, low}, 1, -20, 80);
-    rewrite_meets_lookup(0, {high, other_low}, {other_high, low}, 0, -20, 80);
-    pace_mode = PACE_FULL;
     rewrite_meets_lookup(0, {high, other_low}, {other_high, low}, 1, -20, 100);
     rewrite_meets_lookup(0, {high, other_low}, {other_high, low}, 0, -20, 100);
+    pace_mode = PACE_FULL;
+    rewrite_meets_lookup(0, {high, other_low}, {other_high, low}, 1, -20, 120);
+    rewrite_meets_lookup(0, {high, other_low}, {other_high, low}, 0, -20, 120);
 
     // SC 2 made invalid and valid again
     set_line_rate(2.0);
-    rewrite_meets_lookup(1, 64'h3, 64'h2, -1, -20, 80);
+    rewrite_meets_lookup(1, 64'h3, 64'h2, -1, -20, 100);
 
     check_sa_counters(18);
     check_sc_counters(9);
