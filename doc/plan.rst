@@ -79,6 +79,11 @@ holds more than one maximum frame (256 beats against 194).
 - Each lane holds K0 of its current SA in a register of its own, so the last
   round of one block and the whitening of the next share a cycle. Without it a
   lane needs 15 cycles per AES-256 block and misses the rate.
+- A round key write from the host takes a cycle in which the lane starts no key
+  read, so blocks in flight lose no cycle. The register access holds the write
+  until every lane has made it. A lane that has read in every cycle for 1,024
+  cycles, which only a burst faster than the lanes causes, gives the write its
+  next cycle, so the request is answered in bounded time.
 - GHASH takes the digits in the order they arrive. In GCM's bit order a
   block's first bytes hold the lowest powers of x, so the Horner form would
   wait for a block's last bytes. The accumulator instead adds each digit times

@@ -19,6 +19,7 @@ module aes_lane (
     input  wire         key_wr,
     input  wire [9:0]   key_wr_addr,
     input  wire [63:0]  key_wr_data,
+    output wire         key_done,
 
     output wire         rk_hi_ren,
     output wire         rk_hi_wen,
@@ -49,11 +50,13 @@ module aes_lane (
     // CLOCK GATE
     wire lane_clk;
     wire clock_enable;
+    reg  key_written;                   // the held host write has reached this lane's macros
 
     // The gate also opens during reset and at the first edge after it, because the macro pin registers
-    // clear on a clock edge. The register above marks the reset's end, so the reset tree stays off the
-    // enable of the gate's clones.
-    assign clock_enable = busy | job_valid | key_wr | ~out_of_reset;
+    // clear on a clock edge. Out_of_reset marks the reset's end, so the reset tree stays off the
+    // enable of the gate's clones. Key_written holds the gate open for the edge that clears it after
+    // key_wr falls.
+    assign clock_enable = busy | job_valid | key_wr | key_written | ~out_of_reset;
 
     clock_gate u_clock_gate (
         .clk(clk),
@@ -63,6 +66,8 @@ module aes_lane (
     );
 
     // DECLARATIONS
+    reg  [9:0]  key_wait;               // cycles the host write has waited for a free macro cycle
+    reg         key_overdue;            // the host write takes the next cycle
     reg         pending_valid;          // accepted job, not yet whitened
     reg         pending_started;        // its key reads have begun
     reg  [4:0]  pending_sa;
@@ -114,12 +119,38 @@ module aes_lane (
     wire [4:0] start_sa = pending_valid ? pending_sa : job_sa;
     wire       start_aes256 = pending_valid ? pending_aes256 : job_aes256;
     wire       start_candidate = pending_valid ? ~pending_started : job_valid;
-    wire       start = ~key_wr & ~read_busy & start_candidate & ~jobs_in_flight[1];
+    wire       start = ~key_overdue & ~read_busy & start_candidate & ~jobs_in_flight[1];
     wire       start_reuse = held_valid & (held_sa == start_sa);
-    wire       step = ~key_wr & read_busy;
+    wire       step = ~key_overdue & read_busy;
     wire [3:0] last_round = read_aes256 ? 4'd14 : 4'd10;
     wire       step_last = read_round == last_round;
-    wire       held_key0_written = key_wr & (key_wr_addr[4:1] == 4'd0) & (key_wr_addr[9:5] == held_sa);
+
+    // HOST KEY WRITE
+    // The register access holds key_wr until every lane reports its copy written. The write takes a
+    // cycle in which the lane starts no read, so that blocks in flight lose no cycle. A lane that reads
+    // in every cycle for 1,024 cycles, as under a burst faster than the lanes, gives the write its next
+    // cycle, so that the request is answered within a bounded time.
+    wire       key_pending = key_wr & ~key_written;
+    wire       key_write = key_pending & ~start & ~step;
+    wire       held_key0_written = key_write & (key_wr_addr[4:1] == 4'd0) & (key_wr_addr[9:5] == held_sa);
+
+    always @(posedge lane_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            key_written <= 1'b0;
+            key_wait <= 10'd0;
+            key_overdue <= 1'b0;
+        end else begin
+            key_written <= key_wr & (key_written | key_write);
+            key_overdue <= key_pending & ~key_write & (&key_wait);
+            if (key_pending & ~key_write) begin
+                key_wait <= key_wait + 10'd1;
+            end else begin
+                key_wait <= 10'd0;
+            end
+        end
+    end
+
+    assign key_done = key_written;
 
     always @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -161,7 +192,7 @@ module aes_lane (
 
     // MACRO PINS
     // These registers clear synchronously, so that a reset never moves a macro input inside its hold
-    // window. A host write takes the pins in the cycle it arrives and the read waits.
+    // window.
     always @(posedge lane_clk) begin
         if (!rst_n) begin
             macro_read <= 1'b0;
@@ -171,15 +202,17 @@ module aes_lane (
             macro_data <= 64'd0;
         end else begin
             macro_read <= start | step;
-            macro_write_hi <= key_wr & ~key_wr_addr[0];
-            macro_write_lo <= key_wr & key_wr_addr[0];
-            if (key_wr) begin
-                macro_address <= key_wr_addr[9:1];
-                macro_data <= key_wr_data;
-            end else if (step) begin
+            macro_write_hi <= key_write & ~key_wr_addr[0];
+            macro_write_lo <= key_write & key_wr_addr[0];
+            if (step) begin
                 macro_address <= {read_sa, read_round};
             end else if (start) begin
                 macro_address <= {start_sa, 3'd0, start_reuse};
+            end else if (key_pending) begin
+                macro_address <= key_wr_addr[9:1];
+            end
+            if (key_pending) begin
+                macro_data <= key_wr_data;
             end
         end
     end
@@ -193,7 +226,8 @@ module aes_lane (
 
     // READ TAGS
     // Each read carries its tag past the address register, the macro and the key register, and the
-    // rounds act on whatever key arrives. A read skipped for a host write delays the block by a cycle.
+    // rounds act on whatever key arrives. A read skipped for an overdue host write delays the block by a
+    // cycle.
     always @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
             issued_key0 <= 1'b0;

@@ -127,6 +127,7 @@ module macsec_ingress #(
     wire key_wr;
     wire [9:0] key_wr_addr;
     wire [63:0] key_wr_data;
+    wire [LANES-1:0] key_done;
 
     // GHASH INTERFACE
     wire gh_in_valid;
@@ -368,6 +369,7 @@ module macsec_ingress #(
                 .key_wr(key_wr),
                 .key_wr_addr(key_wr_addr),
                 .key_wr_data(key_wr_data),
+                .key_done(key_done[lane]),
                 .rk_hi_ren(rk_hi_ren),
                 .rk_hi_wen(rk_hi_wen),
                 .rk_lo_ren(rk_lo_ren),
@@ -601,6 +603,7 @@ module macsec_ingress #(
         .key_wr(key_wr),
         .key_wr_addr(key_wr_addr),
         .key_wr_data(key_wr_data),
+        .key_done(key_done),
         .stat_valid(stat_valid),
         .stat_ready(stat_ready),
         .stat_verdict(stat_verdict),

@@ -37,6 +37,7 @@ module register_access #(
     output reg                key_wr,
     output wire [9:0]         key_wr_addr,
     output wire [63:0]        key_wr_data,
+    input  wire [LANES-1:0]   key_done,
     output reg                stats_req,
     output wire               stats_we,
     output wire [1:0]         stats_space,
@@ -188,7 +189,8 @@ module register_access #(
     assign stats_wdata = cmd_wdata;
 
     reg  waiting;
-    wire port_done = (sc_req & sc_done) | (hk_req & hk_done) | (pn_req & pn_done) | (stats_req & stats_done);
+    wire port_done = (sc_req & sc_done) | (hk_req & hk_done) | (pn_req & pn_done) | (stats_req & stats_done)
+                   | (key_wr & (&key_done));
 
     reg [1:0]  port_status;
     reg [63:0] port_rdata;
@@ -203,6 +205,9 @@ module register_access #(
         end else if (pn_req) begin
             port_status = pn_status;
             port_rdata = pn_rdata;
+        end else if (key_wr) begin
+            port_status = STATUS_OK;
+            port_rdata = 64'h0;
         end else begin
             port_status = STATUS_OK;
             port_rdata = stats_rdata;
@@ -222,7 +227,6 @@ module register_access #(
             stats_req <= 1'b0;
         end else begin
             cmd_done <= 1'b0;
-            key_wr <= 1'b0;
 
             if (waiting) begin
                 if (port_done) begin
@@ -230,6 +234,7 @@ module register_access #(
                     sc_req <= 1'b0;
                     hk_req <= 1'b0;
                     pn_req <= 1'b0;
+                    key_wr <= 1'b0;
                     stats_req <= 1'b0;
                     cmd_done <= 1'b1;
                     cmd_status <= port_status;
@@ -245,8 +250,7 @@ module register_access #(
                     cmd_status <= STATUS_REFUSED;
                 end else if (at_key) begin
                     key_wr <= 1'b1;
-                    cmd_done <= 1'b1;
-                    cmd_status <= STATUS_OK;
+                    waiting <= 1'b1;
                 end else if (at_sc) begin
                     sc_req <= 1'b1;
                     waiting <= 1'b1;

@@ -29,6 +29,7 @@ module aes_lane_tb;
     logic         key_wr = 1'b0;
     logic [9:0]   key_wr_addr = 10'd0;
     logic [63:0]  key_wr_data = 64'd0;
+    logic         key_done;
     logic         rk_hi_ren;
     logic         rk_hi_wen;
     logic         rk_lo_ren;
@@ -55,6 +56,7 @@ module aes_lane_tb;
         .key_wr(key_wr),
         .key_wr_addr(key_wr_addr),
         .key_wr_data(key_wr_data),
+        .key_done(key_done),
         .rk_hi_ren(rk_hi_ren),
         .rk_hi_wen(rk_hi_wen),
         .rk_lo_ren(rk_lo_ren),
@@ -252,18 +254,46 @@ module aes_lane_tb;
     end
 
     // MACRO PIN MONITOR
-    // A write reaches the pins exactly one cycle after key_wr, with its own address and data.
-    logic expect_write_hi = 1'b0;
-    logic expect_write_lo = 1'b0;
-    logic [8:0] expect_address;
-    logic [63:0] expect_data;
+    // A held host write reaches the pins exactly once, with its own address and data, and key_done
+    // follows it. The wait counts the cycles from the first edge that sees key_wr to the write.
+    bit request_open = 1'b0;
+    int request_writes = 0;
+    longint request_edge = 0;
+    logic [9:0] request_address;
+    logic [63:0] request_data;
+    longint write_wait = 0;
+    longint longest_wait = 0;
 
     always @(posedge clk) begin
-        if (rst_n) begin
-            if (rk_hi_wen !== expect_write_hi || rk_lo_wen !== expect_write_lo)
-                fail($sformatf("write enables %b%b, expected %b%b", rk_hi_wen, rk_lo_wen, expect_write_hi, expect_write_lo));
-            if ((expect_write_hi || expect_write_lo) && (rk_addr !== expect_address || rk_din !== expect_data))
-                fail("write address or data differs from the host write");
+        if (!rst_n) begin
+            request_open = 1'b0;
+        end else begin
+            if (rk_hi_wen || rk_lo_wen) begin
+                if (!request_open)
+                    fail("macro write with no host write held");
+                else if ({rk_hi_wen, rk_lo_wen} !== (request_address[0] ? 2'b01 : 2'b10)
+                         || rk_addr !== request_address[9:1] || rk_din !== request_data)
+                    fail("macro write differs from the host write");
+                request_writes++;
+                write_wait = cycle - request_edge - 1;
+                if (write_wait > longest_wait)
+                    longest_wait = write_wait;
+            end
+            if (request_open && key_done && request_writes != 1)
+                fail($sformatf("key_done with %0d macro writes for the host write", request_writes));
+            if (request_open && !key_wr) begin
+                if (request_writes != 1)
+                    fail($sformatf("host write ended with %0d macro writes", request_writes));
+                request_open = 1'b0;
+            end else if (!request_open && key_wr) begin
+                if (key_done)
+                    fail("key_done high as a host write starts");
+                request_open = 1'b1;
+                request_writes = 0;
+                request_edge = cycle;
+                request_address = key_wr_addr;
+                request_data = key_wr_data;
+            end
             if ((rk_hi_wen || rk_lo_wen) && (rk_hi_ren || rk_lo_ren))
                 fail("read and write in one macro cycle");
             if (rk_hi_ren !== rk_lo_ren)
@@ -271,10 +301,6 @@ module aes_lane_tb;
             if (rk_hi_ren && (rk_addr[3:0] > 4'd14 || sa_in_flight[rk_addr[8:4]] == 0))
                 fail($sformatf("read of %h, which no job needs", rk_addr));
         end
-        expect_write_hi <= rst_n && key_wr && !key_wr_addr[0];
-        expect_write_lo <= rst_n && key_wr && key_wr_addr[0];
-        expect_address <= key_wr_addr[9:1];
-        expect_data <= key_wr_data;
     end
 
     // BUSY MONITOR
@@ -304,6 +330,15 @@ module aes_lane_tb;
     // Processes that wait on the clock drive the lane 1 ns after the edge. Verilator applies their
     // nonblocking updates before the gated clock of the lane rises in the same time step.
     int ready_percent = 100;
+    int write_percent = 0;
+    longint write_at = -1;
+    int write_target = 0;
+    int write_round = 0;
+    bit writer_active = 1'b0;
+    bit writer_retry = 1'b0;
+    int writer_sa = -1;                 // SA of the write held or still to be sent again
+    logic [9:0] writer_address;
+    logic [63:0] writer_data;
 
     always @(posedge clk) begin
         ks_ready <= ($urandom_range(99) < ready_percent);
@@ -319,8 +354,11 @@ module aes_lane_tb;
         key_wr <= #1 1'b1;
         key_wr_addr <= #1 {5'(sa), 4'(round), 1'(half)};
         key_wr_data <= #1 data;
-        @(posedge clk);
+        do
+            @(posedge clk);
+        while (!key_done);
         key_wr <= #1 1'b0;
+        @(posedge clk);
     endtask
 
     task automatic load_sa(int sa, logic [255:0] key, bit aes256);
@@ -343,6 +381,9 @@ module aes_lane_tb;
     // of the macros at that edge.
     task automatic send_job(int sa, logic [127:0] block, logic [127:0] answer = 128'd0, bit fixed_answer = 1'b0);
         result_t result;
+        // As at the top level, a job of an SA comes only after the host writes to its keys have ended.
+        while (writer_sa == sa || (write_at >= cycle && write_target == sa))
+            @(posedge clk);
         job_valid <= #1 1'b1;
         job_sa <= #1 5'(sa);
         job_aes256 <= #1 sa_aes256[sa];
@@ -492,11 +533,6 @@ module aes_lane_tb;
     // BACKGROUND WRITES AND RESETS
     // Host writes from here go out on the falling edge, so that a write can be placed in any cycle
     // relative to a handshake without racing the processes on the rising edge.
-    int write_percent = 0;
-    longint write_at = -1;
-    int write_target = 0;
-    int write_round = 0;
-    bit writer_active = 1'b0;
     longint reset_at = -1;
     int reset_length = 4;
     int scheduled_writes = 0;
@@ -506,9 +542,23 @@ module aes_lane_tb;
         forever begin
             @(negedge clk);
             if (writer_active) begin
-                key_wr <= #1 1'b0;
-                writer_active = 1'b0;
-            end else if (rst_n && (cycle == write_at || (write_percent > 0 && $urandom_range(99) < write_percent))) begin
+                // A core reset ends the request, so the host sends it again.
+                if (!rst_n) begin
+                    key_wr <= #1 1'b0;
+                    writer_active = 1'b0;
+                    writer_retry = 1'b1;
+                end else if (key_done) begin
+                    key_wr <= #1 1'b0;
+                    writer_active = 1'b0;
+                    writer_sa = -1;
+                end
+            end else if (rst_n && !key_done && writer_retry) begin
+                key_wr <= #1 1'b1;
+                key_wr_addr <= #1 writer_address;
+                key_wr_data <= #1 writer_data;
+                writer_active = 1'b1;
+                writer_retry = 1'b0;
+            end else if (rst_n && !key_done && (cycle == write_at || (write_percent > 0 && $urandom_range(99) < write_percent))) begin
                 int target;
                 int round;
                 int half;
@@ -525,10 +575,13 @@ module aes_lane_tb;
                         key_model[target][round][127:64] = data;
                     else
                         key_model[target][round][63:0] = data;
+                    writer_address = {5'(target), 4'(round), 1'(half)};
+                    writer_data = data;
                     key_wr <= #1 1'b1;
-                    key_wr_addr <= #1 {5'(target), 4'(round), 1'(half)};
-                    key_wr_data <= #1 data;
+                    key_wr_addr <= #1 writer_address;
+                    key_wr_data <= #1 writer_data;
                     writer_active = 1'b1;
+                    writer_sa = target;
                     if (cycle == write_at)
                         scheduled_writes++;
                 end
@@ -572,7 +625,29 @@ module aes_lane_tb;
         send_job(second_sa, random_block());
         send_job(first_sa, random_block());
         wait_idle();
-        while (do_write && cycle <= write_at + 1)
+        while (do_write && (cycle <= write_at || writer_sa >= 0))
+            @(posedge clk);
+        write_at = -1;
+        span = pop_cycles[pop_cycles.size() - 1] - start;
+    endtask
+
+    // Back-to-back blocks of one SA, so that the lane reads in every cycle, with one host write to
+    // another SA 40 cycles after the first job is taken. Returns the cycles from that edge to the last
+    // result.
+    task automatic write_against_stream(int sa, int other_sa, int jobs, bit do_write, output longint span);
+        longint start;
+        ready_percent = 100;
+        send_job(sa, random_block());
+        start = cycle;
+        if (do_write) begin
+            write_at = cycle + 40;
+            write_target = other_sa;
+            write_round = $urandom_range(14);
+        end
+        for (int job = 1; job < jobs; job++)
+            send_job(sa, random_block());
+        wait_idle();
+        while (do_write && (cycle <= write_at || writer_sa >= 0))
             @(posedge clk);
         write_at = -1;
         span = pop_cycles[pop_cycles.size() - 1] - start;
@@ -702,6 +777,7 @@ module aes_lane_tb;
 
         // Host writes in every cycle position of a block, with and without an SA change
         worst_extra = 0;
+        longest_wait = 0;
         for (int pattern = 0; pattern < 4; pattern++) begin
             int first_sa;
             int second_sa;
@@ -717,13 +793,23 @@ module aes_lane_tb;
                     fail($sformatf("no host write at offset %0d", offset));
                 if (span - baseline > worst_extra)
                     worst_extra = span - baseline;
-                if (span - baseline > 1)
+                if (span - baseline > 0)
                     fail($sformatf("a host write at offset %0d cost %0d cycles", offset, span - baseline));
             end
         end
-        $display("host write during blocks: at most %0d extra cycle", worst_extra);
-        if (worst_extra != 1)
+        $display("host write during blocks: at most %0d extra cycles, longest wait %0d cycles", worst_extra, longest_wait);
+        if (longest_wait == 0)
             fail("no host write met a key read");
+
+        // A host write against back-to-back blocks waits 1,024 cycles and then takes one
+        write_against_stream(3, 20, 100, 1'b0, baseline);
+        longest_wait = 0;
+        write_against_stream(3, 21, 100, 1'b1, span);
+        $display("host write against back-to-back blocks: %0d extra cycles, wait %0d cycles", span - baseline, longest_wait);
+        if (span - baseline != 1)
+            fail($sformatf("a host write against back-to-back blocks cost %0d cycles", span - baseline));
+        if (longest_wait != 1024)
+            fail($sformatf("a host write against back-to-back blocks waited %0d cycles", longest_wait));
         for (int sa = 20; sa < 30; sa++) begin
             send_job(sa, random_block());
             send_job(sa, random_block());

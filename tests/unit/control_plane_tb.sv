@@ -189,6 +189,7 @@ module control_plane_tb;
     wire                 key_wr;
     wire  [9:0]          key_wr_addr;
     wire  [63:0]         key_wr_data;
+    logic [LANES-1:0]    key_done = '0;
     logic                stat_valid;
     wire                 stat_ready;
     logic [2:0]          stat_verdict;
@@ -258,6 +259,7 @@ module control_plane_tb;
         .key_wr(key_wr),
         .key_wr_addr(key_wr_addr),
         .key_wr_data(key_wr_data),
+        .key_done(key_done),
         .stat_valid(stat_valid),
         .stat_ready(stat_ready),
         .stat_verdict(stat_verdict),
@@ -499,14 +501,25 @@ module control_plane_tb;
                 ref_sa[i] = 64'd0;
             end
         end
-        if (key_wr) begin
+        if (key_wr && !key_wr_last) begin
             key_writes++;
             key_seen[key_wr_addr] = key_wr_data;
         end
-        if (key_wr && key_wr_last) begin
-            error("key_wr longer than one cycle");
+        if (core_rst_n && !key_wr && key_wr_last && key_done != {LANES{1'b1}}) begin
+            error("key_wr fell before every lane reported its write");
         end
         key_wr_last <= key_wr;
+    end
+
+    // Each lane reports its copy written after a random wait, as a lane does when it reads keys.
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            key_done <= '0;
+        end else begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                key_done[lane] <= key_wr & (key_done[lane] | ($urandom_range(0, 3) == 0));
+            end
+        end
     end
 
     // RING HOST

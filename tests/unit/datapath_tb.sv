@@ -114,6 +114,7 @@ module datapath_tb;
     logic                 key_wr = 1'b0;
     logic [9:0]           key_wr_addr = '0;
     logic [63:0]          key_wr_data = '0;
+    wire  [LANES-1:0]     key_done;
 
     datapath #(.LANES(LANES)) dut (
         .clk_g0(clk), .clk_g3(clk), .rst_n(rst_n), .scan_en(1'b0),
@@ -164,7 +165,7 @@ module datapath_tb;
                 .job_valid(job_valid[lane]), .job_ready(job_ready[lane]), .job_sa(job_sa),
                 .job_aes256(job_aes256), .job_iv(job_iv), .job_counter(job_counter[32 * lane +: 32]),
                 .ks_valid(ks_valid[lane]), .ks_ready(ks_ready[lane]), .ks_data(ks_data[128 * lane +: 128]),
-                .key_wr(key_wr), .key_wr_addr(key_wr_addr), .key_wr_data(key_wr_data),
+                .key_wr(key_wr), .key_wr_addr(key_wr_addr), .key_wr_data(key_wr_data), .key_done(key_done[lane]),
                 .rk_hi_ren(rk_hi_ren), .rk_hi_wen(rk_hi_wen), .rk_lo_ren(rk_lo_ren), .rk_lo_wen(rk_lo_wen),
                 .rk_addr(rk_addr), .rk_din(rk_din), .rk_hi_dout(rk_hi_dout), .rk_lo_dout(rk_lo_dout),
                 .busy(lane_busy[lane])
@@ -288,8 +289,9 @@ module datapath_tb;
         key_wr = 1'b1;
         key_wr_addr = address;
         key_wr_data = value;
-        @(negedge clk);
+        do @(negedge clk); while (key_done != {LANES{1'b1}});
         key_wr = 1'b0;
+        @(negedge clk);
     endtask
 
     task automatic load_tables();
