@@ -2426,11 +2426,15 @@ endtask
 
 // KEY WRITES DURING TRAFFIC
 // The host writes the round keys of SA 31, whose SC is invalid, back to back while short GCM-AES-256
-// frames arrive at the combined line rate. Every frame must still meet the verdict latency limit.
+// frames arrive at the combined line rate. Every frame must still meet the verdict latency limit, and
+// SA 31 must then work with the keys written during the traffic.
 task automatic test_key_write_latency();
+    round_keys_t keys = expand_key(random_key(), 1'b1);
+    block_t hash_key = aes_encrypt('0, keys, 1'b1);
     frame_options options;
     frame_item frame;
     int sas[2] = '{0, 3};
+    int round;
     int writes = loop_start;
 
     start_up();
@@ -2451,14 +2455,32 @@ task automatic test_key_write_latency();
     end
 
     while (tx_queue.size() > 0 || tx_frame != null) begin
-        host_write(round_key_address(31, (writes / 2) % 15, writes % 2), {$urandom, $urandom});
+        round = (writes / 2) % 15;
+        host_write(round_key_address(31, round, writes % 2), writes % 2 ? keys[round][63:0] : keys[round][127:64]);
         writes++;
     end
     wait_drained();
     note($sformatf("%0d round key writes, worst latency %0d cycles", writes, worst_latency));
+    if (writes < 30)
+        fail($sformatf("only %0d round key writes met the traffic", writes));
+
+    // SA 31 with the round keys written during traffic, its blocks spread over the lanes
+    pace_mode = PACE_FULL;
+    latency_limit = -1;
+    configure_sc(15, sci_of(48'h02_00_00_00_00_cf), 1'b1, 1'b1, 1'b1, 32'd0);
+    host_write(ADDR_HASH_KEYS + 32'(2 * 31), hash_key[127:64]);
+    host_write(ADDR_HASH_KEYS + 32'(2 * 31 + 1), hash_key[63:0]);
+    enable_sa(15, 1, 2'd3);
+    for (int i = 0; i < 12; i++) begin
+        frame = sa_frame(31, i % 2, 1'b1, 1 + 23 * i, 32'(model.next_pn[31]));
+        expect_verdict(frame, VERDICT_OK);
+        send_frame(frame);
+    end
+    wait_drained();
 
     check_sa_counters(0);
     check_sa_counters(3);
+    check_sa_counters(31);
 endtask
 
 // DISPATCH
