@@ -103,15 +103,11 @@
       "+test=verdicts",
       "+test=ring",
       "+test=stalls",
-      "+test=empty_beats",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
       "+test=bist",
-      "+test=bist_start",
-      "+test=review",
-      "+test=sci_rewrite",
-      "+test=key_write_latency"
+      "+test=review"
     ],
     "timescale": "1ns/1ps"
   },

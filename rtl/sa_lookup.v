@@ -51,7 +51,7 @@ module sa_lookup #(
     input  wire [63:0]  sctm_dout,
     output reg          hkm_ren,
     output reg          hkm_wen,
-    output reg  [5:0]   hkm_addr,
+    output wire [5:0]   hkm_addr,
     output reg  [63:0]  hkm_din,
     input  wire [63:0]  hkm_dout,
 
@@ -578,30 +578,33 @@ module sa_lookup #(
         end
     end
 
+    // Whether a cycle is free for the host write depends on registers that a core reset clears at
+    // once, so the write address and data registers load from the host fields alone, and the write
+    // enable picks the write address. A reset at an edge then writes the whole word or nothing.
+    reg [5:0] hk_read_address;
+    reg [5:0] hk_write_address;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             hkm_ren <= 1'b0;
             hkm_wen <= 1'b0;
-            hkm_addr <= 6'd0;
-            hkm_din <= 64'd0;
+            hk_read_address <= 6'd0;
         end else begin
             hkm_ren <= start_read | read_low;
             hkm_wen <= hk_write_issue;
             if (decide_direct) begin
-                hkm_addr <= {decide_sa, 1'b0};
+                hk_read_address <= {decide_sa, 1'b0};
             end else if (start_other) begin
-                hkm_addr <= {other_sa, 1'b0};
+                hk_read_address <= {other_sa, 1'b0};
             end else if (read_low) begin
-                hkm_addr <= {h_sa, 1'b1};
-            end else if (hk_write_ready) begin
-                hkm_addr <= hk_addr;
-            end
-            // The write data only matters with the write enable, so it loads while a write waits.
-            if (hk_pending) begin
-                hkm_din <= hk_wdata;
+                hk_read_address <= {h_sa, 1'b1};
             end
         end
+        hk_write_address <= hk_addr;
+        hkm_din <= hk_wdata;
     end
+
+    assign hkm_addr = hkm_wen ? hk_write_address : hk_read_address;
 
     assign hk_rdata = 64'd0;
     assign busy = (sc_state != SC_IDLE) | attr_pending | (attr_stage != 3'd0) | hk_pending

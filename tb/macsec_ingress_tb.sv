@@ -1322,7 +1322,9 @@ module macsec_ingress_tb;
 
         case (test_name)
             "workload": watchdog_us = 800.0;
-            "bist", "bist_start": watchdog_us = 6000.0;
+            "bist": watchdog_us = 12000.0;
+            "bist_start": watchdog_us = 6000.0;
+            "review": watchdog_us = 5000.0;
             default: watchdog_us = 2500.0;
         endcase
         fork

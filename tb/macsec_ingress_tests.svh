@@ -2688,12 +2688,16 @@ task automatic rewrite_meets_lookup(int word, logic [63:0] first_value, logic [6
 endtask
 
 task automatic test_sci_rewrite();
+    start_up();
+    sci_rewrite_cases();
+endtask
+
+task automatic sci_rewrite_cases();
     logic [31:0] high = 32'h02A1_B2C3;
     logic [31:0] low = 32'hD4E5_0001;
     logic [31:0] other_high = 32'h02A9_B2C3;
     logic [31:0] other_low = 32'hD4E6_0001;
 
-    start_up();
     configure_sc(9, {high, low}, 1'b1, 1'b0, 1'b1, 32'd0);
     install_sa(9, 0, 2'd1, random_key());
     configure_sc(2, {high, other_low}, 1'b1, 1'b0, 1'b1, 32'd0);
@@ -2722,6 +2726,11 @@ endtask
 // frames arrive at the combined line rate. Every frame must still meet the verdict latency limit, and
 // SA 31 must then work with the keys written during the traffic.
 task automatic test_key_write_latency();
+    start_up();
+    key_write_cases();
+endtask
+
+task automatic key_write_cases();
     round_keys_t keys = expand_key(random_key(), 1'b1);
     block_t hash_key = aes_encrypt('0, keys, 1'b1);
     frame_options options;
@@ -2730,7 +2739,6 @@ task automatic test_key_write_latency();
     int round;
     int writes = loop_start;
 
-    start_up();
     configure_sc(0, sci_of(48'h02_00_00_00_00_c0), 1'b0, 1'b1, 1'b1, 32'd0);
     configure_sc(1, sci_of(48'h02_00_00_00_00_c1), 1'b1, 1'b1, 1'b1, 32'd0);
     install_sa(0, 0, 2'd0, random_key());
@@ -2776,11 +2784,22 @@ task automatic test_key_write_latency();
     check_sa_counters(31);
 endtask
 
+// A core reset between the parts of a run gives the later part empty tables.
+task automatic fresh_tables();
+    wait_drained();
+    core_reset_pulse();
+    wait_ready();
+endtask
+
 // DISPATCH
 task automatic run_test(string name);
     case (name)
         "workload": test_workload();
-        "latency": test_latency();
+        "latency": begin
+            test_latency();
+            fresh_tables();
+            key_write_cases();
+        end
         "latency_shared": test_latency_shared();
         "minimum": test_minimum();
         "mixed": test_mixed();
@@ -2790,14 +2809,24 @@ task automatic run_test(string name);
             ring_busy_rounds();
         end
         "ring_busy": test_ring_busy();
-        "stalls": test_stalls();
+        "stalls": begin
+            test_stalls();
+            empty_beat_cases();
+        end
         "empty_beats": test_empty_beats();
         "core_reset": test_core_reset();
         "ring_reset": test_ring_reset();
         "resets": test_resets_both();
-        "bist": test_bist();
+        "bist": begin
+            test_bist();
+            bist_start_sweeps();
+        end
         "bist_start": test_bist_start();
-        "review": test_review();
+        "review": begin
+            test_review();
+            fresh_tables();
+            sci_rewrite_cases();
+        end
         "sci_rewrite": test_sci_rewrite();
         "key_write_latency": test_key_write_latency();
         default: fail($sformatf("unknown run '%s'", name));
