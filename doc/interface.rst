@@ -671,7 +671,10 @@ A hash subkey address holds the SA in bits 5:1 and the half in bit 0. H is a
 127:64.
 
 Every lane keeps its own copy of the round keys, and a write reaches all of
-them. A write to a round key or hash subkey of a valid SA is REFUSED.
+them. A write to a round key or hash subkey of a valid SA is REFUSED. A round
+key write waits in each lane for a cycle in which that lane reads no key, so
+traffic loses no cycle to it. A lane that reads in every cycle gives the write
+its next cycle after 1,024 cycles of waiting.
 
 SC table
 ~~~~~~~~

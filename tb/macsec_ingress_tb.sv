@@ -253,6 +253,7 @@ module macsec_ingress_tb;
     int pace_mode = PACE_FULL;
     real pace_rate = 0.0;
     real pace_credit = 0.0;
+    real pace_allowance = 8.0;           // bytes of sending allowance that may build up
     int valid_percent = 100;
     int frames_sent = 0;
     int next_frame_id = 0;
@@ -330,8 +331,8 @@ module macsec_ingress_tb;
 
         if (pace_mode == PACE_LINE) begin
             pace_credit += pace_rate;
-            if (pace_credit > 8.0)
-                pace_credit = 8.0;
+            if (pace_credit > pace_allowance)
+                pace_credit = pace_allowance;
         end
 
         if (!holding) begin
@@ -390,6 +391,7 @@ module macsec_ingress_tb;
         pace_mode = PACE_LINE;
         pace_rate = gigabits * core_period_ns / 8.0;
         pace_credit = 0.0;
+        pace_allowance = 8.0;
     endfunction
 
     // READY CHECKS AFTER CORE RESET

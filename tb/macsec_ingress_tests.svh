@@ -2784,6 +2784,61 @@ task automatic key_write_cases();
     check_sa_counters(31);
 endtask
 
+// INPUT BURSTS
+// Input that meets 2 Gb/s on average but not beat by beat: a token bucket with more than one beat of
+// allowance that fills during random idle gaps between frames, and whole frames sent at the full
+// stream rate, one wire time at 2 Gb/s apart. The
+// specification's 14 cycles are not met here, so this run is kept out of the signed-off list.
+task automatic burst_frames(int sas[2], ref logic [31:0] pn[2], input bit whole_frames);
+    frame_item frame;
+    int previous_beats = 0;
+    int previous_bytes = 0;
+    for (int n = 1; n <= 63; n++) begin
+        for (int with_sci = 1; with_sci >= 0; with_sci--) begin
+            for (int s = 0; s < 2; s++) begin
+                frame = sa_frame(sas[s], with_sci, 1'b1, n, pn[s]++);
+                if (!whole_frames)
+                    frame.gap_before = $urandom_range(3) == 0 ? $urandom_range(40) : 0;
+                else if (previous_bytes > 0)
+                    frame.gap_before = $ceil(real'(previous_bytes + 24) * 8.0 / 2.0 / core_period_ns) - previous_beats;
+                previous_bytes = frame.stream.size();
+                previous_beats = (previous_bytes + 7) / 8;
+                send_measured(frame);
+            end
+        end
+    end
+    wait_drained();
+endtask
+
+task automatic test_latency_bursts();
+    int sas[2] = '{30, 29};
+    logic [31:0] pn[2] = '{32'd1, 32'd1};
+    int allowances[3] = '{16, 32, 64};
+
+    start_up();
+    configure_sc(15, sci_of(48'h02_00_00_00_00_0f), 1'b1, 1'b1, 1'b1, 32'd64);
+    configure_sc(14, sci_of(48'h02_00_00_00_00_0e), 1'b0, 1'b0, 1'b1, 32'd64);
+    install_sa(15, 0, 2'd1, random_key());
+    install_sa(14, 1, 2'd3, random_key());
+    latency_limit = 14;
+
+    foreach (allowances[i]) begin
+        set_line_rate(2.0);
+        pace_allowance = real'(allowances[i]);
+        worst_latency = 0;
+        burst_frames(sas, pn, 1'b0);
+        $display("FIGURE burst_latency_cycles_allowance_%0d %0d", allowances[i], worst_latency);
+    end
+
+    pace_mode = PACE_FULL;
+    worst_latency = 0;
+    burst_frames(sas, pn, 1'b1);
+    $display("FIGURE burst_latency_cycles_whole_frames %0d", worst_latency);
+
+    check_sa_counters(sas[0]);
+    check_sa_counters(sas[1]);
+endtask
+
 // A core reset between the parts of a run gives the later part empty tables.
 task automatic fresh_tables();
     wait_drained();
@@ -2829,6 +2884,7 @@ task automatic run_test(string name);
         end
         "sci_rewrite": test_sci_rewrite();
         "key_write_latency": test_key_write_latency();
+        "latency_bursts": test_latency_bursts();
         default: fail($sformatf("unknown run '%s'", name));
     endcase
 endtask
