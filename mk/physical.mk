@@ -29,3 +29,25 @@ check-physical: physical-chains
 check-physical-faults: physical-chains
 	$(PHYSICAL_ENV) PHYSICAL_FAULTS_DIR=$(PHYSICAL_FAULTS_DIR) bash scripts/physical/check_physical.faults.sh 2>&1 \
 		| tee $(PHYSICAL_REPORTS)/faults.log; exit $${PIPESTATUS[0]}
+
+# SCAN ENABLE
+# The port-to-pin delay of the scan enable's tree, with the final stage's SPEF. An empty SCAN_ENABLE_SPEF
+# takes placement's estimate, which serves an unrouted database only.
+SCAN_ENABLE_DB ?= $(PHYSICAL_DB)
+SCAN_ENABLE_SPEF ?= $(FLOW_DIR)/final/macsec_ingress.spef
+SCAN_ENABLE_REPORTS ?= $(FLOW_DIR)/reports/scan_enable
+SCAN_ENABLE_FAULTS_DIR ?= $(FLOW_DIR)/scan_enable_faults
+SCAN_ENABLE_ENV := SCAN_ENABLE_DB=$(SCAN_ENABLE_DB) SCAN_ENABLE_SPEF=$(SCAN_ENABLE_SPEF) \
+	SCAN_ENABLE_CONSTRAINTS=$(abspath $(PHYSICAL_CONSTRAINTS)) OPENROAD="$(PHYSICAL_OPENROAD)"
+
+.PHONY: check-scan-enable check-scan-enable-faults
+
+check-scan-enable:
+	@mkdir -p $(SCAN_ENABLE_REPORTS)
+	set -o pipefail; $(SCAN_ENABLE_ENV) SCAN_ENABLE_REPORTS=$(SCAN_ENABLE_REPORTS) bash scripts/scan_enable/check_scan_enable.sh \
+		2>&1 | tee $(SCAN_ENABLE_REPORTS)/summary.txt
+
+check-scan-enable-faults:
+	@mkdir -p $(SCAN_ENABLE_FAULTS_DIR)
+	set -o pipefail; $(SCAN_ENABLE_ENV) SCAN_ENABLE_FAULTS_DIR=$(SCAN_ENABLE_FAULTS_DIR) bash scripts/scan_enable/check_scan_enable.faults.sh \
+		2>&1 | tee $(SCAN_ENABLE_FAULTS_DIR)/faults.log
