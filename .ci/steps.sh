@@ -31,7 +31,7 @@ signoff_step ci-coverage --only coverage
 step "sign-off: mutants"
 signoff_step ci-mutants --only mutants
 
-step "formal checks of the ring node's BUSY bound and core reset answers, and the bound's fault cases"
+step "formal checks of the ring node's BUSY bound and core reset answers, and of key writes across a core reset, with their fault cases"
 make --no-print-directory prove prove-faults
 
 step "flow through global placement, with its own checks"

@@ -1,13 +1,14 @@
 # FORMAL PROOFS
 # The BUSY bound runs its base case and induction step side by side, on two threads. The core reset
-# proof and its cover run take one thread each. The faults target passes when the overflow assertion
-# fails on every broken copy of the RTL.
+# proofs and their cover runs take one thread each. The faults target passes when the checked assertion
+# fails on every broken copy.
 BUILD ?= build
 FORMAL_DIR ?= $(BUILD)/formal
 
 .PHONY: prove prove-faults
 
-PROOFS := ring_busy ring_core_reset ring_core_reset_cover
+PROOFS := ring_busy ring_core_reset ring_core_reset_cover key_write_lane key_write_lane_cover key_write_hash \
+	key_write_hash_cover
 
 prove:
 	@mkdir -p $(FORMAL_DIR)
@@ -17,4 +18,6 @@ prove:
 
 prove-faults:
 	@mkdir -p $(FORMAL_DIR)-faults
-	set -o pipefail; BUILD=$(FORMAL_DIR)-faults bash tests/formal/ring_busy.faults.sh 2>&1 | tee $(FORMAL_DIR)-faults/prove_faults.log
+	set -o pipefail; (failed=0; for faults in ring_busy key_write; do \
+		BUILD=$(FORMAL_DIR)-faults bash tests/formal/$$faults.faults.sh || failed=1; \
+	done; exit $$failed) 2>&1 | tee $(FORMAL_DIR)-faults/prove_faults.log

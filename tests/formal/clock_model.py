@@ -43,7 +43,7 @@ def fail(message):
 
 def main():
     if len(sys.argv) != 5:
-        fail("usage: clock_model.py IN.json OUT.json CLOCK,... INSTANCE,...")
+        fail("usage: clock_model.py IN.json OUT.json CLOCK[=PARENT],... INSTANCE,...")
     source, target, clock_list, instance_list = sys.argv[1:]
     design = json.load(open(source))
     tops = [module for module in design["modules"].values()
@@ -54,14 +54,25 @@ def main():
     netlist = Netlist(top)
     instances = instance_list.split(",")
 
-    # Each clock input is high in a formal step that ends with an edge of that clock.
+    # Each clock input is high in a formal step that ends with an edge of that clock. An entry GATED=CLOCK
+    # names a gated clock net inside the design, whose edges are those of CLOCK that its gate lets through.
+    # Its flip-flops take the window of CLOCK, so a sample is split only after a step without a CLOCK edge.
     clocks = {}
-    for name in clock_list.split(","):
+    ticked_by_name = {}
+    for entry in clock_list.split(","):
+        name, _, parent = entry.partition("=")
         net = top["netnames"].get(name)
         if net is None or len(net["bits"]) != 1:
-            fail(f"no one-bit clock input {name}")
+            fail(f"no one-bit clock net {name}")
         tick = net["bits"]
-        clocks[tick[0]] = (tick, netlist.register(tick))
+        if parent:
+            if parent not in ticked_by_name:
+                fail(f"gated clock {name} names {parent} before it is listed")
+            ticked = ticked_by_name[parent]
+        else:
+            ticked = netlist.register(tick)
+        ticked_by_name[name] = ticked
+        clocks[tick[0]] = (tick, ticked)
 
     # Flip-flops become formal-step registers that load on their clock's steps, with the asynchronous
     # clear acting in the step in which it is asserted. A flip-flop bit under the given instances takes,

@@ -127,7 +127,7 @@ die_area_um2 (5,745,000 to 5,803,600 um2; 5,803,536 um2 as built) and on the asp
 |---|---|
 | rtl/ | Verilog RTL, one module per file; macros, clock gates, clock muxes and synchronizers behind wrappers |
 | tb/ | self-checking top-level testbench (twelve runs) |
-| tests/ | unit tests (tests/unit), scan shift simulation (tests/scan), the formal checks of the ring node (tests/formal), test inputs (tests/cases), known-answer vectors typed from the standards (tests/fixtures) |
+| tests/ | unit tests (tests/unit), scan shift simulation (tests/scan), the formal checks of the ring node and of key writes across a core reset (tests/formal), test inputs (tests/cases), known-answer vectors typed from the standards (tests/fixtures) |
 | model/ | reference model in Python and the two Murphi models (model/murphi) |
 | constraints/ | SDC by mode: func, capture, shift |
 | flow/ | the Tcl flow: synthesis, scan, floorplan and power grid, placement, clock tree, routing, ECO, GDS |
@@ -151,7 +151,7 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
     make mutants     # signoff: mutants
     make model-check # reference model against the known answers
     make model       # the Murphi models (outside CI, about two minutes)
-    make prove prove-faults  # formal checks of the ring node (BUSY queue bound, core reset answers), and the bound's fault cases
+    make prove prove-faults  # formal checks (BUSY queue bound, core reset answers, key writes across a core reset) and their fault cases
     make units       # unit tests of the lanes, GHASH, data plane and control plane
     make scan-chains scan-check  # stitch the chains on the placement and check them
     make place       # synthesis, scan replacement, floorplan, power grid, placement
