@@ -1326,7 +1326,8 @@ module macsec_ingress_tb;
             "workload": watchdog_us = 800.0;
             "bist": watchdog_us = 12000.0;
             "bist_start": watchdog_us = 6000.0;
-            "review": watchdog_us = 5000.0;
+            "review": watchdog_us = 10000.0;
+            "sci_rewrite": watchdog_us = 8000.0;
             default: watchdog_us = 2500.0;
         endcase
         fork

@@ -2652,23 +2652,24 @@ endtask
 // the response, so the write executes between any two of the frame's beats at some offset. At every
 // offset the word goes to the second value and back, which tries both orders of the two values.
 task automatic rewrite_meets_lookup(int word, logic [63:0] first_value, logic [63:0] second_value,
-                                    int with_sci, int first_offset, int last_offset);   // with_sci -1 alternates
-    logic [31:0] address = ADDR_SC_TABLE + 32'(4 * 2 + word);
+                                    int with_sci, int first_offset, int last_offset,    // with_sci -1 alternates
+                                    int written_sc = 2, int sa = 18, bit whole_request = 1'b1);
+    logic [31:0] address = ADDR_SC_TABLE + 32'(4 * written_sc + word);
     logic [63:0] old_word;
     logic [63:0] new_word;
     frame_item frame;
     frame_item burst[$];
     ring_request rewrite;
 
-    if (model.sc_table[2][word] !== first_value)
+    if (model.sc_table[written_sc][word] !== first_value)
         host_write(address, first_value);
     for (int offset = first_offset; offset <= last_offset; offset++) begin
         for (int turn = 0; turn < 2; turn++) begin
             old_word = turn == 0 ? first_value : second_value;
             new_word = turn == 0 ? second_value : first_value;
-            frame = sa_frame(18, with_sci < 0 ? offset % 2 == 0 : with_sci, 1, 40, 32'(model.next_pn[18]));
-            frame.label = $sformatf("%s, SC 2 word %0d %h to %h, request %0d cycles ahead of the frame", frame.label,
-                word, old_word, new_word, offset);
+            frame = sa_frame(sa, with_sci < 0 ? offset % 2 == 0 : with_sci, 1, 40, 32'(model.next_pn[sa]));
+            frame.label = $sformatf("%s, SC %0d word %0d %h to %h, request %0d cycles ahead of the frame", frame.label,
+                written_sc, word, old_word, new_word, offset);
             expect_verdict(frame, VERDICT_OK);
 
             burst.delete();
@@ -2676,9 +2677,11 @@ task automatic rewrite_meets_lookup(int word, logic [63:0] first_value, logic [6
             rewrite = new_request(1'b1, address, new_word);
             request_against_frames(rewrite, burst, offset);
             if (rewrite.status != STATUS_OK)
-                fail($sformatf("write of SC 2 word %0d answered %s", word, status_name(rewrite.status)));
+                fail($sformatf("write of SC %0d word %0d answered %s", written_sc, word, status_name(rewrite.status)));
             apply_write(address, new_word);
 
+            if (!whole_request)
+                continue;
             if (offset == first_offset && frame.first_cycle + 16 >= rewrite.first_word_core_cycle)
                 fail($sformatf("the sweep from offset %0d starts after the frame's SCI beats", first_offset));
             if (offset == last_offset && frame.first_cycle <= rewrite.response_core_cycle)
@@ -2718,6 +2721,28 @@ task automatic sci_rewrite_cases();
     check_sa_counters(18);
     check_sc_counters(9);
     check_sc_counters(2);
+    check_uplink_counters();
+
+    // A write to SC 2's word 1 leaves every other SC's part-match alone, and one to SC 5's leaves SC 2's.
+    // The offsets cover the frame's beats 2 and 3 around the write's execution.
+    for (int sc = 0; sc < 16; sc++) begin
+        if (sc == 2 || sc == 9)
+            continue;
+        configure_sc(sc, {16'h02B7, 8'(sc), 8'h3C, 8'(sc), 24'h00_0001}, 1'b1, 1'b0, 1'b1, 32'd0);
+        install_sa(sc, 0, 2'd1, random_key());
+    end
+    for (int sc = 0; sc < 16; sc++)
+        if (sc != 2)
+            rewrite_meets_lookup(1, 64'h3, 64'h2, 1, 16, 48, 2, 2 * sc, 1'b0);
+    retire_sa(5, 0);
+    configure_sc(2, {16'h02B7, 8'd2, 8'h3C, 8'd2, 24'h00_0001}, 1'b1, 1'b0, 1'b1, 32'd0);
+    install_sa(2, 0, 2'd1, random_key());
+    rewrite_meets_lookup(1, 64'h3, 64'h2, 1, 16, 48, 5, 4, 1'b0);
+    for (int sc = 0; sc < 16; sc++) begin
+        check_sc_counters(sc);
+        if (sc != 5)
+            check_sa_counters(2 * sc);
+    end
     check_uplink_counters();
 endtask
 
