@@ -61,11 +61,6 @@ reason = "with current low the job registers either take the binding (idle) or l
 
 [[coverage.exclude]]
 module = "ingress_parser"
-text = ["safe_next = (beat >= tag_beats + 9'd2)"]
-reason = "STRIP starts on the beat after the bind beat, which is beat tag_beats + 2, so the value 1 for earlier beats is never selected"
-
-[[coverage.exclude]]
-module = "ingress_parser"
 text = ["if (beat != 9'h1FF) begin"]
 reason = "the beat count only stops at 511 in a frame longer than 4,088 bytes, and the interface allows at most 1,546 bytes (194 beats)"
 
