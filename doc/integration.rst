@@ -594,10 +594,17 @@ Streams
   of a frame, and it decides from the verdict which frames to keep, because the
   block drops none.
 - The verdict limit of 14 cycles holds while ``m_axis_tready`` is high and the
-  ingress stream stays within the combined line rate of both uplinks. Frames
-  that arrive faster are buffered, and their verdicts come as the lanes catch
-  up. Run 50's bench measures 14 cycles (test=latency) and 3,244.1 Mb/s of
-  maximum-size GCM-AES-256 frames (test=workload).
+  ingress stream is paced as the Interface specification (Latency and rate)
+  states: beat *k* of a frame no earlier than ceil(3.76 *k*) cycles after its
+  first beat, and a frame's first beat no earlier than (*L* + 24) x 0.47 cycles
+  after the previous frame's first beat. Input that meets 2 Gb/s only on average
+  misses it. The bench run test=latency_bursts (commit 3716ea9) measures 14
+  cycles with 16 bytes of sending allowance, 17 with 32 and 27 with 64, and 32
+  cycles for whole frames sent at the full stream rate one wire time apart, as
+  a switch that merges the two uplinks frame by frame would send them. Such
+  frames are buffered, and their verdicts come as the lanes catch up. Paced
+  input gives 14 cycles (test=latency) and maximum-size GCM-AES-256 frames run
+  at 3,244.1 Mb/s (test=workload), both on commit 3716ea9.
 
 Register ring
 -------------
