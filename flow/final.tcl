@@ -7,7 +7,7 @@ set out [flow_dir]/final
 file mkdir $out
 set_thread_count [threads]
 
-read_db [flow_dir]/route/eco.odb
+read_db [flow_dir]/route/tuned.odb
 read_libraries
 set block [ord::get_db_block]
 

@@ -13,7 +13,7 @@ FLOW_ENV := FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS)
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: synth scan floorplan place cts route eco final gds ci-flow check-floorplan check-floorplan-faults flow-constraints flow-faults flow-clean FORCE
+.PHONY: synth scan floorplan place cts route eco tune final gds ci-flow check-floorplan check-floorplan-faults flow-constraints flow-faults flow-clean FORCE
 
 synth: $(FLOW_DIR)/synth/netlist.v
 scan: $(FLOW_DIR)/scan/scan.odb
@@ -22,6 +22,7 @@ place: $(FLOW_DIR)/place/placed.odb
 cts: $(FLOW_DIR)/cts/cts.odb
 route: $(FLOW_DIR)/route/routed.odb
 eco: $(FLOW_DIR)/route/eco.odb
+tune: $(FLOW_DIR)/route/tuned.odb
 final: $(FLOW_DIR)/final/$(TOP).odb
 gds: $(FLOW_DIR)/final/$(TOP).gds
 flow-constraints: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/constraints_$(mode).txt)
@@ -63,7 +64,10 @@ $(FLOW_DIR)/route/detail.sha256: $(FLOW_DIR)/route/global.odb flow/route_detail.
 $(FLOW_DIR)/route/eco.sha256: $(FLOW_DIR)/route/routed.odb flow/eco.tcl flow/extract.tcl flow/lib_layout.tcl $(CONSTRAINTS) $(FLOW_LIBRARY) $(LAYOUT_SETTINGS) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/final/inputs.sha256: $(FLOW_DIR)/route/eco.odb flow/final.tcl flow/lib_layout.tcl $(FLOW_LIBRARY) $(LAYOUT_SETTINGS) FORCE
+$(FLOW_DIR)/route/tuned.sha256: $(FLOW_DIR)/route/eco.odb flow/eco_tune.tcl flow/extract.tcl flow/lib_layout.tcl $(CONSTRAINTS) $(FLOW_LIBRARY) $(LAYOUT_SETTINGS) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/final/inputs.sha256: $(FLOW_DIR)/route/tuned.odb flow/final.tcl flow/lib_layout.tcl $(FLOW_LIBRARY) $(LAYOUT_SETTINGS) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/final/gds.sha256: $(FLOW_DIR)/final/$(TOP).odb flow/gds.py FORCE
@@ -115,6 +119,12 @@ $(FLOW_DIR)/route/eco.odb: $(FLOW_DIR)/route/eco.sha256
 	set -o pipefail; $(FLOW_ENV) ECO_ROUND=3 ECO_OUTPUT=eco3.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco3.log
 	set -o pipefail; $(FLOW_ENV) ECO_ROUND=4 ECO_OUTPUT=eco4.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco4.log
 	set -o pipefail; $(FLOW_ENV) ECO_ROUND=5 ECO_OUTPUT=eco.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco5.log
+
+# One more round in a stage of its own: useful skew, late leaves and clock sink slew, sizing and hold, in
+# the extracted view with the changed nets estimated (flow/eco_tune.tcl).
+$(FLOW_DIR)/route/tuned.odb: $(FLOW_DIR)/route/tuned.sha256
+	@mkdir -p $(LOGS)
+	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/eco_tune.tcl 2>&1 | tee $(LOGS)/tune.log
 
 $(FLOW_DIR)/final/$(TOP).odb: $(FLOW_DIR)/final/inputs.sha256
 	@mkdir -p $(LOGS)

@@ -140,6 +140,13 @@ to = ["u_control_plane.u_ring_node.main_rdata", "u_control_plane.u_ring_node.mai
       "u_control_plane.u_ring_node.main_status"]
 reason = "the answer is held from before its toggle until the next request, and the ring node takes it on the synchronized answer toggle"
 
+[[crossing]]
+scheme = "other"
+from = ["u_control_plane.u_ring_node.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a scan chain may end on a ring node register; scan_out carries chain ends that nothing outside reads in functional mode, whose constraints give it a false path"
+
 # VIEWS
 # make views builds them from the final layout, and make views-commit copies them into views/.
 [[rebuilt]]

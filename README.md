@@ -116,6 +116,11 @@ finding or a failing test, named in its commit message. The changes so far:
 | 8f7975a | a lane's job_ready comes from a register that the reset clears and the free clock sets, one edge after the release | run 32's worst setup path, -1.574 ns at sign-off, ran from the core reset synchronizer through the whole reset tree and job_ready into the scheduler |
 | e8ffbff | the ring logic shifts with scan group 1 (its clock mux takes scan_clk1) | scan-check on run 32: group 0 held 36.2% of the scan flops, over the specification's 35%; with the ring in group 1 the stitched chains give 32.9%, 18.3%, 28.9% and 20.0% |
 | dd8a732 | the lane's clock gate opens while the reset-end register is low, during reset and at the first edge after it | in run 36's routed database the gate's 169 clone enables of lanes 1 and 2 timed the core reset tree and missed setup by up to 0.62 ns |
+| 67521b2 | the ingress port counts its ready as busy, so the BIST sequencer never sees the data plane idle at the edge that takes a beat; a beat with tkeep zero is dropped, and an empty tlast beat closes the frame on the beat before it | bench run bist: a frame taken at the edge after a BIST start was overwritten by the March test; bench run stalls: an empty beat was taken as eight bytes (59-byte frame left as 35 bytes, ICV_FAIL) |
+| e7e1b8f | a write to an SC's word 0 or 1 redoes that SC's registered SCI part-matches against the written state | bench run review: a frame whose SCI halves straddled a write of another SC's SCI matched that SC by a value it never held and left NO_SA |
+| 22d7054 | the ring node takes core_alive in one register and checks a core reset one ring cycle after capture; the key write fields (key_wr, cmd_addr, cmd_wdata) have no asynchronous reset | formal check ring_core_reset: with each flop free to sample the falling core_alive early or late, a request was answered OK without data and later requests went unanswered |
+| 42dd5c6, e86a301 | a round key write waits in each lane for a cycle without a key read, key_wr is held until every lane has written, and the lane's write has an address register of its own | bench run latency: frames took 15 cycles while round keys were written; formal check key_write_lane: a core reset at a write's edge could write a mixture of read and write addresses |
+| 3716ea9 | the hash subkey macro's write address and data load from the host fields alone | formal check key_write_hash, as for the lanes |
 
 The outline is a goal on
 die_area_um2 (5,745,000 to 5,803,600 um2; 5,803,536 um2 as built) and on the aspect ratio (1.295 to 1.305;
