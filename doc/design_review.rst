@@ -314,7 +314,11 @@ later full pass are still open.
        under 0.1 ns of slack. Trial 57 on run 52's ECO database (the
        command: setup +0.056 ns, hold +0.030 ns, electrical 28 of 28); run
        60 from a clean checkout at sign-off: +0.004 ns, hold +0.047 ns;
-       run 66: +0.091 ns, hold +0.049 ns; run 71: +0.011 ns, hold +0.055 ns
+       run 66: +0.091 ns, hold +0.049 ns; run 71: +0.011 ns, hold +0.055 ns;
+       run 72: -0.493 ns on 11 scheduler endpoints after the fifth round
+       (its sizing read +0.035 ns in its own view); run 73 with the
+       tuning round of 5755791 (useful skew and earlier launch): +0.051
+       ns, hold +0.051 ns
    * - An SRAM output drives at most 64 fF, and a round's rerouting moves
        such a net's wires after the last round that repairs limits (run 50:
        lane 0's round-key A_DOUT[5] from 44.5 to 57.7 fF of wire, 65.86 fF
@@ -361,4 +365,9 @@ later full pass are still open.
        the SRAM clock past that reference.
      - run 71 (54fa4b3 on run 70's routed database): second round 0 leaves
        buffered, registers 2.333 to 2.926 ns; check-physical func insertion
-       2.920 ns, skew 0.574 ns at the slow corner (pass)
+       2.920 ns, skew 0.574 ns at the slow corner (pass); run 72: 3.107
+       ns and 0.742 ns behind one leaf 0.4 ns of wire from its parent
+       (miss); run 73, whose tuning round gives that leaf a repeater but
+       also delays two scheduler registers past the bound and takes
+       launch registers early: 3.027 ns and 0.797 ns (miss, row
+       func_clock_window)

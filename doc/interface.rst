@@ -14,7 +14,7 @@ Ports
 The top module has one parameter, ``LANES`` (2 or 3, default 3), the number of
 AES lanes. It changes no port, and nothing that can be seen besides the
 latency, the rate and the numbering of BIST_RESULT. With LANES = 2 the verdict
-latency exceeds 20 cycles and maximum frames without SCI run at about 2,140
+latency reaches 23 cycles and maximum frames without SCI run at about 2,140
 Mb/s, so only LANES = 3 meets `Latency and rate`_.
 
 .. list-table::

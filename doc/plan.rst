@@ -82,8 +82,8 @@ holds more than one maximum frame (256 beats against 194).
 - A round key write from the host takes a cycle in which the lane starts no key
   read, so blocks in flight lose no cycle. The register access holds the write
   until every lane has made it. A lane that has read in every cycle for 1,024
-  cycles, which only a burst faster than the lanes causes, gives the write its
-  next cycle, so the request is answered in bounded time.
+  cycles, which with LANES = 3 only a burst faster than the lanes causes, gives
+  the write its next cycle, so the request is answered in bounded time.
 - GHASH takes the digits in the order they arrive. In GCM's bit order a
   block's first bytes hold the lowest powers of x, so the Horner form would
   wait for a block's last bytes. The accumulator instead adds each digit times
@@ -202,10 +202,9 @@ frame is 1,546 bytes on the stream (12 + 16 + 1,502 + 16), which is 194 beats,
 On paper two lanes meet the rate with 11 idle lane cycles per frame. Measured,
 they carry maximum frames without SCI at 2,139.8 Mb/s, below the goal, so we
 build three lanes. The LANES = 3 figure is run 50's bench. The LANES = 2
-figures come from the bench with ``LANES`` set to 2 in a copy of commit
-de7818e: test=workload for frames with SCI, and 24 maximum frames without SCI
-(1,510 bytes of secure data, 96 AES blocks each) sent back to back in a scratch
-run. The third lane is also there for the latency of short frames, below. At
+figures are the bench's with ``LANES`` set to 2: test=workload for frames with
+SCI, and 24 maximum frames without SCI (1,510 bytes of secure data, 96 AES
+blocks each) sent back to back. The third lane is also there for the latency of short frames, below. At
 the uplinks' combined line rate, minimum frames arrive every 54.5 cycles. Such
 a frame is 64 bytes before protection, 92 bytes on the stream, and 96 bytes on
 the wire plus 20 of preamble and gap. Each needs 4 AES blocks,
@@ -278,9 +277,10 @@ with GCM-AES-256, whose ICV ends in beat 7.
      - 20
 
 With two lanes the third block starts only when a lane comes free, 14 cycles
-too late, so we build three lanes. The bench with ``LANES`` set to 2 (the copy
-of de7818e above) measures 21 cycles at worst in test=latency, and 18 cycles
-for frames with SL = 0 and 48 to 400 bytes of secure data paced at 2 Gb/s.
+too late, so we build three lanes. With LANES = 2, input paced as above and
+m_axis_tready high, the verdict latency reaches 23 cycles at worst over every
+frame class, and 23 cycles for frames with SL = 0 and 48 to 400 bytes of secure
+data.
 Frames with SL from 1 to 16 need only two blocks, and frames with SL from 33 to
 47 are at least two beats longer, which pays for their fourth block.
 

@@ -71,6 +71,8 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 68   run 66's tree, scan legs     global route               --        --        --         --        --   --          23
 70   clean checkout of 9a1eb41    GDS, checks stopped        -0.10     -0.27     +0.04      0         0    --          24
 71   run 70's route, 54fa4b3      signed off (see record)    +0.011    0         +0.055     0         0    1,817,004   24
+72   clean checkout of 3716ea9    GDS, command stopped       -0.493    -2.72     --         0         --   --          25
+73   run 72 + tuning, 5755791     signed off (see record)    +0.051    0         +0.051     0         0    1,793,543   25
 ===  ============================  =========================  ========  ========  =========  ========  ===  ==========  ======
 
 Runs 10 to 13 report slow-corner figures: run 10 after the tree's repair with estimated parasitics, runs
@@ -157,3 +159,9 @@ stopped in its checks, and its row gives the flow's extraction after the second 
 the ECO of 54fa4b3 on run 70's routed database (``make signoff`` from a clean checkout of 54fa4b3 with
 run 70's build folder up to detailed routing, whose inputs 54fa4b3 leaves unchanged); its figures are
 the command's as for run 66 (runs/24).
+
+Run 72 is ``make signoff`` of 3716ea9 (the five repairs) from a clean checkout with an empty build folder
+on twelve threads; the machine stopped while its command ran DRC, and its row gives the command's func setup
+slack, reported before the stop (its hold item had passed). Run 73 is run 72's build folder carried on by ``make signoff`` in a
+checkout of 5755791, which adds the tuning round after the ECO (flow/eco_tune.tcl) and changes no earlier
+stage, so make started at that round; its figures are the command's as for run 66 (runs/25).

@@ -6,62 +6,64 @@ AXI4-Stream ports and puts the verdict in TUSER on the last beat. Keys, subkeys 
 daisy-chained 16-bit register ring. The block is built flat in IHP SG13G2 at 117.5 MHz, with three AES lanes,
 a 32-bit-per-cycle GHASH unit, 13 SRAM macros and staggered-clock full scan.
 
-The design is not signed off. Release 1.0 is run 50, `make signoff` of commit dad6fca from a clean
-checkout with an empty build folder (runs/19, section Release 1.0 below). The latest full pass is run
-71 (runs/24): `make signoff` from a clean checkout of 54fa4b3 on fifteen threads, in a build folder that
-held run 70's stages up to detailed routing (run 70 is `make signoff` of 9a1eb41 from a clean checkout
-with an empty build folder; 54fa4b3 changes only the ECO script, so make started at the ECO). Its command
-passes 27 checks, among them slack (func setup +0.011 ns at the slow corner, hold +0.055 ns), electrical,
-clocks, DRC (3 of 3 decks) and LVS. It failed rebuilt only because views/ still held run 66's views (7 of
-7 with run 71's, committed) and record on the power figure (219.5 mW against 210.7 mW), which was then
-recorded again; goals (die area) is open as listed in signoff/pending. Its own checks pass, fault cases
-included, except one item of check-physical: scan_clk2's shift insertion, 3.123 ns on 1,732 registers
-of group 2 (row scan_clk2_shift_insertion).
+The block is not signed off. The latest full pass is run 73 (runs/25): run 72 is `make signoff` of
+3716ea9, which holds the five repairs listed under RTL freeze, from a clean checkout with an empty build
+folder on twelve threads; run 73 carries its ECO database on by `make signoff` at 5755791, which adds the
+tuning round (flow/eco_tune.tcl) and a crossing entry and changes no earlier stage. Its command ended
+SIGNOFF FAIL with 27 checks passed. It failed rebuilt, since views/ still held run 71's views, and
+record, on the new layout's figures; with the views committed and the figures recorded, rebuilt passes
+7 of 7 and record 15 of 15 (runs/25, Record). Goals is open on the die area (row macsec_ingress:goals). Slack passes in
+every mode and corner (func setup +0.051 ns at the slow corner, hold +0.051 ns), and so do DRC (3 of 3)
+and LVS (13 of 13). Our own checks pass, fault cases included, except four items of check-physical:
+functional insertion delay and skew at the slow corner (3.027 ns on two scheduler registers, 0.797 ns),
+scan_clk3's skew (0.610 ns on the same two) and scan_clk2's shift insertion (3.089 ns on 52 registers of
+group 2), rows func_clock_window and scan_clk2_shift_insertion in signoff/pending. Release 1.0 (run 50,
+below) is not signed off either.
 
-![Routed layout of run 71: macros, cells by unit, clock trunk and group trees](runs/layout.png)
+![Routed layout of run 73: macros, cells by unit, clock trunk and group trees](runs/layout.png)
 
 ## Targets and results
 
-The layout figures are from run 71 (runs/24), `make signoff` of commit 54fa4b3 on fifteen threads
-from a clean checkout, with run 70's stages up to detailed routing; the function figures are run 50's
-where named (run 71's command gave the same bench, coverage and mutant figures). The run ran the
-sign-off command (every check, the modes func, capture and shift, the slow, typical and fast corners,
-extracted parasitics, 5% OCV) beside our own checks. Each row names its commit and run.
+The figures are from run 73 (runs/25) unless a row names another run: the sign-off
+command (every check, the modes func, capture and shift, the slow, typical and fast corners, extracted
+parasitics, 5% OCV) and our own checks, run by `make signoff` in a checkout of 5755791 on that build
+folder. Each row names its commit and run.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| GCM-AES-256 throughput, maximum frames | at least 2,150 Mb/s | 3,244.1 Mb/s | dad6fca, run 50, signoff bench (aes256_mbps) |
-| verdict latency after the ICV's last beat | at most 14 cycles | 14 cycles, also with 2, 4 and 16 SCs of one uplink sharing 3 or 4 SCI bytes | dad6fca, run 50, signoff bench (test=latency, test=latency_shared) |
-| bench runs, RTL and both netlists | all pass | 20 of 20 items; gatesim 24 of 24 | dad6fca, run 50, signoff bench and gatesim |
-| coverage | 90% of lines and branches | pass (10 of 10 items) | dad6fca, run 50 |
-| mutants caught | 26 of 30, 14 of 20 in control | pass (28 of 30, 19 of 20), survivors 11, 12 and 101 | dad6fca, run 50, signoff mutants |
-| equivalence, RTL rules, structure, crossings | pass | pass (equiv 6 of 6, rtl 7 of 7, structure 7 of 7, crossings 11 of 11) | dad6fca, run 50 |
-| clock | 117.5 MHz (8.51 ns) | met: func setup +0.011 ns at the slow corner (slack 57 of 57), +1.86 ns typical, +2.74 ns fast; capture and shift +0.282 ns | 54fa4b3, run 71, signoff slack |
-| hold, recovery | closed in every mode and corner | met in every mode at every corner (worst +0.055 ns at the fast and slow corners), the ring ports' output hold in capture and shift included; recovery and removal met | 54fa4b3, run 71, signoff slack |
-| insertion delay, skew | at most 3.0 ns, 0.6 ns | func: 2.920 ns and 0.574 ns at the slow corner, 1.569 ns and 0.455 ns at the fast corner; shift: scan_clk2 misses at the slow corner, 3.123 ns on 1,732 registers of group 2, skew 0.410 ns, since its leg from the pin reaches the group 0.37 ns after core_clk (row scan_clk2_shift_insertion); every other group and corner passes (scan_clk1 2.896 ns, scan_clk0 2.780 ns) | 54fa4b3, run 71, check-physical |
-| clock pin slew, port skew | within Liberty's limits and 150 ps at typical | pass in every mode and corner (signoff clocks 36 of 36; port skew at typical 0.091 ns in func, 0.066 ns at worst on scan_clk0 in the test modes; check-physical slowest clock pin 0.877 ns at the slow corner, tightest g_lane[0].u_rk_lo A_CLK 0.314 ns against 0.595 ns) | 54fa4b3, run 71, signoff clocks, check-physical |
-| hold cells | under 8% of cell area | 1.03% (1,149 cells, 18,752 um2) | 54fa4b3, run 71, check-physical |
-| cells | about 33,000 (estimate) | 75,008 cells synthesized; 1.763 mm2 of cells placed (doc/plan.rst, size by unit) | dad6fca, run 50, signoff size and check-physical |
-| outline | 5,745,000 to 5,803,600 um2, 1.295 to 1.305 wide to high | die 2796.00 x 2150.82 um (6,013,693 um2, 1.2999) at 52% starting utilization, over the window derived at the RTL freeze (row macsec_ingress:goals); goals 5 of 6, die_area_um2 fails, die_aspect passes | 36ee421 on run 50, signoff --release (goals) |
-| utilization | 52% at the start | 52.0% at the floorplan, 60.2% final | 54fa4b3, run 71, check-physical |
-| macros | 11 planned, 13 with three lanes | 13, legal, supplies reached (macros 19 of 19, grid 7 of 7) | dad6fca, run 50, signoff macros and grid |
-| scan chains | 16, within 2%, flushed | 16 of 719 to 720 flops, all flushed on the final netlist, each named; group shares 32.9%, 18.3%, 28.9% and 20.0%; scan-check passes its seven rules | 54fa4b3, run 71, scan-check and scan-sim |
-| memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named (13 of 13) | 54fa4b3, run 71, gate-bist and gate-reset |
-| power, static IR drop | measured; at most 1.6% | power 219.5 mW (clock 75.1 mW, macros 52.0 mW) over the functional workload at the typical corner; static IR drop 0.683% (8.2 mV), ir 2 of 2 | 54fa4b3, run 71, signoff power and ir |
-| scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.54%, VSS 0.82% of 1.32 V at 1.25 times | 54fa4b3, run 71, check-scan-ir |
-| routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | routing 6 of 6 (no router violation, 7.98 m of wire, 8,952 um on TopMetal1), antenna pass; check-physical layers passes (27 trunk nets, the clock trunk and the four scan clock legs, 15 of them on TopMetal1; nothing else above Metal5) | 54fa4b3, run 71, signoff routing and antenna, check-physical |
-| electrical | within Liberty and SDC limits | every slew, capacitance and fanout item passes at every corner (28 of 28) | 54fa4b3, run 71, signoff electrical |
-| DRC, LVS | clean | DRC pass (3 of 3, the kit's main and extra rules; density not checked; 2,962 s) and LVS pass (13 of 13) | 54fa4b3, run 71, signoff drc and lvs |
-| supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | dad6fca, run 50, check-physical and views |
-| hand-off views | built by make, rebuilt check | run 71's views, committed with these records: rebuilt 7 of 7 (`signoff run --record --only rebuilt,...` in run 71's folder after `make views-commit`); release 1.0 (36ee421) keeps run 50's | 54fa4b3, run 71; 36ee421, run 50, signoff rebuilt |
+| GCM-AES-256 throughput, maximum frames | at least 2,150 Mb/s | 3,244.1 Mb/s | 5755791, run 73, signoff bench (aes256_mbps) |
+| verdict latency after the ICV's last beat | at most 14 cycles, input paced as the Interface specification (Latency and rate) states | 14 cycles, also with 2, 4 and 16 SCs of one uplink sharing 3 or 4 SCI bytes. Missed for bursts, which the pacing excludes: with a 2 Gb/s token bucket of 16, 32 and 64 bytes of allowance 14, 17 and 27 cycles, and whole frames at the full stream rate one wire time apart 32 cycles (row latency_input_bursts) | 5755791, run 73, signoff bench (test=latency, test=latency_shared); bursts: bench run test=latency_bursts on 3716ea9 |
+| bench runs, RTL and both netlists | all pass | 20 of 20 items; gatesim 24 of 24 | 5755791, run 73, signoff bench and gatesim |
+| coverage | 90% of lines and branches | pass (9 of 9 items) | 5755791, run 73 |
+| mutants caught | 26 of 30, 14 of 20 in control | pass (28 of 30, 19 of 20), survivors 12, 13 and 102 (row mutant_survivors) | 5755791, run 73, signoff mutants |
+| equivalence, RTL rules, structure, crossings | pass | pass (equiv 6 of 6, rtl 7 of 7, structure 7 of 7, crossings 12 of 12) | 5755791, run 73 |
+| clock | 117.5 MHz (8.51 ns) | met: func setup +0.051 ns at the slow corner (slack 57 of 57), +1.898 ns typical, +2.756 ns fast; capture and shift +0.369 ns | 5755791, run 73, signoff slack |
+| hold, recovery | closed in every mode and corner | met in every mode at every corner (worst +0.051 ns, fast corner); recovery and removal met | 5755791, run 73, signoff slack |
+| insertion delay, skew | at most 3.0 ns, 0.6 ns | func, slow corner: missed, 3.027 ns on two scheduler registers that the tuning round delayed, skew 0.797 ns from a lane register that it took earlier (row func_clock_window); func, fast corner: 1.532 ns, 0.481 ns; shift: scan_clk2 misses, 3.089 ns on 52 registers of group 2 (row scan_clk2_shift_insertion), scan_clk3's skew 0.610 ns on the two scheduler registers; scan_clk0 2.670 ns, scan_clk1 2.282 ns | 5755791, run 73, check-physical |
+| clock pin slew, port skew | within Liberty's limits and 150 ps at typical | pass in every mode and corner (signoff clocks 36 of 36; check-physical slowest clock pin 0.873 ns at the slow corner, tightest u_eb_lo B_CLK 0.312 ns against 0.380 ns at the fast corner) | 5755791, run 73, signoff clocks, check-physical |
+| scan_en port budget | 40% of the 40 ns scan period (16 ns) | 4.025 ns at worst to 12,206 scan enable pins (1,759 buffers), slow corner | 5755791, run 73, check-scan-enable |
+| hold cells | under 8% of cell area | 1.12% (1,238 cells, 20,163 um2) | 5755791, run 73, check-physical |
+| cells | about 33,000 (estimate) | 75,147 cells synthesized; 1.794 mm2 of cells placed (doc/plan.rst, size by unit) | 5755791, run 73, signoff size and check-physical |
+| outline | 5,745,000 to 5,803,600 um2, 1.295 to 1.305 wide to high | die 2801.28 x 2154.60 um (6,035,638 um2, 1.3001) at 52% starting utilization, over the window derived at the RTL freeze (row macsec_ingress:goals); goals 5 of 6, die_area_um2 fails | 5755791, run 73, signoff goals |
+| utilization | 52% at the start | 52.0% at the floorplan, 59.5% final | 5755791, run 73, check-physical |
+| macros | 11 planned, 13 with three lanes | 13, legal, supplies reached (macros 19 of 19, grid 7 of 7) | 5755791, run 73, signoff macros and grid |
+| scan chains | 16, within 2%, flushed | 16 of 727 to 728 flops, all flushed on the final netlist, each named; group shares 33.1%, 18.3%, 28.9% and 19.7%; scan-check passes its seven rules | 5755791, run 73, scan-check and scan-sim |
+| memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named (13 of 13) | 5755791, run 73, gate-bist and gate-reset |
+| power, static IR drop | measured; at most 1.6% | power 205.2 mW over the functional workload at the typical corner; static IR drop 0.57% (VDD, 6.8 mV) and 0.54% (VSS), ir 2 of 2 | 5755791, run 73, signoff power and ir |
+| scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.38%, VSS 0.29% of 1.32 V at 1.25 times (fast corner) | 5755791, run 73, check-scan-ir |
+| routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | routing 6 of 6 (no router violation, 8.02 m of wire), antenna pass; check-physical layers passes (33 trunk nets, 17 of them on TopMetal1; nothing else above Metal5) | 5755791, run 73, signoff routing and antenna, check-physical |
+| electrical | within Liberty and SDC limits | every slew, capacitance and fanout item passes at every corner (28 of 28) | 5755791, run 73, signoff electrical |
+| DRC, LVS | clean | DRC pass (3 of 3, the kit's main and extra rules; density not checked; 3,461 s) and LVS pass (13 of 13) | 5755791, run 73, signoff drc and lvs |
+| supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | 5755791, run 73, check-physical and views |
+| hand-off views | built by make, rebuilt check | run 73's views, committed with these records: rebuilt 7 of 7 (`signoff run --record --only rebuilt,bench,slack,power,exceptions,constrained,record` on run 73's folder after `make views-commit`); release 1.0 (36ee421) keeps run 50's | 5755791, run 73, signoff rebuilt |
 
 Open items are listed in signoff/pending and in the design review table (doc/design_review.rst). The
-largest are the outline and scan_clk2's shift insertion (3.123 ns in run 71, over 3.0 ns; its pin
-lies about 2.4 mm from group 2's mux).
-The shared-prefix fix adds about 0.10 mm2 of cells, so the core sized at the specification's
-52% starting utilization gives a die of 2796.00 x 2150.82 um (6,013,693 um2), over the locked window of
-5,745,000 to 5,803,600 um2 that was derived from the frozen RTL: the goals check fails until one of the
-two is restated (row macsec_ingress:goals).
+largest are the outline, the clock window that the tuning round leaves (row func_clock_window) and
+scan_clk2's shift insertion (its pin lies about 2.4 mm from group 2's mux). The shared-prefix fix adds
+about 0.10 mm2 of cells, so the core sized at the specification's 52% starting utilization gives a die
+of 2801.28 x 2154.60 um (6,035,638 um2) in run 73, over the locked window of 5,745,000 to 5,803,600 um2 that was
+derived from the frozen RTL: the goals check fails until one of the two is restated (row
+macsec_ingress:goals).
 
 ## Release 1.0
 
@@ -135,7 +137,7 @@ die_area_um2 (5,745,000 to 5,803,600 um2; 5,803,536 um2 as built) and on the asp
 | tests/ | unit tests (tests/unit), scan shift simulation (tests/scan), the formal checks of the ring node and of key writes across a core reset (tests/formal), test inputs (tests/cases), known-answer vectors typed from the standards (tests/fixtures) |
 | model/ | reference model in Python and the two Murphi models (model/murphi) |
 | constraints/ | SDC by mode: func, capture, shift |
-| flow/ | the Tcl flow: synthesis, scan, floorplan and power grid, placement, clock tree, routing, ECO, GDS |
+| flow/ | the Tcl flow: synthesis, scan, floorplan and power grid, placement, clock tree, routing, ECO and its tuning round, GDS |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | plan (the specification), interface, design review, integration notes |
 | views/ | hand-off views of the latest full run (LEF, Liberty at three corners, SDC by mode), generated by make views and copied by make views-commit |
@@ -160,7 +162,8 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
     make units       # unit tests of the lanes, GHASH, data plane and control plane
     make scan-chains scan-check  # stitch the chains on the placement and check them
     make place       # synthesis, scan replacement, floorplan, power grid, placement
-    make gds         # then scan stitching, clock tree, routing, ECO, final database and GDS
+    make tune        # the tuning round on the ECO's database
+    make gds         # then scan stitching, clock tree, routing, ECO, tuning round, final database and GDS
     make signoff     # the layout as far as it is out of date, then the sign-off command beside our own checks
     make ci-flow     # the flow through global placement with its checks
     make early       # signoff --early on the placed database
@@ -174,11 +177,12 @@ its fault case in turn, with logs in build/signoff-command.log and build/own-che
 the command's verdicts and a PASS or FAIL line for each own check. The own checks cover what the command does not measure: the scan
 shift simulation on the final netlist (scan-check, scan-sim), memory BIST through every macro on the
 final netlist (gate-bist), a four-state reset simulation in Icarus (gate-reset), the random-fill scan
-shift IR drop at 1.25 times its power (check-scan-ir), and insertion delay, skew and clock slew by mode
+shift IR drop at 1.25 times its power (check-scan-ir), the delay from the scan_en port to every scan
+enable pin against its 16 ns budget (check-scan-enable), and insertion delay, skew and clock slew by mode
 and corner, hold cell area, utilization, chain balance, taps and layer rules (check-physical). On
-fifteen threads the flow took 2 hours 38 minutes from synthesis to the GDS (run 66: detailed route
-ended 42 minutes after the start, the ECO's five rounds took 41, 20, 29, 12 and 11 minutes), and the
-command 57 minutes beside the own checks, most of it in DRC. `make signoff` also
+twelve threads the flow took 2 hours 34 minutes from synthesis to the GDS (run 72: detailed route
+ended 57 minutes after the start, the ECO's five rounds took 32, 22, 17, 12 and 10 minutes), the tuning
+round 17 minutes (run 73), and the command about an hour beside the own checks, most of it in DRC (3,461 s). `make signoff` also
 builds the view files before the command, and the views' reports and checks (views, views-check and
 its fault case) among the own checks; the committed views/ must then be refreshed with `make
 views-commit`, since the command's rebuilt check holds them equal to the built ones. The picture
