@@ -17,6 +17,7 @@ module macsec_ingress_tb;
     localparam int PACE_FULL = 0;
     localparam int PACE_LINE = 1;
     localparam int PACE_RANDOM = 2;
+    localparam int PACE_FRAMES = 3;      // whole frames at the full stream rate, first beats one wire time apart
 
     localparam int READY_ALWAYS = 0;
     localparam int READY_RANDOM = 1;
@@ -254,6 +255,9 @@ module macsec_ingress_tb;
     real pace_rate = 0.0;
     real pace_credit = 0.0;
     real pace_allowance = 8.0;           // bytes of sending allowance that may build up
+    bit pace_charge = 1'b0;              // wire overhead of the current frame still to be charged
+    bit tx_offered = 1'b0;
+    longint next_offer_cycle = 0;        // earliest first beat of the next frame with PACE_FRAMES
     int valid_percent = 100;
     int frames_sent = 0;
     int next_frame_id = 0;
@@ -340,9 +344,9 @@ module macsec_ingress_tb;
                 tx_frame = tx_queue.pop_front();
                 tx_beat = 0;
                 tx_started = 1'b0;
+                tx_offered = 1'b0;
                 tx_pause = tx_frame.gap_before;
-                if (pace_mode == PACE_LINE)
-                    pace_credit -= 24.0;   // FCS, preamble and interframe gap of the wire frame
+                pace_charge = pace_mode == PACE_LINE;
             end
             if (tx_frame != null && tx_frame.pause_beat == tx_beat) begin
                 tx_pause += tx_frame.pause_cycles;
@@ -350,6 +354,16 @@ module macsec_ingress_tb;
             end
 
             allowed = tx_frame != null && tx_pause == 0;
+
+            // The wire overhead is charged when the idle gap before the frame has passed. Charged
+            // earlier, it would vanish under the cap while the gap fills the allowance.
+            if (allowed && pace_charge) begin
+                pace_credit -= 24.0;   // FCS, preamble and interframe gap of the wire frame
+                pace_charge = 1'b0;
+            end
+            if (allowed && pace_mode == PACE_FRAMES && !tx_offered)
+                allowed = core_cycle >= next_offer_cycle;
+
             bytes = 0;
             if (allowed) begin
                 tx_empty = tx_frame.empty_beats.size() > 0 && tx_frame.empty_beats[0] == tx_beat;
@@ -368,6 +382,9 @@ module macsec_ingress_tb;
                     drive_stream_beat(tx_frame, tx_beat);
                 if (pace_mode == PACE_LINE)
                     pace_credit -= real'(bytes);
+                if (pace_mode == PACE_FRAMES && !tx_offered)
+                    next_offer_cycle = core_cycle + longint'($ceil(real'(tx_frame.stream.size() + 24) / pace_rate));
+                tx_offered = 1'b1;
             end else begin
                 drive_stream_idle();
                 if (tx_pause > 0)
@@ -392,6 +409,12 @@ module macsec_ingress_tb;
         pace_rate = gigabits * core_period_ns / 8.0;
         pace_credit = 0.0;
         pace_allowance = 8.0;
+    endfunction
+
+    function automatic void set_frame_rate(real gigabits);
+        set_line_rate(gigabits);
+        pace_mode = PACE_FRAMES;
+        next_offer_cycle = 0;
     endfunction
 
     // READY CHECKS AFTER CORE RESET
@@ -1328,6 +1351,7 @@ module macsec_ingress_tb;
             "bist_start": watchdog_us = 6000.0;
             "review": watchdog_us = 10000.0;
             "sci_rewrite": watchdog_us = 8000.0;
+            "latency_bursts": watchdog_us = 40000.0;
             default: watchdog_us = 2500.0;
         endcase
         fork

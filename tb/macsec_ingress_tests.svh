@@ -2812,33 +2812,68 @@ endtask
 // INPUT BURSTS
 // Input that meets 2 Gb/s on average but not beat by beat: a token bucket with more than one beat of
 // allowance that fills during random idle gaps between frames, and whole frames sent at the full
-// stream rate, one wire time at 2 Gb/s apart. The
-// specification's 14 cycles are not met here, so this run is kept out of the signed-off list.
-task automatic burst_frames(int sas[2], ref logic [31:0] pn[2], input bit whole_frames);
+// stream rate, each first beat one wire time at 2 Gb/s after the one before. Frames of every class
+// come in random order, so long frames run ahead of short ones. The specification's 14 cycles are
+// not met here, so this run is kept out of the signed-off list.
+localparam int BURST_FRAMES = 1000;      // frames per pacing
+
+// Secure data lengths: SL frames of 1 to 47 bytes, SL 0 frames up to the maximum of 1,502 bytes, and
+// frames within 16 bytes of the maximum
+function automatic int burst_length();
+    int choice = $urandom_range(99);
+    if (choice < 35)
+        return 1 + $urandom_range(46);
+    if (choice < 45)
+        return 1502 - $urandom_range(15);
+    return 48 + $urandom_range(1454);
+endfunction
+
+task automatic burst_frames(int sas[2], ref frame_item frames[$]);
     frame_item frame;
-    int previous_beats = 0;
-    int previous_bytes = 0;
-    for (int n = 1; n <= 63; n++) begin
-        for (int with_sci = 1; with_sci >= 0; with_sci--) begin
-            for (int s = 0; s < 2; s++) begin
-                frame = sa_frame(sas[s], with_sci, 1'b1, n, pn[s]++);
-                if (!whole_frames)
-                    frame.gap_before = $urandom_range(3) == 0 ? $urandom_range(40) : 0;
-                else if (previous_bytes > 0)
-                    frame.gap_before = $ceil(real'(previous_bytes + 24) * 8.0 / 2.0 / core_period_ns) - previous_beats;
-                previous_bytes = frame.stream.size();
-                previous_beats = (previous_bytes + 7) / 8;
-                send_measured(frame);
-            end
+    int sa;
+
+    frames.delete();
+    for (int i = 0; i < BURST_FRAMES; i++) begin
+        sa = sas[$urandom_range(1)];
+        frame = sa_frame(sa, 1'($urandom_range(1)), $urandom_range(7) != 0, burst_length(),
+            32'(model.next_pn[sa]));
+        if (pace_mode == PACE_LINE)
+            frame.gap_before = $urandom_range(3) == 0 ? $urandom_range(40) : 0;
+        expect_verdict(frame, VERDICT_OK);
+        send_measured(frame);
+        frames.push_back(frame);
+    end
+    wait_drained(800 * BURST_FRAMES);
+endtask
+
+function automatic int frame_latency(frame_item frame);
+    return int'(frame.done_cycle - frame.icv_cycle);
+endfunction
+
+// The worst frame is found again by its latency, because Verilator 5.046 folds a handle or index kept
+// over the loop back to its first value.
+function automatic void report_worst(string pacing, frame_item frames[$]);
+    int over = loop_start;
+    foreach (frames[i])
+        if (frame_latency(frames[i]) > latency_limit)
+            over++;
+    note($sformatf("%s: %0d of %0d frames over %0d cycles", pacing, over, frames.size(), latency_limit));
+    foreach (frames[i]) begin
+        if (frame_latency(frames[i]) == worst_latency) begin
+            note($sformatf("%s: worst frame %0d (%s, %0d bytes), %0d cycles", pacing, frames[i].id, frames[i].label,
+                frames[i].stream.size(), worst_latency));
+            break;
         end
     end
-    wait_drained();
-endtask
+endfunction
 
 task automatic test_latency_bursts();
     int sas[2] = '{30, 29};
-    logic [31:0] pn[2] = '{32'd1, 32'd1};
     int allowances[3] = '{16, 32, 64};
+    int bands[4] = '{200, 600, 1000, 1400};
+    int band_worst;
+    int band_count;
+    frame_item frames[$];
 
     start_up();
     configure_sc(15, sci_of(48'h02_00_00_00_00_0f), 1'b1, 1'b1, 1'b1, 32'd64);
@@ -2847,21 +2882,41 @@ task automatic test_latency_bursts();
     install_sa(14, 1, 2'd3, random_key());
     latency_limit = 14;
 
+    // Token bucket
     foreach (allowances[i]) begin
         set_line_rate(2.0);
         pace_allowance = real'(allowances[i]);
         worst_latency = 0;
-        burst_frames(sas, pn, 1'b0);
+        burst_frames(sas, frames);
         $display("FIGURE burst_latency_cycles_allowance_%0d %0d", allowances[i], worst_latency);
+        report_worst($sformatf("allowance %0d", allowances[i]), frames);
     end
 
-    pace_mode = PACE_FULL;
+    // Whole frames, worst by stream length
+    set_frame_rate(2.0);
     worst_latency = 0;
-    burst_frames(sas, pn, 1'b1);
+    burst_frames(sas, frames);
     $display("FIGURE burst_latency_cycles_whole_frames %0d", worst_latency);
+    report_worst("whole frames", frames);
+    foreach (bands[b]) begin
+        band_worst = loop_start;
+        band_count = loop_start;
+        foreach (frames[i]) begin
+            if (frames[i].stream.size() < bands[b]) begin
+                band_count++;
+                if (frame_latency(frames[i]) > band_worst)
+                    band_worst = frame_latency(frames[i]);
+            end
+        end
+        $display("FIGURE burst_latency_cycles_whole_frames_below_%0d %0d", bands[b], band_worst);
+        note($sformatf("whole frames below %0d bytes: %0d of %0d frames", bands[b], band_count, frames.size()));
+    end
 
     check_sa_counters(sas[0]);
     check_sa_counters(sas[1]);
+    check_sc_counters(15);
+    check_sc_counters(14);
+    check_uplink_counters();
 endtask
 
 // A core reset between the parts of a run gives the later part empty tables.
