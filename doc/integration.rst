@@ -604,14 +604,55 @@ Streams
   ingress stream is paced as the Interface specification (Latency and rate)
   states: beat *k* of a frame no earlier than ceil(3.76 *k*) cycles after its
   first beat, and a frame's first beat no earlier than (*L* + 24) x 0.47 cycles
-  after the previous frame's first beat. Input that meets 2 Gb/s only on average
-  misses it. The bench run test=latency_bursts (commit 3716ea9) measures 14
-  cycles with 16 bytes of sending allowance, 17 with 32 and 27 with 64, and 32
-  cycles for whole frames sent at the full stream rate one wire time apart, as
-  a switch that merges the two uplinks frame by frame would send them. Such
-  frames are buffered, and their verdicts come as the lanes catch up. Paced
-  input gives 14 cycles (test=latency) and maximum-size GCM-AES-256 frames run
-  at 3,244.1 Mb/s (test=workload), both on commit 3716ea9.
+  after the previous frame's first beat. Paced input gives 14 cycles
+  (test=latency) and maximum-size GCM-AES-256 frames run at 3,244.1 Mb/s
+  (test=workload), both on commit 3716ea9.
+
+Input that meets 2 Gb/s only on average misses the limit. Such frames are
+buffered, and their verdicts come as the lanes catch up. The bench run
+test=latency_bursts (commit 5ea89e3) drives two kinds of input with
+``m_axis_tready`` high:
+
+- a token bucket at 2 Gb/s, which gains 2.1275 bytes a cycle up to its
+  allowance, is charged 24 bytes when a frame starts and sends a beat once it
+  holds the beat's bytes, with random idle gaps between frames that let it
+  fill;
+- whole frames at the full stream rate, each frame's first beat one wire time
+  at 2 Gb/s after the previous frame's, as a switch that merges the two
+  uplinks frame by frame would send them.
+
+The frames are good frames of both ciphers, with and without SCI, from 1 byte
+of secure data to the maximum of 1,546 stream bytes, in random order, so long
+frames run ahead of short ones. We ran 12 seeds of 1,000 frames for each
+input. The table gives the worst frame found over those runs. These are the
+worst cases seen, not proven bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - input
+     - worst verdict latency
+   * - token bucket, 16 bytes of allowance
+     - 15 cycles
+   * - token bucket, 32 bytes of allowance
+     - 15 cycles
+   * - token bucket, 64 bytes of allowance
+     - 23 cycles
+   * - whole frames below 200 stream bytes
+     - 42 cycles
+   * - whole frames below 600 stream bytes
+     - 58 cycles
+   * - whole frames below 1,000 stream bytes
+     - 75 cycles
+   * - whole frames below 1,400 stream bytes
+     - 92 cycles
+   * - whole frames up to 1,546 stream bytes
+     - 98 cycles
+
+No frame sent whole at the full stream rate met 14 cycles. Such a frame
+arrives faster than three lanes can make its keystream, which takes 443 cycles
+for a maximum GCM-AES-256 frame, so its verdict waits for the lanes.
 
 Register ring
 -------------
