@@ -14,9 +14,10 @@
 #  2. gives each clock sink over a share of its Liberty slew limit a buffer beside it;
 #  3. delays the clock of each register whose setup slack is under the margin, by a chain of leaf delay
 #     buffers at its clock pin (useful skew), as far as the slack of the paths that it starts and the
-#     skew cap allow. The need is read in the extracted view, before any cell changes;
+#     clock window allow. The need is read in the extracted view, before any cell changes;
 #     Each register that starts such a path and hangs behind the first rounds' leaf balance buffers
-#     takes its clock from the input of one of them, where its own inputs have the slack;
+#     takes its clock from the input of one of them, where its own inputs have the slack, and no
+#     earlier than the window's lower edge;
 #  4. sizes cells and swaps pins on the paths still under the margin (no buffering: repair_timing's
 #     rebuffering and cloning crash on this database, SIGSEGV in makeBufferedNet). Its own view is
 #     optimistic: in the first trial on run 72 it read -0.006 ns, and the routed result was -0.43 ns;
@@ -38,10 +39,18 @@ set tag tune
 set tune_setup_margin_ns 0.1
 # A leaf whose sinks end later than this (ns, slow corner) is looked at; the insertion budget is 3.0 ns.
 set tune_insertion_target_ns 2.9
-# No register clock is delayed past this (ns, slow corner): the skew budget is 0.6 ns from the earliest
-# sink, which run 72 put at 2.365 ns (an SRAM clock), and the flow's view read 0.006 ns later than
-# check-physical's at run 72's latest sink.
-set tune_skew_cap_ns 2.93
+# Clock tree budgets (ns, slow corner): insertion delay and skew of the functional clock.
+set tune_insertion_limit_ns 3.0
+set tune_skew_limit_ns 0.6
+# Every sink that steps 3 and 3b move stays inside the window from the latest sink less the skew budget
+# to the earliest plus the skew budget or the insertion budget, whichever is less. Arrivals are read as
+# check-physical reads them: late, derated, slow cells and the extracted wires at nominal RC (the window
+# corner). Run 73's chains of four skew buffers ended about 0.03 ns later once routed than their placement
+# estimate; the margin covers that at both edges.
+set tune_window_margin_ns 0.04
+# scan_clk2's leg reaches its group 0.37 ns after core_clk, so the group's shift insertion is already
+# at its budget: no sink of these groups is delayed past the group's latest.
+set tune_capped_groups {g2}
 # A leaf whose input wire takes longer than this (ns) gets a repeater half-way along it.
 set tune_leaf_wire_ns 0.25
 set tune_repeater_cell sg13g2_buf_16
@@ -52,14 +61,16 @@ set tune_slew_buffer sg13g2_buf_8
 # A register moved to an earlier tap is reckoned this much (ns) later than the tap's buffer input, for
 # the wire to it.
 set tune_tap_wire_ns 0.05
+# A register that an earlier tap would put below the window gets this cell, or more, on its clock pin.
+set tune_pad_buffer sg13g2_buf_1
 # At most this many delay buffers on one register's clock pin.
 set tune_skew_buffer_limit 8
 
 read_db $input
-define_corners slow typical fast
+define_corners slow typical fast window
 set slow_corner $corner
-foreach name {slow typical fast} cells [list $corner $typical_corner $fast_corner] \
-        macros [list $corner $typical_corner $fast_macro_corner] {
+foreach name {slow typical fast window} cells [list $corner $typical_corner $fast_corner $corner] \
+        macros [list $corner $typical_corner $fast_macro_corner $corner] {
     read_liberty -corner $name $platform_dir/lib/sg13g2_stdcell_$cells.lib
     set ::corner $macros
     foreach master $macro_masters {
@@ -79,10 +90,12 @@ unset_dont_use $hold_cells
 set_dont_use $repair_dont_use
 set block [ord::get_db_block]
 
+# The window corner has the slow cells on the nominal extraction, as check-physical times the tree.
 proc read_corner_spefs {base} {
     foreach name {slow typical fast} {
         read_spef -corner $name ${base}_$name.spef
     }
+    read_spef -corner window ${base}_typical.spef
 }
 proc timing_summary {name} {
     with_report $name {
@@ -123,6 +136,59 @@ proc arrival {pin} {
         stop "no core_clk arrival at [get_full_name $pin]"
     }
     return [sta::time_sta_ui [lindex [dict values [dict get $arrivals core_clk]] 0]]
+}
+# Late derated arrival (ns) of core_clk's rising source edge at a pin, at the window corner.
+proc window_arrival {pin} {
+    if {[llength [info commands $pin]] == 0} {
+        set pin [pin_of $pin]
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set late ""
+    foreach transition {rise fall} {
+        dict for {key time} [::clock_arrival::edges $vertex $transition max] {
+            lassign $key clock corner edge
+            if {$clock eq "core_clk" && $corner eq "window" && $edge eq "rise" && ($late eq "" || $time > $late)} {
+                set late $time
+            }
+        }
+    }
+    if {$late eq ""} {
+        stop "no core_clk arrival at [get_full_name $pin] in the window corner"
+    }
+    return [sta::time_sta_ui $late]
+}
+# Clock group (g0 to g3) of a clock pin, from the clock mux above its leaf.
+proc clock_group {iterm} {
+    set driver [net_driver_inst [$iterm getNet]]
+    while {$driver ne "NULL"} {
+        if {[regexp {^u_clock_mux_(g[0-3])\.u_mux$} [$driver getName] -> group]} {
+            return $group
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set driver [net_driver_inst [$input getNet]]
+    }
+    return ""
+}
+# Takes out the buffer that this round put last on a clock pin (insert_buffer numbers its name), and
+# gives its loads the buffer's input net back.
+proc undo_buffer {iterm} {
+    set buffer [net_driver_inst [$iterm getNet]]
+    if {$buffer eq "NULL" || ![string match ${::tag}_* [$buffer getName]]} {
+        stop "no buffer of this round drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
 }
 proc sink_count {net} {
     set count 0
@@ -249,7 +315,40 @@ proc setup_slack_from {pin} {
     }
     return [get_property [lindex $paths 0] slack]
 }
+
+# Clock window, after the late leaves and sink buffers
 sta::worst_slack_cmd max
+set window_sinks [dict create]
+set group_latest [dict create]
+dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    set time [window_arrival $pin]
+    dict set window_sinks [sta::get_full_name $pin] $time
+    lassign [sta::sta_to_db_pin $pin] iterm bterm
+    if {$iterm ne "NULL" && $iterm ne ""} {
+        set group [clock_group $iterm]
+        if {$group ne "" && (![dict exists $group_latest $group] || [dict get $group_latest $group] < $time)} {
+            dict set group_latest $group $time
+        }
+    }
+}
+set times [lsort -real [dict values $window_sinks]]
+set earliest [lindex $times 0]
+set latest [lindex $times end]
+set window_high [expr {min($tune_insertion_limit_ns, $earliest + $tune_skew_limit_ns) - $tune_window_margin_ns}]
+set window_low [expr {max($latest, $window_high) - $tune_skew_limit_ns + $tune_window_margin_ns}]
+puts [format "$tag: %d clock sinks from %.3f to %.3f ns; moved sinks stay within %.3f to %.3f ns" \
+    [dict size $window_sinks] $earliest $latest $window_low $window_high]
+if {$latest > $window_high} {
+    puts [format "$tag: the latest sink, at %.3f ns, is over the window: no sink is delayed" $latest]
+}
+proc window_high_of {inst} {
+    set group [clock_group [$inst findITerm CLK]]
+    if {$group in $::tune_capped_groups && [dict exists $::group_latest $group]} {
+        return [expr {min($::window_high, [dict get $::group_latest $group])}]
+    }
+    return $::window_high
+}
+
 set skewed [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $tune_setup_margin_ns] {
     set end [get_property $path endpoint]
@@ -264,27 +363,35 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
 }
 set skew_cells 0
 dict for {inst_name need} $skewed {
+    set inst [$block findInst $inst_name]
     set clock_pin [pin_of $inst_name/CLK]
     set start [arrival $clock_pin]
-    set room [expr {min($need, $tune_skew_cap_ns - $start, [setup_slack_from $clock_pin] - $tune_setup_margin_ns)}]
-    if {$room < $leaf_buffer_delay_ns / 2} {
+    set high [window_high_of $inst]
+    set room [expr {min($need, [setup_slack_from $clock_pin] - $tune_setup_margin_ns)}]
+    if {$room < $leaf_buffer_delay_ns / 2 || [window_arrival $clock_pin] >= $high} {
         puts [format "$tag: %s short by %.3f ns, clock at %.3f ns: no room for delay" $inst_name $need $start]
         continue
     }
-    lassign [location_of [$block findInst $inst_name]] x y
+    lassign [location_of $inst] x y
     set count 0
     while {$count < $tune_skew_buffer_limit} {
-        incr count
         incr skew_cells
         insert_buffer -load_pins $clock_pin -buffer_cell $leaf_delay_buffer -location [list $x $y] \
             -buffer_name ${tag}_skew_$skew_cells -net_name ${tag}_skew_${skew_cells}_clk
         sta::worst_slack_cmd max
-        set now [arrival $clock_pin]
-        if {$now - $start >= $room - $leaf_buffer_delay_ns / 2 || $now + $leaf_buffer_delay_ns > $tune_skew_cap_ns} {
+        if {[window_arrival $clock_pin] > $high} {
+            undo_buffer [$inst findITerm CLK]
+            incr skew_cells -1
+            sta::worst_slack_cmd max
+            break
+        }
+        incr count
+        if {[arrival $clock_pin] - $start >= $room - $leaf_buffer_delay_ns / 2} {
             break
         }
     }
-    puts [format "$tag: %s short by %.3f ns, clock from %.3f to %.3f ns with %d buffers" $inst_name $need $start $now $count]
+    puts [format "$tag: %s short by %.3f ns, clock from %.3f to %.3f ns with %d buffers, %.3f ns in the window corner" \
+        $inst_name $need $start [arrival $clock_pin] $count [window_arrival $clock_pin]]
 }
 
 # 3b. EARLIER LAUNCH
@@ -292,7 +399,8 @@ dict for {inst_name need} $skewed {
 # rounds' leaf balance buffers, takes its clock from the input of one of those buffers instead, where
 # the paths into it have the slack to spare and the buffer's input net has room under the fanout
 # limit. In run 72 the scheduler misses started at the input register (main_data), whose leaves carried
-# up to two balance buffers and whose inputs had 1.0 to 1.7 ns of setup slack.
+# up to two balance buffers and whose inputs had 1.0 to 1.7 ns of setup slack. A tap that would put the
+# register below the window's lower edge is padded back up to it with small buffers.
 set launches [dict create]
 sta::worst_slack_cmd max
 foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 200 -slack_max $tune_setup_margin_ns] {
@@ -318,19 +426,25 @@ proc setup_slack_to {pins} {
     return [get_property [lindex $paths 0] slack]
 }
 set moved 0
+set pad_cells 0
 dict for {inst_name slack} $launches {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL" || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
         continue
     }
     set clock_iterm [$inst findITerm CLK]
-    set leaf [net_driver_inst [$clock_iterm getNet]]
+    set home [$clock_iterm getNet]
+    set leaf [net_driver_inst $home]
     if {$leaf eq "NULL"} {
         continue
     }
     set need [expr {$tune_setup_margin_ns - $slack}]
     set spare [expr {[setup_slack_to [pin_of $inst_name/D]] - $tune_setup_margin_ns}]
     set now [arrival $inst_name/CLK]
+    if {[window_arrival $inst_name/CLK] - $leaf_buffer_delay_ns / 2 < $window_low} {
+        puts [format "$tag: %s starts paths at %.3f ns of slack: at the window's lower edge" $inst_name $slack]
+        continue
+    }
     # Balance buffers from the leaf upwards; each one's input net is a tap.
     set chosen NULL
     set gain 0
@@ -344,7 +458,7 @@ dict for {inst_name slack} $launches {
         if {[sink_count $tap] < $clock_tree_fanout} {
             set chosen $tap
             set gain $tap_gain
-            if {$gain >= $need} {
+            if {$gain >= $need || [window_arrival [$above getName]/A] < $window_low} {
                 break
             }
         }
@@ -356,9 +470,31 @@ dict for {inst_name slack} $launches {
     }
     $clock_iterm disconnect
     $clock_iterm connect $chosen
+    sta::worst_slack_cmd max
+    set pads {}
+    lassign [location_of $inst] x y
+    while {[window_arrival $inst_name/CLK] < $window_low && [llength $pads] < $tune_skew_buffer_limit} {
+        incr pad_cells
+        lappend pads ${tag}_pad_$pad_cells
+        insert_buffer -load_pins [pin_of $inst_name/CLK] -buffer_cell $tune_pad_buffer -location [list $x $y] \
+            -buffer_name ${tag}_pad_$pad_cells -net_name ${tag}_pad_${pad_cells}_clk
+        sta::worst_slack_cmd max
+    }
+    set gain [expr {$now - [arrival $inst_name/CLK]}]
+    if {$gain < $leaf_buffer_delay_ns / 2 || [window_arrival $inst_name/CLK] < $window_low} {
+        foreach pad $pads {
+            undo_buffer $clock_iterm
+            incr pad_cells -1
+        }
+        $clock_iterm disconnect
+        $clock_iterm connect $home
+        sta::worst_slack_cmd max
+        puts [format "$tag: %s starts paths at %.3f ns of slack: a tap gains too little inside the window" $inst_name $slack]
+        continue
+    }
     incr moved
-    puts [format "$tag: %s starts paths at %.3f ns of slack, inputs %.3f ns spare: clock from %s, about %.3f ns earlier" \
-        $inst_name $slack $spare [$chosen getName] $gain]
+    puts [format "$tag: %s starts paths at %.3f ns of slack, inputs %.3f ns spare: clock from %s and %d pad buffers, %.3f ns earlier, %.3f ns in the window corner" \
+        $inst_name $slack $spare [$chosen getName] [llength $pads] $gain [window_arrival $inst_name/CLK]]
 }
 
 # 4. SIZING
@@ -425,7 +561,7 @@ dict for {name flag} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "$tag: $repeaters repeaters, $slew_buffers sink buffers, $skew_cells skew buffers, $moved registers on earlier taps; [dict size $touched] nets routed again"
+puts "$tag: $repeaters repeaters, $slew_buffers sink buffers, $skew_cells skew buffers, $moved registers on earlier taps with $pad_cells pad buffers; [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_iterations 50
 
 # DETAILED ROUTE AND ANTENNAS
@@ -490,3 +626,6 @@ if {[catch {exec openroad -exit -no_init -threads [threads] $flow_root/extract.t
 }
 read_corner_spefs $out/${tag}_after
 timing_summary ${tag}_after.txt
+set times [lsort -real [lmap pin [dict keys [dict get [::clock_arrival::latencies] core_clk]] {window_arrival $pin}]]
+puts [format "$tag: routed, %d clock sinks from %.3f to %.3f ns in the window corner, a skew of %.3f ns" \
+    [llength $times] [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
