@@ -316,8 +316,9 @@ later full pass are still open.
        60 from a clean checkout at sign-off: +0.004 ns, hold +0.047 ns;
        run 66: +0.091 ns, hold +0.049 ns; run 71: +0.011 ns, hold +0.055 ns;
        run 72: -0.493 ns on 11 scheduler endpoints after the fifth round
-       (its sizing read +0.035 ns in its own view); run 73 with the
-       tuning round of 5755791 (useful skew and earlier launch): +0.051
+       (its sizing read +0.035 ns in its own view); run 74 with the
+       tuning round of 65113f0 (useful skew and earlier launch inside the
+       clock window): +0.012
        ns, hold +0.051 ns
    * - An SRAM output drives at most 64 fF, and a round's rerouting moves
        such a net's wires after the last round that repairs limits (run 50:
@@ -367,7 +368,7 @@ later full pass are still open.
        buffered, registers 2.333 to 2.926 ns; check-physical func insertion
        2.920 ns, skew 0.574 ns at the slow corner (pass); run 72: 3.107
        ns and 0.742 ns behind one leaf 0.4 ns of wire from its parent
-       (miss); run 73, whose tuning round gives that leaf a repeater but
-       also delays two scheduler registers past the bound and takes
-       launch registers early: 3.027 ns and 0.797 ns (miss, row
-       func_clock_window)
+       (miss); run 74, whose tuning round gives that leaf a repeater and
+       keeps every register it delays or takes earlier inside the window
+       from the latest sink less 0.6 ns to the earliest plus 0.6 ns:
+       2.933 ns and 0.568 ns (pass), scan_clk3's skew 0.521 ns (pass)

@@ -73,6 +73,7 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 71   run 70's route, 54fa4b3      signed off (see record)    +0.011    0         +0.055     0         0    1,817,004   24
 72   clean checkout of 3716ea9    GDS, command stopped       -0.493    -2.72     --         0         --   --          25
 73   run 72 + tuning, 5755791     signed off (see record)    +0.051    0         +0.051     0         0    1,793,543   25
+74   run 72 + window, 65113f0     signed off (see record)    +0.012    0         +0.051     0         0    1,793,576   26
 ===  ============================  =========================  ========  ========  =========  ========  ===  ==========  ======
 
 Runs 10 to 13 report slow-corner figures: run 10 after the tree's repair with estimated parasitics, runs
@@ -165,3 +166,7 @@ on twelve threads; the machine stopped while its command ran DRC, and its row gi
 slack, reported before the stop (its hold item had passed). Run 73 is run 72's build folder carried on by ``make signoff`` in a
 checkout of 5755791, which adds the tuning round after the ECO (flow/eco_tune.tcl) and changes no earlier
 stage, so make started at that round; its figures are the command's as for run 66 (runs/25).
+
+Run 74 is run 72's build folder carried on by ``make gds`` in a checkout of 65113f0, which changes only
+the tuning round (the clock window), so make started at that round; its figures are the command's,
+``signoff run --record`` in a checkout of edfba30 (runs/26).

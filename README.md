@@ -6,62 +6,57 @@ AXI4-Stream ports and puts the verdict in TUSER on the last beat. Keys, subkeys 
 daisy-chained 16-bit register ring. The block is built flat in IHP SG13G2 at 117.5 MHz, with three AES lanes,
 a 32-bit-per-cycle GHASH unit, 13 SRAM macros and staggered-clock full scan.
 
-The block is not signed off. The latest full pass is run 73 (runs/25): run 72 is `make signoff` of
-3716ea9, which holds the five repairs listed under RTL freeze, from a clean checkout with an empty build
-folder on twelve threads; run 73 carries its ECO database on by `make signoff` at 5755791, which adds the
-tuning round (flow/eco_tune.tcl) and a crossing entry and changes no earlier stage. Its command ended
-SIGNOFF FAIL with 27 checks passed. It failed rebuilt, since views/ still held run 71's views, and
-record, on the new layout's figures; with the views committed and the figures recorded, rebuilt passes
-7 of 7 and record 15 of 15 (runs/25, Record). Goals is open on the die area (row macsec_ingress:goals). Slack passes in
-every mode and corner (func setup +0.051 ns at the slow corner, hold +0.051 ns), and so do DRC (3 of 3)
-and LVS (13 of 13). Our own checks pass, fault cases included, except four items of check-physical:
-functional insertion delay and skew at the slow corner (3.027 ns on two scheduler registers, 0.797 ns),
-scan_clk3's skew (0.610 ns on the same two) and scan_clk2's shift insertion (3.089 ns on 52 registers of
-group 2), rows func_clock_window and scan_clk2_shift_insertion in signoff/pending. Release 1.0 (run 50,
-below) is not signed off either.
+The block is not signed off. The latest full pass is run 74 (runs/26): run 72's layout of 3716ea9, which
+holds the five repairs listed under RTL freeze, carried on from its ECO database by the tuning round of
+65113f0 (flow/eco_tune.tcl), which keeps every clock sink that it moves inside the clock window. Its
+command, `signoff run --record` in a checkout of edfba30 on that build folder, ended SIGNOFF OPEN with 28
+checks passed and goals open on the die area (row macsec_ingress:goals). Slack passes in every mode and
+corner (func setup +0.012 ns at the slow corner, hold +0.051 ns), and so do DRC (3 of 3) and LVS (13 of
+13). Our own checks pass, fault cases included, except one item of check-physical: scan_clk2's shift
+insertion (3.089 ns on 61 registers of group 2, row scan_clk2_shift_insertion in signoff/pending).
+Release 1.0 (run 50, below) is not signed off either.
 
-![Routed layout of run 73: macros, cells by unit, clock trunk and group trees](runs/layout.png)
+![Routed layout of run 74: macros, cells by unit, clock trunk and group trees](runs/layout.png)
 
 ## Targets and results
 
-The figures are from run 73 (runs/25) unless a row names another run: the sign-off
+The figures are from run 74 (runs/26) unless a row names another run: the sign-off
 command (every check, the modes func, capture and shift, the slow, typical and fast corners, extracted
-parasitics, 5% OCV) and our own checks, run by `make signoff` in a checkout of 5755791 on that build
-folder. Each row names its commit and run.
+parasitics, 5% OCV) and our own checks, run in a checkout of edfba30 on that build folder. Each row names its commit and run.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| GCM-AES-256 throughput, maximum frames | at least 2,150 Mb/s | 3,244.1 Mb/s | 5755791, run 73, signoff bench (aes256_mbps) |
-| verdict latency after the ICV's last beat | at most 14 cycles, input paced as the Interface specification (Latency and rate) states | 14 cycles, also with 2, 4 and 16 SCs of one uplink sharing 3 or 4 SCI bytes. Missed for bursts, which the pacing excludes. Worst frames found over 12 seeds of 1,000 random good frames per input (both ciphers, with and without SCI, up to the maximum frame, in random order), not proven bounds: a 2 Gb/s token bucket of 16 or 32 bytes of allowance 15 cycles, of 64 bytes 23 cycles; whole frames at the full stream rate one wire time apart 42 cycles below 200 stream bytes, 58 below 600, 75 below 1,000, 92 below 1,400 and 98 up to 1,546 (row latency_input_bursts) | 5755791, run 73, signoff bench (test=latency, test=latency_shared); bursts: bench run test=latency_bursts, seeds 1 to 12, on 5ea89e3 |
-| bench runs, RTL and both netlists | all pass | 20 of 20 items; gatesim 24 of 24 | 5755791, run 73, signoff bench and gatesim |
-| coverage | 90% of lines and branches | pass (9 of 9 items) | 5755791, run 73 |
-| mutants caught | 26 of 30, 14 of 20 in control | pass (28 of 30, 19 of 20), survivors 12, 13 and 102 (row mutant_survivors) | 5755791, run 73, signoff mutants |
-| equivalence, RTL rules, structure, crossings | pass | pass (equiv 6 of 6, rtl 7 of 7, structure 7 of 7, crossings 12 of 12) | 5755791, run 73 |
-| clock | 117.5 MHz (8.51 ns) | met: func setup +0.051 ns at the slow corner (slack 57 of 57), +1.898 ns typical, +2.756 ns fast; capture and shift +0.369 ns | 5755791, run 73, signoff slack |
-| hold, recovery | closed in every mode and corner | met in every mode at every corner (worst +0.051 ns, fast corner); recovery and removal met | 5755791, run 73, signoff slack |
-| insertion delay, skew | at most 3.0 ns, 0.6 ns | func, slow corner: missed, 3.027 ns on two scheduler registers that the tuning round delayed, skew 0.797 ns from a lane register that it took earlier (row func_clock_window); func, fast corner: 1.532 ns, 0.481 ns; shift: scan_clk2 misses, 3.089 ns on 52 registers of group 2 (row scan_clk2_shift_insertion), scan_clk3's skew 0.610 ns on the two scheduler registers; scan_clk0 2.670 ns, scan_clk1 2.282 ns | 5755791, run 73, check-physical |
-| clock pin slew, port skew | within Liberty's limits and 150 ps at typical | pass in every mode and corner (signoff clocks 36 of 36; check-physical slowest clock pin 0.873 ns at the slow corner, tightest u_eb_lo B_CLK 0.312 ns against 0.380 ns at the fast corner) | 5755791, run 73, signoff clocks, check-physical |
-| scan_en port budget | 40% of the 40 ns scan period (16 ns) | 4.025 ns at worst to 12,206 scan enable pins (1,759 buffers), slow corner | 5755791, run 73, check-scan-enable |
-| hold cells | under 8% of cell area | 1.12% (1,238 cells, 20,163 um2) | 5755791, run 73, check-physical |
-| cells | about 33,000 (estimate) | 75,147 cells synthesized; 1.794 mm2 of cells placed (doc/plan.rst, size by unit) | 5755791, run 73, signoff size and check-physical |
-| outline | 5,745,000 to 5,803,600 um2, 1.295 to 1.305 wide to high | die 2801.28 x 2154.60 um (6,035,638 um2, 1.3001) at 52% starting utilization, over the window derived at the RTL freeze (row macsec_ingress:goals); goals 5 of 6, die_area_um2 fails | 5755791, run 73, signoff goals |
-| utilization | 52% at the start | 52.0% at the floorplan, 59.5% final | 5755791, run 73, check-physical |
-| macros | 11 planned, 13 with three lanes | 13, legal, supplies reached (macros 19 of 19, grid 7 of 7) | 5755791, run 73, signoff macros and grid |
-| scan chains | 16, within 2%, flushed | 16 of 727 to 728 flops, all flushed on the final netlist, each named; group shares 33.1%, 18.3%, 28.9% and 19.7%; scan-check passes its seven rules | 5755791, run 73, scan-check and scan-sim |
-| memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named (13 of 13) | 5755791, run 73, gate-bist and gate-reset |
-| power, static IR drop | measured; at most 1.6% | power 205.2 mW over the functional workload at the typical corner; static IR drop 0.57% (VDD, 6.8 mV) and 0.54% (VSS), ir 2 of 2 | 5755791, run 73, signoff power and ir |
-| scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.38%, VSS 0.29% of 1.32 V at 1.25 times (fast corner) | 5755791, run 73, check-scan-ir |
-| routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | routing 6 of 6 (no router violation, 8.02 m of wire), antenna pass; check-physical layers passes (33 trunk nets, 17 of them on TopMetal1; nothing else above Metal5) | 5755791, run 73, signoff routing and antenna, check-physical |
-| electrical | within Liberty and SDC limits | every slew, capacitance and fanout item passes at every corner (28 of 28) | 5755791, run 73, signoff electrical |
-| DRC, LVS | clean | DRC pass (3 of 3, the kit's main and extra rules; density not checked; 3,461 s) and LVS pass (13 of 13) | 5755791, run 73, signoff drc and lvs |
-| supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | 5755791, run 73, check-physical and views |
-| hand-off views | built by make, rebuilt check | run 73's views, committed with these records: rebuilt 7 of 7 (`signoff run --record --only rebuilt,bench,slack,power,exceptions,constrained,record` on run 73's folder after `make views-commit`); release 1.0 (36ee421) keeps run 50's | 5755791, run 73, signoff rebuilt |
+| GCM-AES-256 throughput, maximum frames | at least 2,150 Mb/s | 3,244.1 Mb/s | edfba30, run 74, signoff bench (aes256_mbps) |
+| verdict latency after the ICV's last beat | at most 14 cycles, input paced as the Interface specification (Latency and rate) states | 14 cycles, also with 2, 4 and 16 SCs of one uplink sharing 3 or 4 SCI bytes. Missed for bursts, which the pacing excludes. Worst frames found over 12 seeds of 1,000 random good frames per input (both ciphers, with and without SCI, up to the maximum frame, in random order), not proven bounds: a 2 Gb/s token bucket of 16 or 32 bytes of allowance 15 cycles, of 64 bytes 23 cycles; whole frames at the full stream rate one wire time apart 42 cycles below 200 stream bytes, 58 below 600, 75 below 1,000, 92 below 1,400 and 98 up to 1,546 (row latency_input_bursts) | edfba30, run 74, signoff bench (test=latency, test=latency_shared); bursts: bench run test=latency_bursts, seeds 1 to 12, on 5ea89e3 |
+| bench runs, RTL and both netlists | all pass | 20 of 20 items; gatesim 24 of 24 | edfba30, run 74, signoff bench and gatesim |
+| coverage | 90% of lines and branches | pass (9 of 9 items) | edfba30, run 74 |
+| mutants caught | 26 of 30, 14 of 20 in control | pass (28 of 30, 19 of 20), survivors 12, 13 and 102 (row mutant_survivors) | edfba30, run 74, signoff mutants |
+| equivalence, RTL rules, structure, crossings | pass | pass (equiv 6 of 6, rtl 7 of 7, structure 7 of 7, crossings 12 of 12) | edfba30, run 74 |
+| clock | 117.5 MHz (8.51 ns) | met: func setup +0.012 ns at the slow corner, slack 57 of 57 in every mode and corner | edfba30, run 74, signoff slack |
+| hold, recovery | closed in every mode and corner | met in every mode at every corner (worst +0.051 ns); recovery and removal met | edfba30, run 74, signoff slack |
+| insertion delay, skew | at most 3.0 ns, 0.6 ns | func: 2.933 ns and 0.568 ns at the slow corner, 1.535 ns and 0.442 ns at the fast corner; shift skew 0.481, 0.436, 0.332 and 0.521 ns in groups 0 to 3; shift insertion scan_clk0 2.675 ns, scan_clk1 2.290 ns, scan_clk3 2.803 ns; scan_clk2 misses, 3.089 ns on 61 registers of group 2 (row scan_clk2_shift_insertion) | edfba30, run 74, check-physical |
+| clock pin slew, port skew | within Liberty's limits and 150 ps at typical | pass in every mode and corner (signoff clocks 36 of 36; check-physical slowest clock pin 0.884 ns at the slow corner, tightest u_eb_lo B_CLK 0.310 ns against 0.380 ns at the fast corner) | edfba30, run 74, signoff clocks, check-physical |
+| scan_en port budget | 40% of the 40 ns scan period (16 ns) | 4.048 ns at worst to 12,206 scan enable pins, slow corner | edfba30, run 74, check-scan-enable |
+| hold cells | under 8% of cell area | 1.12% (1,236 cells, 20,131 um2) | edfba30, run 74, check-physical |
+| cells | about 33,000 (estimate) | 75,147 cells synthesized; 1.794 mm2 of cells placed (doc/plan.rst, size by unit) | edfba30, run 74, signoff size and check-physical |
+| outline | 5,745,000 to 5,803,600 um2, 1.295 to 1.305 wide to high | die 2801.28 x 2154.60 um (6,035,638 um2, 1.3001) at 52% starting utilization, over the window derived at the RTL freeze (row macsec_ingress:goals); goals 5 of 6, die_area_um2 fails | edfba30, run 74, signoff goals |
+| utilization | 52% at the start | 52.0% at the floorplan, 59.5% final | edfba30, run 74, check-physical |
+| macros | 11 planned, 13 with three lanes | 13, legal, supplies reached (macros 19 of 19, grid 7 of 7) | edfba30, run 74, signoff macros and grid |
+| scan chains | 16, within 2%, flushed | 16 of 727 to 728 flops, all flushed on the final netlist, each named; group shares 33.1%, 18.3%, 28.9% and 19.7%; scan-check passes its seven rules | edfba30, run 74, scan-check and scan-sim |
+| memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named (13 of 13) | edfba30, run 74, gate-bist and gate-reset |
+| power, static IR drop | measured; at most 1.6% | power 205.25 mW over the functional workload at the typical corner; static IR drop 0.57% (VDD, 6.8 mV) and 0.54% (VSS), ir 2 of 2 | edfba30, run 74, signoff power and ir |
+| scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.38%, VSS 0.29% of 1.32 V at 1.25 times (fast corner) | edfba30, run 74, check-scan-ir |
+| routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | routing 6 of 6 (no router violation, 8.02 m of wire), antenna pass; check-physical layers passes (33 trunk nets, 17 of them on TopMetal1; nothing else above Metal5) | edfba30, run 74, signoff routing and antenna, check-physical |
+| electrical | within Liberty and SDC limits | every slew, capacitance and fanout item passes at every corner (28 of 28) | edfba30, run 74, signoff electrical |
+| DRC, LVS | clean | DRC pass (3 of 3, the kit's main and extra rules; density not checked; 4,277 s) and LVS pass (13 of 13) | edfba30, run 74, signoff drc and lvs |
+| supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | edfba30, run 74, check-physical and views |
+| hand-off views | built by make, rebuilt check | run 74's views (edfba30): rebuilt 7 of 7 | edfba30, run 74, signoff rebuilt |
 
 Open items are listed in signoff/pending and in the design review table (doc/design_review.rst). The
-largest are the outline, the clock window that the tuning round leaves (row func_clock_window) and
+largest are the outline and
 scan_clk2's shift insertion (its pin lies about 2.4 mm from group 2's mux). The shared-prefix fix adds
 about 0.10 mm2 of cells, so the core sized at the specification's 52% starting utilization gives a die
-of 2801.28 x 2154.60 um (6,035,638 um2) in run 73, over the locked window of 5,745,000 to 5,803,600 um2 that was
+of 2801.28 x 2154.60 um (6,035,638 um2) in run 74, over the locked window of 5,745,000 to 5,803,600 um2 that was
 derived from the frozen RTL: the goals check fails until one of the two is restated (row
 macsec_ingress:goals).
 
@@ -182,7 +177,7 @@ enable pin against its 16 ns budget (check-scan-enable), and insertion delay, sk
 and corner, hold cell area, utilization, chain balance, taps and layer rules (check-physical). On
 twelve threads the flow took 2 hours 34 minutes from synthesis to the GDS (run 72: detailed route
 ended 57 minutes after the start, the ECO's five rounds took 32, 22, 17, 12 and 10 minutes), the tuning
-round 17 minutes (run 73), and the command about an hour beside the own checks, most of it in DRC (3,461 s). `make signoff` also
+round 17 minutes (run 74, eight threads), and the command about 72 minutes beside the own checks, most of it in DRC (4,277 s). `make signoff` also
 builds the view files before the command, and the views' reports and checks (views, views-check and
 its fault case) among the own checks; the committed views/ must then be refreshed with `make
 views-commit`, since the command's rebuilt check holds them equal to the built ones. The picture
