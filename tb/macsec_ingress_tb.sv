@@ -258,6 +258,7 @@ module macsec_ingress_tb;
     bit pace_charge = 1'b0;              // wire overhead of the current frame still to be charged
     bit tx_offered = 1'b0;
     longint next_offer_cycle = 0;        // earliest first beat of the next frame with PACE_FRAMES
+    longint schedule_start = 0;          // cycle that a frame's beat_at offsets count from
     int valid_percent = 100;
     int frames_sent = 0;
     int next_frame_id = 0;
@@ -324,6 +325,7 @@ module macsec_ingress_tb;
             end else begin
                 if (tx_beat == last_input_beat(tx_frame))
                     tx_frame.icv_cycle = core_cycle;
+                tx_frame.beat_cycles.push_back(core_cycle);
                 tx_beat++;
             end
             if (tx_beat == beat_count(tx_frame) && tx_frame.empty_beats.size() == 0) begin
@@ -363,6 +365,8 @@ module macsec_ingress_tb;
             end
             if (allowed && pace_mode == PACE_FRAMES && !tx_offered)
                 allowed = core_cycle >= next_offer_cycle;
+            if (allowed && tx_beat < tx_frame.beat_at.size())
+                allowed = core_cycle >= schedule_start + longint'(tx_frame.beat_at[tx_beat]);
 
             bytes = 0;
             if (allowed) begin
@@ -501,6 +505,7 @@ module macsec_ingress_tb;
         logic [8:0] user;
         frame_item frame;
         int latency;
+        int limit;
 
         case (ready_mode)
             READY_ALWAYS: m_axis_tready = 1'b1;
@@ -564,9 +569,10 @@ module macsec_ingress_tb;
                     if (frame.measure_latency) begin
                         if (latency > worst_latency)
                             worst_latency = latency;
-                        if (latency_limit >= 0 && latency > latency_limit)
+                        limit = frame.latency_limit >= 0 ? frame.latency_limit : latency_limit;
+                        if (limit >= 0 && latency > limit)
                             latency_miss($sformatf("frame %0d (%s, %0d bytes, %s): verdict latency %0d cycles, limit %0d",
-                                frame.id, frame.label, frame.stream.size(), verdict_name(frame.verdict), latency, latency_limit));
+                                frame.id, frame.label, frame.stream.size(), verdict_name(frame.verdict), latency, limit));
                     end
                 end else begin
                     rx_beat++;
@@ -1351,7 +1357,8 @@ module macsec_ingress_tb;
             "bist_start": watchdog_us = 6000.0;
             "review": watchdog_us = 10000.0;
             "sci_rewrite": watchdog_us = 8000.0;
-            "latency_bursts": watchdog_us = 40000.0;
+            "latency_bursts", "latency_bursts_14": watchdog_us = 40000.0;
+            "latency_bursts_sweep": watchdog_us = 2000000.0;
             default: watchdog_us = 2500.0;
         endcase
         fork

@@ -2811,112 +2811,336 @@ endtask
 
 // INPUT BURSTS
 // Input that meets 2 Gb/s on average but not beat by beat: a token bucket with more than one beat of
-// allowance that fills during random idle gaps between frames, and whole frames sent at the full
-// stream rate, each first beat one wire time at 2 Gb/s after the one before. Frames of every class
-// come in random order, so long frames run ahead of short ones. The specification's 14 cycles are
-// not met here, so this run is kept out of the signed-off list.
-localparam int BURST_FRAMES = 1000;      // frames per pacing
+// allowance that fills during idle gaps between frames, and whole frames sent at the full stream
+// rate, each first beat one wire time at 2 Gb/s after the one before. The specification's 14 cycles
+// are not met here. Each frame is checked against the worst latency that the integration notes give
+// for its input, and the run latency_bursts_14 checks the same frames against 14 cycles.
+localparam int BURST_FRAMES = 1000;      // random frames per input
+localparam int BURST_SAS = 10;           // two SAs in each of SCs 0 to 4
+localparam int BURST_CLASSES = 8;        // three allowances and five bands of whole frames
 
-// Secure data lengths: SL frames of 1 to 47 bytes, SL 0 frames up to the maximum of 1,502 bytes, and
-// frames within 16 bytes of the maximum
-function automatic int burst_length();
-    int choice = $urandom_range(99);
-    if (choice < 35)
-        return 1 + $urandom_range(46);
-    if (choice < 45)
-        return 1502 - $urandom_range(15);
-    return 48 + $urandom_range(1454);
+bit burst_limit_14 = 1'b0;
+int burst_worst[BURST_CLASSES];
+string burst_worst_label[BURST_CLASSES];
+
+// Stated figures
+function automatic int allowance_figure(int allowance);
+    case (allowance)
+        16: return 16;
+        32: return 16;
+        default: return 23;
+    endcase
 endfunction
 
-task automatic burst_frames(int sas[2], ref frame_item frames[$]);
-    frame_item frame;
-    int sa;
+function automatic int band_top(int band);
+    case (band)
+        0: return 200;
+        1: return 600;
+        2: return 1000;
+        3: return 1400;
+        default: return 1547;
+    endcase
+endfunction
 
-    frames.delete();
-    for (int i = 0; i < BURST_FRAMES; i++) begin
-        sa = sas[$urandom_range(1)];
-        frame = sa_frame(sa, 1'($urandom_range(1)), $urandom_range(7) != 0, burst_length(),
-            32'(model.next_pn[sa]));
-        if (pace_mode == PACE_LINE)
-            frame.gap_before = $urandom_range(3) == 0 ? $urandom_range(40) : 0;
-        expect_verdict(frame, VERDICT_OK);
-        send_measured(frame);
-        frames.push_back(frame);
+function automatic int band_figure(int bytes);
+    if (bytes < 200)
+        return 42;
+    if (bytes < 600)
+        return 58;
+    if (bytes < 1000)
+        return 76;
+    if (bytes < 1400)
+        return 92;
+    return 98;
+endfunction
+
+function automatic int band_of(int bytes);
+    for (int band = 0; band < 4; band++)
+        if (bytes < band_top(band))
+            return band;
+    return 4;
+endfunction
+
+function automatic string class_name(int index);
+    if (index < 3)
+        return $sformatf("allowance_%0d", 16 << index);
+    if (index < 7)
+        return $sformatf("whole_frames_below_%0d", band_top(index - 3));
+    return "whole_frames_up_to_1546";
+endfunction
+
+// The class of a frame under the present pacing
+function automatic int burst_class(int bytes);
+    if (pace_mode == PACE_FRAMES)
+        return 3 + band_of(bytes);
+    return pace_allowance <= 16.0 ? 0 : (pace_allowance <= 32.0 ? 1 : 2);
+endfunction
+
+function automatic int class_figure(int index, int bytes);
+    if (burst_limit_14)
+        return 14;
+    if (index < 3)
+        return allowance_figure(16 << index);
+    return band_figure(bytes);
+endfunction
+
+// SCs 0 and 2 are GCM-AES-256 on uplink 0, SC 3 on uplink 1, SC 1 is GCM-AES-128 on uplink 1 and
+// SC 4 on uplink 0. SA 2 x sc + slot belongs to SC sc.
+task automatic burst_setup();
+    logic [4:0] uplinks = 5'b01010;
+    logic [4:0] aes256 = 5'b01101;
+
+    start_up();
+    for (int sc = 0; sc < 5; sc++) begin
+        configure_sc(sc, sci_of({40'h02_00_00_00_00, 8'(8'ha0 + sc)}), uplinks[sc], aes256[sc], 1'b1, 32'd64);
+        install_sa(sc, 0, 2'd0, random_key());
+        install_sa(sc, 1, 2'd1, random_key());
     end
-    wait_drained(800 * BURST_FRAMES);
 endtask
+
+function automatic frame_item burst_frame(int sa, bit with_sci, bit encrypt, int secure_length, bit padded);
+    frame_options options = options_for(sa, with_sci, encrypt, secure_length, 32'(model.next_pn[sa]));
+    frame_item frame;
+    if (!padded)
+        options.padding = 0;
+    frame = make_frame(options);
+    if (frame.verdict != VERDICT_OK)
+        fail($sformatf("bench case %s predicted %s, meant OK", frame.label, verdict_name(frame.verdict)));
+    return frame;
+endfunction
+
+task automatic send_burst(frame_item frame, int index);
+    frame.latency_limit = class_figure(index, frame.stream.size());
+    send_measured(frame);
+endtask
+
+function automatic void record_burst(frame_item frame, int index);
+    int latency = frame_latency(frame);
+    if (latency > burst_worst[index]) begin
+        burst_worst[index] = latency;
+        burst_worst_label[index] = $sformatf("frame %0d (%s, %0d bytes)", frame.id, frame.label, frame.stream.size());
+    end
+endfunction
 
 function automatic int frame_latency(frame_item frame);
     return int'(frame.done_cycle - frame.icv_cycle);
 endfunction
 
-// The worst frame is found again by its latency, because Verilator 5.046 folds a handle or index kept
-// over the loop back to its first value.
-function automatic void report_worst(string pacing, frame_item frames[$]);
-    int over = loop_start;
-    foreach (frames[i])
-        if (frame_latency(frames[i]) > latency_limit)
-            over++;
-    note($sformatf("%s: %0d of %0d frames over %0d cycles", pacing, over, frames.size(), latency_limit));
-    foreach (frames[i]) begin
-        if (frame_latency(frames[i]) == worst_latency) begin
-            note($sformatf("%s: worst frame %0d (%s, %0d bytes), %0d cycles", pacing, frames[i].id, frames[i].label,
-                frames[i].stream.size(), worst_latency));
-            break;
-        end
+function automatic string beat_times(frame_item frame, longint origin);
+    string text = "";
+    foreach (frame.beat_cycles[k])
+        text = {text, k == 0 ? "" : " ", $sformatf("%0d", frame.beat_cycles[k] - origin)};
+    return text;
+endfunction
+
+function automatic void report_bursts();
+    for (int index = 0; index < BURST_CLASSES; index++) begin
+        $display("FIGURE burst_latency_cycles_%s %0d", class_name(index), burst_worst[index]);
+        if (burst_worst[index] > 0)
+            note($sformatf("%s: worst %s, %0d cycles", class_name(index), burst_worst_label[index], burst_worst[index]));
     end
 endfunction
 
-task automatic test_latency_bursts();
-    int sas[2] = '{30, 29};
-    int allowances[3] = '{16, 32, 64};
-    int bands[4] = '{200, 600, 1000, 1400};
-    int band_worst;
-    int band_count;
+// Secure data lengths: SL frames of 1 to 47 bytes, frames that end within 24 bytes below a band's
+// top, and SL 0 frames of 48 bytes up to the maximum of 1,502
+function automatic int burst_length(bit with_sci);
+    int header = with_sci ? 28 : 20;
+    int choice = $urandom_range(99);
+    int length;
+    if (choice < 40)
+        return 1 + $urandom_range(46);
+    if (choice < 65) begin
+        length = band_top($urandom_range(4)) - 1 - $urandom_range(23) - header - 16;
+        return length > 1502 ? 1502 : length;
+    end
+    return 48 + $urandom_range(1454);
+endfunction
+
+// DIRECTED BURSTS
+// A 16-byte bucket: frame C follows a frame of another SA, and its last beat holds only the ICV's
+// last byte, one cycle after the beat before it. Times count from A's last beat.
+task automatic bucket_directed();
+    int a_beats[$] = '{-26, -22, -19, -15, -11, -8, -4, 0};
+    int b_beats[$] = '{15, 19, 23, 27, 30, 34, 38, 40};
+    int c_beats[$] = '{55, 59, 63, 67, 70, 74, 75};
+    int shape[$] = '{0, 4, 8, 12, 15, 19, 20};
+    int order[6] = '{0, 0, 4, 4, 0, 1};
     frame_item frames[$];
 
-    start_up();
-    configure_sc(15, sci_of(48'h02_00_00_00_00_0f), 1'b1, 1'b1, 1'b1, 32'd64);
-    configure_sc(14, sci_of(48'h02_00_00_00_00_0e), 1'b0, 1'b0, 1'b1, 32'd64);
-    install_sa(15, 0, 2'd1, random_key());
-    install_sa(14, 1, 2'd3, random_key());
-    latency_limit = 14;
-
-    // Token bucket
-    foreach (allowances[i]) begin
-        set_line_rate(2.0);
-        pace_allowance = real'(allowances[i]);
-        worst_latency = 0;
-        burst_frames(sas, frames);
-        $display("FIGURE burst_latency_cycles_allowance_%0d %0d", allowances[i], worst_latency);
-        report_worst($sformatf("allowance %0d", allowances[i]), frames);
+    wait_drained();
+    pace_mode = PACE_FULL;
+    schedule_start = core_cycle + 40;
+    frames.push_back(burst_frame(0, 1'b1, 1'b1, 20, 1'b0));
+    frames[0].beat_at = a_beats;
+    frames.push_back(burst_frame(2, 1'b1, 1'b1, 17, 1'b0));
+    frames[1].beat_at = b_beats;
+    frames.push_back(burst_frame(0, 1'b1, 1'b1, 5, 1'b0));
+    frames[2].beat_at = c_beats;
+    foreach (frames[i])
+        send_burst(frames[i], 0);
+    wait_drained();
+    foreach (frames[i]) begin
+        record_burst(frames[i], 0);
+        note($sformatf("bucket case, %s: %0d bytes, beats at %s, latency %0d", frames[i].label, frames[i].stream.size(),
+            beat_times(frames[i], frames[0].beat_cycles[7]), frame_latency(frames[i])));
     end
 
-    // Whole frames, worst by stream length
+    // Frames of C's shape into an idle block, each 400 cycles after the previous one left
+    frames.delete();
+    foreach (order[i]) begin
+        wait_drained();
+        wait_core_cycles(400);
+        schedule_start = core_cycle;
+        frames.push_back(burst_frame(order[i], 1'b1, 1'b1, 5, 1'b0));
+        frames[i].beat_at = shape;
+        send_burst(frames[i], 0);
+    end
+    wait_drained();
+    foreach (frames[i]) begin
+        record_burst(frames[i], 0);
+        note($sformatf("idle case, %s: latency %0d", frames[i].label, frame_latency(frames[i])));
+    end
+endtask
+
+// Whole frames: two long frames of both uplinks ahead of a frame just below 1,000 stream bytes
+task automatic whole_frames_directed();
+    frame_item frames[$];
+
+    wait_drained();
     set_frame_rate(2.0);
-    worst_latency = 0;
-    burst_frames(sas, frames);
-    $display("FIGURE burst_latency_cycles_whole_frames %0d", worst_latency);
-    report_worst("whole frames", frames);
-    foreach (bands[b]) begin
-        band_worst = loop_start;
-        band_count = loop_start;
-        foreach (frames[i]) begin
-            if (frames[i].stream.size() < bands[b]) begin
-                band_count++;
-                if (frame_latency(frames[i]) > band_worst)
-                    band_worst = frame_latency(frames[i]);
+    frames.push_back(burst_frame(0, 1'b1, 1'b1, 1406, 1'b0));
+    frames.push_back(burst_frame(2, 1'b1, 1'b1, 1156, 1'b0));
+    frames.push_back(burst_frame(1, 1'b1, 1'b1, 951, 1'b0));
+    foreach (frames[i])
+        send_burst(frames[i], burst_class(frames[i].stream.size()));
+    wait_drained();
+    foreach (frames[i]) begin
+        record_burst(frames[i], burst_class(frames[i].stream.size()));
+        note($sformatf("whole frame case, %s: %0d bytes, %0d beats from cycle %0d to %0d, latency %0d", frames[i].label,
+            frames[i].stream.size(), frames[i].beat_cycles.size(), frames[i].beat_cycles[0] - frames[0].beat_cycles[0],
+            frames[i].icv_cycle - frames[0].beat_cycles[0], frame_latency(frames[i])));
+    end
+endtask
+
+// RANDOM BURSTS
+task automatic burst_frames();
+    frame_item frames[$];
+    bit with_sci;
+    int sa;
+
+    for (int i = 0; i < BURST_FRAMES; i++) begin
+        sa = $urandom_range(BURST_SAS - 1);
+        with_sci = 1'($urandom_range(1));
+        frames.push_back(burst_frame(sa, with_sci, $urandom_range(7) != 0, burst_length(with_sci), 1'($urandom_range(1))));
+        if (pace_mode == PACE_LINE && $urandom_range(1))
+            frames[i].gap_before = $urandom_range(40);
+        send_burst(frames[i], burst_class(frames[i].stream.size()));
+    end
+    wait_drained(800 * BURST_FRAMES);
+    foreach (frames[i])
+        record_burst(frames[i], burst_class(frames[i].stream.size()));
+endtask
+
+task automatic burst_counters();
+    for (int sa = 0; sa < BURST_SAS; sa++)
+        check_sa_counters(sa);
+    for (int sc = 0; sc < 5; sc++)
+        check_sc_counters(sc);
+    check_uplink_counters();
+endtask
+
+task automatic test_latency_bursts();
+    burst_setup();
+    bucket_directed();
+    whole_frames_directed();
+
+    for (int index = 0; index < 3; index++) begin
+        set_line_rate(2.0);
+        pace_allowance = real'(16 << index);
+        burst_frames();
+    end
+    set_frame_rate(2.0);
+    burst_frames();
+
+    report_bursts();
+    burst_counters();
+endtask
+
+// SWEEPS
+// Every measured frame shape after a random history, split over shards (+shard=K +shards=N). With
+// the bucket, frames of up to 160 bytes of secure data follow one to six random short frames after
+// the bucket has filled, with idle gaps of 0 to 40 cycles. Whole frames of every length follow two
+// random long frames.
+task automatic test_latency_bursts_sweep();
+    int gaps[12] = '{0, 1, 2, 3, 4, 6, 8, 12, 16, 24, 32, 40};
+    int sas_256[6] = '{0, 1, 4, 5, 6, 7};
+    int sas_128[4] = '{2, 3, 8, 9};
+    int shard = 0;
+    int shards = 1;
+    int group = 0;
+    int train;
+    int sa;
+    frame_item frames[$];
+
+    void'($value$plusargs("shard=%d", shard));
+    void'($value$plusargs("shards=%d", shards));
+    burst_setup();
+
+    for (int index = 0; index < 3; index++) begin
+        set_line_rate(2.0);
+        pace_allowance = real'(16 << index);
+        for (int length = 1; length <= 160; length++) begin
+            for (int kind = 0; kind < 8; kind++) begin
+                foreach (gaps[g]) begin
+                    group++;
+                    if (group % shards != shard)
+                        continue;
+                    wait_drained();
+                    wait_core_cycles(40);
+                    sa = kind[0] ? sas_256[$urandom_range(5)] : sas_128[$urandom_range(3)];
+                    frames.delete();
+                    train = 1 + $urandom_range(5);
+                    for (int i = 0; i < train; i++) begin
+                        frames.push_back(burst_frame($urandom_range(BURST_SAS - 1), 1'($urandom_range(1)), 1'b1,
+                            1 + $urandom_range(149), 1'($urandom_range(1))));
+                        frames[i].gap_before = i == 0 ? 0 : $urandom_range(8);
+                    end
+                    frames.push_back(burst_frame(sa, kind[1], 1'b1, length, kind[2]));
+                    frames[train].gap_before = gaps[g];
+                    foreach (frames[i])
+                        send_burst(frames[i], index);
+                    wait_drained();
+                    foreach (frames[i])
+                        record_burst(frames[i], index);
+                end
             end
         end
-        $display("FIGURE burst_latency_cycles_whole_frames_below_%0d %0d", bands[b], band_worst);
-        note($sformatf("whole frames below %0d bytes: %0d of %0d frames", bands[b], band_count, frames.size()));
     end
 
-    check_sa_counters(sas[0]);
-    check_sa_counters(sas[1]);
-    check_sc_counters(15);
-    check_sc_counters(14);
-    check_uplink_counters();
+    set_frame_rate(2.0);
+    for (int length = 1; length <= 1502; length++) begin
+        for (int kind = 0; kind < 8; kind++) begin
+            group++;
+            if (group % shards != shard)
+                continue;
+            wait_drained();
+            sa = kind[0] ? sas_256[$urandom_range(5)] : sas_128[$urandom_range(3)];
+            frames.delete();
+            frames.push_back(burst_frame($urandom_range(BURST_SAS - 1), 1'($urandom_range(1)), 1'b1,
+                900 + $urandom_range(602), 1'($urandom_range(1))));
+            frames.push_back(burst_frame($urandom_range(BURST_SAS - 1), 1'($urandom_range(1)), 1'b1,
+                48 + $urandom_range(1454), 1'($urandom_range(1))));
+            frames.push_back(burst_frame(sa, kind[1], 1'b1, length, kind[2]));
+            foreach (frames[i])
+                send_burst(frames[i], burst_class(frames[i].stream.size()));
+            wait_drained();
+            foreach (frames[i])
+                record_burst(frames[i], burst_class(frames[i].stream.size()));
+        end
+    end
+
+    report_bursts();
+    burst_counters();
 endtask
 
 // A core reset between the parts of a run gives the later part empty tables.
@@ -2965,6 +3189,11 @@ task automatic run_test(string name);
         "sci_rewrite": test_sci_rewrite();
         "key_write_latency": test_key_write_latency();
         "latency_bursts": test_latency_bursts();
+        "latency_bursts_14": begin
+            burst_limit_14 = 1'b1;
+            test_latency_bursts();
+        end
+        "latency_bursts_sweep": test_latency_bursts_sweep();
         default: fail($sformatf("unknown run '%s'", name));
     endcase
 endtask

@@ -91,10 +91,13 @@ package macsec_model_pkg;
         int pause_cycles = 0;
         int empty_beats[$];            // data beats that a beat with tkeep zero precedes, ascending
         bit measure_latency = 1'b0;
+        int latency_limit = -1;        // verdict limit of this frame, or -1 for the run's
+        int beat_at[$];                // earliest cycle of each beat after the schedule's start
 
         // observed
         longint first_cycle = -1;
         longint icv_cycle = -1;
+        longint beat_cycles[$];        // cycles in which the data beats were taken
         longint done_cycle = -1;
     endclass
 
