@@ -6,7 +6,7 @@ CONFIG := signoff/$(TOP).toml
 THREADS ?= 8
 BUILD := build
 
-.PHONY: all ci bench mutants early units clean
+.PHONY: all ci bench bursts burst-search mutants early units clean
 
 all: place
 
@@ -23,6 +23,13 @@ all: place
 # SIGN-OFF GROUPS
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
+
+# Burst latency against the stated figures, outside the signed-off bench runs
+bursts:
+	BENCH_BUILD=$(BUILD)/bench THREADS=$(THREADS) tests/run_bench.sh --extra latency_bursts
+
+burst-search:
+	BENCH_BUILD=$(BUILD)/bench THREADS=$(THREADS) tests/burst_search.sh
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff-mutants -j $(THREADS)

@@ -25,6 +25,9 @@ make --no-print-directory model-check
 step "sign-off: lock, design and bench"
 signoff_step ci-bench --only lock,design,bench
 
+step "bench run for input bursts against the stated burst figures"
+make --no-print-directory THREADS="$THREADS" bursts
+
 step "sign-off: coverage"
 signoff_step ci-coverage --only coverage
 

@@ -610,22 +610,19 @@ Streams
 
 Input that meets 2 Gb/s only on average misses the limit. Such frames are
 buffered, and their verdicts come as the lanes catch up. The bench run
-test=latency_bursts (commit 5ea89e3) drives two kinds of input with
-``m_axis_tready`` high:
+test=latency_bursts drives two kinds of input with ``m_axis_tready`` high:
 
 - a token bucket at 2 Gb/s, which gains 2.1275 bytes a cycle up to its
   allowance, is charged 24 bytes when a frame starts and sends a beat once it
-  holds the beat's bytes, with random idle gaps between frames that let it
-  fill;
+  holds the beat's bytes, with idle gaps between frames that let it fill;
 - whole frames at the full stream rate, each frame's first beat one wire time
   at 2 Gb/s after the previous frame's, as a switch that merges the two
   uplinks frame by frame would send them.
 
 The frames are good frames of both ciphers, with and without SCI, from 1 byte
-of secure data to the maximum of 1,546 stream bytes, in random order, so long
-frames run ahead of short ones. We ran 12 seeds of 1,000 frames for each
-input. The table gives the worst frame found over those runs. These are the
-worst cases seen, not proven bounds.
+of secure data to the maximum of 1,546 stream bytes, padded to 60 bytes or
+not, in random order, so long frames run ahead of short ones. The table gives
+the worst latency that a search found. These figures are not proven bounds.
 
 .. list-table::
    :header-rows: 1
@@ -634,9 +631,9 @@ worst cases seen, not proven bounds.
    * - input
      - worst verdict latency
    * - token bucket, 16 bytes of allowance
-     - 15 cycles
+     - 16 cycles
    * - token bucket, 32 bytes of allowance
-     - 15 cycles
+     - 16 cycles
    * - token bucket, 64 bytes of allowance
      - 23 cycles
    * - whole frames below 200 stream bytes
@@ -644,15 +641,39 @@ worst cases seen, not proven bounds.
    * - whole frames below 600 stream bytes
      - 58 cycles
    * - whole frames below 1,000 stream bytes
-     - 75 cycles
+     - 76 cycles
    * - whole frames below 1,400 stream bytes
      - 92 cycles
    * - whole frames up to 1,546 stream bytes
      - 98 cycles
 
-No frame sent whole at the full stream rate met 14 cycles. Such a frame
-arrives faster than three lanes can make its keystream, which takes 443 cycles
-for a maximum GCM-AES-256 frame, so its verdict waits for the lanes.
+The search is ``make burst-search`` on commit 75d517e: 1,000 seeds of
+test=latency_bursts and the 28 shards of test=latency_bursts_sweep, 1,028 runs
+in all. Each seed sends 1,000 random frames for each input over ten SAs of
+five SCs, which covers both ciphers on both uplinks, so most frames follow a
+frame of another SA. A quarter of the frames fall 1 to 24 bytes below the top
+of a band, and half of the bucket's frames wait 0 to 40 idle cycles. The
+sweep sends every frame shape of up to 160 bytes of secure data through each
+bucket, after one to six random short frames and with idle gaps of 0 to 40
+cycles, and every length from 1 to 1,502 bytes of secure data as a whole frame
+after two random long frames. Every run checks each frame
+against the table, and every run passed.
+
+Two directed cases in test=latency_bursts reach the table's figures:
+
+- With 16 bytes of allowance, a 49-byte frame (SL 5, with SCI, not padded)
+  whose last beat holds only the ICV's last byte, one cycle after the beat
+  before it, takes 16 cycles when the frame before it belongs to another SA
+  and 15 cycles after a frame of its own SA.
+- A 1,450-byte GCM-AES-256 frame of uplink 0 and a 1,200-byte GCM-AES-128
+  frame of uplink 1, sent whole, take the block's beats at about one every
+  two cycles. A 995-byte frame of the first SC's other SA starts one wire
+  time after the second frame, and its verdict comes 76 cycles after its
+  ICV's last beat.
+
+A frame sent whole at the full stream rate arrives faster than three lanes
+can make its keystream, which takes 443 cycles for a maximum GCM-AES-256
+frame, so its verdict waits for the lanes.
 
 Register ring
 -------------

@@ -170,3 +170,6 @@ stage, so make started at that round; its figures are the command's as for run 6
 Run 74 is run 72's build folder carried on by ``make gds`` in a checkout of 65113f0, which changes only
 the tuning round (the clock window), so make started at that round; its figures are the command's,
 ``signoff run --record`` in a checkout of edfba30 (runs/26).
+
+The burst latency search on 75d517e is a bench search, not a layout run, and has no row here; its
+record is runs/27.

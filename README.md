@@ -27,7 +27,7 @@ parasitics, 5% OCV) and our own checks, run in a checkout of edfba30 on that bui
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | GCM-AES-256 throughput, maximum frames | at least 2,150 Mb/s | 3,244.1 Mb/s | edfba30, run 74, signoff bench (aes256_mbps) |
-| verdict latency after the ICV's last beat | at most 14 cycles, input paced as the Interface specification (Latency and rate) states | 14 cycles, also with 2, 4 and 16 SCs of one uplink sharing 3 or 4 SCI bytes. Missed for bursts, which the pacing excludes. Worst frames found over 12 seeds of 1,000 random good frames per input (both ciphers, with and without SCI, up to the maximum frame, in random order), not proven bounds: a 2 Gb/s token bucket of 16 or 32 bytes of allowance 15 cycles, of 64 bytes 23 cycles; whole frames at the full stream rate one wire time apart 42 cycles below 200 stream bytes, 58 below 600, 75 below 1,000, 92 below 1,400 and 98 up to 1,546 (row latency_input_bursts) | edfba30, run 74, signoff bench (test=latency, test=latency_shared); bursts: bench run test=latency_bursts, seeds 1 to 12, on 5ea89e3 |
+| verdict latency after the ICV's last beat | at most 14 cycles, input paced as the Interface specification (Latency and rate) states | 14 cycles, also with 2, 4 and 16 SCs of one uplink sharing 3 or 4 SCI bytes. Missed for bursts, which the pacing excludes. Worst found by a search of good frames of both ciphers, with and without SCI, up to the maximum frame, in random order, with directed frames; not proven bounds: a 2 Gb/s token bucket of 16 or 32 bytes of allowance 16 cycles, of 64 bytes 23 cycles; whole frames at the full stream rate one wire time apart 42 cycles below 200 stream bytes, 58 below 600, 76 below 1,000, 92 below 1,400 and 98 up to 1,546 (row latency_input_bursts) | edfba30, run 74, signoff bench (test=latency, test=latency_shared); bursts: make burst-search on 75d517e (1,000 seeds of test=latency_bursts, 28 shards of test=latency_bursts_sweep) |
 | bench runs, RTL and both netlists | all pass | 20 of 20 items; gatesim 24 of 24 | edfba30, run 74, signoff bench and gatesim |
 | coverage | 90% of lines and branches | pass (9 of 9 items) | edfba30, run 74 |
 | mutants caught | 26 of 30, 14 of 20 in control | pass (28 of 30, 19 of 20), survivors 12, 13 and 102 (row mutant_survivors) | edfba30, run 74, signoff mutants |
@@ -150,6 +150,8 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
     make ci          # the checks of every landing; .ci/run calls this
     make bench       # signoff: lock, design and the twelve bench runs
+    make bursts      # bench run test=latency_bursts against the stated burst figures
+    make burst-search   # 1,000 seeds of it and the 28 shards of test=latency_bursts_sweep (SEEDS, SHARDS)
     make mutants     # signoff: mutants
     make model-check # reference model against the known answers
     make model       # the Murphi models (outside CI, about two minutes)
