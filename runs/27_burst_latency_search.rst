@@ -47,7 +47,8 @@ The 1,028 runs sent 4,255,300 frames. Each figure is reached in most runs: 16 cy
 of allowance in 904 runs, 23 cycles with 64 bytes in 811, and the whole-frame figures in 897 to 1,024
 runs. Every seed starts with the directed frames, so the 16-byte bucket's 16 cycles and the 76 cycles
 below 1,000 bytes come up in every seed; the sweep's shards, which send no directed frames, reach
-both as well.
+both as well. A further 1,500 seeds (1,001 to 2,500) of test=latency_bursts, run with the same build
+of 75d517e, all passed and gave the same eight figures.
 
 Directed frames of seed 1::
 
