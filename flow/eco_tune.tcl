@@ -1,11 +1,11 @@
 # SETUP AND CLOCK TUNING
 # One more ECO round on the routed database after the five of flow/eco.tcl, in a stage of its own so that
-# those rounds need not run again. Run 72 ended its fifth round at -0.49 ns of functional setup on 11
-# endpoints of the keystream scheduler (booked_j0, job_valid, booked, frames_full), whose paths run from
-# the input register through the SCI match and the parser's binding; its fourth round's sizing gained
-# nothing once routed, since repair_timing judged every net that it touched without wires (EST-0027).
-# The same run left 24 core_clk sinks at 3.107 ns behind one leaf (over the 3.0 ns insertion and 0.6 ns
-# skew budgets) and an SRAM clock pin over its fast-corner slew limit.
+# those rounds need not run again. The five rounds leave functional setup misses in the keystream
+# scheduler (booked_j0, job_valid, booked, frames_full), whose paths run from the input register through
+# the SCI match and the parser's binding, about 8.1 ns of logic at the slow corner; sizing in the ECO's
+# rounds gains little there once routed, since repair_timing judges the nets that it touches without
+# wires (EST-0027). Some leaves also end late against the 3.0 ns insertion and 0.6 ns skew budgets, and
+# some clock sinks come close to their fast-corner slew limits.
 #
 # This round times the design in the extracted view of its input, and lets the resizer estimate the
 # nets that it changes from placement (estimate_parasitics -placement, then the SPEFs again over it). It
@@ -20,9 +20,14 @@
 #     earlier than the window's lower edge;
 #  4. sizes cells and swaps pins on the paths still under the margin (no buffering: repair_timing's
 #     rebuffering and cloning crash on this database, SIGSEGV in makeBufferedNet). Its own view is
-#     optimistic: in the first trial on run 72 it read -0.006 ns, and the routed result was -0.43 ns;
+#     optimistic, since the nets that it changes keep their placement estimates;
 #  5. repairs hold with the scan enable free, so that the scan inputs of the delayed registers are held too;
 # and routes again only the nets that changed.
+#
+# The round runs in two passes, each in a session of its own (TUNE_PASS). The first reads the ECO's
+# database. Its steps judge the nets that they change by placement estimates, so the second reads the
+# first's routed database in the extracted view and repeats the round there, but only where that view
+# still misses setup or hold; otherwise the first pass's database stands unchanged.
 set flow_root [file dirname [info script]]
 source $flow_root/settings.tcl
 source $flow_root/settings_layout.tcl
@@ -30,9 +35,21 @@ source $flow_root/lib.tcl
 source $flow_root/lib_layout.tcl
 set out [flow_dir]/route
 set_thread_count [threads]
-set input $out/eco.odb
-set output $out/tuned.odb
-set tag tune
+if {![info exists ::env(TUNE_PASS)]} {
+    stop "TUNE_PASS names the pass of the tuning round (1 or 2)"
+}
+set pass $::env(TUNE_PASS)
+if {$pass eq "1"} {
+    set input $out/eco.odb
+    set output $out/tune1.odb
+    set tag tune
+} elseif {$pass eq "2"} {
+    set input $out/tune1.odb
+    set output $out/tuned.odb
+    set tag tune2
+} else {
+    stop "TUNE_PASS is $pass, not 1 or 2"
+}
 
 # SETTINGS
 # Setup slack (ns) that the skew and sizing steps aim for at the slow corner of the extracted view.
@@ -215,6 +232,16 @@ if {[catch {exec openroad -exit -no_init -threads [threads] $flow_root/extract.t
 }
 read_corner_spefs $out/${tag}_before
 timing_summary ${tag}_before.txt
+if {$pass eq "2"} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$setup >= 0 && $hold >= 0} {
+        puts [format "$tag: the first pass meets setup (%.3f ns) and hold (%.3f ns) in the extracted view: its database stands" $setup $hold]
+        file copy -force $input $output
+        exit
+    }
+    puts [format "$tag: the first pass leaves setup at %.3f ns and hold at %.3f ns in the extracted view: the round runs again" $setup $hold]
+}
 
 remove_fillers
 set cells_before [dict create]
@@ -398,8 +425,8 @@ dict for {inst_name need} $skewed {
 # A register that starts a path still under the margin, and whose own leaf hangs behind the first
 # rounds' leaf balance buffers, takes its clock from the input of one of those buffers instead, where
 # the paths into it have the slack to spare and the buffer's input net has room under the fanout
-# limit. In run 72 the scheduler misses started at the input register (main_data), whose leaves carried
-# up to two balance buffers and whose inputs had 1.0 to 1.7 ns of setup slack. A tap that would put the
+# limit. The scheduler misses start at the input register (main_data), whose leaves carry balance
+# buffers and whose inputs have about 1 ns or more of setup slack. A tap that would put the
 # register below the window's lower edge is padded back up to it with small buffers.
 set launches [dict create]
 sta::worst_slack_cmd max

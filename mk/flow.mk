@@ -9,8 +9,11 @@ MODES := func capture shift
 FLOW_LIBRARY := flow/settings.tcl flow/lib.tcl flow/layer_rc.tcl
 LAYOUT_SETTINGS := flow/settings_layout.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_ENV := FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS)
-OPENROAD := openroad -exit -no_init -threads $(THREADS)
+# The layout stages run on a pinned thread count: placement, routing and repair make a different layout
+# on a different count, so THREADS does not reach them, and the count is part of every stage's stamp.
+FLOW_THREADS := 12
+FLOW_ENV := FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREADS)
+OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 LOGS := $(FLOW_DIR)/logs
 
 .PHONY: synth scan floorplan place cts route eco tune final gds ci-flow check-floorplan check-floorplan-faults flow-constraints flow-faults flow-clean FORCE
@@ -29,11 +32,11 @@ flow-constraints: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/constraints_$(mode
 ci-flow: $(FLOW_DIR)/place/global.odb flow-constraints flow-faults check-floorplan check-floorplan-faults
 
 # STAMPS
-# A stamp holds a hash of its stage's inputs and is rewritten only when that hash changes, so a stage
-# reruns when the content of its inputs changes and never for a date alone.
+# A stamp holds a hash of its stage's inputs and thread count and is rewritten only when that hash
+# changes, so a stage reruns when the content of its inputs changes and never for a date alone.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(FLOW_HOME) $(PDK_ROOT)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@{ echo "$(FLOW_HOME) $(PDK_ROOT) threads $(FLOW_THREADS)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -121,10 +124,12 @@ $(FLOW_DIR)/route/eco.odb: $(FLOW_DIR)/route/eco.sha256
 	set -o pipefail; $(FLOW_ENV) ECO_ROUND=5 ECO_OUTPUT=eco.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco5.log
 
 # One more round in a stage of its own: useful skew, late leaves and clock sink slew, sizing and hold, in
-# the extracted view with the changed nets estimated (flow/eco_tune.tcl).
+# the extracted view with the changed nets estimated (flow/eco_tune.tcl). Its second pass repeats it on
+# the first's routed database where that still misses setup or hold, and otherwise keeps that database.
 $(FLOW_DIR)/route/tuned.odb: $(FLOW_DIR)/route/tuned.sha256
 	@mkdir -p $(LOGS)
-	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/eco_tune.tcl 2>&1 | tee $(LOGS)/tune.log
+	set -o pipefail; $(FLOW_ENV) TUNE_PASS=1 $(OPENROAD) flow/eco_tune.tcl 2>&1 | tee $(LOGS)/tune.log
+	set -o pipefail; $(FLOW_ENV) TUNE_PASS=2 $(OPENROAD) flow/eco_tune.tcl 2>&1 | tee $(LOGS)/tune2.log
 
 $(FLOW_DIR)/final/$(TOP).odb: $(FLOW_DIR)/final/inputs.sha256
 	@mkdir -p $(LOGS)

@@ -159,7 +159,7 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
     make units       # unit tests of the lanes, GHASH, data plane and control plane
     make scan-chains scan-check  # stitch the chains on the placement and check them
     make place       # synthesis, scan replacement, floorplan, power grid, placement
-    make tune        # the tuning round on the ECO's database
+    make tune        # the tuning round on the ECO's database, in two passes
     make gds         # then scan stitching, clock tree, routing, ECO, tuning round, final database and GDS
     make signoff     # the layout as far as it is out of date, then the sign-off command beside our own checks
     make ci-flow     # the flow through global placement with its checks
@@ -168,6 +168,11 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
     make views-check views-check-faults  # the views against the netlist, and their fault cases
     make views-commit   # copy the built LEF, Liberty and SDC into views/
     make layout-picture # runs/layout.png from the final database
+
+The flow's stages, from synthesis to the tuning round, run on twelve threads whatever THREADS says
+(FLOW_THREADS in mk/flow.mk; scan stitching on four, SCAN_THREADS), and each stage's stamp holds the count: placement, routing and repair
+make a different layout on another thread count, so only a pinned count repeats a layout and its
+recorded figures. THREADS sets the jobs of the command, the bench and the own checks.
 
 `make signoff` builds what is out of date, then runs the command and, beside it, each own check and
 its fault case in turn, with logs in build/signoff-command.log and build/own-checks.log, and ends with
