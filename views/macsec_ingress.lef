@@ -2034,20 +2034,20 @@ MACRO macsec_ingress
      RECT  1786.77 1183.69 1791.55 1188.47 ;
      RECT  1786.77 1232.41 1791.55 1237.19 ;
      RECT  975.02 1060.56 979.94 1093.2 ;
-     RECT  1412.78 937.08 1417.7 1061.7 ;
+     RECT  1412.78 946.32 1417.7 1061.7 ;
      RECT  1752.5 1068.12 1757.42 1187.28 ;
      RECT  975.09 1088.35 979.87 1093.13 ;
      RECT  975.09 1060.63 979.87 1065.41 ;
-     RECT  1412.85 937.15 1417.63 941.93 ;
+     RECT  1412.85 946.39 1417.63 951.17 ;
      RECT  1412.85 1056.85 1417.63 1061.63 ;
-     RECT  1752.57 1182.43 1757.35 1187.21 ;
      RECT  1752.57 1068.19 1757.35 1072.97 ;
+     RECT  1752.57 1182.43 1757.35 1187.21 ;
      RECT  85.82 60.12 90.74 1058.76 ;
      RECT  85.89 60.19 90.67 64.97 ;
      RECT  85.89 1053.91 90.67 1058.69 ;
-     RECT  2393.18 953.88 2398.1 1202.4 ;
+     RECT  2393.18 952.2 2398.1 1202.4 ;
      RECT  2393.25 1197.55 2398.03 1202.33 ;
-     RECT  2393.25 953.95 2398.03 958.73 ;
+     RECT  2393.25 952.27 2398.03 957.05 ;
      RECT  487.1 361.26 492.02 787.02 ;
      RECT  605.66 793.86 610.58 1107.06 ;
      RECT  1296.5 1756.92 1301.42 1777.38 ;
@@ -2070,7 +2070,7 @@ MACRO macsec_ingress
      RECT  2210.78 1592.28 2215.7 1678.68 ;
      RECT  1864.22 1219.54 1871.42 1224.46 ;
      RECT  1866.5 1171.44 1871.42 1224.46 ;
-     RECT  1465.22 642.24 1470.14 1178.04 ;
+     RECT  1465.22 642.24 1470.14 1179.72 ;
      RECT  1649.9 1831.54 1661.66 1836.46 ;
      RECT  1649.9 1831.54 1654.82 1887 ;
      RECT  1656.74 1534.32 1661.66 1836.46 ;
@@ -2080,59 +2080,43 @@ MACRO macsec_ingress
      RECT  1864.22 1242.84 1869.14 1532.46 ;
      RECT  1866.5 1527.54 1871.42 1597.2 ;
      RECT  1953.14 373.44 1958.06 906.72 ;
+     RECT  1866.57 1592.35 1871.35 1597.13 ;
      RECT  2210.85 1592.35 2215.63 1597.13 ;
      RECT  2210.85 1673.83 2215.63 1678.61 ;
-     RECT  1465.29 1173.19 1470.07 1177.97 ;
+     RECT  1465.29 1174.87 1470.07 1179.65 ;
      RECT  1649.97 1882.15 1654.75 1886.93 ;
      RECT  1866.57 901.87 1871.35 906.65 ;
      RECT  1866.57 1171.51 1871.35 1176.29 ;
-     RECT  1866.57 1592.35 1871.35 1597.13 ;
      RECT  1953.21 373.51 1957.99 378.29 ;
      RECT  1953.21 901.87 1957.99 906.65 ;
      RECT  1465.29 642.31 1470.07 647.09 ;
      RECT  1656.81 1534.39 1661.59 1539.17 ;
      RECT  1864.29 1242.91 1869.07 1247.69 ;
      RECT  1866.57 1534.39 1871.35 1539.17 ;
-     RECT  981.86 641.4 986.78 677.4 ;
-     RECT  1209.86 589.32 1214.78 642.12 ;
-     RECT  1510.82 939.6 1515.74 1144.86 ;
-     RECT  1579.22 1139.94 1584.14 1204.08 ;
-     RECT  1802.66 743.88 1807.58 942 ;
-     RECT  1351.22 1080.72 1356.14 1607.28 ;
-     RECT  1558.7 592.68 1563.62 938.64 ;
-     RECT  1802.73 937.15 1807.51 941.93 ;
-     RECT  981.93 672.55 986.71 677.33 ;
-     RECT  1209.93 589.39 1214.71 594.17 ;
-     RECT  1510.89 1084.57 1515.67 1089.35 ;
-     RECT  1579.29 1199.23 1584.07 1204.01 ;
-     RECT  981.93 641.47 986.71 646.25 ;
-     RECT  1209.93 637.27 1214.71 642.05 ;
-     RECT  1510.89 939.67 1515.67 944.45 ;
-     RECT  1510.89 1140.01 1515.67 1144.79 ;
-     RECT  1579.29 1140.01 1584.07 1144.79 ;
-     RECT  1802.73 743.95 1807.51 748.73 ;
-     RECT  1351.29 1080.79 1356.07 1085.57 ;
-     RECT  1351.29 1602.43 1356.07 1607.21 ;
-     RECT  1558.77 592.75 1563.55 597.53 ;
-     RECT  1558.77 933.79 1563.55 938.57 ;
+     RECT  1004.66 1081.14 1009.58 1605.18 ;
+     RECT  1508.54 934.98 1513.46 1086.9 ;
+     RECT  1004.73 1600.33 1009.51 1605.11 ;
+     RECT  1508.61 935.05 1513.39 939.83 ;
+     RECT  1004.73 1081.21 1009.51 1085.99 ;
+     RECT  1508.61 1082.05 1513.39 1086.83 ;
      RECT  1200.74 561.18 1205.66 605.58 ;
      RECT  1392.26 600.66 1397.18 929.82 ;
      RECT  1200.81 600.73 1205.59 605.51 ;
      RECT  1392.33 600.73 1397.11 605.51 ;
      RECT  1200.81 561.25 1205.59 566.03 ;
      RECT  1392.33 924.97 1397.11 929.75 ;
-     RECT  562.34 475.08 567.26 561.9 ;
-     RECT  562.41 475.15 567.19 479.93 ;
+     RECT  562.34 474.66 567.26 561.9 ;
+     RECT  562.41 474.73 567.19 479.51 ;
      RECT  562.41 557.05 567.19 561.83 ;
      RECT  1367.18 820.74 1372.1 892.02 ;
      RECT  1747.94 887.1 1752.86 1185.6 ;
      RECT  1367.25 887.17 1372.03 891.95 ;
      RECT  1748.01 887.17 1752.79 891.95 ;
-     RECT  1748.01 1180.75 1752.79 1185.53 ;
      RECT  1367.25 820.81 1372.03 825.59 ;
-     RECT  965.9 507.84 970.82 699.66 ;
+     RECT  1748.01 1180.75 1752.79 1185.53 ;
+     RECT  965.9 511.62 970.82 699.66 ;
      RECT  1362.62 696.42 1367.54 824.4 ;
-     RECT  965.97 507.91 970.75 512.69 ;
+     RECT  965.97 511.69 970.75 516.47 ;
      RECT  965.97 694.81 970.75 699.59 ;
      RECT  1362.69 696.49 1367.47 701.27 ;
      RECT  1362.69 819.55 1367.47 824.33 ;
@@ -2141,11 +2125,8 @@ MACRO macsec_ingress
      RECT  482.54 355.54 487.46 490.5 ;
      RECT  482.61 485.65 487.39 490.43 ;
      RECT  487.17 240.37 491.95 245.15 ;
-     RECT  756.14 598.98 761.06 776.52 ;
-     RECT  956.78 771.6 961.7 1079.76 ;
-     RECT  756.21 599.05 760.99 603.83 ;
-     RECT  756.21 771.67 760.99 776.45 ;
-     RECT  956.85 771.67 961.63 776.45 ;
+     RECT  956.78 700.62 961.7 1079.76 ;
+     RECT  956.85 700.69 961.63 705.47 ;
      RECT  956.85 1074.91 961.63 1079.69 ;
      RECT  466.58 63.9 471.5 591.3 ;
      RECT  466.65 63.97 471.43 68.75 ;
@@ -2154,11 +2135,11 @@ MACRO macsec_ingress
      RECT  765.33 632.23 770.11 637.01 ;
      RECT  765.33 1013.59 770.11 1018.37 ;
      RECT  612.5 293.22 617.42 350.22 ;
-     RECT  507.62 348.24 512.54 535.44 ;
+     RECT  507.62 348.24 512.54 531.24 ;
      RECT  612.57 293.29 617.35 298.07 ;
-     RECT  507.69 530.59 512.47 535.37 ;
      RECT  612.57 345.37 617.35 350.15 ;
      RECT  507.69 348.31 512.47 353.09 ;
+     RECT  507.69 526.39 512.47 531.17 ;
   END
 END macsec_ingress
 END LIBRARY
