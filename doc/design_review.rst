@@ -319,7 +319,9 @@ later full pass are still open.
        (its sizing read +0.035 ns in its own view); run 74 with the
        tuning round of 65113f0 (useful skew and earlier launch inside the
        clock window): +0.012
-       ns, hold +0.051 ns
+       ns, hold +0.051 ns; run 75, a clean build of a057aa8 with every
+       stage on the pinned twelve threads and the tuning round's second
+       pass: +0.059 ns, hold +0.050 ns
    * - An SRAM output drives at most 64 fF, and a round's rerouting moves
        such a net's wires after the last round that repairs limits (run 50:
        lane 0's round-key A_DOUT[5] from 44.5 to 57.7 fF of wire, 65.86 fF
@@ -371,4 +373,6 @@ later full pass are still open.
        (miss); run 74, whose tuning round gives that leaf a repeater and
        keeps every register it delays or takes earlier inside the window
        from the latest sink less 0.6 ns to the earliest plus 0.6 ns:
-       2.933 ns and 0.568 ns (pass), scan_clk3's skew 0.521 ns (pass)
+       2.933 ns and 0.568 ns (pass), scan_clk3's skew 0.521 ns (pass);
+       run 75: 2.947 ns and 0.577 ns (pass), scan_clk3's skew 0.517 ns
+       (pass)

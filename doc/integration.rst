@@ -18,8 +18,8 @@ the same build folder at commit 36ee421, whose views/ equal run 50's built
 views, end with SIGNOFF FAIL on slack, electrical, goals and record, each a
 listed miss (27 checks pass).
 
-The views committed after release 1.0 are those of run 74 (run 72's layout of
-3716ea9 carried on through the tuning round at 65113f0; runs/26). The repairs
+The views committed after release 1.0 are those of run 75 (a clean build of
+a057aa8 with every flow stage on the pinned twelve threads; runs/28). The repairs
 of 3716ea9 add cells, and the core is sized from the cell area at the 52%
 starting utilization, so the die grew from 2796.00 x 2150.82 um (run 71) to
 2801.28 x 2154.60 um, and the pins moved with its edges; the pin names and
@@ -400,7 +400,8 @@ output hold at ``m_axis_tdata[33]`` (0.195 ns), both at the fast corner.
 sign-off timing covers a change of neither pin. The project's own check
 check-scan-enable times ``scan_en`` alone, from the pin with the SDC's driving
 cell to every scan enable pin, at the slow corner with the extracted
-capacitance at 1.12 times: in the layout of run 74 (runs/26) its
+capacitance at 1.12 times: in the layout of run 74 (runs/26; the check was
+not run on run 75's layout) its
 buffers reach the 11,636 scan flops and 570 clock gates
 (12,206 pins) between 1.841 and 4.048 ns, against the budget of 16 ns (40% of
 the 40 ns scan period). A change of ``test_mode`` is not timed.

@@ -74,6 +74,7 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 72   clean checkout of 3716ea9    GDS, command stopped       -0.493    -2.72     --         0         --   --          25
 73   run 72 + tuning, 5755791     signed off (see record)    +0.051    0         +0.051     0         0    1,793,543   25
 74   run 72 + window, 65113f0     signed off (see record)    +0.012    0         +0.051     0         0    1,793,576   26
+75   clean checkout of a057aa8    layout and timing checks   +0.059    0         +0.050     0         --   1,793,647   28
 ===  ============================  =========================  ========  ========  =========  ========  ===  ==========  ======
 
 Runs 10 to 13 report slow-corner figures: run 10 after the tree's repair with estimated parasitics, runs
@@ -170,6 +171,10 @@ stage, so make started at that round; its figures are the command's as for run 6
 Run 74 is run 72's build folder carried on by ``make gds`` in a checkout of 65113f0, which changes only
 the tuning round (the clock window), so make started at that round; its figures are the command's,
 ``signoff run --record`` in a checkout of edfba30 (runs/26).
+
+Run 75 is ``make gds`` of a057aa8 with an empty build folder, every flow stage on the pinned twelve
+threads; its figures are the command's, ``signoff run --record`` over the layout and timing checks alone
+(DRC and the function checks were not run on it; runs/28).
 
 The burst latency search on 75d517e is a bench search, not a layout run, and has no row here; its
 record is runs/27.

@@ -6,23 +6,29 @@ AXI4-Stream ports and puts the verdict in TUSER on the last beat. Keys, subkeys 
 daisy-chained 16-bit register ring. The block is built flat in IHP SG13G2 at 117.5 MHz, with three AES lanes,
 a 32-bit-per-cycle GHASH unit, 13 SRAM macros and staggered-clock full scan.
 
-The block is not signed off. The latest full pass is run 74 (runs/26): run 72's layout of 3716ea9, which
-holds the five repairs listed under RTL freeze, carried on from its ECO database by the tuning round of
-65113f0 (flow/eco_tune.tcl), which keeps every clock sink that it moves inside the clock window. Its
-command, `signoff run --record` in a checkout of edfba30 on that build folder, ended SIGNOFF OPEN with 28
-checks passed and goals open on the die area (row macsec_ingress:goals). Slack passes in every mode and
-corner (func setup +0.012 ns at the slow corner, hold +0.051 ns), and so do DRC (3 of 3) and LVS (13 of
-13). Our own checks pass, fault cases included, except one item of check-physical: scan_clk2's shift
-insertion (3.089 ns on 61 registers of group 2, row scan_clk2_shift_insertion in signoff/pending).
+The block is not signed off. The latest layout is run 75 (runs/28): `make gds` of a057aa8 with an empty
+build folder, every flow stage on the pinned twelve threads, through both passes of the tuning round
+(flow/eco_tune.tcl). On it, `signoff run --record` over the layout and timing checks (lock, size,
+placement, macros, grid, routing, antenna, power, ir, corners, parasitics, slack, clocks, electrical,
+sdc, constrained, exceptions, goals) passed all of them but goals, open on the die area (row
+macsec_ingress:goals): slack passes in every mode and corner (func setup +0.059 ns at the slow corner,
+hold +0.050 ns). Structure, crossings and equiv pass on its final netlist too. DRC, LVS, rtl, gatesim,
+the bench and the rest of the command were not run to a verdict on run 75's layout; their figures below
+are those of run 74, the layout before it, and are marked so. Of our own checks, scan-check,
+check-scan-enable, gate-reset, views-check and gate-bist pass on run 75, and check-physical passes every
+item but scan_clk2's shift insertion (3.098 ns on 69 registers of group 2, row scan_clk2_shift_insertion
+in signoff/pending); scan-sim, check-scan-ir and the fault cases were not run on it.
 Release 1.0 (run 50, below) is not signed off either.
 
-![Routed layout of run 74: macros, cells by unit, clock trunk and group trees](runs/layout.png)
+![Routed layout of run 75: macros, cells by unit, clock trunk and group trees](runs/layout.png)
 
 ## Targets and results
 
-The figures are from run 74 (runs/26) unless a row names another run: the sign-off
-command (every check, the modes func, capture and shift, the slow, typical and fast corners, extracted
-parasitics, 5% OCV) and our own checks, run in a checkout of edfba30 on that build folder. Each row names its commit and run.
+Each row names its commit and run. Rows of run 75 (runs/28) come from the sign-off command's layout
+and timing checks (the modes func, capture and shift, the slow, typical and fast corners, extracted
+parasitics, 5% OCV) and our own checks, run on its build folder. Rows of run 74 (runs/26) were not run
+on run 75's layout: the bench, coverage and mutants judge the RTL and bench, which are the same at
+a057aa8; gatesim, rtl, DRC, LVS, scan-sim and check-scan-ir judged run 74's layout, the one before.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -31,32 +37,32 @@ parasitics, 5% OCV) and our own checks, run in a checkout of edfba30 on that bui
 | bench runs, RTL and both netlists | all pass | 20 of 20 items; gatesim 24 of 24 | edfba30, run 74, signoff bench and gatesim |
 | coverage | 90% of lines and branches | pass (9 of 9 items) | edfba30, run 74 |
 | mutants caught | 26 of 30, 14 of 20 in control | pass (28 of 30, 19 of 20), survivors 12, 13 and 102 (row mutant_survivors) | edfba30, run 74, signoff mutants |
-| equivalence, RTL rules, structure, crossings | pass | pass (equiv 6 of 6, rtl 7 of 7, structure 7 of 7, crossings 12 of 12) | edfba30, run 74 |
-| clock | 117.5 MHz (8.51 ns) | met: func setup +0.012 ns at the slow corner, slack 57 of 57 in every mode and corner | edfba30, run 74, signoff slack |
-| hold, recovery | closed in every mode and corner | met in every mode at every corner (worst +0.051 ns); recovery and removal met | edfba30, run 74, signoff slack |
-| insertion delay, skew | at most 3.0 ns, 0.6 ns | func: 2.933 ns and 0.568 ns at the slow corner, 1.535 ns and 0.442 ns at the fast corner; shift skew 0.481, 0.436, 0.332 and 0.521 ns in groups 0 to 3; shift insertion scan_clk0 2.675 ns, scan_clk1 2.290 ns, scan_clk3 2.803 ns; scan_clk2 misses, 3.089 ns on 61 registers of group 2 (row scan_clk2_shift_insertion) | edfba30, run 74, check-physical |
-| clock pin slew, port skew | within Liberty's limits and 150 ps at typical | pass in every mode and corner (signoff clocks 36 of 36; check-physical slowest clock pin 0.884 ns at the slow corner, tightest u_eb_lo B_CLK 0.310 ns against 0.380 ns at the fast corner) | edfba30, run 74, signoff clocks, check-physical |
-| scan_en port budget | 40% of the 40 ns scan period (16 ns) | 4.048 ns at worst to 12,206 scan enable pins, slow corner | edfba30, run 74, check-scan-enable |
-| hold cells | under 8% of cell area | 1.12% (1,236 cells, 20,131 um2) | edfba30, run 74, check-physical |
-| cells | about 33,000 (estimate) | 75,147 cells synthesized; 1.794 mm2 of cells placed (doc/plan.rst, size by unit) | edfba30, run 74, signoff size and check-physical |
-| outline | 5,745,000 to 5,803,600 um2, 1.295 to 1.305 wide to high | die 2801.28 x 2154.60 um (6,035,638 um2, 1.3001) at 52% starting utilization, over the window derived at the RTL freeze (row macsec_ingress:goals); goals 5 of 6, die_area_um2 fails | edfba30, run 74, signoff goals |
-| utilization | 52% at the start | 52.0% at the floorplan, 59.5% final | edfba30, run 74, check-physical |
-| macros | 11 planned, 13 with three lanes | 13, legal, supplies reached (macros 19 of 19, grid 7 of 7) | edfba30, run 74, signoff macros and grid |
-| scan chains | 16, within 2%, flushed | 16 of 727 to 728 flops, all flushed on the final netlist, each named; group shares 33.1%, 18.3%, 28.9% and 19.7%; scan-check passes its seven rules | edfba30, run 74, scan-check and scan-sim |
-| memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named (13 of 13) | edfba30, run 74, gate-bist and gate-reset |
-| power, static IR drop | measured; at most 1.6% | power 205.25 mW over the functional workload at the typical corner; static IR drop 0.57% (VDD, 6.8 mV) and 0.54% (VSS), ir 2 of 2 | edfba30, run 74, signoff power and ir |
+| equivalence, RTL rules, structure, crossings | pass | pass (equiv 6 of 6, structure 7 of 7, crossings 12 of 12; rtl 7 of 7 in run 74) | a057aa8, run 75; rtl: edfba30, run 74 |
+| clock | 117.5 MHz (8.51 ns) | met: func setup +0.059 ns at the slow corner, slack 57 of 57 in every mode and corner | a057aa8, run 75, signoff slack |
+| hold, recovery | closed in every mode and corner | met in every mode at every corner (worst +0.050 ns); recovery and removal met | a057aa8, run 75, signoff slack |
+| insertion delay, skew | at most 3.0 ns, 0.6 ns | func: 2.947 ns and 0.577 ns at the slow corner, 1.521 ns and 0.418 ns at the fast corner; shift skew 0.473, 0.447, 0.324 and 0.517 ns in groups 0 to 3; shift insertion scan_clk0 2.624 ns, scan_clk1 2.306 ns, scan_clk3 2.822 ns; scan_clk2 misses, 3.098 ns on 69 registers of group 2 (row scan_clk2_shift_insertion) | a057aa8, run 75, check-physical |
+| clock pin slew, port skew | within Liberty's limits and 150 ps at typical | pass in every mode and corner (signoff clocks 36 of 36; check-physical slowest clock pin 0.901 ns at the slow corner, tightest u_eb_lo B_CLK 0.320 ns against 0.380 ns at the fast corner) | a057aa8, run 75, signoff clocks, check-physical |
+| scan_en port budget | 40% of the 40 ns scan period (16 ns) | 4.000 ns at worst to 12,206 scan enable pins, slow corner | a057aa8, run 75, check-scan-enable |
+| hold cells | under 8% of cell area | 1.13% (1,239 cells, 20,180 um2) | a057aa8, run 75, check-physical |
+| cells | about 33,000 (estimate) | 75,147 cells synthesized; 1.794 mm2 of cells placed (doc/plan.rst, size by unit) | a057aa8, run 75, signoff size and check-physical |
+| outline | 5,745,000 to 5,803,600 um2, 1.295 to 1.305 wide to high | die 2801.28 x 2154.60 um (6,035,638 um2, 1.3001) at 52% starting utilization, over the window derived at the RTL freeze (row macsec_ingress:goals); die_area_um2 fails, die_aspect passes (run 75's goals check, without the bench, could not read the three bench goals; run 74: goals 5 of 6) | a057aa8, run 75, signoff goals; edfba30, run 74 |
+| utilization | 52% at the start | 52.0% at the floorplan, 59.5% final | a057aa8, run 75, check-physical |
+| macros | 11 planned, 13 with three lanes | 13, legal, supplies reached (macros 19 of 19, grid 7 of 7) | a057aa8, run 75, signoff macros and grid |
+| scan chains | 16, within 2%, flushed | 16 of 727 to 728 flops, all flushed on the final netlist, each named; group shares 33.1%, 18.3%, 28.9% and 19.7%; scan-check passes its seven rules | a057aa8, run 75, scan-check; edfba30, run 74, scan-sim |
+| memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named (13 of 13) | a057aa8, run 75, gate-bist and gate-reset |
+| power, static IR drop | measured; at most 1.6% | power 205.07 mW over the functional workload at the typical corner; static IR drop 0.57% (VDD, 6.8 mV) and 0.54% (VSS), ir 2 of 2 | a057aa8, run 75, signoff power and ir |
 | scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.38%, VSS 0.29% of 1.32 V at 1.25 times (fast corner) | edfba30, run 74, check-scan-ir |
-| routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | routing 6 of 6 (no router violation, 8.02 m of wire), antenna pass; check-physical layers passes (33 trunk nets, 17 of them on TopMetal1; nothing else above Metal5) | edfba30, run 74, signoff routing and antenna, check-physical |
-| electrical | within Liberty and SDC limits | every slew, capacitance and fanout item passes at every corner (28 of 28) | edfba30, run 74, signoff electrical |
+| routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | routing 6 of 6 (no router violation, 8.02 m of wire), antenna pass; check-physical layers passes (33 trunk nets, 17 of them on TopMetal1; nothing else above Metal5) | a057aa8, run 75, signoff routing and antenna, check-physical |
+| electrical | within Liberty and SDC limits | every slew, capacitance and fanout item passes at every corner (28 of 28) | a057aa8, run 75, signoff electrical |
 | DRC, LVS | clean | DRC pass (3 of 3, the kit's main and extra rules; density not checked; 4,277 s) and LVS pass (13 of 13) | edfba30, run 74, signoff drc and lvs |
-| supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | edfba30, run 74, check-physical and views |
-| hand-off views | built by make, rebuilt check | run 74's views (edfba30): rebuilt 7 of 7 | edfba30, run 74, signoff rebuilt |
+| supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | a057aa8, run 75, check-physical; edfba30, run 74, views |
+| hand-off views | built by make, rebuilt check | run 75's views, committed with its record: rebuilt 7 of 7 | run 75, signoff rebuilt (--only rebuilt) |
 
 Open items are listed in signoff/pending and in the design review table (doc/design_review.rst). The
 largest are the outline and
 scan_clk2's shift insertion (its pin lies about 2.4 mm from group 2's mux). The shared-prefix fix adds
 about 0.10 mm2 of cells, so the core sized at the specification's 52% starting utilization gives a die
-of 2801.28 x 2154.60 um (6,035,638 um2) in run 74, over the locked window of 5,745,000 to 5,803,600 um2 that was
+of 2801.28 x 2154.60 um (6,035,638 um2) in runs 74 and 75, over the locked window of 5,745,000 to 5,803,600 um2 that was
 derived from the frozen RTL: the goals check fails until one of the two is restated (row
 macsec_ingress:goals).
 
@@ -171,8 +177,10 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 The flow's stages, from synthesis to the tuning round, run on twelve threads whatever THREADS says
 (FLOW_THREADS in mk/flow.mk; scan stitching on four, SCAN_THREADS), and each stage's stamp holds the count: placement, routing and repair
-make a different layout on another thread count, so only a pinned count repeats a layout and its
-recorded figures. THREADS sets the jobs of the command, the bench and the own checks.
+make a different layout on another thread count, so a layout and its recorded figures can repeat only
+at a pinned count. Even so, run 75 did not repeat run 72's detailed route to the last digit from the
+same stage inputs in another session (runs/28), so a rebuild elsewhere may differ slightly; the record
+check allows 2% of each figure (of the period for a slack). THREADS sets the jobs of the command, the bench and the own checks.
 
 `make signoff` builds what is out of date, then runs the command and, beside it, each own check and
 its fault case in turn, with logs in build/signoff-command.log and build/own-checks.log, and ends with
@@ -182,9 +190,11 @@ final netlist (gate-bist), a four-state reset simulation in Icarus (gate-reset),
 shift IR drop at 1.25 times its power (check-scan-ir), the delay from the scan_en port to every scan
 enable pin against its 16 ns budget (check-scan-enable), and insertion delay, skew and clock slew by mode
 and corner, hold cell area, utilization, chain balance, taps and layer rules (check-physical). On
-twelve threads the flow took 2 hours 34 minutes from synthesis to the GDS (run 72: detailed route
-ended 57 minutes after the start, the ECO's five rounds took 32, 22, 17, 12 and 10 minutes), the tuning
-round 17 minutes (run 74, eight threads), and the command about 72 minutes beside the own checks, most of it in DRC (4,277 s). `make signoff` also
+twelve threads the flow took about 6 hours 15 minutes from synthesis to the GDS (run 75: detailed
+route 61 minutes, the ECO's five rounds 77, 54, 28, 34 and 19 minutes, the tuning round's two passes
+36 and 25), where run 72, in an earlier session, took 2 hours 34 minutes to the GDS without the tuning
+round; the command took
+about 72 minutes beside the own checks, most of it in DRC (4,277 s; run 74). `make signoff` also
 builds the view files before the command, and the views' reports and checks (views, views-check and
 its fault case) among the own checks; the committed views/ must then be refreshed with `make
 views-commit`, since the command's rebuilt check holds them equal to the built ones. The picture
