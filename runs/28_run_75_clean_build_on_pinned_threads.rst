@@ -64,8 +64,8 @@ instances and put 17 hold buffers in; its routed view reads setup +0.06 ns and h
 Checks
 ------
 
-From 22:34 on run 75's build folder, in the working tree of a057aa8 with run 75's views committed
-(8a51710), side by side:
+From 22:34 on run 75's build folder, in the working tree of a057aa8, side by side (the views were
+committed at 22:46, in 5959504, and only the rebuilt check ran after that):
 
 - ``signoff run --record --only lock,size,placement,macros,grid,routing,antenna,power,ir,corners,
   parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals`` (six cores, 1,204 s): SIGNOFF
