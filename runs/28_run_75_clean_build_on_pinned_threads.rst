@@ -81,14 +81,14 @@ committed at 22:46, in 5959504, and only the rebuilt check ran after that):
     could not be read, since the bench was not in this run.
 
 - ``signoff run --only equiv,structure,crossings,lvs,gatesim`` (three cores): equiv 6 of 6, structure
-  7 of 7 and crossings 12 of 12 passed; lvs and gatesim had not ended when the session stopped, and
-  have no verdict on run 75.
+  7 of 7, crossings 12 of 12, gatesim 24 of 24 (1,833 s) and lvs 13 of 13 (2,050 s) passed: SIGNOFF
+  PARTIAL, 5 passed.
 - ``make views-files`` then ``make views-commit``; ``signoff run --only rebuilt``: 7 of 7.
 - Own checks: check-physical 31 of 32 items (below); scan-check, check-scan-enable (4.000 ns at worst
-  to 12,206 pins against 16 ns), gate-reset, views-check and gate-bist pass. scan-sim and
-  check-scan-ir had not ended at the stop; the fault cases were not run.
+  to 12,206 pins against 16 ns), gate-reset, views-check, gate-bist and scan-sim (16 chains of 727 to
+  728 cells flushed) pass. check-scan-ir and the fault cases were not run.
 
-Not run on run 75: drc, lvs (no verdict), gatesim (no verdict), rtl, bench, coverage, mutants, design,
+Not run on run 75: drc, rtl, bench, coverage, mutants, design,
 frozen, levels, faults, and the command as a whole. The bench, coverage and mutants judge the RTL and
 bench, which are those of edfba30 (run 74: all pass).
 

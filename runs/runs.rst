@@ -174,7 +174,8 @@ the tuning round (the clock window), so make started at that round; its figures 
 
 Run 75 is ``make gds`` of a057aa8 with an empty build folder, every flow stage on the pinned twelve
 threads; its figures are the command's, ``signoff run --record`` over the layout and timing checks alone
-(DRC and the function checks were not run on it; runs/28).
+(with equiv, structure, crossings, gatesim and lvs in a run of their own; DRC, rtl and the bench were
+not run on it; runs/28).
 
 The burst latency search on 75d517e is a bench search, not a layout run, and has no row here; its
 record is runs/27.

@@ -12,12 +12,12 @@ build folder, every flow stage on the pinned twelve threads, through both passes
 placement, macros, grid, routing, antenna, power, ir, corners, parasitics, slack, clocks, electrical,
 sdc, constrained, exceptions, goals) passed all of them but goals, open on the die area (row
 macsec_ingress:goals): slack passes in every mode and corner (func setup +0.059 ns at the slow corner,
-hold +0.050 ns). Structure, crossings and equiv pass on its final netlist too. DRC, LVS, rtl, gatesim,
-the bench and the rest of the command were not run to a verdict on run 75's layout; their figures below
-are those of run 74, the layout before it, and are marked so. Of our own checks, scan-check,
+hold +0.050 ns). Structure, crossings, equiv, gatesim (24 of 24) and LVS (13 of 13) pass on it too. DRC,
+rtl, the bench and the rest of the command were not run on run 75's layout; their figures below are
+those of run 74, the layout before it, and are marked so. Of our own checks, scan-check, scan-sim,
 check-scan-enable, gate-reset, views-check and gate-bist pass on run 75, and check-physical passes every
 item but scan_clk2's shift insertion (3.098 ns on 69 registers of group 2, row scan_clk2_shift_insertion
-in signoff/pending); scan-sim, check-scan-ir and the fault cases were not run on it.
+in signoff/pending); check-scan-ir and the fault cases were not run on it.
 Release 1.0 (run 50, below) is not signed off either.
 
 ![Routed layout of run 75: macros, cells by unit, clock trunk and group trees](runs/layout.png)
@@ -28,13 +28,13 @@ Each row names its commit and run. Rows of run 75 (runs/28) come from the sign-o
 and timing checks (the modes func, capture and shift, the slow, typical and fast corners, extracted
 parasitics, 5% OCV) and our own checks, run on its build folder. Rows of run 74 (runs/26) were not run
 on run 75's layout: the bench, coverage and mutants judge the RTL and bench, which are the same at
-a057aa8; gatesim, rtl, DRC, LVS, scan-sim and check-scan-ir judged run 74's layout, the one before.
+a057aa8; rtl, DRC and check-scan-ir judged run 74's layout, the one before.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | GCM-AES-256 throughput, maximum frames | at least 2,150 Mb/s | 3,244.1 Mb/s | edfba30, run 74, signoff bench (aes256_mbps) |
 | verdict latency after the ICV's last beat | at most 14 cycles, input paced as the Interface specification (Latency and rate) states | 14 cycles, also with 2, 4 and 16 SCs of one uplink sharing 3 or 4 SCI bytes. Missed for bursts, which the pacing excludes. Worst found by a search of good frames of both ciphers, with and without SCI, up to the maximum frame, in random order, with directed frames; not proven bounds: a 2 Gb/s token bucket of 16 or 32 bytes of allowance 16 cycles, of 64 bytes 23 cycles; whole frames at the full stream rate one wire time apart 42 cycles below 200 stream bytes, 58 below 600, 76 below 1,000, 92 below 1,400 and 98 up to 1,546 (row latency_input_bursts) | edfba30, run 74, signoff bench (test=latency, test=latency_shared); bursts: make burst-search on 75d517e (1,000 seeds of test=latency_bursts, 28 shards of test=latency_bursts_sweep) |
-| bench runs, RTL and both netlists | all pass | 20 of 20 items; gatesim 24 of 24 | edfba30, run 74, signoff bench and gatesim |
+| bench runs, RTL and both netlists | all pass | 20 of 20 items; gatesim 24 of 24 | edfba30, run 74, signoff bench; a057aa8, run 75, signoff gatesim |
 | coverage | 90% of lines and branches | pass (9 of 9 items) | edfba30, run 74 |
 | mutants caught | 26 of 30, 14 of 20 in control | pass (28 of 30, 19 of 20), survivors 12, 13 and 102 (row mutant_survivors) | edfba30, run 74, signoff mutants |
 | equivalence, RTL rules, structure, crossings | pass | pass (equiv 6 of 6, structure 7 of 7, crossings 12 of 12; rtl 7 of 7 in run 74) | a057aa8, run 75; rtl: edfba30, run 74 |
@@ -48,13 +48,13 @@ a057aa8; gatesim, rtl, DRC, LVS, scan-sim and check-scan-ir judged run 74's layo
 | outline | 5,745,000 to 5,803,600 um2, 1.295 to 1.305 wide to high | die 2801.28 x 2154.60 um (6,035,638 um2, 1.3001) at 52% starting utilization, over the window derived at the RTL freeze (row macsec_ingress:goals); die_area_um2 fails, die_aspect passes (run 75's goals check, without the bench, could not read the three bench goals; run 74: goals 5 of 6) | a057aa8, run 75, signoff goals; edfba30, run 74 |
 | utilization | 52% at the start | 52.0% at the floorplan, 59.5% final | a057aa8, run 75, check-physical |
 | macros | 11 planned, 13 with three lanes | 13, legal, supplies reached (macros 19 of 19, grid 7 of 7) | a057aa8, run 75, signoff macros and grid |
-| scan chains | 16, within 2%, flushed | 16 of 727 to 728 flops, all flushed on the final netlist, each named; group shares 33.1%, 18.3%, 28.9% and 19.7%; scan-check passes its seven rules | a057aa8, run 75, scan-check; edfba30, run 74, scan-sim |
+| scan chains | 16, within 2%, flushed | 16 of 727 to 728 flops, all flushed on the final netlist, each named; group shares 33.1%, 18.3%, 28.9% and 19.7%; scan-check passes its seven rules | a057aa8, run 75, scan-check and scan-sim |
 | memory BIST, reset | every macro; no unknown control output | pass, pass; each macro named (13 of 13) | a057aa8, run 75, gate-bist and gate-reset |
 | power, static IR drop | measured; at most 1.6% | power 205.07 mW over the functional workload at the typical corner; static IR drop 0.57% (VDD, 6.8 mV) and 0.54% (VSS), ir 2 of 2 | a057aa8, run 75, signoff power and ir |
 | scan shift IR drop | at most 2% at 1.25 times | pass: VDD 0.38%, VSS 0.29% of 1.32 V at 1.25 times (fast corner) | edfba30, run 74, check-scan-ir |
 | routing, antenna | no violation, layers Metal1 to Metal5 and the trunk on TopMetal1 | routing 6 of 6 (no router violation, 8.02 m of wire), antenna pass; check-physical layers passes (33 trunk nets, 17 of them on TopMetal1; nothing else above Metal5) | a057aa8, run 75, signoff routing and antenna, check-physical |
 | electrical | within Liberty and SDC limits | every slew, capacitance and fanout item passes at every corner (28 of 28) | a057aa8, run 75, signoff electrical |
-| DRC, LVS | clean | DRC pass (3 of 3, the kit's main and extra rules; density not checked; 4,277 s) and LVS pass (13 of 13) | edfba30, run 74, signoff drc and lvs |
+| DRC, LVS | clean | DRC pass (3 of 3, the kit's main and extra rules; density not checked; 4,277 s; run 74) and LVS pass (13 of 13; run 75) | edfba30, run 74, signoff drc; a057aa8, run 75, signoff lvs |
 | supply taps | four per rail on TopMetal2 | four per rail, two north and two south; every ring and strap a supply pin in the LEF | a057aa8, run 75, check-physical; edfba30, run 74, views |
 | hand-off views | built by make, rebuilt check | run 75's views, committed with its record: rebuilt 7 of 7 | run 75, signoff rebuilt (--only rebuilt) |
 
