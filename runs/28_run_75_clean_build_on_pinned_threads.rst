@@ -83,6 +83,8 @@ committed at 22:46, in 5959504, and only the rebuilt check ran after that):
 - ``signoff run --only equiv,structure,crossings,lvs,gatesim`` (three cores): equiv 6 of 6, structure
   7 of 7, crossings 12 of 12, gatesim 24 of 24 (1,833 s) and lvs 13 of 13 (2,050 s) passed: SIGNOFF
   PARTIAL, 5 passed.
+- After the record: ``signoff run --only size,placement,routing,slack,exceptions,record`` (six cores,
+  beside the others): 6 passed, record 13 of 13 against the renewed runs/signoff.csv.
 - ``make views-files`` then ``make views-commit``; ``signoff run --only rebuilt``: 7 of 7.
 - Own checks: check-physical 31 of 32 items (below); scan-check, check-scan-enable (4.000 ns at worst
   to 12,206 pins against 16 ns), gate-reset, views-check, gate-bist and scan-sim (16 chains of 727 to
