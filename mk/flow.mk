@@ -10,13 +10,18 @@ FLOW_LIBRARY := flow/settings.tcl flow/lib.tcl flow/layer_rc.tcl
 LAYOUT_SETTINGS := flow/settings_layout.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 # The layout stages run on a pinned thread count: placement, routing and repair make a different layout
-# on a different count, so THREADS does not reach them, and the count is part of every stage's stamp.
-FLOW_THREADS := 12
+# on a different count, so THREADS does not reach them. OpenROAD lowers a count above the machine's
+# hardware threads without failing, so each stamp asks OpenROAD for the count it gives and stops the
+# build when that is fewer (scripts/threads/tool_threads.sh), the stamp holds the count given, and each
+# stage fails and removes its output when its log shows a session on another count
+# (scripts/threads/check_threads.sh).
+FLOW_THREADS := 8
 FLOW_ENV := FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREADS)
 OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: synth scan floorplan place cts route eco tune final gds ci-flow check-floorplan check-floorplan-faults flow-constraints flow-faults flow-clean FORCE
+.PHONY: synth scan floorplan place cts route eco tune final gds ci-flow check-floorplan check-floorplan-faults flow-constraints flow-faults flow-clean \
+	check-threads check-threads-faults FORCE
 
 synth: $(FLOW_DIR)/synth/netlist.v
 scan: $(FLOW_DIR)/scan/scan.odb
@@ -29,16 +34,22 @@ tune: $(FLOW_DIR)/route/tuned.odb
 final: $(FLOW_DIR)/final/$(TOP).odb
 gds: $(FLOW_DIR)/final/$(TOP).gds
 flow-constraints: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/constraints_$(mode).txt)
-ci-flow: $(FLOW_DIR)/place/global.odb flow-constraints flow-faults check-floorplan check-floorplan-faults
+ci-flow: $(FLOW_DIR)/place/global.odb flow-constraints flow-faults check-floorplan check-floorplan-faults check-threads-faults
 
 # STAMPS
-# A stamp holds a hash of its stage's inputs and thread count and is rewritten only when that hash
-# changes, so a stage reruns when the content of its inputs changes and never for a date alone.
+# A stamp holds a hash of its stage's inputs and of the thread count that OpenROAD gives, and is
+# rewritten only when that hash changes, so a stage reruns when the content of its inputs changes and
+# never for a date alone.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(FLOW_HOME) $(PDK_ROOT) threads $(FLOW_THREADS)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@given=$$(bash scripts/threads/tool_threads.sh $(FLOW_THREADS)) && \
+		{ echo "$(FLOW_HOME) $(PDK_ROOT) threads $$given"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+# $(call ran_on,COUNT,LOG...): fails and removes the target unless every OpenROAD session in the logs
+# ran on COUNT threads.
+ran_on = bash scripts/threads/check_threads.sh $(1) $(2) || { rm -f $@; exit 1; }
 
 $(FLOW_DIR)/synth/inputs.sha256: $(RTL_FILES) flow/synth.tcl flow/abc.script $(FLOW_LIBRARY) FORCE
 	$(stamp)
@@ -87,30 +98,37 @@ $(FLOW_DIR)/synth/netlist.v: $(FLOW_DIR)/synth/inputs.sha256
 $(FLOW_DIR)/scan/scan.odb: $(FLOW_DIR)/scan/inputs.sha256
 	@mkdir -p $(LOGS)
 	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/scan.log
+	@$(call ran_on,$(FLOW_THREADS),$(LOGS)/scan.log)
 
 $(FLOW_DIR)/floorplan/floorplan.odb: $(FLOW_DIR)/floorplan/inputs.sha256
 	@mkdir -p $(LOGS)
 	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+	@$(call ran_on,$(FLOW_THREADS),$(LOGS)/floorplan.log)
 
 $(FLOW_DIR)/place/global.odb: $(FLOW_DIR)/place/global.sha256
 	@mkdir -p $(LOGS)
 	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/place_global.tcl 2>&1 | tee $(LOGS)/place_global.log
+	@$(call ran_on,$(FLOW_THREADS),$(LOGS)/place_global.log)
 
 $(FLOW_DIR)/place/placed.odb: $(FLOW_DIR)/place/placed.sha256
 	@mkdir -p $(LOGS)
 	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/place_detail.tcl 2>&1 | tee $(LOGS)/place_detail.log
+	@$(call ran_on,$(FLOW_THREADS),$(LOGS)/place_detail.log)
 
 $(FLOW_DIR)/cts/cts.odb: $(FLOW_DIR)/cts/inputs.sha256
 	@mkdir -p $(LOGS)
 	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+	@$(call ran_on,$(FLOW_THREADS),$(LOGS)/cts.log)
 
 $(FLOW_DIR)/route/global.odb: $(FLOW_DIR)/route/global.sha256
 	@mkdir -p $(LOGS)
 	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/route_global.tcl 2>&1 | tee $(LOGS)/route_global.log
+	@$(call ran_on,$(FLOW_THREADS),$(LOGS)/route_global.log)
 
 $(FLOW_DIR)/route/routed.odb: $(FLOW_DIR)/route/detail.sha256
 	@mkdir -p $(LOGS)
 	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(LOGS)/route_detail.log
+	@$(call ran_on,$(FLOW_THREADS),$(LOGS)/route_detail.log)
 
 # Five rounds of repair and reroute, each in a session of its own and reading the one before: two in
 # functional mode, hold alone in shift mode, functional setup by sizing alone, then buffers beside the
@@ -118,10 +136,15 @@ $(FLOW_DIR)/route/routed.odb: $(FLOW_DIR)/route/detail.sha256
 $(FLOW_DIR)/route/eco.odb: $(FLOW_DIR)/route/eco.sha256
 	@mkdir -p $(LOGS)
 	set -o pipefail; $(FLOW_ENV) ECO_ROUND=1 ECO_OUTPUT=eco1.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco1.log
+	@$(call ran_on,$(FLOW_THREADS),$(LOGS)/eco1.log)
 	set -o pipefail; $(FLOW_ENV) ECO_ROUND=2 ECO_OUTPUT=eco2.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco2.log
+	@$(call ran_on,$(FLOW_THREADS),$(LOGS)/eco2.log)
 	set -o pipefail; $(FLOW_ENV) ECO_ROUND=3 ECO_OUTPUT=eco3.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco3.log
+	@$(call ran_on,$(FLOW_THREADS),$(LOGS)/eco3.log)
 	set -o pipefail; $(FLOW_ENV) ECO_ROUND=4 ECO_OUTPUT=eco4.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco4.log
+	@$(call ran_on,$(FLOW_THREADS),$(LOGS)/eco4.log)
 	set -o pipefail; $(FLOW_ENV) ECO_ROUND=5 ECO_OUTPUT=eco.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco5.log
+	@$(call ran_on,$(FLOW_THREADS),$(LOGS)/eco5.log)
 
 # One more round in a stage of its own: useful skew, late leaves and clock sink slew, sizing and hold, in
 # the extracted view with the changed nets estimated (flow/eco_tune.tcl). Its second pass repeats it on
@@ -129,11 +152,14 @@ $(FLOW_DIR)/route/eco.odb: $(FLOW_DIR)/route/eco.sha256
 $(FLOW_DIR)/route/tuned.odb: $(FLOW_DIR)/route/tuned.sha256
 	@mkdir -p $(LOGS)
 	set -o pipefail; $(FLOW_ENV) TUNE_PASS=1 $(OPENROAD) flow/eco_tune.tcl 2>&1 | tee $(LOGS)/tune.log
+	@$(call ran_on,$(FLOW_THREADS),$(LOGS)/tune.log)
 	set -o pipefail; $(FLOW_ENV) TUNE_PASS=2 $(OPENROAD) flow/eco_tune.tcl 2>&1 | tee $(LOGS)/tune2.log
+	@$(call ran_on,$(FLOW_THREADS),$(LOGS)/tune2.log)
 
 $(FLOW_DIR)/final/$(TOP).odb: $(FLOW_DIR)/final/inputs.sha256
 	@mkdir -p $(LOGS)
 	set -o pipefail; $(FLOW_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+	@$(call ran_on,$(FLOW_THREADS),$(LOGS)/final.log)
 
 $(FLOW_DIR)/final/$(TOP).v $(FLOW_DIR)/final/$(TOP).def: $(FLOW_DIR)/final/$(TOP).odb ;
 
@@ -152,6 +178,7 @@ $(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/final/gds.sha256
 $(FLOW_DIR)/reports/constraints_%.txt: $(FLOW_DIR)/reports/constraints.sha256
 	@mkdir -p $(LOGS)
 	set -o pipefail; $(FLOW_ENV) MODE=$* $(OPENROAD) flow/check_constraints.tcl 2>&1 | tee $(LOGS)/constraints_$*.log
+	@$(call ran_on,$(FLOW_THREADS),$(LOGS)/constraints_$*.log)
 
 # CHECKS
 # These always run: they judge the databases and the settings as they are now. CHECK_STAGE=placed
@@ -160,14 +187,27 @@ CHECK_STAGE ?= global
 flow-faults: $(FLOW_DIR)/place/global.odb
 	@mkdir -p $(LOGS)
 	$(FLOW_ENV) OPENROAD="$(OPENROAD)" bash flow/faults.sh 2>&1 | tee $(LOGS)/flow_faults.log; exit $${PIPESTATUS[0]}
+	@$(call ran_on,$(FLOW_THREADS),$(LOGS)/flow_faults.log)
 
 check-floorplan: $(FLOW_DIR)/place/$(CHECK_STAGE).odb
 	@mkdir -p $(LOGS)
 	set -o pipefail; $(FLOW_ENV) CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	@$(call ran_on,$(FLOW_THREADS),$(LOGS)/check_floorplan.log)
 
 check-floorplan-faults: $(FLOW_DIR)/place/global.odb
 	@mkdir -p $(LOGS)
 	$(FLOW_ENV) OPENROAD="$(OPENROAD)" bash scripts/check_floorplan.faults.sh 2>&1 | tee $(LOGS)/check_floorplan_faults.log; exit $${PIPESTATUS[0]}
+	@$(call ran_on,$(FLOW_THREADS),$(LOGS)/check_floorplan_faults.log)
+
+# Every layout stage's log, at the pinned count, and scan stitching's at its own: the stages fail one
+# by one when they run, and this reads the logs of the layout as it stands.
+LAYOUT_LOGS := scan floorplan place_global place_detail cts route_global route_detail eco1 eco2 eco3 eco4 eco5 tune tune2 final
+check-threads:
+	bash scripts/threads/check_threads.sh $(FLOW_THREADS) $(foreach log,$(LAYOUT_LOGS),$(LOGS)/$(log).log)
+	bash scripts/threads/check_threads.sh $(SCAN_THREADS) $(LOGS)/scan_chains.log
+
+check-threads-faults:
+	bash scripts/threads/check_threads.faults.sh
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

@@ -17,10 +17,12 @@ SCAN_LOGS := $(FLOW_DIR)/logs
 
 scan-chains: $(SCAN_DIR)/chains.json
 
-# Same rule as the flow's stamps: a stage reruns when the content of its inputs changes.
+# Same rule as the flow's stamps: a stage reruns when the content of its inputs or the thread count
+# that OpenROAD gives changes, and a stage fails when its log shows a session on another count.
 define scan_stamp
 	@mkdir -p $(@D)
-	@{ echo "$(FLOW_HOME) $(PDK_ROOT)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@given=$$(bash scripts/threads/tool_threads.sh $(SCAN_THREADS)) && \
+		{ echo "$(FLOW_HOME) $(PDK_ROOT) threads $$given"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -34,6 +36,7 @@ $(SCAN_DIR)/stitched.odb: $(SCAN_DIR)/stitch.sha256
 	@mkdir -p $(SCAN_LOGS)
 	set -o pipefail; FLOW_DIR=$(FLOW_DIR) THREADS=$(SCAN_THREADS) SCAN_PLACED_DB=$(SCAN_PLACED_DB) SCAN_DIR=$(SCAN_DIR) \
 		$(SCAN_OPENROAD) flow/scan_chains.tcl 2>&1 | tee $(SCAN_LOGS)/scan_chains.log
+	@$(call ran_on,$(SCAN_THREADS),$(SCAN_LOGS)/scan_chains.log)
 
 $(SCAN_DIR)/netlist.v: $(SCAN_DIR)/stitched.odb ;
 
@@ -41,12 +44,14 @@ $(SCAN_DIR)/chains.json: $(SCAN_DIR)/definition.sha256
 	@mkdir -p $(SCAN_LOGS)
 	set -o pipefail; SCAN_DB=$(SCAN_DIR)/stitched.odb SCAN_CHAINS=$@ \
 		$(SCAN_OPENROAD) scripts/scan/chain_definition.tcl 2>&1 | tee $(SCAN_LOGS)/scan_definition.log
+	@$(call ran_on,$(SCAN_THREADS),$(SCAN_LOGS)/scan_definition.log)
 
 # CHAIN DEFINITION OF ANOTHER DATABASE
 scan-definition: $(SCAN_DB)
 	@mkdir -p $(SCAN_LOGS) $(dir $(SCAN_CHAINS))
 	set -o pipefail; SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_CHAINS) \
 		$(SCAN_OPENROAD) scripts/scan/chain_definition.tcl 2>&1 | tee $(SCAN_LOGS)/scan_definition.log
+	@$(call ran_on,$(SCAN_THREADS),$(SCAN_LOGS)/scan_definition.log)
 
 # CHECKS
 # These always run. The faults targets pass when every broken input is caught.

@@ -56,6 +56,7 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).pg.v &: $(VIEWS_DB) scripts/views/ab
 	@mkdir -p $(VIEWS_LOGS)
 	set -o pipefail; $(VIEWS_ENV) VIEWS_LEF=$(VIEWS_DIR)/$(TOP).lef VIEWS_PG_NETLIST=$(VIEWS_DIR)/$(TOP).pg.v \
 		$(VIEWS_OPENROAD) scripts/views/abstract.tcl 2>&1 | tee $(VIEWS_LOGS)/abstract.log
+	@$(call ran_on,$(VIEWS_THREADS),$(VIEWS_LOGS)/abstract.log)
 
 # PARASITICS
 # The kit's qualified OpenRCX rules are the nominal ones from its reference extractor, which the flow uses
@@ -68,6 +69,7 @@ $(VIEWS_WORK)/$(TOP).spef $(VIEWS_WORK)/$(TOP)_slow.spef $(VIEWS_WORK)/$(TOP)_fa
 	set -o pipefail; EXTRACT_DB=$(VIEWS_DB) EXTRACT_SPEF=$(VIEWS_WORK)/$(TOP).spef \
 		EXTRACT_SLOW_SPEF=$(VIEWS_WORK)/$(TOP)_slow.spef EXTRACT_FAST_SPEF=$(VIEWS_WORK)/$(TOP)_fast.spef \
 		THREADS=$(VIEWS_THREADS) $(VIEWS_OPENROAD) flow/extract.tcl 2>&1 | tee $(VIEWS_LOGS)/extract.log
+	@$(call ran_on,$(VIEWS_THREADS),$(VIEWS_LOGS)/extract.log)
 
 $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef: $(VIEWS_WORK)/$(TOP)_slow.spef
 	ln -f $< $@
@@ -87,12 +89,14 @@ $(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_REPORTS)/timing_%_slow_1p08V_125C.txt: $(VIEWS
 	set -o pipefail; $(VIEWS_ENV) MODE=$* CORNER=slow_1p08V_125C VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef \
 		VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_$*.sdc VIEWS_REPORT=$(VIEWS_REPORTS)/timing_$*_slow_1p08V_125C.txt \
 		$(VIEWS_OPENROAD) scripts/views/timing.tcl 2>&1 | tee $(VIEWS_LOGS)/timing_$*_slow_1p08V_125C.log
+	@$(call ran_on,$(VIEWS_THREADS),$(VIEWS_LOGS)/timing_$*_slow_1p08V_125C.log)
 
 $(VIEWS_REPORTS)/timing_%_fast_1p32V_m40C.txt: $(VIEWS_DB) $(VIEWS_DIR)/$(TOP)_fast_1p32V_m40C.spef \
 		scripts/views/timing.tcl $(VIEWS_SCRIPTS) $(wildcard $(VIEWS_CONSTRAINTS)/*.sdc)
 	@mkdir -p $(VIEWS_LOGS)
 	set -o pipefail; $(VIEWS_ENV) MODE=$* CORNER=fast_1p32V_m40C VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_fast_1p32V_m40C.spef VIEWS_REPORT=$@ \
 		$(VIEWS_OPENROAD) scripts/views/timing.tcl 2>&1 | tee $(VIEWS_LOGS)/timing_$*_fast_1p32V_m40C.log
+	@$(call ran_on,$(VIEWS_THREADS),$(VIEWS_LOGS)/timing_$*_fast_1p32V_m40C.log)
 
 # LIBERTY
 # write_timing_model counts the input ports' driving cell into every arc, so the models are written
@@ -105,12 +109,14 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DB) $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_WORK)/
 	@mkdir -p $(VIEWS_LOGS)
 	set -o pipefail; $(VIEWS_ENV) CORNER=$* VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef VIEWS_MODEL_SDC=$(VIEWS_WORK)/model.sdc \
 		VIEWS_LIB=$@ $(VIEWS_OPENROAD) scripts/views/model.tcl 2>&1 | tee $(VIEWS_LOGS)/model_$*.log
+	@$(call ran_on,$(VIEWS_THREADS),$(VIEWS_LOGS)/model_$*.log)
 
 # SCAN CHAIN DEFINITION
 $(VIEWS_WORK)/chains.json: $(VIEWS_DB) scripts/scan/chain_definition.tcl scripts/scan/scan_lib.tcl
 	@mkdir -p $(@D) $(VIEWS_LOGS)
 	set -o pipefail; SCAN_DB=$(VIEWS_DB) SCAN_CHAINS=$@ \
 		$(VIEWS_OPENROAD) scripts/scan/chain_definition.tcl 2>&1 | tee $(VIEWS_LOGS)/chain_definition.log
+	@$(call ran_on,$(VIEWS_THREADS),$(VIEWS_LOGS)/chain_definition.log)
 
 $(VIEWS_DIR)/$(TOP)_chains.json: $(VIEWS_WORK)/chains.json scripts/views/chain_view.py
 	@mkdir -p $(VIEWS_REPORTS)
