@@ -187,7 +187,6 @@ CHECK_STAGE ?= global
 flow-faults: $(FLOW_DIR)/place/global.odb
 	@mkdir -p $(LOGS)
 	$(FLOW_ENV) OPENROAD="$(OPENROAD)" bash flow/faults.sh 2>&1 | tee $(LOGS)/flow_faults.log; exit $${PIPESTATUS[0]}
-	@$(call ran_on,$(FLOW_THREADS),$(LOGS)/flow_faults.log)
 
 check-floorplan: $(FLOW_DIR)/place/$(CHECK_STAGE).odb
 	@mkdir -p $(LOGS)
@@ -197,7 +196,6 @@ check-floorplan: $(FLOW_DIR)/place/$(CHECK_STAGE).odb
 check-floorplan-faults: $(FLOW_DIR)/place/global.odb
 	@mkdir -p $(LOGS)
 	$(FLOW_ENV) OPENROAD="$(OPENROAD)" bash scripts/check_floorplan.faults.sh 2>&1 | tee $(LOGS)/check_floorplan_faults.log; exit $${PIPESTATUS[0]}
-	@$(call ran_on,$(FLOW_THREADS),$(LOGS)/check_floorplan_faults.log)
 
 # Every layout stage's log, at the pinned count, and scan stitching's at its own: the stages fail one
 # by one when they run, and this reads the logs of the layout as it stands.

@@ -175,12 +175,17 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
     make views-commit   # copy the built LEF, Liberty and SDC into views/
     make layout-picture # runs/layout.png from the final database
 
-The flow's stages, from synthesis to the tuning round, run on twelve threads whatever THREADS says
-(FLOW_THREADS in mk/flow.mk; scan stitching on four, SCAN_THREADS), and each stage's stamp holds the count: placement, routing and repair
-make a different layout on another thread count, so a layout and its recorded figures can repeat only
-at a pinned count. Even so, run 75 did not repeat run 72's detailed route to the last digit from the
-same stage inputs in another session (runs/28), so a rebuild elsewhere may differ slightly; the record
-check allows 2% of each figure (of the period for a slack). THREADS sets the jobs of the command, the bench and the own checks.
+The flow's stages, from synthesis to the tuning round, run on eight threads whatever THREADS says
+(FLOW_THREADS in mk/flow.mk; scan stitching on four, SCAN_THREADS): placement, routing and repair make
+a different layout on another thread count, so a layout and its recorded figures repeat only at the
+pinned count. A build therefore needs a machine on which OpenROAD gives eight threads, that is eight
+hardware threads or more: OpenROAD lowers a larger request to the machine's count without failing, so
+each stage's stamp first asks OpenROAD for the count it gives (scripts/threads/tool_threads.sh), make
+stops with a plain message where that is fewer, and the stamp holds the count given. Each flow, scan
+and views stage then reads its own log and fails, removing its output, where a session ran on another
+count (scripts/threads/check_threads.sh); check-threads reads the layout stages' logs as they stand
+and is one of the own checks, and check-threads-faults (in CI) runs both scripts on the cases of
+tests/cases/threads. THREADS sets the jobs of the command, the bench and the own checks.
 
 `make signoff` builds what is out of date, then runs the command and, beside it, each own check and
 its fault case in turn, with logs in build/signoff-command.log and build/own-checks.log, and ends with
