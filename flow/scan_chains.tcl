@@ -248,9 +248,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $input connect [output_net $previous Q]
 }
 
-# Tie cells whose every load has gone.
+# Tie cells whose every load has gone, taken in the order of their nets' names: the objects' handles
+# hold memory addresses, so an order of handles changes from one session to the next, and with it the
+# order in which the database frees and reuses its slots and the legalizer's result.
+set freed_by_name [dict create]
+foreach net $freed_nets {
+    dict set freed_by_name [$net getName] $net
+}
 set removed_ties 0
-foreach net [lsort -unique $freed_nets] {
+foreach name [lsort [dict keys $freed_by_name]] {
+    set net [dict get $freed_by_name $name]
     set driver [net_driver $net]
     if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 && $driver ne "NULL"
             && [string match *dbITerm* $driver] && [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]} {

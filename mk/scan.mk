@@ -10,7 +10,10 @@ SCAN_DB ?= $(SCAN_DIR)/stitched.odb
 SCAN_NETLIST ?= $(SCAN_DIR)/netlist.v
 SCAN_CHAINS ?= $(SCAN_DIR)/chains.json
 SCAN_SIM_DIR ?= $(SCAN_DIR)/sim
-SCAN_OPENROAD := openroad -exit -no_init -threads $(SCAN_THREADS)
+# Stitching runs on SCAN_CPUS, a list of exactly SCAN_THREADS processors, and sees SCAN_THREADS as
+# the machine's processor count, as the layout stages do (mk/flow.mk).
+SCAN_CPUS ?= 0-3
+SCAN_OPENROAD := $(call pinned_openroad,$(SCAN_THREADS),$(SCAN_CPUS))
 SCAN_LOGS := $(FLOW_DIR)/logs
 
 .PHONY: scan-chains scan-definition scan-check scan-check-faults scan-sim scan-sim-faults FORCE
@@ -21,15 +24,16 @@ scan-chains: $(SCAN_DIR)/chains.json
 # that OpenROAD gives changes, and a stage fails when its log shows a session on another count.
 define scan_stamp
 	@mkdir -p $(@D)
-	@given=$$(bash scripts/threads/tool_threads.sh $(SCAN_THREADS)) && \
-		{ echo "$(FLOW_HOME) $(PDK_ROOT) threads $$given"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@given=$$(bash scripts/threads/tool_threads.sh $(SCAN_THREADS) $(SCAN_CPUS) $(PROCESSORS_SHIM)) && \
+		{ echo "$(FLOW_HOME) $(PDK_ROOT) threads $$given processors $$given"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(SCAN_DIR)/stitch.sha256: $(SCAN_PLACED_DB) flow/scan_chains.tcl scripts/scan/scan_lib.tcl flow/settings.tcl flow/lib.tcl FORCE
+$(SCAN_DIR)/stitch.sha256: $(SCAN_PLACED_DB) flow/scan_chains.tcl scripts/scan/scan_lib.tcl flow/settings.tcl flow/lib.tcl \
+		scripts/threads/processors.c FORCE | $(PROCESSORS_SHIM)
 	$(scan_stamp)
 
-$(SCAN_DIR)/definition.sha256: $(SCAN_DIR)/stitched.odb scripts/scan/chain_definition.tcl scripts/scan/scan_lib.tcl FORCE
+$(SCAN_DIR)/definition.sha256: $(SCAN_DIR)/stitched.odb scripts/scan/chain_definition.tcl scripts/scan/scan_lib.tcl FORCE | $(PROCESSORS_SHIM)
 	$(scan_stamp)
 
 $(SCAN_DIR)/stitched.odb: $(SCAN_DIR)/stitch.sha256
@@ -37,6 +41,7 @@ $(SCAN_DIR)/stitched.odb: $(SCAN_DIR)/stitch.sha256
 	set -o pipefail; FLOW_DIR=$(FLOW_DIR) THREADS=$(SCAN_THREADS) SCAN_PLACED_DB=$(SCAN_PLACED_DB) SCAN_DIR=$(SCAN_DIR) \
 		$(SCAN_OPENROAD) flow/scan_chains.tcl 2>&1 | tee $(SCAN_LOGS)/scan_chains.log
 	@$(call ran_on,$(SCAN_THREADS),$(SCAN_LOGS)/scan_chains.log)
+	@$(call recorded_layout,scan_chains/stitched.odb)
 
 $(SCAN_DIR)/netlist.v: $(SCAN_DIR)/stitched.odb ;
 

@@ -4,9 +4,9 @@
 # run, and the summary lists every verdict.
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_CHAINS := $(FINAL_DIR)/chains.json
-OWN_CHECKS := check-threads scan-check scan-sim gate-bist gate-reset check-scan-ir check-physical check-scan-enable views views-check
+OWN_CHECKS := check-threads check-layout-digests scan-check scan-sim gate-bist gate-reset check-scan-ir check-physical check-scan-enable views views-check
 OWN_FAULTS := scan-check-faults scan-sim-faults gate-bist-faults gate-reset-faults check-scan-ir-faults check-physical-faults \
-	check-scan-enable-faults views-check-faults check-threads-faults
+	check-scan-enable-faults views-check-faults check-threads-faults check-layout-digests-faults
 # The checks judge the layout as it stands and never remake it.
 KEEP_LAYOUT := -o $(FINAL_DIR)/$(TOP).odb -o $(FINAL_DIR)/$(TOP).v -o $(FINAL_DIR)/$(TOP).gds
 FINAL_VARS := IR_CHAINS=$(FINAL_CHAINS) SCAN_DB=$(FINAL_DIR)/$(TOP).odb SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_CHAINS=$(FINAL_CHAINS) \

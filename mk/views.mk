@@ -6,7 +6,9 @@ FLOW_DIR ?= $(BUILD)/flow$(if $(FLOW_TAG),-$(FLOW_TAG))
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_SCAN_NETLIST ?= $(FLOW_DIR)/scan_chains/netlist.v
 VIEWS_CONSTRAINTS ?= constraints
-VIEWS_THREADS ?= $(or $(THREADS),2)
+# The views are committed and the sign-off command holds them equal to the built ones, so they are
+# written on the layout stages' thread count and processors.
+VIEWS_THREADS := $(FLOW_THREADS)
 VIEWS_FINAL := $(FLOW_DIR)/final
 VIEWS_DB := $(VIEWS_FINAL)/$(TOP).odb
 VIEWS_WORK := $(VIEWS_DIR)/work
@@ -14,7 +16,7 @@ VIEWS_REPORTS := $(VIEWS_DIR)/reports
 VIEWS_LOGS := $(VIEWS_DIR)/logs
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES := func capture shift
-VIEWS_OPENROAD := openroad -exit -no_init -threads $(VIEWS_THREADS)
+VIEWS_OPENROAD := $(call pinned_openroad,$(VIEWS_THREADS),$(FLOW_CPUS))
 VIEWS_ENV := VIEWS_DB=$(VIEWS_DB) VIEWS_CONSTRAINTS=$(VIEWS_CONSTRAINTS) THREADS=$(VIEWS_THREADS)
 VIEWS_SCRIPTS := scripts/views/views_lib.tcl $(FLOW_LIBRARY) $(LAYOUT_SETTINGS)
 # The views read the layout as it stands and never remake it.
@@ -52,7 +54,7 @@ $(VIEWS_DIR)/$(TOP)_scan.v: $(VIEWS_SCAN_NETLIST)
 	cp $< $@
 
 # LEF ABSTRACT AND NETLIST WITH SUPPLY PINS
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).pg.v &: $(VIEWS_DB) scripts/views/abstract.tcl $(VIEWS_SCRIPTS)
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).pg.v &: $(VIEWS_DB) scripts/views/abstract.tcl $(VIEWS_SCRIPTS) | $(PROCESSORS_SHIM)
 	@mkdir -p $(VIEWS_LOGS)
 	set -o pipefail; $(VIEWS_ENV) VIEWS_LEF=$(VIEWS_DIR)/$(TOP).lef VIEWS_PG_NETLIST=$(VIEWS_DIR)/$(TOP).pg.v \
 		$(VIEWS_OPENROAD) scripts/views/abstract.tcl 2>&1 | tee $(VIEWS_LOGS)/abstract.log
@@ -64,7 +66,7 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).pg.v &: $(VIEWS_DB) scripts/views/ab
 # extraction serves the three corners: nominal at the typical corner, and with its capacitance scaled as
 # sign-off scales it at the slow and fast corners.
 $(VIEWS_WORK)/$(TOP).spef $(VIEWS_WORK)/$(TOP)_slow.spef $(VIEWS_WORK)/$(TOP)_fast.spef &: $(VIEWS_DB) flow/extract.tcl \
-		$(FLOW_LIBRARY)
+		$(FLOW_LIBRARY) | $(PROCESSORS_SHIM)
 	@mkdir -p $(VIEWS_WORK) $(VIEWS_LOGS)
 	set -o pipefail; EXTRACT_DB=$(VIEWS_DB) EXTRACT_SPEF=$(VIEWS_WORK)/$(TOP).spef \
 		EXTRACT_SLOW_SPEF=$(VIEWS_WORK)/$(TOP)_slow.spef EXTRACT_FAST_SPEF=$(VIEWS_WORK)/$(TOP)_fast.spef \
@@ -84,7 +86,7 @@ $(VIEWS_DIR)/$(TOP)_fast_1p32V_m40C.spef: $(VIEWS_WORK)/$(TOP)_fast.spef
 # Each mode and corner is timed in a session of its own, as sign-off does. The slow session also writes
 # the mode's standalone SDC.
 $(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_REPORTS)/timing_%_slow_1p08V_125C.txt: $(VIEWS_DB) $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef \
-		scripts/views/timing.tcl $(VIEWS_SCRIPTS) $(wildcard $(VIEWS_CONSTRAINTS)/*.sdc)
+		scripts/views/timing.tcl $(VIEWS_SCRIPTS) $(wildcard $(VIEWS_CONSTRAINTS)/*.sdc) | $(PROCESSORS_SHIM)
 	@mkdir -p $(VIEWS_LOGS)
 	set -o pipefail; $(VIEWS_ENV) MODE=$* CORNER=slow_1p08V_125C VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef \
 		VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_$*.sdc VIEWS_REPORT=$(VIEWS_REPORTS)/timing_$*_slow_1p08V_125C.txt \
@@ -92,7 +94,7 @@ $(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_REPORTS)/timing_%_slow_1p08V_125C.txt: $(VIEWS
 	@$(call ran_on,$(VIEWS_THREADS),$(VIEWS_LOGS)/timing_$*_slow_1p08V_125C.log)
 
 $(VIEWS_REPORTS)/timing_%_fast_1p32V_m40C.txt: $(VIEWS_DB) $(VIEWS_DIR)/$(TOP)_fast_1p32V_m40C.spef \
-		scripts/views/timing.tcl $(VIEWS_SCRIPTS) $(wildcard $(VIEWS_CONSTRAINTS)/*.sdc)
+		scripts/views/timing.tcl $(VIEWS_SCRIPTS) $(wildcard $(VIEWS_CONSTRAINTS)/*.sdc) | $(PROCESSORS_SHIM)
 	@mkdir -p $(VIEWS_LOGS)
 	set -o pipefail; $(VIEWS_ENV) MODE=$* CORNER=fast_1p32V_m40C VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_fast_1p32V_m40C.spef VIEWS_REPORT=$@ \
 		$(VIEWS_OPENROAD) scripts/views/timing.tcl 2>&1 | tee $(VIEWS_LOGS)/timing_$*_fast_1p32V_m40C.log
@@ -105,14 +107,14 @@ $(VIEWS_WORK)/model.sdc: $(VIEWS_DIR)/$(TOP)_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell ' $< > $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DB) $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_WORK)/model.sdc scripts/views/model.tcl $(VIEWS_SCRIPTS)
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DB) $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_WORK)/model.sdc scripts/views/model.tcl $(VIEWS_SCRIPTS) | $(PROCESSORS_SHIM)
 	@mkdir -p $(VIEWS_LOGS)
 	set -o pipefail; $(VIEWS_ENV) CORNER=$* VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef VIEWS_MODEL_SDC=$(VIEWS_WORK)/model.sdc \
 		VIEWS_LIB=$@ $(VIEWS_OPENROAD) scripts/views/model.tcl 2>&1 | tee $(VIEWS_LOGS)/model_$*.log
 	@$(call ran_on,$(VIEWS_THREADS),$(VIEWS_LOGS)/model_$*.log)
 
 # SCAN CHAIN DEFINITION
-$(VIEWS_WORK)/chains.json: $(VIEWS_DB) scripts/scan/chain_definition.tcl scripts/scan/scan_lib.tcl
+$(VIEWS_WORK)/chains.json: $(VIEWS_DB) scripts/scan/chain_definition.tcl scripts/scan/scan_lib.tcl | $(PROCESSORS_SHIM)
 	@mkdir -p $(@D) $(VIEWS_LOGS)
 	set -o pipefail; SCAN_DB=$(VIEWS_DB) SCAN_CHAINS=$@ \
 		$(VIEWS_OPENROAD) scripts/scan/chain_definition.tcl 2>&1 | tee $(VIEWS_LOGS)/chain_definition.log

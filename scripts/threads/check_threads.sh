@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Fails unless every OpenROAD session that wrote each log ran on COUNT threads. OpenROAD prints
 # "[INFO ORD-0030] Using N thread(s)." for -threads and for each set_thread_count; a log without such a
-# line, a line that does not parse, or another count fails.
+# line, a line that does not parse, or another count fails, and so does a log where the loader could
+# not preload the processor count library (scripts/threads/processors.c).
 # Usage: check_threads.sh COUNT LOG...
 set -uo pipefail
 count="${1:?usage: check_threads.sh COUNT LOG...}"
@@ -14,6 +15,11 @@ status=0
 for log in "$@"; do
     if [[ ! -f "$log" ]]; then
         echo "check_threads: FAIL $log: no such log"
+        status=1
+        continue
+    fi
+    if grep -q 'cannot be preloaded' "$log"; then
+        echo "check_threads: FAIL $log: the processor count library was not loaded"
         status=1
         continue
     fi
