@@ -320,7 +320,7 @@ later full pass are still open.
        tuning round of 65113f0 (useful skew and earlier launch inside the
        clock window): +0.012
        ns, hold +0.051 ns; run 75, a clean build of a057aa8 with every
-       stage on the pinned twelve threads and the tuning round's second
+       stage on twelve threads and the tuning round's second
        pass: +0.059 ns, hold +0.050 ns
    * - An SRAM output drives at most 64 fF, and a round's rerouting moves
        such a net's wires after the last round that repairs limits (run 50:

@@ -19,7 +19,7 @@ views, end with SIGNOFF FAIL on slack, electrical, goals and record, each a
 listed miss (27 checks pass).
 
 The views committed after release 1.0 are those of run 75 (a clean build of
-a057aa8 with every flow stage on the pinned twelve threads; runs/28). The repairs
+a057aa8 with every flow stage on twelve threads; runs/28). The repairs
 of 3716ea9 add cells, and the core is sized from the cell area at the 52%
 starting utilization, so the die grew from 2796.00 x 2150.82 um (run 71) to
 2801.28 x 2154.60 um, and the pins moved with its edges; the pin names and

@@ -9,17 +9,15 @@ MODES := func capture shift
 FLOW_LIBRARY := flow/settings.tcl flow/lib.tcl flow/layer_rc.tcl scripts/threads/processors.c
 LAYOUT_SETTINGS := flow/settings_layout.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-# The layout stages run on a pinned thread count: placement, routing and repair make a different layout
-# on a different count, so THREADS does not reach them. OpenROAD lowers a count above the machine's
-# hardware threads without failing, so each stamp asks OpenROAD for the count it gives and stops the
-# build when that is fewer (scripts/threads/tool_threads.sh), the stamp holds the count given, and each
-# stage fails and removes its output when its log shows a session on another count
-# (scripts/threads/check_threads.sh).
-# The clock tree stage also gives another database, on the same thread count, where the session may
-# run on another count of processors or where the machine reports another count. So every layout stage
-# runs on FLOW_CPUS, a list of exactly FLOW_THREADS processors (any such list serves, and two builds
-# side by side can take two lists), and sees FLOW_THREADS as the machine's processor count through
-# scripts/threads/processors.c, loaded with LD_PRELOAD.
+# The layout stages run pinned: placement, routing and repair make a different layout on another thread
+# count, and the clock tree stage also on another count of processors with the same thread count. So
+# THREADS does not reach them: each runs on FLOW_THREADS threads, on FLOW_CPUS, a list of exactly that
+# many processors (any such list serves, and two builds side by side can take two lists), and sees
+# FLOW_THREADS as the machine's processor count through scripts/threads/processors.c, loaded with
+# LD_PRELOAD. OpenROAD lowers a thread count above the machine's hardware threads without failing, so
+# each stamp checks the list and asks OpenROAD for the count it gives, and stops the build where either
+# falls short (scripts/threads/tool_threads.sh); each stage fails and removes its output where its log
+# shows a session on another count or without the library (scripts/threads/check_threads.sh).
 FLOW_THREADS := 8
 FLOW_CPUS ?= 0-7
 PROCESSORS_SHIM := $(abspath $(BUILD))/tools/processors.so

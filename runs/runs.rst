@@ -75,6 +75,8 @@ run  design                        stage reached              WNS (ns)  TNS (ns)
 73   run 72 + tuning, 5755791     signed off (see record)    +0.051    0         +0.051     0         0    1,793,543   25
 74   run 72 + window, 65113f0     signed off (see record)    +0.012    0         +0.051     0         0    1,793,576   26
 75   clean checkout of a057aa8    layout and timing checks   +0.059    0         +0.050     0         --   1,793,647   28
+76   clean checkout of cbab032    ECO round 1, stopped       -0.13     -0.37     --         0         --   --          29
+77   clean checkouts of 5c078f4   see record                 -0.13     -0.37     --         0         --   --          29
 ===  ============================  =========================  ========  ========  =========  ========  ===  ==========  ======
 
 Runs 10 to 13 report slow-corner figures: run 10 after the tree's repair with estimated parasitics, runs
@@ -176,6 +178,12 @@ Run 75 is ``make gds`` of a057aa8 with an empty build folder, every flow stage o
 threads; its figures are the command's, ``signoff run --record`` over the layout and timing checks alone
 (with equiv, structure, crossings, gatesim and lvs in a run of their own; DRC, rtl and the bench were
 not run on it; runs/28).
+
+Run 76 is ``make gds`` of cbab032 (every layout stage on eight threads) with an empty build folder,
+stopped in its first ECO round; its row gives the global route's estimate. Its stages were repeated
+from their own inputs to find which of them repeat (runs/29). Run 77 is two clean builds of 5c078f4
+side by side, 77a on processors 0 to 7 and 77b on 7 to 14; its row gives the global route's estimate,
+and the record the stage it had reached (runs/29).
 
 The burst latency search on 75d517e is a bench search, not a layout run, and has no row here; its
 record is runs/27.

@@ -24,7 +24,7 @@ expect pass "an output with no recorded digest, NEW_LAYOUT=1" check $cases/recor
 expect fail "an output that was not written" check $cases/recorded.txt 1 stage/third.txt
 expect fail "a digest that does not parse" check $cases/garbled.txt 0 stage/first.txt
 expect fail "no digest file" check $cases/absent.txt 0 stage/first.txt
-expect fail "the write of a build folder without every stage" bash scripts/layout/digest.sh write $cases/flow "no run"
+expect fail "the write of a build folder without the first stage" bash scripts/layout/digest.sh write $cases/flow "no run"
 expect fail "the command line lacks an argument" bash scripts/layout/digest.sh check $cases/flow
 if [[ $status -eq 0 ]]; then echo "check-layout-digests-faults: PASS"; else echo "check-layout-digests-faults: FAIL"; fi
 exit $status

@@ -6,9 +6,18 @@ AXI4-Stream ports and puts the verdict in TUSER on the last beat. Keys, subkeys 
 daisy-chained 16-bit register ring. The block is built flat in IHP SG13G2 at 117.5 MHz, with three AES lanes,
 a 32-bit-per-cycle GHASH unit, 13 SRAM macros and staggered-clock full scan.
 
-The block is not signed off. The latest layout is run 75 (runs/28): `make gds` of a057aa8 with an empty
-build folder, every flow stage on the pinned twelve threads, through both passes of the tuning round
-(flow/eco_tune.tcl). On it, `signoff run --record` over the layout and timing checks (lock, size,
+The block is not signed off. The recorded figures (runs/signoff.csv) and the committed views (views/)
+are those of run 75 (runs/28), and the rows below give its figures, but the committed flow does not
+rebuild that layout. Since 5c078f4 the flow stitches the scan chains in name order and runs every
+layout stage on eight threads, on a list of eight processors, shown eight as the machine's processor
+count, so it makes a new layout from scan stitching on (runs/29). runs/layout_digests.txt records that
+layout's stages as far as run 77, two clean builds of 5c078f4 side by side that wrote the same files,
+had built them when the file was last renewed: through global routing. A build therefore stops with a
+plain message at the first stage without a digest, detailed routing, unless NEW_LAYOUT=1 (see the
+flow's threads, below); the record and the views are renewed from run 77 once it is routed and signed
+off.
+
+On run 75, `signoff run --record` over the layout and timing checks (lock, size,
 placement, macros, grid, routing, antenna, power, ir, corners, parasitics, slack, clocks, electrical,
 sdc, constrained, exceptions, goals) passed all of them but goals, open on the die area (row
 macsec_ingress:goals): slack passes in every mode and corner (func setup +0.059 ns at the slow corner,
@@ -148,8 +157,8 @@ die_area_um2 (5,745,000 to 5,803,600 um2; 5,803,536 um2 as built) and on the asp
 
 The project needs these installed tools: `signoff` (the sign-off command, which judges every result; its verdict
 SIGNOFF PASS is the only sign-off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
-KLayout with its Python module and numpy (`$PYTHON_EXE`), SymbiYosys with yosys-smtbmc and Yices, Python 3, ImageMagick (for the layout picture only) and the IHP
-SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
+KLayout with its Python module and numpy (`$PYTHON_EXE`), SymbiYosys with yosys-smtbmc and Yices, Python 3, ImageMagick (for the layout picture only),
+gcc and util-linux's taskset (for the layout stages' processor count) and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 `make model` also needs Debian's `rumur`, which it installs.
 
 ## Use
@@ -175,17 +184,30 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
     make views-commit   # copy the built LEF, Liberty and SDC into views/
     make layout-picture # runs/layout.png from the final database
 
-The flow's stages, from synthesis to the tuning round, run on eight threads whatever THREADS says
-(FLOW_THREADS in mk/flow.mk; scan stitching on four, SCAN_THREADS): placement, routing and repair make
-a different layout on another thread count, so a layout and its recorded figures repeat only at the
-pinned count. A build therefore needs a machine on which OpenROAD gives eight threads, that is eight
-hardware threads or more: OpenROAD lowers a larger request to the machine's count without failing, so
-each stage's stamp first asks OpenROAD for the count it gives (scripts/threads/tool_threads.sh), make
-stops with a plain message where that is fewer, and the stamp holds the count given. Each flow, scan
-and views stage then reads its own log and fails, removing its output, where a session ran on another
-count (scripts/threads/check_threads.sh); check-threads reads the layout stages' logs as they stand
-and is one of the own checks, and check-threads-faults (in CI) runs both scripts on the cases of
-tests/cases/threads. THREADS sets the jobs of the command, the bench and the own checks.
+The flow's layout stages, from scan replacement to the tuning round, run on eight threads whatever
+THREADS says (FLOW_THREADS in mk/flow.mk; scan stitching on four, SCAN_THREADS), held to a list of
+exactly that many processors (FLOW_CPUS, default 0-7; SCAN_CPUS, default 0-3) and shown that count as
+the machine's processor count by a small library that make builds and preloads
+(scripts/threads/processors.c). Placement, routing and repair make another layout on another thread
+count, and the clock tree stage also on another count of processors with the same thread count
+(runs/29), so a layout and its recorded figures repeat only with all three pinned. A build therefore
+needs a machine with at least eight hardware threads: each stage's stamp first checks the processor
+list and asks OpenROAD for the count it gives (scripts/threads/tool_threads.sh), make stops with a
+plain message where either falls short, since OpenROAD lowers a larger request without failing, and
+the stamp holds the count. Each flow, scan and views stage then reads its own log and fails, removing
+its output, where a session ran on another count or without the library
+(scripts/threads/check_threads.sh); check-threads reads the layout stages' logs as they stand and is
+one of the own checks, and check-threads-faults (in CI) runs both scripts on the cases of
+tests/cases/threads.
+
+A build must not make another layout than the recorded one without saying so. runs/layout_digests.txt
+holds the SHA-256 of each layout stage's output as the recorded layout's build wrote it (renewed by
+`make layout-digests LAYOUT_RUN=...` from a build folder, along with the views and the record); each
+stage fails with a plain message, removing its output, where the output differs from its digest or has
+none, and `NEW_LAYOUT=1` builds a new layout on. check-layout-digests reads the layout as it stands and
+is one of the own checks; check-layout-digests-faults (in CI) runs scripts/layout/digest.sh on the
+cases of tests/cases/layout. Equal digests have been seen only on this machine; whether another machine
+with the same tools repeats them is not known. THREADS sets the jobs of the command, the bench and the own checks.
 
 `make signoff` builds what is out of date, then runs the command and, beside it, each own check and
 its fault case in turn, with logs in build/signoff-command.log and build/own-checks.log, and ends with
@@ -194,12 +216,13 @@ shift simulation on the final netlist (scan-check, scan-sim), memory BIST throug
 final netlist (gate-bist), a four-state reset simulation in Icarus (gate-reset), the random-fill scan
 shift IR drop at 1.25 times its power (check-scan-ir), the delay from the scan_en port to every scan
 enable pin against its 16 ns budget (check-scan-enable), and insertion delay, skew and clock slew by mode
-and corner, hold cell area, utilization, chain balance, taps and layer rules (check-physical). On
-twelve threads the flow took about 6 hours 15 minutes from synthesis to the GDS (run 75: detailed
-route 61 minutes, the ECO's five rounds 77, 54, 28, 34 and 19 minutes, the tuning round's two passes
-36 and 25), where run 72, in an earlier session, took 2 hours 34 minutes to the GDS without the tuning
-round; the command took
-about 72 minutes beside the own checks, most of it in DRC (4,277 s; run 74). `make signoff` also
+and corner, hold cell area, utilization, chain balance, taps and layer rules (check-physical), and
+the thread counts and layout digests of the layout stages (check-threads, check-layout-digests). On
+eight threads the flow took 1 hour 19 minutes from synthesis to the end of detailed routing (run 76;
+detailed route 44 minutes), and its first ECO round more than an hour beside other runs; on twelve
+threads of a slower machine it took about 6 hours 15 minutes to the GDS (run 75: detailed route 61
+minutes, the ECO's five rounds 77, 54, 28, 34 and 19 minutes, the tuning round's two passes 36 and 25).
+The command took about 72 minutes beside the own checks, most of it in DRC (4,277 s; run 74). `make signoff` also
 builds the view files before the command, and the views' reports and checks (views, views-check and
 its fault case) among the own checks; the committed views/ must then be refreshed with `make
 views-commit`, since the command's rebuilt check holds them equal to the built ones. The picture
