@@ -12,10 +12,10 @@ rebuild that layout. Since 5c078f4 the flow stitches the scan chains in name ord
 layout stage on eight threads, on a list of eight processors, shown eight as the machine's processor
 count, so it makes a new layout from scan stitching on (runs/29). runs/layout_digests.txt records that
 layout's stages as far as run 77, two clean builds of 5c078f4 side by side that wrote the same files,
-had built them when the file was last renewed: through global routing. A build therefore stops with a
-plain message at the first stage without a digest, detailed routing, unless NEW_LAYOUT=1 (see the
-flow's threads, below); the record and the views are renewed from run 77 once it is routed and signed
-off.
+had built them when the file was last renewed: through detailed routing. A build therefore stops with
+a plain message at the first stage without a digest, the ECO's first round, unless NEW_LAYOUT=1 (see
+the flow's threads, below); the record and the views are renewed from run 77 once it has passed the
+ECO and the tuning round and is signed off.
 
 On run 75, `signoff run --record` over the layout and timing checks (lock, size,
 placement, macros, grid, routing, antenna, power, ir, corners, parasitics, slack, clocks, electrical,
@@ -222,7 +222,8 @@ enable pin against its 16 ns budget (check-scan-enable), and insertion delay, sk
 and corner, hold cell area, utilization, chain balance, taps and layer rules (check-physical), and
 the thread counts and layout digests of the layout stages (check-threads, check-layout-digests). On
 eight threads the flow took 1 hour 19 minutes from synthesis to the end of detailed routing (run 76;
-detailed route 44 minutes), and its first ECO round more than an hour beside other runs; on twelve
+detailed route 44 minutes), and its first ECO round more than an hour beside other runs (run 77, two
+builds and CI side by side: detailed route 1 hour 17 minutes); on twelve
 threads of a slower machine it took about 6 hours 15 minutes to the GDS (run 75: detailed route 61
 minutes, the ECO's five rounds 77, 54, 28, 34 and 19 minutes, the tuning round's two passes 36 and 25).
 The command took about 72 minutes beside the own checks, most of it in DRC (4,277 s; run 74). `make signoff` also
