@@ -116,7 +116,8 @@ passed; its flow through global placement wrote the four recorded files of those
 Detailed route (19 iterations, no violation, 7,975,226 um of wire; 1 h 17 min on eight threads of run
 77a beside run 77b and CI) ended at 14:38:18 in 77a and 14:32:25 in 77b, and the two routed databases
 are the same file. The digest file was renewed at 14:40 through detailed routing (nine files, each
-checked against run 77b's: nine PASS). Both builds were in the ECO's first round when this record was
-written; the ECO, the tuning round, the final database, the views, the record and ``make signoff`` on
+checked against run 77b's: nine PASS). Both builds' first ECO round printed the same clock
+leaves (``eco1 clock leaves: 1573, registers from 1.881 to 3.122 ns``, at 14:55), and both were still
+rerouting in that round at 15:35, when this record was written; the ECO, the tuning round, the final database, the views, the record and ``make signoff`` on
 run 77 have not run.
 
